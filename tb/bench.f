@@ -1,0 +1,17 @@
+// ---------------------------------------------------------------------------
+// bench.f : file list of the top-level testbench
+// ---------------------------------------------------------------------------
+--timescale 1ns/1ps
+-y rtl
++libext+.sv
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+tb/models/sg13g2_slgcp_1.v
+tb/apb_master.sv
+tb/mask_checker.sv
+tb/port_checker.sv
+tb/record_checker.sv
+tb/voxel_source.sv
+tb/void_engine_tb.sv
