@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# tools.mk : tools and commands that run each stage
+# -----------------------------------------------------------------------------
+
+SYNTH_TOOL   ?= gatesyn
+LAYOUT_TOOL  ?= laypnr
+VIEW_TOOL    ?= openroad
+
+# =============================================================================
+# Stage commands
+# =============================================================================
+
+# $(call synth_command,log)
+synth_command   = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
+
+# $(call layout_command,script,log)
+layout_command  = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+
+# $(call view_command,script,log)
+view_command    = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash $(1) > $(2) 2>&1
+
+# $(call check_command,script,log)
+check_command   = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+
+# Versions for the records
+tool_versions   = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(VIEW_TOOL) -version; } 2>&1
