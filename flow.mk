@@ -1,0 +1,152 @@
+# -----------------------------------------------------------------------------
+# flow.mk : stage targets of void_engine from RTL to placement
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+# =============================================================================
+# Settings
+# =============================================================================
+
+FLOW_DESIGN       ?= void_engine
+FLOW_DIR          ?= build/$(FLOW_DESIGN)
+FLOW_JSON         ?= design.json
+FLOW_THREADS      ?= 8
+LANES             ?= 8
+LANES_COMPARED    ?= 4 8
+
+FLOW_SDC          := constraints/void_engine_func.sdc
+FLOW_SDC_ALL      := constraints/void_engine_func.sdc constraints/void_engine_shift.sdc \
+                     constraints/void_engine_common.sdc
+FLOW_UNITS        := voxel_input* morph_stage* mask_output* label_scan* union_find* \
+                     feature_accum* slice_resolver* reg_file*
+FLOW_SYNCHRONIZERS := sync_2ff* reset_sync*
+
+FLOW_LOGS         := $(FLOW_DIR)/logs
+FLOW_REPORTS      := $(FLOW_DIR)/reports
+FLOW_STAMPS       := $(FLOW_DIR)/stamps
+
+json_field        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_JSON)")).get("$(1)") or []))' 2>/dev/null)
+RTL_FILES         := $(call json_field,files)
+RTL_INCLUDES      := $(call json_field,inc)
+
+SETUP_SCRIPTS     := flow/config.tcl flow/setup.tcl
+FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+                     flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl
+
+export FLOW_BUILD   = $(FLOW_DIR)
+export FLOW_SDC
+export FLOW_THREADS
+export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
+export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-fault synth-lanes flow-clean FORCE
+
+synth:      $(FLOW_DIR)/1_synth.v
+floorplan:  $(FLOW_DIR)/2_floorplan.odb
+place:      $(FLOW_DIR)/3_place.odb $(FLOW_REPORTS)/3_place.png
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage reruns when the content of its inputs changes, whatever the dates:
+# the build folder outlives checkouts. Each stamp holds the checksum of the
+# stage's files and settings, and is rewritten only when that changes.
+# $(call content_stamp,stamp,files,settings)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@test -n "$(strip $(2))"
+	@{ echo '$(3)'; md5sum $(2); } | md5sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(FLOW_STAMPS)/synth.md5: FORCE
+	@test -f $(FLOW_JSON) || { echo "flow: $(FLOW_JSON) is missing"; exit 1; }
+	$(call content_stamp,$@,$(FLOW_JSON) $(RTL_FILES) $(FLOW_SDC_ALL) tools/synth.tcl,$(LANES) $(FLOW_UNITS) $(FLOW_SYNCHRONIZERS))
+
+$(FLOW_STAMPS)/floorplan.md5: $(FLOW_DIR)/1_synth.v FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sync $(FLOW_SDC_ALL) $(FLOORPLAN_SCRIPTS),)
+
+$(FLOW_STAMPS)/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/1_synth.sync $(FLOW_SDC_ALL) $(PLACE_SCRIPTS),)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# $(call synthesize,folder,lanes)
+define synthesize
+	@mkdir -p $(1)/logs $(1)/reports
+	SYNTH_TOP=$(FLOW_DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_LANES=$(2) SYNTH_SDC=$(FLOW_SDC) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_UNITS="$(FLOW_UNITS)" SYNTH_SYNCHRONIZERS="$(FLOW_SYNCHRONIZERS)" \
+	SYNTH_NETLIST=$(1)/1_synth.v.new SYNTH_SYNCHRONIZER_LIST=$(1)/1_synth.sync SYNTH_REPORTS=$(1)/reports \
+	$(call synth_command,$(1)/logs/1_synth.log) || { tail -20 $(1)/logs/1_synth.log; exit 1; }
+	mv $(1)/1_synth.v.new $(1)/1_synth.v
+endef
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.md5
+	$(call synthesize,$(FLOW_DIR),$(LANES))
+	@cat $(FLOW_REPORTS)/synth_area.rpt
+
+$(FLOW_DIR)/1_synth.sync: $(FLOW_DIR)/1_synth.v
+
+# Cells, flops and area by unit at each lane count that the plan allows.
+LANES_REPORTS := $(foreach lanes,$(LANES_COMPARED),$(FLOW_DIR)/lanes_$(lanes)/reports/synth_area.rpt)
+
+$(FLOW_DIR)/lanes_%/reports/synth_area.rpt: $(FLOW_STAMPS)/synth.md5
+	$(call synthesize,$(FLOW_DIR)/lanes_$*,$*)
+
+synth-lanes: $(LANES_REPORTS)
+	@mkdir -p $(FLOW_REPORTS)
+	cat $^ > $(FLOW_REPORTS)/synth_area_lanes.rpt
+	@cat $(FLOW_REPORTS)/synth_area_lanes.rpt
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call layout_command,flow/floorplan.tcl,$(FLOW_LOGS)/2_floorplan.log) || { tail -20 $(FLOW_LOGS)/2_floorplan.log; exit 1; }
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_STAMPS)/place.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call layout_command,flow/place.tcl,$(FLOW_LOGS)/3_place.log) || { tail -20 $(FLOW_LOGS)/3_place.log; exit 1; }
+	@cat $(FLOW_REPORTS)/3_place_density.rpt
+	@head -3 $(FLOW_REPORTS)/3_place_timing.rpt
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_REPORTS)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ \
+	$(call view_command,flow/picture.tcl,$(FLOW_LOGS)/3_place_picture.log)
+
+picture: $(FLOW_REPORTS)/3_place.png
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	CHECK_ODB=$(FLOW_DIR)/3_place.odb CHECK_SYNC=$(FLOW_SYNC) \
+	$(call check_command,tests/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan.log); \
+	status=$$?; cat $(FLOW_LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|check_floorplan)'; exit $$status
+
+# The check must fail on a copy with a turned macro, a pin on the wrong edge
+# and a flop out of its chain.
+check-floorplan-fault: $(FLOW_DIR)/3_place.odb
+	CHECK_ODB=$(FLOW_DIR)/3_place.odb BROKEN_ODB=$(FLOW_DIR)/broken/3_place.odb \
+	$(call layout_command,tests/cases/broken_floorplan.tcl,$(FLOW_LOGS)/broken_floorplan.log)
+	CHECK_ODB=$(FLOW_DIR)/broken/3_place.odb CHECK_SYNC=$(FLOW_SYNC) FLOW_BUILD=$(FLOW_DIR)/broken \
+	$(call check_command,tests/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan_fault.log); \
+	status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_LOGS)/check_floorplan_fault.log; \
+	for item in macro_orientation pin_sides scan_chains; do \
+	  grep -q "^FAIL $$item" $(FLOW_LOGS)/check_floorplan_fault.log || { echo "check-floorplan-fault: $$item passed"; exit 1; }; \
+	done; \
+	test $$status -ne 0 && echo "check-floorplan-fault: the check failed on the broken copy, as it must"
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# config.tcl : layout settings of void_engine by stage
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Design and tools
+# =============================================================================
+
+set design              void_engine
+set threads             [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set kit                 $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform            $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner              slow_1p08V_125C
+set sp_master           RM_IHPSG13_1P_512x64_c2_bm_bist
+set tp_master           RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The die area is set again at RTL freeze from the routed cell area at 60%
+# utilization; height and width follow from it.
+set die_area_target     6985000.0
+set die_aspect          1.5
+set die_margin          20.0
+set site_width          0.48
+set row_height          3.78
+
+# Revision B lowers the north edge by 5% of the die height; 10 um more keeps
+# its new grid cut clear of the last row.
+set revision_b_share    0.05
+set revision_b_extra    10.0
+set revision_b_density  0.25
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+set macro_halo          5.0
+set pin_channel         60.0
+set abut_gap            4.8
+set record_gap          60.0
+set allowed_orients     {R0 MX}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+set side_pin_layer      Metal3
+set side_pin_pitch      0.84
+set end_pin_layer       Metal2
+set end_pin_pitch       0.96
+set south_pin_pitch     6.72
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set rail_width          0.44
+set metal5_width        2.2
+set metal5_rows         14
+set top_width           2.2
+set top_pitch           37.8
+set top_offset          10.0
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chains         16
+set pclk_chain          15
+set scan_flop_map {
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+}
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set signal_layers       Metal2-Metal5
+set clock_layers        Metal4-Metal5
+set place_density       0.62
+set place_seed          1
+set route_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set density_bin         100.0

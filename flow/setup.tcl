@@ -1,0 +1,86 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : libraries, parasitics and shared queries of every stage
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+
+set build    $::env(FLOW_BUILD)
+set logs     $build/logs
+set reports  $build/reports
+file mkdir $logs $reports
+
+set_thread_count $threads
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master [list $sp_master $tp_master] {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach master [list $sp_master $tp_master] {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+}
+
+# =============================================================================
+# Queries
+# =============================================================================
+
+# One macro, by its master and a pattern on its instance path. Separators and
+# escapes in the path are ignored, so u_label*g_bank[3]* finds
+# u_label.g_bank\[3\].u_bank_ram.u_macro.
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set name [string map {\\ "" / .} [$inst getName]]
+    if {[string match $pattern $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "find_macro: $master $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# =============================================================================
+# Parasitics and layers
+# =============================================================================
+
+proc load_parasitics {} {
+  global platform signal_layers clock_layers route_adjustments
+  source $platform/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
