@@ -52,8 +52,8 @@ marked (planned) are not built yet.
      - Serious
      - A written bit per record. The first write stores without adding,
        and a merge of an unwritten record only frees it (6.2, 6.3).
-     - ``+test=review`` with this case (planned). Netlist simulation at
-       sign-off from random flop and memory contents.
+     - ``+test=review`` with this case. Netlist simulation at sign-off
+       from random flop and memory contents (both planned).
    * - 4
      - A run of void 7 ends at t, its record read issues at t+1, and 7 is
        lost to 3 at t+1. Rewriting the address in flight sends record 7's
@@ -127,7 +127,7 @@ marked (planned) are not built yet.
        centre and the record macros in a north band, drawn for the largest
        core, with five macros a column for a smaller one (14.2).
      - Floorplan run and placement run, with the density map and
-       global-route overflow recorded in runs/.
+       global-route overflow recorded in runs/ (record planned).
    * - 11
      - With 20 um halos on 24 macros (about 0.8 mm2) and the 113 um strip,
        60% nominal utilization is near 89% density where cells can go.
