@@ -17,26 +17,41 @@ set units       $env(SYNTH_UNITS)
 set synchronizers $env(SYNTH_SYNCHRONIZERS)
 set threads     $env(SYNTH_THREADS)
 
-set stdcell     $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-set sram        $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit         $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform    $env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros      {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 set_thread_count $threads
+
+# Views come from the flow platform where it has them, as the layout and
+# sign-off read them, and from the kit otherwise.
+proc view_file {kind name} {
+  global platform kit
+  if {[file exists $platform/$kind/$name]} {
+    return $platform/$kind/$name
+  }
+  foreach library {sg13g2_stdcell sg13g2_sram} {
+    if {[file exists $kit/$library/$kind/$name]} {
+      return $kit/$library/$kind/$name
+    }
+  }
+  error "synth: no view $kind/$name"
+}
 
 # =============================================================================
 # Libraries
 # =============================================================================
 
 # The standard cells come first because the first library sets the time unit.
-read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [view_file lib sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $macros {
-  read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty [view_file lib ${macro}_slow_1p08V_125C.lib]
 }
 
-read_lef $stdcell/lef/sg13g2_tech.lef
-read_lef $stdcell/lef/sg13g2_stdcell.lef
+read_lef [view_file lef sg13g2_tech.lef]
+read_lef [view_file lef sg13g2_stdcell.lef]
 foreach macro $macros {
-  read_lef $sram/lef/$macro.lef
+  read_lef [view_file lef $macro.lef]
 }
 
 # Scan flops are swapped in after the floorplan, and clock gates come only from
