@@ -34,6 +34,7 @@ SETUP_SCRIPTS     := flow/config.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl
+CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
 
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_SDC
@@ -41,11 +42,12 @@ export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-fault synth-lanes flow-clean FORCE
+.PHONY: synth floorplan place cts picture check-floorplan check-floorplan-fault synth-lanes flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
 floorplan:  $(FLOW_DIR)/2_floorplan.odb
 place:      $(FLOW_DIR)/3_place.odb $(FLOW_REPORTS)/3_place.png
+cts:        $(FLOW_DIR)/4_cts.odb
 
 # =============================================================================
 # Content stamps
@@ -71,6 +73,9 @@ $(FLOW_STAMPS)/floorplan.md5: $(FLOW_DIR)/1_synth.v FORCE
 
 $(FLOW_STAMPS)/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/1_synth.sync $(FLOW_SDC_ALL) $(PLACE_SCRIPTS),)
+
+$(FLOW_STAMPS)/cts.md5: $(FLOW_DIR)/3_place.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/3_place.odb $(FLOW_SDC_ALL) $(CTS_SCRIPTS),)
 
 # =============================================================================
 # Synthesis
@@ -119,6 +124,10 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_STAMPS)/place.md5
 	@head -3 $(FLOW_REPORTS)/3_place_timing.rpt
 
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call layout_command,flow/cts.tcl,$(FLOW_LOGS)/4_cts.log) || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
 
 $(FLOW_REPORTS)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ \

@@ -39,7 +39,7 @@ set revision_b_density  0.25
 set macro_halo          5.0
 set pin_channel         60.0
 set abut_gap            4.8
-set record_gap          60.0
+set band_gap            20.0
 set allowed_orients     {R0 MX}
 
 # =============================================================================

@@ -41,14 +41,13 @@ $strip setMaxDensity [expr {100.0 * $revision_b_density}]
 
 # Row 1 faces south and row 2 north across a shared channel; row 3 sits back to
 # back under row 2 and faces south into the accumulator. The record port's
-# wires run down the wider gap between the second and third columns.
-set band_width   [expr {4 * $tp_width + 2 * $abut_gap + $record_gap}]
+# wires run down the gap between the second and third columns.
+set band_width   [expr {4 * $tp_width + 3 * $band_gap}]
 set band_left    [expr {($core_left + $core_right - $band_width) / 2}]
-set column_x     [list \
-  $band_left \
-  [expr {$band_left + $tp_width + $abut_gap}] \
-  [expr {$band_left + 2 * $tp_width + $abut_gap + $record_gap}] \
-  [expr {$band_left + 3 * $tp_width + 2 * $abut_gap + $record_gap}]]
+set column_x     {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend column_x [expr {$band_left + $column * ($tp_width + $band_gap)}]
+}
 
 set row_1_y      [expr {$strip_bottom - $macro_halo - $tp_height}]
 set row_2_y      [expr {$row_1_y - $pin_channel - $tp_height}]
@@ -114,7 +113,9 @@ if {[llength $leftover]} {
 # Rows
 # =============================================================================
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Row pieces too short to meet a TopMetal1 strap, such as those in the gaps of
+# the north band, would get no supply via, so they are dropped.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {$top_pitch + $top_width}]
 
 foreach master [list $sp_master $tp_master] {
   foreach inst [macros_of $master] {

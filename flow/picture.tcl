@@ -2,14 +2,11 @@
 # picture.tcl : layout picture of a placed or routed DEF
 # -----------------------------------------------------------------------------
 
-set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] setup.tcl]
+
 set def      $::env(PICTURE_DEF)
 set image    [file normalize $::env(PICTURE_PNG)]
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_def $def
 
 # The grid would hide the cells, so its layers are left out of the picture.

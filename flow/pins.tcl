@@ -89,7 +89,7 @@ place_in_channels $mask_ports east $channels $side_pin_pitch $side_pin_layer
 
 # Centred over the gap between the second and third record columns.
 set record_ports  [port_list {rec_tvalid rec_tready rec_tlast rec_tdata}]
-set record_centre [expr {$band_left + 2 * $tp_width + $abut_gap + $record_gap / 2}]
+set record_centre [expr {$band_left + 2 * $tp_width + 1.5 * $band_gap}]
 set record_start  [expr {$record_centre - $end_pin_pitch * ([llength $record_ports] - 1) / 2}]
 place_run $record_ports north [snap $record_start $site_width] $end_pin_pitch $end_pin_layer
 

@@ -15,15 +15,30 @@ set_thread_count $threads
 # Libraries
 # =============================================================================
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master [list $sp_master $tp_master] {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+# Views come from the flow platform where it has them, as sign-off reads
+# them, and from the kit otherwise.
+proc view_file {kind name} {
+  global platform kit
+  if {[file exists $platform/$kind/$name]} {
+    return $platform/$kind/$name
+  }
+  foreach library {sg13g2_stdcell sg13g2_sram} {
+    if {[file exists $kit/$library/$kind/$name]} {
+      return $kit/$library/$kind/$name
+    }
+  }
+  error "setup: no view $kind/$name"
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_lef [view_file lef sg13g2_tech.lef]
+read_lef [view_file lef sg13g2_stdcell.lef]
 foreach master [list $sp_master $tp_master] {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+  read_lef [view_file lef $master.lef]
+}
+
+read_liberty [view_file lib sg13g2_stdcell_$corner.lib]
+foreach master [list $sp_master $tp_master] {
+  read_liberty [view_file lib ${master}_$corner.lib]
 }
 
 # =============================================================================
