@@ -1,0 +1,79 @@
+{
+  "top": "void_engine",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_sp_512x64.sv",
+    "rtl/sram_tp_256x32.sv",
+    "rtl/reg_file.sv",
+    "rtl/voxel_input.sv",
+    "rtl/morph_stage.sv",
+    "rtl/mask_output.sv",
+    "rtl/label_scan.sv",
+    "rtl/union_find.sv",
+    "rtl/accum_terms.sv",
+    "rtl/feature_accum.sv",
+    "rtl/record_output.sv",
+    "rtl/slice_resolver.sv",
+    "rtl/void_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "vclk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "vrst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "prst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "void_engine_tb",
+    "files": [
+      "tb/void_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": null,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/void_engine_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/void_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
