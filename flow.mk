@@ -42,7 +42,8 @@ export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 
-.PHONY: synth floorplan place cts picture check-floorplan check-floorplan-fault synth-lanes flow-clean FORCE
+.PHONY: synth floorplan place cts picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
+        synth-lanes flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
 floorplan:  $(FLOW_DIR)/2_floorplan.odb
@@ -156,6 +157,23 @@ check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	  grep -q "^FAIL $$item" $(FLOW_LOGS)/check_floorplan_fault.log || { echo "check-floorplan-fault: $$item passed"; exit 1; }; \
 	done; \
 	test $$status -ne 0 && echo "check-floorplan-fault: the check failed on the broken copy, as it must"
+
+check-clock-tree: $(FLOW_DIR)/4_cts.odb
+	CHECK_ODB=$(FLOW_DIR)/4_cts.odb \
+	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree.log); \
+	status=$$?; grep -E '^(PASS|FAIL|check_clock_tree|vclk|pclk|clock)' $(FLOW_LOGS)/check_clock_tree.log; exit $$status
+
+# The check must fail on a copy whose label bank is clocked 2 ns late.
+check-clock-tree-fault: $(FLOW_DIR)/4_cts.odb
+	CHECK_ODB=$(FLOW_DIR)/4_cts.odb BROKEN_ODB=$(FLOW_DIR)/broken/4_cts.odb \
+	$(call layout_command,tests/cases/broken_clock_tree.tcl,$(FLOW_LOGS)/broken_clock_tree.log)
+	CHECK_ODB=$(FLOW_DIR)/broken/4_cts.odb FLOW_BUILD=$(FLOW_DIR)/broken \
+	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree_fault.log); \
+	status=$$?; grep -E '^(PASS|FAIL|check_clock_tree)' $(FLOW_LOGS)/check_clock_tree_fault.log; \
+	for item in insertion_vclk skew_vclk; do \
+	  grep -q "^FAIL $$item" $(FLOW_LOGS)/check_clock_tree_fault.log || { echo "check-clock-tree-fault: $$item passed"; exit 1; }; \
+	done; \
+	test $$status -ne 0 && echo "check-clock-tree-fault: the check failed on the broken copy, as it must"
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
