@@ -103,10 +103,11 @@ module port_checker (
   // Registered outputs
   // ===========================================================================
 
-  // The source changes its outputs 1 ns after the edge, so a path from
-  // vin_valid to vin_ready would show as a change between edges.
+  // The source changes its outputs at the falling edge, so a path from
+  // vin_valid to vin_ready would show as a change between rising edges. Changes
+  // with vrst_n low come from its asynchronous assertion.
   always @(vin_ready or mask_valid or rec_tvalid) begin
-    if (powered && $realtime != last_vclk_edge && $realtime != last_reset_change) begin
+    if (powered && vrst_n && $realtime != last_vclk_edge && $realtime != last_reset_change) begin
       fail($sformatf("vin_ready %b, mask_valid %b or rec_tvalid %b changed between vclk edges",
                      vin_ready, mask_valid, rec_tvalid));
     end

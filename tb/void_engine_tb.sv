@@ -291,13 +291,23 @@ module void_engine_tb;
     return u_apb.first_error;
   endfunction
 
+  // The verdict stays on one line, so a reason is cut at its first line break.
   task automatic finish_run();
+    string reason;
+    string line;
     finishing = 1;
     $display("FIGURE cycles %0d", vcycle);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors, first: %s", total_errors(), first_reason());
+      reason = first_reason();
+      line   = reason;
+      for (int i = 0; i < reason.len(); i++) begin
+        if (reason.getc(i) == "\n" && line == reason) begin
+          line = reason.substr(0, i - 1);
+        end
+      end
+      $display("BENCH FAIL %0d errors, first: %s", total_errors(), line);
     end
     $finish;
   endtask
@@ -313,8 +323,19 @@ module void_engine_tb;
     finish_run();
   end
 
+  // A failing run ends soon after its first error, with time for a few more
+  // messages.
+  longint failing_since;
+
+  initial begin
+    failing_since = -1;
+  end
+
   always @(posedge vclk) begin
-    if (!finishing && total_errors() > 40) begin
+    if (!finishing && total_errors() > 0 && failing_since < 0) begin
+      failing_since = vcycle;
+    end
+    if (!finishing && failing_since >= 0 && (vcycle - failing_since > 3000 || total_errors() > 40)) begin
       finish_run();
     end
   end
@@ -429,8 +450,10 @@ module void_engine_tb;
     wait_config_idle("configure");
   endtask
 
+  // irq may follow EVENTS a cycle or two late.
   task automatic clear_events();
     reg_write(ADDR_EVENTS, 32'hF);
+    wait_pclk(3);
   endtask
 
   // ===========================================================================
@@ -639,21 +662,33 @@ module void_engine_tb;
     return case_records;
   endfunction
 
-  // NAME runs the whole case, NAME:V only its volume V (well-formed cases).
+  // NAME runs the whole case, NAME:V its volume V alone and NAME:V-U its
+  // volumes V to U back to back (well-formed cases only).
   task automatic load_case(input string text);
     logic [63:0] meta [0:7];
     string       base;
     string       notes;
     string       name;
+    string       range;
     int          volume;
+    int          last_volume;
     int          slices_before;
+    int          slices_within;
 
-    name   = text;
-    volume = -1;
+    name        = text;
+    volume      = -1;
+    last_volume = -1;
     for (int i = 0; i < text.len(); i++) begin
       if (text.getc(i) == ":") begin
-        name   = text.substr(0, i - 1);
-        volume = text.substr(i + 1, text.len() - 1).atoi();
+        name        = text.substr(0, i - 1);
+        range       = text.substr(i + 1, text.len() - 1);
+        volume      = range.atoi();
+        last_volume = volume;
+        for (int j = 0; j < range.len(); j++) begin
+          if (range.getc(j) == "-") begin
+            last_volume = range.substr(j + 1, range.len() - 1).atoi();
+          end
+        end
       end
     end
 
@@ -686,22 +721,26 @@ module void_engine_tb;
     record_last  = case_records;
 
     if (volume >= 0) begin
-      if (volume >= case_volumes || case_malformed || case_loose) begin
-        fail($sformatf("case %s: no well-formed volume %0d to run alone", name, volume));
+      if (last_volume >= case_volumes || last_volume < volume || case_malformed || case_loose) begin
+        fail($sformatf("case %s: no well-formed volumes %0d to %0d to run", name, volume, last_volume));
       end else begin
         slices_before = 0;
         for (int v = 0; v < volume; v++) begin
           slices_before = slices_before + volume_slices[v];
         end
+        slices_within = 0;
+        for (int v = volume; v <= last_volume; v++) begin
+          slices_within = slices_within + volume_slices[v];
+        end
         beat_first       = volume_first_beat[volume];
-        beat_last        = (volume + 1 < case_volumes) ? volume_first_beat[volume + 1] : case_beats;
+        beat_last        = (last_volume + 1 < case_volumes) ? volume_first_beat[last_volume + 1] : case_beats;
         mask_first       = mask_after_slices(slices_before);
-        mask_last        = mask_after_slices(slices_before + volume_slices[volume]);
+        mask_last        = mask_after_slices(slices_before + slices_within);
         record_first     = record_from_group(slices_before);
-        record_last      = record_from_group(slices_before + volume_slices[volume]);
-        case_volumes     = 1;
-        case_slices      = volume_slices[volume];
-        case_slice_beats = volume_slice_beats[volume];
+        record_last      = record_from_group(slices_before + slices_within);
+        case_volumes     = last_volume - volume + 1;
+        case_slices      = slices_within;
+        case_slice_beats = volume_slice_beats[last_volume];
       end
     end
     case_name = text;
@@ -1466,8 +1505,9 @@ module void_engine_tb;
       set_case_thresh();
       clear_events();
       expect_case(0);
+      // Record steps emit slowly, so that the volume ends well after the reset.
       u_source.set_gaps(random_below(20), 4);
-      u_records.set_ready(READY_RANDOM, 50 + random_below(40), 1);
+      u_records.set_ready(READY_RANDOM, (step % 2 == 0) ? 50 + random_below(40) : 15, 1);
       u_source.clear_statistics();
       u_source.start(beat_first, beat_last);
       irq_allowed = 0;
@@ -1498,7 +1538,7 @@ module void_engine_tb;
       end
       check_register_values(32'h0, THRESH_RESET, 32'h0, "after prst_n");
       reg_read(ADDR_EVENTS, events);
-      if (events != 0) begin
+      if (events[2:0] != 0 || events[31:4] != 0 || (events[EVENT_VOLUME_DONE] && !u_records.done())) begin
         fail($sformatf("preset: EVENTS reads %h after prst_n", events));
       end
       reg_write(ADDR_IRQ_ENABLE, 32'h7);
@@ -1591,6 +1631,8 @@ module void_engine_tb;
   task automatic reset_during_event(input int kind, input real delay);
     logic [31:0] events;
 
+    // FRAME_ERROR of the stray beat may or may not survive the reset.
+    reg_write(ADDR_IRQ_ENABLE, 32'hB);
     irq_allowed = 0;
     send_stray();
     wait_stray_taken();
@@ -1611,10 +1653,12 @@ module void_engine_tb;
     if ((events & ~32'h4) != 0) begin
       fail($sformatf("event sweep kind %0d delay %0.1f: EVENTS reads %h", kind, delay, events));
     end
+    clear_events();
     if (kind == 1) begin
       configure(case_thresh, 4'hF);
+    end else begin
+      reg_write(ADDR_IRQ_ENABLE, 32'hF);
     end
-    clear_events();
     irq_allowed = 1;
     run_case(check_case, 0);
     send_stray();

@@ -149,7 +149,7 @@ module voxel_source (
   // Link
   // ===========================================================================
 
-  // Outputs change 1 ns after the edge, as from the upstream block's flops.
+  // Outputs change at the falling edge, half a cycle before they are taken.
   always @(posedge clk) begin
     bit           drive;
     bit           next_valid;
@@ -209,7 +209,7 @@ module voxel_source (
     end
 
     if (drive) begin
-      #1.0;
+      @(negedge clk);
       vin_valid = next_valid;
       if (next_valid) begin
         {vin_sov, vin_eol, vin_eos, vin_eov, vin_data} = next_beat;
