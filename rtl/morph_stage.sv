@@ -31,7 +31,7 @@ module morph_stage #(
   localparam int XW         = $clog2(STEPS);
   localparam int WORD_LANES = 64 / LANES;
   localparam int LW         = $clog2(WORD_LANES);
-  localparam int OUT_DEPTH  = 4;
+  localparam int OUT_DEPTH  = 5;
 
   typedef struct packed {
     logic [LANES-1:0] bits;
@@ -323,7 +323,8 @@ module morph_stage #(
   logic             flush_z_end;
 
   logic [2:0]       out_count;
-  logic [1:0]       z_inflight;
+  logic [2:0]       occupancy;
+  logic [2:0]       occupancy_next;
   logic             out_pop;
   logic             credit;
   logic             flush_z_step;
@@ -359,9 +360,20 @@ module morph_stage #(
   assign flush_z_end        = flush_z_pos == flush_z_last_pos & flush_z_line == flush_z_last_line;
 
   // Output space is reserved for every step in flight, so the read
-  // pipeline below never stalls and read data is used as it arrives.
-  assign out_pop  = out_valid & out_ready;
-  assign credit   = 3'(out_count) + 3'(z_inflight) < 3'(OUT_DEPTH) + 3'(out_pop);
+  // pipeline below never stalls and read data is used as it arrives. The
+  // space is judged from registers alone, which keeps the downstream ready
+  // out of the step decision and costs one more output entry.
+  assign out_pop        = out_valid & out_ready;
+  assign occupancy_next = occupancy + 3'(z_step_valid) - 3'(out_pop);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      occupancy <= '0;
+      credit    <= 1'b1;
+    end else begin
+      occupancy <= occupancy_next;
+      credit    <= occupancy_next < 3'(OUT_DEPTH);
+    end
 
   assign write_room   = write_count != 2'd2;
   assign flush_z_step = flush_z_active & credit;
@@ -478,30 +490,34 @@ module morph_stage #(
     assign word_bits[g*LANES +: LANES] = (z_head_lane == LW'(g)) ? z_head.bits : group_bits;
   end
 
-  assign write_push = z_take & z_head_word_end;
-  assign write_pop  = !z_read & write_count != 2'd0;
-  assign write_new  = '{bank: z_bank, address: z_head_word, data: word_bits};
+  // Two entries addressed by pointers, so the late step decision only
+  // reaches the entry clock gates and not a shift across the entries.
+  logic   write_head;
+  logic   write_tail;
+  write_t write_first;
+
+  assign write_push  = z_take & z_head_word_end;
+  assign write_pop   = !z_read & write_count != 2'd0;
+  assign write_new   = '{bank: z_bank, address: z_head_word, data: word_bits};
+  assign write_tail  = write_head ^ (write_count == 2'd1);
+  assign write_first = write_entry[write_head];
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       write_count <= '0;
-    else
+      write_head  <= 1'b0;
+    end else begin
       write_count <= write_count + 2'(write_push) - 2'(write_pop);
+      if (write_pop)
+        write_head <= !write_head;
+    end
 
   for (genvar e = 0; e < 2; e++) begin : g_write_entry
     logic   entry_enable;
     logic   entry_clk;
-    write_t entry_next;
     write_t entry_bits;
 
-    if (e == 0) begin : g_head
-      assign entry_enable = (write_push & ((write_count == 2'd0) | (write_count == 2'd1 & write_pop)))
-                          | (write_pop & write_count == 2'd2);
-      assign entry_next   = (write_pop & write_count == 2'd2) ? write_entry[1] : write_new;
-    end else begin : g_tail
-      assign entry_enable = write_push & write_count == 2'd1 & !write_pop;
-      assign entry_next   = write_new;
-    end
+    assign entry_enable = write_push & write_tail == 1'(e);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -511,7 +527,7 @@ module morph_stage #(
     );
 
     always_ff @(posedge entry_clk)
-      entry_bits <= entry_next;
+      entry_bits <= write_new;
 
     assign write_entry[e] = entry_bits;
   end
@@ -534,15 +550,15 @@ module morph_stage #(
       memory_write  <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        memory_enable[m] <= z_read | (write_pop & write_entry[0].bank == 1'(m));
+        memory_enable[m] <= z_read | (write_pop & write_first.bank == 1'(m));
         memory_write[m]  <= !z_read;
       end
     end
 
   always_ff @(posedge clk)
     for (int m = 0; m < 2; m++)
-      if (z_read | (write_pop & write_entry[0].bank == 1'(m)))
-        memory_address[m] <= z_read ? z_read_word : write_entry[0].address;
+      if (z_read | (write_pop & write_first.bank == 1'(m)))
+        memory_address[m] <= z_read ? z_read_word : write_first.address;
 
   clock_gate u_data_gate (
     .clk         (clk),
@@ -552,7 +568,7 @@ module morph_stage #(
   );
 
   always_ff @(posedge data_clk)
-    memory_data <= write_entry[0].data;
+    memory_data <= write_first.data;
 
   sram_sp_512x64 u_slice_ram_0 (
     .clk        (clk),
@@ -599,7 +615,6 @@ module morph_stage #(
     pipe_step[2] <= pipe_step[1];
   end
 
-  assign z_inflight  = 2'(pipe_valid[0]) + 2'(pipe_valid[1]) + 2'(pipe_valid[2]);
   assign last_step   = pipe_step[2];
   assign older_word  = last_step.older_bank ? memory_read[1] : memory_read[0];
   assign newer_word  = last_step.older_bank ? memory_read[0] : memory_read[1];

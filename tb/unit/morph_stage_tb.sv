@@ -191,6 +191,7 @@ module morph_stage_tb #(
   int source_gap = 0;
   int sink_stall = 0;
   int input_stalls = 0;
+  int dilate_stalls = 0;
   int first_accept = -1;
   int last_accept = -1;
   int last_input_eov = -1;
@@ -232,6 +233,8 @@ module morph_stage_tb #(
 
       if (erode_valid && !erode_ready)
         erode_blocked++;
+      if (erode_valid && !erode_ready && first_accept >= 0)
+        dilate_stalls++;
       if (erode_valid && erode_ready) begin
         erode_transfers++;
         if (erode_queue.size() == 0) begin
@@ -322,13 +325,15 @@ module morph_stage_tb #(
 
   task automatic reset_counters();
     input_stalls = 0;
+    dilate_stalls = 0;
     first_accept = -1;
     last_accept = -1;
   endtask
 
   task automatic check_full_rate(input string name);
-    $display("%s: %0d transfers in, %0d input stalls", name, last_accept - first_accept + 1, input_stalls);
-    if (input_stalls != 0) begin
+    $display("%s: %0d transfers in, %0d input stalls, %0d dilation input stalls", name,
+             last_accept - first_accept + 1, input_stalls, dilate_stalls);
+    if (input_stalls != 0 || dilate_stalls != 0) begin
       errors++;
       $display("%s: input stalled at full rate", name);
     end
