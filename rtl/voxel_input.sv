@@ -43,7 +43,8 @@ module voxel_input #(
   } state_t;
 
   typedef struct packed {
-    logic [7:0] mask;
+    logic [7:0] start_mask;
+    logic [7:0] volume_mask;
     logic       sov;
     logic       refused;
     logic       eol;
@@ -62,8 +63,6 @@ module voxel_input #(
   logic [15:0] snapshot_high;
   logic [15:0] volume_low;
   logic [15:0] volume_high;
-  logic [15:0] threshold_low;
-  logic [15:0] threshold_high;
   logic        accept;
   logic        start_taken;
 
@@ -89,14 +88,15 @@ module voxel_input #(
   // Threshold compare
   // ---------------------------------------------------------------------------
 
+  // Each beat is compared against both sets, and the head takes the start
+  // mask for a volume's first beat, so vin_sov stays off the compare path.
   beat_t beat_new;
 
-  assign threshold_low  = vin_sov ? snapshot_low : volume_low;
-  assign threshold_high = vin_sov ? snapshot_high : volume_high;
-
   always_comb begin
-    for (int i = 0; i < 8; i++)
-      beat_new.mask[i] = vin_data[16*i +: 16] >= threshold_low & vin_data[16*i +: 16] <= threshold_high;
+    for (int i = 0; i < 8; i++) begin
+      beat_new.start_mask[i]  = vin_data[16*i +: 16] >= snapshot_low & vin_data[16*i +: 16] <= snapshot_high;
+      beat_new.volume_mask[i] = vin_data[16*i +: 16] >= volume_low & vin_data[16*i +: 16] <= volume_high;
+    end
     beat_new.sov     = vin_sov & cfg_open;
     beat_new.refused = vin_sov & !cfg_open;
     beat_new.eol     = vin_eol;
@@ -341,12 +341,16 @@ module voxel_input #(
   // Output register
   // ---------------------------------------------------------------------------
 
+  logic [7:0]       head_mask;
   logic [LANES-1:0] data_bits;
 
+  // only the first beat of a volume is emitted with sov set
+  assign head_mask = head.sov ? head.start_mask : head.volume_mask;
+
   if (LANES == 8) begin : g_full
-    assign data_bits = head.mask;
+    assign data_bits = head_mask;
   end else begin : g_half
-    assign data_bits = half ? head.mask[7:4] : head.mask[3:0];
+    assign data_bits = half ? head_mask[7:4] : head_mask[3:0];
   end
 
   always_ff @(posedge clk or negedge rst_n)
