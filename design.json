@@ -46,14 +46,35 @@
   "bench": {
     "top": "void_engine_tb",
     "files": [
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+      "tb/models/sg13g2_slgcp_1.v",
+      "tb/apb_master.sv",
+      "tb/mask_checker.sv",
+      "tb/port_checker.sv",
+      "tb/record_checker.sv",
+      "tb/voxel_source.sv",
       "tb/void_engine_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 120,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=stream +case=directed,random +seed=1",
+      "+test=stream +case=review,stress +seed=2",
+      "+test=stream +case=malformed,labels +seed=3",
+      "+test=backpressure +case=stress,records +seed=4",
+      "+test=registers +case=random:5 +check_case=directed:0 +seed=5",
+      "+test=vreset +case=random:5 +check_case=directed:0 +seed=6",
+      "+test=preset +case=random:5 +check_case=directed:0 +seed=7",
+      "+test=cfgsweep +case=directed:0 +seed=8"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/void_engine_model.py",

@@ -30,6 +30,7 @@ module apb_master (
 
   int     errors;
   string  first_error;
+  realtime first_error_time;
 
   initial begin
     edge_count      = 0;
@@ -55,7 +56,8 @@ module apb_master (
   function automatic void fail(string message);
     errors = errors + 1;
     if (errors == 1) begin
-      first_error = message;
+      first_error      = message;
+      first_error_time = $realtime;
     end
     if (errors <= 10) begin
       $display("ERROR %0t apb: %s", $realtime, message);

@@ -39,6 +39,7 @@ module mask_checker (
 
   int         errors;
   string      first_error;
+  realtime    first_error_time;
 
   initial begin
     count               = 0;
@@ -61,7 +62,8 @@ module mask_checker (
   function automatic void fail(string message);
     errors = errors + 1;
     if (errors == 1) begin
-      first_error = message;
+      first_error      = message;
+      first_error_time = $realtime;
     end
     if (errors <= 10) begin
       $display("ERROR %0t mask: %s", $realtime, message);

@@ -27,6 +27,7 @@ module port_checker (
 
   int    errors;
   string first_error;
+  realtime first_error_time;
   bit    powered;
   real   last_vclk_edge;
   real   last_reset_change;
@@ -42,7 +43,8 @@ module port_checker (
   function automatic void fail(string message);
     errors = errors + 1;
     if (errors == 1) begin
-      first_error = message;
+      first_error      = message;
+      first_error_time = $realtime;
     end
     if (errors <= 10) begin
       $display("ERROR %0t ports: %s", $realtime, message);

@@ -47,6 +47,7 @@ module record_checker (
   int           beat_index;
   longint       cycle;
   longint       last_record_cycle;
+  longint       last_beat_cycle;
   int           records_seen;
   int           beats_seen;
 
@@ -63,6 +64,7 @@ module record_checker (
 
   int           errors;
   string        first_error;
+  realtime      first_error_time;
 
   initial begin
     count                   = 0;
@@ -80,6 +82,7 @@ module record_checker (
     beat_index              = 0;
     cycle                   = 0;
     last_record_cycle       = 0;
+    last_beat_cycle         = 0;
     records_seen            = 0;
     beats_seen              = 0;
     voxel_sum               = 0;
@@ -99,7 +102,8 @@ module record_checker (
   function automatic void fail(string message);
     errors = errors + 1;
     if (errors == 1) begin
-      first_error = message;
+      first_error      = message;
+      first_error_time = $realtime;
     end
     if (errors <= 10) begin
       $display("ERROR %0t records: %s", $realtime, message);
@@ -170,6 +174,11 @@ module record_checker (
 
   function automatic bit done();
     return (mode == MODE_CHECK) && !loose && (matched_count >= range_last - range_first) && (beat_index == 0);
+  endfunction
+
+  // The port is held not ready on purpose, so a stall is no hang.
+  function automatic bit holding();
+    return ready_mode == READY_HOLD || burst_left > 0;
   endfunction
 
   function automatic bit in_packet();
@@ -298,7 +307,8 @@ module record_checker (
       beat_index       = 0;
       leftover_allowed = 0;
     end else if (rec_tvalid && rec_tready) begin
-      beats_seen = beats_seen + 1;
+      beats_seen      = beats_seen + 1;
+      last_beat_cycle = cycle;
       assembling[64 * beat_index +: 64] = rec_tdata;
       if (rec_tlast && beat_index != 5) begin
         fail($sformatf("rec_tlast on beat %0d of a record", beat_index + 1));

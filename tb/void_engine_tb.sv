@@ -253,6 +253,7 @@ module void_engine_tb;
 
   int    errors;
   string first_error;
+  realtime first_error_time;
   bit    finishing;
 
   initial begin
@@ -264,7 +265,8 @@ module void_engine_tb;
   function automatic void fail(string message);
     errors = errors + 1;
     if (errors == 1) begin
-      first_error = message;
+      first_error      = message;
+      first_error_time = $realtime;
     end
     if (errors <= 20) begin
       $display("ERROR %0t: %s", $realtime, message);
@@ -275,20 +277,33 @@ module void_engine_tb;
     return errors + u_mask.errors + u_records.errors + u_apb.errors + u_ports.errors;
   endfunction
 
+  // The earliest error of the bench and its components.
   function automatic string first_reason();
+    string   reason;
+    realtime earliest;
+    reason   = "";
+    earliest = 0.0;
     if (errors > 0) begin
-      return first_error;
+      reason   = first_error;
+      earliest = first_error_time;
     end
-    if (u_ports.errors > 0) begin
-      return u_ports.first_error;
+    if (u_ports.errors > 0 && (reason == "" || u_ports.first_error_time < earliest)) begin
+      reason   = u_ports.first_error;
+      earliest = u_ports.first_error_time;
     end
-    if (u_mask.errors > 0) begin
-      return u_mask.first_error;
+    if (u_mask.errors > 0 && (reason == "" || u_mask.first_error_time < earliest)) begin
+      reason   = u_mask.first_error;
+      earliest = u_mask.first_error_time;
     end
-    if (u_records.errors > 0) begin
-      return u_records.first_error;
+    if (u_records.errors > 0 && (reason == "" || u_records.first_error_time < earliest)) begin
+      reason   = u_records.first_error;
+      earliest = u_records.first_error_time;
     end
-    return u_apb.first_error;
+    if (u_apb.errors > 0 && (reason == "" || u_apb.first_error_time < earliest)) begin
+      reason   = u_apb.first_error;
+      earliest = u_apb.first_error_time;
+    end
+    return reason;
   endfunction
 
   // The verdict stays on one line, so a reason is cut at its first line break.
@@ -478,31 +493,12 @@ module void_engine_tb;
     wait_pclk(4);
   endtask
 
-  // The reset starts offset ns after a vclk edge (offsets are chosen off the
-  // pclk grid) and lasts length ns.
-  task automatic pulse_vrst(input real offset, input real length);
-    @(posedge vclk);
-    #(offset);
-    vrst_n = 0;
-    #(length);
-    vrst_n = 1;
-  endtask
-
+  // The reset starts offset ns after a pclk edge and lasts length ns.
   task automatic pulse_prst(input real offset, input real length);
     @(posedge pclk);
     #(offset);
     prst_n = 0;
     #(length);
-    prst_n = 1;
-  endtask
-
-  task automatic pulse_both(input real offset, input real length);
-    @(posedge vclk);
-    #(offset);
-    vrst_n = 0;
-    prst_n = 0;
-    #(length);
-    vrst_n = 1;
     prst_n = 1;
   endtask
 
@@ -795,6 +791,21 @@ module void_engine_tb;
     end
   endtask
 
+  // The last cycle in which a beat passed any of the three streams.
+  longint progress_limit;
+
+  function automatic longint progress_cycle();
+    longint latest;
+    latest = u_source.last_accept_cycle;
+    if (u_mask.last_beat_cycle > latest) begin
+      latest = u_mask.last_beat_cycle;
+    end
+    if (u_records.last_beat_cycle > latest) begin
+      latest = u_records.last_beat_cycle;
+    end
+    return latest;
+  endfunction
+
   task automatic wait_case_done(input string what, input bit blank);
     longint limit;
     longint start;
@@ -807,6 +818,12 @@ module void_engine_tb;
       if (u_source.idle() && u_mask.done() && (u_records.done() || case_loose)) begin
         irq_allowed = 1;
         break;
+      end
+      if (vcycle - progress_cycle() > progress_limit && !u_records.holding()) begin
+        fail($sformatf("%s: case %s stuck for %0d cycles: %0d of %0d beats taken, mask beat %0d of %0d to %0d, %0d of %0d records",
+                       what, case_name, progress_limit, u_source.accepted, beat_last - beat_first, u_mask.index, mask_first,
+                       mask_last, u_records.matched_count, record_last - record_first));
+        return;
       end
       if (vcycle - start > limit) begin
         fail($sformatf("%s: case %s not done after %0d cycles: %0d of %0d beats taken, mask beat %0d of %0d to %0d, %0d of %0d records",
@@ -1564,6 +1581,42 @@ module void_engine_tb;
       check_case_events("preset enable", 0);
       clear_events();
     end
+    both_in_traffic();
+  endtask
+
+  // Both resets at their minimum length together in mid-traffic: the volume
+  // and any record on the port are lost, and every register starts again.
+  task automatic both_in_traffic();
+    load_case(cases[0]);
+    set_case_thresh();
+    clear_events();
+    expect_case(0);
+    u_source.set_gaps(10, 4);
+    u_records.set_ready(READY_RANDOM, 30, 1);
+    u_source.start(beat_first, beat_last);
+    while (u_source.accepted < (beat_last - beat_first) / 2) begin
+      @(posedge vclk);
+    end
+    irq_allowed = 0;
+    @(posedge vclk);
+    #(vclk_period - 0.5);
+    vrst_n = 0;
+    prst_n = 0;
+    u_source.abort();
+    u_records.expect_none();
+    #(BOTH_MINIMUM);
+    vrst_n = 1;
+    prst_n = 1;
+    volumes_expected = 0;
+    thresh_written   = THRESH_RESET;
+    check_register_values(32'h0, THRESH_RESET, 32'h0, "after both resets");
+    wait_vclk(300);
+    expect_register(ADDR_EVENTS, 32'h0, "after both resets");
+    expect_register(ADDR_VOLUMES, 32'h0, "after both resets");
+    irq_allowed = 1;
+    load_case(check_case);
+    configure(case_thresh, 4'hF);
+    run_case(check_case, 0);
   endtask
 
   // ===========================================================================
@@ -1682,7 +1735,8 @@ module void_engine_tb;
     for (real delay = 0.5; delay < span; delay = delay + vclk_period) begin
       reset_during_transfer(0, delay);
     end
-    for (real delay = 0.7; delay < span; delay = delay + PCLK_PERIOD + 0.4) begin
+    // Steps of a pclk period and a quarter ns meet no vclk edge.
+    for (real delay = 0.9; delay < span; delay = delay + PCLK_PERIOD + 0.25) begin
       reset_during_transfer(1, delay);
     end
     for (real delay = 0.5; delay < span; delay = delay + vclk_period) begin
@@ -1704,6 +1758,7 @@ module void_engine_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
+    progress_limit = 8000;
     test_name  = "stream";
     case_list  = "";
     check_case = "";
