@@ -23,7 +23,10 @@ module morph_stage_tb #(
   } beat_t;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+
+  initial
+    #1 rst_n = 1'b0;
 
   always #4 clk = ~clk;
 
@@ -430,6 +433,33 @@ module morph_stage_tb #(
     for (int v = 0; v < 4; v++)
       add_volume(16 * (1 + $urandom % 4), 3 + ($urandom % 4), 1 + ($urandom % 3), 90);
     drain(800000);
+
+    // reset in mid-traffic, then a fresh volume over stale slice memories
+    source_gap = 0;
+    sink_stall = 20;
+    add_volume(128, 12, 3, 90);
+    repeat (300) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #1;
+    if (source_ready || erode_valid || dilate_valid || erode_ready) begin
+      errors++;
+      $display("%0d ready or valid high just after reset asserted", cycle);
+    end
+    source_queue.delete();
+    erode_queue.delete();
+    dilate_queue.delete();
+    mask_queue.delete();
+    source_valid = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    sink_stall = 0;
+    reset_counters();
+    for (int v = 0; v < 3; v++)
+      add_volume(128, 12, 2, (v == 0) ? 0 : 90);
+    drain(100000);
+    check_full_rate("after reset");
 
     $display("morph_stage_tb LANES=%0d: %0d erosion and %0d dilation transfers checked, %0d errors",
              LANES, erode_transfers, dilate_transfers, errors);
