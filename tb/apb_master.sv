@@ -20,33 +20,34 @@ module apb_master (
 
   // Edges are numbered on the falling edge, so the number is stable at the
   // rising edge that every process of the bench samples.
-  longint edge_count;
-  longint setup_edge;
-  longint completion_edge;
-  int     wait_states;
-  int     timeout_cycles;
-  int     transfers;
-  bit     busy;
+  longint  edge_count;
+  longint  setup_edge;
+  longint  completion_edge;
+  int      wait_states;
+  int      timeout_cycles;
+  int      transfers;
+  bit      busy;
 
-  int     errors;
-  string  first_error;
+  int      errors;
+  string   first_error;
   realtime first_error_time;
 
   initial begin
-    edge_count      = 0;
-    setup_edge      = 0;
-    completion_edge = 0;
-    wait_states     = 0;
-    timeout_cycles  = 64;
-    transfers       = 0;
-    busy            = 0;
-    errors          = 0;
-    first_error     = "";
-    apb_psel        = 0;
-    apb_penable     = 0;
-    apb_pwrite      = 0;
-    apb_paddr       = '0;
-    apb_pwdata      = '0;
+    edge_count       = 0;
+    setup_edge       = 0;
+    completion_edge  = 0;
+    wait_states      = 0;
+    timeout_cycles   = 64;
+    transfers        = 0;
+    busy             = 0;
+    errors           = 0;
+    first_error      = "";
+    first_error_time = 0.0;
+    apb_psel         = 0;
+    apb_penable      = 0;
+    apb_pwrite       = 0;
+    apb_paddr        = '0;
+    apb_pwdata       = '0;
   end
 
   always @(negedge pclk) begin

@@ -2,6 +2,7 @@
 // bench.f : file list of the top-level testbench
 // ---------------------------------------------------------------------------
 --timescale 1ns/1ps
+-nospecify
 -y rtl
 +libext+.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v

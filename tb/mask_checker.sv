@@ -57,6 +57,7 @@ module mask_checker (
     column              = 0;
     errors              = 0;
     first_error         = "";
+    first_error_time    = 0.0;
   end
 
   function automatic void fail(string message);

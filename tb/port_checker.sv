@@ -25,16 +25,17 @@ module port_checker (
   input  logic        irq
 );
 
-  int    errors;
-  string first_error;
+  int      errors;
+  string   first_error;
   realtime first_error_time;
-  bit    powered;
-  real   last_vclk_edge;
-  real   last_reset_change;
+  bit      powered;
+  realtime last_vclk_edge;
+  realtime last_reset_change;
 
   initial begin
     errors            = 0;
     first_error       = "";
+    first_error_time  = 0.0;
     powered           = 0;
     last_vclk_edge    = -1.0;
     last_reset_change = -1.0;

@@ -96,6 +96,7 @@ module record_checker (
     random_state            = 32'h8765_4321;
     errors                  = 0;
     first_error             = "";
+    first_error_time        = 0.0;
     rec_tready              = 1;
   end
 

@@ -1,35 +1,6 @@
 // ---------------------------------------------------------------------------
 // void_engine_tb.sv : self-checking top-level testbench
 // ---------------------------------------------------------------------------
-//
-// Runs and what they cover (design review findings by number):
-//
-//   test=workload    full-rate 256 x 128 slices over two volumes, record port
-//                    always ready; slice interval against 32768/L + 256,
-//                    volume boundary included (1 throughput, 5, 6)
-//   test=stream      case lists with random valid gaps and record backpressure:
-//                    back-to-back volumes, smallest and largest slices,
-//                    directed union cases (1 three lost identifiers, 2, 3, 4,
-//                    5 staircase), two run ends in one cycle, the 65th merge,
-//                    malformed frames, label and record exhaustion (9, 13)
-//   test=backpressure
-//                    record port held not ready for many slices, then random
-//                    and long holds (9, 13 with queued emission)
-//   test=registers   access rules, reset values, RW1C, interrupt, coinciding
-//                    requests of the register map, configuration hand-over
-//   test=vreset      vrst_n alone in mid-traffic at every beat of a record and
-//                    in each phase of an input transfer, volume start in the
-//                    first cycle after it, discarded beats, no false event,
-//                    configuration resent (7, 8)
-//   test=preset      prst_n alone in mid-traffic, access in the first cycle
-//                    after it, lost and false events, configuration resent
-//                    with ENABLE cleared (7)
-//   test=cfgsweep    vrst_n, prst_n and both at their minimum lengths, started
-//                    in each cycle of a configuration transfer and of an event
-//                    transfer (7)
-//
-// Findings 10 to 12 concern the floorplan and the clock tree and have no
-// effect at the ports.
 
 module void_engine_tb;
 
@@ -251,15 +222,16 @@ module void_engine_tb;
   // Verdict
   // ===========================================================================
 
-  int    errors;
-  string first_error;
+  int      errors;
+  string   first_error;
   realtime first_error_time;
-  bit    finishing;
+  bit      finishing;
 
   initial begin
-    errors      = 0;
-    first_error = "";
-    finishing   = 0;
+    errors           = 0;
+    first_error      = "";
+    first_error_time = 0.0;
+    finishing        = 0;
   end
 
   function automatic void fail(string message);
@@ -327,7 +299,7 @@ module void_engine_tb;
     $finish;
   endtask
 
-  // A run that stops making progress ends here rather than at the time-out.
+  // Watchdog for a hung run
   longint watchdog_us;
 
   initial begin
@@ -884,6 +856,7 @@ module void_engine_tb;
   task automatic run_case(input string name, input bit blank);
     longint last_beat;
     longint period;
+    longint slices;
 
     load_case(name);
     if (!blank) begin
@@ -904,6 +877,14 @@ module void_engine_tb;
         fail($sformatf("%s: last mask beat %0d cycles after the last input beat, limit 3 x %0d",
                        name, u_mask.last_beat_cycle - last_beat, period));
       end
+    end
+
+    // Slice interval and input stalls of the case, as measured at the input.
+    slices = longint'(u_source.slice_starts.size());
+    if (slices >= 2) begin
+      $display("case %s: mean slice interval %0d cycles over %0d slices, %0d cycles of input stall",
+               name, (u_source.slice_starts[slices - 1] - u_source.slice_starts[0]) / (slices - 1),
+               slices, u_source.stall_cycles);
     end
 
     check_case_events(name, blank);
@@ -1755,6 +1736,33 @@ module void_engine_tb;
   // ===========================================================================
   // Main
   // ===========================================================================
+
+  // Runs of the design description and the design review findings that they
+  // show at the ports:
+  //
+  //   workload      workload: full-rate 256 x 128 slices over two volumes with
+  //                 the record port ready; slice interval against
+  //                 32768/L + 256, the volume boundary included (5, 6)
+  //   stream 1      directed, random: back-to-back volumes, 16 x 3 and
+  //                 256 x 128 slices, voids on the border, volumes of one and
+  //                 two slices, a saturated sum
+  //   stream 2      review, stress: five voids joined by one run (1), runs of
+  //                 one group sharing a void (2), a void lost before its first
+  //                 write (3), unions across the read-modify-write window (4),
+  //                 the staircase and comb windows (5); above the sustained
+  //                 rate with two run ends in a group and more than 64 merges
+  //                 in a slice, the slice interval measured (9)
+  //   stream 3      malformed, labels: every frame error, label exhaustion
+  //   backpressure  stress, records: record port held for many slices (9),
+  //                 record exhaustion with and without queued emission (13)
+  //   registers     access rules, reset values, coinciding requests
+  //   vreset        vrst_n alone at each record beat and input phase (7, 8)
+  //   preset        prst_n alone, then both resets together, in mid-traffic (7)
+  //   cfgsweep      minimum-length resets in each cycle of a configuration and
+  //                 of an event transfer (7)
+  //
+  // Findings 10 to 12 concern the floorplan and the clock tree, which the
+  // ports do not show.
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
