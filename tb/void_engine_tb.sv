@@ -881,7 +881,7 @@ module void_engine_tb;
 
     // Slice interval and input stalls of the case, as measured at the input.
     slices = longint'(u_source.slice_starts.size());
-    if (slices >= 2) begin
+    if (slices >= 2 && beat_last - beat_first >= 1000) begin
       $display("case %s: mean slice interval %0d cycles over %0d slices, %0d cycles of input stall",
                name, (u_source.slice_starts[slices - 1] - u_source.slice_starts[0]) / (slices - 1),
                slices, u_source.stall_cycles);
@@ -1694,7 +1694,11 @@ module void_engine_tb;
       reg_write(ADDR_IRQ_ENABLE, 32'hF);
     end
     irq_allowed = 1;
-    run_case(check_case, 0);
+
+    // After vrst_n only a volume end makes the next stray beat an error.
+    if (kind == 0) begin
+      run_case(check_case, 0);
+    end
     send_stray();
     wait_stray_taken();
     wait_pclk(8);
@@ -1716,11 +1720,12 @@ module void_engine_tb;
     for (real delay = 0.5; delay < span; delay = delay + vclk_period) begin
       reset_during_transfer(0, delay);
     end
-    // Steps of a pclk period and a quarter ns meet no vclk edge.
+    // Steps of a pclk period and a quarter ns meet no vclk edge, and
+    // both resets clear the whole link, so pclk steps cover them too.
     for (real delay = 0.9; delay < span; delay = delay + PCLK_PERIOD + 0.25) begin
       reset_during_transfer(1, delay);
     end
-    for (real delay = 0.5; delay < span; delay = delay + vclk_period) begin
+    for (real delay = 0.9; delay < span; delay = delay + PCLK_PERIOD + 0.25) begin
       reset_during_transfer(2, delay);
     end
 
