@@ -27,6 +27,9 @@ module mask_checker (
   int         index;
   int         limit;
   bit         zero_data;
+  bit         either;
+  bit         seen_set_bits;
+  bit         seen_blank_only;
 
   int         lanes;
   longint     cycle;
@@ -47,6 +50,9 @@ module mask_checker (
     index               = 0;
     limit               = 0;
     zero_data           = 0;
+    either              = 0;
+    seen_set_bits       = 0;
+    seen_blank_only     = 0;
     lanes               = 8;
     cycle               = 0;
     previous_beat_cycle = -10;
@@ -87,9 +93,19 @@ module mask_checker (
     index     = first;
     limit     = last;
     zero_data = blank;
+    either    = 0;
     line      = 0;
     slice     = 0;
     column    = 0;
+  endfunction
+
+  // Each beat may match the file or the blank volume; which one the volume
+  // followed is judged afterwards from the two flags.
+  function automatic void expect_either(int first, int last);
+    expect_beats(first, last, 0);
+    either          = 1;
+    seen_set_bits   = 0;
+    seen_blank_only = 0;
   endfunction
 
   function automatic void expect_none();
@@ -137,7 +153,11 @@ module mask_checker (
             if (zero_data) begin
               due[7:0] = 8'h00;
             end
-            if (beat !== due) begin
+            if (either && beat !== due && beat === {due[9:8], 8'h00}) begin
+              seen_blank_only = 1;
+            end else if (either && beat === due && due[7:0] != 8'h00) begin
+              seen_set_bits = 1;
+            end else if (beat !== due) begin
               fail($sformatf("mask beat %0d (slice %0d line %0d x %0d): got eol %b eos %b data %h, expected eol %b eos %b data %h",
                              index, slice, line, column * 8, beat[9], beat[8], beat[7:0], due[9], due[8], due[7:0]));
             end

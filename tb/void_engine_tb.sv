@@ -1173,6 +1173,7 @@ module void_engine_tb;
   endtask
 
   task automatic test_registers();
+    longint      start;
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] volumes;
@@ -1327,8 +1328,33 @@ module void_engine_tb;
     check_case_events("write during a volume", 0);
     clear_events();
     run_case(case_name, 1);
+
+    // A volume offered as a THRESH write completes runs wholly with the old
+    // or wholly with the new thresholds.
+    clear_events();
+    load_case(case_name);
     reg_write(ADDR_THRESH, case_thresh);
-    wait_config_idle("threshold restored");
+    u_mask.expect_either(mask_first, mask_last);
+    u_records.ignore();
+    u_records.records_seen = 0;
+    u_source.start(beat_first, beat_last);
+    start = vcycle;
+    while (!(u_source.idle() && u_mask.done()) && vcycle - start < 100000) begin
+      @(posedge vclk);
+    end
+    volumes_expected = volumes_expected + 1;
+    wait_vclk(2000);
+    expect_register(ADDR_VOLUMES, volumes_expected, "volume offered with a THRESH write");
+    $display("volume offered with a THRESH write ran with the %s thresholds",
+             u_mask.seen_set_bits ? "new" : "old");
+    if (!u_mask.done() || (u_mask.seen_set_bits && u_mask.seen_blank_only)) begin
+      fail("a volume offered with a THRESH write mixed the old and the new thresholds");
+    end
+    if (u_records.records_seen != (u_mask.seen_set_bits ? record_last - record_first : 0)) begin
+      fail($sformatf("%0d records from a volume offered with a THRESH write", u_records.records_seen));
+    end
+    clear_events();
+    u_records.expect_none();
     run_case(case_name, 0);
   endtask
 
