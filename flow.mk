@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk : stage targets of void_engine from RTL to placement
+# flow.mk : stage targets of void_engine from RTL to GDS
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -35,6 +35,9 @@ FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pi
                      flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl
 CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
+GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl
+ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl
+FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/gds.py
 
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_SDC
@@ -42,13 +45,16 @@ export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 
-.PHONY: synth floorplan place cts picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
+.PHONY: synth floorplan place cts groute route final picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
         synth-lanes flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
 floorplan:  $(FLOW_DIR)/2_floorplan.odb
 place:      $(FLOW_DIR)/3_place.odb $(FLOW_REPORTS)/3_place.png
 cts:        $(FLOW_DIR)/4_cts.odb
+groute:     $(FLOW_DIR)/5_1_grt.odb
+route:      $(FLOW_DIR)/5_2_route.odb
+final:      $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_REPORTS)/6_final.png
 
 # =============================================================================
 # Content stamps
@@ -77,6 +83,15 @@ $(FLOW_STAMPS)/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
 
 $(FLOW_STAMPS)/cts.md5: $(FLOW_DIR)/3_place.odb FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/3_place.odb $(FLOW_SDC_ALL) $(CTS_SCRIPTS),)
+
+$(FLOW_STAMPS)/groute.md5: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/4_cts.odb $(FLOW_SDC_ALL) $(GROUTE_SCRIPTS),)
+
+$(FLOW_STAMPS)/route.md5: $(FLOW_DIR)/5_1_grt.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/5_1_grt.odb $(FLOW_SDC_ALL) $(ROUTE_SCRIPTS),)
+
+$(FLOW_STAMPS)/final.md5: $(FLOW_DIR)/5_2_route.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/5_2_route.odb $(FLOW_SDC_ALL) $(FINAL_SCRIPTS),)
 
 # =============================================================================
 # Synthesis
@@ -129,6 +144,34 @@ $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call layout_command,flow/cts.tcl,$(FLOW_LOGS)/4_cts.log) || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_STAMPS)/groute.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call layout_command,flow/groute.tcl,$(FLOW_LOGS)/5_1_grt.log) || { tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }
+	@grep -E '^global route:' $(FLOW_LOGS)/5_1_grt.log
+	@head -4 $(FLOW_REPORTS)/5_1_grt_timing.rpt
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_STAMPS)/route.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call layout_command,flow/route.tcl,$(FLOW_LOGS)/5_2_route.log) || { tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1; }
+	@grep -E '^(global route|route):' $(FLOW_LOGS)/5_2_route.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call layout_command,flow/final.tcl,$(FLOW_LOGS)/6_final.log) || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
+	@head -4 $(FLOW_REPORTS)/6_final_timing.rpt
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	STREAM_DEF=$(FLOW_DIR)/6_final.def STREAM_GDS=$@.new STREAM_TOP=$(FLOW_DESIGN) \
+	$(call stream_command,flow/gds.py,$(FLOW_LOGS)/6_final_gds.log) || { tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
+	mv $@.new $@
+	@tail -1 $(FLOW_LOGS)/6_final_gds.log
+
+$(FLOW_REPORTS)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ \
+	$(call view_command,flow/picture.tcl,$(FLOW_LOGS)/6_final_picture.log)
 
 $(FLOW_REPORTS)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ \

@@ -20,11 +20,13 @@ set tp_master           RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # The die area is set again at RTL freeze from the routed cell area at 60%
 # utilization; height and width follow from it.
-set die_area_target     6985000.0
+set die_area_target     [expr {[info exists ::env(FLOW_DIE_AREA)] ? $::env(FLOW_DIE_AREA) : 6985000.0}]
 set die_aspect          1.5
 set die_margin          20.0
 set site_width          0.48
 set row_height          3.78
+set track_x_pitch       0.48
+set track_y_pitch       0.42
 
 # Revision B lowers the north edge by 5% of the die height; 10 um more keeps
 # its new grid cut clear of the last row.
@@ -82,7 +84,7 @@ set scan_flop_map {
 
 set signal_layers       Metal2-Metal5
 set clock_layers        Metal4-Metal5
-set place_density       0.62
+set place_density       [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.62}]
 set place_seed          1
 set route_adjustments {
   Metal2 0.65
@@ -91,3 +93,21 @@ set route_adjustments {
   Metal5 0.15
 }
 set density_bin         100.0
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Global routing stops the run when the router foresees that detailed
+# routing will not close. FLOW_ALLOW_CONGESTION=1 lets a trial run go on to
+# see where the router ends.
+set groute_stop         [expr {!([info exists ::env(FLOW_ALLOW_CONGESTION)] && $::env(FLOW_ALLOW_CONGESTION))}]
+set hold_margin         0.1
+set antenna_margin      30
+set antenna_diode       sg13g2_antennanp
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed          1
+
+# Detailed routing that has not closed after this many seconds stops with its
+# violations left, so that the run ends and reports them.
+set route_time_limit    5400

@@ -28,7 +28,6 @@ set tap_levels      4
 set leaf_cluster    8
 set leaf_skew       0.15
 set gate_cluster    32
-set hold_margin     0.1
 set macro_clocks    {A_CLK B_CLK}
 
 # Trunk and H-tree run on Metal4 and Metal5 at double width and spacing.
@@ -580,10 +579,46 @@ foreach iterm $macro_sinks {
   lappend copies $copy
 }
 detailed_placement
+
+# A macro pin whose clock still comes late moves its buffer's input one level
+# up the tree, where that net has room, until it is within 50 ps of the mean
+# register arrival.
+set register_pins {}
+foreach pin [all_registers -clock_pins -rise_clock vclk] {
+  if {![get_property [get_property $pin instance] is_macro]} {
+    lappend register_pins $pin
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set moved 0
+  foreach iterm $macro_sinks copy $copies {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin arrival_max_rise] - $mean <= 0.05} {
+      continue
+    }
+    set parent [driver_of [[$copy findITerm A] getNet]]
+    if {$parent eq "NULL" || [[$parent getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    set upper [[[$parent getInst] findITerm A] getNet]
+    if {[llength [loads_of $upper]] >= 8} {
+      continue
+    }
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $upper
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  puts "cts: $moved macro clock buffers moved one level up"
+}
 set_dont_touch [get_cells [lmap inst $copies {$inst getName}]]
 
 estimate_parasitics -placement
-set register_pins [all_registers -clock_pins -rise_clock vclk]
 set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
 set macro_report [open $reports/4_cts_macro_clocks.rpt w]
 puts $macro_report [format "registers from %.3f to %.3f ns, mean %.3f ns" [tcl::mathfunc::min {*}$arrivals] \

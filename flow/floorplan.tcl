@@ -27,7 +27,14 @@ initialize_floorplan \
   -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]] \
   -site      CoreSite
 
-source $platform/make_tracks.tcl
+# Signal tracks follow the cells' grid, 0.48 um across and 0.42 um up, on
+# Metal1 to Metal5; the platform's own tracks miss it and leave Metal5 few
+# upright tracks. The TopMetal tracks are the platform's.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch $track_x_pitch -y_offset 0.0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 load_parasitics
 
 puts [format "die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um" \

@@ -99,3 +99,41 @@ proc load_parasitics {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# The congestion report counts the tracks over the adjusted capacity, which
+# reserves room for the detailed router; the routability check says whether
+# the route can close at all. A route that cannot stops the run before
+# detailed routing.
+proc route_overflow {file} {
+  set overflow 0
+  set edges 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $channel]] {
+      incr overflow [expr {$usage - $capacity}]
+      incr edges
+    }
+    close $channel
+  }
+  return [list $edges $overflow]
+}
+
+proc global_route_checked {report} {
+  global groute_stop
+  file delete $report
+  global_route -allow_congestion -congestion_report_file $report
+  lassign [route_overflow $report] edges overflow
+  puts "global route: $edges gcell edges over the adjusted capacity by $overflow tracks"
+  set crowded [file rootname $report]_crowded.rpt
+  if {[check_routability -allow_congestion -report_file $crowded]} {
+    puts "global route: routable"
+  } elseif {$groute_stop} {
+    error "global route: detailed routing would not close ($crowded)"
+  } else {
+    puts "global route: not routable, going on as asked ($crowded)"
+  }
+}

@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# groute.tcl : global route, repair on routed estimates, antennas
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+load_parasitics
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+global_route_checked $reports/5_1_grt_congestion.rpt
+
+# =============================================================================
+# Repair on routed estimates
+# =============================================================================
+
+estimate_parasitics -global_routing
+set before_setup [sta::worst_slack -max]
+set before_hold  [sta::worst_slack -min]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+global_route_checked $reports/5_1_grt_congestion.rpt
+set antennas [check_antennas -report_file $reports/5_1_grt_antenna.rpt]
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -global_routing
+set timing [open $reports/5_1_grt_timing.rpt w]
+puts $timing "worst setup slack [format %.3f [sta::worst_slack -max]] ns (before repair [format %.3f $before_setup])"
+puts $timing "total negative setup slack [format %.3f [sta::total_negative_slack -max]] ns"
+puts $timing "worst hold slack [format %.3f [sta::worst_slack -min]] ns (before repair [format %.3f $before_hold])"
+puts $timing "antenna violations $antennas"
+close $timing
+report_checks -path_delay max -format full_clock_expanded >> $reports/5_1_grt_timing.rpt
+report_checks -path_delay min -format full_clock_expanded >> $reports/5_1_grt_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+report_design_area
+
+write_db $build/5_1_grt.odb
