@@ -3,3 +3,14 @@ flow_bringup_1,2026-12-23,uncommitted,floorplan,,,,,,,grid stopped on PDN-0179 w
 flow_bringup_2,2026-12-23,e551493,place,-0.393,-1.198,-0.683,2% of die over capacity,,769961,two-pass grid; platform views; floorplan check passes; provisional netlist with ideal clocks
 unit_synthesis_8,2026-12-23,e551493,synth,,,,,,2978952,"units alone at LANES 8, 204637 cells, union_find 137987 cells"
 unit_synthesis_4,2026-12-23,e551493,synth,,,,,,2542072,"units alone at LANES 4, 159956 cells, union_find 96453 cells"
+early_signoff_limits,2026-12-23,5b8782d,place,,,,,,,"early sign-off on the placed provisional netlist: sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 in func and shift"
+clock_tree_1,2026-12-23,uncommitted,cts,0.229,0.000,0.100,,,,"provisional netlist; vclk 1.72-3.63 ns, skew 1.91 ns; gates far from their registers, tap trees unbalanced"
+clock_tree_2,2026-12-23,bde9753,cts,-0.038,-0.071,0.100,,,,"provisional netlist, tracks 0.48/0.42; vclk 2.74-2.99 ns in stage; fresh check fails insertion at 3.093 ns, skew 0.27 ns"
+design_synth_8,2026-12-23,6094b69+wt,synth,,,,,,2999478,"whole block at LANES 8, 204434 cells, 24979 flops, union_find 136841 cells 1.71 mm2"
+design_synth_4,2026-12-23,6094b69+wt,synth,,,,,,2562490,"whole block at LANES 4, 160032 cells, 23963 flops, union_find 94819 cells"
+design_place_8,2026-12-23,6094b69+wt,floorplan,,,,,,,"6.97 mm2 outline: placement stopped, GPL-0301 utilization 102.2%"
+design_place_4,2026-12-23,6094b69+wt,place,-45.711,-74027.876,-0.647,66% of die over capacity,,3179188,"6.97 mm2 outline, utilization 83.9%, density 96-100% in every region"
+design_place_8_large,2026-12-23,6094b69+wt,place,-5.017,-19957.786,-0.710,22% of die over capacity,,3782652,"9.37 mm2 die beyond the limit, utilization 61.4%; worst paths in u_union"
+routing_1,2026-12-23,uncommitted,groute,,,,"6765 edges, 14357 tracks over adjusted capacity",,,"provisional netlist at 6.97 mm2; stopped by the first overflow gate, later found routable"
+routing_2,2026-12-23,bde9753,final,-1.059,-12.443,0.005,"7000 edges, 15055 tracks over adjusted capacity; routable",0,,"provisional netlist at 6.97 mm2; GDS written; vclk 2.88-3.36 ns extracted, skew 0.48 ns"
+routing_3,2026-12-23,bde9753,final,-0.797,-6.102,0.050,"5980 edges, 12116 tracks over adjusted capacity; routable",0,,"provisional netlist at 9.37 mm2; vclk 3.23-3.85 ns extracted, skew 0.62 ns"
