@@ -482,8 +482,43 @@ proc pad_branch {branch name} {
 }
 
 set branch_pins [lmap branch $branches {branch_registers $branch}]
-estimate_parasitics -placement
-set means  [lmap pins $branch_pins {mean_arrival $pins}]
+
+# A gate later than every register tap first moves its clock pin one level
+# up the tap's tree, where that net has room, so that the register taps and
+# not the slowest gate set the target.
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set means [lmap pins $branch_pins {mean_arrival $pins}]
+  set register_latest 0.0
+  foreach branch $branches mean $means {
+    if {[lindex $branch 0] eq "net"} {
+      set register_latest [expr {max($register_latest, $mean)}]
+    }
+  }
+  set moved 0
+  foreach branch $branches mean $means {
+    lassign $branch kind object
+    if {$kind ne "pin" || $mean - $register_latest <= $pad_tolerance} {
+      continue
+    }
+    set parent [driver_of [$object getNet]]
+    if {$parent eq "NULL" || [lsearch -exact $tree_cells [$parent getInst]] >= 0 || [[$parent getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    set upper [[[$parent getInst] findITerm A] getNet]
+    if {[llength [loads_of $upper]] >= 8} {
+      continue
+    }
+    $object disconnect
+    $object connect $upper
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  puts "cts: $moved clock gates moved one level up"
+}
+
 set target [tcl::mathfunc::max {*}$means]
 set latest [lindex $branches [lsearch -exact $means $target]]
 puts [format "cts: latest branch %s at %.3f ns" [expr {[lindex $latest 0] eq "net" ? [[lindex $latest 1] getName] : [[[lindex $latest 1] getInst] getName]}] $target]
