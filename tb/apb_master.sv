@@ -23,9 +23,7 @@ module apb_master (
   longint  edge_count;
   longint  setup_edge;
   longint  completion_edge;
-  int      wait_states;
   int      timeout_cycles;
-  int      transfers;
   bit      busy;
 
   int      errors;
@@ -36,9 +34,7 @@ module apb_master (
     edge_count       = 0;
     setup_edge       = 0;
     completion_edge  = 0;
-    wait_states      = 0;
     timeout_cycles   = 64;
-    transfers        = 0;
     busy             = 0;
     errors           = 0;
     first_error      = "";
@@ -106,9 +102,7 @@ module apb_master (
 
     read_data       = apb_prdata;
     error           = apb_pslverr;
-    wait_states     = waited;
     completion_edge = edge_count;
-    transfers       = transfers + 1;
     apb_psel    <= 0;
     apb_penable <= 0;
     apb_pwrite  <= 0;

@@ -22,7 +22,6 @@ module mask_checker (
   // ===========================================================================
 
   logic [9:0] expected [DEPTH];
-  int         count;
   int         mode;
   int         index;
   int         limit;
@@ -45,7 +44,6 @@ module mask_checker (
   realtime    first_error_time;
 
   initial begin
-    count               = 0;
     mode                = MODE_QUIET;
     index               = 0;
     limit               = 0;
@@ -81,9 +79,8 @@ module mask_checker (
   // Control
   // ===========================================================================
 
-  function automatic void load(string file, int beats_in_file);
+  function automatic void load(string file);
     $readmemh(file, expected);
-    count = beats_in_file;
   endfunction
 
   // Beats first to last - 1 of the file are due next; with blank set they

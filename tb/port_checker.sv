@@ -7,7 +7,6 @@ module port_checker (
   input  logic        pclk,
   input  logic        vrst_n,
   input  logic        prst_n,
-  input  logic        vin_valid,
   input  logic        vin_ready,
   input  logic        mask_valid,
   input  logic [7:0]  mask_data,

@@ -46,7 +46,6 @@ module record_checker (
   logic [383:0] assembling;
   int           beat_index;
   longint       cycle;
-  longint       last_record_cycle;
   longint       last_beat_cycle;
   int           records_seen;
   int           beats_seen;
@@ -81,7 +80,6 @@ module record_checker (
     assembling              = '0;
     beat_index              = 0;
     cycle                   = 0;
-    last_record_cycle       = 0;
     last_beat_cycle         = 0;
     records_seen            = 0;
     beats_seen              = 0;
@@ -250,8 +248,7 @@ module record_checker (
   endfunction
 
   function automatic void take_record(logic [383:0] record);
-    records_seen      = records_seen + 1;
-    last_record_cycle = cycle;
+    records_seen = records_seen + 1;
 
     if (leftover_allowed) begin
       if (leftover_any) begin

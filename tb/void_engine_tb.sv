@@ -200,7 +200,6 @@ module void_engine_tb;
     .pclk        (pclk),
     .vrst_n      (vrst_n),
     .prst_n      (prst_n),
-    .vin_valid   (vin_valid),
     .vin_ready   (vin_ready),
     .mask_valid  (mask_valid),
     .mask_data   (mask_data),
@@ -677,8 +676,8 @@ module void_engine_tb;
     case_label_overflow = meta[4][1];
     case_voxels         = longint'(meta[5]);
 
-    u_source.load($sformatf("%s.beats.hex", base), case_beats);
-    u_mask.load($sformatf("%s.mask.hex", base), case_mask_beats);
+    u_source.load($sformatf("%s.beats.hex", base));
+    u_mask.load($sformatf("%s.mask.hex", base));
     u_records.load($sformatf("%s.rec%0d.hex", base, lanes), case_records);
     analyse_frames();
     beat_first   = 0;
@@ -1137,6 +1136,9 @@ module void_engine_tb;
             u_apb.write(ADDR_EVENTS, 32'h4, error);
             access = u_apb.completion_edge;
           end
+          if (error) begin
+            fail("apb_pslverr on an EVENTS access");
+          end
         end
       join
       wait_stray_taken();
@@ -1174,10 +1176,8 @@ module void_engine_tb;
 
   task automatic test_registers();
     longint      start;
-    logic [31:0] data;
     logic [31:0] status;
     logic [31:0] volumes;
-    longint      written_at;
     realtime     write_time;
     int          reads;
 
@@ -1404,7 +1404,6 @@ module void_engine_tb;
   task automatic test_vreset();
     bit          reached;
     logic [31:0] status;
-    logic [31:0] volumes;
     real         offset;
     real         length;
     bit          restart;
@@ -1640,6 +1639,9 @@ module void_engine_tb;
     load_case(check_case);
     u_apb.write(ADDR_THRESH, case_thresh, error);
     thresh_written = case_thresh;
+    if (error) begin
+      fail("apb_pslverr on a THRESH write");
+    end
     #(delay);
     case (kind)
       0: begin

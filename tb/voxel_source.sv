@@ -20,7 +20,6 @@ module voxel_source (
   // ===========================================================================
 
   logic [131:0] beats [DEPTH];
-  int           count;
 
   int           next_index;
   int           end_index;
@@ -46,7 +45,6 @@ module voxel_source (
   int unsigned  random_state;
 
   initial begin
-    count             = 0;
     next_index        = 0;
     end_index         = 0;
     current_index     = 0;
@@ -96,9 +94,8 @@ module voxel_source (
   // Control
   // ===========================================================================
 
-  function automatic void load(string file, int beats_in_file);
+  function automatic void load(string file);
     $readmemh(file, beats);
-    count = beats_in_file;
   endfunction
 
   function automatic void set_gaps(int percent, int longest);
