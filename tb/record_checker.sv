@@ -247,6 +247,18 @@ module record_checker (
     end
   endfunction
 
+  // With records exhausted, a record without the record overflow flag still
+  // holds one whole void of the list, in any group.
+  function automatic void compare_whole_void(logic [383:0] record);
+    for (int i = range_first; i < range_last; i++) begin
+      if (!matched[i] && expected[i][383:0] == record) begin
+        matched[i] = 1;
+        return;
+      end
+    end
+    fail($sformatf("record %0d has no overflow flag and matches no listed void:%s", records_seen, words(record)));
+  endfunction
+
   function automatic void take_record(logic [383:0] record);
     records_seen = records_seen + 1;
 
@@ -286,6 +298,8 @@ module record_checker (
         end
         if (!loose) begin
           compare_exact(record);
+        end else if (!record[352 + 25]) begin
+          compare_whole_void(record);
         end
       end
       default: begin
