@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 120,
+    "seconds": 105,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
