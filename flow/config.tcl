@@ -11,6 +11,8 @@ set threads             [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_T
 set kit                 $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform            $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner              slow_1p08V_125C
+set fast_corner         fast_1p32V_m40C
+set fast_macro_corner   fast_1p32V_m55C
 set sp_master           RM_IHPSG13_1P_512x64_c2_bm_bist
 set tp_master           RM_IHPSG13_2P_256x32_c2_bm_bist
 

@@ -437,7 +437,7 @@ proc mean_arrival {pins} {
 # registers see the clock early gets a buffer in front of it, one per pass,
 # until it is within half a stage of the latest branch. Tap trees differ in
 # depth and the trees behind the gates in size, so this evens them out.
-set pad_buffer    sg13g2_buf_4
+set pad_buffer    sg13g2_buf_8
 set pad_tolerance 0.06
 set pad_passes    12
 
@@ -522,15 +522,37 @@ for {set pass 0} {$pass < 4} {incr pass} {
 set target [tcl::mathfunc::max {*}$means]
 set latest [lindex $branches [lsearch -exact $means $target]]
 puts [format "cts: latest branch %s at %.3f ns" [expr {[lindex $latest 0] eq "net" ? [[lindex $latest 1] getName] : [[[lindex $latest 1] getInst] getName]}] $target]
+# A pad that overshoots the target, as one pushed far off by the legalizer
+# in full rows can, is taken out again and its branch left as it was.
+proc unpad_branch {branch pad} {
+  lassign $branch kind object
+  set input [[$pad findITerm A] getNet]
+  set loads [loads_of [output_net $pad]]
+  set output [output_net $pad]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
 set pads 0
+set last_pad [lrepeat [llength $branches] {}]
+set settled  [lrepeat [llength $branches] 0]
 for {set pass 0} {$pass < $pad_passes} {incr pass} {
   set padded 0
+  set index 0
   foreach branch $branches mean $means {
-    if {$target - $mean > $pad_tolerance} {
-      lappend tree_cells [pad_branch $branch "vclk_pad_$pads"]
+    if {![lindex $settled $index] && $target - $mean > $pad_tolerance} {
+      set pad [pad_branch $branch "vclk_pad_$pads"]
+      lappend tree_cells $pad
+      lset last_pad $index $pad
       incr pads
       incr padded
+    } else {
+      lset last_pad $index {}
     }
+    incr index
   }
   if {!$padded} {
     break
@@ -538,8 +560,23 @@ for {set pass 0} {$pass < $pad_passes} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
   set means [lmap pins $branch_pins {mean_arrival $pins}]
-  puts [format "cts: balance pass %d, %d of %d branches padded, from %.3f to %.3f ns against %.3f ns" \
-    $pass $padded [llength $branches] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
+  set undone 0
+  set index 0
+  foreach branch $branches mean $means pad $last_pad {
+    if {$pad ne "" && $mean - $target > $pad_tolerance} {
+      set tree_cells [lsearch -all -inline -not -exact $tree_cells $pad]
+      unpad_branch $branch $pad
+      lset settled $index 1
+      incr undone
+    }
+    incr index
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+    set means [lmap pins $branch_pins {mean_arrival $pins}]
+  }
+  puts [format "cts: balance pass %d, %d of %d branches padded, %d taken back, from %.3f to %.3f ns against %.3f ns" \
+    $pass $padded [llength $branches] $undone [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
 }
 set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
 

@@ -37,12 +37,16 @@ global_route -end_incremental -allow_congestion
 # Antennas
 # =============================================================================
 
+# The diodes go in on the repaired routes; the route is judged again without
+# being redone, so that timing is read on the routes that repair saw.
+global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 global_connect
 
-global_route_checked $reports/5_1_grt_congestion.rpt
+routability_checked $reports/5_1_grt_congestion.rpt
 set antennas [check_antennas -report_file $reports/5_1_grt_antenna.rpt]
 
 # =============================================================================

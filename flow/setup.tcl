@@ -36,9 +36,14 @@ foreach master [list $sp_master $tp_master] {
   read_lef [view_file lef $master.lef]
 }
 
-read_liberty [view_file lib sg13g2_stdcell_$corner.lib]
+# Setup binds at the slow corner and hold at either, as in sign-off, so both
+# are loaded and every repair sees both.
+define_corners slow fast
+read_liberty -corner slow [view_file lib sg13g2_stdcell_$corner.lib]
+read_liberty -corner fast [view_file lib sg13g2_stdcell_$fast_corner.lib]
 foreach master [list $sp_master $tp_master] {
-  read_liberty [view_file lib ${master}_$corner.lib]
+  read_liberty -corner slow [view_file lib ${master}_$corner.lib]
+  read_liberty -corner fast [view_file lib ${master}_$fast_macro_corner.lib]
 }
 
 # =============================================================================
@@ -122,12 +127,8 @@ proc route_overflow {file} {
   return [list $edges $overflow]
 }
 
-proc global_route_checked {report} {
+proc routability_checked {report} {
   global groute_stop
-  file delete $report
-  global_route -allow_congestion -congestion_report_file $report
-  lassign [route_overflow $report] edges overflow
-  puts "global route: $edges gcell edges over the adjusted capacity by $overflow tracks"
   set crowded [file rootname $report]_crowded.rpt
   if {[check_routability -allow_congestion -report_file $crowded]} {
     puts "global route: routable"
@@ -136,4 +137,12 @@ proc global_route_checked {report} {
   } else {
     puts "global route: not routable, going on as asked ($crowded)"
   }
+}
+
+proc global_route_checked {report} {
+  file delete $report
+  global_route -allow_congestion -congestion_report_file $report
+  lassign [route_overflow $report] edges overflow
+  puts "global route: $edges gcell edges over the adjusted capacity by $overflow tracks"
+  routability_checked $report
 }
