@@ -88,18 +88,59 @@ the worst crowding is in the north band's shared channel near (2246, 1886) um,
 at up to 225% of capacity. At 6.97 mm2 and LANES 4 the rows are full and the
 paths detour, so its slack says nothing about the logic.
 
-4 Decision
+4 Clock tree
+============
+
+The clock stage ran on the 9.37 mm2 placement with
+``make -f flow.mk cts FLOW_DIR=build/void_engine_trial``, twice: once timing
+the slow corner alone, and once with both corners and the later pad rules.
+The netlist has 24,823 vclk registers behind 5,663 direct sinks, and the
+stage made 625 gate copies and balanced 1,920 branches. The project's check
+on the second run's database reads:
+
+::
+
+   vclk: 24859 sinks (36 macro pins), latency from 3.560 to 4.929 ns, mean 3.966 ns
+   FAIL insertion_vclk: 4.929 ns at u_accum.sums_write[267]$_DFF_P_/CLK, above 3.00 ns
+   FAIL skew_vclk: 1.369 ns, above 0.60 ns
+
+.. table:: Clock tree on the design
+
+   ===============================  ==============  ==============
+   Item                             Slow corner     Both corners
+   ===============================  ==============  ==============
+   Latest branch before padding     3.81 ns         3.89 ns
+   Registers after padding (ns)     3.63 - 4.94     3.48 - 4.71
+   Setup slack after repair         -2.064 ns       -1.938 ns
+   Total negative setup slack       -4,032 ns       -2,565 ns
+   Hold slack after repair          +0.029 ns       +0.070 ns
+   Buffers added by setup repair    50,462          66,482
+   Hold buffers                     703             2,577
+   Stage time, 8 threads            4 min 15 s      5 min 14 s
+   ===============================  ==============  ==============
+
+The latest sink of the first run shows where the time goes: the trunk and
+H-tree reach the gate tap at 1.99 ns, the tap's tree takes 0.62 ns to the
+gates, three pads that the legalizer pushed up to 230 um off in the full
+union-find rows add 0.73 ns, the clock gate 0.70 ns into a tree root
+230 um away, and its own tree 0.96 ns. Below the taps the budget is 0.8 ns.
+The union-find's gated registers are spread over its whole region, so each
+gate's tree is long wherever the gate stands.
+
+5 Decision
 ==========
 
 Neither lane count fits the outline with this RTL, and no layout change
 closes a gap of 0.7 to 1.5 mm2 of cells. The union-find needs to shrink to
 about the plan's size (the find ports and the table rewrite, by its own
 cell count), and its union loop misses the period by 5 ns even with room
-to place it. The floorplan and the clock structure stay as they are until a
-netlist fits.
+to place it. The floorplan stays as it is until a netlist fits. The clock structure
+meets neither limit on this netlist: below the taps it needs the gated
+registers grouped near their gates, which the union-find's layout of its
+table entries decides, and pads that the rows can hold.
 
-5 Not checked
+6 Not checked
 =============
 
-The clock tree and routing were not run on the design, and the five units
-were uncommitted during these runs.
+Routing was not run on the design, and the five units were uncommitted
+during these runs.

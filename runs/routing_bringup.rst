@@ -46,43 +46,50 @@ so the pin copy found nothing to add.
 3 Results
 =========
 
-The table gives each stage of the two layouts, the smaller one as rerun
-after the last change to the clock stage. Timing after the tree uses
-propagated clocks, at global route the routed estimate, and at the end the
-extracted routes, all at the slow corner.
+The table gives the stages of four runs: both dies with the slow corner
+alone, as the stages were first committed, and both again once every stage
+also timed the fast corner (hold repair there too), the clock pads were kept
+from overshooting and the antenna repair left the repaired routes in place.
+Timing after the tree uses propagated clocks, at global route the routed
+estimate, and at the end the extracted routes.
 
 .. table:: Routing runs on the provisional netlist
 
-   ===================================  ====================  ====================
-   Item                                 6.97 mm2 die          9.37 mm2 die
-   ===================================  ====================  ====================
-   Edges over adjusted capacity         7,000 (15,055 tr.)    5,980 (12,116 tr.)
-   Routability check                    routable              routable
-   Setup slack at global route          -0.756 ns             -1.224 ns
-   Hold slack at global route           -0.011 ns             +0.002 ns
-   Antenna nets after repair            10                    5
-   Detailed route, 8 threads            16 s                  23 s
-   Router violations, wiring faults     0, 0                  0, 0
-   Setup slack, extracted               -1.059 ns             -0.797 ns
-   Total negative setup slack           -12.443 ns            -6.102 ns
-   Hold slack, extracted                +0.005 ns             +0.050 ns
-   Antenna nets, final                  0                     0
-   vclk latency, extracted              2.88 - 3.36 ns        3.23 - 3.85 ns
-   vclk skew, extracted                 0.48 ns               0.62 ns
-   ===================================  ====================  ====================
+   =================================  ===========  ===========  ===========  ===========
+   Item                               6.97, slow   9.37, slow   6.97, both   9.37, both
+   =================================  ===========  ===========  ===========  ===========
+   Edges over adjusted capacity       7,000        5,980        8,025        6,581
+   Routability after repair           routable     routable     not          routable
+   Setup slack at global route (ns)   -0.756       -1.224       -2.788       -0.653
+   Hold slack at global route (ns)    -0.011       +0.002       -0.383       +0.096
+   Router violations                  0            0            1,589        0
+   Wiring faults                      0            0            10           0
+   Setup slack, extracted (ns)        -1.059       -0.797       (stopped)    -0.269
+   Total negative setup (ns)          -12.443      -6.102                    -0.806
+   Hold slack, extracted (ns)         +0.005       +0.050                    -0.046
+   Antenna nets, final                0            0                         0
+   vclk latency, extracted (ns)       2.88 - 3.36  3.23 - 3.85               2.68 - 3.12
+   vclk skew, extracted (ns)          0.48         0.62                      0.43
+   =================================  ===========  ===========  ===========  ===========
 
-The worst setup paths at global route and after extraction are reset
-recovery paths from ``u_vrst_sync`` through the reset fan-out that repair
-built as chains of buffers, not the tree. The detailed router cured the
-antennas left after global route with three diodes (six on the larger die). The GDS holds the kit's
-layouts of 64 cells, the routed vias and the port labels on each metal's
-label datatype.
+With both corners the clock stage put 1,182 hold buffers into the smaller
+layout, and after repair at global route its route failed the routability
+check (10,133 edges over the adjusted capacity), which stopped the run.
+Forced on with ``FLOW_ALLOW_CONGESTION=1``, detailed routing left 1,589
+violations and 10 wiring faults, and extraction stopped on them (RCX-0577),
+so the check was right. The worst setup paths in every run are reset
+recovery paths from ``u_vrst_sync`` through the reset fan-out, which repair
+built as chains of buffers, not a tree; hold repair at the fast corner on
+that fan-out is what takes setup from -0.01 to -0.65 ns at global route on
+the larger die. The detailed router cured the antennas left after global
+route with a few diodes. The GDS holds the kit's layouts of 64 cells, the
+routed vias and the port labels on each metal's label datatype.
 
 4 Not checked
 =============
 
-KLayout's DRC and LVS were not run on the GDS, and hold was repaired at the
-slow corner only. The clock misses its 3.0 ns insertion limit once
-extracted (by 0.36 ns on the 6.97 mm2 die, the latest sink a capture flop
-of record word 9), and the reset fan-out is not built as a tree. The hand-off views
+KLayout's DRC and LVS were not run on the GDS. The clock misses its 3.0 ns
+insertion limit once extracted (by 0.12 ns on the 9.37 mm2 die in the last
+run), the reset fan-out is not built as a tree, and the smaller layout does
+not route once the fast corner's hold buffers are in. The hand-off views
 (LEF and Liberty) are not written yet.

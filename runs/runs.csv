@@ -14,3 +14,7 @@ design_place_8_large,2026-12-23,6094b69+wt,place,-5.017,-19957.786,-0.710,22% of
 routing_1,2026-12-23,uncommitted,groute,,,,"6765 edges, 14357 tracks over adjusted capacity",,,"provisional netlist at 6.97 mm2; stopped by the first overflow gate, later found routable"
 routing_2,2026-12-23,bde9753,final,-1.059,-12.443,0.005,"7000 edges, 15055 tracks over adjusted capacity; routable",0,,"provisional netlist at 6.97 mm2; GDS written; vclk 2.88-3.36 ns extracted, skew 0.48 ns"
 routing_3,2026-12-23,bde9753,final,-0.797,-6.102,0.050,"5980 edges, 12116 tracks over adjusted capacity; routable",0,,"provisional netlist at 9.37 mm2; vclk 3.23-3.85 ns extracted, skew 0.62 ns"
+routing_4,2026-12-23,c581cd0,groute,-2.788,-73.710,-0.383,"10133 edges, 25257 tracks over adjusted capacity; not routable",1589,,"provisional netlist at 6.97 mm2, both corners; stopped by the routability check; forced on, 1589 violations and 10 wiring faults"
+routing_5,2026-12-23,c581cd0,final,-0.269,-0.806,-0.046,"6663 edges, 14464 tracks over adjusted capacity; routable",0,,"provisional netlist at 9.37 mm2, both corners; vclk 2.68-3.12 ns extracted, skew 0.43 ns"
+design_cts_8_large_1,2026-12-23,49205ad,cts,-2.064,-4032.172,0.029,,,,"9.37 mm2 trial, slow corner only; registers 3.63-4.94 ns; 50462 repair buffers"
+design_cts_8_large_2,2026-12-23,c581cd0,cts,-1.938,-2565.178,0.070,,,,"9.37 mm2 trial, both corners; check 3.56-4.93 ns, skew 1.37 ns, both limits missed"
