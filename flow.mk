@@ -201,8 +201,12 @@ check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	done; \
 	test $$status -ne 0 && echo "check-floorplan-fault: the check failed on the broken copy, as it must"
 
-check-clock-tree: $(FLOW_DIR)/4_cts.odb
-	CHECK_ODB=$(FLOW_DIR)/4_cts.odb \
+# The clock check reads the tree's database, or with CLOCK_CHECK_STAGE=6_final
+# the routed one, whose wires it extracts.
+CLOCK_CHECK_STAGE ?= 4_cts
+
+check-clock-tree: $(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb
+	CHECK_ODB=$(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb \
 	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree.log); \
 	status=$$?; grep -E '^(PASS|FAIL|check_clock_tree|vclk|pclk|clock)' $(FLOW_LOGS)/check_clock_tree.log; exit $$status
 

@@ -18,3 +18,4 @@ routing_4,2026-12-23,c581cd0,groute,-2.788,-73.710,-0.383,"10133 edges, 25257 tr
 routing_5,2026-12-23,c581cd0,final,-0.269,-0.806,-0.046,"6663 edges, 14464 tracks over adjusted capacity; routable",0,,"provisional netlist at 9.37 mm2, both corners; vclk 2.68-3.12 ns extracted, skew 0.43 ns"
 design_cts_8_large_1,2026-12-23,49205ad,cts,-2.064,-4032.172,0.029,,,,"9.37 mm2 trial, slow corner only; registers 3.63-4.94 ns; 50462 repair buffers"
 design_cts_8_large_2,2026-12-23,c581cd0,cts,-1.938,-2565.178,0.070,,,,"9.37 mm2 trial, both corners; check 3.56-4.93 ns, skew 1.37 ns, both limits missed"
+early_signoff_design,2026-12-23,c581cd0,place,,,,,,,"early sign-off on the 9.37 mm2 placement of the design: sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 in func and shift"
