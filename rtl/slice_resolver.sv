@@ -1,0 +1,367 @@
+// ---------------------------------------------------------------------------
+// slice_resolver.sv : slice-end sequencing, free list, closed queue
+// ---------------------------------------------------------------------------
+
+module slice_resolver (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         out_rst_n,
+  input  logic         scan_en,
+
+  // Slice end from the labeler
+  input  logic         slice_done,
+  input  logic         slice_last,
+  output logic         resolve_start,
+  input  logic         resolve_done,
+  input  logic         merge_valid,
+  output logic         merge_ready,
+  input  logic [7:0]   merge_lost,
+  input  logic [7:0]   merge_survivor,
+  input  logic         closed_valid,
+  output logic         closed_ready,
+  input  logic [7:0]   closed_id,
+
+  // Record identifiers
+  output logic         alloc_valid,
+  output logic [7:0]   alloc_id,
+  output logic         alloc_wait,
+  input  logic         alloc_take,
+
+  // Accumulator
+  output logic         merge_cmd_valid,
+  input  logic         merge_cmd_ready,
+  output logic [7:0]   merge_cmd_lost,
+  output logic [7:0]   merge_cmd_surv,
+  output logic         emit_valid,
+  input  logic         emit_ready,
+  output logic [7:0]   emit_id,
+  input  logic         record_valid,
+  input  logic [383:0] record_data,
+  input  logic         accum_idle,
+
+  output logic         event_volume_done,
+
+  // Record port
+  output logic         rec_tvalid,
+  output logic [63:0]  rec_tdata,
+  output logic         rec_tlast,
+  input  logic         rec_tready
+);
+
+  localparam int         QUEUE_DEPTH = 256;
+
+  // Lowest set bit of a 256-bit vector as {found, index}, built as a tree so
+  // that the encoder is eight levels deep.
+  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
+    logic [255:0] found;
+    logic [7:0]   index [256];
+    found = bits;
+    for (int node = 0; node < 256; node++) begin
+      index[node] = 8'd0;
+    end
+    for (int level = 0; level < 8; level++) begin
+      for (int node = 0; node < (128 >> level); node++) begin
+        if (found[2*node]) begin
+          index[node] = index[2*node];
+        end else begin
+          index[node] = index[2*node+1] | (8'd1 << level);
+        end
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // ===========================================================================
+  // Input buffers
+  // ===========================================================================
+
+  logic        merge_head_valid;
+  logic [15:0] merge_head;
+  logic        merge_spare_valid;
+  logic [15:0] merge_spare;
+  logic        merge_push;
+  logic        merge_pop;
+
+  logic        closed_head_valid;
+  logic [7:0]  closed_head;
+  logic        closed_spare_valid;
+  logic [7:0]  closed_spare;
+  logic        closed_push;
+  logic        closed_pop;
+
+  assign merge_push  = merge_valid & merge_ready;
+  assign closed_push = closed_valid & closed_ready;
+
+  // Merge pairs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_head_valid  <= 1'b0;
+      merge_head        <= '0;
+      merge_spare_valid <= 1'b0;
+      merge_spare       <= '0;
+    end else if (merge_head_valid && !merge_pop) begin
+      if (merge_push) begin
+        merge_spare_valid <= 1'b1;
+        merge_spare       <= {merge_lost, merge_survivor};
+      end
+    end else if (merge_spare_valid) begin
+      merge_head        <= merge_spare;
+      merge_spare_valid <= 1'b0;
+    end else begin
+      merge_head_valid <= merge_push;
+      merge_head       <= {merge_lost, merge_survivor};
+    end
+  end
+
+  assign merge_ready = !merge_spare_valid;
+
+  // Closed identifiers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_head_valid  <= 1'b0;
+      closed_head        <= '0;
+      closed_spare_valid <= 1'b0;
+      closed_spare       <= '0;
+    end else if (closed_head_valid && !closed_pop) begin
+      if (closed_push) begin
+        closed_spare_valid <= 1'b1;
+        closed_spare       <= closed_id;
+      end
+    end else if (closed_spare_valid) begin
+      closed_head        <= closed_spare;
+      closed_spare_valid <= 1'b0;
+    end else begin
+      closed_head_valid <= closed_push;
+      closed_head       <= closed_id;
+    end
+  end
+
+  assign closed_ready = !closed_spare_valid;
+
+  // ===========================================================================
+  // Slice-end sequence
+  // ===========================================================================
+
+  typedef enum logic [1:0] {
+    PHASE_LABEL,
+    PHASE_DRAIN,
+    PHASE_RESOLVE,
+    PHASE_SETTLE
+  } phase_t;
+
+  phase_t phase;
+  logic   last_of_volume;
+  logic   volume_end_pending;
+  logic   marker_push;
+
+  // The drain phase starts a cycle after slice_done so that accum_idle covers
+  // a run end sent in the same cycle as slice_done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase              <= PHASE_LABEL;
+      resolve_start      <= 1'b0;
+      last_of_volume     <= 1'b0;
+      volume_end_pending <= 1'b0;
+    end else begin
+      resolve_start <= 1'b0;
+      case (phase)
+        PHASE_LABEL: begin
+          if (slice_done && !volume_end_pending) begin
+            phase          <= PHASE_DRAIN;
+            last_of_volume <= slice_last;
+          end
+        end
+        PHASE_DRAIN: begin
+          if (accum_idle && !merge_head_valid) begin
+            phase         <= PHASE_RESOLVE;
+            resolve_start <= 1'b1;
+          end
+        end
+        PHASE_RESOLVE: begin
+          if (resolve_done) begin
+            phase              <= PHASE_SETTLE;
+            volume_end_pending <= last_of_volume;
+          end
+        end
+        default: begin
+          phase <= PHASE_LABEL;
+        end
+      endcase
+      if (marker_push) begin
+        volume_end_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Closed queue
+  // ===========================================================================
+
+  // Entries hold a record identifier, or a marker for the end of a volume
+  // after the last record that closed in it.
+  logic [8:0] queue_entry [QUEUE_DEPTH];
+  logic [7:0] queue_write;
+  logic [7:0] queue_read;
+  logic [8:0] queue_count;
+  logic [8:0] queue_records;
+  logic       queue_push;
+  logic       queue_pop;
+  logic [8:0] queue_push_entry;
+  logic [8:0] queue_head;
+  logic       queue_full;
+  logic       queue_empty;
+  logic       head_is_marker;
+
+  assign queue_full       = queue_count[8];
+  assign queue_empty      = (queue_count == 9'd0);
+  assign marker_push      = volume_end_pending && !closed_head_valid && !queue_full;
+  assign closed_pop       = closed_head_valid && !queue_full;
+  assign queue_push       = closed_pop || marker_push;
+  assign queue_push_entry = closed_pop ? {1'b0, closed_head} : {1'b1, 8'd0};
+  assign queue_head       = queue_entry[queue_read];
+  assign head_is_marker   = queue_head[8];
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic       entry_clk;
+    logic [8:0] value;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push && (queue_write == 8'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= queue_push_entry;
+    end
+
+    assign queue_entry[i] = value;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write   <= '0;
+      queue_read    <= '0;
+      queue_count   <= '0;
+      queue_records <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 8'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 8'd1;
+      end
+      queue_count   <= queue_count + 9'(queue_push) - 9'(queue_pop);
+      queue_records <= queue_records + 9'(closed_pop) - 9'(queue_pop && !head_is_marker);
+    end
+  end
+
+  // ===========================================================================
+  // Emission
+  // ===========================================================================
+
+  logic emit_taken;
+  logic emit_pending;
+  logic output_busy;
+  logic marker_pop;
+
+  assign emit_taken = emit_valid & emit_ready;
+  assign marker_pop = !queue_empty && head_is_marker && !emit_valid && !emit_pending && !output_busy;
+  assign queue_pop  = emit_taken || marker_pop;
+
+  // One record at a time: the read is issued only into an empty output stage,
+  // and the next one waits until that record has been loaded and sent.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_valid        <= 1'b0;
+      emit_id           <= '0;
+      emit_pending      <= 1'b0;
+      event_volume_done <= 1'b0;
+    end else begin
+      if (emit_taken) begin
+        emit_valid <= 1'b0;
+      end else if (!emit_valid && !emit_pending && !output_busy && !queue_empty && !head_is_marker) begin
+        emit_valid <= 1'b1;
+        emit_id    <= queue_head[7:0];
+      end
+      if (emit_taken) begin
+        emit_pending <= 1'b1;
+      end else if (record_valid) begin
+        emit_pending <= 1'b0;
+      end
+      event_volume_done <= marker_pop;
+    end
+  end
+
+  record_output u_output (
+    .clk         (clk),
+    .out_rst_n   (out_rst_n),
+    .scan_en     (scan_en),
+    .load        (record_valid),
+    .record_data (record_data),
+    .busy        (output_busy),
+    .rec_tvalid  (rec_tvalid),
+    .rec_tdata   (rec_tdata),
+    .rec_tlast   (rec_tlast),
+    .rec_tready  (rec_tready)
+  );
+
+  // ===========================================================================
+  // Merge commands
+  // ===========================================================================
+
+  assign merge_cmd_valid = merge_head_valid;
+  assign merge_cmd_lost  = merge_head[15:8];
+  assign merge_cmd_surv  = merge_head[7:0];
+  assign merge_pop       = merge_cmd_valid & merge_cmd_ready;
+
+  // ===========================================================================
+  // Free list and allocation
+  // ===========================================================================
+
+  logic [254:0] free_ids;
+  logic [254:0] freed;
+  logic [254:0] taken;
+  logic [255:0] offered;
+  logic [8:0]   lowest_all;
+  logic [8:0]   lowest_rest;
+  logic [8:0]   next_offer;
+
+  assign offered = 256'd1 << alloc_id;
+
+  always_comb begin
+    freed = '0;
+    for (int i = 0; i < 255; i++) begin
+      if ((merge_pop && merge_cmd_lost == 8'(i)) || (emit_taken && emit_id == 8'(i))) begin
+        freed[i] = 1'b1;
+      end
+    end
+  end
+
+  assign taken = (alloc_take && alloc_valid) ? offered[254:0] : '0;
+
+  // Both candidates come from registers, and the late alloc_take only picks
+  // one, so an identifier can be taken in every cycle.
+  assign lowest_all  = lowest_set({1'b0, free_ids});
+  assign lowest_rest = lowest_set({1'b0, free_ids} & ~offered);
+  assign next_offer  = (alloc_take && alloc_valid) ? lowest_rest : lowest_all;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_ids    <= '1;
+      alloc_valid <= 1'b0;
+      alloc_id    <= '0;
+      alloc_wait  <= 1'b0;
+    end else begin
+      free_ids    <= (free_ids & ~taken) | freed;
+      alloc_valid <= next_offer[8];
+      alloc_id    <= next_offer[7:0];
+      alloc_wait  <= !next_offer[8] && (queue_records != 9'd0 || closed_head_valid);
+    end
+  end
+
+  take_offered : assert property (@(posedge clk) alloc_take |-> alloc_valid);
+
+endmodule
