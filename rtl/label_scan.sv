@@ -1,0 +1,968 @@
+// ---------------------------------------------------------------------------
+// label_scan.sv : run segmentation, provisional labels and find windows
+// ---------------------------------------------------------------------------
+
+module label_scan #(
+  parameter  int LANES = 8,
+  localparam int RUNS  = (LANES + 2) / 4 + 1,
+  localparam int PORTS = 2 * LANES
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [LANES-1:0]      in_bits,
+  input  logic                  in_sov,
+  input  logic                  in_eol,
+  input  logic                  in_eos,
+  input  logic                  in_eov,
+
+  output logic                  item_valid,
+  input  logic                  item_ready,
+  output logic [PORTS-1:0]      item_port_valid,
+  output logic [PORTS*8-1:0]    item_port_label,
+  output logic [RUNS*PORTS-1:0] item_member,
+  output logic [RUNS*RUNS-1:0]  item_link,
+  output logic [RUNS-1:0]       item_run_new,
+  output logic [RUNS*8-1:0]     item_run_label,
+  output logic [RUNS-1:0]       item_run_alloc,
+  output logic [RUNS-1:0]       item_run_end,
+  output logic [RUNS*8-1:0]     item_run_x_first,
+  output logic [RUNS*8-1:0]     item_run_x_last,
+  output logic [RUNS*9-1:0]     item_run_shared,
+  output logic [RUNS-1:0]       item_run_label_ovf,
+  output logic [6:0]            item_y,
+  output logic [11:0]           item_slice,
+  output logic                  item_cont,
+  output logic                  item_last,
+  output logic                  item_eos,
+  output logic                  item_eov
+);
+
+  localparam int SPAN       = LANES + 2;
+  localparam int HEADS      = (LANES + 4) / 4;
+  localparam int CUR_SLOTS  = HEADS + 2;
+  localparam int PREV_SLOTS = 3 * HEADS;
+  localparam int STEPS      = 256 / LANES;
+  localparam int XW         = $clog2(STEPS);
+  localparam int LW         = $clog2(LANES);
+  localparam int HALVES     = 8 / LANES;
+  localparam int HW         = $clog2(HALVES);
+  localparam int DEPTH      = (LANES == 8) ? 4 : 3;
+  localparam int CREDITS    = DEPTH + 1;
+  localparam int CW         = $clog2(CREDITS + 1);
+  localparam int DW         = $clog2(DEPTH);
+
+  typedef struct packed {
+    logic [LANES-1:0] bits;
+    logic             sov;
+    logic             eol;
+    logic             eos;
+    logic             eov;
+  } transfer_t;
+
+  typedef enum logic [1:0] {
+    RUN,
+    FLUSH_WAIT,
+    FLUSH
+  } phase_t;
+
+  // ---------------------------------------------------------------------------
+  // Input buffer: one transfer of lookahead decides runs ending at the last lane
+  // ---------------------------------------------------------------------------
+
+  transfer_t  buffer [3];
+  logic [1:0] buffer_count;
+  logic [1:0] buffer_count_next;
+  logic       buffer_push;
+  logic       buffer_pop;
+  transfer_t  buffer_new;
+
+  assign buffer_new        = '{bits: in_bits, sov: in_sov, eol: in_eol, eos: in_eos, eov: in_eov};
+  assign buffer_push       = in_valid & in_ready;
+  assign buffer_count_next = buffer_count + 2'(buffer_push) - 2'(buffer_pop);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      buffer_count <= '0;
+      in_ready     <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count_next;
+      in_ready     <= buffer_count_next != 2'd3;
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++) begin
+      automatic int target = int'(buffer_count) - int'(buffer_pop);
+      if (buffer_push && i == target)
+        buffer[i] <= buffer_new;
+      else if (buffer_pop && i < 2)
+        buffer[i] <= buffer[i + 1];
+    end
+
+  // ---------------------------------------------------------------------------
+  // Row buffers of the current slice
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0][7:0] row_slot [2][STEPS];
+  logic [7:0]            row_word [2][32][8];
+  logic [4:0]            read_word;
+  logic [7:0]            port_word   [2][8];
+  logic [7:0]            port_before [2];
+  logic [7:0]            port_after  [2];
+  logic [STEPS-1:0]      row_write [2];
+  logic [LANES-1:0][7:0] lane_label;
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      for (int w = 0; w < 32; w++)
+        for (int k = 0; k < 8; k++)
+          row_word[b][w][k] = row_slot[b][w * HALVES + k / LANES][k % LANES];
+
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 8; k++)
+        port_word[b][k] = row_word[b][read_word][k];
+      port_before[b] = row_word[b][read_word - 5'd1][7];
+      port_after[b]  = row_word[b][read_word + 5'd1][0];
+    end
+
+  for (genvar b = 0; b < 2; b++) begin : g_row
+    for (genvar x = 0; x < STEPS; x++) begin : g_slot
+      logic slot_clk;
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (row_write[b][x]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      logic [LANES-1:0][7:0] labels;
+
+      always_ff @(posedge slot_clk)
+        labels <= lane_label;
+
+      assign row_slot[b][x] = labels;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Label assignment
+  // ---------------------------------------------------------------------------
+
+  phase_t              phase;
+  logic [XW-1:0]       x_pos;
+  logic [6:0]          y_pos;
+  logic [11:0]         slice_pos;
+  logic [XW-1:0]       line_last;
+  logic [6:0]          height_last;
+  logic                cont_bit;
+  logic [7:0]          cont_label;
+  logic [7:0]          cont_first;
+  logic                cont_ovf;
+  logic [8:0]          next_label;
+  logic                flush_second;
+  logic [4:0]          flush_word;
+  logic                flushed_eov;
+  logic                reader_active;
+  logic                reader_start;
+
+  transfer_t           head;
+  logic [XW-1:0]       x_here;
+  logic [6:0]          y_here;
+  logic [11:0]         slice_here;
+  logic                la_ready;
+  logic                la_go;
+  logic [4:0]          la_word;
+  int                  la_half;
+  logic [7:0]          x0;
+  logic [SPAN-1:0][7:0] above;
+  logic [LANES-1:0]    seg_start;
+  logic [RUNS-1:0][LANES-1:0] member;
+  logic [RUNS-1:0]     seg_valid;
+  logic [RUNS-1:0][LW-1:0] first_lane;
+  logic [RUNS-1:0][LW-1:0] last_lane;
+  logic [RUNS-1:0]     seg_cont;
+  logic [RUNS-1:0]     seg_end;
+  logic [RUNS-1:0][SPAN-1:0] in_window;
+  logic [RUNS-1:0][SPAN-1:0] touch;
+  logic [RUNS-1:0]     inherit;
+  logic [RUNS-1:0][7:0] inherit_label;
+  logic [RUNS-1:0]     seg_new;
+  logic [RUNS-1:0][8:0] raw_label;
+  logic [RUNS-1:0]     seg_ovf;
+  logic [RUNS-1:0]     holder;
+  logic [RUNS-1:0][7:0] seg_label;
+  logic [RUNS-1:0]     entry_new;
+  logic [RUNS-1:0]     port255;
+  logic [RUNS-1:0][RUNS-1:0] link255;
+  logic [RUNS-1:0]     run_ovf;
+  logic [RUNS-1:0][7:0] x_first;
+  logic [RUNS-1:0][7:0] x_last;
+  logic [LANES-1:0]    shared_above;
+  logic [3:0]          new_count;
+  logic                last_run_cont;
+  logic [7:0]          last_run_label;
+  logic [7:0]          last_run_first;
+  logic                last_run_ovf;
+
+  // the first transfer of a volume is always at the origin
+  assign head       = buffer[0];
+  assign x_here     = head.sov ? '0 : x_pos;
+  assign y_here     = head.sov ? '0 : y_pos;
+  assign slice_here = head.sov ? '0 : slice_pos;
+  assign la_word    = 5'(x_here >> HW);
+  assign la_half    = int'(x_here) % HALVES;
+  assign x0         = {x_here, LW'(0)};
+  assign la_ready = buffer_count != 2'd0 & (head.eol | buffer_count != 2'd1) & phase == RUN;
+
+  // row above, positions x0-1 .. x0+LANES
+  always_comb
+    for (int p = 0; p < SPAN; p++) begin
+      automatic int index = la_half * LANES + p - 1;
+      automatic logic [7:0] label;
+      if (index < 0)
+        label = port_before[!y_here[0]];
+      else if (index > 7)
+        label = port_after[!y_here[0]];
+      else
+        label = port_word[!y_here[0]][index];
+      if (y_here == '0 || (p == 0 && x_here == '0) || (p == SPAN - 1 && head.eol))
+        label = '0;
+      above[p] = label;
+    end
+
+  // runs of the transfer
+  always_comb begin
+    automatic int count = 0;
+    for (int i = 0; i < LANES; i++)
+      seg_start[i] = head.bits[i] & (i == 0 || !head.bits[i - 1]);
+    member = '0;
+    for (int i = 0; i < LANES; i++) begin
+      count += int'(seg_start[i]);
+      for (int s = 0; s < RUNS; s++)
+        member[s][i] = head.bits[i] & count == s + 1;
+    end
+    for (int s = 0; s < RUNS; s++) begin
+      seg_valid[s]  = member[s] != '0;
+      first_lane[s] = '0;
+      last_lane[s]  = '0;
+      for (int i = LANES - 1; i >= 0; i--)
+        if (member[s][i])
+          first_lane[s] = LW'(i);
+      for (int i = 0; i < LANES; i++)
+        if (member[s][i])
+          last_lane[s] = LW'(i);
+      seg_cont[s] = s == 0 & member[0][0] & cont_bit & x_here != '0;
+      seg_end[s]  = !member[s][LANES-1] | head.eol | !buffer[1].bits[0];
+      for (int p = 0; p < SPAN; p++) begin
+        in_window[s][p] = 1'b0;
+        for (int i = p - 2; i <= p; i++)
+          if (i >= 0 && i < LANES)
+            in_window[s][p] = in_window[s][p] | member[s][i];
+        touch[s][p] = in_window[s][p] & above[p] != '0;
+      end
+    end
+  end
+
+  // Continuing runs keep their label, others take the leftmost label above in
+  // their window, the rest take new labels; the 256th request joins label 255.
+  always_comb begin
+    automatic int rank = 0;
+    for (int s = 0; s < RUNS; s++) begin
+      inherit[s]       = !seg_cont[s] & touch[s] != '0;
+      inherit_label[s] = '0;
+      for (int p = SPAN - 1; p >= 0; p--)
+        if (touch[s][p])
+          inherit_label[s] = above[p];
+      seg_new[s]   = seg_valid[s] & !seg_cont[s] & !inherit[s];
+      raw_label[s] = next_label + 9'(rank);
+      rank += int'(seg_new[s]);
+      seg_ovf[s]   = seg_new[s] & raw_label[s] > 9'd255;
+      holder[s]    = seg_new[s] & raw_label[s] == 9'd255;
+      entry_new[s] = seg_new[s] & !seg_ovf[s];
+      if (seg_cont[s])
+        seg_label[s] = cont_label;
+      else if (inherit[s])
+        seg_label[s] = inherit_label[s];
+      else if (seg_ovf[s])
+        seg_label[s] = 8'd255;
+      else
+        seg_label[s] = raw_label[s][7:0];
+      run_ovf[s] = seg_cont[s] ? cont_ovf : seg_ovf[s];
+      x_first[s] = seg_cont[s] ? cont_first : x0 + 8'(first_lane[s]);
+      x_last[s]  = x0 + 8'(last_lane[s]);
+    end
+    new_count = 4'(rank);
+    for (int s = 0; s < RUNS; s++) begin
+      port255[s] = seg_ovf[s];
+      for (int t = 0; t < RUNS; t++) begin
+        link255[s][t] = t < s & seg_ovf[s] & holder[t];
+        if (t < s && holder[t])
+          port255[s] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    lane_label     = '0;
+    last_run_cont  = 1'b0;
+    last_run_label = '0;
+    last_run_first = '0;
+    last_run_ovf   = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int s = 0; s < RUNS; s++)
+        if (member[s][i])
+          lane_label[i] = seg_label[s];
+      shared_above[i] = head.bits[i] & above[i + 1] != '0;
+    end
+    for (int s = 0; s < RUNS; s++)
+      if (member[s][LANES-1]) begin
+        last_run_cont  = !head.eol;
+        last_run_label = seg_label[s];
+        last_run_first = x_first[s];
+        last_run_ovf   = run_ovf[s];
+      end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Label assignment register
+  // ---------------------------------------------------------------------------
+
+  logic                       la_valid;
+  logic [LANES-1:0]           la_bits;
+  logic [RUNS-1:0][LANES-1:0] la_member;
+  logic [RUNS-1:0]            la_cont;
+  logic [RUNS-1:0]            la_end;
+  logic [RUNS-1:0]            la_new;
+  logic [RUNS-1:0][7:0]       la_label;
+  logic [RUNS-1:0]            la_port255;
+  logic [RUNS-1:0][RUNS-1:0]  la_link255;
+  logic [RUNS-1:0]            la_ovf;
+  logic [RUNS-1:0][7:0]       la_x_first;
+  logic [RUNS-1:0][7:0]       la_x_last;
+  logic [SPAN-1:0][7:0]       la_above;
+  logic [7:0]                 la_cont_label;
+  logic [LANES-1:0]           la_shared_above;
+  logic [6:0]                 la_y;
+  logic [11:0]                la_slice;
+  logic                       la_half_last;
+  logic                       la_left;
+  logic                       la_top;
+  logic                       la_bottom;
+  logic                       la_first_slice;
+  logic                       la_eol;
+  logic                       la_eos;
+  logic                       la_eov;
+  logic                       wf_go;
+
+  assign la_go      = la_ready & (!la_valid | wf_go);
+  assign buffer_pop = la_go;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      la_valid <= 1'b0;
+    else if (la_go)
+      la_valid <= 1'b1;
+    else if (wf_go)
+      la_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (la_go) begin
+      la_bits         <= head.bits;
+      la_member       <= member;
+      la_cont         <= seg_cont;
+      la_end          <= seg_end;
+      la_new          <= entry_new;
+      la_label        <= seg_label;
+      la_port255      <= port255;
+      la_link255      <= link255;
+      la_ovf          <= run_ovf;
+      la_x_first      <= x_first;
+      la_x_last       <= x_last;
+      la_above        <= above;
+      la_cont_label   <= cont_label;
+      la_shared_above <= shared_above;
+      la_y            <= y_here;
+      la_slice        <= slice_here;
+      la_half_last    <= la_half == HALVES - 1;
+      la_left         <= x_here != '0;
+      la_top          <= y_here != '0;
+      la_bottom       <= y_here != height_last;
+      la_first_slice  <= slice_here == '0;
+      la_eol          <= head.eol;
+      la_eos          <= head.eos;
+      la_eov          <= head.eov;
+    end
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      for (int x = 0; x < STEPS; x++)
+        row_write[b][x] = la_go & y_here[0] == b[0] & x_here == XW'(x);
+
+  // position, learned frame size, continuation and label counter
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      x_pos        <= '0;
+      y_pos        <= '0;
+      slice_pos    <= '0;
+      line_last    <= '0;
+      height_last  <= '0;
+      cont_bit     <= 1'b0;
+      cont_label   <= '0;
+      cont_first   <= '0;
+      cont_ovf     <= 1'b0;
+      next_label   <= 9'd1;
+      phase        <= RUN;
+      flush_second <= 1'b0;
+      flush_word   <= '0;
+      flushed_eov  <= 1'b0;
+    end else begin
+      if (la_go) begin
+        x_pos     <= head.eol ? '0 : x_here + 1'b1;
+        y_pos     <= head.eos ? '0 : head.eol ? y_here + 1'b1 : y_here;
+        slice_pos <= head.eov ? '0 : head.eos ? slice_here + 1'b1 : slice_here;
+        if (head.eol && slice_here == '0 && y_here == '0)
+          line_last <= x_here;
+        if (head.eos && slice_here == '0)
+          height_last <= y_here;
+        if (head.eos) begin
+          phase       <= FLUSH_WAIT;
+          flushed_eov <= head.eov;
+        end
+        cont_bit   <= last_run_cont;
+        cont_label <= last_run_label;
+        cont_first <= last_run_first;
+        cont_ovf   <= last_run_ovf;
+        if (head.eos)
+          next_label <= 9'd1;
+        else if (next_label + 9'(new_count) > 9'd256)
+          next_label <= 9'd256;
+        else
+          next_label <= next_label + 9'(new_count);
+      end
+      case (phase)
+        FLUSH_WAIT:
+          if (!reader_active) begin
+            phase        <= FLUSH;
+            flush_second <= 1'b0;
+            flush_word   <= '0;
+          end
+        FLUSH:
+          if (flush_word == 5'(line_last >> HW)) begin
+            flush_word <= '0;
+            if (flush_second)
+              phase <= RUN;
+            flush_second <= 1'b1;
+          end else begin
+            flush_word <= flush_word + 1'b1;
+          end
+        default: ;
+      endcase
+    end
+
+  assign reader_start = phase == FLUSH & flush_second & flush_word == 5'(line_last >> HW) & !flushed_eov;
+
+  // ---------------------------------------------------------------------------
+  // Label banks
+  // ---------------------------------------------------------------------------
+
+  // Current row y goes to the banks during row y+2, because the previous
+  // slice's row y is read until current row y+1 ends.
+  logic        write_request;
+  logic [6:0]  write_row;
+  logic [4:0]  write_word;
+  logic [63:0] write_data;
+  logic        write_buffer;
+
+  always_comb begin
+    write_request = 1'b0;
+    write_row     = y_here - 7'd2;
+    write_word    = la_word;
+    read_word     = la_word;
+    if (phase == FLUSH) begin
+      write_request = 1'b1;
+      write_row     = flush_second ? height_last : height_last - 7'd1;
+      write_word    = flush_word;
+      read_word     = flush_word;
+    end else if (la_go && y_here >= 7'd2 && la_half == 0) begin
+      write_request = 1'b1;
+    end
+    write_buffer = write_row[0];
+    for (int k = 0; k < 8; k++)
+      write_data[k * 8 +: 8] = port_word[write_buffer][k];
+  end
+
+  logic [6:0]        reader_y;
+  logic [4:0]        reader_word;
+  logic [CW-1:0]     outstanding;
+  logic [2:0]        read_row_valid;
+  logic [2:0][6:0]   read_row;
+  logic              read_issue;
+  logic              read_conflict;
+  logic              fifo_pop;
+  logic [7:0]        bank_enable;
+  logic [7:0]        bank_write;
+  logic [8:0]        bank_address [8];
+  logic [63:0]       bank_data;
+  logic [63:0]       bank_read [8];
+
+  always_comb begin
+    read_row[0]       = reader_y - 7'd1;
+    read_row[1]       = reader_y;
+    read_row[2]       = reader_y + 7'd1;
+    read_row_valid[0] = reader_y != '0;
+    read_row_valid[1] = 1'b1;
+    read_row_valid[2] = reader_y != height_last;
+    read_conflict     = 1'b0;
+    for (int j = 0; j < 3; j++)
+      if (read_row_valid[j] && write_request && read_row[j][2:0] == write_row[2:0])
+        read_conflict = 1'b1;
+    read_issue = reader_active & !read_conflict
+               & (outstanding < CW'(CREDITS) | fifo_pop);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reader_active <= 1'b0;
+      reader_y      <= '0;
+      reader_word   <= '0;
+      outstanding   <= '0;
+      bank_enable   <= '0;
+      bank_write    <= '0;
+    end else begin
+      outstanding <= outstanding + CW'(read_issue) - CW'(fifo_pop);
+      if (reader_start) begin
+        reader_active <= 1'b1;
+        reader_y      <= '0;
+        reader_word   <= '0;
+      end else if (read_issue) begin
+        if (reader_word == 5'(line_last >> HW)) begin
+          reader_word <= '0;
+          reader_y    <= reader_y + 1'b1;
+          if (reader_y == height_last)
+            reader_active <= 1'b0;
+        end else begin
+          reader_word <= reader_word + 1'b1;
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        automatic logic write_here = write_request & write_row[2:0] == 3'(i);
+        automatic logic read_here  = 1'b0;
+        for (int j = 0; j < 3; j++)
+          if (read_issue && read_row_valid[j] && read_row[j][2:0] == 3'(i))
+            read_here = 1'b1;
+        bank_enable[i] <= write_here | read_here;
+        bank_write[i]  <= write_here;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    bank_data <= write_data;
+    for (int i = 0; i < 8; i++) begin
+      bank_address[i] <= {read_row[0][6:3], reader_word};
+      for (int j = 0; j < 3; j++)
+        if (read_row[j][2:0] == 3'(i))
+          bank_address[i] <= {read_row[j][6:3], reader_word};
+      if (write_request && write_row[2:0] == 3'(i))
+        bank_address[i] <= {write_row[6:3], write_word};
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_bank
+    sram_sp_512x64 u_bank_ram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (bank_enable[i]),
+      .write      (bank_write[i]),
+      .address    (bank_address[i]),
+      .write_data (bank_data),
+      .read_data  (bank_read[i])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank read return
+  // ---------------------------------------------------------------------------
+
+  // A read presented in cycle t is held by the bank wrapper from t+2 until the
+  // next read of that bank, so the return holds a word there while the queue is
+  // full; the credit limit keeps the next read of the bank away meanwhile.
+  logic              a_valid;
+  logic [2:0][2:0]   a_bank;
+  logic              b_valid;
+  logic [2:0][2:0]   b_bank;
+  logic              c_valid;
+  logic [2:0][2:0]   c_bank;
+  logic              c_move;
+  logic [DW:0]       fifo_count;
+  logic [DW-1:0]     fifo_head;
+  logic [DW-1:0]     fifo_tail;
+  logic [DW-1:0]     fifo_second;
+  logic [2:0][63:0]  fifo_data [DEPTH];
+  logic [2:0][63:0]  return_data;
+  logic [2:0][7:0]   prev_before;
+
+  always_comb begin
+    fifo_tail   = DW'((int'(fifo_head) + int'(fifo_count)) % DEPTH);
+    fifo_second = DW'((int'(fifo_head) + 1) % DEPTH);
+    c_move      = c_valid & (fifo_count != (DW+1)'(DEPTH) | fifo_pop);
+    for (int j = 0; j < 3; j++)
+      return_data[j] = bank_read[c_bank[j]];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      a_valid    <= 1'b0;
+      b_valid    <= 1'b0;
+      c_valid    <= 1'b0;
+      fifo_count <= '0;
+      fifo_head  <= '0;
+    end else begin
+      a_valid    <= read_issue;
+      b_valid    <= a_valid;
+      c_valid    <= b_valid | (c_valid & !c_move);
+      fifo_count <= fifo_count + (DW+1)'(c_move) - (DW+1)'(fifo_pop);
+      if (fifo_pop)
+        fifo_head <= DW'((int'(fifo_head) + 1) % DEPTH);
+    end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++)
+      a_bank[j] <= read_row[j][2:0];
+    b_bank <= a_bank;
+    if (!c_valid || c_move)
+      c_bank <= b_bank;
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_fifo
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (c_move & fifo_tail == DW'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [2:0][63:0] words;
+
+    always_ff @(posedge entry_clk)
+      words <= return_data;
+
+    assign fifo_data[k] = words;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window formation
+  // ---------------------------------------------------------------------------
+
+  logic [2:0][SPAN-1:0][7:0]   prev_window;
+  logic [SPAN-1:0]             near;
+  logic [SPAN-1:0]             need_above;
+  logic [2:0][SPAN-1:0]        need_prev;
+  logic                        window_ok;
+  logic                        need_next;
+  logic                        cp_done;
+  logic                        wf_valid;
+  logic [8:0]                  shared_acc;
+  logic [RUNS-1:0][8:0]        run_shared;
+  logic [8:0]                  last_shared;
+  logic [CUR_SLOTS-1:0]        cur_valid;
+  logic [CUR_SLOTS-1:0][7:0]   cur_label;
+  logic [CUR_SLOTS-1:0][RUNS-1:0] cur_touch;
+  logic [PREV_SLOTS-1:0]       prev_valid;
+  logic [PREV_SLOTS-1:0][7:0]  prev_label;
+  logic [PREV_SLOTS-1:0][RUNS-1:0] prev_touch;
+
+  assign need_next = la_half_last & !la_eol;
+  assign window_ok = la_first_slice
+                   | (fifo_count != '0 & (!need_next | fifo_count > (DW+1)'(1)));
+  assign wf_go     = la_valid & window_ok & (!wf_valid | cp_done);
+  assign fifo_pop  = wf_go & !la_first_slice & la_half_last;
+
+  // previous slice, rows y-1, y, y+1 at positions x0-1 .. x0+LANES
+  always_comb
+    for (int k = 0; k < 3; k++)
+      for (int p = 0; p < SPAN; p++) begin
+        automatic int index = (la_half_last ? (HALVES - 1) * LANES : 0) + p - 1;
+        automatic logic [7:0] label;
+        if (index < 0)
+          label = prev_before[k];
+        else if (index > 7)
+          label = fifo_data[fifo_second][k][7:0];
+        else
+          label = fifo_data[fifo_head][k][index * 8 +: 8];
+        if (la_first_slice || (k == 0 && !la_top) || (k == 2 && !la_bottom)
+            || (p == 0 && !la_left) || (p == SPAN - 1 && la_eol))
+          label = '0;
+        prev_window[k][p] = label;
+      end
+
+  always_comb
+    for (int p = 0; p < SPAN; p++) begin
+      near[p] = 1'b0;
+      for (int i = p - 2; i <= p; i++)
+        if (i >= 0 && i < LANES)
+          near[p] = near[p] | la_bits[i];
+      need_above[p] = near[p] & la_above[p] != '0;
+      for (int k = 0; k < 3; k++)
+        need_prev[k][p] = near[p] & prev_window[k][p] != '0;
+    end
+
+  // Each row of the window holds at most HEADS runs of the opened mask; a slot
+  // covers one of them and records which runs of this transfer touch it.
+  function automatic void row_slots(input  logic [SPAN-1:0]      need,
+                                    input  logic [SPAN-1:0][7:0] labels,
+                                    input  logic [RUNS-1:0][LANES-1:0] runs,
+                                    output logic [HEADS-1:0]     valid,
+                                    output logic [HEADS-1:0][7:0] label,
+                                    output logic [HEADS-1:0][RUNS-1:0] touched);
+    automatic int order = 0;
+    valid   = '0;
+    label   = '0;
+    touched = '0;
+    for (int p = 0; p < SPAN; p++) begin
+      if (need[p] && (p == 0 || !need[p - 1]))
+        order++;
+      for (int j = 0; j < HEADS; j++)
+        if (need[p] && order == j + 1) begin
+          valid[j] = 1'b1;
+          label[j] = labels[p];
+          for (int s = 0; s < RUNS; s++)
+            for (int i = p - 2; i <= p; i++)
+              if (i >= 0 && i < LANES && runs[s][i])
+                touched[j][s] = 1'b1;
+        end
+    end
+  endfunction
+
+  always_comb begin
+    automatic logic [HEADS-1:0]           valid;
+    automatic logic [HEADS-1:0][7:0]      label;
+    automatic logic [HEADS-1:0][RUNS-1:0] touched;
+    row_slots(need_above, la_above, la_member, valid, label, touched);
+    cur_valid = '0;
+    cur_label = '0;
+    cur_touch = '0;
+    for (int j = 0; j < HEADS; j++) begin
+      cur_valid[j] = valid[j];
+      cur_label[j] = label[j];
+      cur_touch[j] = touched[j];
+    end
+    cur_valid[HEADS]     = la_cont[0];
+    cur_label[HEADS]     = la_cont_label;
+    cur_touch[HEADS][0]  = 1'b1;
+    cur_valid[HEADS + 1] = la_port255 != '0;
+    cur_label[HEADS + 1] = 8'd255;
+    cur_touch[HEADS + 1] = la_port255;
+    for (int k = 0; k < 3; k++) begin
+      row_slots(need_prev[k], prev_window[k], la_member, valid, label, touched);
+      for (int j = 0; j < HEADS; j++) begin
+        prev_valid[k * HEADS + j] = valid[j];
+        prev_label[k * HEADS + j] = label[j];
+        prev_touch[k * HEADS + j] = touched[j];
+      end
+    end
+  end
+
+  // shared faces with the row above and the previous slice
+  always_comb begin
+    last_shared = '0;
+    for (int s = 0; s < RUNS; s++) begin
+      automatic int count = 0;
+      for (int i = 0; i < LANES; i++)
+        if (la_member[s][i])
+          count += int'(la_shared_above[i]) + int'(prev_window[1][i + 1] != '0);
+      run_shared[s] = (la_cont[s] ? shared_acc : 9'd0) + 9'(count);
+      if (la_member[s][LANES-1])
+        last_shared = run_shared[s];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      shared_acc <= '0;
+    else if (wf_go)
+      shared_acc <= last_shared;
+
+  always_ff @(posedge clk)
+    if (fifo_pop)
+      for (int k = 0; k < 3; k++)
+        prev_before[k] <= fifo_data[fifo_head][k][63:56];
+
+  // ---------------------------------------------------------------------------
+  // Window register
+  // ---------------------------------------------------------------------------
+
+  logic [CUR_SLOTS-1:0]            wf_cur_valid;
+  logic [CUR_SLOTS-1:0][7:0]       wf_cur_label;
+  logic [CUR_SLOTS-1:0][RUNS-1:0]  wf_cur_touch;
+  logic [PREV_SLOTS-1:0]           wf_prev_valid;
+  logic [PREV_SLOTS-1:0][7:0]      wf_prev_label;
+  logic [PREV_SLOTS-1:0][RUNS-1:0] wf_prev_touch;
+  logic [RUNS-1:0]                 wf_new;
+  logic [RUNS-1:0][7:0]            wf_label;
+  logic [RUNS-1:0][RUNS-1:0]       wf_link255;
+  logic [RUNS-1:0]                 wf_end;
+  logic [RUNS-1:0][7:0]            wf_x_first;
+  logic [RUNS-1:0][7:0]            wf_x_last;
+  logic [RUNS-1:0][8:0]            wf_shared;
+  logic [RUNS-1:0]                 wf_ovf;
+  logic [6:0]                      wf_y;
+  logic [11:0]                     wf_slice;
+  logic                            wf_eos;
+  logic                            wf_eov;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      wf_valid <= 1'b0;
+    else if (wf_go)
+      wf_valid <= 1'b1;
+    else if (cp_done)
+      wf_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (wf_go) begin
+      wf_cur_valid  <= cur_valid;
+      wf_cur_label  <= cur_label;
+      wf_cur_touch  <= cur_touch;
+      wf_prev_valid <= prev_valid;
+      wf_prev_label <= prev_label;
+      wf_prev_touch <= prev_touch;
+      wf_new        <= la_new;
+      wf_label      <= la_label;
+      wf_link255    <= la_link255;
+      for (int s = 0; s < RUNS; s++) begin
+        wf_end[s] <= la_member[s] != '0 & la_end[s];
+      end
+      wf_x_first    <= la_x_first;
+      wf_x_last     <= la_x_last;
+      wf_shared     <= run_shared;
+      wf_ovf        <= la_ovf;
+      wf_y          <= la_y;
+      wf_slice      <= la_slice;
+      wf_eos        <= la_eos;
+      wf_eov        <= la_eov;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Compaction: distinct labels to find ports
+  // ---------------------------------------------------------------------------
+
+  logic                               sub;
+  logic [CUR_SLOTS-1:0]               cur_first;
+  logic [CUR_SLOTS-1:0][RUNS-1:0]     cur_owned;
+  logic [CUR_SLOTS-1:0][LW:0]         cur_rank;
+  logic [PREV_SLOTS-1:0]              prev_first;
+  logic [PREV_SLOTS-1:0][RUNS-1:0]    prev_owned;
+  logic [PREV_SLOTS-1:0][LW+1:0]      prev_rank;
+  logic [LW+1:0]                      prev_distinct;
+  logic                               two_items;
+  logic [RUNS-1:0]                    prev_any;
+  logic [RUNS-1:0][PORTS-1:0]         port_member;
+  logic [PORTS-1:0]                   port_valid;
+  logic [PORTS-1:0][7:0]              port_label;
+  logic [RUNS-1:0][RUNS-1:0]          run_link;
+
+  // Slots with equal labels share the port of the first one.
+  always_comb begin
+    automatic int rank = 0;
+    for (int k = 0; k < CUR_SLOTS; k++) begin
+      cur_first[k] = wf_cur_valid[k];
+      cur_owned[k] = wf_cur_touch[k] & {RUNS{wf_cur_valid[k]}};
+      for (int j = 0; j < k; j++)
+        if (wf_cur_valid[j] && wf_cur_label[j] == wf_cur_label[k])
+          cur_first[k] = 1'b0;
+      for (int j = k + 1; j < CUR_SLOTS; j++)
+        if (wf_cur_valid[j] && wf_cur_label[j] == wf_cur_label[k])
+          cur_owned[k] = cur_owned[k] | wf_cur_touch[j];
+      cur_rank[k] = (LW+1)'(rank);
+      rank += int'(cur_first[k]);
+    end
+    rank = 0;
+    for (int k = 0; k < PREV_SLOTS; k++) begin
+      prev_first[k] = wf_prev_valid[k];
+      prev_owned[k] = wf_prev_touch[k] & {RUNS{wf_prev_valid[k]}};
+      for (int j = 0; j < k; j++)
+        if (wf_prev_valid[j] && wf_prev_label[j] == wf_prev_label[k])
+          prev_first[k] = 1'b0;
+      for (int j = k + 1; j < PREV_SLOTS; j++)
+        if (wf_prev_valid[j] && wf_prev_label[j] == wf_prev_label[k])
+          prev_owned[k] = prev_owned[k] | wf_prev_touch[j];
+      prev_rank[k] = (LW+2)'(rank);
+      rank += int'(prev_first[k]);
+    end
+    prev_distinct = (LW+2)'(rank);
+  end
+
+  // A window with more distinct previous-slice labels than ports takes a
+  // second item; the union stage carries each run's group minimum across.
+  assign two_items = prev_distinct > (LW+2)'(LANES);
+
+  always_comb begin
+    port_valid  = '0;
+    port_label  = '0;
+    port_member = '0;
+    prev_any    = '0;
+    for (int k = 0; k < CUR_SLOTS; k++)
+      if (cur_first[k] && !sub)
+        for (int q = 0; q < LANES; q++)
+          if (cur_rank[k] == (LW+1)'(q)) begin
+            port_valid[q] = 1'b1;
+            port_label[q] = wf_cur_label[k];
+            for (int s = 0; s < RUNS; s++)
+              port_member[s][q] = cur_owned[k][s];
+          end
+    for (int k = 0; k < PREV_SLOTS; k++) begin
+      if (prev_first[k])
+        prev_any = prev_any | prev_owned[k];
+      if (prev_first[k])
+        for (int q = 0; q < LANES; q++)
+          if (prev_rank[k] == (LW+2)'(int'(sub) * LANES + q)) begin
+            port_valid[LANES + q] = 1'b1;
+            port_label[LANES + q] = wf_prev_label[k];
+            for (int s = 0; s < RUNS; s++)
+              port_member[s][LANES + q] = prev_owned[k][s];
+          end
+    end
+    for (int s = 0; s < RUNS; s++)
+      for (int t = 0; t < RUNS; t++)
+        run_link[s][t] = (s != t) & ((port_member[s] & port_member[t]) != '0
+                                     | wf_link255[s][t] | wf_link255[t][s]);
+  end
+
+  assign item_last = !two_items | sub;
+  assign item_cont = sub;
+  assign cp_done   = item_valid & item_ready & item_last;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sub <= 1'b0;
+    else if (item_valid && item_ready)
+      sub <= !item_last;
+
+  always_comb begin
+    item_valid         = wf_valid;
+    item_port_valid    = port_valid;
+    item_port_label    = port_label;
+    item_member        = port_member;
+    item_link          = run_link;
+    item_run_new       = wf_new & {RUNS{item_last}};
+    item_run_label     = wf_label;
+    item_run_alloc     = wf_new & ~prev_any & {RUNS{item_last}};
+    item_run_end       = wf_end & {RUNS{item_last}};
+    item_run_x_first   = wf_x_first;
+    item_run_x_last    = wf_x_last;
+    item_run_shared    = wf_shared;
+    item_run_label_ovf = wf_ovf;
+    item_y             = wf_y;
+    item_slice         = wf_slice;
+    item_eos           = wf_eos & item_last;
+    item_eov           = wf_eov & item_last;
+  end
+
+endmodule

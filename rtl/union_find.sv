@@ -1,0 +1,959 @@
+// ---------------------------------------------------------------------------
+// union_find.sv : slice-pair label equivalence tables
+// ---------------------------------------------------------------------------
+
+module union_find #(
+  parameter  int LANES = 8,
+  localparam int RUNS  = (LANES + 2) / 4 + 1,
+  localparam int PORTS = 2 * LANES
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  item_valid,
+  output logic                  item_ready,
+  input  logic [PORTS-1:0]      item_port_valid,
+  input  logic [PORTS*8-1:0]    item_port_label,
+  input  logic [RUNS*PORTS-1:0] item_member,
+  input  logic [RUNS*RUNS-1:0]  item_link,
+  input  logic [RUNS-1:0]       item_run_new,
+  input  logic [RUNS*8-1:0]     item_run_label,
+  input  logic [RUNS-1:0]       item_run_alloc,
+  input  logic [RUNS-1:0]       item_run_end,
+  input  logic [RUNS*8-1:0]     item_run_x_first,
+  input  logic [RUNS*8-1:0]     item_run_x_last,
+  input  logic [RUNS*9-1:0]     item_run_shared,
+  input  logic [RUNS-1:0]       item_run_label_ovf,
+  input  logic [6:0]            item_y,
+  input  logic [11:0]           item_slice,
+  input  logic                  item_cont,
+  input  logic                  item_last,
+  input  logic                  item_eos,
+  input  logic                  item_eov,
+
+  output logic                  run_valid,
+  input  logic                  run_ready,
+  output logic [7:0]            run_id,
+  output logic [11:0]           run_slice,
+  output logic [6:0]            run_y,
+  output logic [7:0]            run_x_first,
+  output logic [7:0]            run_x_last,
+  output logic [8:0]            run_shared,
+  output logic                  run_label_ovf,
+  output logic                  run_record_ovf,
+
+  input  logic                  alloc_valid,
+  input  logic [7:0]            alloc_id,
+  input  logic                  alloc_wait,
+  output logic                  alloc_take,
+
+  output logic                  slice_done,
+  output logic                  slice_last,
+  input  logic                  resolve_start,
+  output logic                  resolve_done,
+  output logic                  merge_valid,
+  input  logic                  merge_ready,
+  output logic [7:0]            merge_lost,
+  output logic [7:0]            merge_survivor,
+  output logic                  closed_valid,
+  input  logic                  closed_ready,
+  output logic [7:0]            closed_id,
+
+  output logic                  event_label_overflow,
+  output logic                  event_record_overflow
+);
+
+  localparam int ELEMS       = PORTS + RUNS;
+  localparam int QUEUE       = RUNS + 1;
+  localparam int QW          = $clog2(QUEUE + 1);
+  localparam int SCAN_STEPS  = 256 / LANES;
+  localparam int SW          = $clog2(SCAN_STEPS);
+  localparam int LW          = $clog2(LANES);
+  localparam logic [7:0] OVERFLOW_ID = 8'd255;
+
+  typedef struct packed {
+    logic [PORTS-1:0]           port_valid;
+    logic [RUNS-1:0][PORTS-1:0] member;
+    logic [RUNS-1:0][RUNS-1:0]  link;
+    logic [RUNS-1:0]            run_new;
+    logic [RUNS-1:0][7:0]       run_label;
+    logic [RUNS-1:0]            run_end;
+    logic [RUNS-1:0][7:0]       x_first;
+    logic [RUNS-1:0][7:0]       x_last;
+    logic [RUNS-1:0][8:0]       shared;
+    logic [RUNS-1:0]            label_ovf;
+    logic [6:0]                 y;
+    logic [11:0]                slice;
+    logic                       last;
+    logic                       eos;
+    logic                       eov;
+  } work_t;
+
+  typedef struct packed {
+    logic [7:0]  id;
+    logic [11:0] slice;
+    logic [6:0]  y;
+    logic [7:0]  x_first;
+    logic [7:0]  x_last;
+    logic [8:0]  shared;
+    logic        label_ovf;
+  } run_end_t;
+
+  typedef enum logic [2:0] {
+    LABEL,
+    DRAIN,
+    WAIT,
+    MERGE,
+    CLOSE,
+    SWAP
+  } mode_t;
+
+  // Registered union, applied to both tables and the merge log next cycle.
+  function automatic logic [7:0] pending(input logic [7:0] value,
+                                         input logic [1:0] valid,
+                                         input logic [1:0][7:0] lost,
+                                         input logic [1:0][7:0] survivor);
+    if (valid[0] && value == lost[0])
+      return survivor[0];
+    if (valid[1] && value == lost[1])
+      return survivor[1];
+    return value;
+  endfunction
+
+  function automatic logic [255:0] decode(input logic enable, input logic [7:0] index);
+    return {255'd0, enable} << index;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Declarations shared by the stages
+  // ---------------------------------------------------------------------------
+
+  mode_t                   mode;
+  logic                    eos_held;
+  logic [1:0]              union_valid;
+  logic [1:0][7:0]         union_lost;
+  logic [1:0][7:0]         union_survivor;
+  logic [RUNS-1:0]         new_valid;
+  logic [RUNS-1:0][7:0]    new_label;
+  logic [RUNS-1:0][7:0]    new_id;
+
+  logic [255:0]            current_valid;
+  logic [7:0]              current_value [256];
+  logic [255:0]            previous_valid;
+  logic [7:0]              previous_value [256];
+  logic [255:0]            merged;
+  logic [7:0]              merged_into [256];
+
+  logic [255:0]            current_valid_next;
+  logic [7:0]              current_value_next [256];
+  logic [255:0]            previous_valid_next;
+  logic [7:0]              previous_value_next [256];
+  logic [255:0]            merged_next;
+  logic [7:0]              merged_into_next [256];
+
+  logic                    swap;
+  logic                    emit_merge;
+  logic [7:0]              emit_merge_id;
+
+  // ---------------------------------------------------------------------------
+  // Item register
+  // ---------------------------------------------------------------------------
+
+  logic                    fi_valid;
+  work_t                   fi;
+  logic [PORTS-1:0][7:0]   fi_label;
+  logic [RUNS-1:0]         fi_alloc;
+  logic                    fi_cont;
+  logic                    fi_go;
+  logic                    fi_load;
+  logic                    fi_clk;
+  work_t                   item_work;
+
+  always_comb begin
+    item_work.port_valid = item_port_valid;
+    item_work.member     = item_member;
+    item_work.link       = item_link;
+    item_work.run_new    = item_run_new;
+    item_work.run_label  = item_run_label;
+    item_work.run_end    = item_run_end;
+    item_work.x_first    = item_run_x_first;
+    item_work.x_last     = item_run_x_last;
+    item_work.shared     = item_run_shared;
+    item_work.label_ovf  = item_run_label_ovf;
+    item_work.y          = item_y;
+    item_work.slice      = item_slice;
+    item_work.last       = item_last;
+    item_work.eos        = item_eos;
+    item_work.eov        = item_eov;
+  end
+
+  assign item_ready = !fi_valid | fi_go;
+  assign fi_load    = item_valid & item_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      fi_valid <= 1'b0;
+    else if (fi_load)
+      fi_valid <= 1'b1;
+    else if (fi_go)
+      fi_valid <= 1'b0;
+
+  clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (fi_load),
+    .test_enable (scan_en),
+    .gated_clk   (fi_clk)
+  );
+
+  always_ff @(posedge fi_clk) begin
+    fi       <= item_work;
+    fi_label <= item_port_label;
+    fi_alloc <= item_run_alloc;
+    fi_cont  <= item_cont;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Identifier allocation
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]              spare_count;
+  logic [1:0]              spare_count_next;
+  logic [1:0][7:0]         spare;
+  logic                    exhausted;
+  logic [RUNS-1:0]         held_valid;
+  logic [RUNS-1:0][7:0]    held_id;
+  logic [RUNS-1:0][7:0]    held_fresh;
+  logic [RUNS-1:0]         alloc_need;
+  logic [RUNS-1:0]         alloc_first;
+  logic                    alloc_more;
+  logic                    source_spare;
+  logic                    source_overflow;
+  logic                    source_ok;
+  logic [7:0]              source_id;
+  logic                    alloc_serve;
+  logic                    alloc_ready;
+  logic                    alloc_open;
+  logic                    spare_pop;
+  logic                    spare_push;
+  logic [7:0]              overflow_id;
+
+  // Identifiers come only from the spare queue, which refills from the
+  // allocation channel, so that no input of the channel reaches a stall.
+  assign alloc_open      = mode == LABEL & !eos_held;
+  assign overflow_id     = merged_next[255] ? merged_into_next[255] : OVERFLOW_ID;
+  assign source_spare    = spare_count != 2'd0;
+  assign source_overflow = !source_spare & exhausted;
+  assign source_ok       = source_spare | source_overflow;
+  assign source_id       = source_spare ? spare[0] : overflow_id;
+
+  always_comb begin
+    alloc_need  = fi_alloc & ~held_valid & {RUNS{fi_valid & alloc_open}};
+    alloc_first = '0;
+    alloc_more  = 1'b0;
+    for (int r = 0; r < RUNS; r++) begin
+      if (alloc_need[r] && alloc_first == '0)
+        alloc_first[r] = 1'b1;
+      else if (alloc_need[r])
+        alloc_more = 1'b1;
+    end
+    alloc_serve = alloc_first != '0 & source_ok;
+    alloc_ready = alloc_first == '0 | (!alloc_more & source_ok);
+    for (int r = 0; r < RUNS; r++)
+      held_fresh[r] = pending(held_id[r], union_valid, union_lost, union_survivor);
+  end
+
+  assign spare_pop        = alloc_serve & source_spare;
+  assign spare_push       = alloc_take & alloc_valid;
+  assign spare_count_next = spare_count + 2'(spare_push) - 2'(spare_pop);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      spare_count           <= '0;
+      alloc_take            <= 1'b0;
+      exhausted             <= 1'b0;
+      held_valid            <= '0;
+      event_record_overflow <= 1'b0;
+    end else begin
+      spare_count           <= spare_count_next;
+      alloc_take            <= spare_count_next != 2'd2;
+      exhausted             <= alloc_take & !alloc_valid & !alloc_wait;
+      event_record_overflow <= alloc_serve & source_overflow;
+      if (fi_go)
+        held_valid <= '0;
+      else if (alloc_serve)
+        held_valid <= held_valid | alloc_first;
+    end
+
+  always_ff @(posedge clk) begin
+    if (spare_pop)
+      spare[0] <= spare[1];
+    if (spare_push && spare_count_next == 2'd1)
+      spare[0] <= alloc_id;
+    if (spare_push && spare_count_next == 2'd2)
+      spare[1] <= alloc_id;
+    for (int r = 0; r < RUNS; r++)
+      held_id[r] <= (alloc_serve && alloc_first[r]) ? source_id : held_fresh[r];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tables and merge log
+  // ---------------------------------------------------------------------------
+
+  logic [255:0] new_hit  [RUNS];
+  logic [255:0] lost_hit [2];
+  logic         swap_clear;
+
+  always_comb
+    for (int r = 0; r < RUNS; r++)
+      new_hit[r] = decode(new_valid[r], new_label[r]);
+
+  always_comb
+    for (int k = 0; k < 2; k++)
+      lost_hit[k] = decode(union_valid[k], union_lost[k]);
+
+  // The last slice of a volume leaves both tables empty.
+  assign swap_clear = swap & slice_last;
+
+  logic [255:0] current_write;
+  logic [255:0] previous_write;
+  logic [255:0] merged_write;
+
+  always_comb
+    for (int i = 0; i < 256; i++) begin
+      automatic logic       hit_new   = 1'b0;
+      automatic logic [7:0] hit_value = new_id[0];
+      automatic logic [1:0] current_hit;
+      automatic logic [1:0] previous_hit;
+      automatic logic [1:0] chain_hit;
+      automatic logic       emitted = emit_merge & emit_merge_id == 8'(i);
+      for (int r = RUNS - 1; r >= 0; r--)
+        if (new_hit[r][i]) begin
+          hit_new   = 1'b1;
+          hit_value = new_id[r];
+        end
+      for (int k = 0; k < 2; k++) begin
+        current_hit[k]  = current_valid[i] & union_valid[k] & current_value[i] == union_lost[k];
+        previous_hit[k] = previous_valid[i] & union_valid[k] & previous_value[i] == union_lost[k];
+        chain_hit[k]    = merged[i] & union_valid[k] & merged_into[i] == union_lost[k];
+      end
+      current_write[i]  = swap | hit_new | current_hit != 2'b00;
+      previous_write[i] = swap | previous_hit != 2'b00;
+      merged_write[i]   = lost_hit[0][i] | lost_hit[1][i] | chain_hit != 2'b00 | emitted;
+
+      // current table entry
+      current_valid_next[i] = !swap & (hit_new | current_valid[i]);
+      if (hit_new)
+        current_value_next[i] = hit_value;
+      else if (current_hit[0])
+        current_value_next[i] = union_survivor[0];
+      else if (current_hit[1])
+        current_value_next[i] = union_survivor[1];
+      else
+        current_value_next[i] = current_value[i];
+
+      // previous table entry
+      if (swap) begin
+        previous_valid_next[i] = current_valid[i] & !swap_clear;
+        previous_value_next[i] = current_value[i];
+      end else begin
+        previous_valid_next[i] = previous_valid[i];
+        if (previous_hit[0])
+          previous_value_next[i] = union_survivor[0];
+        else if (previous_hit[1])
+          previous_value_next[i] = union_survivor[1];
+        else
+          previous_value_next[i] = previous_value[i];
+      end
+
+      // merge log entry, kept flat by the same rewrite
+      merged_next[i] = (merged[i] | lost_hit[0][i] | lost_hit[1][i]) & !emitted;
+      if (lost_hit[0][i])
+        merged_into_next[i] = union_survivor[0];
+      else if (lost_hit[1][i])
+        merged_into_next[i] = union_survivor[1];
+      else if (chain_hit[0])
+        merged_into_next[i] = union_survivor[0];
+      else if (chain_hit[1])
+        merged_into_next[i] = union_survivor[1];
+      else
+        merged_into_next[i] = merged_into[i];
+    end
+
+  for (genvar i = 0; i < 256; i++) begin : g_entry
+    logic current_clk;
+    logic previous_clk;
+    logic merged_clk;
+
+    clock_gate u_current_gate (
+      .clk         (clk),
+      .enable      (current_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (current_clk)
+    );
+
+    clock_gate u_previous_gate (
+      .clk         (clk),
+      .enable      (previous_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (previous_clk)
+    );
+
+    clock_gate u_merged_gate (
+      .clk         (clk),
+      .enable      (merged_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (merged_clk)
+    );
+
+    logic       current_valid_q;
+    logic [7:0] current_value_q;
+    logic       previous_valid_q;
+    logic [7:0] previous_value_q;
+    logic       merged_q;
+    logic [7:0] merged_into_q;
+
+    always_ff @(posedge current_clk or negedge rst_n)
+      if (!rst_n)
+        current_valid_q <= 1'b0;
+      else
+        current_valid_q <= current_valid_next[i];
+
+    always_ff @(posedge current_clk)
+      current_value_q <= current_value_next[i];
+
+    always_ff @(posedge previous_clk or negedge rst_n)
+      if (!rst_n)
+        previous_valid_q <= 1'b0;
+      else
+        previous_valid_q <= previous_valid_next[i];
+
+    always_ff @(posedge previous_clk)
+      previous_value_q <= previous_value_next[i];
+
+    always_ff @(posedge merged_clk or negedge rst_n)
+      if (!rst_n)
+        merged_q <= 1'b0;
+      else
+        merged_q <= merged_next[i];
+
+    always_ff @(posedge merged_clk)
+      merged_into_q <= merged_into_next[i];
+
+    assign current_valid[i]  = current_valid_q;
+    assign current_value[i]  = current_value_q;
+    assign previous_valid[i] = previous_valid_q;
+    assign previous_value[i] = previous_value_q;
+    assign merged[i]         = merged_q;
+    assign merged_into[i]    = merged_into_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Find stage
+  // ---------------------------------------------------------------------------
+
+  logic                    scan_active;
+  logic [SW-1:0]           scan_step;
+  logic [PORTS-1:0][7:0]   find_label;
+  logic [PORTS-1:0][7:0]   find_value;
+  logic [PORTS-1:0]        find_valid;
+
+  // Finds read the entries as they will be after this cycle's rewrite, so the
+  // registered union and new labels need no compare behind the find mux.
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      if (scan_active)
+        find_label[p] = {scan_step, LW'(p % LANES)};
+      else
+        find_label[p] = fi_label[p];
+      if (p < LANES) begin
+        find_value[p] = current_value_next[find_label[p]];
+        find_valid[p] = current_valid_next[find_label[p]];
+      end else begin
+        find_value[p] = previous_value_next[find_label[p]];
+        find_valid[p] = previous_valid_next[find_label[p]];
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // Union stage
+  // ---------------------------------------------------------------------------
+
+  logic                    ui_valid;
+  work_t                   ui;
+  logic [ELEMS-1:0][7:0]   ui_value;
+  logic [RUNS-1:0]         ui_carry;
+  logic                    ui_clk;
+  logic                    replay;
+  work_t                   rp;
+  logic [ELEMS-1:0][7:0]   rp_value;
+  logic [RUNS-1:0]         rp_carry;
+
+  logic                    su_valid;
+  work_t                   su;
+  logic [RUNS-1:0]         su_carry;
+  logic [ELEMS-1:0][7:0]   ui_fresh;
+  logic [ELEMS-1:0][7:0]   rp_fresh;
+  logic [ELEMS-1:0][7:0]   value;
+  logic [ELEMS-1:0]        ok;
+  logic [ELEMS-1:0][RUNS-1:0] in_run;
+
+  logic [ELEMS-1:0][ELEMS-1:0] same;
+  logic [ELEMS-1:0][ELEMS-1:0] below;
+  logic [RUNS-1:0][RUNS-1:0]   link;
+  logic [RUNS-1:0][RUNS-1:0]   reach;
+  logic [ELEMS-1:0][RUNS-1:0]  in_group;
+  logic [ELEMS-1:0][RUNS-1:0]  under;
+  logic [ELEMS-1:0]            lost;
+  logic [ELEMS-1:0]            first_seen;
+  logic [ELEMS-1:0]            distinct_lost;
+  logic [ELEMS-1:0]            pick_low;
+  logic [ELEMS-1:0]            pick_high;
+  logic [RUNS-1:0][7:0]        group_min;
+  logic [RUNS-1:0]             group_valid;
+  logic                        more;
+  logic                        done;
+  logic [1:0]                  union_valid_next;
+  logic [1:0][7:0]             union_lost_next;
+  logic [1:0][7:0]             union_survivor_next;
+
+  // replay of a cycle that lost more than two identifiers
+  assign su_valid = replay | ui_valid;
+  assign su       = replay ? rp : ui;
+  assign su_carry = replay ? rp_carry : ui_carry;
+
+  always_comb begin
+    for (int e = 0; e < ELEMS; e++) begin
+      ui_fresh[e] = pending(ui_value[e], union_valid, union_lost, union_survivor);
+      rp_fresh[e] = pending(rp_value[e], union_valid, union_lost, union_survivor);
+    end
+    value = replay ? rp_fresh : ui_fresh;
+    for (int e = 0; e < ELEMS; e++) begin
+      in_run[e] = '0;
+      if (e < PORTS) begin
+        ok[e] = su.port_valid[e];
+        for (int r = 0; r < RUNS; r++)
+          in_run[e][r] = su.member[r][e];
+      end else begin
+        ok[e]                 = su_carry[e - PORTS];
+        in_run[e][e - PORTS]  = 1'b1;
+      end
+    end
+  end
+
+  // pairwise comparison matrix
+  always_comb
+    for (int e = 0; e < ELEMS; e++)
+      for (int f = 0; f < ELEMS; f++) begin
+        same[e][f]  = ok[e] & ok[f] & value[e] == value[f];
+        below[e][f] = ok[e] & ok[f] & value[e] < value[f];
+      end
+
+  // Runs that share an identifier join one group before the minimum is taken.
+  always_comb begin
+    for (int r = 0; r < RUNS; r++)
+      for (int s = 0; s < RUNS; s++) begin
+        link[r][s] = r == s | su.link[r][s] | su.link[s][r];
+        for (int e = 0; e < ELEMS; e++)
+          for (int f = 0; f < ELEMS; f++)
+            if (e != f)
+              link[r][s] = link[r][s] | in_run[e][r] & in_run[f][s] & same[e][f];
+      end
+    for (int r = 0; r < RUNS; r++)
+      for (int s = 0; s < RUNS; s++) begin
+        reach[r][s] = link[r][s];
+        for (int t = 0; t < RUNS; t++)
+          reach[r][s] = reach[r][s] | link[r][t] & link[t][s];
+      end
+  end
+
+  // group membership, losers and the surviving minimum
+  always_comb begin
+    for (int e = 0; e < ELEMS; e++)
+      for (int s = 0; s < RUNS; s++) begin
+        under[e][s] = 1'b0;
+        for (int f = 0; f < ELEMS; f++)
+          under[e][s] = under[e][s] | in_run[f][s] & below[f][e];
+      end
+    for (int e = 0; e < ELEMS; e++) begin
+      lost[e] = 1'b0;
+      for (int r = 0; r < RUNS; r++) begin
+        in_group[e][r] = 1'b0;
+        for (int s = 0; s < RUNS; s++) begin
+          in_group[e][r] = in_group[e][r] | reach[r][s] & in_run[e][s];
+          lost[e]        = lost[e] | in_run[e][r] & reach[r][s] & under[e][s];
+        end
+      end
+    end
+    for (int r = 0; r < RUNS; r++) begin
+      group_min[r]   = '0;
+      group_valid[r] = 1'b0;
+      for (int e = 0; e < ELEMS; e++) begin
+        if (in_group[e][r] && ok[e] && !lost[e])
+          group_min[r] = group_min[r] | value[e];
+        group_valid[r] = group_valid[r] | in_group[e][r] & ok[e];
+      end
+    end
+  end
+
+  // Two distinct losers per cycle at most: the lowest and highest elements
+  // that hold a distinct lost identifier.
+  always_comb begin
+    for (int e = 0; e < ELEMS; e++) begin
+      first_seen[e] = ok[e];
+      for (int f = 0; f < e; f++)
+        first_seen[e] = first_seen[e] & !same[f][e];
+      distinct_lost[e] = lost[e] & first_seen[e] & su_valid;
+    end
+    for (int e = 0; e < ELEMS; e++) begin
+      pick_low[e]  = distinct_lost[e];
+      pick_high[e] = distinct_lost[e];
+      for (int f = 0; f < ELEMS; f++) begin
+        if (f < e)
+          pick_low[e] = pick_low[e] & !distinct_lost[f];
+        if (f > e)
+          pick_high[e] = pick_high[e] & !distinct_lost[f];
+      end
+    end
+    more                   = $countones(distinct_lost) > 2;
+    union_valid_next[0]    = distinct_lost != '0;
+    union_valid_next[1]    = (pick_low & pick_high) == '0 & union_valid_next[0];
+    union_lost_next        = '0;
+    union_survivor_next    = '0;
+    for (int e = 0; e < ELEMS; e++)
+      for (int r = 0; r < RUNS; r++) begin
+        if (pick_low[e] && in_run[e][r])
+          union_survivor_next[0] = union_survivor_next[0] | group_min[r];
+        if (pick_high[e] && in_run[e][r])
+          union_survivor_next[1] = union_survivor_next[1] | group_min[r];
+      end
+    for (int e = 0; e < ELEMS; e++) begin
+      if (pick_low[e])
+        union_lost_next[0] = union_lost_next[0] | value[e];
+      if (pick_high[e])
+        union_lost_next[1] = union_lost_next[1] | value[e];
+    end
+  end
+
+  assign done = su_valid & !more;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      union_valid <= '0;
+      replay      <= 1'b0;
+    end else begin
+      union_valid <= union_valid_next;
+      replay      <= su_valid & more;
+    end
+
+  always_ff @(posedge clk) begin
+    union_lost     <= union_lost_next;
+    union_survivor <= union_survivor_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Union stage input
+  // ---------------------------------------------------------------------------
+
+  logic [RUNS-1:0][7:0]   carry_id;
+  logic [RUNS-1:0]        carry_valid;
+  logic [RUNS-1:0][7:0]   ui_carry_next;
+  logic [RUNS-1:0]        ui_carry_valid_next;
+  logic [PORTS-1:0][7:0]  ui_port_next;
+  logic                   ui_room;
+  logic                   queue_ok;
+
+  // The item about to enter the union stage may name a label that the union
+  // stage creates in this very cycle; it takes the new group minimum.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      ui_port_next[p] = find_value[p];
+      if (p < LANES)
+        for (int r = 0; r < RUNS; r++)
+          if (su_valid && su.last && su.run_new[r] && fi_label[p] == su.run_label[r])
+            ui_port_next[p] = group_min[r];
+    end
+    for (int r = 0; r < RUNS; r++) begin
+      if (fi_alloc[r]) begin
+        ui_carry_valid_next[r] = 1'b1;
+        ui_carry_next[r]       = held_valid[r] ? held_fresh[r] : source_id;
+      end else if (fi_cont) begin
+        ui_carry_valid_next[r] = su_valid ? group_valid[r] : carry_valid[r];
+        ui_carry_next[r]       = su_valid ? group_min[r] : carry_id[r];
+      end else begin
+        ui_carry_valid_next[r] = 1'b0;
+        ui_carry_next[r]       = '0;
+      end
+    end
+  end
+
+  assign ui_room = !replay;
+  assign fi_go   = fi_valid & ui_room & mode == LABEL & !eos_held & alloc_ready & queue_ok;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ui_valid    <= 1'b0;
+      eos_held    <= 1'b0;
+      carry_valid <= '0;
+    end else begin
+      if (fi_go)
+        ui_valid <= 1'b1;
+      else if (!replay)
+        ui_valid <= 1'b0;
+      if (fi_go && fi.eos)
+        eos_held <= 1'b1;
+      else if (swap)
+        eos_held <= 1'b0;
+      if (su_valid)
+        carry_valid <= group_valid;
+    end
+
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (fi_go),
+    .test_enable (scan_en),
+    .gated_clk   (ui_clk)
+  );
+
+  always_ff @(posedge ui_clk) begin
+    ui       <= fi;
+    ui_carry <= ui_carry_valid_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fi_go) begin
+      ui_value[PORTS-1:0]     <= ui_port_next;
+      ui_value[ELEMS-1:PORTS] <= ui_carry_next;
+    end else begin
+      ui_value <= ui_fresh;
+    end
+    rp       <= su;
+    rp_value <= value;
+    rp_carry <= su_carry;
+    if (su_valid)
+      carry_id <= group_min;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion: new labels, run ends
+  // ---------------------------------------------------------------------------
+
+  logic                   complete;
+  run_end_t               queue [QUEUE];
+  logic [QW-1:0]          queue_count;
+  logic [$clog2(QUEUE)-1:0] queue_head;
+  logic [QW-1:0]          committed;
+  logic [QW-1:0]          fi_ends;
+  logic                   queue_pop;
+  logic [RUNS-1:0]        push;
+  logic [QW-1:0]          push_count;
+  run_end_t               push_entry [RUNS];
+  logic [RUNS-1:0][$clog2(QUEUE)-1:0] push_slot;
+  logic                   out_free;
+
+  assign complete = done & su.last;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      new_valid <= '0;
+    else
+      new_valid <= su.run_new & {RUNS{complete}};
+
+  always_ff @(posedge clk) begin
+    new_label <= su.run_label;
+    new_id    <= group_min;
+  end
+
+  always_comb begin
+    fi_ends    = QW'($countones(fi.run_end));
+    queue_ok   = int'(committed) + int'(fi_ends) <= QUEUE;
+    push       = su.run_end & {RUNS{complete}};
+    push_count = QW'($countones(push));
+    for (int r = 0; r < RUNS; r++) begin
+      push_entry[r].id        = group_min[r];
+      push_entry[r].slice     = su.slice;
+      push_entry[r].y         = su.y;
+      push_entry[r].x_first   = su.x_first[r];
+      push_entry[r].x_last    = su.x_last[r];
+      push_entry[r].shared    = su.shared[r];
+      push_entry[r].label_ovf = su.label_ovf[r];
+    end
+  end
+
+  assign out_free  = !run_valid | run_ready;
+  assign queue_pop = out_free & queue_count != '0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_count          <= '0;
+      queue_head           <= '0;
+      committed            <= '0;
+      run_valid            <= 1'b0;
+      event_label_overflow <= 1'b0;
+    end else begin
+      queue_count <= queue_count + push_count - QW'(queue_pop);
+      committed   <= committed + (fi_go ? fi_ends : '0) - QW'(queue_pop);
+      if (queue_pop)
+        queue_head <= (int'(queue_head) == QUEUE - 1) ? '0 : queue_head + 1'b1;
+      if (queue_pop)
+        run_valid <= 1'b1;
+      else if (run_ready)
+        run_valid <= 1'b0;
+      event_label_overflow <= queue_pop & queue[queue_head].label_ovf;
+    end
+
+  // Run ends enter the queue in run order behind the entries already there.
+  always_comb begin
+    automatic int slot = int'(queue_head) + int'(queue_count);
+    for (int r = 0; r < RUNS; r++) begin
+      push_slot[r] = $clog2(QUEUE)'(slot % QUEUE);
+      slot += int'(push[r]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RUNS; r++)
+      if (push[r])
+        queue[push_slot[r]] <= push_entry[r];
+    if (queue_pop) begin
+      run_id         <= queue[queue_head].id;
+      run_slice      <= queue[queue_head].slice;
+      run_y          <= queue[queue_head].y;
+      run_x_first    <= queue[queue_head].x_first;
+      run_x_last     <= queue[queue_head].x_last;
+      run_shared     <= queue[queue_head].shared;
+      run_label_ovf  <= queue[queue_head].label_ovf;
+      run_record_ovf <= queue[queue_head].id == OVERFLOW_ID;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slice end
+  // ---------------------------------------------------------------------------
+
+  logic [255:0]  live_current;
+  logic [255:0]  live_previous;
+  logic [255:0]  live_current_next;
+  logic [255:0]  live_previous_next;
+  logic          scan_done;
+  logic          drained;
+  logic [255:0]  closing;
+  logic          emit_close;
+  logic [7:0]    emit_close_id;
+  logic [7:0]    merge_first;
+  logic [7:0]    close_first;
+
+  assign drained = !ui_valid & !replay & union_valid == '0 & new_valid == '0
+                 & queue_count == '0 & !run_valid;
+  assign swap    = mode == SWAP;
+
+  always_comb begin
+    live_current_next  = live_current;
+    live_previous_next = live_previous;
+    if (scan_active)
+      for (int p = 0; p < PORTS; p++)
+        if (p < LANES)
+          live_current_next  = live_current_next | decode(find_valid[p], find_value[p]);
+        else
+          live_previous_next = live_previous_next | decode(find_valid[p], find_value[p]);
+    if (emit_close) begin
+      live_current_next[emit_close_id]  = 1'b0;
+      live_previous_next[emit_close_id] = 1'b0;
+    end
+    if (swap) begin
+      live_current_next  = '0;
+      live_previous_next = '0;
+    end
+  end
+
+  // At a volume end every live identifier closes.
+  assign closing = slice_last ? live_previous | live_current : live_previous & ~live_current;
+
+  always_comb begin
+    merge_first = '0;
+    close_first = '0;
+    for (int i = 255; i >= 0; i--) begin
+      if (merged[i])
+        merge_first = 8'(i);
+      if (closing[i])
+        close_first = 8'(i);
+    end
+  end
+
+  assign emit_merge    = mode == MERGE & merged != '0 & (!merge_valid | merge_ready);
+  assign emit_merge_id = merge_first;
+  assign emit_close    = mode == CLOSE & scan_done & closing != '0 & (!closed_valid | closed_ready);
+  assign emit_close_id = close_first;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      mode         <= LABEL;
+      slice_done   <= 1'b0;
+      slice_last   <= 1'b0;
+      resolve_done <= 1'b0;
+      scan_active  <= 1'b0;
+      scan_step    <= '0;
+      scan_done    <= 1'b0;
+      merge_valid  <= 1'b0;
+      closed_valid <= 1'b0;
+      live_current  <= '0;
+      live_previous <= '0;
+    end else begin
+      resolve_done  <= swap;
+      live_current  <= live_current_next;
+      live_previous <= live_previous_next;
+      if (emit_merge)
+        merge_valid <= 1'b1;
+      else if (merge_ready)
+        merge_valid <= 1'b0;
+      if (emit_close)
+        closed_valid <= 1'b1;
+      else if (closed_ready)
+        closed_valid <= 1'b0;
+      if (scan_active) begin
+        scan_step <= scan_step + 1'b1;
+        if (scan_step == SW'(SCAN_STEPS - 1)) begin
+          scan_active <= 1'b0;
+          scan_done   <= 1'b1;
+        end
+      end
+      case (mode)
+        LABEL:
+          if (complete && su.eos) begin
+            mode       <= DRAIN;
+            slice_last <= su.eov;
+          end
+        DRAIN:
+          if (drained) begin
+            mode        <= WAIT;
+            slice_done  <= 1'b1;
+            scan_active <= 1'b1;
+            scan_step   <= '0;
+          end
+        WAIT:
+          if (resolve_start)
+            mode <= MERGE;
+        MERGE:
+          if (merged == '0 && !merge_valid)
+            mode <= CLOSE;
+        CLOSE:
+          if (scan_done && closing == '0 && !closed_valid)
+            mode <= SWAP;
+        default: begin
+          mode       <= LABEL;
+          slice_done <= 1'b0;
+          scan_done  <= 1'b0;
+        end
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    if (emit_merge) begin
+      merge_lost     <= emit_merge_id;
+      merge_survivor <= merged_into[emit_merge_id];
+    end
+    if (emit_close)
+      closed_id <= emit_close_id;
+  end
+
+endmodule

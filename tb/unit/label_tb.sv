@@ -1,0 +1,927 @@
+// ---------------------------------------------------------------------------
+// label_tb.sv : labeler and union-find against a flood-fill reference
+// ---------------------------------------------------------------------------
+
+module label_tb;
+
+  parameter int LANES = 8;
+  parameter int SEED  = 1;
+
+  localparam int RUNS  = (LANES + 2) / 4 + 1;
+  localparam int PORTS = 2 * LANES;
+  localparam int FREE_ALL = 255;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and the two units
+  // ---------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4 clk = !clk;
+
+  logic                  in_valid;
+  logic                  in_ready;
+  logic [LANES-1:0]      in_bits;
+  logic                  in_sov;
+  logic                  in_eol;
+  logic                  in_eos;
+  logic                  in_eov;
+
+  logic                  item_valid;
+  logic                  item_ready;
+  logic [PORTS-1:0]      item_port_valid;
+  logic [PORTS*8-1:0]    item_port_label;
+  logic [RUNS*PORTS-1:0] item_member;
+  logic [RUNS*RUNS-1:0]  item_link;
+  logic [RUNS-1:0]       item_run_new;
+  logic [RUNS*8-1:0]     item_run_label;
+  logic [RUNS-1:0]       item_run_alloc;
+  logic [RUNS-1:0]       item_run_end;
+  logic [RUNS*8-1:0]     item_run_x_first;
+  logic [RUNS*8-1:0]     item_run_x_last;
+  logic [RUNS*9-1:0]     item_run_shared;
+  logic [RUNS-1:0]       item_run_label_ovf;
+  logic [6:0]            item_y;
+  logic [11:0]           item_slice;
+  logic                  item_cont;
+  logic                  item_last;
+  logic                  item_eos;
+  logic                  item_eov;
+
+  logic                  run_valid;
+  logic                  run_ready;
+  logic [7:0]            run_id;
+  logic [11:0]           run_slice;
+  logic [6:0]            run_y;
+  logic [7:0]            run_x_first;
+  logic [7:0]            run_x_last;
+  logic [8:0]            run_shared;
+  logic                  run_label_ovf;
+  logic                  run_record_ovf;
+  logic                  alloc_valid;
+  logic [7:0]            alloc_id;
+  logic                  alloc_wait;
+  logic                  alloc_take;
+  logic                  slice_done;
+  logic                  slice_last;
+  logic                  resolve_start;
+  logic                  resolve_done;
+  logic                  merge_valid;
+  logic                  merge_ready;
+  logic [7:0]            merge_lost;
+  logic [7:0]            merge_survivor;
+  logic                  closed_valid;
+  logic                  closed_ready;
+  logic [7:0]            closed_id;
+  logic                  event_label_overflow;
+  logic                  event_record_overflow;
+
+  label_scan #(.LANES(LANES)) u_label (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
+    .in_valid (in_valid), .in_ready (in_ready), .in_bits (in_bits), .in_sov (in_sov),
+    .in_eol (in_eol), .in_eos (in_eos), .in_eov (in_eov),
+    .item_valid (item_valid), .item_ready (item_ready), .item_port_valid (item_port_valid),
+    .item_port_label (item_port_label), .item_member (item_member), .item_link (item_link),
+    .item_run_new (item_run_new), .item_run_label (item_run_label), .item_run_alloc (item_run_alloc),
+    .item_run_end (item_run_end), .item_run_x_first (item_run_x_first),
+    .item_run_x_last (item_run_x_last), .item_run_shared (item_run_shared),
+    .item_run_label_ovf (item_run_label_ovf), .item_y (item_y), .item_slice (item_slice),
+    .item_cont (item_cont), .item_last (item_last), .item_eos (item_eos), .item_eov (item_eov)
+  );
+
+  union_find #(.LANES(LANES)) u_union (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
+    .item_valid (item_valid), .item_ready (item_ready), .item_port_valid (item_port_valid),
+    .item_port_label (item_port_label), .item_member (item_member), .item_link (item_link),
+    .item_run_new (item_run_new), .item_run_label (item_run_label), .item_run_alloc (item_run_alloc),
+    .item_run_end (item_run_end), .item_run_x_first (item_run_x_first),
+    .item_run_x_last (item_run_x_last), .item_run_shared (item_run_shared),
+    .item_run_label_ovf (item_run_label_ovf), .item_y (item_y), .item_slice (item_slice),
+    .item_cont (item_cont), .item_last (item_last), .item_eos (item_eos), .item_eov (item_eov),
+    .run_valid (run_valid), .run_ready (run_ready), .run_id (run_id), .run_slice (run_slice),
+    .run_y (run_y), .run_x_first (run_x_first), .run_x_last (run_x_last),
+    .run_shared (run_shared), .run_label_ovf (run_label_ovf), .run_record_ovf (run_record_ovf),
+    .alloc_valid (alloc_valid), .alloc_id (alloc_id), .alloc_wait (alloc_wait),
+    .alloc_take (alloc_take), .slice_done (slice_done), .slice_last (slice_last),
+    .resolve_start (resolve_start), .resolve_done (resolve_done), .merge_valid (merge_valid),
+    .merge_ready (merge_ready), .merge_lost (merge_lost), .merge_survivor (merge_survivor),
+    .closed_valid (closed_valid), .closed_ready (closed_ready), .closed_id (closed_id),
+    .event_label_overflow (event_label_overflow), .event_record_overflow (event_record_overflow)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Volumes and their reference
+  // ---------------------------------------------------------------------------
+
+  // Every volume sent is kept here: mask, 26-connected component of each voxel
+  // after the label-overflow joins, and the component sizes.
+  int  vol_w [$];
+  int  vol_h [$];
+  int  vol_d [$];
+  int  vol_base [$];
+  int  vol_comp_base [$];
+  int  vol_comps [$];
+  int  vol_strict [$];
+  byte mask_store [$];
+  int  comp_store [$];
+  int  comp_size [$];
+  int  comp_seen [$];
+  int  comp_joined [$];
+
+  byte work [];
+  byte opened [];
+  int  label_of [];
+  int  parent [];
+
+  int  w;
+  int  h;
+  int  d;
+
+  function automatic int at(int x, int y, int z);
+    return (z * h + y) * w + x;
+  endfunction
+
+  function automatic int root(int i);
+    while (parent[i] != i) begin
+      parent[i] = parent[parent[i]];
+      i = parent[i];
+    end
+    return i;
+  endfunction
+
+  function automatic void unite(int a, int b);
+    a = root(a);
+    b = root(b);
+    if (a < b)
+      parent[b] = a;
+    else if (b < a)
+      parent[a] = b;
+  endfunction
+
+  // 3x3x3 opening, the volume's outside counting as background
+  function automatic void open_volume();
+    byte eroded [];
+    eroded = new[w * h * d];
+    opened = new[w * h * d];
+    for (int z = 0; z < d; z++)
+      for (int y = 0; y < h; y++)
+        for (int x = 0; x < w; x++) begin
+          automatic byte keep = 1;
+          for (int dz = -1; dz <= 1; dz++)
+            for (int dy = -1; dy <= 1; dy++)
+              for (int dx = -1; dx <= 1; dx++) begin
+                automatic int nx = x + dx;
+                automatic int ny = y + dy;
+                automatic int nz = z + dz;
+                if (nx < 0 || ny < 0 || nz < 0 || nx >= w || ny >= h || nz >= d)
+                  keep = 0;
+                else if (work[at(nx, ny, nz)] == 0)
+                  keep = 0;
+              end
+          eroded[at(x, y, z)] = keep;
+        end
+    for (int z = 0; z < d; z++)
+      for (int y = 0; y < h; y++)
+        for (int x = 0; x < w; x++) begin
+          automatic byte grow = 0;
+          for (int dz = -1; dz <= 1; dz++)
+            for (int dy = -1; dy <= 1; dy++)
+              for (int dx = -1; dx <= 1; dx++) begin
+                automatic int nx = x + dx;
+                automatic int ny = y + dy;
+                automatic int nz = z + dz;
+                if (nx >= 0 && ny >= 0 && nz >= 0 && nx < w && ny < h && nz < d)
+                  if (eroded[at(nx, ny, nz)] != 0)
+                    grow = 1;
+              end
+          opened[at(x, y, z)] = grow;
+        end
+  endfunction
+
+  // Components by union of 26-neighbours, then the joins that label overflow
+  // makes: in each slice the runs after the 255th label request join the
+  // 255th requester.
+  function automatic int reference(output int joined);
+    int count;
+    int ids [];
+    parent = new[w * h * d];
+    for (int i = 0; i < w * h * d; i++)
+      parent[i] = i;
+    for (int z = 0; z < d; z++)
+      for (int y = 0; y < h; y++)
+        for (int x = 0; x < w; x++)
+          if (opened[at(x, y, z)] != 0)
+            for (int dz = -1; dz <= 0; dz++)
+              for (int dy = -1; dy <= 1; dy++)
+                for (int dx = -1; dx <= 1; dx++) begin
+                  automatic int nx = x + dx;
+                  automatic int ny = y + dy;
+                  automatic int nz = z + dz;
+                  if (dz == 0 && (dy > 0 || (dy == 0 && dx >= 0)))
+                    continue;
+                  if (nx >= 0 && ny >= 0 && nz >= 0 && nx < w && ny < h)
+                    if (opened[at(nx, ny, nz)] != 0)
+                      unite(at(x, y, z), at(nx, ny, nz));
+                end
+    joined = 0;
+    for (int z = 0; z < d; z++) begin
+      automatic int requests = 0;
+      automatic int holder = -1;
+      for (int y = 0; y < h; y++)
+        for (int x = 0; x < w; x++)
+          if (opened[at(x, y, z)] != 0 && (x == 0 || opened[at(x - 1, y, z)] == 0)) begin
+            automatic int last = x;
+            automatic int group_end = (x / LANES) * LANES + LANES - 1;
+            automatic int high;
+            automatic int touched = 0;
+            while (last + 1 < w && opened[at(last + 1, y, z)] != 0)
+              last++;
+            high = (last < group_end ? last : group_end) + 1;
+            if (high > w - 1)
+              high = w - 1;
+            if (y > 0)
+              for (int t = (x > 0 ? x - 1 : 0); t <= high; t++)
+                if (opened[at(t, y - 1, z)] != 0)
+                  touched = 1;
+            if (!touched) begin
+              requests++;
+              if (requests == 255)
+                holder = at(x, y, z);
+              else if (requests > 255) begin
+                unite(holder, at(x, y, z));
+                joined = 1;
+              end
+            end
+          end
+    end
+    ids = new[w * h * d];
+    label_of = new[w * h * d];
+    count = 0;
+    for (int i = 0; i < w * h * d; i++)
+      ids[i] = -1;
+    for (int i = 0; i < w * h * d; i++) begin
+      label_of[i] = -1;
+      if (opened[i] != 0) begin
+        automatic int r = root(i);
+        if (ids[r] < 0)
+          ids[r] = count++;
+        label_of[i] = ids[r];
+      end
+    end
+    return count;
+  endfunction
+
+  // transfers of every volume, in order
+  logic [LANES-1:0] send_bits [$];
+  logic [3:0]       send_marks [$];
+
+  function automatic void add_volume();
+    int comps;
+    int joined;
+    open_volume();
+    comps = reference(joined);
+    vol_w.push_back(w);
+    vol_h.push_back(h);
+    vol_d.push_back(d);
+    vol_base.push_back(mask_store.size());
+    vol_comp_base.push_back(comp_size.size());
+    vol_comps.push_back(comps);
+    vol_strict.push_back(1);
+    for (int c = 0; c < comps; c++) begin
+      comp_size.push_back(0);
+      comp_seen.push_back(0);
+      comp_joined.push_back(joined);
+    end
+    for (int i = 0; i < w * h * d; i++) begin
+      mask_store.push_back(opened[i]);
+      comp_store.push_back(label_of[i]);
+      if (label_of[i] >= 0)
+        comp_size[vol_comp_base[vol_comp_base.size() - 1] + label_of[i]]++;
+    end
+    for (int z = 0; z < d; z++)
+      for (int y = 0; y < h; y++)
+        for (int c = 0; c < w / LANES; c++) begin
+          automatic logic [LANES-1:0] bits;
+          automatic logic [3:0] marks;
+          for (int i = 0; i < LANES; i++)
+            bits[i] = opened[at(c * LANES + i, y, z)] != 0;
+          marks[0] = z == 0 && y == 0 && c == 0;
+          marks[1] = c == w / LANES - 1;
+          marks[2] = marks[1] && y == h - 1;
+          marks[3] = marks[2] && z == d - 1;
+          send_bits.push_back(bits);
+          send_marks.push_back(marks);
+        end
+  endfunction
+
+  function automatic void box(int x0, int x1, int y0, int y1, int z0, int z1);
+    for (int z = z0; z <= z1; z++)
+      for (int y = y0; y <= y1; y++)
+        for (int x = x0; x <= x1; x++)
+          work[at(x, y, z)] = 1;
+  endfunction
+
+  function automatic void start_volume(int width, int height, int depth);
+    w = width;
+    h = height;
+    d = depth;
+    work = new[w * h * d];
+    for (int i = 0; i < w * h * d; i++)
+      work[i] = 0;
+  endfunction
+
+  // random boxes and noise
+  function automatic void random_volume(int width, int height, int depth, int boxes, int noise);
+    start_volume(width, height, depth);
+    for (int b = 0; b < boxes; b++) begin
+      automatic int bx = $urandom_range(w - 3, 0);
+      automatic int by = $urandom_range(h - 3, 0);
+      automatic int bz = $urandom_range(d > 3 ? d - 3 : 0, 0);
+      automatic int sx = $urandom_range(7, 3);
+      automatic int sy = $urandom_range(5, 3);
+      automatic int sz = $urandom_range(4, 3);
+      box(bx, bx + sx - 1 < w ? bx + sx - 1 : w - 1, by, by + sy - 1 < h ? by + sy - 1 : h - 1,
+          bz, bz + sz - 1 < d ? bz + sz - 1 : d - 1);
+    end
+    for (int i = 0; i < w * h * d; i++)
+      if ($urandom_range(99, 0) < noise)
+        work[i] = 1;
+    add_volume();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stimulus
+  // ---------------------------------------------------------------------------
+
+  int send_index = 0;
+  int gap_percent = 0;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      automatic int next = send_index;
+      if (in_valid && in_ready)
+        next++;
+      send_index <= next;
+      if (next < send_bits.size() && $urandom_range(99, 0) >= gap_percent) begin
+        in_valid <= 1'b1;
+        in_bits  <= send_bits[next];
+        in_sov   <= send_marks[next][0];
+        in_eol   <= send_marks[next][1];
+        in_eos   <= send_marks[next][2];
+        in_eov   <= send_marks[next][3];
+      end else begin
+        in_valid <= 1'b0;
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // Accumulator, allocator and resolver models
+  // ---------------------------------------------------------------------------
+
+  int  errors = 0;
+  int  run_count = 0;
+  int  ready_percent = 100;
+  int  free_limit = FREE_ALL;
+  int  emit_delay = 3;
+  int  resolve_delay = 2;
+  int  merge_ready_percent = 100;
+
+  bit  id_taken [256];
+  int  rec_vox [256][$];
+  bit  rec_flag [256];
+  int  rec_runs [256];
+  int  emit_queue [$];
+  int  emit_time [$];
+  int  volume_now = 0;
+  int  slice_now = 0;
+  int  cycle = 0;
+  int  resolve_wait = -1;
+  int  seen_closed = 0;
+  int  empty_merges = 0;
+  int  overflow_uses = 0;
+  int  label_events = 0;
+  int  record_events = 0;
+  int  wait_cycles = 0;
+  int  merges_total = 0;
+  int  closed_total = 0;
+
+  task automatic fail(string text);
+    errors++;
+    if (errors < 20)
+      $display("ERROR cycle %0d volume %0d: %s", cycle, volume_now, text);
+  endtask
+
+  function automatic int lowest_free();
+    automatic int used = 0;
+    for (int i = 0; i < 255; i++)
+      if (id_taken[i])
+        used++;
+    if (used >= free_limit)
+      return -1;
+    for (int i = 0; i < 255; i++)
+      if (!id_taken[i])
+        return i;
+    return -1;
+  endfunction
+
+  // a run end adds its voxels to the record and is checked against the mask
+  task automatic take_run();
+    automatic int vw = vol_w[volume_now];
+    automatic int vh = vol_h[volume_now];
+    automatic int base = vol_base[volume_now];
+    automatic int z = int'(run_slice);
+    automatic int y = int'(run_y);
+    automatic int shared = 0;
+    run_count++;
+    if (run_id != 8'd255 && !id_taken[run_id])
+      fail($sformatf("run to identifier %0d that is not allocated", run_id));
+    if (int'(run_x_last) >= vw || z >= vol_d[volume_now] || y >= vh || run_x_first > run_x_last)
+      fail($sformatf("run outside the volume z %0d y %0d x %0d..%0d", z, y, run_x_first, run_x_last));
+    else begin
+      if (run_x_first != 0 && mask_store[base + (z * vh + y) * vw + run_x_first - 1] != 0)
+        fail($sformatf("run z %0d y %0d starts inside a run at x %0d", z, y, run_x_first));
+      if (int'(run_x_last) != vw - 1 && mask_store[base + (z * vh + y) * vw + run_x_last + 1] != 0)
+        fail($sformatf("run z %0d y %0d ends inside a run at x %0d", z, y, run_x_last));
+      for (int x = run_x_first; x <= run_x_last; x++) begin
+        automatic int i = (z * vh + y) * vw + x;
+        if (mask_store[base + i] == 0)
+          fail($sformatf("run covers background at z %0d y %0d x %0d", z, y, x));
+        if (y > 0 && mask_store[base + i - vw] != 0)
+          shared++;
+        if (z > 0 && mask_store[base + i - vw * vh] != 0)
+          shared++;
+        rec_vox[run_id].push_back(i);
+      end
+      if (shared != int'(run_shared))
+        fail($sformatf("run z %0d y %0d x %0d shares %0d faces, expected %0d", z, y, run_x_first,
+                       run_shared, shared));
+    end
+    if (run_label_ovf || run_record_ovf)
+      rec_flag[run_id] = 1;
+    if (run_record_ovf != (run_id == 8'd255))
+      fail("record overflow flag disagrees with the identifier");
+    rec_runs[run_id]++;
+  endtask
+
+  // A closed void must be exactly one reference component, or with an
+  // overflow flag a union of whole components.
+  task automatic check_void(int id);
+    automatic int base = vol_comp_base[volume_now];
+    automatic int vbase = vol_base[volume_now];
+    automatic int counts [int];
+    if (rec_vox[id].size() == 0) begin
+      fail($sformatf("identifier %0d closed with no voxels", id));
+      return;
+    end
+    foreach (rec_vox[id][k]) begin
+      automatic int c = comp_store[vbase + rec_vox[id][k]];
+      if (c < 0)
+        fail("void holds a background voxel");
+      else if (counts.exists(c))
+        counts[c]++;
+      else
+        counts[c] = 1;
+    end
+    if (!rec_flag[id] && counts.num() != 1)
+      fail($sformatf("void %0d spans %0d components", id, counts.num()));
+    foreach (counts[c]) begin
+      if (counts[c] != comp_size[base + c])
+        fail($sformatf("void %0d holds %0d of %0d voxels of a component", id, counts[c],
+                       comp_size[base + c]));
+      if (comp_seen[base + c] != 0)
+        fail($sformatf("component reported twice (identifier %0d)", id));
+      comp_seen[base + c] = 1;
+    end
+    rec_vox[id].delete();
+    rec_flag[id] = 0;
+    rec_runs[id] = 0;
+  endtask
+
+  task automatic finish_volume();
+    automatic int base = vol_comp_base[volume_now];
+    for (int c = 0; c < vol_comps[volume_now]; c++)
+      if (comp_seen[base + c] == 0)
+        fail($sformatf("component %0d of %0d voxels never closed", c, comp_size[base + c]));
+    for (int i = 0; i < 256; i++)
+      if (rec_vox[i].size() != 0)
+        fail($sformatf("identifier %0d holds voxels after the volume end", i));
+    volume_now++;
+  endtask
+
+  typedef enum int {IDLE, START, MERGES, CLOSES} resolve_t;
+  resolve_t resolve_state = IDLE;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      run_ready     <= 1'b0;
+      alloc_valid   <= 1'b0;
+      alloc_wait    <= 1'b0;
+      resolve_start <= 1'b0;
+      merge_ready   <= 1'b0;
+      closed_ready  <= 1'b0;
+    end else begin
+      automatic int free;
+      cycle++;
+      if (event_label_overflow)
+        label_events++;
+      if (event_record_overflow)
+        record_events++;
+
+      // run ends
+      if (run_valid && run_ready)
+        take_run();
+      run_ready <= $urandom_range(99, 0) < ready_percent;
+
+      // allocation
+      if (alloc_valid && alloc_take) begin
+        if (id_taken[alloc_id])
+          fail($sformatf("identifier %0d taken twice", alloc_id));
+        id_taken[alloc_id] = 1;
+      end
+      if (alloc_take && !alloc_valid && alloc_wait)
+        wait_cycles++;
+      while (emit_queue.size() != 0 && emit_time[0] <= cycle) begin
+        if (emit_queue[0] != 255)
+          id_taken[emit_queue[0]] = 0;
+        void'(emit_queue.pop_front());
+        void'(emit_time.pop_front());
+      end
+      free = lowest_free();
+      alloc_valid <= free >= 0;
+      alloc_id    <= free >= 0 ? 8'(free) : 8'd0;
+      alloc_wait  <= free < 0 && emit_queue.size() != 0;
+
+      // slice end
+      if (resolve_state == IDLE && resolve_done)
+        fail("resolve_done without a slice end");
+      resolve_start <= 1'b0;
+      if (merge_valid && merge_ready) begin
+        merges_total++;
+        if (resolve_state != MERGES || seen_closed != 0)
+          fail("merge pair outside the merge phase");
+        if (merge_lost != 8'd255 && !id_taken[merge_lost])
+          fail($sformatf("merge of free identifier %0d", merge_lost));
+        if (merge_survivor != 8'd255 && !id_taken[merge_survivor])
+          fail($sformatf("merge into free identifier %0d", merge_survivor));
+        if (merge_lost == merge_survivor)
+          fail("merge of an identifier into itself");
+        if (rec_runs[merge_lost] == 0)
+          empty_merges++;
+        foreach (rec_vox[merge_lost][k])
+          rec_vox[merge_survivor].push_back(rec_vox[merge_lost][k]);
+        rec_flag[merge_survivor] |= rec_flag[merge_lost];
+        rec_runs[merge_survivor] += rec_runs[merge_lost];
+        rec_vox[merge_lost].delete();
+        rec_flag[merge_lost] = 0;
+        rec_runs[merge_lost] = 0;
+        if (merge_lost != 8'd255)
+          id_taken[merge_lost] = 0;
+      end
+      if (closed_valid && closed_ready) begin
+        closed_total++;
+        seen_closed++;
+        check_void(closed_id);
+        emit_queue.push_back(closed_id);
+        emit_time.push_back(cycle + emit_delay);
+      end
+      merge_ready  <= $urandom_range(99, 0) < merge_ready_percent;
+      closed_ready <= $urandom_range(99, 0) < merge_ready_percent;
+      case (resolve_state)
+        IDLE:
+          if (slice_done) begin
+            resolve_state = START;
+            resolve_wait  = resolve_delay;
+          end
+        START:
+          if (resolve_wait == 0) begin
+            resolve_start <= 1'b1;
+            resolve_state = MERGES;
+            seen_closed   = 0;
+          end else begin
+            resolve_wait--;
+          end
+        default:
+          if (resolve_done) begin
+            if (slice_done)
+              fail("slice_done still high with resolve_done");
+            resolve_state = IDLE;
+            if (slice_last)
+              finish_volume();
+            slice_now++;
+          end
+      endcase
+    end
+
+  // ---------------------------------------------------------------------------
+  // Coverage of the review cases
+  // ---------------------------------------------------------------------------
+
+  int cover_replay = 0;
+  int cover_split = 0;
+  int cover_cross = 0;
+  int cover_two_ends = 0;
+  int busy_cycles = 0;
+
+  // Flat tables: no entry, merge-log target, new label or run end may hold an
+  // identifier that the merge log already records as lost.
+  always @(posedge clk)
+    if (rst_n) begin
+      for (int i = 0; i < 256; i++) begin
+        if (u_union.current_valid[i] && u_union.merged[u_union.current_value[i]])
+          fail($sformatf("current label %0d holds lost identifier %0d", i, u_union.current_value[i]));
+        if (u_union.previous_valid[i] && u_union.merged[u_union.previous_value[i]])
+          fail($sformatf("previous label %0d holds lost identifier %0d", i, u_union.previous_value[i]));
+        if (u_union.merged[i] && u_union.merged[u_union.merged_into[i]])
+          fail($sformatf("merge log of %0d points at lost identifier %0d", i, u_union.merged_into[i]));
+      end
+      for (int r = 0; r < RUNS; r++) begin
+        if (u_union.new_valid[r] && u_union.merged[u_union.new_id[r]])
+          fail($sformatf("new label %0d written with lost identifier %0d", u_union.new_label[r],
+                         u_union.new_id[r]));
+        if (u_union.push[r] && u_union.merged[u_union.group_min[r]])
+          fail($sformatf("run end with lost identifier %0d", u_union.group_min[r]));
+        for (int k = 0; k < 2; k++)
+          if (u_union.su_valid && u_union.group_valid[r] && u_union.union_valid_next[k]
+              && u_union.union_lost_next[k] == u_union.group_min[r])
+            fail($sformatf("group minimum %0d lost in its own cycle", u_union.group_min[r]));
+      end
+    end
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (u_union.su_valid && u_union.more)
+        cover_replay++;
+      if (item_valid && item_ready && item_cont)
+        cover_split++;
+      if (u_union.su_valid && u_union.union_valid_next[0])
+        for (int r = 0; r < RUNS; r++)
+          for (int s = r + 1; s < RUNS; s++)
+            if (u_union.reach[r][s] && u_union.group_valid[r] && u_union.group_valid[s]
+                && u_union.su.member[r] != '0 && u_union.su.member[s] != '0)
+              cover_cross++;
+      if (u_union.complete && $countones(u_union.su.run_end) > 1)
+        cover_two_ends++;
+      if (send_index < send_bits.size())
+        busy_cycles++;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Test sequence
+  // ---------------------------------------------------------------------------
+
+  task automatic directed_volumes();
+    // Left run holds A and S, right run holds S under another label and the
+    // newer B: without joining the runs first, B would be rewritten to S while
+    // S is rewritten to A in the same cycle. It comes first, after reset, so
+    // that the identifiers follow the order of the voids.
+    start_volume(24, 12, 8);
+    box(4, 8, 1, 3, 1, 3);
+    box(9, 11, 5, 10, 1, 3);
+    box(14, 16, 5, 10, 1, 3);
+    box(9, 16, 8, 10, 1, 3);
+    box(14, 17, 1, 3, 4, 6);
+    box(4, 10, 4, 6, 4, 6);
+    box(13, 17, 4, 6, 4, 6);
+    add_volume();
+    // unions from different runs in one cycle: R1 and R2 touch P, Q touches R2
+    start_volume(24, 10, 8);
+    box(3, 6, 6, 8, 1, 3);
+    box(13, 16, 6, 8, 1, 3);
+    box(3, 13, 5, 7, 4, 6);
+    box(15, 18, 5, 7, 4, 6);
+    box(16, 19, 2, 4, 4, 6);
+    add_volume();
+    // a new identifier lost before its run ends
+    start_volume(24, 8, 6);
+    box(10, 14, 2, 4, 1, 3);
+    box(3, 12, 2, 4, 3, 5);
+    add_volume();
+    // four identifiers meet in one transfer
+    start_volume(32, 10, 7);
+    box(12, 14, 6, 8, 1, 3);
+    box(18, 20, 6, 8, 1, 3);
+    box(22, 24, 6, 8, 1, 3);
+    box(20, 24, 2, 4, 3, 5);
+    box(14, 18, 5, 7, 3, 5);
+    box(20, 26, 5, 7, 3, 5);
+    add_volume();
+    // runs linked only through different labels of one void, eight lanes
+    start_volume(24, 12, 6);
+    box(14, 17, 6, 8, 2, 4);
+    box(18, 20, 2, 4, 1, 3);
+    box(18, 20, 5, 7, 2, 4);
+    box(14, 16, 6, 8, 1, 3);
+    box(13, 16, 8, 10, 1, 3);
+    box(12, 14, 7, 9, 1, 3);
+    box(16, 18, 6, 8, 2, 4);
+    box(2, 4, 5, 7, 2, 4);
+    box(6, 9, 6, 8, 1, 3);
+    box(4, 7, 3, 5, 1, 3);
+    box(10, 12, 6, 8, 1, 3);
+    box(20, 22, 5, 7, 2, 4);
+    box(16, 18, 3, 5, 2, 4);
+    box(2, 5, 6, 8, 2, 4);
+    box(4, 6, 3, 5, 1, 3);
+    box(14, 16, 5, 7, 1, 3);
+    box(10, 12, 4, 6, 2, 4);
+    box(8, 11, 5, 7, 1, 3);
+    box(6, 8, 3, 5, 1, 3);
+    box(15, 18, 3, 5, 2, 4);
+    box(18, 21, 3, 5, 2, 4);
+    box(1, 3, 6, 8, 1, 3);
+    box(8, 10, 6, 8, 2, 4);
+    box(6, 9, 5, 7, 1, 3);
+    add_volume();
+    // the same at four lanes
+    start_volume(24, 12, 6);
+    box(9, 11, 7, 9, 2, 4);
+    box(20, 22, 2, 4, 1, 3);
+    box(17, 20, 7, 9, 2, 4);
+    box(10, 12, 8, 10, 1, 3);
+    box(11, 13, 5, 7, 1, 3);
+    box(16, 18, 6, 8, 1, 3);
+    box(5, 7, 3, 5, 2, 4);
+    box(20, 22, 6, 8, 1, 3);
+    box(6, 9, 5, 7, 1, 3);
+    box(5, 7, 7, 9, 2, 4);
+    box(10, 13, 2, 4, 1, 3);
+    box(19, 22, 5, 7, 1, 3);
+    box(15, 17, 3, 5, 2, 4);
+    box(14, 16, 8, 10, 1, 3);
+    box(15, 18, 1, 3, 1, 3);
+    box(10, 12, 3, 5, 2, 4);
+    box(9, 11, 4, 6, 2, 4);
+    add_volume();
+    // five previous-slice labels in one window of four lanes
+    start_volume(24, 12, 6);
+    box(12, 14, 7, 9, 2, 4);
+    box(16, 19, 2, 4, 2, 4);
+    box(2, 5, 3, 5, 1, 3);
+    box(9, 12, 1, 3, 1, 3);
+    box(2, 5, 6, 8, 2, 4);
+    box(20, 22, 1, 3, 1, 3);
+    box(13, 15, 2, 4, 2, 4);
+    box(17, 20, 6, 8, 1, 3);
+    box(15, 18, 2, 4, 1, 3);
+    box(2, 5, 6, 8, 2, 4);
+    box(5, 7, 6, 8, 1, 3);
+    box(11, 14, 2, 4, 1, 3);
+    box(14, 16, 8, 10, 1, 3);
+    box(1, 4, 1, 3, 1, 3);
+    box(8, 10, 7, 9, 1, 3);
+    box(2, 5, 5, 7, 2, 4);
+    box(17, 20, 4, 6, 1, 3);
+    box(12, 15, 2, 4, 1, 3);
+    box(18, 20, 6, 8, 1, 3);
+    box(2, 4, 8, 10, 1, 3);
+    box(15, 17, 4, 6, 1, 3);
+    box(9, 12, 6, 8, 1, 3);
+    box(13, 16, 5, 7, 2, 4);
+    add_volume();
+    // three identifiers lost in one transfer of four lanes
+    start_volume(24, 12, 6);
+    box(2, 5, 6, 8, 1, 3);
+    box(17, 20, 5, 7, 2, 4);
+    box(16, 18, 5, 7, 1, 3);
+    box(15, 18, 5, 7, 2, 4);
+    box(16, 18, 4, 6, 2, 4);
+    box(20, 22, 3, 5, 2, 4);
+    box(20, 22, 5, 7, 1, 3);
+    box(4, 6, 4, 6, 1, 3);
+    box(11, 14, 8, 10, 1, 3);
+    box(6, 8, 2, 4, 2, 4);
+    box(19, 21, 8, 10, 2, 4);
+    box(13, 16, 1, 3, 2, 4);
+    box(10, 12, 7, 9, 2, 4);
+    box(2, 5, 7, 9, 1, 3);
+    box(19, 21, 1, 3, 1, 3);
+    box(9, 11, 1, 3, 1, 3);
+    box(10, 13, 5, 7, 2, 4);
+    box(5, 7, 1, 3, 1, 3);
+    box(3, 6, 2, 4, 1, 3);
+    box(20, 22, 8, 10, 2, 4);
+    box(8, 10, 8, 10, 2, 4);
+    box(18, 20, 8, 10, 2, 4);
+    box(16, 19, 4, 6, 2, 4);
+    box(10, 13, 3, 5, 2, 4);
+    box(1, 4, 6, 8, 2, 4);
+    add_volume();
+  endtask
+
+  // pillars on a plate: one void whose slice holds more than 255 runs
+  task automatic label_exhaustion();
+    start_volume(136, 40, 9);
+    box(1, 134, 1, 38, 1, 3);
+    for (int py = 0; py < 9; py++)
+      for (int px = 0; px < 33; px++)
+        box(2 + 4 * px, 4 + 4 * px, 2 + 4 * py, 4 + 4 * py, 4, 7);
+    add_volume();
+  endtask
+
+  // cubes: more voids at once than identifiers
+  task automatic cube_field(int width, int height);
+    start_volume(width, height, 5);
+    for (int py = 0; 2 + 4 * py + 2 < height - 1; py++)
+      for (int px = 0; 2 + 4 * px + 2 < width - 1; px++)
+        box(1 + 4 * px, 3 + 4 * px, 1 + 4 * py, 3 + 4 * py, 1, 3);
+    add_volume();
+  endtask
+
+  task automatic run_all();
+    automatic int timeout = 0;
+    while ((send_index < send_bits.size() || volume_now < vol_w.size()) && timeout < 4000000) begin
+      @(posedge clk);
+      timeout++;
+    end
+    if (volume_now < vol_w.size())
+      fail($sformatf("timeout with %0d of %0d volumes done, %0d of %0d transfers sent",
+                     volume_now, vol_w.size(), send_index, send_bits.size()));
+  endtask
+
+  initial begin
+    automatic int transfers_before;
+    automatic int cycles_before;
+    void'($urandom(SEED));
+    for (int i = 0; i < 256; i++) begin
+      id_taken[i] = 0;
+      rec_flag[i] = 0;
+      rec_runs[i] = 0;
+    end
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+
+    // back-to-back directed and random volumes, all ports ready
+    directed_volumes();
+    for (int v = 0; v < 40; v++)
+      random_volume(8 * $urandom_range(8, 2), $urandom_range(24, 3), $urandom_range(10, 1),
+                    $urandom_range(60, 4), $urandom_range(30, 0));
+    run_all();
+    $display("phase 1 (directed and random): %0d volumes, %0d runs", volume_now, run_count);
+
+    // stalls everywhere
+    gap_percent         = 30;
+    ready_percent       = 60;
+    merge_ready_percent = 50;
+    resolve_delay       = 5;
+    for (int v = 0; v < 24; v++)
+      random_volume(8 * $urandom_range(6, 2), $urandom_range(20, 3), $urandom_range(8, 1),
+                    $urandom_range(50, 4), $urandom_range(30, 0));
+    run_all();
+    $display("phase 2 (stalls): %0d volumes, %0d runs", volume_now, run_count);
+
+    // label exhaustion
+    gap_percent         = 0;
+    ready_percent       = 100;
+    merge_ready_percent = 100;
+    resolve_delay       = 2;
+    label_exhaustion();
+    run_all();
+    $display("phase 3 (label exhaustion): label overflow events %0d", label_events);
+
+    // record exhaustion with closed records waiting: the input stalls
+    free_limit = 6;
+    emit_delay = 40;
+    cube_field(48, 14);
+    run_all();
+    $display("phase 4 (identifiers short, records leaving): waits %0d", wait_cycles);
+
+    // record exhaustion with nothing leaving: the overflow record is used
+    free_limit = 4;
+    emit_delay = 3;
+    cube_field(64, 22);
+    random_volume(40, 12, 6, 10, 20);
+    run_all();
+    $display("phase 5 (identifiers exhausted): record overflow events %0d", record_events);
+
+    // throughput with no stall sources: wide slices, sparse voids
+    free_limit = FREE_ALL;
+    transfers_before = send_index;
+    cycles_before    = cycle;
+    for (int v = 0; v < 2; v++)
+      random_volume(256, 16, 4, 6, 0);
+    run_all();
+    $display("phase 6 (throughput): %0d transfers in %0d cycles", send_index - transfers_before,
+             cycle - cycles_before);
+
+    $display("coverage: replays %0d, split windows %0d, cross-run joins %0d, two run ends %0d",
+             cover_replay, cover_split, cover_cross, cover_two_ends);
+    $display("coverage: unwritten merges %0d, label overflow %0d, record overflow %0d, waits %0d",
+             empty_merges, label_events, record_events, wait_cycles);
+    $display("totals: %0d runs, %0d merges, %0d closed voids, %0d volumes", run_count,
+             merges_total, closed_total, volume_now);
+    if (cover_replay == 0 || cover_cross == 0 || empty_merges == 0 || label_events == 0
+        || record_events == 0 || wait_cycles == 0 || (LANES == 8 && cover_two_ends == 0))
+      fail("a review case was not reached");
+    if (LANES == 4 && cover_split == 0)
+      fail("no window needed a second item");
+    if (errors == 0)
+      $display("PASS label_tb LANES=%0d", LANES);
+    else
+      $display("FAIL label_tb LANES=%0d: %0d errors", LANES, errors);
+    $finish;
+  end
+
+endmodule
