@@ -12,7 +12,7 @@ FLOW_DESIGN       ?= void_engine
 FLOW_DIR          ?= build/$(FLOW_DESIGN)
 FLOW_JSON         ?= design.json
 FLOW_THREADS      ?= 8
-LANES             ?= 8
+LANES             ?= 4
 LANES_COMPARED    ?= 4 8
 
 FLOW_SDC          := constraints/void_engine_func.sdc

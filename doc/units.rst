@@ -105,7 +105,7 @@ A run is a maximal sequence of void voxels in one line.
    run_y           7       Line
    run_x_first     8       First voxel of the run
    run_x_last      8       Last voxel of the run
-   run_shared      9       Face pairs with earlier voxels: the run's voxels whose
+   run_shared      10      Face pairs with earlier voxels: the run's voxels whose
                            neighbour at y-1 (same slice) is void, plus those whose
                            neighbour at z-1 (previous slice, same volume) is void
    run_label_ovf   1       The run joined label 255 because labels ran out
@@ -135,14 +135,16 @@ list, and once used it is flagged and closes like any other void.
    alloc_valid     1       alloc_id is free and may be taken
    alloc_id        8       Lowest free identifier
    alloc_wait      1       None free, but a closed record waits to leave: stall
-   alloc_take      1       From u_union: alloc_id is taken in this cycle
+   alloc_take      1       From u_union: take alloc_id in a cycle where alloc_valid is 1
    ==============  ======  ==========================================================
 
-With ``alloc_valid`` and ``alloc_wait`` both 0, a void that needs a record gets
-identifier 255 and ``event_record_overflow`` is raised. ``u_union`` takes at
-most one identifier per cycle, and stalls one cycle for each further new void
-of a cycle. An identifier taken in cycle t is presented again as free no
-earlier than t + 2.
+With ``alloc_valid`` and ``alloc_wait`` both 0, a void that needs a record
+gets identifier 255 and ``event_record_overflow`` is raised. An identifier
+is taken in a cycle where ``alloc_take`` and ``alloc_valid`` are both 1, so
+``alloc_take`` may come from a flop. ``u_union`` takes at most one
+identifier per cycle, and stalls one cycle for each further new void of a
+cycle. An identifier taken in cycle t is presented again as free no earlier
+than t + 2.
 
 5.2 Slice end
 -------------

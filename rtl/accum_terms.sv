@@ -11,7 +11,7 @@ module accum_terms (
   input  logic [7:0]   run_x_first,
   input  logic [7:0]   run_x_last,
   input  logic [6:0]   run_y,
-  input  logic [8:0]   run_shared,
+  input  logic [9:0]   run_shared,
 
   // Occupancy of the later stages
   input  logic         run_at_1,
@@ -110,7 +110,7 @@ module accum_terms (
     span_1         <= span;
     first_1        <= run_x_first;
     y_1            <= run_y;
-    faces_1        <= {count, 2'b10} - {1'b0, run_shared, 1'b0};
+    faces_1        <= {count, 2'b10} - {run_shared, 1'b0};
     triangle_1     <= 16'(span_product >> 1);
     count_first_1  <= count * run_x_first;
     first_square_1 <= run_x_first * run_x_first;

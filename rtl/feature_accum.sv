@@ -15,7 +15,7 @@ module feature_accum (
   input  logic [6:0]   run_y,
   input  logic [7:0]   run_x_first,
   input  logic [7:0]   run_x_last,
-  input  logic [8:0]   run_shared,
+  input  logic [9:0]   run_shared,
   input  logic         run_label_ovf,
   input  logic         run_record_ovf,
 
@@ -107,7 +107,7 @@ module feature_accum (
     logic [6:0]  y;
     logic [7:0]  x_first;
     logic [7:0]  x_last;
-    logic [8:0]  shared;
+    logic [9:0]  shared;
     logic        label_ovf;
     logic        record_ovf;
   } run_t;

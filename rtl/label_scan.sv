@@ -31,7 +31,7 @@ module label_scan #(
   output logic [RUNS-1:0]       item_run_end,
   output logic [RUNS*8-1:0]     item_run_x_first,
   output logic [RUNS*8-1:0]     item_run_x_last,
-  output logic [RUNS*9-1:0]     item_run_shared,
+  output logic [RUNS*10-1:0]    item_run_shared,
   output logic [RUNS-1:0]       item_run_label_ovf,
   output logic [6:0]            item_y,
   output logic [11:0]           item_slice,
@@ -668,9 +668,9 @@ module label_scan #(
   logic                        need_next;
   logic                        cp_done;
   logic                        wf_valid;
-  logic [8:0]                  shared_acc;
-  logic [RUNS-1:0][8:0]        run_shared;
-  logic [8:0]                  last_shared;
+  logic [9:0]                  shared_acc;
+  logic [RUNS-1:0][9:0]        run_shared;
+  logic [9:0]                  last_shared;
   logic [CUR_SLOTS-1:0]        cur_valid;
   logic [CUR_SLOTS-1:0][7:0]   cur_label;
   logic [CUR_SLOTS-1:0][RUNS-1:0] cur_touch;
@@ -777,7 +777,7 @@ module label_scan #(
       for (int i = 0; i < LANES; i++)
         if (la_member[s][i])
           count += int'(la_shared_above[i]) + int'(prev_window[1][i + 1] != '0);
-      run_shared[s] = (la_cont[s] ? shared_acc : 9'd0) + 9'(count);
+      run_shared[s] = (la_cont[s] ? shared_acc : 10'd0) + 10'(count);
       if (la_member[s][LANES-1])
         last_shared = run_shared[s];
     end
@@ -810,7 +810,7 @@ module label_scan #(
   logic [RUNS-1:0]                 wf_end;
   logic [RUNS-1:0][7:0]            wf_x_first;
   logic [RUNS-1:0][7:0]            wf_x_last;
-  logic [RUNS-1:0][8:0]            wf_shared;
+  logic [RUNS-1:0][9:0]            wf_shared;
   logic [RUNS-1:0]                 wf_ovf;
   logic [6:0]                      wf_y;
   logic [11:0]                     wf_slice;

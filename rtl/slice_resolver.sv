@@ -362,6 +362,5 @@ module slice_resolver (
     end
   end
 
-  take_offered : assert property (@(posedge clk) alloc_take |-> alloc_valid);
 
 endmodule

@@ -23,7 +23,7 @@ module union_find #(
   input  logic [RUNS-1:0]       item_run_end,
   input  logic [RUNS*8-1:0]     item_run_x_first,
   input  logic [RUNS*8-1:0]     item_run_x_last,
-  input  logic [RUNS*9-1:0]     item_run_shared,
+  input  logic [RUNS*10-1:0]    item_run_shared,
   input  logic [RUNS-1:0]       item_run_label_ovf,
   input  logic [6:0]            item_y,
   input  logic [11:0]           item_slice,
@@ -39,7 +39,7 @@ module union_find #(
   output logic [6:0]            run_y,
   output logic [7:0]            run_x_first,
   output logic [7:0]            run_x_last,
-  output logic [8:0]            run_shared,
+  output logic [9:0]            run_shared,
   output logic                  run_label_ovf,
   output logic                  run_record_ovf,
 
@@ -81,7 +81,7 @@ module union_find #(
     logic [RUNS-1:0]            run_end;
     logic [RUNS-1:0][7:0]       x_first;
     logic [RUNS-1:0][7:0]       x_last;
-    logic [RUNS-1:0][8:0]       shared;
+    logic [RUNS-1:0][9:0]       shared;
     logic [RUNS-1:0]            label_ovf;
     logic [6:0]                 y;
     logic [11:0]                slice;
@@ -96,7 +96,7 @@ module union_find #(
     logic [6:0]  y;
     logic [7:0]  x_first;
     logic [7:0]  x_last;
-    logic [8:0]  shared;
+    logic [9:0]  shared;
     logic        label_ovf;
   } run_end_t;
 
@@ -119,6 +119,20 @@ module union_find #(
     if (valid[1] && value == lost[1])
       return survivor[1];
     return value;
+  endfunction
+
+  // Lowest set bit, found by a tree of eight levels rather than a chain.
+  function automatic logic [7:0] lowest(input logic [255:0] bits);
+    logic [255:0]      any;
+    logic [255:0][7:0] index;
+    any   = bits;
+    index = '0;
+    for (int level = 0; level < 8; level++)
+      for (int n = 0; n < (128 >> level); n++) begin
+        index[n] = any[2 * n] ? index[2 * n] : index[2 * n + 1] | 8'(1 << level);
+        any[n]   = any[2 * n] | any[2 * n + 1];
+      end
+    return index[0];
   endfunction
 
   function automatic logic [255:0] decode(input logic enable, input logic [7:0] index);
@@ -457,22 +471,35 @@ module union_find #(
   logic [PORTS-1:0][7:0]   find_label;
   logic [PORTS-1:0][7:0]   find_value;
   logic [PORTS-1:0]        find_valid;
+  logic                    scan_capture;
+  logic [PORTS-1:0]        scan_found;
 
-  // Finds read the entries as they will be after this cycle's rewrite, so the
-  // registered union and new labels need no compare behind the find mux.
+  // Finds read the registered entries. The union and the new labels being
+  // written in this cycle are applied to the few found values instead, which
+  // keeps the rewrite of every entry out of the find path.
   always_comb
     for (int p = 0; p < PORTS; p++) begin
+      automatic logic [7:0] raw_value;
+      automatic logic       raw_valid;
       if (scan_active)
         find_label[p] = {scan_step, LW'(p % LANES)};
       else
         find_label[p] = fi_label[p];
       if (p < LANES) begin
-        find_value[p] = current_value_next[find_label[p]];
-        find_valid[p] = current_valid_next[find_label[p]];
+        raw_value = current_value[find_label[p]];
+        raw_valid = current_valid[find_label[p]];
       end else begin
-        find_value[p] = previous_value_next[find_label[p]];
-        find_valid[p] = previous_valid_next[find_label[p]];
+        raw_value = previous_value[find_label[p]];
+        raw_valid = previous_valid[find_label[p]];
       end
+      find_value[p] = raw_valid ? pending(raw_value, union_valid, union_lost, union_survivor) : raw_value;
+      find_valid[p] = raw_valid;
+      if (p < LANES)
+        for (int r = RUNS - 1; r >= 0; r--)
+          if (new_valid[r] && new_label[r] == find_label[p]) begin
+            find_value[p] = new_id[r];
+            find_valid[p] = 1'b1;
+          end
     end
 
   // ---------------------------------------------------------------------------
@@ -720,13 +747,16 @@ module union_find #(
     ui_carry <= ui_carry_valid_next;
   end
 
+  // The slice-end scan parks its finds in the port values, idle while the
+  // tables are drained, and decodes them into the live vectors a cycle later.
   always_ff @(posedge clk) begin
-    if (fi_go) begin
+    if (fi_go || scan_active) begin
       ui_value[PORTS-1:0]     <= ui_port_next;
       ui_value[ELEMS-1:PORTS] <= ui_carry_next;
     end else begin
       ui_value <= ui_fresh;
     end
+    scan_found <= find_valid;
     rp       <= su;
     rp_value <= value;
     rp_carry <= su_carry;
@@ -850,12 +880,12 @@ module union_find #(
   always_comb begin
     live_current_next  = live_current;
     live_previous_next = live_previous;
-    if (scan_active)
+    if (scan_capture)
       for (int p = 0; p < PORTS; p++)
         if (p < LANES)
-          live_current_next  = live_current_next | decode(find_valid[p], find_value[p]);
+          live_current_next  = live_current_next | decode(scan_found[p], ui_value[p]);
         else
-          live_previous_next = live_previous_next | decode(find_valid[p], find_value[p]);
+          live_previous_next = live_previous_next | decode(scan_found[p], ui_value[p]);
     if (emit_close) begin
       live_current_next[emit_close_id]  = 1'b0;
       live_previous_next[emit_close_id] = 1'b0;
@@ -869,16 +899,8 @@ module union_find #(
   // At a volume end every live identifier closes.
   assign closing = slice_last ? live_previous | live_current : live_previous & ~live_current;
 
-  always_comb begin
-    merge_first = '0;
-    close_first = '0;
-    for (int i = 255; i >= 0; i--) begin
-      if (merged[i])
-        merge_first = 8'(i);
-      if (closing[i])
-        close_first = 8'(i);
-    end
-  end
+  assign merge_first = lowest(merged);
+  assign close_first = lowest(closing);
 
   assign emit_merge    = mode == MERGE & merged != '0 & (!merge_valid | merge_ready);
   assign emit_merge_id = merge_first;
@@ -894,6 +916,7 @@ module union_find #(
       scan_active  <= 1'b0;
       scan_step    <= '0;
       scan_done    <= 1'b0;
+      scan_capture <= 1'b0;
       merge_valid  <= 1'b0;
       closed_valid <= 1'b0;
       live_current  <= '0;
@@ -910,12 +933,13 @@ module union_find #(
         closed_valid <= 1'b1;
       else if (closed_ready)
         closed_valid <= 1'b0;
+      scan_capture <= scan_active;
+      if (scan_capture && !scan_active)
+        scan_done <= 1'b1;
       if (scan_active) begin
         scan_step <= scan_step + 1'b1;
-        if (scan_step == SW'(SCAN_STEPS - 1)) begin
+        if (scan_step == SW'(SCAN_STEPS - 1))
           scan_active <= 1'b0;
-          scan_done   <= 1'b1;
-        end
       end
       case (mode)
         LABEL:

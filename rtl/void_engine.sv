@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module void_engine #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         vclk,
   input  logic         vrst_n,
@@ -260,7 +260,7 @@ module void_engine #(
   logic [RUNS-1:0]       item_run_end;
   logic [RUNS*8-1:0]     item_run_x_first;
   logic [RUNS*8-1:0]     item_run_x_last;
-  logic [RUNS*9-1:0]     item_run_shared;
+  logic [RUNS*10-1:0]    item_run_shared;
   logic [RUNS-1:0]       item_run_label_ovf;
   logic [6:0]            item_y;
   logic [11:0]           item_slice;
@@ -311,7 +311,7 @@ module void_engine #(
   logic [6:0]  run_y;
   logic [7:0]  run_x_first;
   logic [7:0]  run_x_last;
-  logic [8:0]  run_shared;
+  logic [9:0]  run_shared;
   logic        run_label_ovf;
   logic        run_record_ovf;
 
