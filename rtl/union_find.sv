@@ -70,6 +70,8 @@ module union_find #(
   localparam int SCAN_STEPS  = 256 / LANES;
   localparam int SW          = $clog2(SCAN_STEPS);
   localparam int LW          = $clog2(LANES);
+  localparam int GROUP       = 8;
+  localparam int GROUPS      = 256 / GROUP;
   localparam logic [7:0] OVERFLOW_ID = 8'd255;
 
   typedef struct packed {
@@ -394,31 +396,44 @@ module union_find #(
         merged_into_next[i] = merged_into[i];
     end
 
+  // One clock gate serves a group of entries. Every entry's next state holds
+  // its value unless it is written, so a group may load whenever one of its
+  // entries is written.
+  logic [GROUPS-1:0] current_group_clk;
+  logic [GROUPS-1:0] previous_group_clk;
+  logic [GROUPS-1:0] merged_group_clk;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    clock_gate u_current_gate (
+      .clk         (clk),
+      .enable      (current_write[g * GROUP +: GROUP] != '0),
+      .test_enable (scan_en),
+      .gated_clk   (current_group_clk[g])
+    );
+
+    clock_gate u_previous_gate (
+      .clk         (clk),
+      .enable      (previous_write[g * GROUP +: GROUP] != '0),
+      .test_enable (scan_en),
+      .gated_clk   (previous_group_clk[g])
+    );
+
+    clock_gate u_merged_gate (
+      .clk         (clk),
+      .enable      (merged_write[g * GROUP +: GROUP] != '0),
+      .test_enable (scan_en),
+      .gated_clk   (merged_group_clk[g])
+    );
+  end
+
   for (genvar i = 0; i < 256; i++) begin : g_entry
     logic current_clk;
     logic previous_clk;
     logic merged_clk;
 
-    clock_gate u_current_gate (
-      .clk         (clk),
-      .enable      (current_write[i]),
-      .test_enable (scan_en),
-      .gated_clk   (current_clk)
-    );
-
-    clock_gate u_previous_gate (
-      .clk         (clk),
-      .enable      (previous_write[i]),
-      .test_enable (scan_en),
-      .gated_clk   (previous_clk)
-    );
-
-    clock_gate u_merged_gate (
-      .clk         (clk),
-      .enable      (merged_write[i]),
-      .test_enable (scan_en),
-      .gated_clk   (merged_clk)
-    );
+    assign current_clk  = current_group_clk[i / GROUP];
+    assign previous_clk = previous_group_clk[i / GROUP];
+    assign merged_clk   = merged_group_clk[i / GROUP];
 
     logic       current_valid_q;
     logic [7:0] current_value_q;
@@ -469,6 +484,7 @@ module union_find #(
   logic                    scan_active;
   logic [SW-1:0]           scan_step;
   logic [PORTS-1:0][7:0]   find_label;
+  logic [PORTS-1:0][7:0]   find_raw;
   logic [PORTS-1:0][7:0]   find_value;
   logic [PORTS-1:0]        find_valid;
   logic                    scan_capture;
@@ -479,20 +495,19 @@ module union_find #(
   // keeps the rewrite of every entry out of the find path.
   always_comb
     for (int p = 0; p < PORTS; p++) begin
-      automatic logic [7:0] raw_value;
-      automatic logic       raw_valid;
+      automatic logic raw_valid;
       if (scan_active)
         find_label[p] = {scan_step, LW'(p % LANES)};
       else
         find_label[p] = fi_label[p];
       if (p < LANES) begin
-        raw_value = current_value[find_label[p]];
-        raw_valid = current_valid[find_label[p]];
+        find_raw[p] = current_value[find_label[p]];
+        raw_valid   = current_valid[find_label[p]];
       end else begin
-        raw_value = previous_value[find_label[p]];
-        raw_valid = previous_valid[find_label[p]];
+        find_raw[p] = previous_value[find_label[p]];
+        raw_valid   = previous_valid[find_label[p]];
       end
-      find_value[p] = raw_valid ? pending(raw_value, union_valid, union_lost, union_survivor) : raw_value;
+      find_value[p] = raw_valid ? pending(find_raw[p], union_valid, union_lost, union_survivor) : find_raw[p];
       find_valid[p] = raw_valid;
       if (p < LANES)
         for (int r = RUNS - 1; r >= 0; r--)

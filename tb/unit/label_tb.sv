@@ -40,7 +40,7 @@ module label_tb;
   logic [RUNS-1:0]       item_run_end;
   logic [RUNS*8-1:0]     item_run_x_first;
   logic [RUNS*8-1:0]     item_run_x_last;
-  logic [RUNS*9-1:0]     item_run_shared;
+  logic [RUNS*10-1:0]    item_run_shared;
   logic [RUNS-1:0]       item_run_label_ovf;
   logic [6:0]            item_y;
   logic [11:0]           item_slice;
@@ -56,7 +56,7 @@ module label_tb;
   logic [6:0]            run_y;
   logic [7:0]            run_x_first;
   logic [7:0]            run_x_last;
-  logic [8:0]            run_shared;
+  logic [9:0]            run_shared;
   logic                  run_label_ovf;
   logic                  run_record_ovf;
   logic                  alloc_valid;
@@ -624,6 +624,7 @@ module label_tb;
   int cover_cross = 0;
   int cover_two_ends = 0;
   int busy_cycles = 0;
+  int cover_bypass = 0;
 
   // Flat tables: no entry, merge-log target, new label or run end may hold an
   // identifier that the merge log already records as lost.
@@ -649,6 +650,29 @@ module label_tb;
             fail($sformatf("group minimum %0d lost in its own cycle", u_union.group_min[r]));
       end
     end
+
+  // A find reads the registered table and is corrected by the union and the
+  // new labels of its cycle: it must give what the table holds after them.
+  always @(posedge clk)
+    if (rst_n && (u_union.fi_go || u_union.scan_active))
+      for (int p = 0; p < PORTS; p++) begin
+        automatic int label = int'(u_union.find_label[p]);
+        automatic logic       valid_after;
+        automatic logic [7:0] value_after;
+        if (p < LANES) begin
+          valid_after = u_union.current_valid_next[label];
+          value_after = u_union.current_value_next[label];
+        end else begin
+          valid_after = u_union.previous_valid_next[label];
+          value_after = u_union.previous_value_next[label];
+        end
+        if (u_union.find_valid[p] != valid_after
+            || (valid_after && u_union.find_value[p] != value_after))
+          fail($sformatf("find port %0d label %0d gives %0d/%0d, table after the rewrite %0d/%0d", p,
+                         label, u_union.find_valid[p], u_union.find_value[p], valid_after, value_after));
+        if (u_union.fi_go && valid_after && u_union.find_value[p] != u_union.find_raw[p])
+          cover_bypass++;
+      end
 
   always @(posedge clk)
     if (rst_n) begin
@@ -908,12 +932,14 @@ module label_tb;
 
     $display("coverage: replays %0d, split windows %0d, cross-run joins %0d, two run ends %0d",
              cover_replay, cover_split, cover_cross, cover_two_ends);
+    $display("coverage: finds corrected by the bypass %0d", cover_bypass);
     $display("coverage: unwritten merges %0d, label overflow %0d, record overflow %0d, waits %0d",
              empty_merges, label_events, record_events, wait_cycles);
     $display("totals: %0d runs, %0d merges, %0d closed voids, %0d volumes", run_count,
              merges_total, closed_total, volume_now);
     if (cover_replay == 0 || cover_cross == 0 || empty_merges == 0 || label_events == 0
-        || record_events == 0 || wait_cycles == 0 || (LANES == 8 && cover_two_ends == 0))
+        || record_events == 0 || wait_cycles == 0 || cover_bypass == 0
+        || (LANES == 8 && cover_two_ends == 0))
       fail("a review case was not reached");
     if (LANES == 4 && cover_split == 0)
       fail("no window needed a second item");
