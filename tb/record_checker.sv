@@ -47,6 +47,7 @@ module record_checker (
   int           beat_index;
   longint       cycle;
   longint       last_beat_cycle;
+  longint       last_hold_cycle;
   int           records_seen;
   int           beats_seen;
 
@@ -81,6 +82,7 @@ module record_checker (
     beat_index              = 0;
     cycle                   = 0;
     last_beat_cycle         = 0;
+    last_hold_cycle         = 0;
     records_seen            = 0;
     beats_seen              = 0;
     voxel_sum               = 0;
@@ -345,6 +347,11 @@ module record_checker (
       end
     end else begin
       leftover_quiet = 0;
+    end
+
+    // A stall caused by holding the port ends no earlier than the hold.
+    if (holding()) begin
+      last_hold_cycle = cycle;
     end
 
     case (ready_mode)

@@ -774,6 +774,9 @@ module void_engine_tb;
     if (u_records.last_beat_cycle > latest) begin
       latest = u_records.last_beat_cycle;
     end
+    if (u_records.last_hold_cycle > latest) begin
+      latest = u_records.last_hold_cycle;
+    end
     return latest;
   endfunction
 
