@@ -20,9 +20,10 @@ set tp_master           RM_IHPSG13_2P_256x32_c2_bm_bist
 # Floorplan
 # =============================================================================
 
-# The die area is set again at RTL freeze from the routed cell area at 60%
-# utilization; height and width follow from it.
-set die_area_target     [expr {[info exists ::env(FLOW_DIE_AREA)] ? $::env(FLOW_DIE_AREA) : 6985000.0}]
+# The die area gives 60% utilization with the LANES = 4 netlist after scan
+# and repair (about 3.2 mm2 of cells), which is above the specification's
+# 7 mm2; it is set again at RTL freeze from the routed cell area.
+set die_area_target     [expr {[info exists ::env(FLOW_DIE_AREA)] ? $::env(FLOW_DIE_AREA) : 8650000.0}]
 set die_aspect          1.5
 set die_margin          20.0
 set site_width          0.48
@@ -86,7 +87,7 @@ set scan_flop_map {
 
 set signal_layers       Metal2-Metal5
 set clock_layers        Metal4-Metal5
-set place_density       [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.62}]
+set place_density       [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.72}]
 set place_seed          1
 set route_adjustments {
   Metal2 0.65

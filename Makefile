@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------
+# Makefile : build, test and sign-off entry points
+# ---------------------------------------------------------------------------
+SHELL      := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON     ?= python3
+SIGNOFF    ?= signoff
+CONFIG     := signoff/void_engine.toml
+BUILD      := build
+
+.PHONY: all cases check-cases test test-signoff test-flow test-floorplan ci signoff signoff-quick early
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Reference model and cases
+# ---------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-cases:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+signoff-quick:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
+
+early: $(BUILD)/void_engine/3_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/void_engine/3_place.def
+
+# ---------------------------------------------------------------------------
+# Tests: the README's test command is 'make test'
+# ---------------------------------------------------------------------------
+TEST_CHECKS ?= lock,design,bench,mutants
+
+test: check-cases test-signoff test-flow
+
+test-signoff:
+	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD)/signoff/test
+
+test-flow:
+	$(MAKE) place
+	$(MAKE) test-floorplan
+	$(MAKE) early
+
+# A failing floorplan item passes here only while signoff/pending lists it
+# as floorplan.ITEM; a check that stops without naming its failures fails.
+FLOORPLAN_OUT := $(BUILD)/void_engine/logs/check_floorplan.out
+
+test-floorplan:
+	status=0; $(MAKE) --no-print-directory check-floorplan > $(FLOORPLAN_OUT) 2>&1 || status=$$?; \
+	cat $(FLOORPLAN_OUT); \
+	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(FLOORPLAN_OUT)); \
+	if [ $$status -ne 0 ] && [ -z "$$failed" ]; then echo "floorplan check stopped"; exit 1; fi; \
+	for item in $$failed; do \
+	  grep -q "^floorplan\.$$item[[:space:]]" signoff/pending || { echo "floorplan check: $$item fails and is not pending"; exit 1; }; \
+	  echo "floorplan check: $$item fails, listed in signoff/pending"; \
+	done
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+ci:
+	bash .ci/run
+
+include flow.mk
