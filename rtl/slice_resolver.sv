@@ -48,7 +48,8 @@ module slice_resolver (
   input  logic         rec_tready
 );
 
-  localparam int         QUEUE_DEPTH = 256;
+  localparam int QUEUE_DEPTH = 256;
+  localparam int MERGE_DEPTH = 64;
 
   // Lowest set bit of a 256-bit vector as {found, index}, built as a tree so
   // that the encoder is eight levels deep.
@@ -73,15 +74,16 @@ module slice_resolver (
   endfunction
 
   // ===========================================================================
-  // Input buffers
+  // Input buffers and the merge queue
   // ===========================================================================
 
-  logic        merge_head_valid;
-  logic [15:0] merge_head;
-  logic        merge_spare_valid;
-  logic [15:0] merge_spare;
+  logic [15:0] merge_entry [MERGE_DEPTH];
+  logic [5:0]  merge_write;
+  logic [5:0]  merge_read;
+  logic [6:0]  merge_count;
   logic        merge_push;
-  logic        merge_pop;
+  logic        merge_load;
+  logic        merge_sent;
 
   logic        closed_head_valid;
   logic [7:0]  closed_head;
@@ -90,31 +92,7 @@ module slice_resolver (
   logic        closed_push;
   logic        closed_pop;
 
-  assign merge_push  = merge_valid & merge_ready;
   assign closed_push = closed_valid & closed_ready;
-
-  // Merge pairs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      merge_head_valid  <= 1'b0;
-      merge_head        <= '0;
-      merge_spare_valid <= 1'b0;
-      merge_spare       <= '0;
-    end else if (merge_head_valid && !merge_pop) begin
-      if (merge_push) begin
-        merge_spare_valid <= 1'b1;
-        merge_spare       <= {merge_lost, merge_survivor};
-      end
-    end else if (merge_spare_valid) begin
-      merge_head        <= merge_spare;
-      merge_spare_valid <= 1'b0;
-    end else begin
-      merge_head_valid <= merge_push;
-      merge_head       <= {merge_lost, merge_survivor};
-    end
-  end
-
-  assign merge_ready = !merge_spare_valid;
 
   // Closed identifiers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,7 +151,7 @@ module slice_resolver (
           end
         end
         PHASE_DRAIN: begin
-          if (accum_idle && !merge_head_valid) begin
+          if (accum_idle && merge_count == 7'd0 && !merge_cmd_valid) begin
             phase         <= PHASE_RESOLVE;
             resolve_start <= 1'b1;
           end
@@ -263,11 +241,17 @@ module slice_resolver (
   // ===========================================================================
 
   logic emit_taken;
+  logic merges_handed_over;
   logic emit_pending;
   logic output_busy;
   logic marker_pop;
 
   assign emit_taken = emit_valid & emit_ready;
+
+  // A closed survivor may still have merges in the merge queue, out of the
+  // accumulator's sight, so emission reads wait until the accumulator holds
+  // every queued merge; from there it orders them itself.
+  assign merges_handed_over = (merge_count == 7'd0) && !merge_cmd_valid;
   assign marker_pop = !queue_empty && head_is_marker && !emit_valid && !emit_pending && !output_busy;
   assign queue_pop  = emit_taken || marker_pop;
 
@@ -282,7 +266,8 @@ module slice_resolver (
     end else begin
       if (emit_taken) begin
         emit_valid <= 1'b0;
-      end else if (!emit_valid && !emit_pending && !output_busy && !queue_empty && !head_is_marker) begin
+      end else if (!emit_valid && !emit_pending && !output_busy && !queue_empty && !head_is_marker &&
+                   merges_handed_over) begin
         emit_valid <= 1'b1;
         emit_id    <= queue_head[7:0];
       end
@@ -309,13 +294,59 @@ module slice_resolver (
   );
 
   // ===========================================================================
-  // Merge commands
+  // Merge queue
   // ===========================================================================
 
-  assign merge_cmd_valid = merge_head_valid;
-  assign merge_cmd_lost  = merge_head[15:8];
-  assign merge_cmd_surv  = merge_head[7:0];
-  assign merge_pop       = merge_cmd_valid & merge_cmd_ready;
+  // The labeler hands over a slice end's merge pairs at one per cycle and
+  // goes on to its closures while the accumulator, at two reads per merge,
+  // works through them. The command register in front of the accumulator
+  // adds one entry to the queue.
+  assign merge_push  = merge_valid & merge_ready;
+  assign merge_ready = !merge_count[6];
+  assign merge_sent  = merge_cmd_valid & merge_cmd_ready;
+  assign merge_load  = (merge_count != 7'd0) && (!merge_cmd_valid || merge_cmd_ready);
+
+  for (genvar i = 0; i < MERGE_DEPTH; i++) begin : g_merge
+    logic        entry_clk;
+    logic [15:0] value;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (merge_push && (merge_write == 6'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {merge_lost, merge_survivor};
+    end
+
+    assign merge_entry[i] = value;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_write     <= '0;
+      merge_read      <= '0;
+      merge_count     <= '0;
+      merge_cmd_valid <= 1'b0;
+      merge_cmd_lost  <= '0;
+      merge_cmd_surv  <= '0;
+    end else begin
+      if (merge_push) begin
+        merge_write <= merge_write + 6'd1;
+      end
+      if (merge_load) begin
+        merge_read      <= merge_read + 6'd1;
+        merge_cmd_lost  <= merge_entry[merge_read][15:8];
+        merge_cmd_surv  <= merge_entry[merge_read][7:0];
+        merge_cmd_valid <= 1'b1;
+      end else if (merge_sent) begin
+        merge_cmd_valid <= 1'b0;
+      end
+      merge_count <= merge_count + 7'(merge_push) - 7'(merge_load);
+    end
+  end
 
   // ===========================================================================
   // Free list and allocation
@@ -331,10 +362,14 @@ module slice_resolver (
 
   assign offered = 256'd1 << alloc_id;
 
+  // A lost identifier is freed when the accumulator takes its merge, not when
+  // the merge is queued: from then on the accumulator keeps any later run end
+  // into that record behind the merge. A merge still queued is certain to
+  // free a record, so like a closed record it makes the labeler wait.
   always_comb begin
     freed = '0;
     for (int i = 0; i < 255; i++) begin
-      if ((merge_pop && merge_cmd_lost == 8'(i)) || (emit_taken && emit_id == 8'(i))) begin
+      if ((merge_sent && merge_cmd_lost == 8'(i)) || (emit_taken && emit_id == 8'(i))) begin
         freed[i] = 1'b1;
       end
     end
@@ -358,9 +393,9 @@ module slice_resolver (
       free_ids    <= (free_ids & ~taken) | freed;
       alloc_valid <= next_offer[8];
       alloc_id    <= next_offer[7:0];
-      alloc_wait  <= !next_offer[8] && (queue_records != 9'd0 || closed_head_valid);
+      alloc_wait  <= !next_offer[8] && (queue_records != 9'd0 || closed_head_valid ||
+                                        merge_count != 7'd0 || merge_cmd_valid);
     end
   end
-
 
 endmodule

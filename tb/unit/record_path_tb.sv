@@ -36,7 +36,7 @@ module record_path_tb;
   logic [6:0]   run_y;
   logic [7:0]   run_x_first;
   logic [7:0]   run_x_last;
-  logic [8:0]   run_shared;
+  logic [9:0]   run_shared;
   logic         run_label_ovf;
   logic         run_record_ovf;
 
@@ -338,7 +338,7 @@ module record_path_tb;
       run_y          <= 7'(run_queue[0].y);
       run_x_first    <= 8'(run_queue[0].x_first);
       run_x_last     <= 8'(run_queue[0].x_last);
-      run_shared     <= 9'(run_queue[0].shared);
+      run_shared     <= 10'(run_queue[0].shared);
       run_label_ovf  <= run_queue[0].label_ovf;
       run_record_ovf <= run_queue[0].record_ovf;
     end
@@ -655,8 +655,7 @@ module record_path_tb;
     width          = ($urandom_range(3) == 0) ? $urandom_range(255) : $urandom_range(20);
     run.x_first    = $urandom_range(255 - width);
     run.x_last     = run.x_first + width;
-    // run_shared is nine bits wide, one short of 2n for a run of 256
-    run.shared     = $urandom_range((width == 255) ? 511 : 2 * (width + 1));
+    run.shared     = $urandom_range(2 * (width + 1));
     run.label_ovf  = ($urandom_range(40) == 0);
     run.record_ovf = ($urandom_range(40) == 0);
     return run;
@@ -1278,6 +1277,94 @@ module record_path_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // A slice end at the budget of 64 merges and 64 closures, with survivors
+  // that started before and after their lost records.
+  task automatic case_slice_end_budget();
+    int ids [$];
+    int lost [$];
+    int survivors [$];
+    int closed [$];
+    int start;
+    int resolved;
+    int settled;
+    $display("case: slice end with 64 merges and 64 closures");
+    reset_all();
+    direct     = 1'b0;
+    ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 128; i++) begin
+      int id;
+      take_id(id);
+      ids.push_back(id);
+      send_run(random_run(id, 5 + $urandom_range(10)));
+      send_run(random_run(id, 16));
+    end
+    wait_idle();
+    for (int i = 0; i < 64; i++) begin
+      lost.push_back(ids[64 + i]);
+      survivors.push_back(ids[i % 8]);
+    end
+    for (int i = 0; i < 64; i++) begin
+      closed.push_back(ids[i]);
+    end
+    start = $time / 8;
+    fork
+      slice_end(lost, survivors, closed, 1'b0);
+      begin
+        while (!resolve_done) begin
+          @(posedge clk);
+        end
+        resolved = $time / 8;
+        while (!accum_idle || u_resolve.merge_cmd_valid) begin
+          @(posedge clk);
+        end
+        settled = $time / 8;
+      end
+    join
+    $display("slice end: labeler held %0d cycles, merges done after %0d cycles", resolved - start, settled - start);
+    if (resolved - start > 160 || settled - start > 200) begin
+      fail("slice end beyond its budget");
+    end
+    wait_port_empty();
+
+    // More merges than the queue holds; the new slice allocates at once and
+    // writes into what it gets, which must never be a lost record whose
+    // merge is still waiting.
+    ids.delete();
+    lost.delete();
+    survivors.delete();
+    closed.delete();
+    for (int i = 0; i < 210; i++) begin
+      int id;
+      take_id(id);
+      ids.push_back(id);
+      send_run(random_run(id, 20 + $urandom_range(5)));
+    end
+    wait_idle();
+    // highest lost identifiers first, so that the lowest, which the new
+    // slice gets first, are merged last
+    for (int i = 199; i >= 0; i--) begin
+      lost.push_back(ids[10 + i]);
+      survivors.push_back(ids[i % 10]);
+    end
+    slice_end(lost, survivors, '{}, 1'b0);
+    ids.delete();
+    for (int i = 0; i < 30; i++) begin
+      int id;
+      take_id(id);
+      ids.push_back(id);
+      send_run(random_run(id, 26));
+    end
+    wait_idle();
+    for (int i = 0; i < 10; i++) begin
+      closed.push_back(survivors[i]);
+    end
+    foreach (ids[i]) begin
+      closed.push_back(ids[i]);
+    end
+    slice_end('{}, '{}, closed, 1'b0);
+    wait_port_empty();
+  endtask
+
   // Every record closed at one volume end while the port is held: the
   // queue fills with 256 records and the volume marker, and the next volume
   // end waits for room.
@@ -1401,6 +1488,7 @@ module record_path_tb;
     case_saturation();
     case_exhaustion();
     case_port_held();
+    case_slice_end_budget();
     case_queue_full();
     case_reset_mid_record();
 
