@@ -12,8 +12,8 @@ Findings 1 to 16 come from that review and cases a to c from a second
 reading of the plan against the port contract. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Section numbers refer to the specification unless the
-interface is named. Bench runs are selected with ``+test=NAME``, and runs
-marked (planned) are not built yet.
+interface is named. Bench runs are named by their ``+test`` and ``+case``
+arguments, and checks that no run performs yet are marked (not run).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -33,8 +33,9 @@ marked (planned) are not built yet.
        corrected by a bypass compare. At most two identifiers are lost per
        cycle, with a stall for each further pair (5.3, 5.4).
      - Cells of ``union_find`` in the synthesis report. Slack of the loop in
-       the placement run (planned). ``+test=directed`` with three and four
-       identifiers lost in one cycle (planned).
+       the placement run at LANES 4, which misses it by 1.51 ns.
+       ``+test=stream +case=review,stress`` with four identifiers lost in one
+       group.
    * - 2
      - Runs R1 (x 3 to 10, identifier 3) and R2 (from x 12) both touch
        previous-slice run P (identifier 7), and run Q of the row above
@@ -43,8 +44,7 @@ marked (planned) are not built yet.
      - Serious
      - The identifiers of all runs of a cycle are joined into connected
        groups before the survivors are chosen (5.2).
-     - ``+test=review`` with this pattern against the model, and
-       ``+test=random`` (planned).
+     - ``+test=stream +case=review,stress`` with this pattern against the model.
    * - 3
      - A run takes new identifier 40 and unites into void 5 before its
        record is written. The slice-end merge adds unwritten record 40,
@@ -52,8 +52,8 @@ marked (planned) are not built yet.
      - Serious
      - A written bit per record. The first write stores without adding,
        and a merge of an unwritten record only frees it (6.2, 6.3).
-     - ``+test=review`` with this case. Netlist simulation at sign-off
-       from random flop and memory contents (both planned).
+     - ``+test=stream +case=review,stress`` with this case. Netlist simulation at sign-off from
+       random flop and memory contents (not run).
    * - 4
      - A run of void 7 ends at t, its record read issues at t+1, and 7 is
        lost to 3 at t+1. Rewriting the address in flight sends record 7's
@@ -61,8 +61,8 @@ marked (planned) are not built yet.
      - Serious
      - An update keeps its physical record address once its read is
        issued, and forwarding compares physical addresses (5.5).
-     - ``+test=review`` with a union in each cycle of the
-       read-modify-write window (planned).
+     - ``+test=stream +case=review,stress`` with a union in each cycle of the read-modify-write
+       window.
    * - 5
      - Find ports were counted by components. A staircase at L = 4 gives
        3 components but 5 labels in the 6-column window against 4 ports,
@@ -71,16 +71,17 @@ marked (planned) are not built yet.
      - The worst label count is derived as 7 at L = 8 and 5 at L = 4
        (4.3). Compaction serves L labels per cycle and stalls one cycle
        for the rest (4.4).
-     - ``+test=labels`` with the staircase at the chosen L (planned). An
-       assertion in ``+test=workload`` that no compaction stall occurs.
+     - ``+test=stream +case=review,stress`` with the staircase and the comb at the chosen L.
+       ``+test=workload +case=workload`` for the throughput bound only.
    * - 6
      - With a flush before the next volume, back-to-back 32-slice volumes
        average 4,624 cycles a slice against 4,352.
      - Serious
      - Slices carry their volume's markers and the next volume enters
        erosion at once, since eroded first and last slices are empty (8).
-     - ``+test=workload`` over two volumes, whose ``slice_cycles`` includes
-       the boundary.
+     - ``+test=workload +case=workload`` over two volumes, whose
+       ``slice_cycles`` includes the boundary.
+       ``+test=stream +case=directed,random`` with back-to-back volumes.
    * - 7
      - A vrst_n pulse returns a set event toggle to 0 and the pclk detector
        reports a false event. After vrst_n alone the vclk copy of the
@@ -91,10 +92,9 @@ marked (planned) are not built yet.
        is asserted, the configuration is sent again after either reset,
        and a commit takes a holding register without reset when the
        handshake completes (10.1).
-     - ``+test=reset_vclk``, ``+test=reset_pclk`` and ``+test=reset_both``,
-       each in mid-traffic, at its minimum length, in each cycle of a
-       configuration and of an event transfer, with an access in the first
-       cycle after the reset (planned).
+     - ``+test=vreset``, ``+test=preset`` and ``+test=cfgsweep``, resets
+       of either domain in mid-traffic and across a configuration
+       transfer.
    * - 8
      - A vclk reset after beat 3 of a record leaves a 9-beat packet at the
        DMA. vrst_n falling just before an edge lets the upstream count a
@@ -104,9 +104,7 @@ marked (planned) are not built yet.
      - The output stage finishes the record it holds. vin_ready and
        mask_valid fall by the first edge in reset. The input discards
        beats until a volume start (interface 8.2, case a).
-     - ``+test=reset_vclk`` with a reset at every beat of a record and in
-       every phase of an input transfer, the checker tracking packets and
-       beats (planned).
+     - ``+test=vreset``, the checkers tracking packets and beats.
    * - 9
      - A void holds its record for about four slice periods, so 64
        closures a slice need every record, and emission that only uses
@@ -115,8 +113,9 @@ marked (planned) are not built yet.
      - One port-A read in every six cycles is kept for emission while the
        closed queue is not empty. The sustained rate is stated as 60
        closures a slice (7.4).
-     - ``+test=stress`` above the sustained rate, measuring the stall, and
-       with rec_tready held low for many slices (planned).
+     - ``+test=stream +case=review,stress`` above the sustained rate, measuring the stall.
+       ``+test=backpressure +case=stress,records`` with ``rec_tready`` held low for many
+       slices.
    * - 10
      - The first floorplan did not fit its core. The south row of 700 um
        plus three 784.48 um macros is 3,053 um in a 3,030 um core, the
@@ -126,8 +125,8 @@ marked (planned) are not built yet.
      - West and east columns of 512x64 macros with channels into the
        centre and the record macros in a north band, drawn for the largest
        core, with five macros a column for a smaller one (14.2).
-     - Floorplan run and placement run, with the density map and
-       global-route overflow recorded in runs/ (record planned).
+     - Floorplan run and placement run at LANES 4, with the density map
+       and global-route overflow recorded.
    * - 11
      - With 20 um halos on 24 macros (about 0.8 mm2) and the 113 um strip,
        60% nominal utilization is near 89% density where cells can go.
@@ -135,7 +134,7 @@ marked (planned) are not built yet.
      - Utilization keeps the requirements' definition, which matches
        their 60% and 66%. Sides without pins abut at 4.8 um, halos are
        5 um, and density is reported by region (14.1, 14.2).
-     - Density by region at every placement run.
+     - Density by region in the placement run at LANES 4.
    * - 12
      - Clocking the macros 0.4 ns early plus the derated tree imbalance
        uses 0.57 ns of the 0.6 ns skew limit, and the read path does not
@@ -143,7 +142,8 @@ marked (planned) are not built yet.
      - Serious
      - Macro clock pins at the mean arrival, SRAM input hold met with delay
        cells (3.2, 13).
-     - Insertion and skew in the clock tree report (planned).
+     - Insertion and skew from the clock-tree check, run so far only on a
+       provisional netlist (not run on the design).
    * - 13
      - A lost identifier is neither live nor awaiting emission until the
        slice end, so stalling while records await emission could wait
@@ -152,23 +152,24 @@ marked (planned) are not built yet.
      - Exhaustion means an empty free list. The input stalls only while a
        closed record waits, and otherwise the void joins the overflow
        record (6.5).
-     - ``+test=records`` with exhaustion with and without queued emission
-       (planned).
+     - ``+test=backpressure +case=stress,records``, record exhaustion with and without
+       queued emission.
    * - 14
      - The claim that a void of up to 65,536 voxels fits every sum is
        false. Σz² of a 12 x 12 channel passes 2^32 at about 445 slices.
      - Minor
      - The claim is removed and the bounds are derived (6.4).
-     - ``+test=records`` with a deep channel that saturates Σz² and sets
-       the flag (planned).
+     - The ``depth`` case, a deep channel that saturates Σz² and sets the
+       flag. No bench run uses it, since it takes about 1.1 M cycles
+       (not run).
    * - 15
      - The shift-mode reset was stated two ways.
      - Minor
      - In shift mode the synchronizers are bypassed and the tester holds
        the pins inactive, and a functional reset follows every scan
        session (11).
-     - Scan shift simulation followed by a functional reset and a short
-       ``+test=registers`` run (planned).
+     - Scan shift simulation followed by a functional reset (not run).
+       ``+test=registers`` for the interface's coinciding requests.
    * - 16
      - The static drop limit is shared between levels, since their drops
        add.
@@ -176,7 +177,7 @@ marked (planned) are not built yet.
      - No change. The block has no inner hierarchy and 3% is its target,
        measured from the TopMetal1 pins fed at the top level's 50 um
        pitch, and the top level budgets its TopMetal2 drop (15).
-     - Sign-off IR check with those feed points (planned).
+     - Sign-off IR check with those feed points (not run).
    * - a
      - The first complete volume after every power-up would be discarded.
        The markers flagged only last beats, and after a vclk reset the
@@ -185,9 +186,8 @@ marked (planned) are not built yet.
      - ``vin_sov`` marks the first beat of a volume, and after a reset the
        input discards beats only until a beat with ``vin_sov`` (interface
        3.1, 8.2).
-     - ``+test=reset_vclk`` and ``+test=reset_both``, with the first volume
-       after each reset labeled in full. ``+test=malformed`` with beats
-       without ``vin_sov`` between volumes (planned).
+     - ``+test=vreset`` with the first volume after a vclk reset labeled
+       in full. ``+test=stream +case=malformed,labels`` with every frame error.
    * - b
      - The record port could not both survive a vclk reset and be
        initialized by it. Cleared by vrst_n it would cut a record, and
@@ -195,14 +195,20 @@ marked (planned) are not built yet.
      - Serious
      - The output stage is cleared only while both resets are asserted,
        which power-up requires (interface 8.1, 8.2, and 10.1).
-     - ``+test=reset_vclk`` with a record finishing during vrst_n alone.
-       ``+test=reset_both`` and the four-state simulation, in which
-       rec_tvalid is known after reset (planned).
+     - ``+test=vreset`` with a record finishing during vrst_n alone.
+       Four-state simulation with rec_tvalid known after reset (not
+       run).
    * - c
      - After vrst_n alone a volume could start with the reset thresholds
        before the configuration was sent again.
      - Serious
      - Every volume start waits until a configuration sent after the
        reset has been committed (interface 3.3).
-     - ``+test=reset_vclk`` with a volume start offered in the first cycle
-       after the reset, and ``+test=registers`` (planned).
+     - ``+test=cfgsweep`` and ``+test=vreset``, with a volume start held
+       for a fresh configuration.
+
+Beyond the findings, ``+test=stream +case=review,stress`` also covers two
+run ends in one cycle and 75 merges in one slice,
+``+test=stream +case=directed,random`` covers 16x3 and 256x128 slices and
+voids on the borders, and ``+test=stream +case=malformed,labels`` covers
+label exhaustion.
