@@ -125,13 +125,53 @@ module voxel_input #(
     else
       count <= count_next;
 
+  // The markers feed the frame checks even while the buffer is empty, so they
+  // are reset; the voxel masks are only used behind a valid head.
+  logic [4:0] marker_new;
+  logic [4:0] entry_marker [2];
+  logic [7:0] entry_start  [2];
+  logic [7:0] entry_volume [2];
+  logic       load_first;
+  logic       shift_first;
+  logic       load_second;
+
+  assign marker_new  = {beat_new.sov, beat_new.refused, beat_new.eol, beat_new.eos, beat_new.eov};
+  assign load_first  = accept & ((count == 2'd0) | (count == 2'd1 & pop));
+  assign shift_first = !load_first & pop;
+  assign load_second = accept & count == 2'd1 & !pop;
+
+  always_comb
+    for (int e = 0; e < 2; e++) begin
+      entry[e].start_mask  = entry_start[e];
+      entry[e].volume_mask = entry_volume[e];
+      {entry[e].sov, entry[e].refused, entry[e].eol, entry[e].eos, entry[e].eov} = entry_marker[e];
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      entry_marker[0] <= '0;
+      entry_marker[1] <= '0;
+    end else begin
+      if (load_first)
+        entry_marker[0] <= marker_new;
+      else if (shift_first)
+        entry_marker[0] <= entry_marker[1];
+      if (load_second)
+        entry_marker[1] <= marker_new;
+    end
+
   always_ff @(posedge clk) begin
-    if (accept & ((count == 2'd0) | (count == 2'd1 & pop)))
-      entry[0] <= beat_new;
-    else if (pop)
-      entry[0] <= entry[1];
-    if (accept & count == 2'd1 & !pop)
-      entry[1] <= beat_new;
+    if (load_first) begin
+      entry_start[0]  <= beat_new.start_mask;
+      entry_volume[0] <= beat_new.volume_mask;
+    end else if (shift_first) begin
+      entry_start[0]  <= entry_start[1];
+      entry_volume[0] <= entry_volume[1];
+    end
+    if (load_second) begin
+      entry_start[1]  <= beat_new.start_mask;
+      entry_volume[1] <= beat_new.volume_mask;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -360,12 +400,20 @@ module voxel_input #(
       out_valid <= emit;
 
   always_ff @(posedge clk)
-    if (emit) begin
+    if (emit)
       out_bits <= emit_pad ? '0 : data_bits;
-      out_sov  <= fresh;
-      out_eol  <= emit_line_end;
-      out_eos  <= emit_slice_end;
-      out_eov  <= emit_volume_end;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_sov <= 1'b0;
+      out_eol <= 1'b0;
+      out_eos <= 1'b0;
+      out_eov <= 1'b0;
+    end else if (emit) begin
+      out_sov <= fresh;
+      out_eol <= emit_line_end;
+      out_eos <= emit_slice_end;
+      out_eov <= emit_volume_end;
     end
 
 endmodule
