@@ -268,10 +268,15 @@ module morph_stage #(
   // Row-pass output buffer
   // ---------------------------------------------------------------------------
 
-  transfer_t  row_entry [2];
-  logic [1:0] row_count;
-  logic [1:0] row_count_next;
-  logic       row_pop;
+  transfer_t        row_entry  [2];
+  logic [LANES-1:0] row_lanes  [2];
+  logic [3:0]       row_marker [2];
+  logic [1:0]       row_count;
+  logic [1:0]       row_count_next;
+  logic             row_pop;
+  logic             row_load_first;
+  logic             row_shift_first;
+  logic             row_load_second;
 
   always_comb
     row_count_next = row_count + 2'(y_push) - 2'(row_pop);
@@ -285,14 +290,39 @@ module morph_stage #(
       y_room    <= row_count_next != 2'd2;
     end
 
+  assign row_load_first  = y_push & ((row_count == 2'd0) | (row_count == 2'd1 & row_pop));
+  assign row_shift_first = !row_load_first & row_pop;
+  assign row_load_second = y_push & row_count == 2'd1 & !row_pop;
+
+  // The head's markers steer the z pass even while the buffer is empty, so
+  // they are reset.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      row_marker[0] <= '0;
+      row_marker[1] <= '0;
+    end else begin
+      if (row_load_first)
+        row_marker[0] <= {y_out.sov, y_out.eol, y_out.eos, y_out.eov};
+      else if (row_shift_first)
+        row_marker[0] <= row_marker[1];
+      if (row_load_second)
+        row_marker[1] <= {y_out.sov, y_out.eol, y_out.eos, y_out.eov};
+    end
+
   always_ff @(posedge clk) begin
-    if (y_push & ((row_count == 2'd0) | (row_count == 2'd1 & row_pop)))
-      row_entry[0] <= y_out;
-    else if (row_pop)
-      row_entry[0] <= row_entry[1];
-    if (y_push & row_count == 2'd1 & !row_pop)
-      row_entry[1] <= y_out;
+    if (row_load_first)
+      row_lanes[0] <= y_out.bits;
+    else if (row_shift_first)
+      row_lanes[0] <= row_lanes[1];
+    if (row_load_second)
+      row_lanes[1] <= y_out.bits;
   end
+
+  always_comb
+    for (int e = 0; e < 2; e++) begin
+      row_entry[e].bits = row_lanes[e];
+      {row_entry[e].sov, row_entry[e].eol, row_entry[e].eos, row_entry[e].eov} = row_marker[e];
+    end
 
   // ---------------------------------------------------------------------------
   // Z pass: two slices in macros, last slice flushed under the next volume
@@ -633,9 +663,11 @@ module morph_stage #(
   // Output buffer, head entry drives the port
   // ---------------------------------------------------------------------------
 
-  transfer_t  out_entry [OUT_DEPTH];
-  logic [2:0] out_count_next;
-  logic [2:0] out_slot;
+  transfer_t        out_entry  [OUT_DEPTH];
+  logic [LANES-1:0] out_lanes  [OUT_DEPTH];
+  logic [3:0]       out_marker [OUT_DEPTH];
+  logic [2:0]       out_count_next;
+  logic [2:0]       out_slot;
 
   assign out_count_next = out_count + 3'(pipe_valid[2]) - 3'(out_pop);
   assign out_slot       = out_count - 3'(out_pop);
@@ -649,12 +681,32 @@ module morph_stage #(
       out_valid <= out_count_next != '0;
     end
 
+  // Markers are reset because entries past the count shift into the head,
+  // which drives the port markers while out_valid is 0.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int i = 0; i < OUT_DEPTH; i++)
+        out_marker[i] <= '0;
+    end else begin
+      for (int i = 0; i < OUT_DEPTH; i++)
+        if (pipe_valid[2] & out_slot == 3'(i))
+          out_marker[i] <= {z_out.sov, z_out.eol, z_out.eos, z_out.eov};
+        else if (out_pop & i < OUT_DEPTH - 1)
+          out_marker[i] <= out_marker[(i + 1) % OUT_DEPTH];
+    end
+
   always_ff @(posedge clk)
     for (int i = 0; i < OUT_DEPTH; i++)
       if (pipe_valid[2] & out_slot == 3'(i))
-        out_entry[i] <= z_out;
+        out_lanes[i] <= z_out.bits;
       else if (out_pop & i < OUT_DEPTH - 1)
-        out_entry[i] <= out_entry[(i + 1) % OUT_DEPTH];
+        out_lanes[i] <= out_lanes[(i + 1) % OUT_DEPTH];
+
+  always_comb
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      out_entry[i].bits = out_lanes[i];
+      {out_entry[i].sov, out_entry[i].eol, out_entry[i].eos, out_entry[i].eov} = out_marker[i];
+    end
 
   assign out_bits = out_entry[0].bits;
   assign out_sov  = out_entry[0].sov;
