@@ -464,6 +464,11 @@ module label_scan #(
       endcase
     end
 
+  // The transfer position is zero during a flush and the flush word is zero
+  // outside one, so the row buffers are addressed straight from flops. A volume
+  // start is not needed here: its row above is masked.
+  assign read_word = 5'(x_pos >> HW) | flush_word;
+
   assign reader_start = phase == FLUSH & flush_second & flush_word == 5'(line_last >> HW) & !flushed_eov;
 
   // ---------------------------------------------------------------------------
@@ -482,12 +487,10 @@ module label_scan #(
     write_request = 1'b0;
     write_row     = y_here - 7'd2;
     write_word    = la_word;
-    read_word     = la_word;
     if (phase == FLUSH) begin
       write_request = 1'b1;
       write_row     = flush_second ? height_last : height_last - 7'd1;
       write_word    = flush_word;
-      read_word     = flush_word;
     end else if (la_go && y_here >= 7'd2 && la_half == 0) begin
       write_request = 1'b1;
     end

@@ -148,6 +148,9 @@ module union_find #(
   mode_t                   mode;
   logic                    eos_held;
   logic [1:0]              union_valid;
+  logic [1:0]              loop_valid;
+  logic [1:0][7:0]         loop_lost;
+  logic [1:0][7:0]         loop_survivor;
   logic [1:0][7:0]         union_lost;
   logic [1:0][7:0]         union_survivor;
   logic [RUNS-1:0]         new_valid;
@@ -566,8 +569,8 @@ module union_find #(
 
   always_comb begin
     for (int e = 0; e < ELEMS; e++) begin
-      ui_fresh[e] = pending(ui_value[e], union_valid, union_lost, union_survivor);
-      rp_fresh[e] = pending(rp_value[e], union_valid, union_lost, union_survivor);
+      ui_fresh[e] = pending(ui_value[e], loop_valid, loop_lost, loop_survivor);
+      rp_fresh[e] = pending(rp_value[e], loop_valid, loop_lost, loop_survivor);
     end
     value = replay ? rp_fresh : ui_fresh;
     for (int e = 0; e < ELEMS; e++) begin
@@ -679,18 +682,25 @@ module union_find #(
 
   assign done = su_valid & !more;
 
+  // The union is registered twice: one copy drives the rewrite of every table
+  // entry, the other only the bypass at the head of the union loop, so that
+  // the loop does not wait for the fan-out tree of the rewrite.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       union_valid <= '0;
+      loop_valid  <= '0;
       replay      <= 1'b0;
     end else begin
       union_valid <= union_valid_next;
+      loop_valid  <= union_valid_next;
       replay      <= su_valid & more;
     end
 
   always_ff @(posedge clk) begin
     union_lost     <= union_lost_next;
     union_survivor <= union_survivor_next;
+    loop_lost      <= union_lost_next;
+    loop_survivor  <= union_survivor_next;
   end
 
   // ---------------------------------------------------------------------------
