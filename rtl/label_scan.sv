@@ -229,7 +229,7 @@ module label_scan #(
       else if (index > 7)
         label = port_after[!y_here[0]];
       else
-        label = port_word[!y_here[0]][index];
+        label = port_word[!y_here[0]][index[2:0]];
       if (y_here == '0 || (p == 0 && x_here == '0) || (p == SPAN - 1 && head.eol))
         label = '0;
       above[p] = label;
@@ -687,6 +687,24 @@ module label_scan #(
   assign wf_go     = la_valid & window_ok & (!wf_valid | cp_done);
   assign fifo_pop  = wf_go & !la_first_slice & la_half_last;
 
+  logic [2:0][63:0] fifo_first_word;
+  logic [2:0][7:0][7:0] fifo_first_label;
+  logic [2:0][63:0] fifo_second_word;
+
+  // Queue reads name each entry, as a depth of three leaves an index unused.
+  always_comb begin
+    fifo_first_word  = fifo_data[0];
+    fifo_second_word = fifo_data[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      if (fifo_head == DW'(k))
+        fifo_first_word = fifo_data[k];
+      if (fifo_second == DW'(k))
+        fifo_second_word = fifo_data[k];
+    end
+  end
+
+  assign fifo_first_label = fifo_first_word;
+
   // previous slice, rows y-1, y, y+1 at positions x0-1 .. x0+LANES
   always_comb
     for (int k = 0; k < 3; k++)
@@ -696,9 +714,9 @@ module label_scan #(
         if (index < 0)
           label = prev_before[k];
         else if (index > 7)
-          label = fifo_data[fifo_second][k][7:0];
+          label = fifo_second_word[k][7:0];
         else
-          label = fifo_data[fifo_head][k][index * 8 +: 8];
+          label = fifo_first_label[k][index[2:0]];
         if (la_first_slice || (k == 0 && !la_top) || (k == 2 && !la_bottom)
             || (p == 0 && !la_left) || (p == SPAN - 1 && la_eol))
           label = '0;
@@ -795,7 +813,7 @@ module label_scan #(
   always_ff @(posedge clk)
     if (fifo_pop)
       for (int k = 0; k < 3; k++)
-        prev_before[k] <= fifo_data[fifo_head][k][63:56];
+        prev_before[k] <= fifo_first_word[k][63:56];
 
   // ---------------------------------------------------------------------------
   // Window register

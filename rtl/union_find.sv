@@ -803,6 +803,7 @@ module union_find #(
   logic [RUNS-1:0]        push;
   logic [QW-1:0]          push_count;
   run_end_t               push_entry [RUNS];
+  run_end_t               queue_out;
   logic [RUNS-1:0][$clog2(QUEUE)-1:0] push_slot;
   logic                   out_free;
 
@@ -835,6 +836,14 @@ module union_find #(
     end
   end
 
+  // The head entry is chosen by name, as a queue of three leaves an index unused.
+  always_comb begin
+    queue_out = queue[0];
+    for (int k = 1; k < QUEUE; k++)
+      if (int'(queue_head) == k)
+        queue_out = queue[k];
+  end
+
   assign out_free  = !run_valid | run_ready;
   assign queue_pop = out_free & queue_count != '0;
 
@@ -854,7 +863,7 @@ module union_find #(
         run_valid <= 1'b1;
       else if (run_ready)
         run_valid <= 1'b0;
-      event_label_overflow <= queue_pop & queue[queue_head].label_ovf;
+      event_label_overflow <= queue_pop & queue_out.label_ovf;
     end
 
   // Run ends enter the queue in run order behind the entries already there.
@@ -871,14 +880,14 @@ module union_find #(
       if (push[r])
         queue[push_slot[r]] <= push_entry[r];
     if (queue_pop) begin
-      run_id         <= queue[queue_head].id;
-      run_slice      <= queue[queue_head].slice;
-      run_y          <= queue[queue_head].y;
-      run_x_first    <= queue[queue_head].x_first;
-      run_x_last     <= queue[queue_head].x_last;
-      run_shared     <= queue[queue_head].shared;
-      run_label_ovf  <= queue[queue_head].label_ovf;
-      run_record_ovf <= queue[queue_head].id == OVERFLOW_ID;
+      run_id         <= queue_out.id;
+      run_slice      <= queue_out.slice;
+      run_y          <= queue_out.y;
+      run_x_first    <= queue_out.x_first;
+      run_x_last     <= queue_out.x_last;
+      run_shared     <= queue_out.shared;
+      run_label_ovf  <= queue_out.label_ovf;
+      run_record_ovf <= queue_out.id == OVERFLOW_ID;
     end
   end
 
