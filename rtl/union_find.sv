@@ -137,8 +137,13 @@ module union_find #(
     return index[0];
   endfunction
 
+  // Each bit compares its own index, so an unknown index of a disabled
+  // decode gives zeros rather than an all-unknown shift.
   function automatic logic [255:0] decode(input logic enable, input logic [7:0] index);
-    return {255'd0, enable} << index;
+    logic [255:0] one_hot;
+    for (int i = 0; i < 256; i++)
+      one_hot[i] = enable & (index == 8'(i));
+    return one_hot;
   endfunction
 
   // ---------------------------------------------------------------------------
