@@ -21,3 +21,5 @@ design_cts_8_large_2,2026-12-23,c581cd0,cts,-1.938,-2565.178,0.070,,,,"9.37 mm2 
 early_signoff_design,2026-12-23,c581cd0,place,,,,,,,"early sign-off on the 9.37 mm2 placement of the design: sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 in func and shift"
 union_find_area_4,2026-12-23,fea0db5,synth,-0.361,,,,,1327803,"union_find alone at LANES 4: 104742 cells, 8424 flops, 98 clock gates; before 96463 cells 1316641 um2 at -7.375 ns; loop to union_survivor now worst"
 place_lanes4,2026-12-23,d74240d,place,-1.510,-2966.898,-0.703,12% of die over capacity,,3193662,"LANES 4, die 8.62 mm2 for 60% utilization, 170742 cells synthesized; worst paths u_union find and u_label row buffer"
+bench_lanes4,2026-12-23,4a05110,bench,,,,,,,"all nine bench runs pass, 84 s in all; workload slice_cycles 8240 against 8448"
+mutants_1,2026-12-23,af4c595,mutants,,,,,,,"17 of 30 caught over all modules (bar 85%), control mutants passed; 18 min at 6 cores"

@@ -38,8 +38,10 @@ runs are recorded in `runs/` (table `runs/runs.csv`).
 | Hold, fast corner | no negative slack | not routed yet | | open |
 | Static IR drop | 3% per rail | not run | | open |
 | DRC, LVS | clean | not run on the design | | open |
-| Testbench | every run passes | 9 of 9 runs, 107 s (commit af4c595) | sign-off bench check | met |
-| Mutants, coverage | 85%/70% caught, 90% lines and branches | not run | | open |
+| Testbench | every run passes | 9 of 9 runs, 84 s in all (commit 4a05110) | sign-off bench check | met |
+| Four-state simulation | no control output unknown after reset | run `preset` passes in the four-state simulator (commit 729eedc); other runs not yet | own script not yet written | open |
+| Mutants | 85% of 30 caught, 70% of 20 control | 17 of 30 (56.7%), control passed (commit af4c595) | sign-off mutants check, 18 min | open |
+| Coverage | 90% lines and branches | not run (from RTL freeze on) | | open |
 
 ## What is closed and what is open
 
