@@ -710,6 +710,20 @@ module label_tb;
     box(4, 10, 4, 6, 4, 6);
     box(13, 17, 4, 6, 4, 6);
     add_volume();
+    // Three runs of one transfer linked only as a chain, left and middle by P,
+    // middle and right by Q: A and B, older than P and Q, meet nowhere else.
+    // The two small cubes take the identifiers held in the spare queue.
+    start_volume(32, 12, 8);
+    box(1, 3, 1, 3, 1, 3);
+    box(5, 7, 1, 3, 1, 3);
+    box(11, 14, 3, 5, 1, 3);
+    box(23, 26, 3, 5, 1, 3);
+    box(17, 19, 7, 9, 1, 3);
+    box(21, 23, 7, 9, 1, 3);
+    box(12, 16, 4, 6, 4, 6);
+    box(19, 21, 4, 6, 4, 6);
+    box(23, 25, 4, 6, 4, 6);
+    add_volume();
     // unions from different runs in one cycle: R1 and R2 touch P, Q touches R2
     start_volume(24, 10, 8);
     box(3, 6, 6, 8, 1, 3);
@@ -879,7 +893,7 @@ module label_tb;
 
     // back-to-back directed and random volumes, all ports ready
     directed_volumes();
-    for (int v = 0; v < 40; v++)
+    for (int v = 0; v < 160; v++)
       random_volume(8 * $urandom_range(8, 2), $urandom_range(24, 3), $urandom_range(10, 1),
                     $urandom_range(60, 4), $urandom_range(30, 0));
     run_all();
