@@ -47,12 +47,11 @@ test-flow:
 
 # A failing floorplan item passes here only while signoff/pending lists it
 # as floorplan.ITEM; a check that stops without naming its failures fails.
-FLOORPLAN_OUT := $(BUILD)/void_engine/logs/check_floorplan.out
+FLOORPLAN_LOG := $(BUILD)/void_engine/logs/check_floorplan.log
 
 test-floorplan:
-	status=0; $(MAKE) --no-print-directory check-floorplan > $(FLOORPLAN_OUT) 2>&1 || status=$$?; \
-	cat $(FLOORPLAN_OUT); \
-	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(FLOORPLAN_OUT)); \
+	status=0; $(MAKE) --no-print-directory check-floorplan || status=$$?; \
+	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(FLOORPLAN_LOG)); \
 	if [ $$status -ne 0 ] && [ -z "$$failed" ]; then echo "floorplan check stopped"; exit 1; fi; \
 	for item in $$failed; do \
 	  grep -q "^floorplan\.$$item[[:space:]]" signoff/pending || { echo "floorplan check: $$item fails and is not pending"; exit 1; }; \

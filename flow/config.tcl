@@ -23,7 +23,7 @@ set tp_master           RM_IHPSG13_2P_256x32_c2_bm_bist
 # The die area gives 60% utilization with the LANES = 4 netlist after scan
 # and repair (about 3.2 mm2 of cells), which is above the specification's
 # 7 mm2; it is set again at RTL freeze from the routed cell area.
-set die_area_target     [expr {[info exists ::env(FLOW_DIE_AREA)] ? $::env(FLOW_DIE_AREA) : 8650000.0}]
+set die_area_target     [expr {[info exists ::env(FLOW_DIE_AREA)] ? $::env(FLOW_DIE_AREA) : 8800000.0}]
 set die_aspect          1.5
 set die_margin          20.0
 set site_width          0.48
