@@ -72,7 +72,41 @@ allocated in order) and a merge log that is not rewritten, both named in
 ``union_find_area.rst``. The north band channel needs its 60 um width
 checked against the record words' 384 read and write wires.
 
-4 Not checked
+4 Second run
+============
+
+Commit be7769c, the same flow in a clean checkout after the resolver's
+64-entry merge queue (af4c595) and the union-find decode change (729eedc),
+on a die widened to 8.79 mm2 because the cells grew to 3.28 mm2:
+
+.. table:: Placement at be7769c
+
+   ===========================  =====================
+   Item                         8.79 mm2, be7769c
+   ===========================  =====================
+   Synthesized cells            174,378
+   Synthesized flops            25,064
+   Synthesized area             2.67 mm2
+   Cells after scan and repair  3.28 mm2
+   Utilization                  58.8%
+   Worst setup slack            -8.21 ns
+   Total negative setup slack   -12,363 ns
+   Worst hold slack             -0.67 ns
+   Die over routing capacity    14%
+   ===========================  =====================
+
+The worst paths now end in the accumulator's write register::
+
+   u_accum.sums_write[210]$_DFF_P_/D (sg13g2_sdfrbpq_2)    7.06   15.28   -8.21 (VIOLATED)
+   u_accum.saturated_write$_DFF_P_/D (sg13g2_sdfrbpq_1)    7.38   14.89   -7.51 (VIOLATED)
+
+They start at ``u_accum.forward_6`` and pass the forwarding mux and the
+32-bit saturating add in one stage. The same paths read -4.69 ns in an
+earlier placement of nearly the same netlist, so their wires, not only their
+logic, vary with the draw. The add needs its own stage after the forwarding
+select, with forwarding extended by one stage.
+
+5 Not checked
 =============
 
 Clock tree, routing, hold repair and extraction were not run on this

@@ -23,3 +23,4 @@ union_find_area_4,2026-12-23,fea0db5,synth,-0.361,,,,,1327803,"union_find alone 
 place_lanes4,2026-12-23,d74240d,place,-1.510,-2966.898,-0.703,12% of die over capacity,,3193662,"LANES 4, die 8.62 mm2 for 60% utilization, 170742 cells synthesized; worst paths u_union find and u_label row buffer"
 bench_lanes4,2026-12-23,4a05110,bench,,,,,,,"all nine bench runs pass, 84 s in all; workload slice_cycles 8240 against 8448"
 mutants_1,2026-12-23,af4c595,mutants,,,,,,,"17 of 30 caught over all modules (bar 85%), control mutants passed; 18 min at 6 cores"
+place_lanes4_2,2026-12-23,be7769c,place,-8.211,-12362.696,-0.665,14% of die over capacity,,3282106,"LANES 4, die 8.79 mm2, 58.8% utilization, 174378 cells; worst paths u_accum forwarding add into sums_write"

@@ -23,17 +23,17 @@ and have run on a provisional netlist only. Revision B has not started.
 
 ## Targets and measured results
 
-Figures come from commit d74240d unless a row says otherwise. The
+Figures come from commit be7769c (a clean checkout running `make test`) unless a row says otherwise. The
 runs are recorded in `runs/` (table `runs/runs.csv`).
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8240 cycles | testbench `+test=workload`, sign-off bench check | met |
 | LANES | 4 to 8 | 4 (160,032 cells against 204,434 at 8, first synthesis) | `runs/first_design_runs.rst` | chosen |
-| Cells | about 105,000 (estimate) | 170,742 cells, 24,003 flops | `make synth` | over the estimate, union-find 104,742 cells alone |
-| Standard-cell area | outline under 7 mm2 needs under 2.29 mm2 routed | 2.59 mm2 synthesized, 3.19 mm2 placed | `make synth`, `make place` | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | trial die 8.62 mm2 at 59.0% | `make place` | missed (open) |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | WNS -1.51 ns at placement, ideal clocks | `make place` | open |
+| Cells | about 105,000 (estimate) | 174,378 cells, 25,064 flops | `make synth` | over the estimate, union-find 106,388 cells alone |
+| Standard-cell area | outline under 7 mm2 needs under 2.29 mm2 routed | 2.67 mm2 synthesized, 3.28 mm2 placed | `make synth`, `make place` | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | trial die 8.79 mm2 at 58.8% | `make place` | missed (open) |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | WNS -8.21 ns at placement (accumulator forwarding add), -1.51 ns at d74240d before the merge queue; ideal clocks | `make place` | open |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | 3.56 to 4.93 ns, 1.37 ns (9.37 mm2 trial, older RTL) | `runs/clock_tree_bringup.rst` | open |
 | Hold, fast corner | no negative slack | not routed yet | | open |
 | Static IR drop | 3% per rail | not run | | open |
@@ -58,10 +58,12 @@ Open, in order of weight:
   (finds from registered tables, grouped clock gates) brought its loop from
   -7.4 ns to -0.36 ns in synthesis but did not reduce its area
   (`runs/union_find_area.rst`).
-- Setup at placement misses by 1.51 ns (the union-find's find and the
-  labeler's row buffer), against the aim of -0.4 ns, and 12% of the die is
-  short of routing tracks, worst in the north band's shared channel
-  (`runs/place_lanes4.rst`).
+- Setup at placement misses by 8.21 ns, against the aim of -0.4 ns. Since
+  the resolver's merge queue (af4c595) the worst path is the accumulator's
+  forwarding mux into its 32-bit saturating add (`u_accum.sums_write`);
+  before it, at d74240d, the worst was -1.51 ns in the union-find's find and
+  the labeler's row buffer. 14% of the die is short of routing tracks,
+  worst in the north band's shared channel (`runs/place_lanes4.rst`).
 - The locked limits give `cells = 210000`, twice the specification's
   estimate of 105,000, so sign-off's size check allows up to 315,000
   synthesized cells. The project counts against the specification's figure.
