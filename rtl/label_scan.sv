@@ -524,8 +524,7 @@ module label_scan #(
     for (int j = 0; j < 3; j++)
       if (read_row_valid[j] && write_request && read_row[j][2:0] == write_row[2:0])
         read_conflict = 1'b1;
-    read_issue = reader_active & !read_conflict
-               & (outstanding < CW'(CREDITS) | fifo_pop);
+    read_issue = reader_active & (outstanding < CW'(CREDITS) | fifo_pop);
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -733,6 +732,14 @@ module label_scan #(
       for (int k = 0; k < 3; k++)
         need_prev[k][p] = near[p] & prev_window[k][p] != '0;
     end
+
+  function automatic int heads_in(input logic [SPAN-1:0] need);
+    automatic int count = 0;
+    for (int p = 0; p < SPAN; p++)
+      if (need[p] && (p == 0 || !need[p - 1]))
+        count++;
+    return count;
+  endfunction
 
   // Each row of the window holds at most HEADS runs of the opened mask; a slot
   // covers one of them and records which runs of this transfer touch it.
@@ -965,6 +972,38 @@ module label_scan #(
       sub <= 1'b0;
     else if (item_valid && item_ready)
       sub <= !item_last;
+
+  // ---------------------------------------------------------------------------
+  // Bounds of the opened mask
+  // ---------------------------------------------------------------------------
+
+  // Every void voxel of the opened mask lies in a 3x3x3 cube of void voxels, so
+  // runs are at least three voxels long; the slots and ports are sized for it.
+  // A write never meets a read in a bank: row y-2 is written while row y is
+  // labeled, when every read of row y-1 has been issued, and the credit limit
+  // keeps the reads fewer than six rows ahead.
+  logic [CUR_SLOTS-1:0]  cur_overflow;
+  logic [2:0]            prev_overflow;
+  int                    run_count;
+
+  always_comb begin
+    run_count = $countones(seg_start);
+    cur_overflow = '0;
+    prev_overflow = '0;
+    if (heads_in(need_above) > HEADS)
+      cur_overflow[0] = 1'b1;
+    for (int k = 0; k < 3; k++)
+      if (heads_in(need_prev[k]) > HEADS)
+        prev_overflow[k] = 1'b1;
+  end
+
+  runs_fit:  assert property (@(posedge clk) disable iff (!rst_n) la_go |-> run_count <= RUNS);
+  slots_fit: assert property (@(posedge clk) disable iff (!rst_n)
+                              wf_go |-> cur_overflow == '0 && prev_overflow == '0);
+  ports_fit: assert property (@(posedge clk) disable iff (!rst_n)
+                              wf_valid |-> $countones(cur_first) <= LANES
+                                           && prev_distinct <= (LW+2)'(2 * LANES));
+  bank_free: assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && read_conflict));
 
   always_comb begin
     item_valid         = wf_valid;

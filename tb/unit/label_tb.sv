@@ -859,6 +859,17 @@ module label_tb;
     add_volume();
   endtask
 
+  // Separate cubes, 32 to a row: the 255th label request of a slice is the
+  // first of two new runs in one transfer of eight lanes, so the 256th joins
+  // a label created in the same transfer.
+  task automatic label_exhaustion_cubes();
+    start_volume(136, 40, 5);
+    for (int py = 0; py < 9; py++)
+      for (int px = 0; px < 32; px++)
+        box(1 + 4 * px, 3 + 4 * px, 1 + 4 * py, 3 + 4 * py, 1, 3);
+    add_volume();
+  endtask
+
   // cubes: more voids at once than identifiers
   task automatic cube_field(int width, int height);
     start_volume(width, height, 5);
@@ -916,6 +927,7 @@ module label_tb;
     merge_ready_percent = 100;
     resolve_delay       = 2;
     label_exhaustion();
+    label_exhaustion_cubes();
     run_all();
     $display("phase 3 (label exhaustion): label overflow events %0d", label_events);
 
