@@ -353,6 +353,8 @@ module feature_accum (
   logic [351:0] sums_write;
   info_t        info_write;
   logic         saturated_write;
+  logic         carried_write;
+  logic [SUM_WORDS-1:2] overflow_write;
   logic [351:0] sums_history_1;
   info_t        info_history_1;
   logic         saturated_history_1;
@@ -369,20 +371,46 @@ module feature_accum (
 
   logic        info_read;
   logic [7:0]  info_read_id;
-  logic        sums_read;
   logic [31:0] read_words [WORDS];
   logic        record_write;
   logic [31:0] write_words [WORDS];
+
+  // Every macro has its own copy of the read and write controls, registered a
+  // stage early, so that no address or enable crosses the north band.
+  logic [SUM_WORDS-1:0]      word_read;
+  logic [SUM_WORDS-1:0][7:0] word_read_id;
+  logic [WORDS-1:0]          word_write;
+  logic [WORDS-1:0][7:0]     word_write_id;
+  logic                      sums_read_next;
+
+  // The macro has no collision logic. A read of the record being written in
+  // the same cycle is left out; that record is then forwarded from the history.
+  assign sums_read_next = op_3.valid && !op_3.store && !(op_6.valid && op_6.writer && op_6.write_id == op_3.read_id);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_read  <= '0;
+      word_write <= '0;
+    end else begin
+      word_read  <= {SUM_WORDS{sums_read_next}};
+      word_write <= {WORDS{op_6.valid && op_6.writer}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_read_id  <= {SUM_WORDS{op_3.read_id}};
+    word_write_id <= {WORDS{op_6.write_id}};
+  end
 
   for (genvar k = 0; k < WORDS; k++) begin : g_word
     sram_tp_256x32 u_word_ram (
       .clk           (clk),
       .scan_en       (scan_en),
-      .read          ((k == WORDS - 1) ? info_read : sums_read),
-      .read_address  ((k == WORDS - 1) ? info_read_id : op_4.read_id),
+      .read          ((k == WORDS - 1) ? info_read : word_read[k % SUM_WORDS]),
+      .read_address  ((k == WORDS - 1) ? info_read_id : word_read_id[k % SUM_WORDS]),
       .read_data     (read_words[k]),
-      .write         (record_write),
-      .write_address (op_write.write_id),
+      .write         (word_write[k]),
+      .write_address (word_write_id[k]),
       .write_data    (write_words[k])
     );
   end
@@ -393,10 +421,6 @@ module feature_accum (
 
   assign write_words[WORDS-1] = {5'd0, saturated_write, info_write};
   assign record_write         = op_write.valid & op_write.writer;
-
-  // The macro has no collision logic. A read of the record being written in
-  // the same cycle is left out; that record is then forwarded from the history.
-  assign sums_read = op_4.valid && !op_4.store && !(record_write && op_write.write_id == op_4.read_id);
 
   // ===========================================================================
   // Merge sequencing
@@ -906,63 +930,85 @@ module feature_accum (
   // ===========================================================================
 
   // The source of the old sums is chosen one stage ahead: the newest earlier
-  // op writing the record, if it wrote after this op's read in stage 4.
-  logic [2:0]   forward_6;
-  logic [351:0] base_sums;
-  logic         base_sums_saturated;
-  logic [351:0] result_sums;
-  logic         result_saturated;
+  // op writing the record, if it wrote after this op's read in stage 4. Each
+  // sum word has its own copy of the choice, so that its add sits at its
+  // macro, and the saturated bit keeps the carried flag apart from the
+  // overflow of each word.
+  logic [2:0]                forward_5;
+  logic [2:0]                forward_6;
+  logic [SUM_WORDS-1:0][2:0] word_forward_6;
+  logic [SUM_WORDS-1:0]      word_store_6;
+  logic                      base_sums_saturated;
+  logic [351:0]              result_sums;
+  logic                      result_carried;
+  logic [SUM_WORDS-1:0]      word_carry;
+  logic [SUM_WORDS-1:2]      result_overflow;
+
+  always_comb begin
+    forward_5 = '0;
+    if (op_6.valid && op_6.writer && op_6.write_id == op_5.read_id) begin
+      forward_5[0] = 1'b1;
+    end else if (op_write.valid && op_write.writer && op_write.write_id == op_5.read_id) begin
+      forward_5[1] = 1'b1;
+    end else if (op_history_1.valid && op_history_1.writer && op_history_1.write_id == op_5.read_id) begin
+      forward_5[2] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      forward_6 <= '0;
+      forward_6      <= '0;
+      word_forward_6 <= '0;
+      word_store_6   <= '0;
     end else begin
-      forward_6 <= '0;
-      if (op_6.valid && op_6.writer && op_6.write_id == op_5.read_id) begin
-        forward_6[0] <= 1'b1;
-      end else if (op_write.valid && op_write.writer && op_write.write_id == op_5.read_id) begin
-        forward_6[1] <= 1'b1;
-      end else if (op_history_1.valid && op_history_1.writer && op_history_1.write_id == op_5.read_id) begin
-        forward_6[2] <= 1'b1;
-      end
+      forward_6      <= forward_5;
+      word_forward_6 <= {SUM_WORDS{forward_5}};
+      word_store_6   <= {SUM_WORDS{op_5.store}};
     end
   end
 
   always_comb begin
-    for (int k = 0; k < SUM_WORDS; k++) begin
-      base_sums[32*k +: 32] = read_words[k];
-    end
     base_sums_saturated = base_saturated_6;
     if (forward_6[0]) begin
-      base_sums           = sums_write;
       base_sums_saturated = saturated_write;
     end else if (forward_6[1]) begin
-      base_sums           = sums_history_1;
       base_sums_saturated = saturated_history_1;
     end else if (forward_6[2]) begin
-      base_sums           = sums_history_2;
       base_sums_saturated = saturated_history_2;
     end
     if (op_6.store) begin
-      base_sums           = '0;
       base_sums_saturated = 1'b0;
     end
+    result_carried = base_sums_saturated | contribution_saturated;
   end
 
   // Voxel and face counts never exceed 2^32 - 1, the moments saturate.
   always_comb begin
-    result_saturated = base_sums_saturated | contribution_saturated;
     for (int k = 0; k < SUM_WORDS; k++) begin
+      logic [31:0] base;
       logic [32:0] total;
-      total = {1'b0, base_sums[32*k +: 32]} + {1'b0, contribution[32*k +: 32]};
+      base = read_words[k];
+      if (word_forward_6[k][0]) begin
+        base = sums_write[32*k +: 32];
+      end else if (word_forward_6[k][1]) begin
+        base = sums_history_1[32*k +: 32];
+      end else if (word_forward_6[k][2]) begin
+        base = sums_history_2[32*k +: 32];
+      end
+      if (word_store_6[k]) begin
+        base = '0;
+      end
+      total         = {1'b0, base} + {1'b0, contribution[32*k +: 32]};
+      word_carry[k] = total[32];
       if (k >= 2 && total[32]) begin
         result_sums[32*k +: 32] = 32'hFFFF_FFFF;
-        result_saturated        = 1'b1;
       end else begin
         result_sums[32*k +: 32] = total[31:0];
       end
     end
   end
+
+  assign result_overflow = word_carry[SUM_WORDS-1:2];
 
   // ===========================================================================
   // Write stage and history
@@ -996,8 +1042,11 @@ module feature_accum (
   always_ff @(posedge write_clk) begin
     sums_write      <= result_sums;
     info_write      <= info_6;
-    saturated_write <= result_saturated;
+    carried_write   <= result_carried;
+    overflow_write  <= result_overflow;
   end
+
+  assign saturated_write = carried_write | (overflow_write != '0);
 
   always_ff @(posedge history_1_clk) begin
     sums_history_1      <= sums_write;
@@ -1035,6 +1084,11 @@ module feature_accum (
   // Checks
   // ===========================================================================
 
+  read_copy       : assert property (@(posedge clk) disable iff (!rst_n)
+                                     word_read[0] == (op_4.valid && !op_4.store &&
+                                                      !(record_write && op_write.write_id == op_4.read_id)));
+  write_copy      : assert property (@(posedge clk) disable iff (!rst_n)
+                                     word_write[0] == record_write && word_write_id[0] == op_write.write_id);
   emit_of_written : assert property (@(posedge clk) issue_emit |-> written[emit_held_id]);
   swap_order      : assert property (@(posedge clk)
                                      (op_2.valid && op_2.kind == KIND_SWAP) |-> loaded_info.first >= base_info.first);

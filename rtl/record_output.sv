@@ -34,11 +34,11 @@ module record_output (
   );
 
   // Beats leave from the low end, so the beat on the port is always bits
-  // 63:0 and rec_tdata comes straight from flops.
-  always_ff @(posedge held_clk or negedge out_rst_n) begin
-    if (!out_rst_n) begin
-      held <= '0;
-    end else if (load) begin
+  // 63:0 and rec_tdata comes straight from flops. The record has no reset,
+  // because rec_tvalid guards it and a reset tree to 384 flops near the
+  // north edge would cost more than it gives.
+  always_ff @(posedge held_clk) begin
+    if (load) begin
       held <= record_data;
     end else begin
       held <= {64'd0, held[383:64]};
