@@ -532,6 +532,88 @@ def case_review(log):
 
 
 # ---------------------------------------------------------------------------
+# unions : rewrites of identifiers with many entries, up to identifier 200
+# ---------------------------------------------------------------------------
+
+def comb_up(void, x0, top, base_top, slices):
+    """Three teeth over a base, which take three labels in every slice."""
+    for t in range(3):
+        box(void, (x0 + 4 * t, x0 + 4 * t + 2), (top, base_top - 1), slices)
+    box(void, (x0, x0 + 10), (base_top, base_top + 2), slices)
+
+
+def comb_chain(void, x0, y0, falling):
+    """Four combs whose bases join in slices 1 to 3.
+
+    With falling set, each comb starts a row above the one on its left, so
+    the combs on the right take the lower identifiers and the joined base
+    loses each survivor in turn to the next comb, a chain of merges.
+    """
+    depth = void.shape[0]
+    for k in range(4):
+        top = y0 + (3 - k if falling else k)
+        comb_up(void, x0 + 12 * k, top, y0 + 6, (0, depth - 1))
+    box(void, (x0, x0 + 46), (y0 + 6, y0 + 8), (1, 3))
+
+
+def hook(void, x0, y0):
+    """A post and a bar below it that starts as a new void and joins it."""
+    depth = void.shape[0]
+    box(void, (x0 + 6, x0 + 8), (y0, y0 + 2), (0, depth - 1))
+    box(void, (x0, x0 + 8), (y0 + 3, y0 + 5), (0, depth - 1))
+
+
+def cube_row(void, y0, count):
+    """Cubes at a pitch of four, alternately in slices 0 to 2 and 3 to 5."""
+    for i in range(count):
+        slices = (0, 2) if i % 2 == 0 else (3, 5)
+        box(void, (4 * i, 4 * i + 2), (y0, y0 + 2), slices)
+
+
+def loss_pattern(void, x0, y0):
+    """Posts of the previous slice and teeth above one run, several voids per group."""
+    for x in (0, 4, 8):
+        box(void, (x0 + x, x0 + x + 2), (y0, y0 + 2), (3, 5))
+    for x in (1, 5):
+        box(void, (x0 + x, x0 + x + 2), (y0 + 4, y0 + 6), (0, 2))
+    box(void, (x0 + 1, x0 + 8), (y0 + 3, y0 + 5), (3, 5))
+
+
+def unions_volume():
+    void = empty(128, 54, 6)
+
+    # low identifiers
+    comb_chain(void, 0, 0, True)
+    comb_chain(void, 48, 0, False)
+    for k in range(3):
+        hook(void, 97 + 10 * k, 1)
+
+    # identifiers held by cubes, hooks that join while new
+    cube_row(void, 10, 31)
+    cube_row(void, 14, 31)
+    for k in range(12):
+        hook(void, 1 + 10 * k, 18)
+    cube_row(void, 25, 31)
+    for k in range(12):
+        hook(void, 1 + 10 * k, 29)
+    cube_row(void, 36, 31)
+    cube_row(void, 40, 31)
+
+    # high identifiers
+    comb_chain(void, 0, 44, True)
+    comb_chain(void, 48, 44, True)
+    loss_pattern(void, 97, 44)
+    loss_pattern(void, 110, 44)
+    return void
+
+
+def case_unions(log):
+    beats = Beats(0x0600, 0x06FF, 71)
+    beats.volume(unions_volume())
+    write_case("unions", beats, log, expect_flags=0)
+
+
+# ---------------------------------------------------------------------------
 # stress : beyond the throughput limits
 # ---------------------------------------------------------------------------
 
@@ -666,6 +748,7 @@ CASES = collections.OrderedDict([
     ("malformed", case_malformed),
     ("review",    case_review),
     ("stress",    case_stress),
+    ("unions",    case_unions),
     ("workload",  case_workload),
     ("depth",     case_depth),
 ])

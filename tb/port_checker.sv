@@ -21,7 +21,8 @@ module port_checker (
   input  logic [31:0] apb_prdata,
   input  logic        apb_pready,
   input  logic        apb_pslverr,
-  input  logic        irq
+  input  logic        irq,
+  input  logic        test_mode
 );
 
   int      errors;
@@ -64,6 +65,53 @@ module port_checker (
   end
 
   // ===========================================================================
+  // Reset release
+  // ===========================================================================
+
+  // Each domain leaves reset through a two-stage synchronizer, so the ports
+  // behind a reset stay closed at the first two edges of their clock after
+  // the pin rises. In test mode the pin acts directly.
+  int vclk_release_edges;
+  int pclk_release_edges;
+  bit vclk_release_synchronized;
+  bit pclk_release_synchronized;
+
+  initial begin
+    vclk_release_edges = 2;
+    pclk_release_edges = 2;
+  end
+
+  always @(posedge vrst_n) begin
+    vclk_release_edges        = 0;
+    vclk_release_synchronized = !test_mode;
+  end
+
+  always @(posedge prst_n) begin
+    pclk_release_edges        = 0;
+    pclk_release_synchronized = !test_mode;
+  end
+
+  always @(posedge vclk) begin
+    if (vrst_n && vclk_release_edges < 2) begin
+      vclk_release_edges = vclk_release_edges + 1;
+      if (vclk_release_synchronized && (vin_ready || mask_valid)) begin
+        fail($sformatf("vin_ready %b or mask_valid %b at vclk edge %0d after vrst_n rose",
+                       vin_ready, mask_valid, vclk_release_edges));
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (prst_n && pclk_release_edges < 2) begin
+      pclk_release_edges = pclk_release_edges + 1;
+      if (pclk_release_synchronized && (apb_pready || apb_pslverr || irq)) begin
+        fail($sformatf("apb_pready %b, apb_pslverr %b or irq %b at pclk edge %0d after prst_n rose",
+                       apb_pready, apb_pslverr, irq, pclk_release_edges));
+      end
+    end
+  end
+
+  // ===========================================================================
   // Record stream
   // ===========================================================================
 
@@ -79,6 +127,14 @@ module port_checker (
   // ===========================================================================
   // Resets
   // ===========================================================================
+
+  // The output stage is cleared asynchronously while both pins are low.
+  property output_stage_cleared;
+    @(posedge vclk) !vrst_n && !prst_n |-> !rec_tvalid;
+  endproperty
+
+  assert property (output_stage_cleared)
+    else fail("rec_tvalid high at a vclk edge with both resets low");
 
   property vclk_ports_closed_in_reset;
     @(posedge vclk) !vrst_n |-> !vin_ready && !mask_valid;

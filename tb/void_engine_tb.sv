@@ -110,9 +110,12 @@ module void_engine_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
-  assign scan_in   = 16'h0000;
+  initial begin
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+  end
+
+  assign scan_in = 16'h0000;
 
   void_engine dut (
     .vclk        (vclk),
@@ -214,7 +217,8 @@ module void_engine_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .irq         (irq)
+    .irq         (irq),
+    .test_mode   (test_mode)
   );
 
   // ===========================================================================
@@ -853,6 +857,32 @@ module void_engine_tb;
     if (events[3:0] !== due || events[31:4] != 0) begin
       fail($sformatf("%s: EVENTS reads %h after case %s, expected %h", what, events, case_name, due));
     end
+    if ((events[3:0] & ~irq_swept) != 0) begin
+      sweep_irq_enables(events[3:0], what);
+    end
+  endtask
+
+  // Each EVENTS bit must reach irq through its own enable and no other, so
+  // the first time a run holds an event every enable value is tried.
+  logic [3:0] irq_swept;
+
+  initial begin
+    irq_swept = '0;
+  end
+
+  task automatic sweep_irq_enables(input logic [3:0] events, input string what);
+    logic [31:0] enable_before;
+    reg_read(ADDR_IRQ_ENABLE, enable_before);
+    for (int enable = 0; enable < 16; enable++) begin
+      reg_write(ADDR_IRQ_ENABLE, enable);
+      wait_pclk(3);
+      if (irq !== ((events & 4'(enable)) != 0)) begin
+        fail($sformatf("%s: irq %b with EVENTS %h and IRQ_ENABLE %h", what, irq, events, enable));
+      end
+    end
+    reg_write(ADDR_IRQ_ENABLE, enable_before);
+    wait_pclk(3);
+    irq_swept = irq_swept | events;
   endtask
 
   task automatic run_case(input string name, input bit blank);
@@ -1510,7 +1540,42 @@ module void_engine_tb;
         fail("vreset: VOLUMES count off");
       end
     end
+    if (cases.size() > 1) begin
+      reset_after_unions(cases[1]);
+    end
     $display("vreset: %0d records finished across a reset", u_records.leftovers_taken);
+  endtask
+
+  // vrst_n as the last line of slice 3 leaves the mask port, while the
+  // unions of that slice are logged and not yet merged. Nothing of the log
+  // may reach the next volume.
+  task automatic reset_after_unions(input string name);
+    int last_beat;
+
+    load_case(name);
+    set_case_thresh();
+    clear_events();
+    expect_case(0);
+    u_source.set_gaps(0, 1);
+    u_records.set_ready(READY_RANDOM, 60, 1);
+    u_source.clear_statistics();
+    irq_allowed = 0;
+    u_source.start(beat_first, beat_last);
+    last_beat = mask_after_slices(4) - 1;
+    while (u_mask.mode == 1 && u_mask.index <= last_beat) begin
+      @(posedge vclk);
+    end
+    #(vclk_period - 0.5);
+    vrst_n = 0;
+    #(VRST_MINIMUM);
+    vrst_n = 1;
+    check_discard("vreset after unions");
+    expect_case(0);
+    u_source.start(beat_first, beat_last);
+    wait_case_done("vreset after unions", 0);
+    check_case_events("vreset after unions", 0);
+    clear_events();
+    irq_allowed = 1;
   endtask
 
   // ===========================================================================
@@ -1591,11 +1656,75 @@ module void_engine_tb;
       clear_events();
     end
     both_in_traffic();
+    test_mode_resets();
   endtask
 
-  // Both resets at their minimum length together in mid-traffic: the volume
-  // and any record on the port are lost, and every register starts again.
+  // With test_mode at 1 the reset synchronizers pass the pins straight
+  // through, so a domain leaves reset at the rising edge of its pin. A
+  // functional reset of both domains follows, as after every scan session.
+  task automatic test_mode_resets();
+    logic [31:0] data;
+    bit          error;
+    longint      edges;
+
+    irq_allowed = 0;
+    @(posedge pclk);
+    #3.0;
+    test_mode = 1;
+    wait_pclk(2);
+
+    // pclk domain: a read set up at the first edge after the release
+    // completes without a wait state
+    #3.0;
+    prst_n = 0;
+    #(PRST_MINIMUM);
+    prst_n = 1;
+    u_apb.read(ADDR_ID, data, error);
+    edges = u_apb.completion_edge - u_apb.setup_edge;
+    if (data !== {16'h5645, 8'(lanes), 8'h01} || error || edges != 2) begin
+      fail($sformatf("test mode: ID read right after prst_n rose gives %h, pslverr %b, in %0d pclk edges, expected 2",
+                     data, error, edges));
+    end
+
+    // vclk domain: a beat waiting through the reset is taken at the second
+    // edge after the release
+    @(posedge vclk);
+    #(vclk_period / 2.0 + 0.3);
+    vrst_n = 0;
+    send_stray();
+    #(VRST_MINIMUM);
+    vrst_n = 1;
+    @(posedge vclk);
+    @(posedge vclk);
+    if (vin_valid !== 1'b1 || vin_ready !== 1'b1) begin
+      fail($sformatf("test mode: vin_valid %b, vin_ready %b at the second vclk edge after vrst_n rose",
+                     vin_valid, vin_ready));
+    end
+    wait_stray_taken();
+
+    // functional reset of both domains, then normal operation
+    wait_pclk(2);
+    test_mode = 0;
+    #1.3;
+    vrst_n = 0;
+    prst_n = 0;
+    #(BOTH_MINIMUM);
+    vrst_n = 1;
+    prst_n = 1;
+    volumes_expected = 0;
+    thresh_written   = THRESH_RESET;
+    wait_pclk(4);
+    irq_allowed = 1;
+    load_case(check_case);
+    configure(case_thresh, 4'hF);
+    run_case(check_case, 0);
+  endtask
+
+  // Both resets at their minimum length together in mid-record: the volume
+  // and the record on the port are lost, and every register starts again.
   task automatic both_in_traffic();
+    bit reached;
+
     load_case(cases[0]);
     set_case_thresh();
     clear_events();
@@ -1603,12 +1732,12 @@ module void_engine_tb;
     u_source.set_gaps(10, 4);
     u_records.set_ready(READY_RANDOM, 30, 1);
     u_source.start(beat_first, beat_last);
-    while (u_source.accepted < (beat_last - beat_first) / 2) begin
-      @(posedge vclk);
+    wait_record_beat(3, reached);
+    if (!reached) begin
+      fail($sformatf("both resets: case %s never presented a fourth record beat", case_name));
     end
     irq_allowed = 0;
-    @(posedge vclk);
-    #(vclk_period - 0.5);
+    #(vclk_period - 0.75);
     vrst_n = 0;
     prst_n = 0;
     u_source.abort();
