@@ -563,11 +563,19 @@ def hook(void, x0, y0):
     box(void, (x0, x0 + 8), (y0 + 3, y0 + 5), (0, depth - 1))
 
 
-def cube_row(void, y0, count):
-    """Cubes at a pitch of four, alternately in slices 0 to 2 and 3 to 5."""
+def u_row(void, y0, count):
+    """Voids of two posts and a base, alternately in slices 0 to 2 and 3 to 5.
+
+    The right post starts a row above the left one, so each row of voids
+    keeps a run of consecutive identifiers as survivors, and the late row
+    takes the identifiers freed by the merges of the first slice.
+    """
     for i in range(count):
+        x0 = 8 * i
         slices = (0, 2) if i % 2 == 0 else (3, 5)
-        box(void, (4 * i, 4 * i + 2), (y0, y0 + 2), slices)
+        box(void, (x0 + 4, x0 + 6), (y0, y0 + 3), slices)
+        box(void, (x0, x0 + 2), (y0 + 1, y0 + 3), slices)
+        box(void, (x0, x0 + 6), (y0 + 4, y0 + 6), slices)
 
 
 def loss_pattern(void, x0, y0):
@@ -580,7 +588,7 @@ def loss_pattern(void, x0, y0):
 
 
 def unions_volume():
-    void = empty(128, 54, 6)
+    void = empty(128, 73, 6)
 
     # low identifiers
     comb_chain(void, 0, 0, True)
@@ -588,22 +596,22 @@ def unions_volume():
     for k in range(3):
         hook(void, 97 + 10 * k, 1)
 
-    # identifiers held by cubes, hooks that join while new
-    cube_row(void, 10, 31)
-    cube_row(void, 14, 31)
+    # identifiers held by pairs of posts and by hooks that join while new
+    u_row(void, 10, 16)
+    u_row(void, 18, 16)
     for k in range(12):
-        hook(void, 1 + 10 * k, 18)
-    cube_row(void, 25, 31)
+        hook(void, 1 + 10 * k, 26)
+    u_row(void, 33, 16)
     for k in range(12):
-        hook(void, 1 + 10 * k, 29)
-    cube_row(void, 36, 31)
-    cube_row(void, 40, 31)
+        hook(void, 1 + 10 * k, 41)
+    u_row(void, 48, 16)
+    u_row(void, 56, 16)
 
     # high identifiers
-    comb_chain(void, 0, 44, True)
-    comb_chain(void, 48, 44, True)
-    loss_pattern(void, 97, 44)
-    loss_pattern(void, 110, 44)
+    comb_chain(void, 0, 64, True)
+    comb_chain(void, 48, 64, True)
+    loss_pattern(void, 97, 64)
+    loss_pattern(void, 110, 64)
     return void
 
 
