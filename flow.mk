@@ -33,7 +33,7 @@ RTL_INCLUDES      := $(call json_field,inc)
 SETUP_SCRIPTS     := flow/config.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl
+PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl flow/capture.tcl
 CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
 GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] density.tcl]
+source [file join [file dirname [info script]] capture.tcl]
 
 read_db $build/2_floorplan.odb
 read_sdc $::env(FLOW_SDC)
@@ -15,6 +16,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # First placement and scan stitch
 # =============================================================================
 
+# Synthesis buffered its nets before anything had a place, so those buffers
+# go, and repair puts back what the placed wires need.
+remove_buffers
+
 # The chains follow the cells' first places, so this pass times nothing and
 # adds no buffers between synchronizer stages.
 global_placement -density $place_density -random_seed $place_seed
@@ -25,10 +30,23 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Timing-driven placement and repair
 # =============================================================================
 
+set capture_flops [place_capture_flops]
+detailed_placement
+foreach flop $capture_flops {
+  $flop setPlacementStatus FIRM
+}
+
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Setup is repaired here, with ideal clocks, so that the placed figures judge
+# the RTL and the floorplan rather than unbuffered wires. Hold waits for the
+# clock tree.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement -verbose
