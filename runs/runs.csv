@@ -24,3 +24,5 @@ place_lanes4,2026-12-23,d74240d,place,-1.510,-2966.898,-0.703,12% of die over ca
 bench_lanes4,2026-12-23,4a05110,bench,,,,,,,"all nine bench runs pass, 84 s in all; workload slice_cycles 8240 against 8448"
 mutants_1,2026-12-23,af4c595,mutants,,,,,,,"17 of 30 caught over all modules (bar 85%), control mutants passed; 18 min at 6 cores"
 place_lanes4_2,2026-12-23,be7769c,place,-8.211,-12362.696,-0.665,14% of die over capacity,,3282106,"LANES 4, die 8.79 mm2, 58.8% utilization, 174378 cells; worst paths u_accum forwarding add into sums_write"
+repair_probe,2026-12-23,be7769c,place,-0.464,-17.175,,,,,"setup repair on the placed database of place_lanes4_2; 124 endpoints left, all macro read capture flops"
+place_repair,2026-12-23,ab89895+c007fd0,place,0.077,0.000,-0.689,12% of die over capacity,,3246234,"synthesis buffers removed, capture flops at macro pins, setup repair; 175842 cells synthesized, 58.2% utilization"
