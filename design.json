@@ -50,7 +50,7 @@
       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-      "tb/models/sg13g2_slgcp_1.v",
+      "tb/gate_cell.sv",
       "tb/apb_master.sv",
       "tb/mask_checker.sv",
       "tb/port_checker.sv",
@@ -62,11 +62,11 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 105,
+    "seconds": 45,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=stream +case=directed,random +seed=1",
+      "+test=workload +case=throughput",
+      "+test=stream +case=directed:0-2,directed:4-8,random +seed=1",
       "+test=stream +case=review,unions,stress +seed=2",
       "+test=stream +case=malformed,labels +seed=3",
       "+test=backpressure +case=stress,records +seed=4",

@@ -744,6 +744,31 @@ def case_workload(log):
         raise SystemExit("workload: %d closures in one slice" % max(closures))
 
 
+def case_throughput(log):
+    """Full slices over two volumes, the second with a void whose sum of x squared saturates.
+
+    The saturating void fills x 122 to 255 of seven slices, about 4.45 x 10^9
+    for the sum, and the workload voids keep to x 0 to 119 beside it.
+    """
+    rng = np.random.default_rng(73)
+    beats = Beats(0x0040, 0x0FFF, 79)
+    volume, dropped = workload_volume(rng, 60, depth=3)
+    log("throughput volume: 60 voids drawn, %d dropped to keep every slice within the limits" % dropped)
+    beats.volume(volume)
+    left, dropped = workload_volume(rng, 40, width=120, depth=7)
+    log("throughput volume: 40 voids drawn, %d dropped to keep every slice within the limits" % dropped)
+    volume = empty(256, 128, 7)
+    volume[:, :, :120] = left
+    box(volume, (122, 255), (0, 127), (0, 6))
+    beats.volume(volume)
+    outcome = write_case("throughput", beats, log, expect_flags=0)
+    closures = slice_closures(outcome.records[8], outcome.slices)
+    if max(closures) > 60:
+        raise SystemExit("throughput: %d closures in one slice" % max(closures))
+    if not any(words[11] & model.FLAG_SATURATED for group, words in outcome.records[4]):
+        raise SystemExit("throughput: no record saturates")
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -758,6 +783,7 @@ CASES = collections.OrderedDict([
     ("stress",    case_stress),
     ("unions",    case_unions),
     ("workload",  case_workload),
+    ("throughput", case_throughput),
     ("depth",     case_depth),
 ])
 

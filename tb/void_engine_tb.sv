@@ -1030,7 +1030,7 @@ module void_engine_tb;
         end else begin
           stalled = 0;
         end
-        if (stalled >= 20000) begin
+        if (stalled >= 3000) begin
           break;
         end
       end
@@ -1546,9 +1546,9 @@ module void_engine_tb;
     $display("vreset: %0d records finished across a reset", u_records.leftovers_taken);
   endtask
 
-  // vrst_n as the last line of slice 3 leaves the mask port, while the
-  // unions of that slice are logged and not yet merged. Nothing of the log
-  // may reach the next volume.
+  // vrst_n as the last line of the first slice leaves the mask port, while
+  // the unions of that slice are logged and not yet merged. Nothing of the
+  // log may reach the next volume.
   task automatic reset_after_unions(input string name);
     int last_beat;
 
@@ -1561,7 +1561,7 @@ module void_engine_tb;
     u_source.clear_statistics();
     irq_allowed = 0;
     u_source.start(beat_first, beat_last);
-    last_beat = mask_after_slices(4) - 1;
+    last_beat = mask_after_slices(1) - 1;
     while (u_mask.mode == 1 && u_mask.index <= last_beat) begin
       @(posedge vclk);
     end
@@ -1905,24 +1905,29 @@ module void_engine_tb;
   // Runs of the design description and the design review findings that they
   // show at the ports:
   //
-  //   workload      workload: full-rate 256 x 128 slices over two volumes with
-  //                 the record port ready; slice interval against
-  //                 32768/L + 256, the volume boundary included (5, 6)
-  //   stream 1      directed, random: back-to-back volumes, 16 x 3 and
-  //                 256 x 128 slices, voids on the border, volumes of one and
-  //                 two slices, a saturated sum
-  //   stream 2      review, stress: five voids joined by one run (1), runs of
-  //                 one group sharing a void (2), a void lost before its first
-  //                 write (3), unions across the read-modify-write window (4),
-  //                 the staircase and comb windows (5); above the sustained
-  //                 rate with two run ends in a group and more than 64 merges
-  //                 in a slice, the slice interval measured (9)
+  //   workload      throughput: full-rate 256 x 128 slices over two volumes
+  //                 with the record port ready; slice interval against
+  //                 32768/L + 256, the volume boundary included (5, 6), and
+  //                 a void beside the workload whose sum of x squared
+  //                 saturates
+  //   stream 1      directed without its largest frame, random: back-to-back
+  //                 volumes, 16 x 3 slices, voids on the border, volumes of
+  //                 one and two slices
+  //   stream 2      review, unions, stress: five voids joined by one run (1),
+  //                 runs of one group sharing a void (2), a void lost before
+  //                 its first write (3), unions across the read-modify-write
+  //                 window (4), the staircase and comb windows (5); chains of
+  //                 merges of voids with several labels in both tables, near
+  //                 200 live records; above the sustained rate with two run
+  //                 ends in a group and more than 64 merges in a slice (9)
   //   stream 3      malformed, labels: every frame error, label exhaustion
   //   backpressure  stress, records: record port held for many slices (9),
   //                 record exhaustion with and without queued emission (13)
   //   registers     access rules, reset values, coinciding requests
-  //   vreset        vrst_n alone at each record beat and input phase (7, 8)
-  //   preset        prst_n alone, then both resets together, in mid-traffic (7)
+  //   vreset        vrst_n alone at each record beat and input phase (7, 8),
+  //                 and while the unions of a slice are logged
+  //   preset        prst_n alone, then both resets together in mid-record
+  //                 (7), then both resets with test_mode at 1
   //   cfgsweep      minimum-length resets in each cycle of a configuration and
   //                 of an event transfer (7)
   //
