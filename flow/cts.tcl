@@ -21,13 +21,22 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 
 # The working budget of vclk's 3.0 ns insertion: 1.0 ns of trunk, 0.9 ns of
 # H-tree, 0.8 ns below the taps with the clock gates, 0.3 ns of margin.
-set trunk_buffer    sg13g2_buf_16
+# Trunk and H-tree are built of inverters, whose delay is a third of a
+# buffer's at these loads; every path to a tap passes an even number.
+set trunk_cell      sg13g2_inv_16
 set tree_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set pad_buffer      sg13g2_buf_8
+set macro_buffer    sg13g2_buf_8
+set fanout_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_step      400.0
 set tap_levels      4
 set leaf_cluster    8
-set leaf_skew       0.15
-set gate_cluster    32
+set leaf_skew       0.10
+set gate_fanout     8
+set gate_span       80.0
+set gate_reach      60.0
+set far_gate_buffer sg13g2_buf_8
+set fanout_tree_min 1000
 set macro_clocks    {A_CLK B_CLK}
 
 # Trunk and H-tree run on Metal4 and Metal5 at double width and spacing.
@@ -62,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A buffer that would land on a macro moves up or down to the nearer free
+# A cell that would land on a macro moves up or down to the nearer free
 # edge, which is a pin channel or an abutment gap; the legalizer does the rest.
 proc clear_of_macros {x y} {
   global macro_boxes row_height core_y0 tree_top
@@ -88,21 +97,50 @@ proc clear_of_macros {x y} {
   return [list $x [expr {min($y, $tree_top)}]]
 }
 
-proc new_buffer {name master x y input} {
-  lassign [clear_of_macros $x $y] x y
-  set block  [ord::get_db_block]
-  set output [odb::dbNet_create $block "${name}_out"]
-  $output setSigType CLOCK
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [to_dbu $x] [to_dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  return $inst
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
 proc output_net {inst} {
-  return [[$inst findITerm X] getNet]
+  return [[output_of $inst] getNet]
+}
+
+# A buffer or inverter with a new output net, its input on the given net
+# or left open for NULL, moved clear of the macros unless clear is 0
+proc new_buffer {name master x y input {clear 1}} {
+  if {$clear} {
+    lassign [clear_of_macros $x $y] x y
+  }
+  set block  [ord::get_db_block]
+  set output [odb::dbNet_create $block "${name}_out"]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  if {$input ne "NULL"} {
+    [input_of $inst] connect $input
+  }
+  [output_of $inst] connect $output
+  return $inst
+}
+
+proc clock_buffer {name master x y input {clear 1}} {
+  set inst [new_buffer $name $master $x $y $input $clear]
+  [output_net $inst] setSigType CLOCK
+  return $inst
 }
 
 proc driver_of {net} {
@@ -128,6 +166,60 @@ proc centre_of {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc is_gate {inst} {
+  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+# Groups of at most limit items {x y object}, each no wider plus taller than
+# span microns when a span is given, split in halves across the longer side
+# of the group's bounding box so that every group stays compact.
+proc split_groups {items limit {span 0}} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && ($span <= 0 || $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_groups [lrange $sorted $half end] $limit $span]]
+}
+
+proc centroid {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A gate goes to the middle of its registers as it is; the legalizer finds
+# the nearest free site, also for registers in a macro's halo.
+proc move_to {inst x y} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+}
+
+# The registers stay where placement put them while new cells are legalized
+# around them or a repair adds its own: a register pushed aside would
+# lengthen the wire of the clock gate placed among its group.
+proc hold_registers {script} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  uplevel 1 $script
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # =============================================================================
@@ -160,7 +252,7 @@ puts "cts: [llength $sinks] register and gate sinks, [llength $macro_sinks] macr
 # =============================================================================
 
 # From the southwest pin east along the lowest pin channel, then north to the
-# centre of the core, one buffer every trunk step.
+# centre of the core, one inverter every trunk step and an even count.
 set pin_box  [[lindex [[$block findBTerm vclk] getBPins] 0] getBBox]
 set pin_x    [to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set trunk_y  [expr {$core_y0 + $pin_channel / 2}]
@@ -170,7 +262,10 @@ set length 0.0
 foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
   set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
 }
-set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
+set trunk_cells [expr {int(ceil($length / $trunk_step)) + 1}]
+if {$trunk_cells % 2} {
+  incr trunk_cells
+}
 
 # The point at a distance along the trunk
 proc along_trunk {distance} {
@@ -187,25 +282,25 @@ proc along_trunk {distance} {
   }
 }
 
-# The first buffer stands at the pin, so that the outside driver sees no
+# The first inverter stands at the pin, so that the outside driver sees no
 # trunk wire.
 set net        $vclk_net
 set tree_cells {}
-for {set step 0} {$step <= $steps} {incr step} {
-  lassign [along_trunk [expr {$length * $step / $steps}]] x y
-  set inst [new_buffer "vclk_trunk_$step" $trunk_buffer $x $y $net]
+for {set step 0} {$step < $trunk_cells} {incr step} {
+  lassign [along_trunk [expr {$length * $step / ($trunk_cells - 1)}]] x y
+  set inst [clock_buffer "vclk_trunk_$step" $trunk_cell $x $y $net]
   lappend tree_cells $inst
   set net [output_net $inst]
 }
-puts [format "cts: trunk of %.0f um in %d buffers" $length [expr {$steps + 1}]]
+puts [format "cts: trunk of %.0f um in %d inverters" $length $trunk_cells]
 
 # =============================================================================
 # H-tree
 # =============================================================================
 
 # Each level splits a region in two across its longer side and drives each
-# half from a buffer at its centre. Four levels leave 16 taps at the centres
-# of a 4 x 4 grid of core tiles.
+# half from an inverter at its centre. Four levels leave 16 taps at the
+# centres of a 4 x 4 grid of core tiles.
 set regions [list [list $core_x0 $core_y0 $core_x1 $core_y1 $net]]
 for {set level 1} {$level <= $tap_levels} {incr level} {
   set next  {}
@@ -223,19 +318,16 @@ for {set level 1} {$level <= $tap_levels} {incr level} {
       lassign $half hx0 hy0 hx1 hy1
       set x [expr {($hx0 + $hx1) / 2}]
       set y [expr {($hy0 + $hy1) / 2}]
-      set inst [new_buffer "vclk_tree_${level}_$index" $trunk_buffer $x $y $input]
+      set inst [clock_buffer "vclk_tree_${level}_$index" $trunk_cell $x $y $input]
       lappend tree_cells $inst
-      set taps [list [output_net $inst]]
-      if {$level == $tap_levels} {
-        set gate_tap [new_buffer "vclk_gates_$index" $trunk_buffer $x $y $input]
-        lappend tree_cells $gate_tap
-        lappend taps [output_net $gate_tap]
-      }
-      lappend next [list $hx0 $hy0 $hx1 $hy1 {*}$taps]
+      lappend next [list $hx0 $hy0 $hx1 $hy1 [output_net $inst]]
       incr index
     }
   }
   set regions $next
+}
+if {($trunk_cells + $tap_levels) % 2} {
+  error "cts: an odd number of inverters between the pin and the taps"
 }
 
 foreach inst $tree_cells {
@@ -243,33 +335,6 @@ foreach inst $tree_cells {
 }
 assign_ndr -ndr clock_trunk -net [$vclk_net getName]
 
-# Each tile has two taps, one for its registers and one for its clock gates,
-# so that the gated branches can be balanced against the free ones.
-foreach iterm $sinks {
-  lassign [centre_of $iterm] x y
-  set is_gate [expr {[[$iterm getInst] findITerm GCLK] ne "NULL"}]
-  foreach region $regions {
-    lassign $region x0 y0 x1 y1 register_tap gate_tap
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      $iterm connect [expr {$is_gate ? $gate_tap : $register_tap}]
-      break
-    }
-  }
-  if {[$iterm getNet] eq "NULL"} {
-    error "cts: [[$iterm getInst] getName] lies outside every tap tile"
-  }
-}
-
-# =============================================================================
-# Clock gates by tile
-# =============================================================================
-
-# A gate with many registers, or with registers in several tiles, would need
-# a long tree of its own behind it, later than every other branch. It is
-# copied for each tile and each 32 registers, and each copy hangs on the gate
-# tap of its tile; the copies share the enable and the test enable. Every gate
-# then moves to the middle of its registers, since placement puts it near the
-# logic of its enable.
 proc tile_of {x y} {
   global regions
   set index 0
@@ -280,110 +345,306 @@ proc tile_of {x y} {
     }
     incr index
   }
-  return -1
+  error "cts: ($x, $y) lies outside every tap tile"
 }
 
-proc compare_x {a b} {
-  return [expr {[lindex [centre_of $a] 0] < [lindex [centre_of $b] 0] ? -1 : 1}]
+proc tap_of {tile} {
+  global regions
+  return [lindex $regions $tile 4]
 }
 
-proc middle_of {iterms} {
-  set xs [lmap iterm $iterms {lindex [centre_of $iterm] 0}]
-  set ys [lmap iterm $iterms {lindex [centre_of $iterm] 1}]
-  return [clear_of_macros [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
+# =============================================================================
+# Clock gates as leaves
+# =============================================================================
 
-proc move_to {inst x y} {
-  $inst setPlacementStatus PLACED
-  $inst setLocation [to_dbu $x] [to_dbu $y]
-}
-
+# A clock gate drives at most eight registers and no tree of its own, so
+# that gated and free registers sit at the same depth below their tap and
+# the tree builder balances them as one tree. Each gate's registers are
+# split by tile into groups of eight or fewer within gate_span microns,
+# since the gate's weak output would give a spread group a slow edge; the
+# gate keeps the largest group and a copy, sharing its enable and test
+# enable, serves each other group from its middle.
 set gate_copies 0
-foreach gate [$block getInsts] {
-  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
-    continue
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    lappend gates $inst
   }
+}
+foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
-  set tiles [dict create]
+  set by_tile [dict create]
   foreach iterm [loads_of $gated] {
-    dict lappend tiles [tile_of {*}[centre_of $iterm]] $iterm
+    lassign [centre_of $iterm] x y
+    dict lappend by_tile [tile_of $x $y] [list $x $y $iterm]
   }
-  set groups [dict create]
-  dict for {tile loads} $tiles {
-    set loads [lsort -real -command compare_x $loads]
-    set count [expr {int(ceil(double([llength $loads]) / $gate_cluster))}]
-    set size  [expr {int(ceil(double([llength $loads]) / $count))}]
-    for {set part 0} {$part < $count} {incr part} {
-      dict set groups "${tile}_$part" [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  set groups {}
+  dict for {tile items} $by_tile {
+    foreach group [split_groups $items $gate_fanout $gate_span] {
+      lappend groups [list $tile $group]
     }
   }
-  if {![dict size $groups]} {
+  if {![llength $groups]} {
     continue
   }
-  set ranked [lsort -decreasing -integer -index 1 [lmap {tile loads} $groups {list $tile [llength $loads]}]]
-  set kept [lindex $ranked 0 0]
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect [lindex $regions [lindex [split $kept _] 0] 5]
-  move_to $gate {*}[middle_of [dict get $groups $kept]]
-  foreach entry [lrange $ranked 1 end] {
-    set group [lindex $entry 0]
-    set tile  [lindex [split $group _] 0]
-    set loads [dict get $groups $group]
-    set name  [$gate getName]_copy_$group
-    set copy  [odb::dbInst_create $block [$gate getMaster] $name]
-    move_to $copy {*}[middle_of $loads]
-    foreach pin {GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  set groups [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $groups]
+  lassign [lindex $groups 0] tile group
+  [$gate findITerm CLK] connect [tap_of $tile]
+  move_to $gate {*}[centroid $group]
+  set index 0
+  foreach entry [lrange $groups 1 end] {
+    lassign $entry tile group
+    set name [$gate getName]_copy_$index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    move_to $copy {*}[centroid $group]
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
     }
-    [$copy findITerm CLK] connect [lindex $regions $tile 5]
+    [$copy findITerm CLK] connect [tap_of $tile]
     set output [odb::dbNet_create $block "${name}_gclk"]
     $output setSigType CLOCK
     [$copy findITerm GCLK] connect $output
-    foreach iterm $loads {
+    foreach item $group {
+      set iterm [lindex $item 2]
       $iterm disconnect
       $iterm connect $output
     }
     incr gate_copies
+    incr index
   }
 }
-puts "cts: $gate_copies clock gate copies"
+puts "cts: [llength $gates] clock gates, $gate_copies copies, at most $gate_fanout registers each"
 
-# A gate tap left without gates is taken out again.
+# Free registers hang on the tap of their tile.
+foreach iterm $sinks {
+  if {[is_gate [$iterm getInst]]} {
+    continue
+  }
+  lassign [centre_of $iterm] x y
+  $iterm connect [tap_of [tile_of $x $y]]
+}
+
 set tap_nets {}
 foreach region $regions {
-  foreach net [lrange $region 4 5] {
-    if {[llength [loads_of $net]]} {
-      lappend tap_nets $net
-      continue
-    }
-    set driver [[driver_of $net] getInst]
-    set tree_cells [lsearch -all -inline -not -exact $tree_cells $driver]
-    [$driver findITerm A] disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+  set net [lindex $region 4]
+  if {[llength [loads_of $net]]} {
+    lappend tap_nets $net
   }
 }
 
-detailed_placement
+# =============================================================================
+# Scan enable and reset trees
+# =============================================================================
+
+# Placement repair buffered the scan enable and the synchronized resets as
+# chains over 30 cells deep. Each such net with more than fanout_tree_min
+# loads is built again as a tree: its loads are split into compact groups of
+# eight, each group gets a buffer at its middle, and the buffers are grouped
+# the same way up to the net's driver.
+proc added_by_layout {inst} {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  return [expr {[string first . $name] < 0 && ![string match _* $name] \
+    && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])}]
+}
+
+# Loads behind the net and the added buffers and inverters on the way, with
+# the number of inverters passed
+proc fanout_of {net} {
+  set loads {}
+  set cells {}
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inversions
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[added_by_layout $inst] && [output_net $inst] ne "NULL"} {
+        lappend cells $inst
+        set inverting [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        lappend pending [list [output_net $inst] [expr {$inversions + $inverting}]]
+      } else {
+        lappend loads [list $iterm $inversions]
+      }
+    }
+  }
+  return [list $loads $cells]
+}
+
+# Items {x y iterm} grouped under buffers, level by level, until at most
+# top loads remain for the net
+proc build_tree_onto {net items prefix top} {
+  global fanout_buffers leaf_cluster
+  set level 0
+  set count 0
+  while {[llength $items] > $top} {
+    set master [lindex $fanout_buffers [expr {min($level, [llength $fanout_buffers] - 1)}]]
+    set next {}
+    foreach group [split_groups $items $leaf_cluster] {
+      lassign [centroid $group] x y
+      set inst [new_buffer "${prefix}_${level}_$count" $master $x $y NULL]
+      foreach item $group {
+        [lindex $item 2] connect [output_net $inst]
+      }
+      lappend next [list $x $y [input_of $inst]]
+      incr count
+    }
+    set items $next
+    incr level
+  }
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+  return [list $level $count]
+}
+
+# Loads that the old buffering reached through an odd number of inverters
+# get a tree of their own behind one inverter at the root.
+proc build_fanout_tree {net prefix} {
+  global leaf_cluster
+  lassign [fanout_of $net] loads cells
+  set even {}
+  set odd  {}
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    if {[lindex $load 1] % 2} {
+      lappend odd [list {*}[centre_of $iterm] $iterm]
+    } else {
+      lappend even [list {*}[centre_of $iterm] $iterm]
+    }
+  }
+  set outputs [lmap inst $cells {output_net $inst}]
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach output $outputs {
+    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set top $leaf_cluster
+  if {[llength $odd]} {
+    set inverter [new_buffer "${prefix}_invert" sg13g2_inv_8 {*}[centroid $odd] $net]
+    build_tree_onto [output_net $inverter] $odd "${prefix}_odd" $leaf_cluster
+    incr top -1
+  }
+  lassign [build_tree_onto $net $even $prefix $top] levels count
+  puts "cts: [$net getName] rebuilt as a tree of $levels levels for [llength $even] loads and [llength $odd] inverted ones ([llength $cells] cells before)"
+}
+
+# The nets to rebuild: those whose loads, through added buffers, exceed the
+# threshold and are nearly all scan enables or asynchronous resets.
+proc is_control_net {net} {
+  global fanout_tree_min
+  set loads [lindex [fanout_of $net] 0]
+  if {[llength $loads] <= $fanout_tree_min} {
+    return 0
+  }
+  set control 0
+  foreach load $loads {
+    if {[[[lindex $load 0] getMTerm] getName] in {SCE RESET_B}} {
+      incr control
+    }
+  }
+  return [expr {$control >= 0.9 * [llength $loads]}]
+}
+
+set roots {}
+foreach port {scan_en test_mode} {
+  lappend roots [[$block findBTerm $port] getNet]
+}
+foreach inst [$block getInsts] {
+  if {![added_by_layout $inst]} {
+    continue
+  }
+  set input [[input_of $inst] getNet]
+  if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $input]
+  if {$driver ne "NULL" && ![added_by_layout [$driver getInst]] && [lsearch -exact $roots $input] < 0} {
+    lappend roots $input
+  }
+}
+set trees 0
+foreach net $roots {
+  if {[is_control_net $net]} {
+    build_fanout_tree $net "fanout_tree_$trees"
+    incr trees
+  }
+}
+
+hold_registers {
+  detailed_placement
+}
+
+# Where the rows around a group were full, as in the pin channels of the
+# north band, the legalizer put its gate or some of its registers far off,
+# and a register that repair made larger can move far too. Such a gate gets
+# a buffer beside it to drive the long wire, since the gate's own output
+# would give the registers an edge of over a nanosecond.
+proc drive_far_gates {} {
+  global far_gate_buffer gate_reach
+  set count 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![is_gate $gate]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads [loads_of $gated]
+    if {[[ord::get_db_block] findInst "[$gate getName]_drive"] ne "NULL"} {
+      continue
+    }
+    lassign [centre_of [$gate findITerm GCLK]] gate_x gate_y
+    set farthest 0.0
+    foreach iterm $loads {
+      lassign [centre_of $iterm] x y
+      set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+    if {$farthest <= $gate_reach} {
+      continue
+    }
+    set driver [clock_buffer "[$gate getName]_drive" $far_gate_buffer $gate_x $gate_y $gated 0]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [output_net $driver]
+    }
+    incr count
+  }
+  hold_registers {
+    detailed_placement
+  }
+  puts "cts: $count clock gates over $gate_reach um from a register, each given a buffer"
+}
+
+drive_far_gates
+
 foreach inst $tree_cells {
   $inst setPlacementStatus FIRM
 }
 set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
 
+estimate_parasitics -placement
+hold_registers {
+  repair_design
+}
+
 # =============================================================================
 # Trees below the taps
 # =============================================================================
 
-# The tree builder buffers only the nets behind the clock gates, the tap nets
-# and pclk; the trunk and the H-tree stay as built. It balances each net on
-# its own, so the branches are evened out afterwards.
-set clock_nets {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-lappend clock_nets {*}[lmap net $tap_nets {$net getName}]
+# The tree builder buffers only the tap nets and pclk; the trunk and the
+# H-tree stay as built, and the gates, each with eight registers or fewer,
+# are leaves. It balances each tap on its own, so the taps are evened out
+# afterwards.
+set clock_nets [lmap net $tap_nets {$net getName}]
 lappend clock_nets [[[$block findBTerm pclk] getNet] getName]
 
 clock_tree_synthesis \
@@ -401,24 +662,21 @@ estimate_parasitics -placement
 # Tap balance
 # =============================================================================
 
-# The registers behind each tap, through buffers and clock gates.
+# The registers behind each tap, through buffers and clock gates
 proc registers_behind {net} {
   set pins {}
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
+    foreach iterm [loads_of $net] {
       set inst [$iterm getInst]
       set pin  [[$iterm getMTerm] getName]
-      if {$pin eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
-        lappend pins "[$inst getName]/CLK"
-      } elseif {$pin eq "CLK"} {
+      if {[is_gate $inst]} {
         lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {$pin eq "A" && [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
-        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$pin eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      } elseif {[output_of $inst] ne "NULL" && [output_net $inst] ne "NULL"} {
+        lappend nets [output_net $inst]
       }
     }
   }
@@ -433,47 +691,17 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# The branches are the register taps and the clock gates. A branch whose
-# registers see the clock early gets a buffer in front of it, one per pass,
-# until it is within half a stage of the latest branch. Tap trees differ in
-# depth and the trees behind the gates in size, so this evens them out.
-set pad_buffer    sg13g2_buf_8
-set pad_tolerance 0.06
-set pad_passes    12
+# A tap whose registers see the clock early gets a buffer after its driver,
+# one a pass, until it is within the tolerance of the latest tap.
+set pad_tolerance 0.05
+set pad_passes    8
 
-set branches {}
-foreach region $regions {
-  if {[lsearch -exact $tap_nets [lindex $region 4]] >= 0} {
-    lappend branches [list net [lindex $region 4]]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    lappend branches [list pin [$inst findITerm CLK]]
-  }
-}
+set tap_pins [lmap net $tap_nets {registers_behind $net}]
 
-proc branch_registers {branch} {
-  lassign $branch kind object
-  if {$kind eq "net"} {
-    return [registers_behind $object]
-  }
-  return [registers_behind [[[$object getInst] findITerm GCLK] getNet]]
-}
-
-# A buffer after the tap's driver, or in front of the gate's clock pin
-proc pad_branch {branch name} {
+proc pad_tap {net name} {
   global pad_buffer
-  lassign $branch kind object
-  if {$kind eq "net"} {
-    set loads [loads_of $object]
-    set pad [new_buffer $name $pad_buffer {*}[centre_of [driver_of $object]] $object]
-  } else {
-    set loads [list $object]
-    set input [$object getNet]
-    $object disconnect
-    set pad [new_buffer $name $pad_buffer {*}[centre_of $object] $input]
-  }
+  set loads [loads_of $net]
+  set pad [clock_buffer $name $pad_buffer {*}[centre_of [driver_of $net]] $net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect [output_net $pad]
@@ -481,102 +709,59 @@ proc pad_branch {branch name} {
   return $pad
 }
 
-set branch_pins [lmap branch $branches {branch_registers $branch}]
-
-# A gate later than every register tap first moves its clock pin one level
-# up the tap's tree, where that net has room, so that the register taps and
-# not the slowest gate set the target.
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -placement
-  set means [lmap pins $branch_pins {mean_arrival $pins}]
-  set register_latest 0.0
-  foreach branch $branches mean $means {
-    if {[lindex $branch 0] eq "net"} {
-      set register_latest [expr {max($register_latest, $mean)}]
-    }
-  }
-  set moved 0
-  foreach branch $branches mean $means {
-    lassign $branch kind object
-    if {$kind ne "pin" || $mean - $register_latest <= $pad_tolerance} {
-      continue
-    }
-    set parent [driver_of [$object getNet]]
-    if {$parent eq "NULL" || [lsearch -exact $tree_cells [$parent getInst]] >= 0 || [[$parent getInst] findITerm A] eq "NULL"} {
-      continue
-    }
-    set upper [[[$parent getInst] findITerm A] getNet]
-    if {[llength [loads_of $upper]] >= 8} {
-      continue
-    }
-    $object disconnect
-    $object connect $upper
-    incr moved
-  }
-  if {!$moved} {
-    break
-  }
-  puts "cts: $moved clock gates moved one level up"
-}
-
-set target [tcl::mathfunc::max {*}$means]
-set latest [lindex $branches [lsearch -exact $means $target]]
-puts [format "cts: latest branch %s at %.3f ns" [expr {[lindex $latest 0] eq "net" ? [[lindex $latest 1] getName] : [[[lindex $latest 1] getInst] getName]}] $target]
-# A pad that overshoots the target, as one pushed far off by the legalizer
-# in full rows can, is taken out again and its branch left as it was.
-proc unpad_branch {branch pad} {
-  lassign $branch kind object
-  set input [[$pad findITerm A] getNet]
-  set loads [loads_of [output_net $pad]]
+proc unpad_tap {net pad} {
   set output [output_net $pad]
+  set loads  [loads_of $output]
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $output
   foreach iterm $loads {
-    $iterm connect $input
+    $iterm connect $net
   }
 }
 
-set pads 0
-set last_pad [lrepeat [llength $branches] {}]
-set settled  [lrepeat [llength $branches] 0]
+set means  [lmap pins $tap_pins {mean_arrival $pins}]
+set target [tcl::mathfunc::max {*}$means]
+puts [format "cts: taps from %.3f to %.3f ns before balance" [tcl::mathfunc::min {*}$means] $target]
+set pads    0
+set settled [lrepeat [llength $tap_nets] 0]
 for {set pass 0} {$pass < $pad_passes} {incr pass} {
-  set padded 0
+  set added {}
   set index 0
-  foreach branch $branches mean $means {
+  foreach net $tap_nets mean $means {
     if {![lindex $settled $index] && $target - $mean > $pad_tolerance} {
-      set pad [pad_branch $branch "vclk_pad_$pads"]
+      set pad [pad_tap $net "vclk_pad_$pads"]
       lappend tree_cells $pad
-      lset last_pad $index $pad
+      lappend added [list $index $pad]
       incr pads
-      incr padded
-    } else {
-      lset last_pad $index {}
     }
     incr index
   }
-  if {!$padded} {
+  if {![llength $added]} {
     break
   }
-  detailed_placement
+  hold_registers {
+    detailed_placement
+  }
   estimate_parasitics -placement
-  set means [lmap pins $branch_pins {mean_arrival $pins}]
+  set means [lmap pins $tap_pins {mean_arrival $pins}]
+
+  # A pad that overshoots the target is taken out again and its tap settled.
   set undone 0
-  set index 0
-  foreach branch $branches mean $means pad $last_pad {
-    if {$pad ne "" && $mean - $target > $pad_tolerance} {
+  foreach entry $added {
+    lassign $entry index pad
+    if {[lindex $means $index] - $target > $pad_tolerance} {
       set tree_cells [lsearch -all -inline -not -exact $tree_cells $pad]
-      unpad_branch $branch $pad
+      unpad_tap [lindex $tap_nets $index] $pad
       lset settled $index 1
       incr undone
     }
-    incr index
   }
   if {$undone} {
     estimate_parasitics -placement
-    set means [lmap pins $branch_pins {mean_arrival $pins}]
+    set means [lmap pins $tap_pins {mean_arrival $pins}]
   }
-  puts [format "cts: balance pass %d, %d of %d branches padded, %d taken back, from %.3f to %.3f ns against %.3f ns" \
-    $pass $padded [llength $branches] $undone [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
+  puts [format "cts: balance pass %d, %d taps padded, %d taken back, from %.3f to %.3f ns against %.3f ns" \
+    $pass [llength $added] $undone [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
 }
 set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
 
@@ -591,7 +776,7 @@ set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
 proc is_free_leaf {inst} {
   global tree_cells
   for {set depth 0} {$depth < 32} {incr depth} {
-    set net [[$inst findITerm A] getNet]
+    set net [[input_of $inst] getNet]
     if {$net eq "NULL" || [driver_of $net] eq "NULL"} {
       return 0
     }
@@ -599,7 +784,7 @@ proc is_free_leaf {inst} {
     if {[lsearch -exact $tree_cells $inst] >= 0} {
       return 1
     }
-    if {[$inst findITerm A] eq "NULL"} {
+    if {[is_gate $inst] || [input_of $inst] eq "NULL"} {
       return 0
     }
   }
@@ -616,8 +801,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set registers 0
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+  foreach iterm [loads_of $output] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![is_gate [$iterm getInst]]} {
       incr registers
     }
   }
@@ -636,21 +821,23 @@ foreach iterm $macro_sinks {
   set pin_y [to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   set ranked {}
   foreach leaf $leaves {
-    if {[llength [[[$leaf findITerm A] getNet] getITerms]] > 8} {
+    if {[llength [[[input_of $leaf] getNet] getITerms]] > 8} {
       continue
     }
-    lassign [centre_of [$leaf findITerm X]] x y
+    lassign [centre_of [output_of $leaf]] x y
     lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
   }
   if {![llength $ranked]} {
     error "cts: no leaf net has room for [[$iterm getInst] getName]"
   }
   set leaf [lindex [lsort -real -index 0 $ranked] 0 1]
-  set copy [new_buffer "vclk_macro_[llength $copies]" $trunk_buffer $pin_x $pin_y [[$leaf findITerm A] getNet]]
+  set copy [clock_buffer "vclk_macro_[llength $copies]" $macro_buffer $pin_x $pin_y [[input_of $leaf] getNet]]
   $iterm connect [output_net $copy]
   lappend copies $copy
 }
-detailed_placement
+hold_registers {
+  detailed_placement
+}
 
 # A macro pin whose clock still comes late moves its buffer's input one level
 # up the tree, where that net has room, until it is within 50 ps of the mean
@@ -671,16 +858,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {[get_property $pin arrival_max_rise] - $mean <= 0.05} {
       continue
     }
-    set parent [driver_of [[$copy findITerm A] getNet]]
-    if {$parent eq "NULL" || [[$parent getInst] findITerm A] eq "NULL"} {
+    set parent [driver_of [[input_of $copy] getNet]]
+    if {$parent eq "NULL" || [input_of [$parent getInst]] eq "NULL" || [is_gate [$parent getInst]]} {
       continue
     }
-    set upper [[[$parent getInst] findITerm A] getNet]
-    if {[llength [loads_of $upper]] >= 8} {
+    set upper [[input_of [$parent getInst]] getNet]
+    if {$upper eq "NULL" || [llength [loads_of $upper]] >= 8} {
       continue
     }
-    [$copy findITerm A] disconnect
-    [$copy findITerm A] connect $upper
+    [input_of $copy] disconnect
+    [input_of $copy] connect $upper
     incr moved
   }
   if {!$moved} {
@@ -711,8 +898,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Setup repair moves no cells, since the tree was built for the registers'
+# places.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_cell_moves
+detailed_placement
+drive_far_gates
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -727,12 +919,15 @@ set timing [open $reports/4_cts_timing.rpt w]
 puts $timing "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 puts $timing "total negative setup slack [format %.3f [sta::total_negative_slack -max]] ns"
 puts $timing "worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+puts $timing "worst hold slack, slow corner [format %.3f [sta::worst_slack -min -corner slow]] ns"
+puts $timing "worst hold slack, fast corner [format %.3f [sta::worst_slack -min -corner fast]] ns"
 close $timing
 report_checks -path_delay max -format full_clock_expanded >> $reports/4_cts_timing.rpt
 report_checks -path_delay min -format full_clock_expanded >> $reports/4_cts_timing.rpt
 report_clock_latency > $reports/4_cts_latency.rpt
 report_clock_skew    > $reports/4_cts_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+report_design_area
 
 write_db  $build/4_cts.odb
 write_def $build/4_cts.def
