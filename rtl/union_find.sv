@@ -67,9 +67,6 @@ module union_find #(
   localparam int ELEMS       = PORTS + RUNS;
   localparam int QUEUE       = RUNS + 1;
   localparam int QW          = $clog2(QUEUE + 1);
-  localparam int SCAN_STEPS  = 256 / LANES;
-  localparam int SW          = $clog2(SCAN_STEPS);
-  localparam int LW          = $clog2(LANES);
   localparam int GROUP       = 8;
   localparam int GROUPS      = 256 / GROUP;
   localparam logic [7:0] OVERFLOW_ID = 8'd255;
@@ -94,7 +91,6 @@ module union_find #(
 
   typedef struct packed {
     logic [7:0]  id;
-    logic [11:0] slice;
     logic [6:0]  y;
     logic [7:0]  x_first;
     logic [7:0]  x_last;
@@ -152,9 +148,8 @@ module union_find #(
 
   mode_t                   mode;
   logic                    eos_held;
+  logic                    drained;
   logic [1:0]              union_valid;
-  logic [1:0]              loop_valid;
-  logic [1:0][7:0]         loop_lost;
   logic [1:0][7:0]         loop_survivor;
   logic [1:0][7:0]         union_lost;
   logic [1:0][7:0]         union_survivor;
@@ -177,8 +172,13 @@ module union_find #(
   logic [7:0]              merged_into_next [256];
 
   logic                    swap;
-  logic                    emit_merge;
-  logic [7:0]              emit_merge_id;
+  logic                    list_take;
+  logic [7:0]              list_first;
+  logic                    merge_load;
+  logic [7:0]              merge_final;
+  logic                    direct_valid;
+  logic [7:0]              direct_lost;
+  logic [7:0]              direct_survivor;
 
   // ---------------------------------------------------------------------------
   // Item register
@@ -261,11 +261,15 @@ module union_find #(
   logic                    spare_pop;
   logic                    spare_push;
   logic [7:0]              overflow_id;
+  logic                    overflow_moved;
+  logic [7:0]              overflow_target;
+  logic [7:0]              overflow_held;
 
   // Identifiers come only from the spare queue, which refills from the
   // allocation channel, so that no input of the channel reaches a stall.
   assign alloc_open      = mode == LABEL & !eos_held;
-  assign overflow_id     = merged_next[255] ? merged_into_next[255] : OVERFLOW_ID;
+  assign overflow_held   = overflow_moved ? overflow_target : OVERFLOW_ID;
+  assign overflow_id     = pending(overflow_held, union_valid, union_lost, union_survivor);
   assign source_spare    = spare_count != 2'd0;
   assign source_overflow = !source_spare & exhausted;
   assign source_ok       = source_spare | source_overflow;
@@ -297,9 +301,11 @@ module union_find #(
       alloc_take            <= 1'b0;
       exhausted             <= 1'b0;
       held_valid            <= '0;
+      overflow_moved        <= 1'b0;
       event_record_overflow <= 1'b0;
     end else begin
       spare_count           <= spare_count_next;
+      overflow_moved        <= !swap & overflow_id != OVERFLOW_ID;
       alloc_take            <= spare_count_next != 2'd2;
       exhausted             <= alloc_take & !alloc_valid & !alloc_wait;
       event_record_overflow <= alloc_serve & source_overflow;
@@ -309,7 +315,9 @@ module union_find #(
         held_valid <= held_valid | alloc_first;
     end
 
+  // The overflow record follows its survivors through the slice.
   always_ff @(posedge clk) begin
+    overflow_target <= overflow_id;
     if (spare_pop)
       spare[0] <= spare[1];
     if (spare_push && spare_count_next == 2'd1)
@@ -324,8 +332,11 @@ module union_find #(
   // Tables and merge log
   // ---------------------------------------------------------------------------
 
-  logic [255:0] new_hit  [RUNS];
-  logic [255:0] lost_hit [2];
+  logic [255:0] new_hit     [RUNS];
+  logic [255:0] lost_hit    [2];
+  logic [255:0] survive_hit [2];
+  logic [255:0] taken_hit;
+  logic [255:0] final_hit;
   logic         swap_clear;
 
   always_comb
@@ -333,8 +344,19 @@ module union_find #(
       new_hit[r] = decode(new_valid[r], new_label[r]);
 
   always_comb
-    for (int k = 0; k < 2; k++)
-      lost_hit[k] = decode(union_valid[k], union_lost[k]);
+    for (int k = 0; k < 2; k++) begin
+      lost_hit[k]    = decode(union_valid[k], union_lost[k]);
+      survive_hit[k] = decode(union_valid[k], union_survivor[k]);
+    end
+
+  assign taken_hit = decode(list_take, list_first);
+  assign final_hit = decode(merge_load, direct_lost);
+
+  // The merge list writes back while no union is applied, so its final
+  // survivor shares the log's first write bus.
+  logic [7:0] log_first_data;
+
+  assign log_first_data = merge_load ? merge_final : union_survivor[0];
 
   // The last slice of a volume leaves both tables empty.
   assign swap_clear = swap & slice_last;
@@ -349,8 +371,7 @@ module union_find #(
       automatic logic [7:0] hit_value = new_id[0];
       automatic logic [1:0] current_hit;
       automatic logic [1:0] previous_hit;
-      automatic logic [1:0] chain_hit;
-      automatic logic       emitted = emit_merge & emit_merge_id == 8'(i);
+      automatic logic [1:0] log_hit;
       for (int r = RUNS - 1; r >= 0; r--)
         if (new_hit[r][i]) begin
           hit_new   = 1'b1;
@@ -359,11 +380,12 @@ module union_find #(
       for (int k = 0; k < 2; k++) begin
         current_hit[k]  = current_valid[i] & union_valid[k] & current_value[i] == union_lost[k];
         previous_hit[k] = previous_valid[i] & union_valid[k] & previous_value[i] == union_lost[k];
-        chain_hit[k]    = merged[i] & union_valid[k] & merged_into[i] == union_lost[k];
+        log_hit[k]      = lost_hit[k][i] | survive_hit[k][i];
       end
+      log_hit[0] = log_hit[0] | final_hit[i];
       current_write[i]  = swap | hit_new | current_hit != 2'b00;
       previous_write[i] = swap | previous_hit != 2'b00;
-      merged_write[i]   = lost_hit[0][i] | lost_hit[1][i] | chain_hit != 2'b00 | emitted;
+      merged_write[i]   = log_hit != 2'b00 | taken_hit[i];
 
       // current table entry
       current_valid_next[i] = !swap & (hit_new | current_valid[i]);
@@ -390,15 +412,14 @@ module union_find #(
           previous_value_next[i] = previous_value[i];
       end
 
-      // merge log entry, kept flat by the same rewrite
-      merged_next[i] = (merged[i] | lost_hit[0][i] | lost_hit[1][i]) & !emitted;
-      if (lost_hit[0][i])
-        merged_into_next[i] = union_survivor[0];
-      else if (lost_hit[1][i])
-        merged_into_next[i] = union_survivor[1];
-      else if (chain_hit[0])
-        merged_into_next[i] = union_survivor[0];
-      else if (chain_hit[1])
+      // Merge log entry. A lost identifier records its direct survivor, and a
+      // survivor records itself, so the survivor's own entry always names its
+      // final survivor by the time the slice end reads it (the list runs in
+      // ascending order, and a survivor is smaller than what it takes over).
+      merged_next[i] = (merged[i] | lost_hit[0][i] | lost_hit[1][i]) & !taken_hit[i];
+      if (log_hit[0])
+        merged_into_next[i] = log_first_data;
+      else if (log_hit[1])
         merged_into_next[i] = union_survivor[1];
       else
         merged_into_next[i] = merged_into[i];
@@ -489,25 +510,20 @@ module union_find #(
   // Find stage
   // ---------------------------------------------------------------------------
 
-  logic                    scan_active;
-  logic [SW-1:0]           scan_step;
   logic [PORTS-1:0][7:0]   find_label;
   logic [PORTS-1:0][7:0]   find_raw;
   logic [PORTS-1:0][7:0]   find_value;
-  logic [PORTS-1:0]        find_valid;
-  logic                    scan_capture;
-  logic [PORTS-1:0]        scan_found;
+  logic [PORTS-1:0][1:0]   find_union_hit;
+  logic [PORTS-1:0][RUNS-1:0] find_new_hit;
 
   // Finds read the registered entries. The union and the new labels being
   // written in this cycle are applied to the few found values instead, which
   // keeps the rewrite of every entry out of the find path.
+  assign find_label = fi_label;
+
   always_comb
     for (int p = 0; p < PORTS; p++) begin
       automatic logic raw_valid;
-      if (scan_active)
-        find_label[p] = {scan_step, LW'(p % LANES)};
-      else
-        find_label[p] = fi_label[p];
       if (p < LANES) begin
         find_raw[p] = current_value[find_label[p]];
         raw_valid   = current_valid[find_label[p]];
@@ -515,14 +531,21 @@ module union_find #(
         find_raw[p] = previous_value[find_label[p]];
         raw_valid   = previous_valid[find_label[p]];
       end
-      find_value[p] = raw_valid ? pending(find_raw[p], union_valid, union_lost, union_survivor) : find_raw[p];
-      find_valid[p] = raw_valid;
+      for (int k = 0; k < 2; k++)
+        find_union_hit[p][k] = raw_valid & union_valid[k] & find_raw[p] == union_lost[k];
+      find_union_hit[p][1] = find_union_hit[p][1] & !find_union_hit[p][0];
+      find_new_hit[p] = '0;
       if (p < LANES)
         for (int r = RUNS - 1; r >= 0; r--)
-          if (new_valid[r] && new_label[r] == find_label[p]) begin
-            find_value[p] = new_id[r];
-            find_valid[p] = 1'b1;
-          end
+          if (new_valid[r] && new_label[r] == find_label[p])
+            find_new_hit[p] = RUNS'(1) << r;
+      find_value[p] = find_raw[p];
+      for (int k = 0; k < 2; k++)
+        if (find_union_hit[p][k])
+          find_value[p] = union_survivor[k];
+      for (int r = 0; r < RUNS; r++)
+        if (find_new_hit[p][r])
+          find_value[p] = new_id[r];
     end
 
   // ---------------------------------------------------------------------------
@@ -532,18 +555,21 @@ module union_find #(
   logic                    ui_valid;
   work_t                   ui;
   logic [ELEMS-1:0][7:0]   ui_value;
+  logic [ELEMS-1:0][1:0]   ui_hit;
   logic [RUNS-1:0]         ui_carry;
   logic                    ui_clk;
   logic                    replay;
   work_t                   rp;
   logic [ELEMS-1:0][7:0]   rp_value;
+  logic [ELEMS-1:0][1:0]   rp_hit;
   logic [RUNS-1:0]         rp_carry;
 
   logic                    su_valid;
   work_t                   su;
   logic [RUNS-1:0]         su_carry;
   logic [ELEMS-1:0][7:0]   ui_fresh;
-  logic [ELEMS-1:0][7:0]   rp_fresh;
+  logic [ELEMS-1:0][7:0]   base;
+  logic [ELEMS-1:0][1:0]   base_hit;
   logic [ELEMS-1:0][7:0]   value;
   logic [ELEMS-1:0]        ok;
   logic [ELEMS-1:0][RUNS-1:0] in_run;
@@ -559,6 +585,7 @@ module union_find #(
   logic [ELEMS-1:0]            distinct_lost;
   logic [ELEMS-1:0]            pick_low;
   logic [ELEMS-1:0]            pick_high;
+  logic [ELEMS-1:0]            pick_second;
   logic [RUNS-1:0][7:0]        group_min;
   logic [RUNS-1:0]             group_valid;
   logic                        more;
@@ -572,12 +599,15 @@ module union_find #(
   assign su       = replay ? rp : ui;
   assign su_carry = replay ? rp_carry : ui_carry;
 
+  // The union of the previous cycle reaches the values through match bits
+  // found at the end of that cycle, so no compare stands at the loop head.
   always_comb begin
-    for (int e = 0; e < ELEMS; e++) begin
-      ui_fresh[e] = pending(ui_value[e], loop_valid, loop_lost, loop_survivor);
-      rp_fresh[e] = pending(rp_value[e], loop_valid, loop_lost, loop_survivor);
-    end
-    value = replay ? rp_fresh : ui_fresh;
+    for (int e = 0; e < ELEMS; e++)
+      ui_fresh[e] = ui_hit[e][0] ? loop_survivor[0] : ui_hit[e][1] ? loop_survivor[1] : ui_value[e];
+    base     = replay ? rp_value : ui_value;
+    base_hit = replay ? rp_hit : ui_hit;
+    for (int e = 0; e < ELEMS; e++)
+      value[e] = base_hit[e][0] ? loop_survivor[0] : base_hit[e][1] ? loop_survivor[1] : base[e];
     for (int e = 0; e < ELEMS; e++) begin
       in_run[e] = '0;
       if (e < PORTS) begin
@@ -665,22 +695,23 @@ module union_find #(
           pick_high[e] = pick_high[e] & !distinct_lost[f];
       end
     end
+    pick_second            = pick_high & ~pick_low;
     more                   = $countones(distinct_lost) > 2;
     union_valid_next[0]    = distinct_lost != '0;
-    union_valid_next[1]    = (pick_low & pick_high) == '0 & union_valid_next[0];
+    union_valid_next[1]    = pick_second != '0;
     union_lost_next        = '0;
     union_survivor_next    = '0;
     for (int e = 0; e < ELEMS; e++)
       for (int r = 0; r < RUNS; r++) begin
         if (pick_low[e] && in_run[e][r])
           union_survivor_next[0] = union_survivor_next[0] | group_min[r];
-        if (pick_high[e] && in_run[e][r])
+        if (pick_second[e] && in_run[e][r])
           union_survivor_next[1] = union_survivor_next[1] | group_min[r];
       end
     for (int e = 0; e < ELEMS; e++) begin
       if (pick_low[e])
         union_lost_next[0] = union_lost_next[0] | value[e];
-      if (pick_high[e])
+      if (pick_second[e])
         union_lost_next[1] = union_lost_next[1] | value[e];
     end
   end
@@ -688,23 +719,20 @@ module union_find #(
   assign done = su_valid & !more;
 
   // The union is registered twice: one copy drives the rewrite of every table
-  // entry, the other only the bypass at the head of the union loop, so that
-  // the loop does not wait for the fan-out tree of the rewrite.
+  // entry, the other only the head of the union loop, so that the loop does
+  // not wait for the fan-out tree of the rewrite.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       union_valid <= '0;
-      loop_valid  <= '0;
       replay      <= 1'b0;
     end else begin
       union_valid <= union_valid_next;
-      loop_valid  <= union_valid_next;
       replay      <= su_valid & more;
     end
 
   always_ff @(posedge clk) begin
     union_lost     <= union_lost_next;
     union_survivor <= union_survivor_next;
-    loop_lost      <= union_lost_next;
     loop_survivor  <= union_survivor_next;
   end
 
@@ -717,6 +745,16 @@ module union_find #(
   logic [RUNS-1:0][7:0]   ui_carry_next;
   logic [RUNS-1:0]        ui_carry_valid_next;
   logic [PORTS-1:0][7:0]  ui_port_next;
+  logic [PORTS-1:0]       ui_port_created;
+  logic [RUNS-1:0][7:0]   alloc_value;
+  logic [ELEMS-1:0][7:0]  compare_source;
+  logic [ELEMS-1:0]       entering_known;
+  logic [ELEMS-1:0][ELEMS-1:0] source_same;
+  logic [1:0][ELEMS-1:0]  survivor_same;
+  logic [RUNS-1:0][ELEMS-1:0] new_same;
+  logic [ELEMS-1:0][ELEMS-1:0] entering_same;
+  logic [ELEMS-1:0][1:0]  ui_hit_next;
+  logic [ELEMS-1:0][1:0]  rp_hit_next;
   logic                   ui_room;
   logic                   queue_ok;
 
@@ -724,22 +762,79 @@ module union_find #(
   // stage creates in this very cycle; it takes the new group minimum.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      ui_port_next[p] = find_value[p];
+      ui_port_next[p]    = find_value[p];
+      ui_port_created[p] = 1'b0;
       if (p < LANES)
         for (int r = 0; r < RUNS; r++)
-          if (su_valid && su.last && su.run_new[r] && fi_label[p] == su.run_label[r])
-            ui_port_next[p] = group_min[r];
+          if (su_valid && su.last && su.run_new[r] && fi_label[p] == su.run_label[r]) begin
+            ui_port_next[p]    = group_min[r];
+            ui_port_created[p] = 1'b1;
+          end
     end
     for (int r = 0; r < RUNS; r++) begin
+      alloc_value[r] = held_valid[r] ? held_fresh[r] : source_id;
       if (fi_alloc[r]) begin
         ui_carry_valid_next[r] = 1'b1;
-        ui_carry_next[r]       = held_valid[r] ? held_fresh[r] : source_id;
+        ui_carry_next[r]       = alloc_value[r];
       end else if (fi_cont) begin
         ui_carry_valid_next[r] = su_valid ? group_valid[r] : carry_valid[r];
         ui_carry_next[r]       = su_valid ? group_min[r] : carry_id[r];
       end else begin
         ui_carry_valid_next[r] = 1'b0;
         ui_carry_next[r]       = '0;
+      end
+    end
+  end
+
+  // Match bits for the next cycle. A group minimum is never lost in its own
+  // cycle, so values taken from it need no compare. An item held behind a
+  // replay keeps its own values. The raw find is compared beside its own
+  // corrections, which then select among the compares.
+  always_comb begin
+    for (int e = 0; e < ELEMS; e++)
+      if (replay) begin
+        compare_source[e] = ui_value[e];
+        entering_known[e] = 1'b1;
+      end else if (e < PORTS) begin
+        compare_source[e] = find_raw[e];
+        entering_known[e] = !ui_port_created[e];
+      end else begin
+        compare_source[e] = alloc_value[e - PORTS];
+        entering_known[e] = fi_alloc[e - PORTS];
+      end
+    for (int f = 0; f < ELEMS; f++) begin
+      for (int e = 0; e < ELEMS; e++)
+        source_same[e][f] = compare_source[e] == value[f];
+      for (int k = 0; k < 2; k++)
+        survivor_same[k][f] = loop_survivor[k] == value[f];
+      for (int r = 0; r < RUNS; r++)
+        new_same[r][f] = new_id[r] == value[f];
+    end
+    for (int e = 0; e < ELEMS; e++)
+      for (int f = 0; f < ELEMS; f++) begin
+        entering_same[e][f] = source_same[e][f];
+        if (replay) begin
+          if (ui_hit[e][0])
+            entering_same[e][f] = survivor_same[0][f];
+          else if (ui_hit[e][1])
+            entering_same[e][f] = survivor_same[1][f];
+        end else if (e < PORTS) begin
+          for (int k = 0; k < 2; k++)
+            if (find_union_hit[e][k])
+              entering_same[e][f] = survivor_same[k][f];
+          for (int r = 0; r < RUNS; r++)
+            if (find_new_hit[e][r])
+              entering_same[e][f] = new_same[r][f];
+        end
+      end
+    for (int e = 0; e < ELEMS; e++) begin
+      ui_hit_next[e] = '0;
+      rp_hit_next[e] = '0;
+      for (int f = 0; f < ELEMS; f++) begin
+        ui_hit_next[e][0] = ui_hit_next[e][0] | entering_known[e] & pick_low[f] & entering_same[e][f];
+        ui_hit_next[e][1] = ui_hit_next[e][1] | entering_known[e] & pick_second[f] & entering_same[e][f];
+        rp_hit_next[e][0] = rp_hit_next[e][0] | pick_low[f] & same[e][f];
+        rp_hit_next[e][1] = rp_hit_next[e][1] | pick_second[f] & same[e][f];
       end
     end
   end
@@ -752,6 +847,8 @@ module union_find #(
       ui_valid    <= 1'b0;
       eos_held    <= 1'b0;
       carry_valid <= '0;
+      ui_hit      <= '0;
+      rp_hit      <= '0;
     end else begin
       if (fi_go)
         ui_valid <= 1'b1;
@@ -763,6 +860,8 @@ module union_find #(
         eos_held <= 1'b0;
       if (su_valid)
         carry_valid <= group_valid;
+      ui_hit <= ui_hit_next;
+      rp_hit <= rp_hit_next;
     end
 
   clock_gate u_work_gate (
@@ -777,16 +876,13 @@ module union_find #(
     ui_carry <= ui_carry_valid_next;
   end
 
-  // The slice-end scan parks its finds in the port values, idle while the
-  // tables are drained, and decodes them into the live vectors a cycle later.
   always_ff @(posedge clk) begin
-    if (fi_go || scan_active) begin
+    if (fi_go) begin
       ui_value[PORTS-1:0]     <= ui_port_next;
       ui_value[ELEMS-1:PORTS] <= ui_carry_next;
     end else begin
       ui_value <= ui_fresh;
     end
-    scan_found <= find_valid;
     rp       <= su;
     rp_value <= value;
     rp_carry <= su_carry;
@@ -806,6 +902,7 @@ module union_find #(
   logic [QW-1:0]          fi_ends;
   logic                   queue_pop;
   logic [RUNS-1:0]        push;
+  logic [RUNS-1:0]        push_next;
   logic [QW-1:0]          push_count;
   run_end_t               push_entry [RUNS];
   run_end_t               queue_out;
@@ -814,11 +911,18 @@ module union_find #(
 
   assign complete = done & su.last;
 
+  // Run ends enter the queue a cycle after their union, from registers: the
+  // group minimum is held in new_id and the rest of the item in rp.
+  assign push_next = su.run_end & {RUNS{complete}};
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       new_valid <= '0;
-    else
+      push      <= '0;
+    end else begin
       new_valid <= su.run_new & {RUNS{complete}};
+      push      <= push_next;
+    end
 
   always_ff @(posedge clk) begin
     new_label <= su.run_label;
@@ -828,16 +932,14 @@ module union_find #(
   always_comb begin
     fi_ends    = QW'($countones(fi.run_end));
     queue_ok   = int'(committed) + int'(fi_ends) <= QUEUE;
-    push       = su.run_end & {RUNS{complete}};
     push_count = QW'($countones(push));
     for (int r = 0; r < RUNS; r++) begin
-      push_entry[r].id        = group_min[r];
-      push_entry[r].slice     = su.slice;
-      push_entry[r].y         = su.y;
-      push_entry[r].x_first   = su.x_first[r];
-      push_entry[r].x_last    = su.x_last[r];
-      push_entry[r].shared    = su.shared[r];
-      push_entry[r].label_ovf = su.label_ovf[r];
+      push_entry[r].id        = new_id[r];
+      push_entry[r].y         = rp.y;
+      push_entry[r].x_first   = rp.x_first[r];
+      push_entry[r].x_last    = rp.x_last[r];
+      push_entry[r].shared    = rp.shared[r];
+      push_entry[r].label_ovf = rp.label_ovf[r];
     end
   end
 
@@ -880,13 +982,16 @@ module union_find #(
     end
   end
 
+  // Every run end in flight belongs to one slice, since the slice end waits
+  // for the queue and the output to empty, so the slice skips the queue.
   always_ff @(posedge clk) begin
+    if (push != '0)
+      run_slice <= rp.slice;
     for (int r = 0; r < RUNS; r++)
       if (push[r])
         queue[push_slot[r]] <= push_entry[r];
     if (queue_pop) begin
       run_id         <= queue_out.id;
-      run_slice      <= queue_out.slice;
       run_y          <= queue_out.y;
       run_x_first    <= queue_out.x_first;
       run_x_last     <= queue_out.x_last;
@@ -904,47 +1009,66 @@ module union_find #(
   logic [255:0]  live_previous;
   logic [255:0]  live_current_next;
   logic [255:0]  live_previous_next;
-  logic          scan_done;
-  logic          drained;
   logic [255:0]  closing;
   logic          emit_close;
   logic [7:0]    emit_close_id;
-  logic [7:0]    merge_first;
-  logic [7:0]    close_first;
+  logic          listed_valid;
+  logic [7:0]    listed_lost;
+  logic          direct_free;
+  logic          listed_free;
 
-  assign drained = !ui_valid & !replay & union_valid == '0 & new_valid == '0
+  assign drained = !ui_valid & !replay & union_valid == '0 & new_valid == '0 & push == '0
                  & queue_count == '0 & !run_valid;
   assign swap    = mode == SWAP;
 
+  // Live vectors follow the tables: a new entry sets its identifier, and a
+  // union moves a lost identifier's bit to its survivor.
+  logic [1:0]   lost_live_current;
+  logic [1:0]   lost_live_previous;
+  logic [255:0] new_id_hit;
+  logic [255:0] close_hit;
+
   always_comb begin
-    live_current_next  = live_current;
-    live_previous_next = live_previous;
-    if (scan_capture)
-      for (int p = 0; p < PORTS; p++)
-        if (p < LANES)
-          live_current_next  = live_current_next | decode(scan_found[p], ui_value[p]);
-        else
-          live_previous_next = live_previous_next | decode(scan_found[p], ui_value[p]);
-    if (emit_close) begin
-      live_current_next[emit_close_id]  = 1'b0;
-      live_previous_next[emit_close_id] = 1'b0;
-    end
-    if (swap) begin
-      live_current_next  = '0;
-      live_previous_next = '0;
+    new_id_hit = '0;
+    for (int r = 0; r < RUNS; r++)
+      new_id_hit = new_id_hit | decode(new_valid[r], new_id[r]);
+    for (int k = 0; k < 2; k++) begin
+      lost_live_current[k]  = live_current[union_lost[k]];
+      lost_live_previous[k] = live_previous[union_lost[k]];
     end
   end
+
+  assign close_hit = decode(emit_close, emit_close_id);
+
+  always_comb
+    for (int i = 0; i < 256; i++) begin
+      automatic logic gone = lost_hit[0][i] | lost_hit[1][i] | close_hit[i];
+      live_current_next[i]  = !swap & (live_current[i] & !gone | new_id_hit[i]
+                            | survive_hit[0][i] & lost_live_current[0]
+                            | survive_hit[1][i] & lost_live_current[1]);
+      if (swap)
+        live_previous_next[i] = live_current[i] & !swap_clear;
+      else
+        live_previous_next[i] = live_previous[i] & !gone
+                              | survive_hit[0][i] & lost_live_previous[0]
+                              | survive_hit[1][i] & lost_live_previous[1];
+    end
 
   // At a volume end every live identifier closes.
   assign closing = slice_last ? live_previous | live_current : live_previous & ~live_current;
 
-  assign merge_first = lowest(merged);
-  assign close_first = lowest(closing);
+  assign emit_close    = mode == CLOSE & closing != '0 & (!closed_valid | closed_ready);
+  assign emit_close_id = lowest(closing);
 
-  assign emit_merge    = mode == MERGE & merged != '0 & (!merge_valid | merge_ready);
-  assign emit_merge_id = merge_first;
-  assign emit_close    = mode == CLOSE & scan_done & closing != '0 & (!closed_valid | closed_ready);
-  assign emit_close_id = close_first;
+  // Merge list in three steps: the lowest lost identifier is taken from the
+  // log, its direct survivor is read, and the survivor's own entry gives the
+  // final survivor, which is written back for the identifiers still to come.
+  assign merge_load  = direct_valid & (!merge_valid | merge_ready);
+  assign merge_final = merged_into[direct_survivor];
+  assign direct_free = !direct_valid | merge_load;
+  assign listed_free = !listed_valid | direct_free;
+  assign list_take   = mode == MERGE & merged != '0 & listed_free;
+  assign list_first  = lowest(merged);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -952,10 +1076,8 @@ module union_find #(
       slice_done   <= 1'b0;
       slice_last   <= 1'b0;
       resolve_done <= 1'b0;
-      scan_active  <= 1'b0;
-      scan_step    <= '0;
-      scan_done    <= 1'b0;
-      scan_capture <= 1'b0;
+      listed_valid <= 1'b0;
+      direct_valid <= 1'b0;
       merge_valid  <= 1'b0;
       closed_valid <= 1'b0;
       live_current  <= '0;
@@ -964,7 +1086,13 @@ module union_find #(
       resolve_done  <= swap;
       live_current  <= live_current_next;
       live_previous <= live_previous_next;
-      if (emit_merge)
+      if (list_take)
+        listed_valid <= 1'b1;
+      else if (direct_free)
+        listed_valid <= 1'b0;
+      if (direct_free)
+        direct_valid <= listed_valid;
+      if (merge_load)
         merge_valid <= 1'b1;
       else if (merge_ready)
         merge_valid <= 1'b0;
@@ -972,14 +1100,6 @@ module union_find #(
         closed_valid <= 1'b1;
       else if (closed_ready)
         closed_valid <= 1'b0;
-      scan_capture <= scan_active;
-      if (scan_capture && !scan_active)
-        scan_done <= 1'b1;
-      if (scan_active) begin
-        scan_step <= scan_step + 1'b1;
-        if (scan_step == SW'(SCAN_STEPS - 1))
-          scan_active <= 1'b0;
-      end
       case (mode)
         LABEL:
           if (complete && su.eos) begin
@@ -988,32 +1108,35 @@ module union_find #(
           end
         DRAIN:
           if (drained) begin
-            mode        <= WAIT;
-            slice_done  <= 1'b1;
-            scan_active <= 1'b1;
-            scan_step   <= '0;
+            mode       <= WAIT;
+            slice_done <= 1'b1;
           end
         WAIT:
           if (resolve_start)
             mode <= MERGE;
         MERGE:
-          if (merged == '0 && !merge_valid)
+          if (merged == '0 && !listed_valid && !direct_valid && !merge_valid)
             mode <= CLOSE;
         CLOSE:
-          if (scan_done && closing == '0 && !closed_valid)
+          if (closing == '0 && !closed_valid)
             mode <= SWAP;
         default: begin
           mode       <= LABEL;
           slice_done <= 1'b0;
-          scan_done  <= 1'b0;
         end
       endcase
     end
 
   always_ff @(posedge clk) begin
-    if (emit_merge) begin
-      merge_lost     <= emit_merge_id;
-      merge_survivor <= merged_into[emit_merge_id];
+    if (list_take)
+      listed_lost <= list_first;
+    if (direct_free) begin
+      direct_lost     <= listed_lost;
+      direct_survivor <= merged_into[listed_lost];
+    end
+    if (merge_load) begin
+      merge_lost     <= direct_lost;
+      merge_survivor <= merge_final;
     end
     if (emit_close)
       closed_id <= emit_close_id;
