@@ -42,9 +42,9 @@ set revision_b_density  0.25
 # =============================================================================
 
 set macro_halo          5.0
-set pin_channel         60.0
+set pin_channel         80.0
 set abut_gap            4.8
-set band_gap            20.0
+set band_gap            60.0
 set allowed_orients     {R0 MX}
 
 # =============================================================================
@@ -87,7 +87,7 @@ set scan_flop_map {
 
 set signal_layers       Metal2-Metal5
 set clock_layers        Metal4-Metal5
-set place_density       [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.72}]
+set place_density       [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.62}]
 set place_seed          1
 set route_adjustments {
   Metal2 0.65
