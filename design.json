@@ -67,8 +67,8 @@
     "plusargs": [
       "+test=workload +case=throughput",
       "+test=stream +case=directed:0-2,directed:4-8,random +seed=1",
-      "+test=stream +case=review,unions,stress +seed=2",
-      "+test=stream +case=malformed,labels +seed=3",
+      "+test=stream +case=review,unions +seed=2",
+      "+test=stream +case=malformed,labels:0 +seed=3",
       "+test=backpressure +case=stress,records +seed=4",
       "+test=registers +case=random:5 +check_case=directed:0 +seed=5",
       "+test=vreset +case=random:5,unions +check_case=directed:0 +seed=6",

@@ -587,8 +587,22 @@ def loss_pattern(void, x0, y0):
     box(void, (x0 + 1, x0 + 8), (y0 + 3, y0 + 5), (3, 5))
 
 
+def double_loss(void, x0, y0):
+    """One group of a run loses two voids that both have labels in the current slice.
+
+    In slice 3 the run at rows 4 to 6 meets, in its group at x0 + 8, tooth A
+    in the row above and the bar of void B in the previous slice, while B
+    keeps a label of its own on its post at the right.
+    """
+    box(void, (x0, x0 + 2), (y0, y0 + 3), (0, 5))
+    box(void, (x0 + 20, x0 + 22), (y0 + 1, y0 + 7), (0, 5))
+    box(void, (x0 + 10, x0 + 22), (y0 + 5, y0 + 7), (0, 2))
+    box(void, (x0 + 9, x0 + 11), (y0 + 1, y0 + 3), (3, 5))
+    box(void, (x0, x0 + 12), (y0 + 4, y0 + 6), (3, 5))
+
+
 def unions_volume():
-    void = empty(128, 73, 6)
+    void = empty(128, 82, 6)
 
     # low identifiers
     comb_chain(void, 0, 0, True)
@@ -612,6 +626,8 @@ def unions_volume():
     comb_chain(void, 48, 64, True)
     loss_pattern(void, 97, 64)
     loss_pattern(void, 110, 64)
+    for k in range(4):
+        double_loss(void, 24 * k, 74)
     return void
 
 

@@ -1913,16 +1913,18 @@ module void_engine_tb;
   //   stream 1      directed without its largest frame, random: back-to-back
   //                 volumes, 16 x 3 slices, voids on the border, volumes of
   //                 one and two slices
-  //   stream 2      review, unions, stress: five voids joined by one run (1),
-  //                 runs of one group sharing a void (2), a void lost before
-  //                 its first write (3), unions across the read-modify-write
+  //   stream 2      review, unions: five voids joined by one run (1), runs
+  //                 of one group sharing a void (2), a void lost before its
+  //                 first write (3), unions across the read-modify-write
   //                 window (4), the staircase and comb windows (5); chains of
-  //                 merges of voids with several labels in both tables, near
-  //                 200 live records; above the sustained rate with two run
-  //                 ends in a group and more than 64 merges in a slice (9)
+  //                 merges of voids with several labels in both tables, two
+  //                 such voids lost in one group, near 200 live records
   //   stream 3      malformed, labels: every frame error, label exhaustion
-  //   backpressure  stress, records: record port held for many slices (9),
-  //                 record exhaustion with and without queued emission (13)
+  //                 with label 255 on different voids at L = 4 and L = 8
+  //   backpressure  stress, records: above the sustained rate with two run
+  //                 ends in a group and more than 64 merges in a slice, the
+  //                 record port held for many slices (9), record exhaustion
+  //                 with and without queued emission (13)
   //   registers     access rules, reset values, coinciding requests
   //   vreset        vrst_n alone at each record beat and input phase (7, 8),
   //                 and while the unions of a slice are logged
