@@ -86,7 +86,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis
 # =============================================================================
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stage_options {}
+if {[info exists env(SYNTH_STAGES)] && $env(SYNTH_STAGES) ne ""} {
+  lappend stage_options -stages $env(SYNTH_STAGES)
+}
+synthesize -effort medium {*}$stage_options
 
 report_results
 write_netlist -flat -paths $netlist
