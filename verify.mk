@@ -1,0 +1,236 @@
+# -----------------------------------------------------------------------------
+# verify.mk : four-state, scan shift and equivalence checks
+# -----------------------------------------------------------------------------
+
+# The flow's settings and stage rules come first.
+ifndef FLOW_DIR
+$(error verify.mk: include it after flow.mk)
+endif
+
+include tools/verify.mk
+
+.PHONY: four-state four-state-fault scan-flush scan-flush-fault eqcheck eqcheck-fault
+
+# =============================================================================
+# Settings
+# =============================================================================
+
+VERIFY_DIR      ?= $(FLOW_DIR)/verify
+VERIFY_THREADS  ?= 3
+
+# Views as synthesis reads them: the flow platform's first, the kit's after.
+view_file        = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1) \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$(1) \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)))
+
+VERIFY_LIBERTY  := $(call view_file,sg13g2_stdcell_slow_1p08V_125C.lib) \
+                   $(call view_file,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib) \
+                   $(call view_file,RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
+MODEL_LIBERTY   := $(call view_file,sg13g2_stdcell_typ_1p20V_25C.lib)
+
+SRAM_MODEL_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS     := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                   $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Layout stages from the last to the first that holds stitched chains.
+LAYOUT_STAGES   := 6_final 5_2_route 5_1_grt 4_cts 3_place
+latest_stage     = $(firstword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(FLOW_DIR)/$(stage).odb),$(stage))))
+
+# $(call require_files,check,files)
+require_files    = for file in $(2); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+
+# =============================================================================
+# Four-state simulation
+# =============================================================================
+
+# The testbench runs from unknown flops and macros, with the watch on top:
+# traffic, each reset alone and both together in mid-traffic, and resets in
+# each cycle of a transfer between the clocks.
+FOUR_STATE_DIR            := $(VERIFY_DIR)/four_state
+FOUR_STATE_LIST           := tests/four_state/four_state.f
+FOUR_STATE_RUNS           := stream vreset preset cfgsweep
+four_state_args_stream    := +test=stream +case=directed +seed=1
+four_state_args_vreset    := +test=vreset +case=random:5 +check_case=directed:0 +seed=6
+four_state_args_preset    := +test=preset +case=random:5 +check_case=directed:0 +seed=7
+four_state_args_cfgsweep  := +test=cfgsweep +case=directed:0 +seed=8
+four_state_args_fault     := $(four_state_args_stream) +unreset_vclk
+
+# Each run leaves its log with the simulator's exit status as the last line.
+$(FOUR_STATE_DIR)/%.log: FORCE
+	@mkdir -p $(FOUR_STATE_DIR)
+	@$(call require_files,four-state,$(FOUR_STATE_LIST) tests/four_state/four_state_tb.sv)
+	@status=0; $(call rtl_sim_command,$(FOUR_STATE_LIST),four_state_tb,$(four_state_args_$*),$@.new) || status=$$?; \
+	echo "simulator exit status $$status" >> $@.new; mv $@.new $@
+
+# $(call four_state_passed,log)
+four_state_passed = grep -q '^simulator exit status 0$$' $(1) && grep -q '^BENCH PASS' $(1) && grep -q '^FOUR-STATE PASS' $(1)
+
+four-state: $(foreach run,$(FOUR_STATE_RUNS),$(FOUR_STATE_DIR)/$(run).log)
+	@failed=0; for log in $^; do \
+	  run=$$(basename $$log .log); \
+	  echo "four-state $$run: $$(grep -E '^four-state: [0-9]' $$log)"; \
+	  if $(call four_state_passed,$$log); then \
+	    echo "four-state $$run: pass"; \
+	  else \
+	    failed=1; \
+	    echo "four-state $$run: FAIL, $$(grep -m1 -E '^(FOUR-STATE FAIL|BENCH FAIL|ERROR)' $$log || tail -1 $$log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "four-state: every run passed"
+
+# The check must fail on a run whose vclk domain reset never reaches its flops.
+four-state-fault: $(FOUR_STATE_DIR)/fault.log
+	@echo "four-state fault: $$(grep -m1 -E '^FOUR-STATE' $<)"
+	@if $(call four_state_passed,$<) || ! grep -q '^FOUR-STATE FAIL' $<; then \
+	  echo "four-state-fault: the check passed with the vclk reset held off"; exit 1; \
+	fi
+	@echo "four-state-fault: the check failed with the vclk reset held off, as it must"
+
+# =============================================================================
+# Scan shift simulation
+# =============================================================================
+
+# The netlist is written from the latest layout database, or from
+# SCAN_STAGE's, and shifted at 40 ns on both clocks. The chain lengths come
+# from a trace of the same database.
+SCAN_STAGE      ?= $(latest_stage)
+SCAN_ODB        ?= $(FLOW_DIR)/$(SCAN_STAGE).odb
+SCAN_DIR        := $(VERIFY_DIR)/scan_flush
+SCAN_CUT_CHAIN  ?= 5
+SCAN_BENCH      := tests/scan_flush/scan_flush_tb.sv
+SCAN_SIM_FILES   = $(SCAN_DIR)/cells.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+
+$(SCAN_DIR)/cells.v: $(MODEL_LIBERTY)
+	@mkdir -p $(SCAN_DIR)
+	@test -n "$(MODEL_LIBERTY)" || { echo "scan-flush: no typical cell library"; exit 1; }
+	$(call cell_model_command,$(MODEL_LIBERTY),$@.new,$(SCAN_DIR)/cells.log) || { cat $(SCAN_DIR)/cells.log; exit 1; }
+	mv $@.new $@
+
+# $(call scan_netlist,name,cut chain)
+define scan_netlist
+	@mkdir -p $(SCAN_DIR)
+	@test -n "$(SCAN_STAGE)" && test -f "$(SCAN_ODB)" || { echo "scan-flush: no layout database ($(SCAN_ODB))"; exit 1; }
+	rm -f $(SCAN_DIR)/$(1).v $(SCAN_DIR)/$(1).chains
+	NETLIST_ODB=$(SCAN_ODB) NETLIST_VERILOG=$(SCAN_DIR)/$(1).v NETLIST_CHAINS=$(SCAN_DIR)/$(1).chains NETLIST_CUT=$(2) \
+	$(call layout_command,tests/scan_flush/write_netlist.tcl,$(SCAN_DIR)/$(1)_netlist.log) || { tail -20 $(SCAN_DIR)/$(1)_netlist.log; exit 1; }
+	@grep '^write_netlist:' $(SCAN_DIR)/$(1)_netlist.log
+	@$(call require_files,scan-flush,$(SCAN_DIR)/$(1).v $(SCAN_DIR)/$(1).chains $(SCAN_BENCH) $(SCAN_SIM_FILES))
+endef
+
+# $(call scan_shift,name)
+define scan_shift
+	status=0; $(call gate_sim_command,$(SCAN_SIM_FILES) $(SCAN_DIR)/$(1).v $(SCAN_BENCH),scan_flush_tb,$(SCAN_DIR)/$(1).chains,$(SCAN_DIR)/$(1).log) || status=$$?; \
+	echo "simulator exit status $$status" >> $(SCAN_DIR)/$(1).log; \
+	grep -E '^(chain |SCAN FLUSH|simulator exit)' $(SCAN_DIR)/$(1).log || tail -20 $(SCAN_DIR)/$(1).log
+endef
+
+scan_passed = grep -q '^simulator exit status 0$$' $(1) && grep -q '^SCAN FLUSH PASS' $(1)
+
+scan-flush: $(SCAN_DIR)/cells.v
+	$(call scan_netlist,$(SCAN_STAGE),)
+	@$(call scan_shift,$(SCAN_STAGE))
+	@$(call scan_passed,$(SCAN_DIR)/$(SCAN_STAGE).log) || { echo "scan-flush: $(SCAN_STAGE) FAILED"; exit 1; }
+	@echo "scan-flush: every chain of $(SCAN_STAGE) shifted through at its length"
+
+# The check must fail on a copy of the netlist whose chain SCAN_CUT_CHAIN has
+# lost one scan connection, while the other chains pass.
+scan-flush-fault: $(SCAN_DIR)/cells.v
+	$(call scan_netlist,$(SCAN_STAGE)_cut,$(SCAN_CUT_CHAIN))
+	@$(call scan_shift,$(SCAN_STAGE)_cut)
+	@log=$(SCAN_DIR)/$(SCAN_STAGE)_cut.log; \
+	if $(call scan_passed,$$log) || ! grep -q '^SCAN FLUSH FAIL 1 of' $$log || ! grep -qE '^chain +$(SCAN_CUT_CHAIN) .*FAIL$$' $$log; then \
+	  echo "scan-flush-fault: the check did not fail on chain $(SCAN_CUT_CHAIN) alone"; exit 1; \
+	fi; \
+	echo "scan-flush-fault: the check failed on the cut chain $(SCAN_CUT_CHAIN), as it must"
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+# Synthesis runs again here with its inner stages, which guide the proof and
+# leave the netlist as the flow's. EQCHECK_STAGE names a layout stage whose
+# database gives the netlist in place of synthesis's.
+EQCHECK_STAGE   ?= 1_synth
+EQCHECK_BUDGET  ?= 3600
+EQCHECK_DIR     := $(VERIFY_DIR)/eqcheck
+EQCHECK_INPUTS  := $(EQCHECK_DIR)/in
+
+EQCHECK_RTL     := $(EQCHECK_DIR)/rtl
+eqcheck_sources  = $(addprefix $(EQCHECK_RTL)/,$(notdir $(RTL_FILES)))
+
+# The RTL is copied first, so that synthesis and the reference read the same
+# text while the checkout changes under them.
+$(VERIFY_DIR)/stamps/synth.md5: FORCE
+	@test -f $(FLOW_JSON) || { echo "eqcheck: $(FLOW_JSON) is missing"; exit 1; }
+	@rm -rf $(EQCHECK_RTL).new && mkdir -p $(EQCHECK_RTL).new && cp $(RTL_FILES) $(EQCHECK_RTL).new/
+	$(call content_stamp,$@,$(addprefix $(EQCHECK_RTL).new/,$(notdir $(RTL_FILES))) $(FLOW_SDC_ALL) tools/synth.tcl,$(LANES) $(FLOW_UNITS) $(FLOW_SYNCHRONIZERS))
+
+$(EQCHECK_RTL)/taken: $(VERIFY_DIR)/stamps/synth.md5
+	rm -rf $(EQCHECK_RTL)
+	mv $(EQCHECK_RTL).new $(EQCHECK_RTL)
+	touch $@
+
+$(EQCHECK_INPUTS)/1_synth.v: $(EQCHECK_RTL)/taken
+	@mkdir -p $(EQCHECK_INPUTS)/logs $(EQCHECK_INPUTS)/reports
+	rm -rf $(EQCHECK_INPUTS)/stages
+	SYNTH_TOP=$(FLOW_DESIGN) SYNTH_FILES="$(eqcheck_sources)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_LANES=$(LANES) SYNTH_SDC=$(FLOW_SDC) SYNTH_THREADS=$(VERIFY_THREADS) \
+	SYNTH_UNITS="$(FLOW_UNITS)" SYNTH_SYNCHRONIZERS="$(FLOW_SYNCHRONIZERS)" SYNTH_STAGES=$(EQCHECK_INPUTS)/stages \
+	SYNTH_NETLIST=$@.new SYNTH_SYNCHRONIZER_LIST=$(EQCHECK_INPUTS)/1_synth.sync SYNTH_REPORTS=$(EQCHECK_INPUTS)/reports \
+	$(call synth_command,$(EQCHECK_INPUTS)/logs/1_synth.log) || { tail -20 $(EQCHECK_INPUTS)/logs/1_synth.log; exit 1; }
+	@test -f $(EQCHECK_INPUTS)/stages/hints.lec || { echo "eqcheck: synthesis wrote no stages"; exit 1; }
+	mv $@.new $@
+
+$(EQCHECK_INPUTS)/ref.v: $(EQCHECK_RTL)/taken
+	@mkdir -p $(EQCHECK_INPUTS)
+	@test $(words $(VERIFY_LIBERTY)) -eq 3 || { echo "eqcheck: a Liberty view is missing"; exit 1; }
+	$(call reference_command,$(VERIFY_LIBERTY),$(eqcheck_sources),$@.new,$(EQCHECK_INPUTS)/ref.findings,$(EQCHECK_DIR)/ref.log) || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	mv $@.new.boxes $@.boxes
+	mv $@.new $@
+
+# The netlist of the stage, with the scan outputs made plain wires, as the
+# reference has none.
+# $(call equivalence_netlist,stage)
+define equivalence_netlist
+	@if [ "$(1)" = 1_synth ]; then \
+	  cp $(EQCHECK_INPUTS)/1_synth.v $(EQCHECK_INPUTS)/full_$(1).v; \
+	  if [ -f $(FLOW_DIR)/1_synth.v ]; then \
+	    cmp -s $(FLOW_DIR)/1_synth.v $(EQCHECK_INPUTS)/1_synth.v && echo "eqcheck: the netlist equals $(FLOW_DIR)/1_synth.v" \
+	      || echo "eqcheck: note, the netlist differs from $(FLOW_DIR)/1_synth.v, which was built from other sources"; \
+	  fi; \
+	else \
+	  test -f $(FLOW_DIR)/$(1).odb || { echo "eqcheck: no layout database $(FLOW_DIR)/$(1).odb"; exit 1; }; \
+	  NETLIST_ODB=$(FLOW_DIR)/$(1).odb NETLIST_VERILOG=$(EQCHECK_INPUTS)/full_$(1).v \
+	  $(call layout_command,tests/scan_flush/write_netlist.tcl,$(EQCHECK_DIR)/$(1)_netlist.log) || { tail -20 $(EQCHECK_DIR)/$(1)_netlist.log; exit 1; }; \
+	fi
+	$(PYTHON) tests/eqcheck/drop_outputs.py $(EQCHECK_INPUTS)/full_$(1).v $(EQCHECK_INPUTS)/net_$(1).v $(FLOW_DESIGN) scan_out
+endef
+
+# $(call equivalence_run,name)
+define equivalence_run
+	$(call equivalence_job,$(VERIFY_LIBERTY),net_$(1).v,$(1),$(EQCHECK_DIR)/$(1).yaml)
+	@folder=$$(realpath $(EQCHECK_DIR)); start=$$(date +%s); status=0; \
+	( $(call equivalence_command,$$folder,$(1).yaml,$(1).log) ) || status=$$?; \
+	echo "equivalence exit status $$status after $$(( $$(date +%s) - start )) s" | tee -a $(EQCHECK_DIR)/$(1).log
+endef
+
+eqcheck_passed = grep -q '^equivalence exit status 0 ' $(1)
+
+eqcheck: $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/1_synth.v
+	$(call equivalence_netlist,$(EQCHECK_STAGE))
+	$(call equivalence_run,$(EQCHECK_STAGE))
+	@$(call eqcheck_passed,$(EQCHECK_DIR)/$(EQCHECK_STAGE).log) || { tail -12 $(EQCHECK_DIR)/$(EQCHECK_STAGE).log; echo "eqcheck: $(EQCHECK_STAGE) is not proved equal to the RTL"; exit 1; }
+	@echo "eqcheck: $(EQCHECK_STAGE) is proved equal to the RTL"
+
+# The check must fail on a copy of the synthesized netlist with one AND gate
+# of the register file made an OR gate.
+eqcheck-fault: $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/1_synth.v
+	$(call equivalence_netlist,1_synth)
+	awk 'done == 0 && /^ *sg13g2_and2_1 \\u_regs\./ { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); done = 1; print "eqcheck-fault: " $$0 > "/dev/stderr" } { print }' \
+	  $(EQCHECK_INPUTS)/net_1_synth.v > $(EQCHECK_INPUTS)/net_fault.v
+	@! cmp -s $(EQCHECK_INPUTS)/net_1_synth.v $(EQCHECK_INPUTS)/net_fault.v || { echo "eqcheck-fault: no gate was changed"; exit 1; }
+	$(call equivalence_run,fault)
+	@grep -q '^equivalence exit status 1 ' $(EQCHECK_DIR)/fault.log || { echo "eqcheck-fault: the check did not find the changed gate"; exit 1; }
+	@echo "eqcheck-fault: the check found the changed gate, as it must"
