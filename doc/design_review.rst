@@ -33,7 +33,9 @@ arguments, and checks that no run performs yet are marked (not run).
        corrected by a bypass compare. At most two identifiers are lost per
        cycle, with a stall for each further pair (5.3, 5.4).
      - Cells of ``union_find`` in the synthesis report. Slack of the loop in
-       the placement run at LANES 4, which misses it by 1.51 ns.
+       the placement runs at LANES 4: it missed by 1.51 ns before setup
+       repair at placement, and the placement of ab89895 with repair has no
+       negative slack anywhere (run place_repair).
        ``+test=stream +case=review,stress`` with four identifiers lost in one
        group.
    * - 2
