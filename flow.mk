@@ -38,6 +38,7 @@ CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
 GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl
 FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/gds.py
+VIEW_CORNERS      := slow fast typical
 
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_SDC
@@ -45,7 +46,7 @@ export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 
-.PHONY: synth floorplan place cts groute route final picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
+.PHONY: synth floorplan place cts groute route final views picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
         synth-lanes flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
@@ -55,6 +56,8 @@ cts:        $(FLOW_DIR)/4_cts.odb
 groute:     $(FLOW_DIR)/5_1_grt.odb
 route:      $(FLOW_DIR)/5_2_route.odb
 final:      $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_REPORTS)/6_final.png
+views:      $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
+            $(FLOW_DIR)/views/$(FLOW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(FLOW_DESIGN)_$(corner).lib)
 
 # =============================================================================
 # Content stamps
@@ -161,13 +164,21 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.md5
 	$(call layout_command,flow/final.tcl,$(FLOW_LOGS)/6_final.log) || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 	@head -4 $(FLOW_REPORTS)/6_final_timing.rpt
 
-$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	STREAM_DEF=$(FLOW_DIR)/6_final.def STREAM_GDS=$@.new STREAM_TOP=$(FLOW_DESIGN) \
 	$(call stream_command,flow/gds.py,$(FLOW_LOGS)/6_final_gds.log) || { tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
 	mv $@.new $@
 	@tail -1 $(FLOW_LOGS)/6_final_gds.log
+
+# Hand-off views. Each timing model is written in a session of its own
+# corner, and the abstract in one more.
+$(FLOW_DIR)/views/$(FLOW_DESIGN).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	VIEW_CORNER=abstract $(call layout_command,flow/views.tcl,$(FLOW_LOGS)/views_abstract.log) || { tail -20 $(FLOW_LOGS)/views_abstract.log; exit 1; }
+
+$(FLOW_DIR)/views/$(FLOW_DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_SDC_ALL) flow/views.tcl
+	VIEW_CORNER=$* $(call layout_command,flow/views.tcl,$(FLOW_LOGS)/views_$*.log) || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
 $(FLOW_REPORTS)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ \
@@ -206,17 +217,17 @@ check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 CLOCK_CHECK_STAGE ?= 4_cts
 
 check-clock-tree: $(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb
-	CHECK_ODB=$(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb \
-	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree.log); \
-	status=$$?; grep -E '^(PASS|FAIL|check_clock_tree|vclk|pclk|clock)' $(FLOW_LOGS)/check_clock_tree.log; exit $$status
+	status=0; CHECK_ODB=$(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb \
+	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree.log) || status=$$?; \
+	grep -E '^(PASS|FAIL|check_clock_tree|vclk|pclk|clock)' $(FLOW_LOGS)/check_clock_tree.log; exit $$status
 
 # The check must fail on a copy whose label bank is clocked 2 ns late.
 check-clock-tree-fault: $(FLOW_DIR)/4_cts.odb
 	CHECK_ODB=$(FLOW_DIR)/4_cts.odb BROKEN_ODB=$(FLOW_DIR)/broken/4_cts.odb \
 	$(call layout_command,tests/cases/broken_clock_tree.tcl,$(FLOW_LOGS)/broken_clock_tree.log)
-	CHECK_ODB=$(FLOW_DIR)/broken/4_cts.odb FLOW_BUILD=$(FLOW_DIR)/broken \
-	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree_fault.log); \
-	status=$$?; grep -E '^(PASS|FAIL|check_clock_tree)' $(FLOW_LOGS)/check_clock_tree_fault.log; \
+	status=0; CHECK_ODB=$(FLOW_DIR)/broken/4_cts.odb FLOW_BUILD=$(FLOW_DIR)/broken \
+	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree_fault.log) || status=$$?; \
+	grep -E '^(PASS|FAIL|check_clock_tree)' $(FLOW_LOGS)/check_clock_tree_fault.log; \
 	for item in insertion_vclk skew_vclk; do \
 	  grep -q "^FAIL $$item" $(FLOW_LOGS)/check_clock_tree_fault.log || { echo "check-clock-tree-fault: $$item passed"; exit 1; }; \
 	done; \

@@ -16,6 +16,7 @@ check_placement -verbose
 write_db  $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
+write_sdc $build/6_final.sdc
 
 # =============================================================================
 # Extraction and reports
@@ -32,10 +33,13 @@ set timing [open $reports/6_final_timing.rpt w]
 puts $timing "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 puts $timing "total negative setup slack [format %.3f [sta::total_negative_slack -max]] ns"
 puts $timing "worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+puts $timing "worst hold slack, slow corner [format %.3f [sta::worst_slack -min -corner slow]] ns"
+puts $timing "worst hold slack, fast corner [format %.3f [sta::worst_slack -min -corner fast]] ns"
 puts $timing "antenna violations $antennas"
 close $timing
 report_checks -path_delay max -format full_clock_expanded >> $reports/6_final_timing.rpt
 report_checks -path_delay min -format full_clock_expanded >> $reports/6_final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
 report_clock_latency > $reports/6_final_latency.rpt
+report_clock_skew    > $reports/6_final_skew.rpt
 report_design_area

@@ -26,9 +26,11 @@ estimate_parasitics -global_routing
 set before_setup [sta::worst_slack -max]
 set before_hold  [sta::worst_slack -min]
 
+# Setup repair moves no cells, so the registers stay beside their clock
+# gates and the tree's leaves.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -58,6 +60,8 @@ set timing [open $reports/5_1_grt_timing.rpt w]
 puts $timing "worst setup slack [format %.3f [sta::worst_slack -max]] ns (before repair [format %.3f $before_setup])"
 puts $timing "total negative setup slack [format %.3f [sta::total_negative_slack -max]] ns"
 puts $timing "worst hold slack [format %.3f [sta::worst_slack -min]] ns (before repair [format %.3f $before_hold])"
+puts $timing "worst hold slack, slow corner [format %.3f [sta::worst_slack -min -corner slow]] ns"
+puts $timing "worst hold slack, fast corner [format %.3f [sta::worst_slack -min -corner fast]] ns"
 puts $timing "antenna violations $antennas"
 close $timing
 report_checks -path_delay max -format full_clock_expanded >> $reports/5_1_grt_timing.rpt
