@@ -38,19 +38,26 @@ proc scan_loads {net inverted} {
   return $found
 }
 
-proc reaches_port {net port} {
+# Whether a net reaches the port through buffers and inverters, and with an
+# even number of inversions.
+proc reaches_port {net port inverted} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
-      return 1
+      return [expr {!$inverted}]
     }
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set master [[[$iterm getInst] getMaster] getName]
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-      if {[reaches_port [[[$iterm getInst] findITerm X] getNet] $port]} {
+      if {[reaches_port [[$inst findITerm X] getNet] $port $inverted]} {
+        return 1
+      }
+    } elseif {[string match sg13g2_inv_* $master]} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $port [expr {!$inverted}]]} {
         return 1
       }
     }
@@ -89,7 +96,7 @@ proc chain_lengths {} {
         error "write_netlist: chain $chain loops"
       }
     }
-    if {$last eq "NULL" || ![reaches_port $net "scan_out\[$chain\]"]} {
+    if {$last eq "NULL" || ![reaches_port $net "scan_out\[$chain\]" 0]} {
       error "write_netlist: chain $chain does not end at scan_out\[$chain\] after $length flops"
     }
     lappend lengths $length
