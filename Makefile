@@ -68,3 +68,4 @@ ci:
 	bash .ci/run
 
 include flow.mk
+include verify.mk
