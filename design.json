@@ -66,7 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=throughput",
-      "+test=stream +case=directed:0-2,directed:4-8,random +seed=1",
+      "+test=stream +case=directed:0-2,directed:4-8,random,entries +seed=1",
       "+test=stream +case=review,unions +seed=2",
       "+test=stream +case=malformed,labels:0 +seed=3",
       "+test=backpressure +case=stress,records +seed=4",

@@ -631,10 +631,37 @@ def unions_volume():
     return void
 
 
+def entries_volume():
+    """Every tooth of a 64-tooth comb is a new void in the first slice.
+
+    The base joins the teeth one group at a time, so nearly every label of
+    the first slice belongs to a lost void. In slice 1 cubes above the combs
+    take the freed identifiers first, and then a bar over the teeth finds
+    each of those labels again with one label of its own, so an entry left
+    unrewritten joins a cube to a comb.
+    """
+    void = empty(256, 41, 4)
+    for y0, count in ((0, 64), (4, 64), (8, 40)):
+        for i in range(count):
+            box(void, (4 * i, 4 * i + 2), (y0, y0 + 2), (1, 3))
+    for y0 in (15, 25, 35):
+        box(void, (0, 254), (y0 - 3, y0 - 1), (1, 3))
+        for t in range(64):
+            box(void, (4 * t, 4 * t + 2), (y0, y0 + 2), (0, 2))
+        box(void, (0, 254), (y0 + 3, y0 + 5), (0, 2))
+    return void
+
+
 def case_unions(log):
     beats = Beats(0x0600, 0x06FF, 71)
     beats.volume(unions_volume())
     write_case("unions", beats, log, expect_flags=0)
+
+
+def case_entries(log):
+    beats = Beats(0x0700, 0x07FF, 83)
+    beats.volume(entries_volume())
+    write_case("entries", beats, log, expect_flags=0)
 
 
 # ---------------------------------------------------------------------------
@@ -798,6 +825,7 @@ CASES = collections.OrderedDict([
     ("review",    case_review),
     ("stress",    case_stress),
     ("unions",    case_unions),
+    ("entries",   case_entries),
     ("workload",  case_workload),
     ("throughput", case_throughput),
     ("depth",     case_depth),

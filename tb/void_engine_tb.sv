@@ -1910,9 +1910,11 @@ module void_engine_tb;
   //                 32768/L + 256, the volume boundary included (5, 6), and
   //                 a void beside the workload whose sum of x squared
   //                 saturates
-  //   stream 1      directed without its largest frame, random: back-to-back
-  //                 volumes, 16 x 3 slices, voids on the border, volumes of
-  //                 one and two slices
+  //   stream 1      directed without its largest frame, random, entries:
+  //                 back-to-back volumes, 16 x 3 slices, voids on the border,
+  //                 volumes of one and two slices; nearly every label of a
+  //                 slice lost in a union and found again, with the freed
+  //                 identifiers taken by new voids
   //   stream 2      review, unions: five voids joined by one run (1), runs
   //                 of one group sharing a void (2), a void lost before its
   //                 first write (3), unions across the read-modify-write
