@@ -93,13 +93,13 @@ module label_scan #(
       in_ready     <= buffer_count_next != 2'd3;
     end
 
+  // The pop comes late in the cycle, so it selects between two prepared words.
   always_ff @(posedge clk)
     for (int i = 0; i < 3; i++) begin
-      automatic int target = int'(buffer_count) - int'(buffer_pop);
-      if (buffer_push && i == target)
-        buffer[i] <= buffer_new;
-      else if (buffer_pop && i < 2)
-        buffer[i] <= buffer[i + 1];
+      automatic transfer_t kept  = buffer_push && i == int'(buffer_count) ? buffer_new : buffer[i];
+      automatic transfer_t moved = buffer_push && i == int'(buffer_count) - 1 ? buffer_new
+                                 : i < 2 ? buffer[i + 1] : buffer[i];
+      buffer[i] <= buffer_pop ? moved : kept;
     end
 
   // ---------------------------------------------------------------------------
@@ -113,7 +113,10 @@ module label_scan #(
   logic [7:0]            port_before [2];
   logic [7:0]            port_after  [2];
   logic [STEPS-1:0]      row_write [2];
-  logic [LANES-1:0][7:0] lane_label;
+  logic                  pending_valid;
+  logic [LANES-1:0][7:0] pending_labels;
+  logic [XW-1:0]         pending_slot;
+  logic                  pending_row;
 
   always_comb
     for (int b = 0; b < 2; b++)
@@ -129,6 +132,14 @@ module label_scan #(
       port_after[b]  = row_word[b][read_word + 5'd1][0];
     end
 
+  // The labels of a transfer reach their slot one cycle after assignment,
+  // from the pending register, so the assignment logic does not drive the
+  // whole row buffer.
+  always_comb
+    for (int b = 0; b < 2; b++)
+      for (int x = 0; x < STEPS; x++)
+        row_write[b][x] = pending_valid & pending_row == b[0] & pending_slot == XW'(x);
+
   for (genvar b = 0; b < 2; b++) begin : g_row
     for (genvar x = 0; x < STEPS; x++) begin : g_slot
       logic slot_clk;
@@ -143,7 +154,7 @@ module label_scan #(
       logic [LANES-1:0][7:0] labels;
 
       always_ff @(posedge slot_clk)
-        labels <= lane_label;
+        labels <= pending_labels;
 
       assign row_slot[b][x] = labels;
     end
@@ -155,6 +166,9 @@ module label_scan #(
 
   phase_t              phase;
   logic [XW-1:0]       x_pos;
+  logic [XW-1:0]       fetch_pos;
+  logic                top_row;
+  logic                left_edge;
   logic [6:0]          y_pos;
   logic [11:0]         slice_pos;
   logic [XW-1:0]       line_last;
@@ -180,6 +194,8 @@ module label_scan #(
   int                  la_half;
   logic [7:0]          x0;
   logic [SPAN-1:0][7:0] above;
+  logic [SPAN-1:0][7:0] above_next;
+  logic                above_last;
   logic [LANES-1:0]    seg_start;
   logic [RUNS-1:0][LANES-1:0] member;
   logic [RUNS-1:0]     seg_valid;
@@ -203,37 +219,85 @@ module label_scan #(
   logic [RUNS-1:0][7:0] x_first;
   logic [RUNS-1:0][7:0] x_last;
   logic [LANES-1:0]    shared_above;
+  logic [LANES-1:0][7:0] lane_label;
   logic [3:0]          new_count;
+  logic [RUNS:0][8:0]  label_step;
+  logic [RUNS:0]       label_over;
+  logic [RUNS:0]       label_holds;
+  logic [RUNS:0][8:0]  label_after;
   logic                last_run_cont;
   logic [7:0]          last_run_label;
   logic [7:0]          last_run_first;
   logic                last_run_ovf;
 
-  // the first transfer of a volume is always at the origin
+  // The first transfer of a volume finds the position at the origin, as the
+  // end of the volume before or a reset left it there.
   assign head       = buffer[0];
-  assign x_here     = head.sov ? '0 : x_pos;
-  assign y_here     = head.sov ? '0 : y_pos;
-  assign slice_here = head.sov ? '0 : slice_pos;
+  assign x_here     = x_pos;
+  assign y_here     = y_pos;
+  assign slice_here = slice_pos;
   assign la_word    = 5'(x_here >> HW);
   assign la_half    = int'(x_here) % HALVES;
   assign x0         = {x_here, LW'(0)};
   assign la_ready = buffer_count != 2'd0 & (head.eol | buffer_count != 2'd1) & phase == RUN;
 
-  // row above, positions x0-1 .. x0+LANES
+  // row above, positions x0-1 .. x0+LANES, fetched with the transfer before
   always_comb
     for (int p = 0; p < SPAN; p++) begin
-      automatic int index = la_half * LANES + p - 1;
+      automatic logic [7:0] label = above_next[p];
+      if (p == SPAN - 1 && above_last)
+        label = pending_labels[0];
+      if (top_row || (p == 0 && left_edge) || (p == SPAN - 1 && head.eol))
+        label = '0;
+      above[p] = label;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Row-above fetch for the next transfer
+  // ---------------------------------------------------------------------------
+
+  logic [XW-1:0]        fetch_x;
+  int                   fetch_half;
+  logic                 fetch_row;
+  logic [SPAN-1:0][7:0] fetch_labels;
+  logic [63:0]          write_next;
+  logic [63:0]          write_held;
+
+  // The next transfer follows this one in raster order, at the start of the
+  // next row after a line end; a volume start after it has its row above
+  // masked. Within a line the word comes from the registered next position,
+  // which is zero from a slice end to the next transfer, as the flush word is
+  // zero outside a flush, so the row buffers are addressed straight from flops.
+  assign fetch_x    = head.eol ? '0 : fetch_pos;
+  assign fetch_half = int'(fetch_pos) % HALVES;
+  assign fetch_row  = head.eol ? y_here[0] : !y_here[0];
+  assign read_word  = 5'(fetch_pos >> HW) | flush_word;
+
+  // The transfer before this one may still sit in the pending register.
+  always_comb
+    for (int p = 0; p < SPAN; p++) begin
+      automatic int index = fetch_half * LANES + p - 1;
+      automatic int lane  = (p + LANES - 1) % LANES;
+      automatic logic [XW-1:0] slot = fetch_x + XW'((p + LANES - 1) / LANES) - 1'b1;
       automatic logic [7:0] label;
-      if (index < 0)
+      if (head.eol)
+        label = p == 0 ? 8'd0 : row_word[y_here[0]][(p - 1) / 8][(p - 1) % 8];
+      else if (index < 0)
         label = port_before[!y_here[0]];
       else if (index > 7)
         label = port_after[!y_here[0]];
       else
         label = port_word[!y_here[0]][index[2:0]];
-      if (y_here == '0 || (p == 0 && x_here == '0) || (p == SPAN - 1 && head.eol))
-        label = '0;
-      above[p] = label;
+      if (pending_row == fetch_row && pending_slot == slot)
+        label = pending_labels[lane];
+      fetch_labels[p] = label;
     end
+
+  // Row y-2 of the next transfer's word, for its bank write; its slots are
+  // overwritten only after that transfer.
+  always_comb
+    for (int k = 0; k < 8; k++)
+      write_next[k * 8 +: 8] = head.eol ? row_word[!y_here[0]][0][k] : port_word[y_here[0]][k];
 
   // runs of the transfer
   always_comb begin
@@ -256,7 +320,7 @@ module label_scan #(
       for (int i = 0; i < LANES; i++)
         if (member[s][i])
           last_lane[s] = LW'(i);
-      seg_cont[s] = s == 0 & member[0][0] & cont_bit & x_here != '0;
+      seg_cont[s] = s == 0 & member[0][0] & cont_bit & !left_edge;
       seg_end[s]  = !member[s][LANES-1] | head.eol | !buffer[1].bits[0];
       for (int p = 0; p < SPAN; p++) begin
         in_window[s][p] = 1'b0;
@@ -267,6 +331,15 @@ module label_scan #(
       end
     end
   end
+
+  // new labels by their rank among the new runs of the transfer
+  always_comb
+    for (int k = 0; k <= RUNS; k++) begin
+      label_step[k]  = next_label + 9'(k);
+      label_over[k]  = label_step[k] > 9'd255;
+      label_holds[k] = label_step[k] == 9'd255;
+      label_after[k] = label_step[k] > 9'd256 ? 9'd256 : label_step[k];
+    end
 
   // Continuing runs keep their label, others take the leftmost label above in
   // their window, the rest take new labels; the 256th request joins label 255.
@@ -279,10 +352,10 @@ module label_scan #(
         if (touch[s][p])
           inherit_label[s] = above[p];
       seg_new[s]   = seg_valid[s] & !seg_cont[s] & !inherit[s];
-      raw_label[s] = next_label + 9'(rank);
+      raw_label[s] = label_step[rank];
+      seg_ovf[s]   = seg_new[s] & label_over[rank];
+      holder[s]    = seg_new[s] & label_holds[rank];
       rank += int'(seg_new[s]);
-      seg_ovf[s]   = seg_new[s] & raw_label[s] > 9'd255;
-      holder[s]    = seg_new[s] & raw_label[s] == 9'd255;
       entry_new[s] = seg_new[s] & !seg_ovf[s];
       if (seg_cont[s])
         seg_label[s] = cont_label;
@@ -351,8 +424,7 @@ module label_scan #(
   logic [11:0]                la_slice;
   logic                       la_half_last;
   logic                       la_left;
-  logic                       la_top;
-  logic                       la_bottom;
+  logic [2:0]                 la_row_live;
   logic                       la_first_slice;
   logic                       la_eol;
   logic                       la_eos;
@@ -370,43 +442,62 @@ module label_scan #(
     else if (wf_go)
       la_valid <= 1'b0;
 
-  always_ff @(posedge clk)
-    if (la_go) begin
-      la_bits         <= head.bits;
-      la_member       <= member;
-      la_cont         <= seg_cont;
-      la_end          <= seg_end;
-      la_new          <= entry_new;
-      la_label        <= seg_label;
-      la_port255      <= port255;
-      la_link255      <= link255;
-      la_ovf          <= run_ovf;
-      la_x_first      <= x_first;
-      la_x_last       <= x_last;
-      la_above        <= above;
-      la_cont_label   <= cont_label;
-      la_shared_above <= shared_above;
-      la_y            <= y_here;
-      la_slice        <= slice_here;
-      la_half_last    <= la_half == HALVES - 1;
-      la_left         <= x_here != '0;
-      la_top          <= y_here != '0;
-      la_bottom       <= y_here != height_last;
-      la_first_slice  <= slice_here == '0;
-      la_eol          <= head.eol;
-      la_eos          <= head.eos;
-      la_eov          <= head.eov;
-    end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pending_valid <= 1'b0;
+    else
+      pending_valid <= la_go;
 
-  always_comb
-    for (int b = 0; b < 2; b++)
-      for (int x = 0; x < STEPS; x++)
-        row_write[b][x] = la_go & y_here[0] == b[0] & x_here == XW'(x);
+  logic la_clk;
+
+  clock_gate u_la_gate (
+    .clk         (clk),
+    .enable      (la_go),
+    .test_enable (scan_en),
+    .gated_clk   (la_clk)
+  );
+
+  always_ff @(posedge la_clk) begin
+    la_bits         <= head.bits;
+    la_member       <= member;
+    la_cont         <= seg_cont;
+    la_end          <= seg_end;
+    la_new          <= entry_new;
+    la_label        <= seg_label;
+    la_port255      <= port255;
+    la_link255      <= link255;
+    la_ovf          <= run_ovf;
+    la_x_first      <= x_first;
+    la_x_last       <= x_last;
+    la_above        <= above;
+    la_cont_label   <= cont_label;
+    la_shared_above <= shared_above;
+    la_y            <= y_here;
+    la_slice        <= slice_here;
+    la_half_last    <= la_half == HALVES - 1;
+    la_left         <= !left_edge;
+    la_row_live[0]  <= slice_here != '0 & y_here != '0;
+    la_row_live[1]  <= slice_here != '0;
+    la_row_live[2]  <= slice_here != '0 & y_here != height_last;
+    la_first_slice  <= slice_here == '0;
+    la_eol          <= head.eol;
+    la_eos          <= head.eos;
+    la_eov          <= head.eov;
+    pending_labels  <= lane_label;
+    pending_slot    <= x_here;
+    pending_row     <= y_here[0];
+    above_next      <= fetch_labels;
+    above_last      <= head.eol & x_here == XW'(1);
+    write_held      <= write_next;
+  end
 
   // position, learned frame size, continuation and label counter
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       x_pos        <= '0;
+      fetch_pos    <= '0;
+      top_row      <= 1'b1;
+      left_edge    <= 1'b1;
       y_pos        <= '0;
       slice_pos    <= '0;
       line_last    <= '0;
@@ -423,6 +514,9 @@ module label_scan #(
     end else begin
       if (la_go) begin
         x_pos     <= head.eol ? '0 : x_here + 1'b1;
+        fetch_pos <= head.eos ? '0 : head.eol ? XW'(1) : x_here + XW'(2);
+        top_row   <= head.eos | (top_row & !head.eol);
+        left_edge <= head.eol;
         y_pos     <= head.eos ? '0 : head.eol ? y_here + 1'b1 : y_here;
         slice_pos <= head.eov ? '0 : head.eos ? slice_here + 1'b1 : slice_here;
         if (head.eol && slice_here == '0 && y_here == '0)
@@ -439,10 +533,8 @@ module label_scan #(
         cont_ovf   <= last_run_ovf;
         if (head.eos)
           next_label <= 9'd1;
-        else if (next_label + 9'(new_count) > 9'd256)
-          next_label <= 9'd256;
         else
-          next_label <= next_label + 9'(new_count);
+          next_label <= label_after[new_count];
       end
       case (phase)
         FLUSH_WAIT:
@@ -463,11 +555,6 @@ module label_scan #(
         default: ;
       endcase
     end
-
-  // The transfer position is zero during a flush and the flush word is zero
-  // outside one, so the row buffers are addressed straight from flops. A volume
-  // start is not needed here: its row above is masked.
-  assign read_word = 5'(x_pos >> HW) | flush_word;
 
   assign reader_start = phase == FLUSH & flush_second & flush_word == 5'(line_last >> HW) & !flushed_eov;
 
@@ -495,8 +582,10 @@ module label_scan #(
       write_request = 1'b1;
     end
     write_buffer = write_row[0];
-    for (int k = 0; k < 8; k++)
-      write_data[k * 8 +: 8] = port_word[write_buffer][k];
+    write_data   = write_held;
+    if (phase == FLUSH)
+      for (int k = 0; k < 8; k++)
+        write_data[k * 8 +: 8] = port_word[write_buffer][k];
   end
 
   logic [6:0]        reader_y;
@@ -596,24 +685,21 @@ module label_scan #(
   logic              a_valid;
   logic [2:0][2:0]   a_bank;
   logic              b_valid;
-  logic [2:0][2:0]   b_bank;
+  logic [2:0][7:0]   b_select;
   logic              c_valid;
-  logic [2:0][2:0]   c_bank;
+  logic [2:0][7:0]   c_select;
   logic              c_move;
   logic [DW:0]       fifo_count;
-  logic [DW-1:0]     fifo_head;
-  logic [DW-1:0]     fifo_tail;
-  logic [DW-1:0]     fifo_second;
-  logic [2:0][63:0]  fifo_data [DEPTH];
   logic [2:0][63:0]  return_data;
   logic [2:0][7:0]   prev_before;
 
   always_comb begin
-    fifo_tail   = DW'((int'(fifo_head) + int'(fifo_count)) % DEPTH);
-    fifo_second = DW'((int'(fifo_head) + 1) % DEPTH);
-    c_move      = c_valid & (fifo_count != (DW+1)'(DEPTH) | fifo_pop);
-    for (int j = 0; j < 3; j++)
-      return_data[j] = bank_read[c_bank[j]];
+    c_move = c_valid & (fifo_count != (DW+1)'(DEPTH) | fifo_pop);
+    for (int j = 0; j < 3; j++) begin
+      return_data[j] = '0;
+      for (int i = 0; i < 8; i++)
+        return_data[j] = return_data[j] | (bank_read[i] & {64{c_select[j][i]}});
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -622,30 +708,84 @@ module label_scan #(
       b_valid    <= 1'b0;
       c_valid    <= 1'b0;
       fifo_count <= '0;
-      fifo_head  <= '0;
     end else begin
       a_valid    <= read_issue;
       b_valid    <= a_valid;
       c_valid    <= b_valid | (c_valid & !c_move);
       fifo_count <= fifo_count + (DW+1)'(c_move) - (DW+1)'(fifo_pop);
-      if (fifo_pop)
-        fifo_head <= DW'((int'(fifo_head) + 1) % DEPTH);
     end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++)
+    for (int j = 0; j < 3; j++) begin
       a_bank[j] <= read_row[j][2:0];
-    b_bank <= a_bank;
+      for (int i = 0; i < 8; i++)
+        b_select[j][i] <= a_bank[j] == 3'(i);
+    end
     if (!c_valid || c_move)
-      c_bank <= b_bank;
+      c_select <= b_select;
   end
 
-  for (genvar k = 0; k < DEPTH; k++) begin : g_fifo
+  // The oldest word waits in the front register and the others queue behind
+  // it, so that the window is formed from flops. After the first half of a word
+  // the register moves on by the transfer's labels, so each window reads the
+  // same positions of it.
+  localparam int BODY = DEPTH - 1;
+  localparam int BW   = $clog2(BODY);
+
+  logic [2:0][63:0]  front;
+  logic              front_load;
+  logic              front_step;
+  logic [2:0][63:0]  front_next;
+  logic [BW-1:0]     body_head;
+  logic [BW-1:0]     body_tail;
+  logic              body_push;
+  logic [2:0][63:0]  body_data [BODY];
+  logic [2:0][63:0]  body_first;
+
+  // Queue reads name each entry, as a body of three leaves an index unused.
+  always_comb begin
+    body_first = body_data[0];
+    for (int k = 1; k < BODY; k++)
+      if (body_head == BW'(k))
+        body_first = body_data[k];
+    body_tail  = BW'((int'(body_head) + int'(fifo_count) - 1) % BODY);
+    front_load = front_step | fifo_count == '0;
+    if (!la_half_last)
+      for (int k = 0; k < 3; k++)
+        front_next[k] = front[k] >> (LANES * 8);
+    else if (fifo_count > (DW+1)'(1))
+      front_next = body_first;
+    else
+      front_next = return_data;
+    if (fifo_count == '0)
+      front_next = return_data;
+    body_push  = c_move & fifo_count != '0 & !(fifo_pop & fifo_count == (DW+1)'(1));
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      body_head <= '0;
+    else if (fifo_pop && fifo_count > (DW+1)'(1))
+      body_head <= BW'((int'(body_head) + 1) % BODY);
+
+  logic front_clk;
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_load),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk)
+    front <= front_next;
+
+  for (genvar k = 0; k < BODY; k++) begin : g_fifo
     logic entry_clk;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (c_move & fifo_tail == DW'(k)),
+      .enable      (body_push & body_tail == BW'(k)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -655,7 +795,7 @@ module label_scan #(
     always_ff @(posedge entry_clk)
       words <= return_data;
 
-    assign fifo_data[k] = words;
+    assign body_data[k] = words;
   end
 
   // ---------------------------------------------------------------------------
@@ -669,6 +809,7 @@ module label_scan #(
   logic                        window_ok;
   logic                        need_next;
   logic                        cp_done;
+  logic                        cp_free;
   logic                        wf_valid;
   logic [9:0]                  shared_acc;
   logic [RUNS-1:0][9:0]        run_shared;
@@ -683,44 +824,23 @@ module label_scan #(
   assign need_next = la_half_last & !la_eol;
   assign window_ok = la_first_slice
                    | (fifo_count != '0 & (!need_next | fifo_count > (DW+1)'(1)));
-  assign wf_go     = la_valid & window_ok & (!wf_valid | cp_done);
-  assign fifo_pop  = wf_go & !la_first_slice & la_half_last;
+  assign wf_go     = la_valid & window_ok & (!wf_valid | cp_free);
+  assign front_step = wf_go & !la_first_slice;
+  assign fifo_pop   = front_step & la_half_last;
 
-  logic [2:0][63:0] fifo_first_word;
-  logic [2:0][7:0][7:0] fifo_first_label;
-  logic [2:0][63:0] fifo_second_word;
+  logic [2:0][7:0][7:0] front_label;
 
-  // Queue reads name each entry, as a depth of three leaves an index unused.
-  always_comb begin
-    fifo_first_word  = fifo_data[0];
-    fifo_second_word = fifo_data[0];
-    for (int k = 1; k < DEPTH; k++) begin
-      if (fifo_head == DW'(k))
-        fifo_first_word = fifo_data[k];
-      if (fifo_second == DW'(k))
-        fifo_second_word = fifo_data[k];
-    end
-  end
+  assign front_label = front;
 
-  assign fifo_first_label = fifo_first_word;
-
-  // previous slice, rows y-1, y, y+1 at positions x0-1 .. x0+LANES
+  // previous slice, rows y-1, y, y+1 at positions x0-1 .. x0+LANES; the
+  // frame edges and the first slice clear the need for a label, not the label
   always_comb
-    for (int k = 0; k < 3; k++)
-      for (int p = 0; p < SPAN; p++) begin
-        automatic int index = (la_half_last ? (HALVES - 1) * LANES : 0) + p - 1;
-        automatic logic [7:0] label;
-        if (index < 0)
-          label = prev_before[k];
-        else if (index > 7)
-          label = fifo_second_word[k][7:0];
-        else
-          label = fifo_first_label[k][index[2:0]];
-        if (la_first_slice || (k == 0 && !la_top) || (k == 2 && !la_bottom)
-            || (p == 0 && !la_left) || (p == SPAN - 1 && la_eol))
-          label = '0;
-        prev_window[k][p] = label;
-      end
+    for (int k = 0; k < 3; k++) begin
+      prev_window[k][0] = prev_before[k];
+      for (int p = 1; p <= LANES; p++)
+        prev_window[k][p] = front_label[k][p - 1];
+      prev_window[k][SPAN - 1] = la_half_last ? body_first[k][7:0] : front_label[k][LANES % 8];
+    end
 
   always_comb
     for (int p = 0; p < SPAN; p++) begin
@@ -730,7 +850,8 @@ module label_scan #(
           near[p] = near[p] | la_bits[i];
       need_above[p] = near[p] & la_above[p] != '0;
       for (int k = 0; k < 3; k++)
-        need_prev[k][p] = near[p] & prev_window[k][p] != '0;
+        need_prev[k][p] = near[p] & prev_window[k][p] != '0 & la_row_live[k]
+                        & (p != 0 || la_left) & (p != SPAN - 1 || !la_eol);
     end
 
   function automatic int heads_in(input logic [SPAN-1:0] need);
@@ -804,7 +925,7 @@ module label_scan #(
       automatic int count = 0;
       for (int i = 0; i < LANES; i++)
         if (la_member[s][i])
-          count += int'(la_shared_above[i]) + int'(prev_window[1][i + 1] != '0);
+          count += int'(la_shared_above[i]) + int'(need_prev[1][i + 1]);
       run_shared[s] = (la_cont[s] ? shared_acc : 10'd0) + 10'(count);
       if (la_member[s][LANES-1])
         last_shared = run_shared[s];
@@ -818,9 +939,9 @@ module label_scan #(
       shared_acc <= last_shared;
 
   always_ff @(posedge clk)
-    if (fifo_pop)
+    if (front_step)
       for (int k = 0; k < 3; k++)
-        prev_before[k] <= fifo_first_word[k][63:56];
+        prev_before[k] <= front[k][LANES * 8 - 1 -: 8];
 
   // ---------------------------------------------------------------------------
   // Window register
@@ -853,29 +974,36 @@ module label_scan #(
     else if (cp_done)
       wf_valid <= 1'b0;
 
-  always_ff @(posedge clk)
-    if (wf_go) begin
-      wf_cur_valid  <= cur_valid;
-      wf_cur_label  <= cur_label;
-      wf_cur_touch  <= cur_touch;
-      wf_prev_valid <= prev_valid;
-      wf_prev_label <= prev_label;
-      wf_prev_touch <= prev_touch;
-      wf_new        <= la_new;
-      wf_label      <= la_label;
-      wf_link255    <= la_link255;
-      for (int s = 0; s < RUNS; s++) begin
-        wf_end[s] <= la_member[s] != '0 & la_end[s];
-      end
-      wf_x_first    <= la_x_first;
-      wf_x_last     <= la_x_last;
-      wf_shared     <= run_shared;
-      wf_ovf        <= la_ovf;
-      wf_y          <= la_y;
-      wf_slice      <= la_slice;
-      wf_eos        <= la_eos;
-      wf_eov        <= la_eov;
-    end
+  logic wf_clk;
+
+  clock_gate u_wf_gate (
+    .clk         (clk),
+    .enable      (wf_go),
+    .test_enable (scan_en),
+    .gated_clk   (wf_clk)
+  );
+
+  always_ff @(posedge wf_clk) begin
+    wf_cur_valid  <= cur_valid;
+    wf_cur_label  <= cur_label;
+    wf_cur_touch  <= cur_touch;
+    wf_prev_valid <= prev_valid;
+    wf_prev_label <= prev_label;
+    wf_prev_touch <= prev_touch;
+    wf_new        <= la_new;
+    wf_label      <= la_label;
+    wf_link255    <= la_link255;
+    for (int s = 0; s < RUNS; s++)
+      wf_end[s] <= la_member[s] != '0 & la_end[s];
+    wf_x_first    <= la_x_first;
+    wf_x_last     <= la_x_last;
+    wf_shared     <= run_shared;
+    wf_ovf        <= la_ovf;
+    wf_y          <= la_y;
+    wf_slice      <= la_slice;
+    wf_eos        <= la_eos;
+    wf_eov        <= la_eov;
+  end
 
   // ---------------------------------------------------------------------------
   // Compaction: distinct labels to find ports
@@ -890,6 +1018,7 @@ module label_scan #(
   logic [PREV_SLOTS-1:0][LW+1:0]      prev_rank;
   logic [LW+1:0]                      prev_distinct;
   logic                               two_items;
+  logic                               crowded;
   logic [RUNS-1:0]                    prev_any;
   logic [RUNS-1:0][PORTS-1:0]         port_member;
   logic [PORTS-1:0]                   port_valid;
@@ -898,7 +1027,6 @@ module label_scan #(
 
   // Slots with equal labels share the port of the first one.
   always_comb begin
-    automatic int rank = 0;
     for (int k = 0; k < CUR_SLOTS; k++) begin
       cur_first[k] = wf_cur_valid[k];
       cur_owned[k] = wf_cur_touch[k] & {RUNS{wf_cur_valid[k]}};
@@ -908,10 +1036,9 @@ module label_scan #(
       for (int j = k + 1; j < CUR_SLOTS; j++)
         if (wf_cur_valid[j] && wf_cur_label[j] == wf_cur_label[k])
           cur_owned[k] = cur_owned[k] | wf_cur_touch[j];
-      cur_rank[k] = (LW+1)'(rank);
-      rank += int'(cur_first[k]);
     end
-    rank = 0;
+    for (int k = 0; k < CUR_SLOTS; k++)
+      cur_rank[k] = (LW+1)'($countones(cur_first & CUR_SLOTS'((1 << k) - 1)));
     for (int k = 0; k < PREV_SLOTS; k++) begin
       prev_first[k] = wf_prev_valid[k];
       prev_owned[k] = wf_prev_touch[k] & {RUNS{wf_prev_valid[k]}};
@@ -921,10 +1048,10 @@ module label_scan #(
       for (int j = k + 1; j < PREV_SLOTS; j++)
         if (wf_prev_valid[j] && wf_prev_label[j] == wf_prev_label[k])
           prev_owned[k] = prev_owned[k] | wf_prev_touch[j];
-      prev_rank[k] = (LW+2)'(rank);
-      rank += int'(prev_first[k]);
     end
-    prev_distinct = (LW+2)'(rank);
+    for (int k = 0; k < PREV_SLOTS; k++)
+      prev_rank[k] = (LW+2)'($countones(prev_first & PREV_SLOTS'((1 << k) - 1)));
+    prev_distinct = (LW+2)'($countones(prev_first));
   end
 
   // A window with more distinct previous-slice labels than ports takes a
@@ -967,6 +1094,12 @@ module label_scan #(
   assign item_cont = sub;
   assign cp_done   = item_valid & item_ready & item_last;
 
+  // A window with no more slots than ports is done with its first item, which
+  // the window stage can see without the comparison of labels. A crowded
+  // window that still fits one item costs a cycle.
+  assign crowded   = $countones(wf_prev_valid) > LANES;
+  assign cp_free   = item_ready & (sub | !crowded);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       sub <= 1'b0;
@@ -1003,6 +1136,8 @@ module label_scan #(
   ports_fit: assert property (@(posedge clk) disable iff (!rst_n)
                               wf_valid |-> $countones(cur_first) <= LANES
                                            && prev_distinct <= (LW+2)'(2 * LANES));
+  origin:    assert property (@(posedge clk) disable iff (!rst_n)
+                              la_go && head.sov |-> x_pos == '0 && y_pos == '0 && slice_pos == '0);
   bank_free: assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && read_conflict));
 
   always_comb begin
