@@ -500,6 +500,11 @@ module void_engine_tb;
   int          mask_last;
   int          record_first;
   int          record_last;
+  string       loaded_name;
+  int          loaded_volumes;
+  int          loaded_slices;
+  bit          loaded_malformed;
+  int          loaded_beats;
   int          volume_first_beat [$];
   int          volume_slices [$];
   int          volume_slice_beats [$];
@@ -680,10 +685,25 @@ module void_engine_tb;
     case_label_overflow = meta[4][1];
     case_voxels         = longint'(meta[5]);
 
-    u_source.load($sformatf("%s.beats.hex", base));
-    u_mask.load($sformatf("%s.mask.hex", base));
-    u_records.load($sformatf("%s.rec%0d.hex", base, lanes), case_records);
-    analyse_frames();
+    // Files are read again only for another case, since the sweeps load one
+    // case many times and reading dominated their run time.
+    if (name != loaded_name) begin
+      u_source.load($sformatf("%s.beats.hex", base));
+      u_mask.load($sformatf("%s.mask.hex", base));
+      u_records.load($sformatf("%s.rec%0d.hex", base, lanes), case_records);
+      analyse_frames();
+      loaded_name      = name;
+      loaded_volumes   = case_volumes;
+      loaded_slices    = case_slices;
+      loaded_malformed = case_malformed;
+      loaded_beats     = case_slice_beats;
+    end else begin
+      u_records.count  = case_records;
+      case_volumes     = loaded_volumes;
+      case_slices      = loaded_slices;
+      case_malformed   = loaded_malformed;
+      case_slice_beats = loaded_beats;
+    end
     beat_first   = 0;
     beat_last    = case_beats;
     mask_first   = 0;
