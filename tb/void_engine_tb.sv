@@ -1060,7 +1060,7 @@ module void_engine_tb;
         fail("backpressure: a record beat was taken while rec_tready was low");
       end
 
-      u_records.set_ready(READY_BURSTY, 60, 5000);
+      u_records.set_ready(READY_BURSTY, 60, 1000);
       wait_case_done(cases[i], 0);
       check_case_events(cases[i], 0);
       clear_events();
