@@ -26,3 +26,10 @@ mutants_1,2026-12-23,af4c595,mutants,,,,,,,"17 of 30 caught over all modules (ba
 place_lanes4_2,2026-12-23,be7769c,place,-8.211,-12362.696,-0.665,14% of die over capacity,,3282106,"LANES 4, die 8.79 mm2, 58.8% utilization, 174378 cells; worst paths u_accum forwarding add into sums_write"
 repair_probe,2026-12-23,be7769c,place,-0.464,-17.175,,,,,"setup repair on the placed database of place_lanes4_2; 124 endpoints left, all macro read capture flops"
 place_repair,2026-12-23,ab89895+c007fd0,place,0.077,0.000,-0.689,12% of die over capacity,,3246234,"synthesis buffers removed, capture flops at macro pins, setup repair; 175842 cells synthesized, 58.2% utilization"
+clock_tree_h3_1,2026-12-23,be7769c,cts,-0.606,-15.899,0.098,,,,"inverter trunk and H-tree, gates as leaves of eight registers without a span limit; taps 2.09-2.99 ns, registers 2.67-3.82 ns before repair; 2996 gate copies"
+clock_tree_h3_2,2026-12-23,8c9bbf9,cts,-2.155,-242.838,0.009,,,3635510,"gate groups within 80 um, registers held while legalizing, buffers at far gates; check 2.336-3.598 ns, skew 1.261 ns; 6367 gate copies"
+clock_tree_h3b,2026-12-23,8c9bbf9,cts,-2.858,-137.227,0.001,,,3625193,"placement of c007fd0; check 2.345-3.559 ns, skew 1.214 ns, 72 sinks over 3.0 ns in u_accum and u_label; hold +0.013 slow, +0.001 fast"
+groute_h3b,2026-12-23,49f4515,groute,,,,"26% of die over, up to 621%; not routable",,,"stopped by the routability check before repair; the placement alone will not route (133649 first-pass violations, 301% at 1714 2045 um)"
+clock_tree_h3c,2026-12-23,8c9bbf9,cts,-4.204,-8105.740,0.013,,,3672409,"placement of 17:53 (+0.426 ns ideal, 7% of die over); 6028 gate copies, 659 far-gate buffers; worst path u_accum.sums_write"
+groute_h3c,2026-12-23,49f4515,groute,,,,"25% of die over, up to 922%; not routable",,,"stopped by the routability check; before repair 26% and 1086%, without the scan enable and reset trees 22% and 842%"
+place_integrated,2026-12-23,bb7d703,place,0.502,0.000,-0.690,8% of die over capacity,,3292978,"union-find and labeler path fixes integrated; 177545 cells, 25509 flops synthesized; 59.0% utilization on the 80 um channel floorplan"
