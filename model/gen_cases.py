@@ -658,9 +658,23 @@ def case_unions(log):
     write_case("unions", beats, log, expect_flags=0)
 
 
+def late_join_volume():
+    """A new void joins an older one that so far lies only in the previous slice.
+
+    The older void survives with no label of its own in slice 3, so it stays
+    live in that slice only through the void that it took over.
+    """
+    void = empty(64, 8, 6)
+    for x0 in (0, 32):
+        box(void, (x0 + 20, x0 + 22), (0, 2), (0, 2))
+        box(void, (x0 + 8, x0 + 25), (3, 5), (3, 5))
+    return void
+
+
 def case_entries(log):
     beats = Beats(0x0700, 0x07FF, 83)
     beats.volume(entries_volume())
+    beats.volume(late_join_volume())
     write_case("entries", beats, log, expect_flags=0)
 
 
