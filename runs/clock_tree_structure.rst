@@ -59,7 +59,8 @@ converged and overshot on branches the legalizer had pushed away.
   tap per tile, so the tree builder balances them in one tree with the
   gates as leaves. Only the 16 taps are padded.
 * New cells are legalized with the registers held in place, and setup
-  repair moves no cells, so registers stay beside their gates.
+  repair moves no cells and leaves the tree alone, so registers stay beside
+  their gates and on their time.
 * A gate whose registers still lie over 60 um away (the legalizer found no
   room in the north band's channels) gets a buf_8 beside it to drive the
   wire; its own output gave edges of 1.0 to 1.4 ns there.
@@ -76,21 +77,27 @@ are the final script on the three placements.
 
 .. table:: Clock tree runs
 
-   ===============================  ===========  ===========  ===========  ===========  ===========
-   Item                             Trial        h3, first    h3, last     h3b          h3c
-   ===============================  ===========  ===========  ===========  ===========  ===========
-   Placement WNS, ideal (ns)        (c581cd0)    -8.21        -8.21        +0.077       +0.426
-   Taps before balance (ns)         2.38 - 3.89  2.09 - 2.99  2.01 - 2.45  2.04 - 2.52  2.10 - 2.70
-   Check, all sinks (ns)            3.56 - 4.93               2.34 - 3.60  2.35 - 3.56  2.50 - 3.67
-   Check, 99% of sinks (ns)                                                2.51 - 2.75  2.70 - 2.95
-   Check, skew (ns)                 1.37                      1.26         1.21         1.17
-   Sinks over 3.0 ns                                                       72           140
-   Setup WNS after repair (ns)      -1.94        -0.61        -2.16        -2.86        -4.20
-   Setup TNS (ns)                   -2565        -15.9        -242.8       -137.2       -8106
-   Hold, slow / fast corner (ns)    +0.07        +0.10        +0.01/+0.01  +0.01/+0.00  +0.04/+0.01
-   Gate copies                      625          2996         6367         5910         6028
-   Wall time, peak memory           50 min       3:21, 2.8G   3:52, 4.1G   6:37, 3.7G   3:13, 2.7G
-   ===============================  ===========  ===========  ===========  ===========  ===========
+   ===============================  ===========  ===========  ===========  ===========  ===========  ===========
+   Item                             Trial        h3, first    h3, last     h3b          h3c          h3d
+   ===============================  ===========  ===========  ===========  ===========  ===========  ===========
+   Placement WNS, ideal (ns)        (c581cd0)    -8.21        -8.21        +0.077       +0.426       +0.502
+   Taps before balance (ns)         2.38 - 3.89  2.09 - 2.99  2.01 - 2.45  2.04 - 2.52  2.10 - 2.70  2.07 - 2.65
+   Check, all sinks (ns)            3.56 - 4.93               2.34 - 3.60  2.35 - 3.56  2.50 - 3.67  1.79 - 3.66
+   Check, 99% of sinks (ns)                                                2.51 - 2.75  2.70 - 2.95  2.63 - 2.90
+   Check, skew (ns)                 1.37                      1.26         1.21         1.17         1.87
+   Sinks over 3.0 ns                                                       72           140          82
+   Setup WNS after repair (ns)      -1.94        -0.61        -2.16        -2.86        -4.20        +0.240
+   Setup TNS (ns)                   -2565        -15.9        -242.8       -137.2       -8106        0
+   Hold, slow / fast corner (ns)    +0.07        +0.10        +0.01/+0.01  +0.01/+0.00  +0.04/+0.01  +0.14/+0.04
+   Cell area after the tree (mm2)                             3.64         3.63         3.67         3.66
+   Gate copies                      625          2996         6367         5910         6028         5828
+   Wall time, peak memory           50 min       3:21, 2.8G   3:52, 4.1G   6:37, 3.7G   3:13, 2.7G   4:23, 3.0G
+   ===============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The h3d column is the bb7d703 placement (+0.502 ns, 3.29 mm2 of cells) with
+setup repair kept out of the tree (``-skip_last_gasp``). With the repair's
+last steps, which change the tree to close near misses, the same run gave
+-2.738 ns and -60.2 ns of TNS; without them setup is met after the tree.
 
 In the first run, gates without a span limit drove groups spread over a
 tile, with edges up to 2.0 ns, and the tree builder deepened the free
@@ -124,7 +131,10 @@ made larger and the legalizer then moved. Their gate output carries 0.1 to
 5 Not done
 ==========
 
-Both limits are still missed, by the outliers alone. The next step is to
+Both limits are still missed, by the outliers alone. On h3d eight sinks
+also come early (1.79 ns): a gate that the tree builder hung near a tap's
+root, whose registers moved after the tree and which then got a drive
+buffer. The next step is to
 make the gate copies before the last placement pass, so that the placer
 leaves room for them beside their registers, in place of legalizing 6,000
 new cells into full rows. The copies add about 180,000 um2 of cells (5.6%).

@@ -44,6 +44,8 @@ check, and the clock stage raised the overflow two to four times:
    h3c tree, no scan enable and reset trees     22%          842%         117,682
    h3c tree, gate copies per 32, no leaves      11%          314%         41,524
    h3c tree, copies per 32 with leaf buffers    21%          539%         99,841
+   bb7d703 placement (h3d)                      8%           227%         32,606
+   h3d after the tree and repair                26%          1080%        161,483
    ===========================================  ===========  ===========  ================
 
 Setup repair after the tree lowers the overflow a little; the structure

@@ -33,3 +33,6 @@ groute_h3b,2026-12-23,49f4515,groute,,,,"26% of die over, up to 621%; not routab
 clock_tree_h3c,2026-12-23,8c9bbf9,cts,-4.204,-8105.740,0.013,,,3672409,"placement of 17:53 (+0.426 ns ideal, 7% of die over); 6028 gate copies, 659 far-gate buffers; worst path u_accum.sums_write"
 groute_h3c,2026-12-23,49f4515,groute,,,,"25% of die over, up to 922%; not routable",,,"stopped by the routability check; before repair 26% and 1086%, without the scan enable and reset trees 22% and 842%"
 place_integrated,2026-12-23,bb7d703,place,0.502,0.000,-0.690,8% of die over capacity,,3292978,"union-find and labeler path fixes integrated; 177545 cells, 25509 flops synthesized; 59.0% utilization on the 80 um channel floorplan"
+clock_tree_h3d,2026-12-23,800a5fc,cts,0.240,0.000,0.043,,,3664936,"placement of bb7d703 (+0.502 ns ideal); setup repair without its clock-tree steps; check 1.786-3.655 ns, skew 1.869 ns, 99% of sinks 2.625-2.899 ns; hold +0.138 slow, +0.043 fast"
+clock_tree_h3d_gasp,2026-12-23,21f668e,cts,-2.738,-60.238,0.040,,,,"same placement with the repair's last steps that change the tree; check 1.788-3.682 ns, skew 1.893 ns"
+groute_h3d,2026-12-23,21f668e,groute,,,,"26% of die over, up to 1080%",,,"stopped by hand during the routability check, as on h3b and h3c"
