@@ -205,9 +205,9 @@ proc move_to {inst x y} {
   $inst setLocation [to_dbu $x] [to_dbu $y]
 }
 
-# The registers stay where placement put them while new cells are legalized
-# around them or a repair adds its own: a register pushed aside would
-# lengthen the wire of the clock gate placed among its group.
+# The registers stay where they are while a few new cells are legalized or
+# a repair adds its own: a register pushed aside would lengthen the wire of
+# the clock gate placed among its group.
 proc hold_registers {script} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -578,15 +578,18 @@ foreach net $roots {
   }
 }
 
-hold_registers {
-  detailed_placement
-}
+# The new cells are legalized with the registers free to shift a little.
+# Held in place, the register banks left no room, and gates landed up to
+# 900 um from their groups with edges of over a nanosecond.
+detailed_placement
 
 # Where the rows around a group were full, as in the pin channels of the
 # north band, the legalizer put its gate or some of its registers far off,
 # and a register that repair made larger can move far too. Such a gate gets
 # a buffer beside it to drive the long wire, since the gate's own output
-# would give the registers an edge of over a nanosecond.
+# would give the registers an edge of over a nanosecond. The buffers are
+# legalized with the registers free to shift: held, they left no room in
+# the register banks and pushed buffers up to 400 um from their gates.
 proc drive_far_gates {} {
   global far_gate_buffer gate_reach
   set count 0
@@ -618,9 +621,7 @@ proc drive_far_gates {} {
     }
     incr count
   }
-  hold_registers {
-    detailed_placement
-  }
+  detailed_placement
   puts "cts: $count clock gates over $gate_reach um from a register, each given a buffer"
 }
 
