@@ -81,23 +81,38 @@ are the final script on the three placements.
    Item                             Trial        h3, first    h3, last     h3b          h3c          h3d
    ===============================  ===========  ===========  ===========  ===========  ===========  ===========
    Placement WNS, ideal (ns)        (c581cd0)    -8.21        -8.21        +0.077       +0.426       +0.502
-   Taps before balance (ns)         2.38 - 3.89  2.09 - 2.99  2.01 - 2.45  2.04 - 2.52  2.10 - 2.70  2.07 - 2.65
-   Check, all sinks (ns)            3.56 - 4.93               2.34 - 3.60  2.35 - 3.56  2.50 - 3.67  1.79 - 3.66
-   Check, 99% of sinks (ns)                                                2.51 - 2.75  2.70 - 2.95  2.63 - 2.90
-   Check, skew (ns)                 1.37                      1.26         1.21         1.17         1.87
-   Sinks over 3.0 ns                                                       72           140          82
-   Setup WNS after repair (ns)      -1.94        -0.61        -2.16        -2.86        -4.20        +0.240
+   Taps before balance (ns)         2.38 - 3.89  2.09 - 2.99  2.01 - 2.45  2.04 - 2.52  2.10 - 2.70  1.99 - 2.34
+   Check, all sinks (ns)            3.56 - 4.93               2.34 - 3.60  2.35 - 3.56  2.50 - 3.67  2.29 - 2.83
+   Check, 99% of sinks (ns)                                                2.51 - 2.75  2.70 - 2.95  2.35 - 2.58
+   Check, skew (ns)                 1.37                      1.26         1.21         1.17         0.54
+   Sinks over 3.0 ns                                                       72           140          0
+   Setup WNS after repair (ns)      -1.94        -0.61        -2.16        -2.86        -4.20        +0.216
    Setup TNS (ns)                   -2565        -15.9        -242.8       -137.2       -8106        0
-   Hold, slow / fast corner (ns)    +0.07        +0.10        +0.01/+0.01  +0.01/+0.00  +0.04/+0.01  +0.14/+0.04
+   Hold, slow / fast corner (ns)    +0.07        +0.10        +0.01/+0.01  +0.01/+0.00  +0.04/+0.01  +0.20/+0.10
    Cell area after the tree (mm2)                             3.64         3.63         3.67         3.66
    Gate copies                      625          2996         6367         5910         6028         5828
-   Wall time, peak memory           50 min       3:21, 2.8G   3:52, 4.1G   6:37, 3.7G   3:13, 2.7G   4:23, 3.0G
+   Wall time, peak memory           50 min       3:21, 2.8G   3:52, 4.1G   6:37, 3.7G   3:13, 2.7G   5:02, 3.7G
    ===============================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The h3d column is the bb7d703 placement (+0.502 ns, 3.29 mm2 of cells) with
-setup repair kept out of the tree (``-skip_last_gasp``). With the repair's
-last steps, which change the tree to close near misses, the same run gave
--2.738 ns and -60.2 ns of TNS; without them setup is met after the tree.
+The h3d column is the bb7d703 placement (+0.502 ns, 3.29 mm2 of cells)
+with the committed stage (164dcc5), on which both limits are met:
+
+::
+
+   vclk: 25373 sinks (36 macro pins), latency from 2.286 to 2.828 ns, mean 2.451 ns
+   PASS insertion_vclk
+   vclk: skew 0.543 ns
+   PASS skew_vclk
+
+Two changes took it there. Setup repair now leaves the tree alone
+(``-skip_last_gasp``): with the repair's last steps, which change the tree
+to close near misses, the same placement gave -2.738 ns and -60.2 ns of TNS,
+and without them +0.240 ns and none. The gate copies are now legalized with
+the registers free to shift: held in place, the register banks of the
+accumulator left no room, gates and drive buffers landed up to 900 um from
+their groups, and the check read 1.79 to 3.66 ns with 82 sinks over 3.0 ns.
+The macro clock pins arrive at 2.30 to 2.57 ns, around the register mean
+of 2.45 ns.
 
 In the first run, gates without a span limit drove groups spread over a
 tile, with edges up to 2.0 ns, and the tree builder deepened the free
@@ -131,18 +146,14 @@ made larger and the legalizer then moved. Their gate output carries 0.1 to
 5 Not done
 ==========
 
-Both limits are still missed, by the outliers alone. On h3d eight sinks
-also come early (1.79 ns): a gate that the tree builder hung near a tap's
-root, whose registers moved after the tree and which then got a drive
-buffer. The next step is to
-make the gate copies before the last placement pass, so that the placer
-leaves room for them beside their registers, in place of legalizing 6,000
-new cells into full rows. The copies add about 180,000 um2 of cells (5.6%).
-On the h3c placement a tap tree ended at 2.70 ns before balance, so even
-99% of the sinks reach 2.95 ns there. The structure has not been routed or
-extracted, the global router dropped the trunk's non-default rule on eight
-H-tree nets to ease congestion (GRT-0273), and repair after the tree on the
-h3c placement left -4.20 ns in the accumulator's write register. The gate
-copies per eight registers triple the global route's overflow
+The earlier placements (h3, h3b, h3c) were run with the registers held,
+before that change, and were not run again. The gate copies add about
+180,000 um2 of cells (5.6%) and triple the global route's overflow
 (``global_route_design.rst``); copies per 32 registers with a buffer for
-each eight gave 1.78 to 3.66 ns before repair and still did not route.
+each eight gave 1.78 to 3.66 ns before repair and still did not route. The
+structure has not been routed or extracted, so the 0.17 ns of insertion and
+0.06 ns of skew in hand are placement estimates; the routing bring-up saw
+the extracted clock come about 0.3 ns later. The global router dropped the
+trunk's non-default rule on eight H-tree nets to ease congestion
+(GRT-0273). Hold repair stops short of its 0.1 ns margin at the fast corner
+(+0.096 ns).

@@ -36,3 +36,4 @@ place_integrated,2026-12-23,bb7d703,place,0.502,0.000,-0.690,8% of die over capa
 clock_tree_h3d,2026-12-23,800a5fc,cts,0.240,0.000,0.043,,,3664936,"placement of bb7d703 (+0.502 ns ideal); setup repair without its clock-tree steps; check 1.786-3.655 ns, skew 1.869 ns, 99% of sinks 2.625-2.899 ns; hold +0.138 slow, +0.043 fast"
 clock_tree_h3d_gasp,2026-12-23,21f668e,cts,-2.738,-60.238,0.040,,,,"same placement with the repair's last steps that change the tree; check 1.788-3.682 ns, skew 1.893 ns"
 groute_h3d,2026-12-23,21f668e,groute,,,,"26% of die over, up to 1080%",,,"stopped by hand during the routability check, as on h3b and h3c"
+clock_tree_h3d_2,2026-12-23,164dcc5,cts,0.216,0.000,0.096,,,3635624,"placement of bb7d703; gate copies legalized with registers free; check 2.286-2.828 ns, skew 0.543 ns, both limits met; macro pins 2.295-2.571 ns; hold +0.198 slow, +0.096 fast"
