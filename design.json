@@ -62,13 +62,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 45,
+    "seconds": 50,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=throughput",
       "+test=stream +case=directed:0-2,directed:4-8,random,entries +seed=1",
       "+test=stream +case=review,unions +seed=2",
-      "+test=stream +case=malformed,labels:0 +seed=3",
+      "+test=stream +case=malformed,labels +seed=3",
       "+test=backpressure +case=stress,records +seed=4",
       "+test=registers +case=random:5 +check_case=directed:0 +seed=5",
       "+test=vreset +case=random:1,unions +check_case=directed:0 +seed=6",

@@ -36,7 +36,7 @@ arguments, and checks that no run performs yet are marked (not run).
        the placement runs at LANES 4: it missed by 1.51 ns before setup
        repair at placement, and the placement of ab89895 with repair has no
        negative slack anywhere (run place_repair).
-       ``+test=stream +case=review,stress`` with four identifiers lost in one
+       ``+test=stream +case=review,unions`` with four identifiers lost in one
        group.
    * - 2
      - Runs R1 (x 3 to 10, identifier 3) and R2 (from x 12) both touch
@@ -46,7 +46,7 @@ arguments, and checks that no run performs yet are marked (not run).
      - Serious
      - The identifiers of all runs of a cycle are joined into connected
        groups before the survivors are chosen (5.2).
-     - ``+test=stream +case=review,stress`` with this pattern against the model.
+     - ``+test=stream +case=review,unions`` with this pattern against the model.
    * - 3
      - A run takes new identifier 40 and unites into void 5 before its
        record is written. The slice-end merge adds unwritten record 40,
@@ -54,7 +54,7 @@ arguments, and checks that no run performs yet are marked (not run).
      - Serious
      - A written bit per record. The first write stores without adding,
        and a merge of an unwritten record only frees it (6.2, 6.3).
-     - ``+test=stream +case=review,stress`` with this case. Netlist simulation at sign-off from
+     - ``+test=stream +case=review,unions`` with this case. Netlist simulation at sign-off from
        random flop and memory contents (not run).
    * - 4
      - A run of void 7 ends at t, its record read issues at t+1, and 7 is
@@ -63,7 +63,7 @@ arguments, and checks that no run performs yet are marked (not run).
      - Serious
      - An update keeps its physical record address once its read is
        issued, and forwarding compares physical addresses (5.5).
-     - ``+test=stream +case=review,stress`` with a union in each cycle of the read-modify-write
+     - ``+test=stream +case=review,unions`` with a union in each cycle of the read-modify-write
        window.
    * - 5
      - Find ports were counted by components. A staircase at L = 4 gives
@@ -73,17 +73,17 @@ arguments, and checks that no run performs yet are marked (not run).
      - The worst label count is derived as 7 at L = 8 and 5 at L = 4
        (4.3). Compaction serves L labels per cycle and stalls one cycle
        for the rest (4.4).
-     - ``+test=stream +case=review,stress`` with the staircase and the comb at the chosen L.
-       ``+test=workload +case=workload`` for the throughput bound only.
+     - ``+test=stream +case=review,unions`` with the staircase and the comb at the chosen L.
+       ``+test=workload +case=throughput`` for the throughput bound only.
    * - 6
      - With a flush before the next volume, back-to-back 32-slice volumes
        average 4,624 cycles a slice against 4,352.
      - Serious
      - Slices carry their volume's markers and the next volume enters
        erosion at once, since eroded first and last slices are empty (8).
-     - ``+test=workload +case=workload`` over two volumes, whose
+     - ``+test=workload +case=throughput`` over two volumes, whose
        ``slice_cycles`` includes the boundary.
-       ``+test=stream +case=directed,random`` with back-to-back volumes.
+       ``+test=stream +case=directed:0-2,directed:4-8,random,entries`` with back-to-back volumes.
    * - 7
      - A vrst_n pulse returns a set event toggle to 0 and the pclk detector
        reports a false event. After vrst_n alone the vclk copy of the
@@ -115,9 +115,8 @@ arguments, and checks that no run performs yet are marked (not run).
      - One port-A read in every six cycles is kept for emission while the
        closed queue is not empty. The sustained rate is stated as 60
        closures a slice (7.4).
-     - ``+test=stream +case=review,stress`` above the sustained rate, measuring the stall.
-       ``+test=backpressure +case=stress,records`` with ``rec_tready`` held low for many
-       slices.
+     - ``+test=backpressure +case=stress,records``, above the sustained rate
+       and with ``rec_tready`` held low for many slices.
    * - 10
      - The first floorplan did not fit its core. The south row of 700 um
        plus three 784.48 um macros is 3,053 um in a 3,030 um core, the
@@ -209,8 +208,8 @@ arguments, and checks that no run performs yet are marked (not run).
      - ``+test=cfgsweep`` and ``+test=vreset``, with a volume start held
        for a fresh configuration.
 
-Beyond the findings, ``+test=stream +case=review,stress`` also covers two
-run ends in one cycle and 75 merges in one slice,
-``+test=stream +case=directed,random`` covers 16x3 and 256x128 slices and
+Beyond the findings, ``+test=backpressure +case=stress,records`` also
+covers two run ends in one cycle and 75 merges in one slice,
+``+test=stream +case=directed:0-2,directed:4-8,random,entries`` covers 16x3 and 256x128 slices and
 voids on the borders, and ``+test=stream +case=malformed,labels`` covers
 label exhaustion.
