@@ -46,6 +46,7 @@ check, and the clock stage raised the overflow two to four times:
    h3c tree, copies per 32 with leaf buffers    21%          539%         99,841
    bb7d703 placement (h3d)                      8%           227%         32,606
    h3d after the tree and repair                26%          1080%        161,483
+   h3d, tree of 164dcc5, after repair           18%          428%         73,307
    ===========================================  ===========  ===========  ================
 
 Setup repair after the tree lowers the overflow a little; the structure
@@ -59,6 +60,11 @@ buffers) gave 21% and a clock of 1.78 to 3.66 ns before repair, worse on
 both counts than copies per eight, so the committed stage keeps copies per
 eight. The rebuilt scan enable and reset trees add about a quarter to the
 overflow over the chains they replace.
+
+The committed tree, which legalizes the gate copies with the registers
+free to shift, eases the route (18% against 26%), but the check still reads
+339,436 violations in a first detailed routing, 438% at (1757, 2030) um in
+the north band's shared channel.
 
 The crowded places are the top of the east column at (2800 to 3600, 1500 to
 1900) um, where the label banks' channels open into the centre, the north
