@@ -899,11 +899,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Setup repair moves no cells, since the tree was built for the registers'
-# places, and leaves the tree alone: its last steps would clock single
+# Setup repair leaves the tree alone: its last steps would clock single
 # registers up to 0.9 ns early, which the skew limit does not allow.
 estimate_parasitics -placement
-repair_timing -setup -skip_cell_moves -skip_last_gasp
+repair_timing -setup -skip_last_gasp
 detailed_placement
 drive_far_gates
 estimate_parasitics -placement

@@ -26,11 +26,11 @@ estimate_parasitics -global_routing
 set before_setup [sta::worst_slack -max]
 set before_hold  [sta::worst_slack -min]
 
-# Setup repair moves no cells and leaves the clock tree alone, so the
-# registers stay beside their clock gates and on their time.
+# Setup repair leaves the clock tree alone, so the registers keep their
+# time.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_cell_moves -skip_last_gasp
+repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
