@@ -58,9 +58,8 @@ converged and overshot on branches the legalizer had pushed away.
   stands at the middle of each group. Gates and free registers hang on one
   tap per tile, so the tree builder balances them in one tree with the
   gates as leaves. Only the 16 taps are padded.
-* New cells are legalized with the registers held in place, and setup
-  repair moves no cells and leaves the tree alone, so registers stay beside
-  their gates and on their time.
+* New cells are legalized with the registers free to shift, and setup
+  repair leaves the tree alone, so registers keep their time.
 * A gate whose registers still lie over 60 um away (the legalizer found no
   room in the north band's channels) gets a buf_8 beside it to drive the
   wire; its own output gave edges of 1.0 to 1.4 ns there.
@@ -82,26 +81,26 @@ are the final script on the three placements.
    ===============================  ===========  ===========  ===========  ===========  ===========  ===========
    Placement WNS, ideal (ns)        (c581cd0)    -8.21        -8.21        +0.077       +0.426       +0.502
    Taps before balance (ns)         2.38 - 3.89  2.09 - 2.99  2.01 - 2.45  2.04 - 2.52  2.10 - 2.70  1.99 - 2.34
-   Check, all sinks (ns)            3.56 - 4.93               2.34 - 3.60  2.35 - 3.56  2.50 - 3.67  2.29 - 2.83
+   Check, all sinks (ns)            3.56 - 4.93               2.34 - 3.60  2.35 - 3.56  2.50 - 3.67  2.29 - 2.84
    Check, 99% of sinks (ns)                                                2.51 - 2.75  2.70 - 2.95  2.35 - 2.58
-   Check, skew (ns)                 1.37                      1.26         1.21         1.17         0.54
+   Check, skew (ns)                 1.37                      1.26         1.21         1.17         0.55
    Sinks over 3.0 ns                                                       72           140          0
-   Setup WNS after repair (ns)      -1.94        -0.61        -2.16        -2.86        -4.20        +0.216
+   Setup WNS after repair (ns)      -1.94        -0.61        -2.16        -2.86        -4.20        +0.254
    Setup TNS (ns)                   -2565        -15.9        -242.8       -137.2       -8106        0
-   Hold, slow / fast corner (ns)    +0.07        +0.10        +0.01/+0.01  +0.01/+0.00  +0.04/+0.01  +0.20/+0.10
+   Hold, slow / fast corner (ns)    +0.07        +0.10        +0.01/+0.01  +0.01/+0.00  +0.04/+0.01  +0.15/+0.09
    Cell area after the tree (mm2)                             3.64         3.63         3.67         3.66
    Gate copies                      625          2996         6367         5910         6028         5828
-   Wall time, peak memory           50 min       3:21, 2.8G   3:52, 4.1G   6:37, 3.7G   3:13, 2.7G   5:02, 3.7G
+   Wall time, peak memory           50 min       3:21, 2.8G   3:52, 4.1G   6:37, 3.7G   3:13, 2.7G   5:11, 3.6G
    ===============================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The h3d column is the bb7d703 placement (+0.502 ns, 3.29 mm2 of cells)
-with the committed stage (164dcc5), on which both limits are met:
+with the committed stage, on which both limits are met:
 
 ::
 
-   vclk: 25373 sinks (36 macro pins), latency from 2.286 to 2.828 ns, mean 2.451 ns
+   vclk: 25373 sinks (36 macro pins), latency from 2.288 to 2.840 ns, mean 2.451 ns
    PASS insertion_vclk
-   vclk: skew 0.543 ns
+   vclk: skew 0.551 ns
    PASS skew_vclk
 
 Two changes took it there. Setup repair now leaves the tree alone
@@ -111,8 +110,10 @@ and without them +0.240 ns and none. The gate copies are now legalized with
 the registers free to shift: held in place, the register banks of the
 accumulator left no room, gates and drive buffers landed up to 900 um from
 their groups, and the check read 1.79 to 3.66 ns with 82 sinks over 3.0 ns.
-The macro clock pins arrive at 2.30 to 2.57 ns, around the register mean
-of 2.45 ns.
+The macro clock pins arrive at 2.31 to 2.57 ns, around the register mean
+of 2.45 ns. Setup repair there may move cells again; with cell moves barred
+(164dcc5) the figures were 2.29 to 2.83 ns, 0.54 ns of skew and +0.216 ns of
+setup, within a few picoseconds of these.
 
 In the first run, gates without a span limit drove groups spread over a
 tile, with edges up to 2.0 ns, and the tree builder deepened the free
@@ -151,9 +152,9 @@ before that change, and were not run again. The gate copies add about
 180,000 um2 of cells (5.6%) and triple the global route's overflow
 (``global_route_design.rst``); copies per 32 registers with a buffer for
 each eight gave 1.78 to 3.66 ns before repair and still did not route. The
-structure has not been routed or extracted, so the 0.17 ns of insertion and
-0.06 ns of skew in hand are placement estimates; the routing bring-up saw
+structure has not been routed or extracted, so the 0.16 ns of insertion and
+0.05 ns of skew in hand are placement estimates; the routing bring-up saw
 the extracted clock come about 0.3 ns later. The global router dropped the
 trunk's non-default rule on eight H-tree nets to ease congestion
 (GRT-0273). Hold repair stops short of its 0.1 ns margin at the fast corner
-(+0.096 ns).
+(+0.086 ns).

@@ -38,3 +38,4 @@ clock_tree_h3d_gasp,2026-12-23,21f668e,cts,-2.738,-60.238,0.040,,,,"same placeme
 groute_h3d,2026-12-23,21f668e,groute,,,,"26% of die over, up to 1080%",,,"stopped by hand during the routability check, as on h3b and h3c"
 clock_tree_h3d_2,2026-12-23,164dcc5,cts,0.216,0.000,0.096,,,3635624,"placement of bb7d703; gate copies legalized with registers free; check 2.286-2.828 ns, skew 0.543 ns, both limits met; macro pins 2.295-2.571 ns; hold +0.198 slow, +0.096 fast"
 groute_h3d_2,2026-12-23,164dcc5,groute,,,,"18% of die over, up to 428%; not routable",,,"stopped by the routability check: 339436 first-pass violations, 438% at 1757 2030 um in the north band channel"
+clock_tree_h3d_3,2026-12-23,1f952be,cts,0.254,0.000,0.086,,,3633425,"placement of bb7d703; setup repair may move cells again; check 2.288-2.840 ns, skew 0.551 ns, both limits met; macro pins 2.312-2.571 ns; hold +0.145 slow, +0.086 fast"
