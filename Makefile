@@ -8,7 +8,7 @@ SIGNOFF    ?= signoff
 CONFIG     := signoff/void_engine.toml
 BUILD      := build
 
-.PHONY: all cases check-cases test test-signoff test-flow test-floorplan ci signoff signoff-quick early
+.PHONY: all cases check-cases test test-signoff test-flow test-verify test-floorplan ci signoff signoff-quick early
 
 all: place
 
@@ -33,9 +33,9 @@ early: $(BUILD)/void_engine/3_place.def
 # ---------------------------------------------------------------------------
 # Tests: the README's test command is 'make test'
 # ---------------------------------------------------------------------------
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
-test: check-cases test-signoff test-flow
+test: check-cases test-signoff test-flow test-verify
 
 test-signoff:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD)/signoff/test
@@ -44,6 +44,14 @@ test-flow:
 	$(MAKE) place
 	$(MAKE) test-floorplan
 	$(MAKE) early
+
+# The project's own checks on the RTL and on the placed netlist: no control
+# output unknown after reset, every scan chain shifts, and the placed netlist
+# is proved equal to the RTL.
+test-verify:
+	$(MAKE) four-state
+	$(MAKE) scan-flush SCAN_STAGE=3_place
+	$(MAKE) eqcheck EQCHECK_STAGE=3_place
 
 # A failing floorplan item passes here only while signoff/pending lists it
 # as floorplan.ITEM; a check that stops without naming its failures fails.

@@ -14,63 +14,75 @@ the enable, the status and the interrupt. The block holds 24 SRAM macros
 ![Placed layout, LANES = 4, trial die](doc/layout.png)
 
 The picture is the placed design of the trial die, drawn by `flow/picture.tcl`
-(`make place` at a58c62b, run place_repair in `runs/`) and copied to
+(`make place` at 560491b, run place_integrated in `runs/`) and copied to
 `doc/layout.png`.
 
 **State: revision A is not signed off.** The RTL is complete at full size
 and passes all testbench runs. The design is synthesized, floorplanned,
 scan-stitched and placed at full size with no negative setup slack at the
-slow corner (ideal clocks). The clock tree is being brought up on the
-design; routing, GDS and the whole sign-off run have not run on it yet.
-Revision B has not started.
+slow corner (ideal clocks). The clock tree runs on the design but misses
+its insertion and skew limits, and the placed design does not yet route:
+the router's check finds it too crowded for detailed routing. GDS and the
+whole sign-off run have not run on the design. Revision B has not started.
 
 ## Targets and measured results
 
-Each row names the commit and run that gave its figure. The runs are
-recorded in `runs/` (table `runs/runs.csv`).
+Figures come from commit 560491b in a clean checkout running `make test`
+(the CI sequence) unless a row names another run. The runs are recorded in
+`runs/` (table `runs/runs.csv`).
 
-| Target (specification) | Limit | Measured | Commit, run | State |
+| Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8240 cycles | ab89895, sign-off bench check | met |
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8241 cycles | sign-off bench check, `+test=workload +case=throughput` | met |
 | LANES | 4 to 8 | 4 (160,032 cells against 204,434 at 8, first synthesis) | `runs/first_design_runs.rst` | chosen |
-| Cells | about 105,000 (estimate) | 175,842 cells, 25,324 flops | ab89895, `make synth` | over the estimate, union-find 106,000 cells alone |
-| Standard-cell area | outline under 7 mm2 needs under 2.29 mm2 routed | 2.70 mm2 synthesized, 3.27 mm2 placed | ab89895 with the flow of a58c62b, `make place` | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | trial die 8.79 mm2 at 58.6% | a58c62b, `make place` | missed (open) |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack; placement within 5% of the period | +0.474 ns worst, no negative slack at placement, ideal clocks | ab89895 with the flow of a58c62b, `runs/place_repair.rst` | met at placement |
-| Routability | no overflow | 7% of the die short of tracks at placement, worst at the east bank channels | a58c62b, `runs/place_repair.rst` | open |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 3.60 ns, 1.26 ns on the be7769c placement | clock tree bring-up in progress | open |
-| Hold, fast corner | no negative slack | not routed yet | | open |
+| Cells | about 105,000 (estimate) | 177,545 cells, 25,509 flops | `make synth` | over the estimate, union-find 109,093 cells alone |
+| Standard-cell area | outline under 7 mm2 needs under 2.29 mm2 routed | 2.70 mm2 synthesized, 3.29 mm2 placed | `make synth`, `make place` | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | trial die 8.79 mm2 at 59.0% | `make place` | missed (open) |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack; placement within 5% of the period | +0.502 ns worst, no negative slack at placement, ideal clocks; +0.240 ns after the clock tree | `make place`; clock run h3d in `runs/clock_tree_structure.rst` | met at placement and after the tree |
+| Routability | no overflow, no router DRC | 8% of the die short of tracks at placement; the router's check leaves 42,325 violations in a first detailed routing at the best layer setting | `runs/route_layers_probe.rst`, `runs/global_route_design.rst` | open |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 1.79 to 3.66 ns over every sink (99% within 2.63 to 2.90 ns), skew 1.87 ns | clock run h3d, `make check-clock-tree` | open |
+| Hold, slow and fast corner | no negative slack | +0.14 ns and +0.04 ns after the clock tree, placement parasitics | clock run h3d | met before routing |
 | Static IR drop | 3% per rail | not run | | open |
 | DRC, LVS | clean | not run on the design | | open |
-| Testbench | every run passes, under 40 s together | 13 of 13 items pass, runs 89 s in all | ab89895, sign-off bench check | runs pass, time open |
-| Four-state simulation | no control output unknown after reset | run `preset` passes in the four-state simulator (commit 729eedc); own script in progress | | open |
-| Mutants | 85% of 30 caught, 70% of 20 control | 17 of 30 (56.7%), control passed (commit af4c595) | sign-off mutants check | open |
-| Coverage | 90% lines and branches | not run (from RTL freeze on) | | open |
+| Testbench | every run passes, under 40 s together | 13 of 13 items pass; the nine runs take 42 s in all | sign-off bench check | runs pass, time open |
+| Four-state simulation | no control output unknown after reset | 4 runs, no unknown control value | `make four-state` | met |
+| Scan chains | every chain shifts | 16 of 16 chains flush on the placed netlist | `make scan-flush` | met on the placement |
+| Equivalence | netlist equal to the RTL | synthesized and placed netlists proved equal; after the clock tree, no answer within 2400 s | `make eqcheck` | open after the tree |
+| Mutants | 85% of 30 caught, 70% of 20 control | 22 of 30 (73.3%), control 17 of 20 | sign-off mutants check | open |
+| Coverage | 90% lines and branches | 98.4% lines, 97.0% branches (ab394c4) | sign-off coverage check | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the design review table,
 the reference model and its cases, the RTL of every unit at full size, the
 testbench with its throughput measurement, constraints for the `func` and
-`shift` modes, and the flow through placement with the floorplan and scan
-check. Placed setup is met at the slow corner with ideal clocks. Every open
-item stands in `signoff/pending` with its figure.
+`shift` modes, the flow through placement with the floorplan and scan
+check, and the project's four-state, scan shift and equivalence checks.
+Placed setup is met at the slow corner. Every open item stands in
+`signoff/pending` with its figure.
 
 Open, in order of weight:
 
-- The outline misses 7 mm2 at 60% utilization. The design has 25,324
+- Routing. The placed design is too crowded for detailed routing along the
+  bottom edges of the east label banks, at the mouths of their channels
+  and in the north band's channel; the clock tree's gate copies (one per
+  eight registers, about 5,800) raise the global-route overflow from 8% to
+  about 25% of the die (`runs/global_route_design.rst`,
+  `runs/route_layers_probe.rst`). Detailed routing, GDS, the hand-off views
+  and the whole sign-off run wait for it.
+- Clock tree: 99% of the sinks lie within 0.27 ns, but the extremes give
+  1.87 ns of skew and 3.66 ns of insertion (`runs/clock_tree_structure.rst`).
+- The outline misses 7 mm2 at 60% utilization. The design has 25,509
   flops against about 18,700 in the size estimate; as scan flops of
-  63.5 um2 they alone take 1.61 mm2 of the 2.29 mm2 that the outline allows
+  63.5 um2 they alone take 1.62 mm2 of the 2.29 mm2 that the outline allows
   for routed cells. The union-find takes 1.35 mm2 of cells against about
   0.5 mm2 estimated. Two attempts on its area, finds from registered tables
   with grouped clock gates (`runs/union_find_area.rst`) and a merge log of
   direct survivors (ef24c66), shortened its paths but left its area as it
   was.
-- Routing: global routing of the placed design still finds 7% of the die
-  short of tracks (`runs/place_repair.rst`).
-- Clock tree on the design (insertion and skew above their limits so far),
-  routing, GDS and the whole sign-off run.
-- Bench time, mutants and coverage, as in the table.
+- Mutants (22 of 30) and bench time (42 s against 40 s).
+- Equivalence after the clock tree: eqcheck gave no answer within its
+  budget on a clock-tree netlist with cloned clock gates.
 - The locked limits give `cells = 210000`, twice the specification's
   estimate of 105,000, so sign-off's size check allows up to 315,000
   synthesized cells. The project counts against the specification's figure.
@@ -80,7 +92,11 @@ Open, in order of weight:
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model checks, `signoff run` of lock, design and bench, synthesis, floorplan and placement at full size, the floorplan and scan check, and the early sign-off of the placed design |
+| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage, synthesis, floorplan and placement at full size, the floorplan and scan check, the early sign-off of the placed design, and the project's own checks below on the placed netlist |
+| `make four-state` | Four bench runs in the four-state simulator from unknown flops and macros; fails when a control output is unknown at a clock edge after reset |
+| `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, default the latest stage) |
+| `make eqcheck` | Proves the synthesized netlist, or a layout stage's (`EQCHECK_STAGE`), equal to the RTL |
+| `make four-state-fault`, `scan-flush-fault`, `eqcheck-fault` | Each check on a broken input, where it must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | Flow stages; each saves its database in `build/void_engine/` |
 | `make signoff` | The whole sign-off run on the final layout |
