@@ -195,9 +195,9 @@ picture: $(FLOW_REPORTS)/3_place.png
 # =============================================================================
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	CHECK_ODB=$(FLOW_DIR)/3_place.odb CHECK_SYNC=$(FLOW_SYNC) \
-	$(call check_command,tests/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan.log); \
-	status=$$?; cat $(FLOW_LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|check_floorplan)'; exit $$status
+	status=0; CHECK_ODB=$(FLOW_DIR)/3_place.odb CHECK_SYNC=$(FLOW_SYNC) \
+	$(call check_command,tests/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan.log) || status=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
 # The check must fail on a copy with a turned macro, a pin on the wrong edge
 # and a flop out of its chain.

@@ -20,8 +20,8 @@ The picture is the placed design of the trial die, drawn by `flow/picture.tcl`
 **State: revision A is not signed off.** The RTL is complete at full size
 and passes all testbench runs. The design is synthesized, floorplanned,
 scan-stitched and placed at full size with no negative setup slack at the
-slow corner (ideal clocks). The clock tree runs on the design but misses
-its insertion and skew limits, and the placed design does not yet route:
+slow corner (ideal clocks), and the clock tree meets its insertion and
+skew limits with setup and hold met after it. The design does not yet route:
 the router's check finds it too crowded for detailed routing. GDS and the
 whole sign-off run have not run on the design. Revision B has not started.
 
@@ -38,10 +38,10 @@ Figures come from commit 560491b in a clean checkout running `make test`
 | Cells | about 105,000 (estimate) | 177,545 cells, 25,509 flops | `make synth` | over the estimate, union-find 109,093 cells alone |
 | Standard-cell area | outline under 7 mm2 needs under 2.29 mm2 routed | 2.70 mm2 synthesized, 3.29 mm2 placed | `make synth`, `make place` | missed (open) |
 | Outline | under 7 mm2, width 1.5 x height, 60% utilization | trial die 8.79 mm2 at 59.0% | `make place` | missed (open) |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack; placement within 5% of the period | +0.502 ns worst, no negative slack at placement, ideal clocks; +0.240 ns after the clock tree | `make place`; clock run h3d in `runs/clock_tree_structure.rst` | met at placement and after the tree |
-| Routability | no overflow, no router DRC | 8% of the die short of tracks at placement; the router's check leaves 42,325 violations in a first detailed routing at the best layer setting | `runs/route_layers_probe.rst`, `runs/global_route_design.rst` | open |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 1.79 to 3.66 ns over every sink (99% within 2.63 to 2.90 ns), skew 1.87 ns | clock run h3d, `make check-clock-tree` | open |
-| Hold, slow and fast corner | no negative slack | +0.14 ns and +0.04 ns after the clock tree, placement parasitics | clock run h3d | met before routing |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack; placement within 5% of the period | +0.502 ns worst, no negative slack at placement, ideal clocks; +0.254 ns after the clock tree (1f952be) | `make place`; `make cts`, `runs/clock_tree_structure.rst` | met at placement and after the tree, not yet routed |
+| Routability | no overflow, no router DRC | 8% of the die short of tracks at placement, 18% after the clock tree; the router's check leaves 339,436 violations in a first detailed routing after the tree, 42,325 on the bare placement at the best layer setting | `runs/global_route_design.rst`, `runs/route_layers_probe.rst` | open |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.29 to 2.84 ns over all 25,373 sinks with the 36 macro clock pins, skew 0.55 ns, placement parasitics (1f952be) | `make cts`, `make check-clock-tree` | met before routing |
+| Hold, slow and fast corner | no negative slack | +0.145 ns and +0.086 ns after the clock tree, placement parasitics (1f952be) | `make cts` | met before routing |
 | Static IR drop | 3% per rail | not run | | open |
 | DRC, LVS | clean | not run on the design | | open |
 | Testbench | every run passes, under 40 s together | 13 of 13 items pass; the nine runs take 42 s in all | sign-off bench check | runs pass, time open |
@@ -67,11 +67,9 @@ Open, in order of weight:
   bottom edges of the east label banks, at the mouths of their channels
   and in the north band's channel; the clock tree's gate copies (one per
   eight registers, about 5,800) raise the global-route overflow from 8% to
-  about 25% of the die (`runs/global_route_design.rst`,
+  18% of the die (`runs/global_route_design.rst`,
   `runs/route_layers_probe.rst`). Detailed routing, GDS, the hand-off views
   and the whole sign-off run wait for it.
-- Clock tree: 99% of the sinks lie within 0.27 ns, but the extremes give
-  1.87 ns of skew and 3.66 ns of insertion (`runs/clock_tree_structure.rst`).
 - The outline misses 7 mm2 at 60% utilization. The design has 25,509
   flops against about 18,700 in the size estimate; as scan flops of
   63.5 um2 they alone take 1.62 mm2 of the 2.29 mm2 that the outline allows
