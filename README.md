@@ -56,9 +56,10 @@ Figures come from commit 560491b in a clean checkout running `make test`
 Closed: the specification and interface (`doc/`), the design review table,
 the reference model and its cases, the RTL of every unit at full size, the
 testbench with its throughput measurement, constraints for the `func` and
-`shift` modes, the flow through placement with the floorplan and scan
-check, and the project's four-state, scan shift and equivalence checks.
-Placed setup is met at the slow corner. Every open item stands in
+`shift` modes, the flow through placement and the clock tree with the
+floorplan, scan and clock checks, and the project's four-state, scan shift
+and equivalence checks. Setup is met at the slow corner after placement
+and after the clock tree. Every open item stands in
 `signoff/pending` with its figure.
 
 Open, in order of weight:
@@ -84,6 +85,11 @@ Open, in order of weight:
 - The locked limits give `cells = 210000`, twice the specification's
   estimate of 105,000, so sign-off's size check allows up to 315,000
   synthesized cells. The project counts against the specification's figure.
+- Weaknesses found along the way: the labeler's unit bench does not
+  exercise an item held behind a replay and corrected by the union's match
+  bits (a mutant there passed the whole-design bench too); the vclk clock
+  margins (0.16 ns of insertion, 0.05 ns of skew) rest on placement
+  parasitics; the fast-corner hold margin after the tree is 0.086 ns.
 - Revision B.
 
 ## Using the repository
