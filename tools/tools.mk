@@ -15,6 +15,8 @@ STREAM_TOOL  ?= klayout
 synth_command   = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
 # $(call layout_command,script,log)
+export FLOW_HOOKS = tools/layout_hooks.tcl
+
 layout_command  = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
 
 # $(call view_command,script,log)

@@ -1,0 +1,49 @@
+# -----------------------------------------------------------------------------
+# layout_hooks.tcl : router-specific steps of the layout scripts
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Routability check
+# =============================================================================
+
+# laypnr's check_routability routes a copy in detail without timing and
+# says whether the route would close; 1 is routable.
+proc layout_routable {report} {
+  return [check_routability -allow_congestion -report_file $report]
+}
+
+# =============================================================================
+# Repair on the routed design
+# =============================================================================
+
+# laypnr's repair_routed_timing extracts, repairs slew, load, setup and hold,
+# routes the changed nets in detail and extracts again, and takes back a
+# round that loses. The routed ECO of the flow is this one call.
+proc layout_repair_routed {rules hold_margin time_limit} {
+  repair_routed_timing \
+    -rounds       3 \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args   [list -droute_time_limit $time_limit]
+}
+
+# =============================================================================
+# Router violations
+# =============================================================================
+
+# Counts the violations that the routed design holds now, into a report.
+proc layout_route_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set violations 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set violations [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  return $violations
+}
+
+# Opens and loops in the routed wires, as a count.
+proc layout_wiring_faults {} {
+  return [check_wiring]
+}
