@@ -40,18 +40,25 @@ test: check-cases test-signoff test-flow test-verify
 test-signoff:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD)/signoff/test
 
+# The routed design is judged by sign-off's checks of constraints, macros,
+# supplies, routing and slack; a miss passes only while signoff/pending
+# lists it.
+FLOW_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack
+
 test-flow:
 	$(MAKE) place
 	$(MAKE) test-floorplan
 	$(MAKE) early
+	$(MAKE) final
+	$(SIGNOFF) run $(CONFIG) --only $(FLOW_CHECKS) --out $(BUILD)/signoff/flow
 
-# The project's own checks on the RTL and on the placed netlist: no control
-# output unknown after reset, every scan chain shifts, and the placed netlist
+# The project's own checks on the RTL and on the routed netlist: no control
+# output unknown after reset, every scan chain shifts, and the routed netlist
 # is proved equal to the RTL.
 test-verify:
 	$(MAKE) four-state
-	$(MAKE) scan-flush SCAN_STAGE=3_place
-	$(MAKE) eqcheck EQCHECK_STAGE=3_place
+	$(MAKE) scan-flush SCAN_STAGE=6_final
+	$(MAKE) eqcheck EQCHECK_STAGE=6_final
 
 # A failing floorplan item passes here only while signoff/pending lists it
 # as floorplan.ITEM; a check that stops without naming its failures fails.

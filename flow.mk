@@ -35,8 +35,8 @@ FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pi
                      flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl flow/capture.tcl
 CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
-GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl
-ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl
+GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl tools/layout_hooks.tcl
+ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl tools/layout_hooks.tcl
 FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/gds.py
 VIEW_CORNERS      := slow fast typical
 

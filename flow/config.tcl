@@ -20,10 +20,11 @@ set tp_master           RM_IHPSG13_2P_256x32_c2_bm_bist
 # Floorplan
 # =============================================================================
 
-# The die area gives 60% utilization with the LANES = 4 netlist after scan
-# and repair (about 3.2 mm2 of cells), which is above the specification's
-# 7 mm2; it is set again at RTL freeze from the routed cell area.
-set die_area_target     [expr {[info exists ::env(FLOW_DIE_AREA)] ? $::env(FLOW_DIE_AREA) : 8800000.0}]
+# At 8.8 mm2 (59% utilization) the placed design left 8% of the die short
+# of tracks and 10% after the clock tree, at the label banks' channel mouths
+# and in the north band's gaps. 10.5 mm2 (45%) is the smallest die tried
+# that routes; it is above the specification's 7 mm2.
+set die_area_target     [expr {[info exists ::env(FLOW_DIE_AREA)] ? $::env(FLOW_DIE_AREA) : 10500000.0}]
 set die_aspect          1.5
 set die_margin          20.0
 set site_width          0.48
@@ -42,9 +43,9 @@ set revision_b_density  0.25
 # =============================================================================
 
 set macro_halo          5.0
-set pin_channel         80.0
+set pin_channel         96.0
 set abut_gap            4.8
-set band_gap            60.0
+set band_gap            150.0
 set allowed_orients     {R0 MX}
 
 # =============================================================================
@@ -106,6 +107,7 @@ set density_bin         100.0
 # see where the router ends.
 set groute_stop         [expr {!([info exists ::env(FLOW_ALLOW_CONGESTION)] && $::env(FLOW_ALLOW_CONGESTION))}]
 set hold_margin         0.1
+set routed_hold_margin  0.05
 set antenna_margin      30
 set antenna_diode       sg13g2_antennanp
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

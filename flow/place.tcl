@@ -10,6 +10,13 @@ read_db $build/2_floorplan.odb
 read_sdc $::env(FLOW_SDC)
 load_parasitics
 
+# The placer reads the routing layer adjustments as lost room and would
+# swell the cells by them, so it places against the full tracks; the
+# adjustments come back for the congestion route at the end.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp}
 
 # =============================================================================
@@ -81,6 +88,9 @@ write_def $build/3_place.def
 
 # A global route of the placed design, kept out of the saved database, tells
 # where the placement will not route.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
 set overflow 0
 if {[file exists $reports/3_place_congestion.rpt]} {

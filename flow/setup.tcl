@@ -41,9 +41,12 @@ foreach master [list $sp_master $tp_master] {
 define_corners slow fast
 read_liberty -corner slow [view_file lib sg13g2_stdcell_$corner.lib]
 read_liberty -corner fast [view_file lib sg13g2_stdcell_$fast_corner.lib]
+# The SRAM views are the kit's own: the platform's copy of the 512x64 view
+# gives its read data a capacitance limit of 6.4e-14 pF, a unit slip for the
+# kit's 0.064 pF, which no load meets.
 foreach master [list $sp_master $tp_master] {
-  read_liberty -corner slow [view_file lib ${master}_$corner.lib]
-  read_liberty -corner fast [view_file lib ${master}_$fast_macro_corner.lib]
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_$corner.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_$fast_macro_corner.lib
 }
 
 # =============================================================================
@@ -109,6 +112,10 @@ proc load_parasitics {} {
 # Routing
 # =============================================================================
 
+# The router's own steps (routability check, repair on the routed design)
+# come from the tool's hook file.
+source $::env(FLOW_HOOKS)
+
 # The congestion report counts the tracks over the adjusted capacity, which
 # reserves room for the detailed router; the routability check says whether
 # the route can close at all. A route that cannot stops the run before
@@ -130,7 +137,7 @@ proc route_overflow {file} {
 proc routability_checked {report} {
   global groute_stop
   set crowded [file rootname $report]_crowded.rpt
-  if {[check_routability -allow_congestion -report_file $crowded]} {
+  if {[layout_routable $crowded]} {
     puts "global route: routable"
   } elseif {$groute_stop} {
     error "global route: detailed routing would not close ($crowded)"

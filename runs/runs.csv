@@ -39,3 +39,7 @@ groute_h3d,2026-12-23,21f668e,groute,,,,"26% of die over, up to 1080%",,,"stoppe
 clock_tree_h3d_2,2026-12-23,164dcc5,cts,0.216,0.000,0.096,,,3635624,"placement of bb7d703; gate copies legalized with registers free; check 2.286-2.828 ns, skew 0.543 ns, both limits met; macro pins 2.295-2.571 ns; hold +0.198 slow, +0.096 fast"
 groute_h3d_2,2026-12-23,164dcc5,groute,,,,"18% of die over, up to 428%; not routable",,,"stopped by the routability check: 339436 first-pass violations, 438% at 1757 2030 um in the north band channel"
 clock_tree_h3d_3,2026-12-23,1f952be,cts,0.254,0.000,0.086,,,3633425,"placement of bb7d703; setup repair may move cells again; check 2.288-2.840 ns, skew 0.551 ns, both limits met; macro pins 2.312-2.571 ns; hold +0.145 slow, +0.086 fast"
+route_closure_f2,2026-12-23,04b8d41,groute,,,,"10% of die over after the tree, up to 226%",,,"8.8 mm2 die, 150 um band gaps, 96 um channels, placement without layer adjustments"
+route_closure_f4,2026-12-23,04b8d41,groute,,,,"5% of die over after the tree, up to 206%; not routable",21645,,"9.6 mm2 die, band gaps 150 um, channels 96 um; router check 21645 first-pass violations at the east channel mouths"
+route_closure_f6,2026-12-23,04b8d41,groute,,,,"5% of die over after the tree, up to 201%; not routable",16248,,"9.6 mm2 die, 112 um channels, soft blockages at the channel mouths"
+route_closure_f5,2026-12-23,04b8d41,route,0.048,0.000,0.054,routable,0,,"10.5 mm2 die, band gaps 150 um, channels 96 um; detailed route 0 violations in 259 s; -2.339 ns before the routed repair"

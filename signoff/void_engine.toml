@@ -23,8 +23,11 @@ sdc  = ["constraints/void_engine_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# The kit's own views: the flow platform's copy gives A_DOUT a capacitance
+# limit of 6.4e-14 pF, a unit slip for the kit's 0.064 pF.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
