@@ -256,9 +256,15 @@ dict for {chain ordered} $chains {
 }
 close $report
 
+# Synthesis may have used a tied scan output's net as a constant for other
+# loads. Such a net keeps them under a name of its own, since one named as
+# the port would meet the port's new net in a written netlist.
 foreach net [lsort -unique $freed_nets] {
   if {[llength [$net getBTerms]]} {
     continue
+  }
+  if {[$block findBTerm [$net getName]] ne "NULL"} {
+    $net rename "[string map {\[ _ \] {}} [$net getName]]_low"
   }
   set loads 0
   foreach iterm [$net getITerms] {
