@@ -33,11 +33,17 @@ cell_model_command = $(MODEL_TOOL) -q -p "read_liberty -ignore_miss_func $(1); w
 reference_command = $(SYNTH_TOOL) ref --top $(FLOW_DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(1)) \
                     --remove-port scan_out --findings $(4) -o $(3) $(2) > $(5) 2>&1
 
-# $(call equivalence_job,libraries,netlist,stage,job)
+# The synthesis stages guide the proof against the reference only. They end
+# at the synthesized netlist: the clock gate copies of a layout netlist leave
+# them unused, and a direct proof then left the accumulator's products open.
+# $(call equivalence_job,libraries,golden,netlist,stage,job)
+equivalence_reference = $(filter ref.v,$(1))
 equivalence_job = sed -e "s|@LIBERTY@|$(foreach file,$(1),'$(file)',)|; s|,\]|]|" \
-                      -e "s|@NETLIST@|$(2)|; s|@STAGE@|$(3)|g" \
+                      -e "s|@GOLDEN@|$(2)|; s|@NETLIST@|$(3)|; s|@STAGE@|$(4)|g" \
+                      -e "s|@COARSE@|$(if $(call equivalence_reference,$(2)),true,false)|" \
+                      -e "s|@HINTS@|$(if $(call equivalence_reference,$(2)),'in/stages')|" \
                       -e "s|@THREADS@|$(VERIFY_THREADS)|; s|@BUDGET@|$(EQCHECK_BUDGET)|" \
-                      tools/eqcheck_job.yaml > $(4)
+                      tools/eqcheck_job.yaml > $(5)
 
 # Runs in the real folder, with the inputs in in/ below it. Exit 0 alone is
 # a proof: 1 is a difference and 2 no answer.
