@@ -151,7 +151,12 @@ scan-flush-fault: $(SCAN_DIR)/cells.v
 
 # Synthesis runs again here with its inner stages, which guide the proof and
 # leave the netlist as the flow's. EQCHECK_STAGE names a layout stage whose
-# database gives the netlist in place of synthesis's.
+# database gives the netlist to prove, in two steps: the synthesized netlist
+# against the RTL, then the layout netlist against the synthesized one. Both
+# steps make the same claim with scan_en held low, and each behaviour of the
+# layout netlist is one of the synthesized netlist's and so one of the RTL's.
+# The layout netlist must come from this synthesized netlist, or the second
+# step fails.
 EQCHECK_STAGE   ?= 1_synth
 EQCHECK_BUDGET  ?= 3600
 EQCHECK_DIR     := $(VERIFY_DIR)/eqcheck
@@ -208,29 +213,48 @@ define equivalence_netlist
 	$(PYTHON) tests/eqcheck/drop_outputs.py $(EQCHECK_INPUTS)/full_$(1).v $(EQCHECK_INPUTS)/net_$(1).v $(FLOW_DESIGN) scan_out
 endef
 
-# $(call equivalence_run,name)
+# $(call equivalence_run,name,golden)
 define equivalence_run
-	$(call equivalence_job,$(VERIFY_LIBERTY),net_$(1).v,$(1),$(EQCHECK_DIR)/$(1).yaml)
+	$(call equivalence_job,$(VERIFY_LIBERTY),$(2),net_$(1).v,$(1),$(EQCHECK_DIR)/$(1).yaml)
 	@folder=$$(realpath $(EQCHECK_DIR)); start=$$(date +%s); status=0; \
 	( $(call equivalence_command,$$folder,$(1).yaml,$(1).log) ) || status=$$?; \
 	echo "equivalence exit status $$status after $$(( $$(date +%s) - start )) s" | tee -a $(EQCHECK_DIR)/$(1).log
 endef
 
-eqcheck_passed = grep -q '^equivalence exit status 0 ' $(1)
+# $(call equivalence_verdict,name,against)
+define equivalence_verdict
+	@grep -q '^equivalence exit status 0 ' $(EQCHECK_DIR)/$(1).log || { \
+	  tail -12 $(EQCHECK_DIR)/$(1).log; echo "eqcheck: $(1) is not proved equal to $(2)"; exit 1; }
+	@echo "eqcheck: $(1) is proved equal to $(2)"
+endef
+
+# The golden of the layout step
+EQCHECK_SYNTH_NET := net_1_synth.v
 
 eqcheck: $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/1_synth.v
+	$(call equivalence_netlist,1_synth)
+	$(call equivalence_run,1_synth,ref.v)
+	$(call equivalence_verdict,1_synth,the RTL)
+ifneq ($(EQCHECK_STAGE),1_synth)
 	$(call equivalence_netlist,$(EQCHECK_STAGE))
-	$(call equivalence_run,$(EQCHECK_STAGE))
-	@$(call eqcheck_passed,$(EQCHECK_DIR)/$(EQCHECK_STAGE).log) || { tail -12 $(EQCHECK_DIR)/$(EQCHECK_STAGE).log; echo "eqcheck: $(EQCHECK_STAGE) is not proved equal to the RTL"; exit 1; }
-	@echo "eqcheck: $(EQCHECK_STAGE) is proved equal to the RTL"
+	$(call equivalence_run,$(EQCHECK_STAGE),$(EQCHECK_SYNTH_NET))
+	$(call equivalence_verdict,$(EQCHECK_STAGE),the synthesized netlist)
+	@echo "eqcheck: $(EQCHECK_STAGE) is proved equal to the RTL through the synthesized netlist"
+endif
 
-# The check must fail on a copy of the synthesized netlist with one AND gate
-# of the register file made an OR gate.
+# The check must fail on a copy of the stage's netlist with one AND gate of
+# the register file made an OR gate. The copy goes to the step that proves
+# the stage.
+EQCHECK_FAULT_GOLDEN := $(if $(filter 1_synth,$(EQCHECK_STAGE)),ref.v,$(EQCHECK_SYNTH_NET))
+
 eqcheck-fault: $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/1_synth.v
 	$(call equivalence_netlist,1_synth)
+ifneq ($(EQCHECK_STAGE),1_synth)
+	$(call equivalence_netlist,$(EQCHECK_STAGE))
+endif
 	awk 'done == 0 && /^ *sg13g2_and2_1 \\u_regs\./ { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); done = 1; print "eqcheck-fault: " $$0 > "/dev/stderr" } { print }' \
-	  $(EQCHECK_INPUTS)/net_1_synth.v > $(EQCHECK_INPUTS)/net_fault.v
-	@! cmp -s $(EQCHECK_INPUTS)/net_1_synth.v $(EQCHECK_INPUTS)/net_fault.v || { echo "eqcheck-fault: no gate was changed"; exit 1; }
-	$(call equivalence_run,fault)
-	@grep -q '^equivalence exit status 1 ' $(EQCHECK_DIR)/fault.log || { echo "eqcheck-fault: the check did not find the changed gate"; exit 1; }
-	@echo "eqcheck-fault: the check found the changed gate, as it must"
+	  $(EQCHECK_INPUTS)/net_$(EQCHECK_STAGE).v > $(EQCHECK_INPUTS)/net_fault.v
+	@! cmp -s $(EQCHECK_INPUTS)/net_$(EQCHECK_STAGE).v $(EQCHECK_INPUTS)/net_fault.v || { echo "eqcheck-fault: no gate was changed"; exit 1; }
+	$(call equivalence_run,fault,$(EQCHECK_FAULT_GOLDEN))
+	@grep -q '^equivalence exit status 1 ' $(EQCHECK_DIR)/fault.log || { echo "eqcheck-fault: the check did not find the changed gate in $(EQCHECK_STAGE)"; exit 1; }
+	@echo "eqcheck-fault: the check found the changed gate in $(EQCHECK_STAGE), as it must"
