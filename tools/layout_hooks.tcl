@@ -18,12 +18,15 @@ proc layout_routable {report} {
 
 # laypnr's repair_routed_timing extracts, repairs slew, load, setup and hold,
 # routes the changed nets in detail and extracts again, and takes back a
-# round that loses. The routed ECO of the flow is this one call.
+# round that loses. The routed ECO of the flow is this one call. Slew and
+# load keep a margin, since sign-off's own extraction read up to 12% more
+# than the flow's on a few nets.
 proc layout_repair_routed {rules hold_margin time_limit} {
   repair_routed_timing \
     -rounds       3 \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $rules] \
+    -design_args  [list -slew_margin 15 -cap_margin 15] \
     -route_args   [list -droute_time_limit $time_limit]
 }
 
