@@ -71,7 +71,7 @@
       "+test=stream +case=malformed,labels +seed=3",
       "+test=backpressure +case=stress,records +seed=4",
       "+test=registers +case=random:5 +check_case=directed:0 +seed=5",
-      "+test=vreset +case=random:1,unions +check_case=directed:0 +seed=6",
+      "+test=vreset +case=random:1,unions,joins +check_case=directed:0 +seed=6",
       "+test=preset +case=random:5 +check_case=directed:0 +seed=7",
       "+test=cfgsweep +case=directed:0 +seed=8"
     ]

@@ -679,6 +679,89 @@ def case_entries(log):
 
 
 # ---------------------------------------------------------------------------
+# joins : backed-up slice ends, new voids behind a stall, high identifiers
+# ---------------------------------------------------------------------------
+
+def fillers(void, count, top=0):
+    """Columns through every slice, which hold the lowest identifiers."""
+    width = void.shape[2]
+    depth = void.shape[0]
+    per_row = width // 4
+    for k in range(count):
+        x = 4 * (k % per_row)
+        y = top + 4 * (k // per_row)
+        box(void, (x, x + 2), (y, y + 2), (0, depth - 1))
+
+
+def backed_up_volume():
+    """Full slices of 32 x 3.
+
+    A slice end of the labeler stops the dilation while it takes in the last
+    line of a later slice, so the last transfer of that slice waits in the
+    second entry of the dilation input.
+    """
+    return np.ones((6, 3, 32), bool)
+
+
+def replay_volume():
+    """A run that meets four older voids in one group, then a new void beside it.
+
+    The union of the four stalls the labeler for a cycle, while the new void
+    two groups further on already waits for its identifier. Twenty new voids
+    below take the identifiers after it, so an identifier given twice joins
+    two of them.
+    """
+    void = empty(64, 15, 6)
+    for b in (4, 20, 36):
+        for rows in ((0, 2), (4, 6)):
+            box(void, (b - 1, b + 1), rows, (0, 2))
+            box(void, (b + 3, b + 5), rows, (0, 2))
+        box(void, (b, b + 8), (3, 5), (3, 5))
+        box(void, (b + 10, b + 12), (3, 5), (3, 5))
+    for k in range(20):
+        x = 4 * (k % 16)
+        y = 8 + 4 * (k // 16)
+        box(void, (x, x + 2), (y, y + 2), (3, 5))
+    return void
+
+
+def high_labels_volume():
+    """Joins at the top of the label and identifier range.
+
+    172 columns hold identifiers 0 to 171 and labels 1 to 172 of slice 3.
+    Void S takes identifier 172 and label 173, void A identifier 173, void X
+    identifier 174 and label 174, void Y identifier 175.
+
+    A lies in slices 0 to 2 only, and new void B joins it in slice 3, so A
+    survives with no label of its own in that slice.
+
+    Run R in row 20 of slice 3 takes the label of S from the row above and
+    meets Y above it and the arm of X below it in slice 2, so its group loses
+    Y and X to S. The top of X continues into slice 4 and finds label 174
+    there, which must name S by then.
+    """
+    void = empty(256, 24, 6)
+    fillers(void, 172)
+    box(void, (179, 181), (8, 19), (0, 3))
+    box(void, (213, 215), (11, 13), (0, 2))
+    box(void, (208, 215), (14, 16), (3, 5))
+    box(void, (1, 3), (12, 14), (0, 4))
+    box(void, (1, 3), (12, 23), (0, 2))
+    box(void, (1, 182), (21, 23), (0, 2))
+    box(void, (183, 185), (17, 19), (0, 2))
+    box(void, (180, 183), (20, 22), (3, 5))
+    return void
+
+
+def case_joins(log):
+    beats = Beats(0x0900, 0x09FF, 89)
+    beats.volume(backed_up_volume())
+    beats.volume(replay_volume())
+    beats.volume(high_labels_volume())
+    write_case("joins", beats, log, expect_flags=0)
+
+
+# ---------------------------------------------------------------------------
 # stress : beyond the throughput limits
 # ---------------------------------------------------------------------------
 
@@ -840,6 +923,7 @@ CASES = collections.OrderedDict([
     ("stress",    case_stress),
     ("unions",    case_unions),
     ("entries",   case_entries),
+    ("joins",     case_joins),
     ("workload",  case_workload),
     ("throughput", case_throughput),
     ("depth",     case_depth),

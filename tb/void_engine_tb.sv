@@ -1560,16 +1560,19 @@ module void_engine_tb;
         fail("vreset: VOLUMES count off");
       end
     end
-    if (cases.size() > 1) begin
-      reset_after_unions(cases[1]);
+    if (cases.size() > 2) begin
+      reset_after_unions(cases[1], cases[2]);
+    end else if (cases.size() > 1) begin
+      reset_after_unions(cases[1], cases[1]);
     end
     $display("vreset: %0d records finished across a reset", u_records.leftovers_taken);
   endtask
 
   // vrst_n as the last line of the first slice leaves the mask port, while
   // the unions of that slice are logged and not yet merged. Nothing of the
-  // log may reach the next volume.
-  task automatic reset_after_unions(input string name);
+  // log may reach the next volume, which comes from the case after, so that
+  // its own first slice holds other voids on the logged identifiers.
+  task automatic reset_after_unions(input string name, input string after);
     int last_beat;
 
     load_case(name);
@@ -1590,12 +1593,14 @@ module void_engine_tb;
     #(VRST_MINIMUM);
     vrst_n = 1;
     check_discard("vreset after unions");
+    irq_allowed = 1;
+    load_case(after);
+    set_case_thresh();
     expect_case(0);
     u_source.start(beat_first, beat_last);
     wait_case_done("vreset after unions", 0);
     check_case_events("vreset after unions", 0);
     clear_events();
-    irq_allowed = 1;
   endtask
 
   // ===========================================================================
@@ -1949,7 +1954,10 @@ module void_engine_tb;
   //                 with and without queued emission (13)
   //   registers     access rules, reset values, coinciding requests
   //   vreset        vrst_n alone at each record beat and input phase (7, 8),
-  //                 and while the unions of a slice are logged
+  //                 and while the unions of a slice are logged; then joins:
+  //                 slice ends with the dilation input full, a new void
+  //                 while a union that loses three voids stalls, and joins
+  //                 at labels and identifiers 172 to 175
   //   preset        prst_n alone, then both resets together in mid-record
   //                 (7), then both resets with test_mode at 1
   //   cfgsweep      minimum-length resets in each cycle of a configuration and
