@@ -37,7 +37,7 @@ PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/d
 CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
 GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl tools/layout_hooks.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl tools/layout_hooks.tcl
-FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/gds.py
+FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/density.tcl
 VIEW_CORNERS      := slow fast typical
 
 export FLOW_BUILD   = $(FLOW_DIR)
@@ -166,11 +166,18 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.md5
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+# The merged layout gets metal, Activ and GatPoly fill in its top cell.
+$(FLOW_DIR)/6_final_merged.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	STREAM_DEF=$(FLOW_DIR)/6_final.def STREAM_GDS=$@.new STREAM_TOP=$(FLOW_DESIGN) \
 	$(call stream_command,flow/gds.py,$(FLOW_LOGS)/6_final_gds.log) || { tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
 	mv $@.new $@
 	@tail -1 $(FLOW_LOGS)/6_final_gds.log
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_merged.gds flow/fill.py
+	FILL_INPUT=$< FILL_OUTPUT=$(FLOW_DIR)/6_final.new.gds FILL_TOP=$(FLOW_DESIGN) FILL_THREADS=$(FLOW_THREADS) \
+	$(call stream_command,flow/fill.py,$(FLOW_LOGS)/6_final_fill.log) || { tail -20 $(FLOW_LOGS)/6_final_fill.log; exit 1; }
+	mv $(FLOW_DIR)/6_final.new.gds $@
+	@tail -1 $(FLOW_LOGS)/6_final_fill.log
 
 # Hand-off views. Each timing model is written in a session of its own
 # corner, and the abstract in one more.

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] density.tcl]
 
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
@@ -42,4 +43,5 @@ report_checks -path_delay min -format full_clock_expanded >> $reports/6_final_ti
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
 report_clock_latency > $reports/6_final_latency.rpt
 report_clock_skew    > $reports/6_final_skew.rpt
+report_density $reports/6_final_density.rpt
 report_design_area

@@ -33,6 +33,15 @@ lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+# The kit's extra rules run on one core each and take hours on a die of
+# 10.5 mm2; they are left out, as a release run leaves them out over 10,000
+# cells.
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]
@@ -57,6 +66,22 @@ scheme = "reset"
 from   = ["vrst_n", "prst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.config_request", "u_regs.config_acknowledge", "u_regs.sticky_toggle", "u_regs.sticky_taken", "u_regs.volume_gray"]
+reason = "configuration request and acknowledge toggles, sticky event toggles and their take-back toggles, and the three-bit Gray volume count, each through two sync_2ff stages (specification, clock crossings)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_pclk_reset.stages[1]", "u_vclk_reset.stages[1]"]
+reason = "each domain's synchronized reset also asserts the other domain's link reset through its reset_sync, so both halves of every crossing stay in reset while either domain is (specification, reset structure)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.config_hold"]
+to     = ["u_regs.cfg_enable", "u_regs.cfg_high", "u_regs.cfg_low"]
+reason = "configuration data held in a register without reset while the request toggle is open; the vclk side loads it on the commit that follows the synchronized request (specification, clock crossings)"
 
 # ---------------------------------------------------------------------------
 # Ports beyond the locked limits
