@@ -46,7 +46,7 @@ export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 
-.PHONY: synth floorplan place cts groute route final views picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
+.PHONY: synth floorplan place cts groute route final fill views picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
         synth-lanes flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
@@ -166,17 +166,21 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.md5
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb
 
-# The merged layout gets metal, Activ and GatPoly fill in its top cell.
-$(FLOW_DIR)/6_final_merged.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	STREAM_DEF=$(FLOW_DIR)/6_final.def STREAM_GDS=$@.new STREAM_TOP=$(FLOW_DESIGN) \
 	$(call stream_command,flow/gds.py,$(FLOW_LOGS)/6_final_gds.log) || { tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
 	mv $@.new $@
 	@tail -1 $(FLOW_LOGS)/6_final_gds.log
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_merged.gds flow/fill.py
-	FILL_INPUT=$< FILL_OUTPUT=$(FLOW_DIR)/6_final.new.gds FILL_TOP=$(FLOW_DESIGN) FILL_THREADS=$(FLOW_THREADS) \
+# Metal, Activ and GatPoly fill in the top cell of a copy of the GDS. On the
+# routed design its small passes over Metal2 ran for over 15 minutes without
+# ending, so the fill stands apart from the final stage until it is faster.
+fill: $(FLOW_DIR)/6_final_filled.gds
+
+$(FLOW_DIR)/6_final_filled.gds: $(FLOW_DIR)/6_final.gds flow/fill.py
+	FILL_INPUT=$< FILL_OUTPUT=$(FLOW_DIR)/6_final_filled.new.gds FILL_TOP=$(FLOW_DESIGN) FILL_THREADS=$(FLOW_THREADS) \
 	$(call stream_command,flow/fill.py,$(FLOW_LOGS)/6_final_fill.log) || { tail -20 $(FLOW_LOGS)/6_final_fill.log; exit 1; }
-	mv $(FLOW_DIR)/6_final.new.gds $@
+	mv $(FLOW_DIR)/6_final_filled.new.gds $@
 	@tail -1 $(FLOW_LOGS)/6_final_fill.log
 
 # Hand-off views. Each timing model is written in a session of its own
