@@ -19,6 +19,7 @@ layout.read(input_file)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"fill: the GDS holds no cell {top_name}")
+print(f"fill: {input_file} read in {time.time() - started:.0f} s")
 
 
 def units(microns):
@@ -31,22 +32,29 @@ def units(microns):
 
 # Layer numbers, spacings and shape sizes follow the kit's layer table and
 # its rules 5.6 AFil, 5.9 GFil, 5.18 MFil and 5.23 TM1Fil. Each layer is
-# filled in passes, large shapes first and smaller ones in what is left. A
-# pass with a pitch lies on the die's grid, one without is aligned to each
-# free polygon. Keepout is the space to the layer's own drawing (MFil.c,
-# TM1Fil.c), trans the space to TRANS (MFil.d, TM1Fil.d), margin the space
-# between fill shapes.
+# filled in passes, large shapes first and smaller ones in what is left.
+# Keepout is the space to the layer's own drawing (MFil.c, TM1Fil.c), trans
+# the space to TRANS (MFil.d, TM1Fil.d), margin the space between fill
+# shapes.
 #
-#   name, drawn layer, passes (width, height, pitch), keepout, trans, margin
-small_metal = [(2.0, 2.0, None), (1.0, 1.0, None)]
+# Metal1 to Metal5 take a large shape on the die's grid, then small squares
+# on the same grid moved by a set of phases. TopMetal1 is filled per polygon.
+#
+#   name, drawn layer, grid shape (width, height, pitch), small squares
+#   (side, phases in x and y), keepout, trans, margin
+row_squares = [(2.0, (2, 8)), (1.0, (2, 4))]
+small_squares = [(2.0, (2, 4)), (1.0, (2, 2))]
 metals = [
-    ("Metal1",    8,   [(2.0, 5.0, (3.2, 6.2))] + small_metal,  0.42, 1.0, 1.2),
-    ("Metal2",    10,  [(5.0, 2.0, (6.2, 3.2))] + small_metal,  0.42, 1.0, 1.2),
-    ("Metal3",    30,  [(2.0, 5.0, (3.2, 6.2))] + small_metal,  0.42, 1.0, 1.2),
-    ("Metal4",    50,  [(5.0, 2.0, (6.2, 3.2))] + small_metal,  0.42, 1.0, 1.2),
-    ("Metal5",    67,  [(2.0, 5.0, (3.2, 6.2))] + small_metal,  0.42, 1.0, 1.2),
-    ("TopMetal1", 126, [(10.0, 10.0, None), (5.0, 5.0, None)],  3.0,  4.9, 3.05),
+    ("Metal1", 8,  (2.0, 5.0, (3.2, 6.2)), row_squares,   0.42, 1.0, 1.2),
+    ("Metal2", 10, (5.0, 2.0, (6.2, 3.2)), small_squares, 0.42, 1.0, 1.2),
+    ("Metal3", 30, (2.0, 5.0, (3.2, 6.2)), small_squares, 0.42, 1.0, 1.2),
+    ("Metal4", 50, (5.0, 2.0, (6.2, 3.2)), small_squares, 0.42, 1.0, 1.2),
+    ("Metal5", 67, (2.0, 5.0, (3.2, 6.2)), small_squares, 0.42, 1.0, 1.2),
 ]
+
+#   name, drawn layer, squares per polygon, keepout, trans, margin
+top_metal = ("TopMetal1", 126, [10.0, 5.0], 3.0, 4.9, 3.05)
+
 filler_datatype = 22
 nofill_datatype = 23
 slit_datatype   = 24
@@ -66,11 +74,9 @@ macro_layers = {"Metal1", "Metal2", "Metal3", "Metal4"}
 activ   = (1, 0)
 gatpoly = (5, 0)
 front_keepout = 1.1
-front_passes = [
-    # activ box, poly box (x0, y0, x1, y1 in um), pitch, margin
-    ((0.25, 0.0, 4.75, 4.5), (0.0, 0.75, 5.0, 3.75), (6.0, 5.5), 1.0),
-    ((0.25, 0.0, 2.25, 2.0), (0.0, 0.6, 2.5, 1.4),   None,       1.0),
-]
+front_margin  = 1.0
+front_grid    = ((5.0, 4.5), (6.0, 5.5), 0.25, 0.75)
+front_small   = ((2.5, 2.0), 0.25, 0.6)
 
 # =============================================================================
 # Outlines
@@ -102,154 +108,254 @@ die = pya.Region(die_box)
 print(f"fill: {len(macros)} macro kinds, {cell_boxes.count()} cell outlines, die {die_box.to_dtype(layout.dbu)}")
 
 # =============================================================================
-# Free space per layer, in tiles
+# Helpers
 # =============================================================================
 
-processor = pya.TilingProcessor()
-processor.threads = threads
-processor.dbu = layout.dbu
-processor.tile_size(200.0, 200.0)
-processor.tile_border(10.0, 10.0)
-processor.tile_origin(die_box.left * layout.dbu, die_box.bottom * layout.dbu)
-processor.input("die", die)
-processor.input("cells", cell_boxes)
-processor.input("macros", macro_boxes)
+# The tiles are filled by forked workers, each on its own share of the
+# tiles. The KLayout tiling processor was tried first and spent several
+# times longer on the same boolean operations over the routed layers.
+border = units(10.0)
+scratch_folder = output_file + ".tiles"
+os.makedirs(scratch_folder, exist_ok=True)
 
 
-def shapes_of(number, datatype, skip_macros=False):
-    iterator = layout.begin_shapes(top, layout.layer(number, datatype))
+def near(number, datatype, box, skip_macros=False):
+    iterator = layout.begin_shapes_touching(top, layout.layer(number, datatype), box)
     if skip_macros and macros:
         iterator.unselect_cells(list(macros))
-    return iterator
+    return pya.Region(iterator)
 
 
-class Collector(pya.TileOutputReceiver):
-    def __init__(self):
-        self.region = pya.Region()
-
-    def put(self, ix, iy, tile, obj, dbu, clip):
-        self.region.insert(obj)
-
-
-free = {}
-processor.input("blocked_all", shapes_of(*no_metal_filler))
-processor.input("trans", shapes_of(*trans))
-
-# Each tile's free space is pulled in by half the fill space from the tile's
-# edges, so that shapes of neighbouring tiles keep their space.
-
-# Metal
-for name, number, _, keepout, to_trans, margin in metals:
-    skip = name in macro_layers
-    processor.input(f"{name}_drawn", shapes_of(number, 0, skip))
-    processor.input(f"{name}_pin", shapes_of(number, pin_datatype, skip))
-    processor.input(f"{name}_blocked", shapes_of(number, nofill_datatype))
-    processor.input(f"{name}_slit", shapes_of(number, slit_datatype))
-    free[name] = Collector()
-    processor.output(f"{name}_free", free[name])
-    script = (f"var metal = {name}_drawn + {name}_pin; "
-              f"var space = _tile.sized(-{units(margin / 2)}) & die.sized(-{units(keepout)}); "
-              f"space = space - metal.sized({units(keepout)}) - {name}_blocked - {name}_slit - blocked_all - trans.sized({units(to_trans)}); ")
-    if skip:
-        script += f"space = space - macros.sized({units(keepout)}); "
-    script += f"_output({name}_free, space)"
-    processor.queue(script)
-
-# Activ and GatPoly
-processor.input("activ_blocked", shapes_of(activ[0], nofill_datatype))
-processor.input("gatpoly_blocked", shapes_of(gatpoly[0], nofill_datatype))
-free["front"] = Collector()
-processor.output("front_free", free["front"])
-processor.queue(f"var space = _tile.sized(-{units(0.5)}) & die.sized(-{units(front_keepout)}); "
-                f"space = space - cells.sized({units(front_keepout)}) - activ_blocked - gatpoly_blocked - trans.sized({units(front_keepout)}); "
-                f"_output(front_free, space)")
-
-processor.execute("Free space for fill")
-print(f"fill: free space found in {time.time() - started:.0f} s")
-
-# =============================================================================
-# Fill cells
-# =============================================================================
-
-# Fill is placed as cell instances in a staging cell and then flattened into
-# the top cell, so that the GDS keeps the database's hierarchy.
-staging = layout.create_cell("FILL_STAGING")
-origin = pya.Point(die_box.left, die_box.bottom)
+# Cell and macro boxes in a layout of their own, to be found by area
+outlines = pya.Layout()
+outlines.dbu = layout.dbu
+outline_cell = outlines.create_cell("OUTLINES")
+outline_cell.shapes(outlines.layer(0, 0)).insert(cell_boxes)
+outline_cell.shapes(outlines.layer(1, 0)).insert(macro_boxes)
 
 
-def pattern(name, shapes):
-    cell = layout.create_cell(name)
-    for (number, datatype), box in shapes:
-        cell.shapes(layout.layer(number, datatype)).insert(pya.DBox(*box).to_itype(layout.dbu))
-    return cell
+def boxes_near(kind, box):
+    return pya.Region(outlines.begin_shapes_touching(outline_cell, outlines.layer(kind, 0), box))
 
 
-def place(region, cell, pitch, margin):
-    """Fills on the die's grid when a pitch is given, else per polygon, and
-    returns what is left at the margin from the placed shapes, polygons that
-    took no shape included."""
-    footprint = cell.bbox()
+def tiles(size, offset):
+    """Tiles of size um whose edges lie offset um below and left of the
+    fill grid, so that a grid shape falls in exactly one tile."""
+    step = units(size)
+    x0 = die_box.left - units(offset)
+    y0 = die_box.bottom - units(offset)
+    return [pya.Box(x, y, x + step, y + step)
+            for x in range(x0, die_box.right, step)
+            for y in range(y0, die_box.top, step)]
+
+
+def grid(tile, width, height, pitch, offset, shift=(0.0, 0.0)):
+    """Boxes of width x height on the pitch over the tile, offset um in from
+    its lower left corner."""
+    step_x, step_y = units(pitch[0]), units(pitch[1])
+    box = pya.Box(0, 0, units(width), units(height))
+    x0 = tile.left + units(offset + shift[0])
+    y0 = tile.bottom + units(offset + shift[1])
+    return pya.Region([box.moved(x0 + i * step_x, y0 + j * step_y)
+                       for i in range(tile.width() // step_x + 1)
+                       for j in range(tile.height() // step_y + 1)])
+
+
+def in_parallel(label, work, tile_list):
+    """Runs work(tile), which returns regions by layer, over the tiles in
+    the workers and gathers the regions."""
+    shares = [tile_list[index::threads] for index in range(threads)]
+    children = []
+    for index, share in enumerate(shares):
+        pid = os.fork()
+        if pid == 0:
+            status = 1
+            try:
+                result = pya.Layout()
+                result.dbu = layout.dbu
+                cell = result.create_cell("TILES")
+                for tile in share:
+                    for key, region in work(tile).items():
+                        cell.shapes(result.layer(*key)).insert(region)
+                result.write(os.path.join(scratch_folder, f"{index}.oas"))
+                status = 0
+            finally:
+                os._exit(status)
+        children.append(pid)
+    failed = [pid for pid in children if os.waitpid(pid, 0)[1] != 0]
+    if failed:
+        sys.exit(f"fill: {len(failed)} workers of {label} failed")
+
+    gathered = {}
+    for index in range(threads):
+        name = os.path.join(scratch_folder, f"{index}.oas")
+        result = pya.Layout()
+        result.read(name)
+        os.remove(name)
+        for layer in result.layer_indexes():
+            info = result.get_info(layer)
+            key = (info.layer, info.datatype)
+            gathered.setdefault(key, pya.Region()).insert(result.top_cell().begin_shapes_rec(layer))
+    return gathered
+
+
+def per_polygon(region, boxes, margin):
+    """Fills each polygon with the boxes (layer, box in um, footprint box
+    first) aligned to the polygon, and returns the shapes per layer and
+    what is left at the margin."""
+    footprint_layer = layout.layer()
+    pattern = layout.create_cell("FILL_PATTERN")
+    pattern.shapes(footprint_layer).insert(pya.DBox(*boxes[0][1]).to_itype(layout.dbu))
+    for layer, box in boxes[1:]:
+        pattern.shapes(layer).insert(pya.DBox(*box).to_itype(layout.dbu))
+    footprint = pattern.bbox()
+    scratch = layout.create_cell("FILL_SCRATCH")
     left = pya.Region()
     untouched = pya.Region()
-    if pitch is None:
-        steps = (footprint.width() + units(margin), footprint.height() + units(margin))
-        start = None
-    else:
-        steps = (units(pitch[0]), units(pitch[1]))
-        start = origin
-    scratch = layout.create_cell("FILL_SCRATCH")
-    scratch.fill_region(region, cell.cell_index(), footprint, pya.Vector(steps[0], 0), pya.Vector(0, steps[1]),
-                        start, left, pya.Vector(units(margin), units(margin)), untouched)
+    scratch.fill_region(region, pattern.cell_index(), footprint,
+                        pya.Vector(footprint.width() + units(margin), 0), pya.Vector(0, footprint.height() + units(margin)),
+                        None, left, pya.Vector(units(margin), units(margin)), untouched)
+    layout.update()
 
-    # Per polygon, the fill aligns each piece of a polygon on its own, so
-    # shapes of two pieces can come closer than the margin. Both shapes of
-    # such a pair are dropped.
-    if pitch is None:
-        boxes = pya.Region()
-        boxes.merged_semantics = False
-        for instance in scratch.each_inst():
-            boxes.insert(instance.bbox())
-        close = boxes.space_check(units(margin)).polygons()
-        if not close.is_empty():
-            dropped = {box.bbox().to_s() for box in boxes.interacting(close).each()}
-            for instance in list(scratch.each_inst()):
-                if instance.bbox().to_s() in dropped:
-                    instance.delete()
-
-    staging.copy_instances(scratch)
+    # Each piece of a polygon is aligned on its own, so shapes of two
+    # pieces can come closer than the margin. Both of such a pair are
+    # dropped.
+    placed = pya.Region()
+    placed.merged_semantics = False
+    placed.insert(scratch.begin_shapes_rec(footprint_layer))
+    dropped = placed.interacting(placed.space_check(units(margin)).polygons())
+    shapes = {}
+    for layer, _ in boxes[1:]:
+        shapes[layer] = pya.Region()
+        shapes[layer].insert(scratch.begin_shapes_rec(layer))
+        shapes[layer] = shapes[layer].not_inside(dropped)
     layout.delete_cell(scratch.cell_index())
-    return left + untouched
+    layout.delete_cell(pattern.cell_index())
+    layout.delete_layer(footprint_layer)
+    return shapes, left + untouched
 
 
-# Metal
-for name, number, passes, _, _, margin in metals:
-    rest = free[name].region
-    for index, (width, height, pitch) in enumerate(passes):
-        cell = pattern(f"FILL_{name}_{index}", [((number, filler_datatype), (0, 0, width, height))])
-        rest = place(rest, cell, pitch, margin)
+fill = {}
+
+# =============================================================================
+# Metal1 to Metal5
+# =============================================================================
+
+# Tiles of 198.4 um hold 62 and 32 steps of the pitches 3.2 and 6.2, and
+# start 0.6 um off the grid, in the middle of the space between shapes. The
+# small squares take what is left at half the margin from the tile's edge,
+# so shapes of neighbouring tiles keep their space.
+metal_tiles = tiles(62 * 3.2, 0.6)
+for name, number, (width, height, pitch), small, keepout, to_trans, margin in metals:
+    skip = name in macro_layers
+
+    def metal_tile(tile):
+        area = tile.enlarged(border, border)
+        metal = near(number, 0, area, skip) + near(number, pin_datatype, area, skip)
+        space = pya.Region(tile) & die.sized(-units(keepout))
+        space -= near(number, nofill_datatype, area) + near(number, slit_datatype, area) + near(*no_metal_filler, area)
+        space -= near(*trans, area).sized(units(to_trans))
+        if skip:
+            space -= boxes_near(1, area).sized(units(keepout))
+        if space.is_empty():
+            return {}
+        space -= metal.sized(units(keepout))
+
+        placed = grid(tile, width, height, pitch, margin / 2).inside(space)
+        rest = (space & pya.Region(tile.enlarged(-units(margin / 2), -units(margin / 2)))) - placed.sized(units(margin))
+        for side, (phases_x, phases_y) in small:
+            step = side + margin
+            squares = grid(tile, side, side, (step, step), 0.0)
+            for phase_x in range(phases_x):
+                for phase_y in range(phases_y):
+                    shift = (step * phase_x / phases_x, step * phase_y / phases_y)
+                    chosen = squares.moved(units(shift[0]), units(shift[1])).inside(rest)
+                    placed += chosen
+                    rest -= chosen.sized(units(margin))
+        return {(number, filler_datatype): placed}
+
+    fill.update(in_parallel(name, metal_tile, metal_tiles))
     print(f"fill: {name} placed at {time.time() - started:.0f} s")
 
+# =============================================================================
+# TopMetal1
+# =============================================================================
+
+name, number, sides, keepout, to_trans, margin = top_metal
+free_layer = (number, nofill_datatype + 100)
+
+
+def top_metal_tile(tile):
+    area = tile.enlarged(border, border)
+    space = pya.Region(tile.enlarged(-units(margin / 2), -units(margin / 2))) & die.sized(-units(keepout))
+    space -= near(number, 0, area).sized(units(keepout)) + near(number, pin_datatype, area).sized(units(keepout))
+    space -= near(number, nofill_datatype, area) + near(number, slit_datatype, area) + near(*no_metal_filler, area)
+    space -= near(*trans, area).sized(units(to_trans))
+    return {free_layer: space}
+
+
+rest = in_parallel(name, top_metal_tile, tiles(200.0, 0.0)).get(free_layer, pya.Region())
+layer = layout.layer(number, filler_datatype)
+placed = pya.Region()
+for side in sides:
+    shapes, rest = per_polygon(rest, [(None, (0, 0, side, side)), (layer, (0, 0, side, side))], margin)
+    placed += shapes[layer]
+fill[(number, filler_datatype)] = placed
+print(f"fill: {name} placed at {time.time() - started:.0f} s")
+
+# =============================================================================
 # Activ and GatPoly
-rest = free["front"].region
-for index, (activ_box, poly_box, pitch, margin) in enumerate(front_passes):
-    cell = pattern(f"FILL_FRONT_{index}", [((activ[0], filler_datatype), activ_box), ((gatpoly[0], filler_datatype), poly_box)])
-    rest = place(rest, cell, pitch, margin)
+# =============================================================================
+
+# Tiles of 198 um hold 33 and 36 steps of the pitches 6.0 and 5.5, and start
+# 0.5 um off the grid.
+(width, height), pitch, activ_inset, poly_inset = front_grid
+footprint_layer = (activ[0], nofill_datatype + 100)
+front_rest_layer = (activ[0], nofill_datatype + 101)
+
+
+def front_tile(tile):
+    area = tile.enlarged(border, border)
+    space = pya.Region(tile) & die.sized(-units(front_keepout))
+    space -= near(activ[0], nofill_datatype, area) + near(gatpoly[0], nofill_datatype, area)
+    space -= near(*trans, area).sized(units(front_keepout))
+    space -= boxes_near(0, area).sized(units(front_keepout))
+    placed = grid(tile, width, height, pitch, front_margin / 2).inside(space)
+    rest = (space & pya.Region(tile.enlarged(-units(front_margin / 2), -units(front_margin / 2)))) - placed.sized(units(front_margin))
+    return {footprint_layer: placed, front_rest_layer: rest}
+
+
+front = in_parallel("front end", front_tile, tiles(198.0, front_margin / 2))
+footprints = front.get(footprint_layer, pya.Region())
+activ_fill = footprints.sized(-units(activ_inset), 0, 2)
+gatpoly_fill = footprints.sized(0, -units(poly_inset), 2)
+
+(width, height), activ_inset, poly_inset = front_small
+activ_layer = layout.layer(activ[0], filler_datatype)
+gatpoly_layer = layout.layer(gatpoly[0], filler_datatype)
+shapes, _ = per_polygon(front.get(front_rest_layer, pya.Region()),
+                        [(None, (0, 0, width, height)),
+                         (activ_layer, (activ_inset, 0, width - activ_inset, height)),
+                         (gatpoly_layer, (0, poly_inset, width, height - poly_inset))],
+                        front_margin)
+fill[(activ[0], filler_datatype)] = activ_fill + shapes[activ_layer]
+fill[(gatpoly[0], filler_datatype)] = gatpoly_fill + shapes[gatpoly_layer]
 print(f"fill: front end placed at {time.time() - started:.0f} s")
+os.rmdir(scratch_folder)
 
 # =============================================================================
-# Flatten into the top cell
+# Into the top cell
 # =============================================================================
 
-staging.flatten(True)
 die_area = die_box.area()
+names = {(number, filler_datatype): name for name, number, *_ in metals + [top_metal]}
+names[(activ[0], filler_datatype)] = "Activ"
+names[(gatpoly[0], filler_datatype)] = "GatPoly"
 print(f"fill: {'layer':<10} {'shapes':>9} {'area um2':>12} {'of die':>7}")
-for name, number in [(name, number) for name, number, *_ in metals] + [("Activ", activ[0]), ("GatPoly", gatpoly[0])]:
-    layer = layout.layer(number, filler_datatype)
-    shapes = staging.shapes(layer)
-    area = pya.Region(shapes).area()
-    top.shapes(layer).insert(shapes)
-    print(f"fill: {name:<10} {shapes.size():>9} {area * layout.dbu ** 2:>12.0f} {100.0 * area / die_area:>6.2f}%")
-layout.delete_cell(staging.cell_index())
+for key, region in fill.items():
+    area = region.area()
+    top.shapes(layout.layer(*key)).insert(region)
+    print(f"fill: {names[key]:<10} {region.count():>9} {area * layout.dbu ** 2:>12.0f} {100.0 * area / die_area:>6.2f}%")
 
 layout.write(output_file)
 print(f"fill: {output_file} written in {time.time() - started:.0f} s")

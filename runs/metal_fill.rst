@@ -19,19 +19,19 @@ variables, and uses four threads unless told otherwise.
    FILL_INPUT=build/void_engine/6_final.gds FILL_OUTPUT=build/void_engine/6_final_fill.gds \
    FILL_TOP=void_engine FILL_THREADS=4 klayout -zz -r flow/fill.py
 
-No routed GDS of the block existed, so the test input was the clock-tree
-database of 04b8d41 (``4_cts.def``, placed and unrouted), streamed by
-``flow/gds.py``. The final GDS has fill cells in every free row site, and
-those rows take no front-end fill. A second input was therefore made from
-the same database with the flow's fill cells placed (172,056 instances),
-and it is the one that the figures below describe unless noted.
+Each layer is filled in tiles by forked worker processes, one per thread,
+which share the layout read by the parent and hand their shapes back in a
+scratch OASIS file. The figures of sections 3 and 4 were made on the routed
+and merged GDS of the block (``6_final.gds``) by the script of this
+change. Section 5 keeps the figures of the earlier version on an unrouted
+test input.
 
 2 Method
 ========
 
-The free space of each layer is found in tiles of 200 um on four threads,
-from the layer's drawing and pin shapes, and then filled in passes, large
-shapes first. The keepouts and shapes are listed in the table below.
+The free space of each layer is found per tile from the layer's drawing
+and pin shapes, and then filled in passes, large shapes first. The keepouts
+and shapes are listed in the table below.
 
 ======================  ===============================  ====================================
 Layer                   Keepout                          Shapes (um), space between them
@@ -46,25 +46,106 @@ TopMetal1               own layer + 3.0                  10 x 10, 5 x 5, space 3
 ======================  ===============================  ====================================
 
 The die edge is kept at the same distance as the layer's own drawing. The
-large shapes lie on a grid from the die's origin. The small ones are
-aligned to each free polygon, and any two of them closer than the space
-are both removed. The fill is placed as cell instances and flattened into
-the top cell, so that the GDS keeps the database's cells.
+large shapes of the metals and the front end lie on a grid from the die's
+origin. Their tiles are a whole number of grid steps (198.4 um for the
+metals, 198 um for the front end) and start in the middle of the space
+between two columns, so that every grid shape falls in exactly one tile.
 
-The first version let the small passes see only the parts of polygons that
-had taken a large shape, so Metal1 fill in the rows (strips 2.5 um high
-between the rails) was left out. It added 1.60% of Metal1, for about 34.0%
-in all. The small passes now take the untouched polygons as well. The
-first window check then
-found two Metal5 fill shapes 0.21 um apart at a via pad corner, where the
-fill had aligned two pieces of one polygon separately. Such pairs are now
+The small squares of Metal1 to Metal5 lie on a grid of their size plus the
+space, which is moved through a set of phases (2 x 8 for the 2 um squares
+of Metal1, 2 x 4 for its 1 um squares, 2 x 4 and 2 x 2 on the other
+metals). Each phase takes the squares that fit in what the earlier ones
+left, so the squares keep their space by construction. The phases in y let
+Metal1 squares into the 2.5 um strips between the row rails, which do not
+line up with a fixed grid. TopMetal1 and the small front-end shapes are
+still aligned to each free polygon, because their free space is a few
+large polygons. Where that puts two shapes closer than the space, both are
 removed.
 
-3 Results
-=========
+3 Run time
+==========
 
-The table gives the kit's global densities in percent
-(``run_drc.py --density_only``) before and after fill, on both inputs.
+The earlier version, which filled per polygon on the whole die in one
+process, found the free space of the routed GDS in 65 s and placed Metal1
+by 81 s, but its Metal2 passes ran for over 15 minutes and were stopped.
+The small passes gave every free polygon its own 2 x 2 and 1 x 1 grid, and
+on routed layers the free space is a mesh cut by wires into a great many
+polygons. The KLayout tiling processor was tried next, with the fill as
+boolean operations in each tile. It spent several times longer than the
+same operations run directly on one tile, so the tiles now go to forked
+workers.
+
+The table gives the time per layer of the present script on four threads
+(``FILL_THREADS=4``, cores 11 to 14). The machine was shared with a
+sign-off run and with the density and window checks below, so the workers
+got 2.2 to 2.7 cores, and the two runs differ by that load.
+
+==================  ==========  ==========
+Step                Run 1 (s)   Run 2 (s)
+==================  ==========  ==========
+Read GDS            13          9
+Metal1              98          124
+Metal2              106         138
+Metal3              57          70
+Metal4              59          70
+Metal5              50          65
+TopMetal1           5           5
+Activ, GatPoly      3           5
+Write GDS           11          12
+Total               406         498
+==================  ==========  ==========
+
+Run 1 placed the large front-end shapes with a sizing call that took its
+second argument as the sizing mode, so its Activ squares were 4.5 x 4.0
+under a full 5.0 x 4.5 GatPoly box. Run 2 has the fix and made the GDS
+checked below. The metal passes are the same code in both and gave the
+same shapes. The peak resident size was 1.6 GB.
+
+4 Results on the routed GDS
+===========================
+
+The fill that run 2 added is given in the table below.
+
+==========  ==========  ==========  ========
+Layer       Shapes      Area um2    Of die
+==========  ==========  ==========  ========
+Metal1      288,860     1,103,504   10.53%
+Metal2      284,129     1,145,669   10.93%
+Metal3      198,072     882,930     8.43%
+Metal4      285,998     1,197,044   11.42%
+Metal5      354,688     1,763,299   16.83%
+TopMetal1   42,009      3,986,400   38.04%
+Activ       34,321      481,686     4.60%
+GatPoly     34,321      344,164     3.28%
+==========  ==========  ==========  ========
+
+The kit's density run (``run_drc.py --density_only``) was started on the
+GDS of run 1 for the metals and on a copy of run 2 without the metal and
+via layers for the front end. Neither had finished its window rules
+(MnFil.h, MnFil.k, AFil.g2, AFil.g3) when this record was written, so the
+densities after fill on the routed GDS are still open. The fill adds less
+metal here than on the unrouted input (8 to 17% of the die against 30 to
+38%), because the routing takes the free space and the small squares sit
+on a grid rather than on each polygon.
+
+The main deck and the extra rules were started on the same three windows
+as before (section 5), cut from the routed GDS with and without the fill
+of run 2. Only the unfilled corner and macro windows had finished.
+
+5 Unrouted test input (earlier version)
+=======================================
+
+Before a routed GDS existed, the per-polygon version of the script was run
+on the clock-tree database of 04b8d41 (``4_cts.def``, placed and
+unrouted), streamed by ``flow/gds.py``, both as it was and with the flow's
+fill cells placed (172,056 instances). The final GDS has fill cells in
+every free row site, and those rows take no front-end fill. Its first
+version left out the Metal1 squares between the row rails, and its first
+window check found two Metal5 shapes 0.21 um apart at a via pad corner,
+where two pieces of one polygon had been aligned separately. Both were
+fixed before these figures were taken. The table gives the kit's global
+densities in percent (``run_drc.py --density_only``).
+
 
 ==========  ==============  ==============  ==============  ==============  ==========
 Layer       Rows empty,     Rows empty,     Fill cells,     Fill cells,     Limits
@@ -126,15 +207,14 @@ Activ       30,200      399,569     4.55%
 GatPoly     30,200      283,415     3.23%
 ==========  ==========  ==========  ========
 
-4 Not checked
+6 Not checked
 =============
 
 - TM2.c (global TopMetal2 density of 25%) fails, because TopMetal2 belongs
   to the top level and the block draws none. The top level's fill closes it.
-- The main deck and the extra rules ran on the three windows only, not on
-  the full die.
-- The input is unrouted. Routing adds Metal1 to Metal5 and takes free space,
-  so the metal densities after fill will differ on the routed GDS.
+- The kit's density run and the window checks of the main deck on the
+  routed GDS had not finished (section 4).
+- The main deck was never run on the full die with fill.
 - LVS was not run on the filled GDS.
 - Metal1 to Metal4 are not filled over the SRAMs, whose own drawing is
   taken as closed.
