@@ -130,7 +130,19 @@ on a grid rather than on each polygon.
 
 The main deck and the extra rules were started on the same three windows
 as before (section 5), cut from the routed GDS with and without the fill
-of run 2. Only the unfilled corner and macro windows had finished.
+of run 2. The main deck had finished on the filled corner window, and the
+table compares it with the unfilled one. Every rule has the same count
+with and without fill, so the fill adds no marker of the main deck there.
+The markers of both come from the cut edge and the die's own corner.
+
+==========  ======================  ======================
+Window      Main deck, no fill      Main deck, with fill
+==========  ======================  ======================
+corner      235                     235
+==========  ======================  ======================
+
+The extra rules on that window, and both decks on the macro and core
+windows with fill, had not finished.
 
 5 Unrouted test input (earlier version)
 =======================================
@@ -212,8 +224,10 @@ GatPoly     30,200      283,415     3.23%
 
 - TM2.c (global TopMetal2 density of 25%) fails, because TopMetal2 belongs
   to the top level and the block draws none. The top level's fill closes it.
-- The kit's density run and the window checks of the main deck on the
-  routed GDS had not finished (section 4).
+- The kit's density run on the routed GDS had not finished, so the
+  global and window densities after fill are not known (section 4).
+- With fill, only the corner window has been through the main deck. The
+  extra rules and the macro and core windows had not finished.
 - The main deck was never run on the full die with fill.
 - LVS was not run on the filled GDS.
 - Metal1 to Metal4 are not filled over the SRAMs, whose own drawing is
