@@ -119,14 +119,32 @@ Activ       34,321      481,686     4.60%
 GatPoly     34,321      344,164     3.28%
 ==========  ==========  ==========  ========
 
-The kit's density run (``run_drc.py --density_only``) was started on the
-GDS of run 1 for the metals and on a copy of run 2 without the metal and
-via layers for the front end. Neither had finished its window rules
-(MnFil.h, MnFil.k, AFil.g2, AFil.g3) when this record was written, so the
-densities after fill on the routed GDS are still open. The fill adds less
-metal here than on the unrouted input (8 to 17% of the die against 30 to
-38%), because the routing takes the free space and the small squares sit
-on a grid rather than on each polygon.
+The kit's density run (``run_drc.py --density_only``) on the GDS of run 1
+gave the global densities below, which hold for run 2 on the metals. The
+figures before fill are those after fill less the fill's share of the die.
+Metal2 to Metal5 stay under the 35% minimum, and the 800 um windows of
+M2Fil.h to M4Fil.h fail, because the routing takes the free space and the
+small squares sit on a grid rather than on each polygon. The fill therefore
+does not yet meet the kit's density rules on the routed GDS.
+
+::
+
+   Violated rules are : {'M5.j', 'M2Fil.h', 'M4Fil.h', 'M4.j', 'TM2.c', 'M3Fil.h', 'M2.j', 'M3.j'}
+
+==========  ==========  ==========  ==========
+Layer       Before      After       Limits
+==========  ==========  ==========  ==========
+Metal1      29.12       39.65       35 to 60
+Metal2      17.83       28.76       35 to 60
+Metal3      23.44       31.87       35 to 60
+Metal4      22.49       33.91       35 to 60
+Metal5      17.90       34.73       35 to 60
+TopMetal1   11.55       49.59       25 to 70
+==========  ==========  ==========  ==========
+
+The Activ and GatPoly figures of that run (37.57 and 25.42) come from the
+faulty front-end shapes of run 1, and the density run on run 2's front end
+had not finished.
 
 The main deck and the extra rules were started on the same three windows
 as before (section 5), cut from the routed GDS with and without the fill
@@ -141,8 +159,9 @@ Window      Main deck, no fill      Main deck, with fill
 corner      235                     235
 ==========  ======================  ======================
 
-The extra rules on that window, and both decks on the macro and core
-windows with fill, had not finished.
+With the extra rules, the corner window has 39 more markers with fill, all
+on fill rules (GFil.b, GFil.j, M1Fil.a1 to M5Fil.a1) and all on the cut
+edge. Both decks on the macro and core windows with fill had not finished.
 
 5 Unrouted test input (earlier version)
 =======================================
@@ -224,10 +243,9 @@ GatPoly     30,200      283,415     3.23%
 
 - TM2.c (global TopMetal2 density of 25%) fails, because TopMetal2 belongs
   to the top level and the block draws none. The top level's fill closes it.
-- The kit's density run on the routed GDS had not finished, so the
-  global and window densities after fill are not known (section 4).
-- With fill, only the corner window has been through the main deck. The
-  extra rules and the macro and core windows had not finished.
+- M2.j to M5.j and M2Fil.h to M4Fil.h fail after fill (section 4).
+- The front-end densities of run 2 were not measured.
+- With fill, only the corner window has been through the decks.
 - The main deck was never run on the full die with fill.
 - LVS was not run on the filled GDS.
 - Metal1 to Metal4 are not filled over the SRAMs, whose own drawing is
