@@ -173,8 +173,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	@tail -1 $(FLOW_LOGS)/6_final_gds.log
 
 # Metal, Activ and GatPoly fill in the top cell of a copy of the GDS. On the
-# routed design its small passes over Metal2 ran for over 15 minutes without
-# ending, so the fill stands apart from the final stage until it is faster.
+# routed design it leaves Metal2 to Metal5 under the kit's 35% density, so it
+# stands apart from the final stage, whose GDS sign-off reads, until it
+# meets the density rules.
 fill: $(FLOW_DIR)/6_final_filled.gds
 
 $(FLOW_DIR)/6_final_filled.gds: $(FLOW_DIR)/6_final.gds flow/fill.py
