@@ -46,3 +46,4 @@ route_closure_f5,2026-12-23,04b8d41,route,0.048,0.000,0.054,routable,0,,"10.5 mm
 route_design,2026-12-23,a400409,final,0.035,0.000,0.052,routable,0,3659516,"10.48 mm2 die at 50.5%; detailed route 0 violations, 0 opens; routed repair from -2.7 ns at global route before repair; antennas 0"
 freeze_outline,2026-12-24,a400409,groute,,,,"6% of die over after the tree, up to 203%; not routable",14310,,"die of the 60% outline from the routed cell area, 9.30 mm2; router check 14310 first-pass violations at the east channel mouths"
 route_design_2,2026-12-24,69901da,final,0.055,0.000,0.052,routable,0,,"scan output tie net renamed, routed repair with 15% slew and load margins; 0 router violations, 0 opens, 0 antennas"
+signoff_a,2026-12-24,51cf9af,signoff,-1.105,-6.358,-0.058,routable,0,3659600,"sign-off on route_design_2 in two calls (first killed for memory); slack, electrical open; drc, lvs, ir, power, rtl, clocks not finished at this record"
