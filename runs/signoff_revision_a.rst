@@ -55,7 +55,7 @@ address bits 1:0 listed as unread) and to the ``[[crossing]]`` entries.
                                          func and shift; 33 of 36 items pass
    electrical   fail                     21 slew and 5 capacitance pins at the slow
                                          corner, 244 ports without a buffer
-   routing      pass (CI run)            6 of 6 in the CI run of fe78b6f, whose flow
+   routing      pass (CI run)            6 of 6 in the CI run of ba5c33b, whose flow
                                          rebuilt the same database from a clean checkout
    drc, lvs,    not finished             still running in the second call when this
    ir, power,                            record was written
