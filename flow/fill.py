@@ -31,25 +31,30 @@ def units(microns):
 # =============================================================================
 
 # Layer numbers, spacings and shape sizes follow the kit's layer table and
-# its rules 5.6 AFil, 5.9 GFil, 5.18 MFil and 5.23 TM1Fil. Each layer is
-# filled in passes, large shapes first and smaller ones in what is left.
-# Keepout is the space to the layer's own drawing (MFil.c, TM1Fil.c), trans
-# the space to TRANS (MFil.d, TM1Fil.d), margin the space between fill
-# shapes.
+# its rules 5.6 AFil, 5.9 GFil, 5.18 MFil and 5.23 TM1Fil. Keepout is the
+# space to the layer's own drawing (MFil.c, TM1Fil.c), trans the space to
+# TRANS (MFil.d, TM1Fil.d), margin the space between fill shapes.
 #
-# Metal1 to Metal5 take a large shape on the die's grid, then small squares
-# on the same grid moved by a set of phases. TopMetal1 is filled per polygon.
+# Metal1 to Metal5 are filled with the free space itself, cut into pieces by
+# lines across the routing direction and, where a piece is still wider than
+# the largest fill shape, by lines along it. The pieces must be between 1.0
+# um (MFil.a1) and 5.0 um (MFil.a2) on a side. The kit's deck checks 0.42 um
+# between fill shapes (MFil.b), its rule table gives 0.6, and the larger is
+# taken.
 #
-#   name, drawn layer, grid shape (width, height, pitch), small squares
-#   (side, phases in x and y), keepout, trans, margin
-row_squares = [(2.0, (2, 8)), (1.0, (2, 4))]
-small_squares = [(2.0, (2, 4)), (1.0, (2, 2))]
+# Metal5 is open over the SRAMs, where pieces cut at the normal margin
+# bring 800 um windows to about 80%, over MFil.k's 75%. Pieces still too
+# wide after the first cut therefore take a margin of 2.0 um on Metal5.
+#
+#   name, drawn layer, routing direction, keepout, trans, margin, margin in
+#   open areas
+metal_width = (1.0, 5.0)
 metals = [
-    ("Metal1", 8,  (2.0, 5.0, (3.2, 6.2)), row_squares,   0.42, 1.0, 1.2),
-    ("Metal2", 10, (5.0, 2.0, (6.2, 3.2)), small_squares, 0.42, 1.0, 1.2),
-    ("Metal3", 30, (2.0, 5.0, (3.2, 6.2)), small_squares, 0.42, 1.0, 1.2),
-    ("Metal4", 50, (5.0, 2.0, (6.2, 3.2)), small_squares, 0.42, 1.0, 1.2),
-    ("Metal5", 67, (2.0, 5.0, (3.2, 6.2)), small_squares, 0.42, 1.0, 1.2),
+    ("Metal1", 8,  "x", 0.42, 1.0, 0.6, 0.6),
+    ("Metal2", 10, "y", 0.42, 1.0, 0.6, 0.6),
+    ("Metal3", 30, "x", 0.42, 1.0, 0.6, 0.6),
+    ("Metal4", 50, "y", 0.42, 1.0, 0.6, 0.6),
+    ("Metal5", 67, "x", 0.42, 1.0, 0.6, 2.0),
 ]
 
 #   name, drawn layer, squares per polygon, keepout, trans, margin
@@ -241,40 +246,63 @@ fill = {}
 # Metal1 to Metal5
 # =============================================================================
 
-# Tiles of 198.4 um hold 62 and 32 steps of the pitches 3.2 and 6.2, and
-# start 0.6 um off the grid, in the middle of the space between shapes. The
-# small squares take what is left at half the margin from the tile's edge,
-# so shapes of neighbouring tiles keep their space.
-metal_tiles = tiles(62 * 3.2, 0.6)
-for name, number, (width, height, pitch), small, keepout, to_trans, margin in metals:
+# The cut lines lie on a lattice of the largest shape plus the margin. The
+# tiles are a whole number of its steps and are filled to half the margin
+# from their edges, so that pieces of neighbouring tiles keep the margin.
+smallest, largest = metal_width
+
+
+def opened(region):
+    return region.sized(-units(smallest / 2)).sized(units(smallest / 2))
+
+
+def cut_lines(tile, step, width, direction):
+    half = units(width / 2)
+    if direction == "x":
+        return pya.Region([pya.Box(tile.left - half, y - half, tile.right + half, y + half)
+                           for y in range(tile.bottom, tile.top + 1, units(step))])
+    return pya.Region([pya.Box(x - half, tile.bottom - half, x + half, tile.top + half)
+                       for x in range(tile.left, tile.right + 1, units(step))])
+
+
+for name, number, direction, keepout, to_trans, margin, open_margin in metals:
     skip = name in macro_layers
+    step = largest + margin
+    across = "y" if direction == "x" else "x"
 
     def metal_tile(tile):
         area = tile.enlarged(border, border)
         metal = near(number, 0, area, skip) + near(number, pin_datatype, area, skip)
-        space = pya.Region(tile) & die.sized(-units(keepout))
+        space = pya.Region(tile.enlarged(-units(margin / 2), -units(margin / 2))) & die.sized(-units(keepout))
         space -= near(number, nofill_datatype, area) + near(number, slit_datatype, area) + near(*no_metal_filler, area)
         space -= near(*trans, area).sized(units(to_trans))
         if skip:
             space -= boxes_near(1, area).sized(units(keepout))
         if space.is_empty():
             return {}
-        space -= metal.sized(units(keepout))
+        space = opened(space - metal.sized(units(keepout)))
 
-        placed = grid(tile, width, height, pitch, margin / 2).inside(space)
-        rest = (space & pya.Region(tile.enlarged(-units(margin / 2), -units(margin / 2)))) - placed.sized(units(margin))
-        for side, (phases_x, phases_y) in small:
-            step = side + margin
-            squares = grid(tile, side, side, (step, step), 0.0)
-            for phase_x in range(phases_x):
-                for phase_y in range(phases_y):
-                    shift = (step * phase_x / phases_x, step * phase_y / phases_y)
-                    chosen = squares.moved(units(shift[0]), units(shift[1])).inside(rest)
-                    placed += chosen
-                    rest -= chosen.sized(units(margin))
-        return {(number, filler_datatype): placed}
+        # Across the routing, then along it where a piece is still too wide.
+        # The bounding box filters need their third argument, since with two
+        # they match one size exactly.
+        pieces = opened(space - cut_lines(tile, step, margin, across))
+        if direction == "x":
+            wide = pieces.with_bbox_height(units(largest) + 1, None, False)
+        else:
+            wide = pieces.with_bbox_width(units(largest) + 1, None, False)
+        pieces = (pieces - wide) + opened(wide - cut_lines(tile, step, open_margin, direction))
 
-    fill.update(in_parallel(name, metal_tile, metal_tiles))
+        # The opening keeps every point in a square of the smallest width,
+        # but a piece can still have a waist or a notch where two squares
+        # meet at a corner. Such pieces are dropped. The markers are widened
+        # by one unit, because a marker between two corners has no area and
+        # would select nothing.
+        faults = pieces.width_check(units(smallest)).polygons(1) + pieces.space_check(units(margin)).polygons(1)
+        pieces -= pieces.interacting(faults)
+        pieces -= pieces.with_bbox_max(units(largest) + 1, None, False)
+        return {(number, filler_datatype): pieces}
+
+    fill.update(in_parallel(name, metal_tile, tiles(35 * step, 0.0)))
     print(f"fill: {name} placed at {time.time() - started:.0f} s")
 
 # =============================================================================

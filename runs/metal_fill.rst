@@ -22,16 +22,18 @@ variables, and uses four threads unless told otherwise.
 Each layer is filled in tiles by forked worker processes, one per thread,
 which share the layout read by the parent and hand their shapes back in a
 scratch OASIS file. The figures of sections 3 and 4 were made on the routed
-and merged GDS of the block (``6_final.gds``) by the script of this
-change. Section 5 keeps the figures of the earlier version on an unrouted
-test input.
+and merged GDS of the block (``6_final.gds``). The columns named 727b4b5
+come from the script of that commit, which placed grid shapes and phased
+squares on Metal1 to Metal5, and the others from the script of this change.
+Section 5 keeps the figures of an earlier version on an unrouted test
+input.
 
 2 Method
 ========
 
 The free space of each layer is found per tile from the layer's drawing
-and pin shapes, and then filled in passes, large shapes first. The keepouts
-and shapes are listed in the table below.
+and pin shapes, less the keepouts in the table below. The die edge is kept
+at the same distance as the layer's own drawing.
 
 ======================  ===============================  ====================================
 Layer                   Keepout                          Shapes (um), space between them
@@ -39,129 +41,164 @@ Layer                   Keepout                          Shapes (um), space betw
 Activ, GatPoly          cell and macro boxes + 1.1       4.5 x 4.5 Activ crossed by a 5.0 x 3.0
                                                          GatPoly strip, then 2.0 x 2.0 by
                                                          2.5 x 0.8, space 1.0
-Metal1 to Metal4        own layer + 0.42, macro boxes    2 x 5 (Metal2 and Metal4 5 x 2, pitch
-                        + 0.42                           3.2 x 6.2), 2 x 2, 1 x 1, space 1.2
-Metal5                  own layer + 0.42                 as Metal1 to Metal4
+Metal1 to Metal4        own layer + 0.42, macro boxes    free space cut into pieces of 1.0 to
+                        + 0.42                           5.0 on a side, space 0.6
+Metal5                  own layer + 0.42                 as Metal1 to Metal4, space 2.0 where
+                                                         the free space is open
 TopMetal1               own layer + 3.0                  10 x 10, 5 x 5, space 3.05
 ======================  ===============================  ====================================
 
-The die edge is kept at the same distance as the layer's own drawing. The
-large shapes of the metals and the front end lie on a grid from the die's
-origin. Their tiles are a whole number of grid steps (198.4 um for the
-metals, 198 um for the front end) and start in the middle of the space
-between two columns, so that every grid shape falls in exactly one tile.
+On Metal1 to Metal5 the free space itself is the fill. It is first opened
+by 1.0 um, which removes every part narrower than MFil.a1 allows. Lines
+0.6 um wide across the routing direction (x for Metal1, Metal3 and Metal5,
+y for Metal2 and Metal4) then cut it every 5.6 um, so that a channel
+between two wires becomes a row of strips as wide as the channel. Pieces
+still wider than 5.0 um (MFil.a2) are cut again by lines along the routing
+direction. After each cut the pieces are opened again. A piece that still
+fails the width or space check, where two squares of the opening meet at a
+corner, is dropped. The tiles are 196 um, a whole number of lattice steps,
+and are filled to 0.3 um from their edges.
 
-The small squares of Metal1 to Metal5 lie on a grid of their size plus the
-space, which is moved through a set of phases (2 x 8 for the 2 um squares
-of Metal1, 2 x 4 for its 1 um squares, 2 x 4 and 2 x 2 on the other
-metals). Each phase takes the squares that fit in what the earlier ones
-left, so the squares keep their space by construction. The phases in y let
-Metal1 squares into the 2.5 um strips between the row rails, which do not
-line up with a fixed grid. TopMetal1 and the small front-end shapes are
-still aligned to each free polygon, because their free space is a few
-large polygons. Where that puts two shapes closer than the space, both are
+The keepout of 0.42 um is the kit's MFil.c. The kit's deck checks 0.42 um
+between fill shapes (MFil.b) and its rule table gives 0.6 um, so 0.6 um is
+used. On Metal5 the SRAMs leave large open areas, where fill at that space
+would bring 800 um windows to about 80%, over the 75% of MFil.k. The open
+pieces of Metal5 are therefore cut with 2.0 um lines. That estimate comes
+from fill and drawing summed per tile, not from the kit's run.
+
+The large front-end shapes lie on a grid from the die's origin, in tiles of
+198 um, and the small front-end shapes and TopMetal1 are aligned to each
+free polygon. Where that puts two shapes closer than the space, both are
 removed.
 
-3 Run time
-==========
+3 Cause and fix
+===============
 
-The earlier version, which filled per polygon on the whole die in one
-process, found the free space of the routed GDS in 65 s and placed Metal1
-by 81 s, but its Metal2 passes ran for over 15 minutes and were stopped.
-The small passes gave every free polygon its own 2 x 2 and 1 x 1 grid, and
-on routed layers the free space is a mesh cut by wires into a great many
-polygons. The KLayout tiling processor was tried next, with the fill as
-boolean operations in each tile. It spent several times longer than the
-same operations run directly on one tile, so the tiles now go to forked
-workers.
+The script of 727b4b5 left Metal2 to Metal5 under the 35% minimum (M2.j to
+M5.j) and failed the 800 um windows of M2Fil.h to M4Fil.h. Its shapes kept
+1.2 um between each other, which the kit's rule table gives as the spacing
+of its own fill pattern (MFil_space) rather than as a rule, and its small
+squares sat on phased grids, so a channel between two wires took a square
+only where the grid happened to line up. The table compares its fill with
+the free space that is at least 1.0 um wide, outside the SRAMs on Metal1 to
+Metal4 and over the whole die on Metal5, both in percent of the die. The
+free space was measured separately on the same GDS with the same keepouts.
 
-The table gives the time per layer of the present script on four threads
-(``FILL_THREADS=4``, cores 11 to 14). The machine was shared with a
-sign-off run and with the density and window checks below, so the workers
-got 2.2 to 2.7 cores, and the two runs differ by that load.
+==========  ============  ==============  ================
+Layer       Free space    Fill, 727b4b5   Fill, this change
+==========  ============  ==============  ================
+Metal1      24.66         10.53           21.31
+Metal2      34.35         10.93           26.60
+Metal3      25.38         8.43            20.43
+Metal4      35.06         11.42           28.06
+Metal5      46.20         16.83           29.67
+==========  ============  ==============  ================
 
-==================  ==========  ==========
-Step                Run 1 (s)   Run 2 (s)
-==================  ==========  ==========
-Read GDS            13          9
-Metal1              98          124
-Metal2              106         138
-Metal3              57          70
-Metal4              59          70
-Metal5              50          65
-TopMetal1           5           5
-Activ, GatPoly      3           5
-Write GDS           11          12
-Total               406         498
-==================  ==========  ==========
-
-Run 1 placed the large front-end shapes with a sizing call that took its
-second argument as the sizing mode, so its Activ squares were 4.5 x 4.0
-under a full 5.0 x 4.5 GatPoly box. Run 2 has the fix and made the GDS
-checked below. The metal passes are the same code in both and gave the
-same shapes. The peak resident size was 1.6 GB.
+The old fill used about a third of the free space. Filling the free space
+itself at the 0.6 um space uses 77% to 86% of it on Metal1 to Metal4, and
+64% on Metal5 with the wider cut in open areas. The SRAMs hold 28% of the
+die and their own Metal1 to Metal4 count in the density, at 38% to 47% of
+their area, so they are still not filled on those layers.
 
 4 Results on the routed GDS
 ===========================
 
-The fill that run 2 added is given in the table below.
+The kit's density run (``run_drc.py --density_only``) gave the global
+densities below in percent. The column without fill is the figure after
+fill less the fill's share of the die. The run took 1,415 s on four threads
+and peaked at 3.7 GB. The front end of 727b4b5 was not measured with its
+corrected shapes, and the present front end is the same.
+
+==========  ==========  ==========  ============  ==========
+Layer       No fill     727b4b5     This change   Limits
+==========  ==========  ==========  ============  ==========
+Activ       33.43       not run     38.03         35 to 55
+GatPoly     20.63       not run     23.91         15
+Metal1      29.12       39.65       50.43         35 to 60
+Metal2      17.83       28.76       44.43         35 to 60
+Metal3      23.44       31.87       43.88         35 to 60
+Metal4      22.49       33.91       50.56         35 to 60
+Metal5      17.90       34.73       47.57         35 to 60
+TopMetal1   11.55       49.59       49.59         25 to 70
+TopMetal2   0.00        0.00        0.00          25 to 70
+==========  ==========  ==========  ============  ==========
+
+::
+
+   Violated rules are : {'TM2.c'}
+
+Every other density rule passes. On the metals these are M1.j to M5.j,
+the maxima M1.k to M5.k, and MnFil.h and MnFil.k on every 800 um window,
+and on the front end AFil.g to AFil.g3 and GFil.g. TM2.c is left because
+TopMetal2 belongs to the top level.
+
+The fill that this change added is given in the table below.
 
 ==========  ==========  ==========  ========
 Layer       Shapes      Area um2    Of die
 ==========  ==========  ==========  ========
-Metal1      288,860     1,103,504   10.53%
-Metal2      284,129     1,145,669   10.93%
-Metal3      198,072     882,930     8.43%
-Metal4      285,998     1,197,044   11.42%
-Metal5      354,688     1,763,299   16.83%
+Metal1      205,329     2,233,213   21.31%
+Metal2      226,228     2,787,738   26.60%
+Metal3      168,132     2,141,529   20.43%
+Metal4      206,550     2,940,968   28.06%
+Metal5      236,763     3,109,256   29.67%
 TopMetal1   42,009      3,986,400   38.04%
 Activ       34,321      481,686     4.60%
 GatPoly     34,321      344,164     3.28%
 ==========  ==========  ==========  ========
 
-The kit's density run (``run_drc.py --density_only``) on the GDS of run 1
-gave the global densities below, which hold for run 2 on the metals. The
-figures before fill are those after fill less the fill's share of the die.
-Metal2 to Metal5 stay under the 35% minimum, and the 800 um windows of
-M2Fil.h to M4Fil.h fail, because the routing takes the free space and the
-small squares sit on a grid rather than on each polygon. The fill therefore
-does not yet meet the kit's density rules on the routed GDS.
+The main deck and the extra rules were run on three windows of 100 x 100
+um, cut from the routed GDS with and without fill: rows in the core at
+(1900, 1000), the lower left corner of a single-port SRAM with its halo and
+rows at (3110, 1220), and the die's southwest corner at (0, 0). Fill shapes
+within 1 um of a window's edge were left out of the filled windows, so that
+the cut edge adds no fill marker. The table gives the markers of both
+decks.
 
-::
+==========  ====================  ====================  ======================
+Window      Fill shapes, metals   Markers without fill  Markers with fill
+==========  ====================  ====================  ======================
+core        871                   1,154                 1,154
+macro       582                   1,200                 1,200
+corner      1,117                 335                   335
+==========  ====================  ====================  ======================
 
-   Violated rules are : {'M5.j', 'M2Fil.h', 'M4Fil.h', 'M4.j', 'TM2.c', 'M3Fil.h', 'M2.j', 'M3.j'}
+Every rule has the same count with and without fill in all three windows,
+so the fill adds no marker of either deck there. The markers of both were
+not analysed further.
 
-==========  ==========  ==========  ==========
-Layer       Before      After       Limits
-==========  ==========  ==========  ==========
-Metal1      29.12       39.65       35 to 60
-Metal2      17.83       28.76       35 to 60
-Metal3      23.44       31.87       35 to 60
-Metal4      22.49       33.91       35 to 60
-Metal5      17.90       34.73       35 to 60
-TopMetal1   11.55       49.59       25 to 70
-==========  ==========  ==========  ==========
+The first run of the core window found one Metal2 piece 6.16 um long with a
+waist of 0.97 um (M2Fil.a2 and M2Fil.a1) on the edge of a tile, where two
+pieces of neighbouring tiles met because only the first cut had lines on
+the tile edges. The tiles are now filled to half the space from their
+edges. A flat check of the merged fill of the whole die against the kit's
+values then found no piece over 5.0 um, none under 1.0 um wide and none
+closer than 0.42 um, but five pairs of corners on Metal2 and Metal4 at
+0.5998 um. Their markers had no area and selected no piece, so the markers
+are now widened by one unit. That removed ten pieces, none of them in the
+three windows, and the same check then came out clean at 0.6 um. The
+figures of this section are from the script with both fixes, the window
+runs excepted, which read the GDS of the first fix.
 
-The Activ and GatPoly figures of that run (37.57 and 25.42) come from the
-faulty front-end shapes of run 1, and the density run on run 2's front end
-had not finished.
+The fill took the times below on four threads (``FILL_THREADS=4``, cores 11
+to 14), on a machine shared with other layout runs. The peak resident size
+was 1.5 GB. A second run took 127 s and gave the same shapes. The script
+of 727b4b5 took 406 to 498 s.
 
-The main deck and the extra rules were started on the same three windows
-as before (section 5), cut from the routed GDS with and without the fill
-of run 2. The main deck had finished on the filled corner window, and the
-table compares it with the unfilled one. Every rule has the same count
-with and without fill, so the fill adds no marker of the main deck there.
-The markers of both come from the cut edge and the die's own corner.
-
-==========  ======================  ======================
-Window      Main deck, no fill      Main deck, with fill
-==========  ======================  ======================
-corner      235                     235
-==========  ======================  ======================
-
-With the extra rules, the corner window has 39 more markers with fill, all
-on fill rules (GFil.b, GFil.j, M1Fil.a1 to M5Fil.a1) and all on the cut
-edge. Both decks on the macro and core windows with fill had not finished.
+==================  ==========
+Step                Time (s)
+==================  ==========
+Read GDS            11
+Metal1              42
+Metal2              21
+Metal3              12
+Metal4              11
+Metal5              6
+TopMetal1           5
+Activ, GatPoly      3
+Write GDS           12
+Total               123
+==================  ==========
 
 5 Unrouted test input (earlier version)
 =======================================
@@ -243,10 +280,16 @@ GatPoly     30,200      283,415     3.23%
 
 - TM2.c (global TopMetal2 density of 25%) fails, because TopMetal2 belongs
   to the top level and the block draws none. The top level's fill closes it.
-- M2.j to M5.j and M2Fil.h to M4Fil.h fail after fill (section 4).
-- The front-end densities of run 2 were not measured.
-- With fill, only the corner window has been through the decks.
-- The main deck was never run on the full die with fill.
+- The main deck and the extra rules ran with fill on the three windows of
+  section 4 only, never on the full die.
 - LVS was not run on the filled GDS.
+- The fill lies 0.42 um from the drawing on every metal and adds to the
+  capacitance of the signal wires. Sign-off extracts the unfilled GDS, so
+  no timing run has seen the fill.
+- The kit's rule table lists 2.0 um under MFil_a1, while its deck checks a
+  minimum fill width of 1.0 um. The fill follows the deck. Pieces with a
+  part narrower than 2.0 um hold 10% of the fill area on Metal1, 46% on
+  Metal2, 38% on Metal3, 34% on Metal4 and 23% on Metal5, so Metal2 would
+  not reach 35% under the larger value.
 - Metal1 to Metal4 are not filled over the SRAMs, whose own drawing is
   taken as closed.
