@@ -20,10 +20,15 @@ proc layout_routable {report} {
 # routes the changed nets in detail and extracts again, and takes back a
 # round that loses. The routed ECO of the flow is this one call. Slew and
 # load keep a margin, since sign-off's own extraction read up to 12% more
-# than the flow's on a few nets.
-proc layout_repair_routed {rules hold_margin time_limit} {
+# than the flow's on a few nets. With -more_rounds and -all_gains it goes on
+# while a round gains anything, and at the end of a narrow miss it moves the
+# clocks of late registers; three plain rounds had stopped at -0.30 ns.
+proc layout_repair_routed {rules setup_margin hold_margin time_limit} {
   repair_routed_timing \
     -rounds       3 \
+    -more_rounds \
+    -all_gains \
+    -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -design_args  [list -slew_margin 15 -cap_margin 15] \
