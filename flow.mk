@@ -36,7 +36,7 @@ FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pi
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl flow/capture.tcl
 CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
 GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl tools/layout_hooks.tcl
-ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl tools/layout_hooks.tcl
+ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/rail_stacks.tcl tools/layout_hooks.tcl
 FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/density.tcl
 VIEW_CORNERS      := slow fast typical
 
@@ -55,7 +55,7 @@ place:      $(FLOW_DIR)/3_place.odb $(FLOW_REPORTS)/3_place.png
 cts:        $(FLOW_DIR)/4_cts.odb
 groute:     $(FLOW_DIR)/5_1_grt.odb
 route:      $(FLOW_DIR)/5_2_route.odb
-final:      $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_REPORTS)/6_final.png
+final:      $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_filled.gds $(FLOW_REPORTS)/6_final.png
 views:      $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
             $(FLOW_DIR)/views/$(FLOW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(FLOW_DESIGN)_$(corner).lib)
 
@@ -172,10 +172,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	mv $@.new $@
 	@tail -1 $(FLOW_LOGS)/6_final_gds.log
 
-# Metal, Activ and GatPoly fill in the top cell of a copy of the GDS. On the
-# routed design it leaves Metal2 to Metal5 under the kit's 35% density, so it
-# stands apart from the final stage, whose GDS sign-off reads, until it
-# meets the density rules.
+# Metal, Activ and GatPoly fill in the top cell of a copy of the merged GDS;
+# the filled GDS is the one that sign-off reads.
 fill: $(FLOW_DIR)/6_final_filled.gds
 
 $(FLOW_DIR)/6_final_filled.gds: $(FLOW_DIR)/6_final.gds flow/fill.py

@@ -98,6 +98,16 @@ set route_adjustments {
 }
 set density_bin         100.0
 
+# Resistance of one cut, in ohms, as the technology LEF gives it
+set cut_resistance {
+  Via1     20.0
+  Via2     20.0
+  Via3     20.0
+  Via4     20.0
+  TopVia1  4.0
+  TopVia2  2.2
+}
+
 # =============================================================================
 # Routing
 # =============================================================================
@@ -108,6 +118,15 @@ set density_bin         100.0
 set groute_stop         [expr {!([info exists ::env(FLOW_ALLOW_CONGESTION)] && $::env(FLOW_ALLOW_CONGESTION))}]
 set hold_margin         0.1
 set routed_hold_margin  0.05
+# Sign-off times the slow corner on 12% more wire capacitance than the
+# extraction gives, which cost the worst routed paths 0.34 ns; the routed
+# repair aims that far above zero.
+set routed_setup_margin 0.4
+# Sign-off allows a 150 ps clock edge at the registers at the typical
+# corner, which is about 0.23 ns at the slow one. A clock gate whose own
+# edge is slower than gate_slew at the slow corner gets gate_buffer.
+set gate_slew           0.19
+set gate_buffer         sg13g2_buf_4
 set antenna_margin      30
 set antenna_diode       sg13g2_antennanp
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

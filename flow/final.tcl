@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 load_parasitics
+use_cut_resistance
 
 global_connect
 check_placement -verbose

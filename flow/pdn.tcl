@@ -21,8 +21,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # No ring: every structure crosses the revision-B strip as a strap that can be
 # cut at the new north edge. The TopMetal1 straps are the block's supply pins.
-# Each Metal5 strap lies centred on a row, between two rails, so that the
-# rails' via stacks up to TopMetal1 pass beside it.
+# The Metal5 straps over the rows lie between two rails, and the rail next
+# to a strap of the other net gets no via stack; rail_stacks.tcl takes these
+# straps off and gives those rails their stacks before detailed routing.
 set metal5_pitch   [expr {$metal5_rows * $row_height}]
 set metal5_offset  [expr {2.5 * $row_height - $metal5_width / 2}]
 set metal5_spacing [expr {$row_height - $metal5_width}]

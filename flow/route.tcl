@@ -9,8 +9,60 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 load_parasitics
+use_cut_resistance
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+
+# =============================================================================
+# Rail stacks
+# =============================================================================
+
+source [file join [file dirname [info script]] rail_stacks.tcl]
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Each port gets a buffer of its own beside its pin, so that no port meets
+# the logic directly.
+buffer_ports
+
+# =============================================================================
+# Gated clock drivers
+# =============================================================================
+
+# A clock gate's output is weak, and on gate copies whose registers spread
+# over a long wire the edge at the registers came out over sign-off's limit.
+# Each such copy gets a buffer beside it that drives its registers.
+estimate_parasitics -placement
+set slow_gates {}
+foreach gate [[ord::get_db_block] getInsts] {
+  if {[[$gate getMaster] getName] eq "sg13g2_slgcp_1"
+      && [[$gate findITerm GCLK] getNet] ne "NULL"
+      && [get_property [get_pins [$gate getName]/GCLK] slew_max] > $gate_slew} {
+    lappend slow_gates $gate
+  }
+}
+foreach gate $slow_gates {
+  set gated  [[$gate findITerm GCLK] getNet]
+  set name   [$gate getName]_edge
+  set driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $gate_buffer] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$driver findITerm A] connect $gated
+  [$driver findITerm X] connect $output
+  $driver setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+  $driver setPlacementStatus PLACED
+  $driver setDoNotTouch 1
+}
+puts "route: [llength $slow_gates] clock gates over $gate_slew ns given a buffer"
+detailed_placement
 
 # =============================================================================
 # Detailed route
@@ -31,7 +83,7 @@ detailed_route \
 # Nets that the router took round a macro column came out longer than their
 # global routes, so slew and setup are repaired once more on extracted
 # parasitics, and the changed nets are routed again.
-layout_repair_routed $platform/rcx_patterns.rules $routed_hold_margin $route_time_limit
+layout_repair_routed $platform/rcx_patterns.rules $routed_setup_margin $routed_hold_margin $route_time_limit
 
 # =============================================================================
 # Fill cells

@@ -108,6 +108,19 @@ proc load_parasitics {} {
   }
 }
 
+# The platform's RC script sets each cut at a tenth of the resistance that
+# the technology LEF gives, which left over half of a long net's resistance
+# out of the routed figures. Routed stages take the LEF's values. The
+# placement, tree and global-route stages keep the platform's: with the
+# LEF's, their repairs crowded the east channel mouths past what the
+# router's routability check accepts.
+proc use_cut_resistance {} {
+  global cut_resistance
+  foreach {layer ohms} $cut_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 # =============================================================================
 # Routing
 # =============================================================================

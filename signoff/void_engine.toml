@@ -7,7 +7,7 @@ design  = "design.json"
 [files]
 synth = "build/void_engine/1_synth.v"
 def   = "build/void_engine/6_final.def"
-gds   = "build/void_engine/6_final.gds"
+gds   = "build/void_engine/6_final_filled.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

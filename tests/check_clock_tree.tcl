@@ -26,6 +26,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  use_cut_resistance
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set parasitics extracted
 } else {
