@@ -47,3 +47,13 @@ route_design,2026-12-23,a400409,final,0.035,0.000,0.052,routable,0,3659516,"10.4
 freeze_outline,2026-12-24,a400409,groute,,,,"6% of die over after the tree, up to 203%; not routable",14310,,"die of the 60% outline from the routed cell area, 9.30 mm2; router check 14310 first-pass violations at the east channel mouths"
 route_design_2,2026-12-24,69901da,final,0.055,0.000,0.052,routable,0,,"scan output tie net renamed, routed repair with 15% slew and load margins; 0 router violations, 0 opens, 0 antennas"
 signoff_a,2026-12-24,51cf9af,signoff,-1.105,-6.358,-0.058,routable,0,3659600,"sign-off on route_design_2 in two calls (first killed for memory); slack, electrical open; drc, lvs, ir, power, rtl, clocks not finished at this record"
+signoff_a2,2026-12-24,cc0d021,signoff,,,,routable,0,,"drc, lvs, rtl, power, clocks, ir, goals on route_design_2: drc, lvs, rtl, power pass; clocks 926 clock pins over 150 ps; ir 25.5% VDD, 16.1% VSS; goals not measured in an --only call"
+probe_cuts,2026-12-24,cc0d021,final,-0.763,-1.375,-0.100,routable,0,,"route_design_2 timed by the flow's extraction with the technology LEF's cut resistance (20 ohm) in place of the platform's 2 ohm, which read +0.055 ns"
+route_vias_all,2026-12-24,uncommitted,groute,,,,"not routable, 9504 first-pass violations foretold",,,"LEF cut resistance in every stage and port buffers at placement; stopped at global route"
+route_vias,2026-12-24,uncommitted,final,-0.299,-7.123,0.052,routable,0,,"LEF cut resistance in routed stages, port buffers, routed setup margin 0.4 ns; sign-off setup -0.613 ns, hold -0.009 ns, 5 load pins, 984 clock pins over"
+route_gates,2026-12-24,uncommitted,final,-0.201,-4.430,0.051,routable,0,,"route_vias and a buffer on 500 clock-gate copies; sign-off setup -0.605 ns, 4 slew and 5 load pins, 3 clock pins over; clock check 2.567 to 3.484 ns, skew 0.917 ns"
+route_grid_free,2026-12-24,uncommitted,route,,,,"check: may not route, 7017 foretold",250,,"route_gates on a floorplan without Metal5 row straps; detailed routing at 250 violations after 30 min, stopped"
+route_stacks,2026-12-24,53018d5,final,-0.047,-0.393,0.051,routable,0,3669517,"Metal5 row straps off and 6656 rail stacks added before routing, more repair rounds; sign-off setup -0.290 ns (35 endpoints), 1 slew and 3 load pins, 3 clock pins over, static drop 0.05%"
+route_limits,2026-12-24,uncommitted,final,-0.357,-11.337,0.033,routable,0,3677089,"route_stacks with 905 clock-gate buffers and 20% slew and load margins before routing; sign-off setup -0.643 ns (101 endpoints), every slew, load and clock-pin limit met; not taken"
+route_gates_017,2026-12-24,uncommitted,final,-0.296,-7.366,0.033,routable,0,,"route_stacks with the clock-gate threshold at 0.17 ns (905 gate buffers); 0.25 ns of setup lost against route_stacks in the flow's extraction; not signed off"
+signoff_b,2026-12-24,53018d5,signoff,-0.290,-7.000,0.006,routable,0,3669520,"whole sign-off in one call on route_stacks and the filled GDS: 26 checks pass; slack (setup 35 endpoints), electrical (1 slew, 3 load pins) and clocks (3 clock pins) fail; static drop 0.05%; density run violates only TM2.c"

@@ -95,6 +95,7 @@ these long nets.
 ==========
 
 The GDS that sign-off read has fill cells and no metal fill; ``make fill``
-leaves Metal2 to Metal5 under the kit's 35% density (``metal_fill.rst``).
-The kit's extra DRC rules were not run. No ECO has yet been run on the
-routed database for the misses above.
+then left Metal2 to Metal5 under the kit's 35% density (``metal_fill.rst``
+records the later fill that meets it). The kit's extra DRC rules were not
+run. The checks still running at this record, and the fixes of the misses
+above, are in ``signoff_closure.rst``.
