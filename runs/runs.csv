@@ -57,3 +57,4 @@ route_stacks,2026-12-24,53018d5,final,-0.047,-0.393,0.051,routable,0,3669517,"Me
 route_limits,2026-12-24,uncommitted,final,-0.357,-11.337,0.033,routable,0,3677089,"route_stacks with 905 clock-gate buffers and 20% slew and load margins before routing; sign-off setup -0.643 ns (101 endpoints), every slew, load and clock-pin limit met; not taken"
 route_gates_017,2026-12-24,uncommitted,final,-0.296,-7.366,0.033,routable,0,,"route_stacks with the clock-gate threshold at 0.17 ns (905 gate buffers); 0.25 ns of setup lost against route_stacks in the flow's extraction; not signed off"
 signoff_b,2026-12-24,53018d5,signoff,-0.290,-7.000,0.006,routable,0,3669520,"whole sign-off in one call on route_stacks and the filled GDS: 26 checks pass; slack (setup 35 endpoints), electrical (1 slew, 3 load pins) and clocks (3 clock pins) fail; static drop 0.05%; density run violates only TM2.c"
+ci_b,2026-12-24,77bfe45,ci,-0.290,-7.000,0.006,routable,0,,"clean clone, empty HOME, .ci/run in 60 min with no error; rebuilt final DEF equal to route_stacks; sign-off flow checks pass with slack open (pending), 16 scan chains flush, routed netlist proved equal to the RTL"
