@@ -42,7 +42,7 @@ equivalence_job = sed -e "s|@LIBERTY@|$(foreach file,$(1),'$(file)',)|; s|,\]|]|
                       -e "s|@GOLDEN@|$(2)|; s|@NETLIST@|$(3)|; s|@STAGE@|$(4)|g" \
                       -e "s|@COARSE@|$(if $(call equivalence_reference,$(2)),true,false)|" \
                       -e "s|@HINTS@|$(if $(call equivalence_reference,$(2)),'in/stages')|" \
-                      -e "s|@THREADS@|$(VERIFY_THREADS)|; s|@BUDGET@|$(EQCHECK_BUDGET)|" \
+                      -e "s|@THREADS@|$(VERIFY_THREADS)|; s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" \
                       tools/eqcheck_job.yaml > $(5)
 
 # Runs in the real folder, with the inputs in in/ below it. Exit 0 alone is
