@@ -8,7 +8,7 @@ SIGNOFF    ?= signoff
 CONFIG     := signoff/void_engine.toml
 BUILD      := build
 
-.PHONY: all cases check-cases test test-signoff test-flow test-verify test-floorplan ci signoff signoff-quick early
+.PHONY: all cases check-cases test test-rtl test-layout test-routed-netlist test-signoff test-flow test-verify test-floorplan ci signoff signoff-quick early
 
 all: place
 
@@ -35,7 +35,17 @@ early: $(BUILD)/void_engine/3_place.def
 # ---------------------------------------------------------------------------
 TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
-test: check-cases test-signoff test-flow test-verify
+# The RTL checks run beside the flow, and the checks of the routed netlist
+# beside each other once it is built.
+test: check-cases
+	$(MAKE) --no-print-directory -j2 -Otarget test-rtl test-layout
+
+test-rtl: test-signoff four-state
+
+test-layout: test-flow
+	$(MAKE) --no-print-directory -j2 -Otarget test-routed-netlist SCAN_STAGE=6_final EQUIVALENCE_STAGE=6_final
+
+test-routed-netlist: scan-flush equivalence
 
 test-signoff:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD)/signoff/test
@@ -55,10 +65,9 @@ test-flow:
 # The project's own checks on the RTL and on the routed netlist: no control
 # output unknown after reset, every scan chain shifts, and the routed netlist
 # is proved equal to the RTL.
-test-verify:
-	$(MAKE) four-state
-	$(MAKE) scan-flush SCAN_STAGE=6_final
-	$(MAKE) eqcheck EQCHECK_STAGE=6_final
+test-verify: four-state
+	$(MAKE) --no-print-directory -j2 -Otarget test-routed-netlist SCAN_STAGE=6_final EQUIVALENCE_STAGE=6_final
+
 
 # A failing floorplan item passes here only while signoff/pending lists it
 # as floorplan.ITEM; a check that stops without naming its failures fails.

@@ -9,7 +9,7 @@ endif
 
 include tools/verify.mk
 
-.PHONY: four-state four-state-fault scan-flush scan-flush-fault eqcheck eqcheck-fault
+.PHONY: four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault
 
 # =============================================================================
 # Settings
@@ -150,48 +150,48 @@ scan-flush-fault: $(SCAN_DIR)/cells.v
 # =============================================================================
 
 # Synthesis runs again here with its inner stages, which guide the proof and
-# leave the netlist as the flow's. EQCHECK_STAGE names a layout stage whose
+# leave the netlist as the flow's. EQUIVALENCE_STAGE names a layout stage whose
 # database gives the netlist to prove, in two steps: the synthesized netlist
 # against the RTL, then the layout netlist against the synthesized one. Both
 # steps make the same claim with scan_en held low, and each behaviour of the
 # layout netlist is one of the synthesized netlist's and so one of the RTL's.
 # The layout netlist must come from this synthesized netlist, or the second
 # step fails.
-EQCHECK_STAGE   ?= 1_synth
-EQCHECK_BUDGET  ?= 3600
-EQCHECK_DIR     := $(VERIFY_DIR)/eqcheck
-EQCHECK_INPUTS  := $(EQCHECK_DIR)/in
+EQUIVALENCE_STAGE   ?= 1_synth
+EQUIVALENCE_BUDGET  ?= 3600
+EQUIVALENCE_DIR     := $(VERIFY_DIR)/equivalence
+EQUIVALENCE_INPUTS  := $(EQUIVALENCE_DIR)/in
 
-EQCHECK_RTL     := $(EQCHECK_DIR)/rtl
-eqcheck_sources  = $(addprefix $(EQCHECK_RTL)/,$(notdir $(RTL_FILES)))
+EQUIVALENCE_RTL     := $(EQUIVALENCE_DIR)/rtl
+equivalence_sources  = $(addprefix $(EQUIVALENCE_RTL)/,$(notdir $(RTL_FILES)))
 
 # The RTL is copied first, so that synthesis and the reference read the same
 # text while the checkout changes under them.
 $(VERIFY_DIR)/stamps/synth.md5: FORCE
-	@test -f $(FLOW_JSON) || { echo "eqcheck: $(FLOW_JSON) is missing"; exit 1; }
-	@rm -rf $(EQCHECK_RTL).new && mkdir -p $(EQCHECK_RTL).new && cp $(RTL_FILES) $(EQCHECK_RTL).new/
-	$(call content_stamp,$@,$(addprefix $(EQCHECK_RTL).new/,$(notdir $(RTL_FILES))) $(FLOW_SDC_ALL) tools/synth.tcl,$(LANES) $(FLOW_UNITS) $(FLOW_SYNCHRONIZERS))
+	@test -f $(FLOW_JSON) || { echo "equivalence: $(FLOW_JSON) is missing"; exit 1; }
+	@rm -rf $(EQUIVALENCE_RTL).new && mkdir -p $(EQUIVALENCE_RTL).new && cp $(RTL_FILES) $(EQUIVALENCE_RTL).new/
+	$(call content_stamp,$@,$(addprefix $(EQUIVALENCE_RTL).new/,$(notdir $(RTL_FILES))) $(FLOW_SDC_ALL) tools/synth.tcl,$(LANES) $(FLOW_UNITS) $(FLOW_SYNCHRONIZERS))
 
-$(EQCHECK_RTL)/taken: $(VERIFY_DIR)/stamps/synth.md5
-	rm -rf $(EQCHECK_RTL)
-	mv $(EQCHECK_RTL).new $(EQCHECK_RTL)
+$(EQUIVALENCE_RTL)/taken: $(VERIFY_DIR)/stamps/synth.md5
+	rm -rf $(EQUIVALENCE_RTL)
+	mv $(EQUIVALENCE_RTL).new $(EQUIVALENCE_RTL)
 	touch $@
 
-$(EQCHECK_INPUTS)/1_synth.v: $(EQCHECK_RTL)/taken
-	@mkdir -p $(EQCHECK_INPUTS)/logs $(EQCHECK_INPUTS)/reports
-	rm -rf $(EQCHECK_INPUTS)/stages
-	SYNTH_TOP=$(FLOW_DESIGN) SYNTH_FILES="$(eqcheck_sources)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+$(EQUIVALENCE_INPUTS)/1_synth.v: $(EQUIVALENCE_RTL)/taken
+	@mkdir -p $(EQUIVALENCE_INPUTS)/logs $(EQUIVALENCE_INPUTS)/reports
+	rm -rf $(EQUIVALENCE_INPUTS)/stages
+	SYNTH_TOP=$(FLOW_DESIGN) SYNTH_FILES="$(equivalence_sources)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
 	SYNTH_LANES=$(LANES) SYNTH_SDC=$(FLOW_SDC) SYNTH_THREADS=$(VERIFY_THREADS) \
-	SYNTH_UNITS="$(FLOW_UNITS)" SYNTH_SYNCHRONIZERS="$(FLOW_SYNCHRONIZERS)" SYNTH_STAGES=$(EQCHECK_INPUTS)/stages \
-	SYNTH_NETLIST=$@.new SYNTH_SYNCHRONIZER_LIST=$(EQCHECK_INPUTS)/1_synth.sync SYNTH_REPORTS=$(EQCHECK_INPUTS)/reports \
-	$(call synth_command,$(EQCHECK_INPUTS)/logs/1_synth.log) || { tail -20 $(EQCHECK_INPUTS)/logs/1_synth.log; exit 1; }
-	@test -f $(EQCHECK_INPUTS)/stages/hints.lec || { echo "eqcheck: synthesis wrote no stages"; exit 1; }
+	SYNTH_UNITS="$(FLOW_UNITS)" SYNTH_SYNCHRONIZERS="$(FLOW_SYNCHRONIZERS)" SYNTH_STAGES=$(EQUIVALENCE_INPUTS)/stages \
+	SYNTH_NETLIST=$@.new SYNTH_SYNCHRONIZER_LIST=$(EQUIVALENCE_INPUTS)/1_synth.sync SYNTH_REPORTS=$(EQUIVALENCE_INPUTS)/reports \
+	$(call synth_command,$(EQUIVALENCE_INPUTS)/logs/1_synth.log) || { tail -20 $(EQUIVALENCE_INPUTS)/logs/1_synth.log; exit 1; }
+	@test -f $(EQUIVALENCE_INPUTS)/stages/hints.lec || { echo "equivalence: synthesis wrote no stages"; exit 1; }
 	mv $@.new $@
 
-$(EQCHECK_INPUTS)/ref.v: $(EQCHECK_RTL)/taken
-	@mkdir -p $(EQCHECK_INPUTS)
-	@test $(words $(VERIFY_LIBERTY)) -eq 3 || { echo "eqcheck: a Liberty view is missing"; exit 1; }
-	$(call reference_command,$(VERIFY_LIBERTY),$(eqcheck_sources),$@.new,$(EQCHECK_INPUTS)/ref.findings,$(EQCHECK_DIR)/ref.log) || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+$(EQUIVALENCE_INPUTS)/ref.v: $(EQUIVALENCE_RTL)/taken
+	@mkdir -p $(EQUIVALENCE_INPUTS)
+	@test $(words $(VERIFY_LIBERTY)) -eq 3 || { echo "equivalence: a Liberty view is missing"; exit 1; }
+	$(call reference_command,$(VERIFY_LIBERTY),$(equivalence_sources),$@.new,$(EQUIVALENCE_INPUTS)/ref.findings,$(EQUIVALENCE_DIR)/ref.log) || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 	mv $@.new.boxes $@.boxes
 	mv $@.new $@
 
@@ -200,61 +200,61 @@ $(EQCHECK_INPUTS)/ref.v: $(EQCHECK_RTL)/taken
 # $(call equivalence_netlist,stage)
 define equivalence_netlist
 	@if [ "$(1)" = 1_synth ]; then \
-	  cp $(EQCHECK_INPUTS)/1_synth.v $(EQCHECK_INPUTS)/full_$(1).v; \
+	  cp $(EQUIVALENCE_INPUTS)/1_synth.v $(EQUIVALENCE_INPUTS)/full_$(1).v; \
 	  if [ -f $(FLOW_DIR)/1_synth.v ]; then \
-	    cmp -s $(FLOW_DIR)/1_synth.v $(EQCHECK_INPUTS)/1_synth.v && echo "eqcheck: the netlist equals $(FLOW_DIR)/1_synth.v" \
-	      || echo "eqcheck: note, the netlist differs from $(FLOW_DIR)/1_synth.v, which was built from other sources"; \
+	    cmp -s $(FLOW_DIR)/1_synth.v $(EQUIVALENCE_INPUTS)/1_synth.v && echo "equivalence: the netlist equals $(FLOW_DIR)/1_synth.v" \
+	      || echo "equivalence: note, the netlist differs from $(FLOW_DIR)/1_synth.v, which was built from other sources"; \
 	  fi; \
 	else \
-	  test -f $(FLOW_DIR)/$(1).odb || { echo "eqcheck: no layout database $(FLOW_DIR)/$(1).odb"; exit 1; }; \
-	  NETLIST_ODB=$(FLOW_DIR)/$(1).odb NETLIST_VERILOG=$(EQCHECK_INPUTS)/full_$(1).v \
-	  $(call layout_command,tests/scan_flush/write_netlist.tcl,$(EQCHECK_DIR)/$(1)_netlist.log) || { tail -20 $(EQCHECK_DIR)/$(1)_netlist.log; exit 1; }; \
+	  test -f $(FLOW_DIR)/$(1).odb || { echo "equivalence: no layout database $(FLOW_DIR)/$(1).odb"; exit 1; }; \
+	  NETLIST_ODB=$(FLOW_DIR)/$(1).odb NETLIST_VERILOG=$(EQUIVALENCE_INPUTS)/full_$(1).v \
+	  $(call layout_command,tests/scan_flush/write_netlist.tcl,$(EQUIVALENCE_DIR)/$(1)_netlist.log) || { tail -20 $(EQUIVALENCE_DIR)/$(1)_netlist.log; exit 1; }; \
 	fi
-	$(PYTHON) tests/eqcheck/drop_outputs.py $(EQCHECK_INPUTS)/full_$(1).v $(EQCHECK_INPUTS)/net_$(1).v $(FLOW_DESIGN) scan_out
+	$(PYTHON) tests/equivalence/drop_outputs.py $(EQUIVALENCE_INPUTS)/full_$(1).v $(EQUIVALENCE_INPUTS)/net_$(1).v $(FLOW_DESIGN) scan_out
 endef
 
 # $(call equivalence_run,name,golden)
 define equivalence_run
-	$(call equivalence_job,$(VERIFY_LIBERTY),$(2),net_$(1).v,$(1),$(EQCHECK_DIR)/$(1).yaml)
-	@folder=$$(realpath $(EQCHECK_DIR)); start=$$(date +%s); status=0; \
+	$(call equivalence_job,$(VERIFY_LIBERTY),$(2),net_$(1).v,$(1),$(EQUIVALENCE_DIR)/$(1).yaml)
+	@folder=$$(realpath $(EQUIVALENCE_DIR)); start=$$(date +%s); status=0; \
 	( $(call equivalence_command,$$folder,$(1).yaml,$(1).log) ) || status=$$?; \
-	echo "equivalence exit status $$status after $$(( $$(date +%s) - start )) s" | tee -a $(EQCHECK_DIR)/$(1).log
+	echo "equivalence exit status $$status after $$(( $$(date +%s) - start )) s" | tee -a $(EQUIVALENCE_DIR)/$(1).log
 endef
 
 # $(call equivalence_verdict,name,against)
 define equivalence_verdict
-	@grep -q '^equivalence exit status 0 ' $(EQCHECK_DIR)/$(1).log || { \
-	  tail -12 $(EQCHECK_DIR)/$(1).log; echo "eqcheck: $(1) is not proved equal to $(2)"; exit 1; }
-	@echo "eqcheck: $(1) is proved equal to $(2)"
+	@grep -q '^equivalence exit status 0 ' $(EQUIVALENCE_DIR)/$(1).log || { \
+	  tail -12 $(EQUIVALENCE_DIR)/$(1).log; echo "equivalence: $(1) is not proved equal to $(2)"; exit 1; }
+	@echo "equivalence: $(1) is proved equal to $(2)"
 endef
 
 # The golden of the layout step
-EQCHECK_SYNTH_NET := net_1_synth.v
+EQUIVALENCE_SYNTH_NET := net_1_synth.v
 
-eqcheck: $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/1_synth.v
+equivalence: $(EQUIVALENCE_INPUTS)/ref.v $(EQUIVALENCE_INPUTS)/1_synth.v
 	$(call equivalence_netlist,1_synth)
 	$(call equivalence_run,1_synth,ref.v)
 	$(call equivalence_verdict,1_synth,the RTL)
-ifneq ($(EQCHECK_STAGE),1_synth)
-	$(call equivalence_netlist,$(EQCHECK_STAGE))
-	$(call equivalence_run,$(EQCHECK_STAGE),$(EQCHECK_SYNTH_NET))
-	$(call equivalence_verdict,$(EQCHECK_STAGE),the synthesized netlist)
-	@echo "eqcheck: $(EQCHECK_STAGE) is proved equal to the RTL through the synthesized netlist"
+ifneq ($(EQUIVALENCE_STAGE),1_synth)
+	$(call equivalence_netlist,$(EQUIVALENCE_STAGE))
+	$(call equivalence_run,$(EQUIVALENCE_STAGE),$(EQUIVALENCE_SYNTH_NET))
+	$(call equivalence_verdict,$(EQUIVALENCE_STAGE),the synthesized netlist)
+	@echo "equivalence: $(EQUIVALENCE_STAGE) is proved equal to the RTL through the synthesized netlist"
 endif
 
 # The check must fail on a copy of the stage's netlist with one AND gate of
 # the register file made an OR gate. The copy goes to the step that proves
 # the stage.
-EQCHECK_FAULT_GOLDEN := $(if $(filter 1_synth,$(EQCHECK_STAGE)),ref.v,$(EQCHECK_SYNTH_NET))
+EQUIVALENCE_FAULT_GOLDEN := $(if $(filter 1_synth,$(EQUIVALENCE_STAGE)),ref.v,$(EQUIVALENCE_SYNTH_NET))
 
-eqcheck-fault: $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/1_synth.v
+equivalence-fault: $(EQUIVALENCE_INPUTS)/ref.v $(EQUIVALENCE_INPUTS)/1_synth.v
 	$(call equivalence_netlist,1_synth)
-ifneq ($(EQCHECK_STAGE),1_synth)
-	$(call equivalence_netlist,$(EQCHECK_STAGE))
+ifneq ($(EQUIVALENCE_STAGE),1_synth)
+	$(call equivalence_netlist,$(EQUIVALENCE_STAGE))
 endif
-	awk 'done == 0 && /^ *sg13g2_and2_1 \\u_regs\./ { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); done = 1; print "eqcheck-fault: " $$0 > "/dev/stderr" } { print }' \
-	  $(EQCHECK_INPUTS)/net_$(EQCHECK_STAGE).v > $(EQCHECK_INPUTS)/net_fault.v
-	@! cmp -s $(EQCHECK_INPUTS)/net_$(EQCHECK_STAGE).v $(EQCHECK_INPUTS)/net_fault.v || { echo "eqcheck-fault: no gate was changed"; exit 1; }
-	$(call equivalence_run,fault,$(EQCHECK_FAULT_GOLDEN))
-	@grep -q '^equivalence exit status 1 ' $(EQCHECK_DIR)/fault.log || { echo "eqcheck-fault: the check did not find the changed gate in $(EQCHECK_STAGE)"; exit 1; }
-	@echo "eqcheck-fault: the check found the changed gate in $(EQCHECK_STAGE), as it must"
+	awk 'done == 0 && /^ *sg13g2_and2_1 \\u_regs\./ { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); done = 1; print "equivalence-fault: " $$0 > "/dev/stderr" } { print }' \
+	  $(EQUIVALENCE_INPUTS)/net_$(EQUIVALENCE_STAGE).v > $(EQUIVALENCE_INPUTS)/net_fault.v
+	@! cmp -s $(EQUIVALENCE_INPUTS)/net_$(EQUIVALENCE_STAGE).v $(EQUIVALENCE_INPUTS)/net_fault.v || { echo "equivalence-fault: no gate was changed"; exit 1; }
+	$(call equivalence_run,fault,$(EQUIVALENCE_FAULT_GOLDEN))
+	@grep -q '^equivalence exit status 1 ' $(EQUIVALENCE_DIR)/fault.log || { echo "equivalence-fault: the check did not find the changed gate in $(EQUIVALENCE_STAGE)"; exit 1; }
+	@echo "equivalence-fault: the check found the changed gate in $(EQUIVALENCE_STAGE), as it must"

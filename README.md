@@ -56,7 +56,7 @@ signoff_b, `runs/signoff_closure.rst`, figures in `runs/signoff.csv`, which
 | Testbench | every run passes | 13 of 13 items pass, the runs take 37 to 45 s together | sign-off bench check | met |
 | Four-state simulation | no control output unknown after reset | 4 runs, no unknown control value | `make four-state` | met |
 | Scan chains | every chain shifts | 16 of 16 chains flush on the routed netlist (1,689 or 1,690 vclk flops a chain, 172 on pclk) | `make scan-flush SCAN_STAGE=6_final` | met |
-| Equivalence | netlist equal to the RTL | routed netlist proved equal in two steps, about two minutes (`runs/equivalence_routed.rst`); sign-off's equiv and rtl checks pass | `make eqcheck EQCHECK_STAGE=6_final` | met |
+| Equivalence | netlist equal to the RTL | routed netlist proved equal in two steps, about two minutes (`runs/equivalence_routed.rst`); sign-off's equiv and rtl checks pass | `make equivalence EQUIVALENCE_STAGE=6_final` | met |
 | Mutants | 85% of 30 caught, 70% of 20 control | 26 of 30 (86.7%), control 17 of 20 (85%) at 09e245d | sign-off mutants check | met |
 | Coverage | 90% lines and branches | 98.4% lines, 97.0% branches (ab394c4) | sign-off coverage check | met |
 
@@ -128,8 +128,8 @@ Open, in order of weight:
 | `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage, the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, and the project's own checks below on the routed netlist |
 | `make four-state` | Four bench runs in the four-state simulator from unknown flops and macros; fails when a control output is unknown at a clock edge after reset |
 | `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, default the latest stage) |
-| `make eqcheck` | Proves the synthesized netlist, or a layout stage's (`EQCHECK_STAGE`), equal to the RTL |
-| `make four-state-fault`, `scan-flush-fault`, `eqcheck-fault` | Each check on a broken input, where it must fail |
+| `make equivalence` | Proves the synthesized netlist, or a layout stage's (`EQUIVALENCE_STAGE`), equal to the RTL |
+| `make four-state-fault`, `scan-flush-fault`, `equivalence-fault` | Each check on a broken input, where it must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | Flow stages; each saves its database in `build/void_engine/`; `final` also writes the merged GDS and the filled one |
 | `make fill` | Metal, Activ and GatPoly fill in a copy of the merged GDS (`6_final_filled.gds`), the GDS that sign-off reads |
