@@ -58,3 +58,6 @@ route_limits,2026-12-24,uncommitted,final,-0.357,-11.337,0.033,routable,0,367708
 route_gates_017,2026-12-24,uncommitted,final,-0.296,-7.366,0.033,routable,0,,"route_stacks with the clock-gate threshold at 0.17 ns (905 gate buffers); 0.25 ns of setup lost against route_stacks in the flow's extraction; not signed off"
 signoff_b,2026-12-24,53018d5,signoff,-0.290,-7.000,0.006,routable,0,3669520,"whole sign-off in one call on route_stacks and the filled GDS: 26 checks pass; slack (setup 35 endpoints), electrical (1 slew, 3 load pins) and clocks (3 clock pins) fail; static drop 0.05%; density run violates only TM2.c"
 ci_b,2026-12-24,77bfe45,ci,-0.290,-7.000,0.006,routable,0,,"clean clone, empty HOME, .ci/run in 60 min with no error; rebuilt final DEF equal to route_stacks; sign-off flow checks pass with slack open (pending), 16 scan chains flush, routed netlist proved equal to the RTL"
+rebuild_c,2026-12-24,8d6afbb,final,-0.047,-0.393,0.051,routable,0,3669517,"make final from an empty build folder, 8 threads, 22 min from synthesis to the filled GDS; final DEF equal to route_stacks (md5 2e8255c0)"
+signoff_place,2026-12-24,8d6afbb,signoff,,,,,,3669517,"sign-off placement check on rebuild_c: die 10,479,812 um2 against the goal of at most 7,000,000 now in the locked limits; core 10,206,160 um2, macros 2,956,428 um2"
+union_find_structure,2026-12-24,uncommitted,synthesis,,,,,,,"third area attempt, union_find alone with sketches: 1,345,483 to 934,254 um2 (merge log as a 64-pair queue, no valid bits, two current-table find ports); whole block estimated at 2.19 mm2 synthesized and 2.96 mm2 routed against 2.297 mm2; set aside before RTL"

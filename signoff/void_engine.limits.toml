@@ -78,3 +78,8 @@ max = 0
 figure = "bench_lanes"
 min = 4
 max = 8
+
+# Outline: under 7 mm2, macros included
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
