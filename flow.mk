@@ -38,7 +38,6 @@ CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
 GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl tools/layout_hooks.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/rail_stacks.tcl tools/layout_hooks.tcl
 FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/density.tcl
-VIEW_CORNERS      := slow fast typical
 
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_SDC
@@ -56,8 +55,6 @@ cts:        $(FLOW_DIR)/4_cts.odb
 groute:     $(FLOW_DIR)/5_1_grt.odb
 route:      $(FLOW_DIR)/5_2_route.odb
 final:      $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_filled.gds $(FLOW_REPORTS)/6_final.png
-views:      $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
-            $(FLOW_DIR)/views/$(FLOW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(FLOW_DESIGN)_$(corner).lib)
 
 # =============================================================================
 # Content stamps
@@ -182,13 +179,78 @@ $(FLOW_DIR)/6_final_filled.gds: $(FLOW_DIR)/6_final.gds flow/fill.py
 	mv $(FLOW_DIR)/6_final_filled.new.gds $@
 	@tail -1 $(FLOW_LOGS)/6_final_fill.log
 
-# Hand-off views. Each timing model is written in a session of its own
-# corner, and the abstract in one more.
-$(FLOW_DIR)/views/$(FLOW_DESIGN).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
-	VIEW_CORNER=abstract $(call layout_command,flow/views.tcl,$(FLOW_LOGS)/views_abstract.log) || { tail -20 $(FLOW_LOGS)/views_abstract.log; exit 1; }
+# =============================================================================
+# Hand-off views
+# =============================================================================
 
-$(FLOW_DIR)/views/$(FLOW_DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_SDC_ALL) flow/views.tcl
-	VIEW_CORNER=$* $(call layout_command,flow/views.tcl,$(FLOW_LOGS)/views_$*.log) || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+# Every view comes from the folder's final database alone, so that a
+# revision made by an ECO gets its views the same way:
+#   make views FLOW_DIR=build/void_engine_b VIEWS_ODB=build/void_engine_b/7_final.odb
+# The files take the folder's name and the cell keeps the design's.
+VIEWS_ODB     ?= $(FLOW_DIR)/6_final.odb
+VIEWS_NAME    ?= $(notdir $(FLOW_DIR))
+VIEWS_DIR     := $(FLOW_DIR)/views
+VIEWS_WORK    := $(FLOW_DIR)/views_work
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES   := func shift
+VIEWS_BASE    := $(VIEWS_DIR)/$(VIEWS_NAME)
+VIEWS_LOG      = $(FLOW_LOGS)/views_$(1).log
+
+# Wire capacitance of each corner against the nominal extraction, as sign-off
+# extracts the slow corner at maximum and the fast at minimum RC.
+VIEWS_CAP_slow    := 1.12
+VIEWS_CAP_typical := 1.00
+VIEWS_CAP_fast    := 0.88
+
+VIEWS_FILES := $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v \
+               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib $(VIEWS_BASE)_$(corner).spef) \
+               $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc)
+
+views: $(VIEWS_FILES)
+	@ls -l $(VIEWS_FILES)
+
+views_session = VIEW_ODB=$(VIEWS_ODB) VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) VIEW_NAME=$(VIEWS_NAME) $(1) \
+	$(call layout_command,flow/views.tcl,$(call VIEWS_LOG,$(2))) || { tail -20 $(call VIEWS_LOG,$(2)); exit 1; }
+
+# Netlist, DEF and nominal parasitics
+$(VIEWS_BASE).v: $(VIEWS_ODB) flow/views.tcl flow/config.tcl
+	@mkdir -p $(FLOW_LOGS) $(VIEWS_WORK)
+	$(call views_session,VIEW_STEP=export,export)
+
+$(VIEWS_WORK)/$(VIEWS_NAME).def $(VIEWS_WORK)/$(VIEWS_NAME)_nominal.spef: $(VIEWS_BASE).v
+
+$(VIEWS_BASE)_%.spef: $(VIEWS_WORK)/$(VIEWS_NAME)_nominal.spef flow/spef_scale.awk
+	awk -v scale=$(VIEWS_CAP_$*) -f flow/spef_scale.awk $< > $@.new
+	mv $@.new $@
+
+# Layout, streamed and filled as in the final stage
+$(VIEWS_WORK)/$(VIEWS_NAME).gds: $(VIEWS_WORK)/$(VIEWS_NAME).def flow/gds.py
+	STREAM_DEF=$< STREAM_GDS=$@.new STREAM_TOP=$(FLOW_DESIGN) \
+	$(call stream_command,flow/gds.py,$(call VIEWS_LOG,gds)) || { tail -20 $(call VIEWS_LOG,gds); exit 1; }
+	mv $@.new $@
+
+$(VIEWS_BASE).gds: $(VIEWS_WORK)/$(VIEWS_NAME).gds flow/fill.py
+	FILL_INPUT=$< FILL_OUTPUT=$@.new.gds FILL_TOP=$(FLOW_DESIGN) FILL_THREADS=$(FLOW_THREADS) \
+	$(call stream_command,flow/fill.py,$(call VIEWS_LOG,fill)) || { tail -20 $(call VIEWS_LOG,fill); exit 1; }
+	mv $@.new.gds $@
+
+$(VIEWS_BASE).lef: $(VIEWS_ODB) flow/views.tcl
+	@mkdir -p $(FLOW_LOGS)
+	$(call views_session,VIEW_STEP=abstract,abstract)
+
+# Constraints of each mode, written out whole at the slow corner
+$(VIEWS_BASE)_%.sdc: $(VIEWS_ODB) $(VIEWS_BASE)_slow.spef $(FLOW_SDC_ALL) flow/views.tcl
+	$(call views_session,VIEW_STEP=sdc VIEW_CORNER=slow VIEW_SPEF=$(VIEWS_BASE)_slow.spef \
+	  VIEW_SDC=constraints/void_engine_$*.sdc VIEW_OUTPUT=$@,sdc_$*)
+
+# The timing models read the functional constraints without their driving
+# cells, since a model would count the clock port's driver into every arc.
+$(VIEWS_WORK)/$(VIEWS_NAME)_func_undriven.sdc: $(VIEWS_BASE)_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_BASE)_%.lib: $(VIEWS_ODB) $(VIEWS_BASE)_%.spef $(VIEWS_WORK)/$(VIEWS_NAME)_func_undriven.sdc flow/views.tcl
+	$(call views_session,VIEW_STEP=model VIEW_CORNER=$* VIEW_SPEF=$(VIEWS_BASE)_$*.spef \
+	  VIEW_SDC=$(VIEWS_WORK)/$(VIEWS_NAME)_func_undriven.sdc VIEW_OUTPUT=$@,model_$*)
 
 $(FLOW_REPORTS)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ \

@@ -1,13 +1,14 @@
 # -----------------------------------------------------------------------------
-# views.tcl : abstract and timing model of the routed block
+# views.tcl : hand-off views of the routed block
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] config.tcl]
 
-set build  $::env(FLOW_BUILD)
-set views  $build/views
-set view   $::env(VIEW_CORNER)
-file mkdir $views
+set views  $::env(VIEW_DIR)
+set work   $::env(VIEW_WORK)
+set name   $::env(VIEW_NAME)
+set step   $::env(VIEW_STEP)
+file mkdir $views $work
 
 set_thread_count $threads
 
@@ -15,19 +16,18 @@ set_thread_count $threads
 # Libraries of one corner
 # =============================================================================
 
-# Each timing model is written in a session that holds its corner alone:
-# with several corners loaded, a fast model takes the slow clock-to-output
-# and hides hold misses at the top level.
+# Each session holds one corner alone: with several loaded, a fast timing
+# model takes the slow clock-to-output and hides hold misses at the top.
 set corners {
-  slow      {slow_1p08V_125C  slow_1p08V_125C}
-  fast      {fast_1p32V_m40C  fast_1p32V_m55C}
-  typical   {typ_1p20V_25C    typ_1p20V_25C}
-  abstract  {slow_1p08V_125C  slow_1p08V_125C}
+  slow     {slow_1p08V_125C  slow_1p08V_125C}
+  typical  {typ_1p20V_25C    typ_1p20V_25C}
+  fast     {fast_1p32V_m40C  fast_1p32V_m55C}
 }
-if {![dict exists $corners $view]} {
-  error "views: no corner $view"
+set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
+if {![dict exists $corners $view_corner]} {
+  error "views: no corner $view_corner"
 }
-lassign [dict get $corners $view] cell_corner macro_corner
+lassign [dict get $corners $view_corner] cell_corner macro_corner
 
 proc view_file {kind name} {
   global platform kit
@@ -45,36 +45,74 @@ foreach master [list $sp_master $tp_master] {
   read_lef [view_file lef $master.lef]
 }
 read_liberty [view_file lib sg13g2_stdcell_$cell_corner.lib]
+# The SRAM views are the kit's own, as in every stage.
 foreach master [list $sp_master $tp_master] {
-  read_liberty [view_file lib ${master}_$macro_corner.lib]
+  read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner.lib
 }
 
-read_db $build/6_final.odb
+read_db $::env(VIEW_ODB)
+
+proc publish {file} {
+  file rename -force $file.new $file
+  puts "views: $file"
+}
+
+# =============================================================================
+# Netlist, DEF and parasitics
+# =============================================================================
+
+# The extraction is the final stage's, with the technology LEF's cut
+# resistance. It is written at nominal wire capacitance, and each corner's
+# SPEF is scaled from it.
+if {$step eq "export"} {
+  write_verilog -remove_cells $fill_cells $views/$name.v.new
+  publish $views/$name.v
+  write_def $work/$name.def.new
+  publish $work/$name.def
+
+  source $platform/setRC.tcl
+  foreach {layer ohms} $cut_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work/${name}_nominal.spef.new
+  publish $work/${name}_nominal.spef
+  exit
+}
 
 # =============================================================================
 # Abstract
 # =============================================================================
 
-if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef.new
-  file rename -force $views/$design.lef.new $views/$design.lef
+# Every layer that the block uses, Metal1 to TopMetal1, is blocked over the
+# whole outline except at the pins. TopMetal2 stays free for the top level.
+if {$step eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef.new
+  publish $views/$name.lef
   exit
 }
 
 # =============================================================================
-# Timing model
+# Constraints and timing model
 # =============================================================================
 
-# The driving cells of the constraints are left out, since the model would
-# count the clock port's driver into every arc; the top level gives its own.
-rename set_driving_cell constraint_driving_cell
-proc set_driving_cell {args} {}
-
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_spef $::env(VIEW_SPEF)
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
 
-write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib.new
-file rename -force $views/${design}_$view.lib.new $views/${design}_$view.lib
-puts "views: $views/${design}_$view.lib"
+# The constraints of each mode are written out whole, with the port delays
+# against the register clock pin that the mean arrival named here.
+if {$step eq "sdc"} {
+  write_sdc $::env(VIEW_OUTPUT).new
+  publish $::env(VIEW_OUTPUT)
+  exit
+}
+
+if {$step eq "model"} {
+  write_timing_model -library_name ${name}_$view_corner -cell_name $design $::env(VIEW_OUTPUT).new
+  publish $::env(VIEW_OUTPUT)
+  exit
+}
+
+error "views: no step $step"
