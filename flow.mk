@@ -45,7 +45,7 @@ export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 
-.PHONY: synth floorplan place cts groute route final fill views picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
+.PHONY: synth floorplan place cts groute route final fill views check-views check-views-fault picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
         synth-lanes flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
@@ -251,6 +251,41 @@ $(VIEWS_WORK)/$(VIEWS_NAME)_func_undriven.sdc: $(VIEWS_BASE)_func.sdc
 $(VIEWS_BASE)_%.lib: $(VIEWS_ODB) $(VIEWS_BASE)_%.spef $(VIEWS_WORK)/$(VIEWS_NAME)_func_undriven.sdc flow/views.tcl
 	$(call views_session,VIEW_STEP=model VIEW_CORNER=$* VIEW_SPEF=$(VIEWS_BASE)_$*.spef \
 	  VIEW_SDC=$(VIEWS_WORK)/$(VIEWS_NAME)_func_undriven.sdc VIEW_OUTPUT=$@,model_$*)
+
+# =============================================================================
+# Views read back
+# =============================================================================
+
+# The abstract's pins must equal the DEF's, and the timing models' port arcs
+# must give sign-off's setup slack at the named ports within the tolerance.
+# The sign-off run times the same layout, with its slack and clock checks:
+#   signoff run signoff/void_engine.toml --only slack,clocks --out build/signoff/views_probe
+VIEWS_SIGNOFF   ?= build/signoff/views_probe
+VIEWS_PORTS     ?= vin_valid,vin_data[1],rec_tready,apb_paddr[8],vin_ready,mask_data[0],rec_tdata[63],apb_prdata[0],irq
+VIEWS_TOLERANCE ?= 0.1
+VIEWS_SIGNOFF_slow    := slow_1p08V_125C
+VIEWS_SIGNOFF_typical := typ_1p20V_25C
+VIEWS_SIGNOFF_fast    := fast_1p32V_m40C
+
+VIEWS_CHECKED := $(VIEWS_WORK)/$(VIEWS_NAME).def $(VIEWS_BASE)_func.sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib)
+views_check = $(PYTHON) tests/check_views.py --cell $(FLOW_DESIGN) --lef $(1) --def $(VIEWS_WORK)/$(VIEWS_NAME).def \
+	--sdc $(VIEWS_BASE)_func.sdc --signoff $(VIEWS_SIGNOFF) --ports '$(VIEWS_PORTS)' --tolerance $(VIEWS_TOLERANCE) \
+	$(foreach corner,$(VIEWS_CORNERS),--model $(VIEWS_SIGNOFF_$(corner))=$(VIEWS_BASE)_$(corner).lib)
+
+check-views: $(VIEWS_BASE).lef $(VIEWS_CHECKED)
+	@mkdir -p $(FLOW_LOGS)
+	$(call views_check,$(VIEWS_BASE).lef) > $(FLOW_LOGS)/check_views.log 2>&1 || status=$$?; \
+	cat $(FLOW_LOGS)/check_views.log; exit $${status:-0}
+
+# The check must fail on a copy of the abstract with one voxel input pin
+# moved a track along the west edge.
+check-views-fault: $(VIEWS_BASE).lef $(VIEWS_CHECKED)
+	@mkdir -p $(FLOW_LOGS)
+	$(PYTHON) tests/cases/broken_abstract.py $(VIEWS_BASE).lef $(VIEWS_WORK)/broken.lef 'vin_data[5]' y 0.84
+	status=0; $(call views_check,$(VIEWS_WORK)/broken.lef) > $(FLOW_LOGS)/check_views_fault.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|PASS|check_views)' $(FLOW_LOGS)/check_views_fault.log; \
+	grep -q '^FAIL pin vin_data\[5\]' $(FLOW_LOGS)/check_views_fault.log || { echo "check-views-fault: the moved pin passed"; exit 1; }; \
+	test $$status -ne 0 && echo "check-views-fault: the check failed on the broken copy, as it must"
 
 $(FLOW_REPORTS)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ \
