@@ -58,3 +58,5 @@ route_limits,2026-12-24,uncommitted,final,-0.357,-11.337,0.033,routable,0,367708
 route_gates_017,2026-12-24,uncommitted,final,-0.296,-7.366,0.033,routable,0,,"route_stacks with the clock-gate threshold at 0.17 ns (905 gate buffers); 0.25 ns of setup lost against route_stacks in the flow's extraction; not signed off"
 signoff_b,2026-12-24,53018d5,signoff,-0.290,-7.000,0.006,routable,0,3669520,"whole sign-off in one call on route_stacks and the filled GDS: 26 checks pass; slack (setup 35 endpoints), electrical (1 slew, 3 load pins) and clocks (3 clock pins) fail; static drop 0.05%; density run violates only TM2.c"
 ci_b,2026-12-24,77bfe45,ci,-0.290,-7.000,0.006,routable,0,,"clean clone, empty HOME, .ci/run in 60 min with no error; rebuilt final DEF equal to route_stacks; sign-off flow checks pass with slack open (pending), 16 scan chains flush, routed netlist proved equal to the RTL"
+views_probe,2026-12-24,1e7c4fb,signoff,-0.290,-7.000,0.006,routable,0,,"--only slack,clocks on the rebuilt final database of 8d6afbb's flow: same setup and hold as signoff_b, 3 clock pins at 156.0 ps; mean vclk arrival 2.735 ns slow, 1.833 typical, 1.330 fast"
+views_readback,2026-12-24,1e7c4fb,views,-0.047,-0.393,0.051,routable,0,3669517,"make views and check-views: abstract equal to the DEF at 332 signal pins, hand-off GDS equal to 6_final_filled.gds, models within the window at 9 ports and 3 corners (model slack -0.197 to +0.015 ns from sign-off's); fails on an abstract with vin_data[5] moved"
