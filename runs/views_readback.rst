@@ -26,7 +26,7 @@ were made on it.
                    ``--only slack,clocks --out build/signoff/views_probe``
    ==============  =======================================================  =======
 
-The views were written on three threads. Each laypnr session took 20 to 40
+The views were written on three threads. Each layout session took 20 to 40
 s, the one extraction 22 s, the stream 3 to 8 min and the fill 2 to 3 min,
 with other runs on the same cores.
 
