@@ -61,3 +61,5 @@ ci_b,2026-12-24,77bfe45,ci,-0.290,-7.000,0.006,routable,0,,"clean clone, empty H
 rebuild_c,2026-12-24,8d6afbb,final,-0.047,-0.393,0.051,routable,0,3669517,"make final from an empty build folder, 8 threads, 22 min from synthesis to the filled GDS; final DEF equal to route_stacks (md5 2e8255c0)"
 signoff_place,2026-12-24,8d6afbb,signoff,,,,,,3669517,"sign-off placement check on rebuild_c: die 10,479,812 um2 against the goal of at most 7,000,000 now in the locked limits; core 10,206,160 um2, macros 2,956,428 um2"
 union_find_structure,2026-12-24,uncommitted,synthesis,,,,,,,"third area attempt, union_find alone with sketches: 1,345,483 to 934,254 um2 (merge log as a 64-pair queue, no valid bits, two current-table find ports); whole block estimated at 2.19 mm2 synthesized and 2.96 mm2 routed against 2.297 mm2; set aside before RTL"
+views_probe,2026-12-24,1e7c4fb,signoff,-0.290,-7.000,0.006,routable,0,,"--only slack,clocks on the rebuilt final database of 8d6afbb's flow: same setup and hold as signoff_b, 3 clock pins at 156.0 ps; mean vclk arrival 2.735 ns slow, 1.833 typical, 1.330 fast"
+views_readback,2026-12-24,1e7c4fb,views,-0.047,-0.393,0.051,routable,0,3669517,"make views and check-views: abstract equal to the DEF at 332 signal pins, hand-off GDS equal to 6_final_filled.gds, models within the window at 9 ports and 3 corners (model slack -0.197 to +0.015 ns from sign-off's); fails on an abstract with vin_data[5] moved"
