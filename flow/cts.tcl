@@ -8,6 +8,12 @@ read_db $build/3_place.odb
 read_sdc $::env(FLOW_SDC)
 load_parasitics
 
+# The tree is built and balanced on the technology LEF's cut resistance, as
+# the routed tree is timed; without it the taps were balanced on estimates
+# 0.13 ns short of the routed ones. The repairs at the end go back to the
+# platform's values, as the other placed stages do.
+use_cut_resistance
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -38,6 +44,7 @@ set gate_reach      60.0
 set far_gate_buffer sg13g2_buf_8
 set fanout_tree_min 1000
 set macro_clocks    {A_CLK B_CLK}
+set channel_buffer  sg13g2_buf_16
 
 # Trunk and H-tree run on Metal4 and Metal5 at double width and spacing.
 create_ndr -name clock_trunk \
@@ -95,6 +102,26 @@ proc clear_of_macros {x y} {
     }
   }
   return [list $x [expr {min($y, $tree_top)}]]
+}
+
+# An H-tree cell whose place falls in a macro column, over a macro or in a
+# pin channel, moves sideways to the column's inner edge. Left in the column,
+# the tree's upright nets ran round the macros between their ends, up to
+# 1,870 um of routed wire for 650 um of estimate, and the east taps came
+# 0.1 ns later than balanced.
+proc clear_of_columns {x y} {
+  global macro_boxes core_x0 core_x1 row_height
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1} {
+      if {$x0 <= $core_x0} {
+        set x [expr {$x1 + $row_height}]
+      } elseif {$x1 >= $core_x1} {
+        set x [expr {$x0 - 2 * $row_height}]
+      }
+    }
+  }
+  return [list $x $y]
 }
 
 proc input_of {inst} {
@@ -316,8 +343,7 @@ for {set level 1} {$level <= $tap_levels} {incr level} {
     }
     foreach half $halves {
       lassign $half hx0 hy0 hx1 hy1
-      set x [expr {($hx0 + $hx1) / 2}]
-      set y [expr {($hy0 + $hy1) / 2}]
+      lassign [clear_of_columns [expr {($hx0 + $hx1) / 2}] [expr {($hy0 + $hy1) / 2}]] x y
       set inst [clock_buffer "vclk_tree_${level}_$index" $trunk_cell $x $y $input]
       lappend tree_cells $inst
       lappend next [list $hx0 $hy0 $hx1 $hy1 [output_net $inst]]
@@ -354,16 +380,76 @@ proc tap_of {tile} {
 }
 
 # =============================================================================
+# Pin channels of the macro columns
+# =============================================================================
+
+# A pin channel under a column macro is closed on three sides. A tree net that
+# reached into one from a buffer above its macro was routed round the macro's
+# end, 1,200 um for 215 um of estimate, and made the capture flops of label
+# bank 5 the latest sinks of the routed tree. Each sink in a channel therefore
+# hangs on a net of the channel's own, driven by a buffer at its open end, and
+# the tree builder works below that buffer inside the channel.
+set channels {}
+foreach box $macro_boxes {
+  lassign $box x0 y0 x1 y1
+  set west [expr {$x0 <= $core_x0}]
+  if {!$west && $x1 < $core_x1} {
+    continue
+  }
+  set floor $core_y0
+  foreach other $macro_boxes {
+    lassign $other other_x0 other_y0 other_x1 other_y1
+    if {$other_y1 <= $y0 && $other_x0 < $x1 && $other_x1 > $x0} {
+      set floor [expr {max($floor, $other_y1)}]
+    }
+  }
+  if {$y0 - $floor >= $row_height} {
+    lappend channels [list $x0 $floor $x1 $y0 [expr {$west ? $x1 : $x0}] [expr {($floor + $y0) / 2}]]
+  }
+}
+set channel_nets [dict create]
+
+proc channel_of {x y} {
+  global channels
+  set index 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# The net that a sink at (x, y) hangs on: its channel's, or else its tile's tap
+proc sink_net {x y} {
+  global channels channel_nets channel_buffer tree_cells
+  set channel [channel_of $x $y]
+  if {$channel < 0} {
+    return [tap_of [tile_of $x $y]]
+  }
+  if {![dict exists $channel_nets $channel]} {
+    lassign [lindex $channels $channel] x0 y0 x1 y1 mouth_x mouth_y
+    set inst [clock_buffer "vclk_channel_$channel" $channel_buffer $mouth_x $mouth_y \
+      [tap_of [tile_of $mouth_x $mouth_y]] 0]
+    lappend tree_cells $inst
+    dict set channel_nets $channel [output_net $inst]
+  }
+  return [dict get $channel_nets $channel]
+}
+
+# =============================================================================
 # Clock gates as leaves
 # =============================================================================
 
 # A clock gate drives at most eight registers and no tree of its own, so
 # that gated and free registers sit at the same depth below their tap and
 # the tree builder balances them as one tree. Each gate's registers are
-# split by tile into groups of eight or fewer within gate_span microns,
-# since the gate's weak output would give a spread group a slow edge; the
-# gate keeps the largest group and a copy, sharing its enable and test
-# enable, serves each other group from its middle.
+# split by tile and pin channel into groups of eight or fewer within
+# gate_span microns, since the gate's weak output would give a spread group
+# a slow edge; the gate keeps the largest group and a copy, sharing its
+# enable and test enable, serves each other group from its middle.
 set gate_copies 0
 set gates {}
 foreach inst [$block getInsts] {
@@ -376,7 +462,7 @@ foreach gate $gates {
   set by_tile [dict create]
   foreach iterm [loads_of $gated] {
     lassign [centre_of $iterm] x y
-    dict lappend by_tile [tile_of $x $y] [list $x $y $iterm]
+    dict lappend by_tile [list [tile_of $x $y] [channel_of $x $y]] [list $x $y $iterm]
   }
   set groups {}
   dict for {tile items} $by_tile {
@@ -389,7 +475,7 @@ foreach gate $gates {
   }
   set groups [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $groups]
   lassign [lindex $groups 0] tile group
-  [$gate findITerm CLK] connect [tap_of $tile]
+  [$gate findITerm CLK] connect [sink_net {*}[centroid $group]]
   move_to $gate {*}[centroid $group]
   set index 0
   foreach entry [lrange $groups 1 end] {
@@ -403,7 +489,7 @@ foreach gate $gates {
         [$copy findITerm $pin] connect [$iterm getNet]
       }
     }
-    [$copy findITerm CLK] connect [tap_of $tile]
+    [$copy findITerm CLK] connect [sink_net {*}[centroid $group]]
     set output [odb::dbNet_create $block "${name}_gclk"]
     $output setSigType CLOCK
     [$copy findITerm GCLK] connect $output
@@ -424,16 +510,38 @@ foreach iterm $sinks {
     continue
   }
   lassign [centre_of $iterm] x y
-  $iterm connect [tap_of [tile_of $x $y]]
+  $iterm connect [sink_net $x $y]
 }
+puts "cts: [dict size $channel_nets] pin channels with a net of their own"
 
-set tap_nets {}
+# The sinks outside the channels hang on a buffer of their tile, beside the
+# channel buffers on the tap, so that the tree of a tile and each channel's
+# tree start at the same depth; the tree builder does not balance a channel
+# buffer that stands as a sink among the sinks of a tree against the tree
+# behind it, and gave its channel 0.8 ns more than its neighbours.
+set channel_buffers [lmap net [dict values $channel_nets] {[driver_of $net] getInst}]
+set branch_nets {}
+set index 0
 foreach region $regions {
-  set net [lindex $region 4]
-  if {[llength [loads_of $net]]} {
-    lappend tap_nets $net
+  set tap     [lindex $region 4]
+  set outside {}
+  foreach iterm [loads_of $tap] {
+    if {[lsearch -exact $channel_buffers [$iterm getInst]] < 0} {
+      lappend outside $iterm
+    }
   }
+  if {[llength $outside]} {
+    set inst [clock_buffer "vclk_tile_$index" $channel_buffer {*}[centre_of [driver_of $tap]] $tap]
+    lappend tree_cells $inst
+    foreach iterm $outside {
+      $iterm disconnect
+      $iterm connect [output_net $inst]
+    }
+    lappend branch_nets [output_net $inst]
+  }
+  incr index
 }
+set branch_nets [concat $branch_nets [dict values $channel_nets]]
 
 # =============================================================================
 # Scan enable and reset trees
@@ -641,11 +749,11 @@ hold_registers {
 # Trees below the taps
 # =============================================================================
 
-# The tree builder buffers only the tap nets and pclk; the trunk and the
-# H-tree stay as built, and the gates, each with eight registers or fewer,
-# are leaves. It balances each tap on its own, so the taps are evened out
-# afterwards.
-set clock_nets [lmap net $tap_nets {$net getName}]
+# The tree builder buffers only the nets of the tiles and channels, and
+# pclk; the trunk and the H-tree stay as built, and the gates, each with
+# eight registers or fewer, are leaves. It balances each net on its own, so
+# these branches are evened out afterwards.
+set clock_nets [lmap net $branch_nets {$net getName}]
 lappend clock_nets [[[$block findBTerm pclk] getNet] getName]
 
 clock_tree_synthesis \
@@ -663,7 +771,7 @@ estimate_parasitics -placement
 # Tap balance
 # =============================================================================
 
-# The registers behind each tap, through buffers and clock gates
+# The registers behind a net, through buffers and clock gates
 proc registers_behind {net} {
   set pins {}
   set nets [list $net]
@@ -692,12 +800,12 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# A tap whose registers see the clock early gets a buffer after its driver,
-# one a pass, until it is within the tolerance of the latest tap.
+# A branch whose registers see the clock early gets a buffer after its
+# driver, one a pass, until it is within the tolerance of the latest branch.
 set pad_tolerance 0.05
 set pad_passes    8
 
-set tap_pins [lmap net $tap_nets {registers_behind $net}]
+set tap_pins [lmap net $branch_nets {registers_behind $net}]
 
 proc pad_tap {net name} {
   global pad_buffer
@@ -722,13 +830,13 @@ proc unpad_tap {net pad} {
 
 set means  [lmap pins $tap_pins {mean_arrival $pins}]
 set target [tcl::mathfunc::max {*}$means]
-puts [format "cts: taps from %.3f to %.3f ns before balance" [tcl::mathfunc::min {*}$means] $target]
+puts [format "cts: branches from %.3f to %.3f ns before balance" [tcl::mathfunc::min {*}$means] $target]
 set pads    0
-set settled [lrepeat [llength $tap_nets] 0]
+set settled [lrepeat [llength $branch_nets] 0]
 for {set pass 0} {$pass < $pad_passes} {incr pass} {
   set added {}
   set index 0
-  foreach net $tap_nets mean $means {
+  foreach net $branch_nets mean $means {
     if {![lindex $settled $index] && $target - $mean > $pad_tolerance} {
       set pad [pad_tap $net "vclk_pad_$pads"]
       lappend tree_cells $pad
@@ -752,7 +860,7 @@ for {set pass 0} {$pass < $pad_passes} {incr pass} {
     lassign $entry index pad
     if {[lindex $means $index] - $target > $pad_tolerance} {
       set tree_cells [lsearch -all -inline -not -exact $tree_cells $pad]
-      unpad_tap [lindex $tap_nets $index] $pad
+      unpad_tap [lindex $branch_nets $index] $pad
       lset settled $index 1
       incr undone
     }
@@ -761,7 +869,7 @@ for {set pass 0} {$pass < $pad_passes} {incr pass} {
     estimate_parasitics -placement
     set means [lmap pins $tap_pins {mean_arrival $pins}]
   }
-  puts [format "cts: balance pass %d, %d taps padded, %d taken back, from %.3f to %.3f ns against %.3f ns" \
+  puts [format "cts: balance pass %d, %d branches padded, %d taken back, from %.3f to %.3f ns against %.3f ns" \
     $pass [llength $added] $undone [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
 }
 set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
@@ -892,6 +1000,8 @@ close $macro_report
 # =============================================================================
 # Port budgets behind the tree, and repair
 # =============================================================================
+
+load_parasitics
 
 # The constraints place port delays against the mean register arrival, which
 # exists only now.
