@@ -123,9 +123,12 @@ set routed_hold_margin  0.05
 # repair aims that far above zero.
 set routed_setup_margin 0.4
 # Sign-off allows a 150 ps clock edge at the registers at the typical
-# corner, which is about 0.23 ns at the slow one. A clock gate whose own
-# edge is slower than gate_slew at the slow corner gets gate_buffer.
+# corner, which is about 0.23 ns at the slow one. A clock gate further than
+# gate_offset from the middle of its registers is moved back there, and one
+# whose own edge is then slower than gate_slew at the slow corner gets
+# gate_buffer.
 set gate_slew           0.19
+set gate_offset         10.0
 set gate_buffer         sg13g2_buf_4
 set antenna_margin      30
 set antenna_diode       sg13g2_antennanp

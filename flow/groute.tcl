@@ -13,6 +13,64 @@ load_parasitics
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
 
 # =============================================================================
+# Clock rule
+# =============================================================================
+
+# The tree's nets above its leaf buffers get double spacing, and the route
+# stage routes every clock net ahead of the signal nets, so that the routed
+# tree keeps the ways that it was built and balanced on. The leaf nets keep
+# the plain rule: with it, the tree's cells at the east channel mouths left
+# more than detailed routing could fill there.
+create_ndr -name clock_tree -spacing {Metal2:Metal5 *2}
+
+# The tree's nets, from each clock's port through buffers and inverters
+set tree_nets [dict create]
+set pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $tree_nets [$net getName]]} {
+    continue
+  }
+  dict set tree_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
+# Those that drive only buffers and inverters get the rule.
+set ruled 0
+dict for {name net} $tree_nets {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf && [$net getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr clock_tree -net $name
+    incr ruled
+  }
+}
+puts "groute: $ruled clock nets under the clock rule"
+
+# =============================================================================
 # Global route
 # =============================================================================
 

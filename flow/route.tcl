@@ -31,6 +31,38 @@ buffer_ports
 # Gated clock drivers
 # =============================================================================
 
+# Repair and legalization since the tree have moved some gate copies and
+# registers apart: one copy's four registers lay on 126 um of routed wire and
+# missed sign-off's clock edge. Each copy goes back to the middle of its
+# registers first.
+set gates_moved 0
+foreach gate [[ord::get_db_block] getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set box [$gate getBBox]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - ([$box xMax] - [$box xMin]) / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - ([$box yMax] - [$box yMin]) / 2}]
+  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > [to_dbu $gate_offset]} {
+    $gate setLocation [expr {round($x)}] [expr {round($y)}]
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "route: $gates_moved clock gates moved back among their registers"
+
 # A clock gate's output is weak, and on gate copies whose registers spread
 # over a long wire the edge at the registers came out over sign-off's limit.
 # Each such copy gets a buffer beside it that drives its registers.
@@ -69,8 +101,17 @@ detailed_placement
 # =============================================================================
 
 # The guides are the global route's, taken again on the repaired placement.
+# The clock nets are routed first, so that they keep the short ways that the
+# tree was built and balanced on.
 global_route_checked $reports/5_2_route_congestion.rpt
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+  }
+}
 detailed_route \
+  -first_nets         $clock_nets \
   -output_drc         $reports/5_2_route_drc_first.rpt \
   -or_seed            $route_seed \
   -droute_time_limit  $route_time_limit \
