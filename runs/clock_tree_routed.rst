@@ -117,6 +117,7 @@ The table gives the figures before and after.
    Check, latency (ns)              2.550 - 3.263    2.502 - 3.106    2.426 - 2.906
    Check, skew (ns)                 0.712            0.604            0.480
    Check verdict                    fail             fail             pass
+   Global-route setup WNS (ns)      +0.110           -0.832           -1.039
    Flow setup WNS, TNS (ns)         -0.047, -0.393   +0.404, 0        +0.442, 0
    Flow hold, fast corner (ns)      +0.051           +0.072           +0.024
    Gate copies buffered             500              488              494
@@ -160,15 +161,23 @@ an inv_1 and a buf_1 each drive 235 to 300 fF, with edges of 1.5 to 1.6 ns,
 which sign-off's 12% more capacitance slows by 0.68 ns beyond the flow's
 reading.
 
+The global routes of ct1 and ct2 read -0.83 and -1.04 ns on recovery paths
+from ``u_vclk_reset`` into the accumulator's and label banks' registers,
+through chains of repair buffers on the reset net (in ct2 one buf_1 takes
+1.68 ns). The routed repair mended them. Repair chaining the reset nets is
+a known fault of the flow, not of the tree.
+
 Stage times of ct2 on four threads, shared with other runs: tree 150 s,
 global route 363 s, route 769 s, final 27 s.
 
 5 Not done
 ==========
 
-- The route and final stages of ct2 ran stage by stage from main's placement
-  (written with eight threads). A ``make`` rebuild of the committed stages
-  in one folder was started afterwards; its DEF was not compared here.
+- ct2 ran stage by stage from main's placement. ``make
+  build/void_engine/6_final.odb FLOW_THREADS=4`` on f2e81b3, from the same
+  placement, rebuilt the tree to the final stage in 17.6 min and gave the
+  same DEF and netlist (equal checksums). The GDS, the metal fill and the
+  picture were not rebuilt.
 - Sign-off ran only slack, electrical and clocks; the whole sign-off, the
   GDS and the metal fill of ct2 were not run. The pending rows of the slew
   and clock-slew misses no longer fail and are to be removed.
