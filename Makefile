@@ -82,8 +82,65 @@ test-floorplan:
 	  echo "floorplan check: $$item fails, listed in signoff/pending"; \
 	done
 
-signoff: final
+# ---------------------------------------------------------------------------
+# Release: both revisions rebuilt, signed off, and the project's own checks
+# ---------------------------------------------------------------------------
+# Every check runs, whatever the ones before it gave, and each leaves its log
+# in build/release. Sign-off prints its verdict; SIGNOFF OPEN is not signed
+# off, though the command ends without an error.
+RELEASE_DIR    := $(BUILD)/release
+REVISION_B_VIEWS = FLOW_DIR=$(REVISION_B_DIR) VIEWS_ODB=$(REVISION_B_DIR)/$(REVISION_B_STAGE).odb
+RELEASE_CHECKS := signoff-a signoff-b floorplan four-state scan-flush-a scan-flush-b \
+                  equivalence-a equivalence-b clock-tree-a clock-tree-b revision-b views-a views-b
+
+.PHONY: $(addprefix release-,$(RELEASE_CHECKS))
+
+signoff:
+	$(MAKE) final
+	$(MAKE) revision-b
+	$(MAKE) views
+	$(MAKE) views $(REVISION_B_VIEWS)
+	@mkdir -p $(RELEASE_DIR)
+	@status=0; for check in $(RELEASE_CHECKS); do \
+	  if $(MAKE) --no-print-directory release-$$check > $(RELEASE_DIR)/$$check.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(RELEASE_DIR)/$$check.log | tail -1); \
+	  echo "release $$check: $$result$${verdict:+, $$verdict}"; \
+	done; exit $$status
+
+release-signoff-a:
 	$(SIGNOFF) run $(CONFIG)
+
+release-signoff-b:
+	$(SIGNOFF) run signoff/void_engine_b.toml
+
+release-floorplan: test-floorplan
+
+release-four-state: four-state
+
+release-scan-flush-a:
+	$(MAKE) scan-flush SCAN_STAGE=6_final
+
+release-scan-flush-b:
+	$(MAKE) scan-flush SCAN_STAGE=b_$(REVISION_B_STAGE) SCAN_ODB=$(REVISION_B_DIR)/$(REVISION_B_STAGE).odb
+
+release-equivalence-a:
+	$(MAKE) equivalence EQUIVALENCE_STAGE=6_final
+
+release-equivalence-b: equivalence-b
+
+release-clock-tree-a:
+	$(MAKE) check-clock-tree CLOCK_CHECK_STAGE=6_final
+
+release-clock-tree-b: check-clock-tree-b
+
+release-revision-b: check-revision-b
+
+# The timing models are read back against the release's own sign-off runs.
+release-views-a:
+	$(MAKE) check-views VIEWS_SIGNOFF=$(BUILD)/signoff/void_engine
+
+release-views-b:
+	$(MAKE) check-views $(REVISION_B_VIEWS) VIEWS_SIGNOFF=$(BUILD)/signoff/void_engine_b
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -9,7 +9,8 @@ endif
 
 include tools/verify.mk
 
-.PHONY: four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault
+.PHONY: four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
+        equivalence-b equivalence-b-fault
 
 # =============================================================================
 # Settings
@@ -258,3 +259,41 @@ endif
 	$(call equivalence_run,fault,$(EQUIVALENCE_FAULT_GOLDEN))
 	@grep -q '^equivalence exit status 1 ' $(EQUIVALENCE_DIR)/fault.log || { echo "equivalence-fault: the check did not find the changed gate in $(EQUIVALENCE_STAGE)"; exit 1; }
 	@echo "equivalence-fault: the check found the changed gate in $(EQUIVALENCE_STAGE), as it must"
+
+# =============================================================================
+# Revision B against revision A
+# =============================================================================
+
+# Revision B keeps A's logic, so its routed netlist is proved equal to A's
+# routed netlist directly, both read as library cells with the scan outputs
+# made plain wires. REVISION_B_DIR and REVISION_B_STAGE name B's database.
+REVISION_B_DIR    ?= build/void_engine_b
+REVISION_B_STAGE  ?= 7_final
+
+# $(call revision_b_netlist,database,name)
+define revision_b_netlist
+	@test -f $(1) || { echo "equivalence: no layout database $(1)"; exit 1; }
+	@mkdir -p $(EQUIVALENCE_INPUTS)
+	NETLIST_ODB=$(1) NETLIST_VERILOG=$(EQUIVALENCE_INPUTS)/full_$(2).v \
+	$(call layout_command,tests/scan_flush/write_netlist.tcl,$(EQUIVALENCE_DIR)/$(2)_netlist.log) || { tail -20 $(EQUIVALENCE_DIR)/$(2)_netlist.log; exit 1; }
+	$(PYTHON) tests/equivalence/drop_outputs.py $(EQUIVALENCE_INPUTS)/full_$(2).v $(EQUIVALENCE_INPUTS)/net_$(2).v $(FLOW_DESIGN) scan_out
+endef
+
+# The reference is needed only for its list of macro boxes.
+equivalence-b: $(EQUIVALENCE_INPUTS)/ref.v
+	$(call revision_b_netlist,$(FLOW_DIR)/6_final.odb,a_6_final)
+	$(call revision_b_netlist,$(REVISION_B_DIR)/$(REVISION_B_STAGE).odb,b_$(REVISION_B_STAGE))
+	$(call equivalence_run,b_$(REVISION_B_STAGE),net_a_6_final.v)
+	$(call equivalence_verdict,b_$(REVISION_B_STAGE),revision A's routed netlist)
+
+# The check must fail on a copy of B's netlist with one AND gate of the
+# register file made an OR gate.
+equivalence-b-fault: $(EQUIVALENCE_INPUTS)/ref.v
+	$(call revision_b_netlist,$(FLOW_DIR)/6_final.odb,a_6_final)
+	$(call revision_b_netlist,$(REVISION_B_DIR)/$(REVISION_B_STAGE).odb,b_$(REVISION_B_STAGE))
+	awk 'done == 0 && /^ *sg13g2_and2_1 \\u_regs\./ { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); done = 1; print "equivalence-b-fault: " $$0 > "/dev/stderr" } { print }' \
+	  $(EQUIVALENCE_INPUTS)/net_b_$(REVISION_B_STAGE).v > $(EQUIVALENCE_INPUTS)/net_b_fault.v
+	@! cmp -s $(EQUIVALENCE_INPUTS)/net_b_$(REVISION_B_STAGE).v $(EQUIVALENCE_INPUTS)/net_b_fault.v || { echo "equivalence-b-fault: no gate was changed"; exit 1; }
+	$(call equivalence_run,b_fault,net_a_6_final.v)
+	@grep -q '^equivalence exit status 1 ' $(EQUIVALENCE_DIR)/b_fault.log || { echo "equivalence-b-fault: the check did not find the changed gate"; exit 1; }
+	@echo "equivalence-b-fault: the check found the changed gate in revision B, as it must"
