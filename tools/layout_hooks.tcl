@@ -36,6 +36,20 @@ proc layout_repair_routed {rules setup_margin hold_margin time_limit} {
 }
 
 # =============================================================================
+# Repair in an ECO
+# =============================================================================
+
+# Setup and hold repair by sizing and buffers alone. Besides pin swaps and
+# clones, laypnr's repair_timing rebuilds logic, moves cells and shifts
+# register clocks on a near miss, so -skip_remap, -skip_cell_moves and
+# -skip_last_gasp hold it back from those.
+proc layout_repair_sizing {setup_margin hold_margin} {
+  repair_timing -setup -setup_margin $setup_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_last_gasp -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+}
+
+# =============================================================================
 # Router violations
 # =============================================================================
 
