@@ -39,14 +39,23 @@ proc layout_repair_routed {rules setup_margin hold_margin time_limit} {
 # Repair in an ECO
 # =============================================================================
 
-# Setup and hold repair by sizing and buffers alone. Besides pin swaps and
+# The routed repair above, held to sizing and buffers. Besides pin swaps and
 # clones, laypnr's repair_timing rebuilds logic, moves cells and shifts
-# register clocks on a near miss, so -skip_remap, -skip_cell_moves and
-# -skip_last_gasp hold it back from those.
-proc layout_repair_sizing {setup_margin hold_margin} {
-  repair_timing -setup -setup_margin $setup_margin \
-    -skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_last_gasp -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+# register clocks on a near miss, which -skip_remap, -skip_cell_moves and
+# -skip_last_gasp stop; -all_gains is left out for the same reason, and
+# -skip_layers keeps it from routing untouched late nets again on higher
+# layers.
+proc layout_repair_eco {rules setup_margin hold_margin slew_margin cap_margin time_limit} {
+  repair_routed_timing \
+    -rounds       3 \
+    -skip_layers \
+    -setup_margin $setup_margin \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -repair_args  {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_last_gasp -skip_cell_moves} \
+    -hold_args    {-skip_cell_moves} \
+    -design_args  [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+    -route_args   [list -droute_time_limit $time_limit]
 }
 
 # =============================================================================
