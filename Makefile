@@ -84,3 +84,4 @@ ci:
 
 include flow.mk
 include verify.mk
+include eco/eco.mk

@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# repair.tcl : setup, slew and hold by resizing and buffering
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] nets.tcl]
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+load_parasitics
+use_cut_resistance
+
+set_dont_use $eco_dont_use
+set block [ord::get_db_block]
+
+proc timing_line {label} {
+  set line [format "%-7s setup %.3f ns, TNS %.3f ns, hold %.3f ns (fast %.3f ns)" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+    [sta::worst_slack -min -corner fast]]
+  puts "repair: $line"
+  return $line
+}
+
+proc extracted {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# =============================================================================
+# Before
+# =============================================================================
+
+extracted $build/6_repair_before.spef
+set before [timing_line before]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_repair_electrical_before.rpt
+
+# =============================================================================
+# Held part
+# =============================================================================
+
+# Every cell is locked, so that legalization moves only new and resized
+# ones. Tie nets are held too: the repair would otherwise buffer some two
+# thousand of them all over the die, far from any change.
+set states [cell_states]
+set held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $eco_tie_cells} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+  if {![$master isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend held [list $inst {*}[$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# =============================================================================
+# Repair on extracted wires
+# =============================================================================
+
+# The flow's own extraction of the routed wires. Each round repairs by
+# sizing and buffers, routes its changed nets and extracts again, and is
+# taken back if it loses.
+layout_repair_eco $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
+  $eco_slew_margin $eco_cap_margin $eco_route_time_limit
+
+set shifted 0
+foreach entry $held {
+  lassign $entry inst x y
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  if {[list {*}[$inst getLocation]] ne [list $x $y] && [[$inst getMaster] getName] eq [lindex [dict get $states [$inst getName]] 0]} {
+    incr shifted
+  }
+}
+if {$shifted} {
+  error "repair: $shifted locked cells moved"
+}
+check_placement -verbose
+
+set changed [changed_insts $states]
+set added 0
+foreach inst $changed {
+  if {![dict exists $states [$inst getName]]} {
+    incr added
+  }
+}
+puts "repair: [llength $changed] cells changed, $added of them added"
+
+set violations [layout_route_violations $reports/6_repair_drc.rpt]
+set opens [layout_wiring_faults]
+puts "repair: $violations router violations, $opens wiring faults"
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+extracted $build/6_repair.spef
+set after [timing_line after]
+set timing [open $reports/6_repair_timing.rpt w]
+puts $timing $before
+puts $timing $after
+close $timing
+report_checks -path_delay max -format full_clock_expanded >> $reports/6_repair_timing.rpt
+report_checks -path_delay min -format full_clock_expanded >> $reports/6_repair_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_repair_electrical.rpt
+
+write_db $build/6_repair.odb

@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# route.tcl : nets of the moved cells and pins routed again
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] nets.tcl]
+
+read_db $build/4_place.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+load_parasitics
+use_cut_resistance
+
+set block   [ord::get_db_block]
+set die_top [[$block getDieArea] yMax]
+
+# =============================================================================
+# Touched nets
+# =============================================================================
+
+# The nets of displaced cells and of north pins lose their wires, and so does
+# every net with wire above the new edge. All other wires are kept.
+set channel [open $build/4_place_moved.txt]
+set moved [lmap name [split [string trim [read $channel]] \n] {$block findInst $name}]
+close $channel
+
+set touched [nets_of_insts $moved]
+foreach bterm [$block getBTerms] {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$bterm getSigType] ni {POWER GROUND} && [$box yMax] == $die_top} {
+    dict set touched [$bterm getNet] 1
+  }
+}
+set outside 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $touched $net] && [wire_top $wire] > $die_top} {
+    dict set touched $net 1
+    incr outside
+  }
+}
+set destroyed [destroy_wires [dict keys $touched]]
+puts "route: wires of $destroyed nets removed, $outside of them only for wire above the new edge"
+
+# =============================================================================
+# Global and detailed route
+# =============================================================================
+
+global_route -allow_congestion -congestion_report_file $reports/5_route_congestion.rpt
+lassign [route_overflow $reports/5_route_congestion.rpt] edges overflow
+puts "global route: $edges gcell edges over the adjusted capacity by $overflow tracks"
+
+detailed_route \
+  -output_drc         $reports/5_route_drc_first.rpt \
+  -or_seed            $route_seed \
+  -droute_time_limit  $eco_route_time_limit \
+  -verbose            1
+
+set violations [layout_route_violations $reports/5_route_drc.rpt]
+set opens [layout_wiring_faults]
+puts "route: $violations router violations, $opens wiring faults"
+
+write_db $build/5_route.odb
