@@ -16,6 +16,10 @@ use_cut_resistance
 set block   [ord::get_db_block]
 set die_top [[$block getDieArea] yMax]
 
+# Global routes are updated only for the nets that change below; a full
+# global route let the detailed router shift 51 more untouched nets.
+global_route -start_incremental
+
 # =============================================================================
 # Touched nets
 # =============================================================================
@@ -48,9 +52,7 @@ puts "route: wires of $destroyed nets removed, $outside of them only for wire ab
 # Global and detailed route
 # =============================================================================
 
-global_route -allow_congestion -congestion_report_file $reports/5_route_congestion.rpt
-lassign [route_overflow $reports/5_route_congestion.rpt] edges overflow
-puts "global route: $edges gcell edges over the adjusted capacity by $overflow tracks"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion.rpt
 
 detailed_route \
   -output_drc         $reports/5_route_drc_first.rpt \
