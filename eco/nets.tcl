@@ -65,3 +65,14 @@ proc wire_top {wire} {
   }
   return [$box yMax]
 }
+
+# Worst setup, total negative and worst hold slack into a report and the log.
+proc timing_report {file} {
+  set line [format "setup %.3f ns, TNS %.3f ns, hold %.3f ns (slow %.3f ns, fast %.3f ns)" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+  puts "timing: $line"
+  set channel [open $file w]
+  puts $channel $line
+  close $channel
+}

@@ -16,29 +16,6 @@ use_cut_resistance
 set_dont_use $eco_dont_use
 set block [ord::get_db_block]
 
-proc timing_line {label} {
-  set line [format "%-7s setup %.3f ns, TNS %.3f ns, hold %.3f ns (fast %.3f ns)" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
-    [sta::worst_slack -min -corner fast]]
-  puts "repair: $line"
-  return $line
-}
-
-proc extracted {spef} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
-
-# =============================================================================
-# Before
-# =============================================================================
-
-extracted $build/6_repair_before.spef
-set before [timing_line before]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_repair_electrical_before.rpt
-
 # =============================================================================
 # Held part
 # =============================================================================
@@ -67,9 +44,10 @@ foreach inst [$block getInsts] {
 # Repair on extracted wires
 # =============================================================================
 
-# The flow's own extraction of the routed wires. Each round repairs by
-# sizing and buffers, routes its changed nets and extracts again, and is
-# taken back if it loses.
+# The repair extracts the routed wires with the flow's own rules. Each round
+# sizes cells and adds buffers, routes its changed nets, extracts again and
+# is taken back if it loses. The routed figures before repair are the route
+# stage's.
 layout_repair_eco $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
   $eco_slew_margin $eco_cap_margin $eco_route_time_limit
 
@@ -105,14 +83,14 @@ puts "repair: $violations router violations, $opens wiring faults"
 # Reports
 # =============================================================================
 
-extracted $build/6_repair.spef
-set after [timing_line after]
-set timing [open $reports/6_repair_timing.rpt w]
-puts $timing $before
-puts $timing $after
-close $timing
+write_db $build/6_repair.odb
+
+# The database is written first, since extraction drops the router's
+# patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_repair.spef
+read_spef $build/6_repair.spef
+timing_report $reports/6_repair_timing.rpt
 report_checks -path_delay max -format full_clock_expanded >> $reports/6_repair_timing.rpt
 report_checks -path_delay min -format full_clock_expanded >> $reports/6_repair_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_repair_electrical.rpt
-
-write_db $build/6_repair.odb

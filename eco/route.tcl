@@ -16,8 +16,7 @@ use_cut_resistance
 set block   [ord::get_db_block]
 set die_top [[$block getDieArea] yMax]
 
-# Global routes are updated only for the nets that change below; a full
-# global route let the detailed router shift 51 more untouched nets.
+# Global routes are updated only for the nets that change below.
 global_route -start_incremental
 
 # =============================================================================
@@ -65,3 +64,16 @@ set opens [layout_wiring_faults]
 puts "route: $violations router violations, $opens wiring faults"
 
 write_db $build/5_route.odb
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+# The database is written first, since extraction drops the router's
+# patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
+timing_report $reports/5_route_timing.rpt
+report_checks -path_delay max -format full_clock_expanded >> $reports/5_route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.rpt
