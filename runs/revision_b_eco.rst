@@ -73,14 +73,16 @@ A's that lie within those margins, and left setup at -0.282 ns, from
 -0.095 ns. Its routed round also gave 2,064 tie cells a buffer behind them.
 The hold margin went to just under zero, the slew and load margins to zero,
 and the nets of the 5,570 tie cells were held as don't-touch, so that the
-repair is confined to what B's change breaks. One round was then kept and
-one taken back.
+repair is confined to what B's change breaks. One round was then kept,
+which took setup from -0.098 ns to -0.049 ns with 14 buffers and no pin
+over its limit, and a second was taken back for too little gain. The
+stage logs in ``build/void_engine_b/logs`` hold the rounds.
 
 ::
 
-   [INFO RCX-0910] Routed: setup slack -0.098, total -1.288, hold slack 0.051, pins at or over limits 0.
-   [INFO RCX-0911] Round 1 kept: setup slack -0.049, total -0.294, hold slack 0.051, pins at or over limits 0.
-   [INFO RCX-0912] Round 2 undone: too little gain.
+   timing: setup -0.097 ns, TNS -1.263 ns, hold 0.051 ns (slow 0.073 ns, fast 0.051 ns)
+   repair: 14 cells changed, 14 of them added
+   timing: setup -0.048 ns, TNS -0.286 ns, hold 0.051 ns (slow 0.073 ns, fast 0.051 ns)
 
 The worst paths before repair are A's own, into ``u_accum.sums_write``
 bits 320 to 349, which also lead A's list in the flow, and they read about
