@@ -16,7 +16,7 @@ revision-b`` then ran the stages of specification section 16.1 on four
 threads, followed by ``make check-revision-b`` and
 ``make check-revision-b-fault``. Sign-off ran once with
 ``--only frozen,placement,routing,slack,electrical,goals`` on the build of
-c46a3ac (run revision_b_probe), after a first call on an earlier build of
+a53a8e6 (run revision_b_probe), after a first call on an earlier build of
 the same stages and a second that the machine killed for memory while it
 was shared. Timing repair used the flow's own extraction, since revision A
 has no stage on sign-off's parasitics yet. On four threads ``make
