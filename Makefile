@@ -131,7 +131,12 @@ release-equivalence-b: equivalence-b
 release-clock-tree-a:
 	$(MAKE) check-clock-tree CLOCK_CHECK_STAGE=6_final
 
-release-clock-tree-b: check-clock-tree-b
+release-clock-tree-b:
+	@test -f $(REVISION_B_DIR)/$(REVISION_B_STAGE).odb || { echo "clock check: no database of revision B"; exit 1; }
+	@mkdir -p $(REVISION_B_DIR)/logs $(REVISION_B_DIR)/reports
+	status=0; CHECK_ODB=$(REVISION_B_DIR)/$(REVISION_B_STAGE).odb FLOW_BUILD=$(REVISION_B_DIR) \
+	$(call check_command,tests/check_clock_tree.tcl,$(REVISION_B_DIR)/logs/check_clock_tree.log) || status=$$?; \
+	grep -E '^(PASS|FAIL|check_clock_tree|vclk|pclk|clock)' $(REVISION_B_DIR)/logs/check_clock_tree.log; exit $$status
 
 release-revision-b: check-revision-b
 
@@ -150,3 +155,4 @@ ci:
 
 include flow.mk
 include verify.mk
+include eco/eco.mk

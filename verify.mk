@@ -267,7 +267,7 @@ endif
 # Revision B keeps A's logic, so its routed netlist is proved equal to A's
 # routed netlist directly, both read as library cells with the scan outputs
 # made plain wires. REVISION_B_DIR and REVISION_B_STAGE name B's database.
-REVISION_B_DIR    ?= build/void_engine_b
+REVISION_B_DIR    ?= $(ECO_DIR)
 REVISION_B_STAGE  ?= 7_final
 
 # $(call revision_b_netlist,database,name)
