@@ -107,11 +107,13 @@ signoff:
 	  echo "release $$check: $$result$${verdict:+, $$verdict}"; \
 	done; exit $$status
 
+# The release's figures are written to runs/signoff.csv, which is committed
+# after the run.
 release-signoff-a:
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) --record
 
 release-signoff-b:
-	$(SIGNOFF) run signoff/void_engine_b.toml
+	$(SIGNOFF) run signoff/void_engine_b.toml --record
 
 release-floorplan: test-floorplan
 
