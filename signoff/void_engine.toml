@@ -4,9 +4,14 @@
 include = "signoff/void_engine.limits.toml"
 design  = "design.json"
 
+# The layout's stage; the flow's ECO stage reads sign-off's parasitics of
+# the routed stage with -D stage=5_2_route.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/void_engine/1_synth.v"
-def   = "build/void_engine/6_final.def"
+def   = "build/void_engine/$stage.def"
 gds   = "build/void_engine/6_final_filled.gds"
 
 # ---------------------------------------------------------------------------
