@@ -103,4 +103,5 @@ set violations [layout_route_violations $reports/5_2_route_drc.rpt]
 set opens [layout_wiring_faults]
 puts "route: $violations router violations, $opens wiring faults"
 
-write_db $build/5_2_route.odb
+write_db  $build/5_2_route.odb
+write_def $build/5_2_route.def
