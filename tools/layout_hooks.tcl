@@ -36,6 +36,35 @@ proc layout_repair_routed {rules setup_margin hold_margin time_limit} {
 }
 
 # =============================================================================
+# Hold repair on sign-off's parasitics
+# =============================================================================
+
+# laypnr pads every end that meets hold narrowly, for coupling and variation
+# (400 buffers here), which sign-off's parasitics and derates already hold.
+# -hold_missed_only repairs only the ends that miss the margin.
+proc layout_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# =============================================================================
+# Trials
+# =============================================================================
+
+# laypnr's begin_trial opens a trial, and end_trial -undo takes everything
+# since then back, the wiring too.
+proc layout_trial_begin {} {
+  begin_trial
+}
+
+proc layout_trial_end {undo} {
+  if {$undo} {
+    end_trial -undo
+  } else {
+    end_trial
+  }
+}
+
+# =============================================================================
 # Router violations
 # =============================================================================
 
