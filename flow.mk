@@ -37,8 +37,16 @@ PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/d
 CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
 GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl tools/layout_hooks.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/rail_stacks.tcl tools/layout_hooks.tcl
+ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl tools/layout_hooks.tcl
 FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/density.tcl
 VIEW_CORNERS      := slow fast typical
+
+SIGNOFF           ?= signoff
+SIGNOFF_CONFIG    := signoff/void_engine.toml
+SIGNOFF_CONFIGS   := $(SIGNOFF_CONFIG) signoff/void_engine.limits.toml
+SIGNOFF_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
+ECO_SIGNOFF_DIR   := $(FLOW_DIR)/5_3_signoff
+ECO_SPEF          := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_SIGNOFF_DIR)/parasitics/$(corner).spef)
 
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_SDC
@@ -46,7 +54,7 @@ export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 
-.PHONY: synth floorplan place cts groute route final fill views picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
+.PHONY: synth floorplan place cts groute route eco final fill views picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
         synth-lanes flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
@@ -55,6 +63,7 @@ place:      $(FLOW_DIR)/3_place.odb $(FLOW_REPORTS)/3_place.png
 cts:        $(FLOW_DIR)/4_cts.odb
 groute:     $(FLOW_DIR)/5_1_grt.odb
 route:      $(FLOW_DIR)/5_2_route.odb
+eco:        $(FLOW_DIR)/5_3_eco.odb
 final:      $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_filled.gds $(FLOW_REPORTS)/6_final.png
 views:      $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
             $(FLOW_DIR)/views/$(FLOW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(FLOW_DESIGN)_$(corner).lib)
@@ -93,8 +102,14 @@ $(FLOW_STAMPS)/groute.md5: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_STAMPS)/route.md5: $(FLOW_DIR)/5_1_grt.odb FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/5_1_grt.odb $(FLOW_SDC_ALL) $(ROUTE_SCRIPTS),)
 
-$(FLOW_STAMPS)/final.md5: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/5_2_route.odb $(FLOW_SDC_ALL) $(FINAL_SCRIPTS),)
+$(FLOW_STAMPS)/parasitics.md5: $(FLOW_DIR)/5_2_route.def FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/5_2_route.def $(SIGNOFF_CONFIGS),$(SIGNOFF_CORNERS))
+
+$(FLOW_STAMPS)/eco.md5: $(FLOW_DIR)/5_2_route.odb $(ECO_SPEF) FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/parasitics.md5 $(FLOW_SDC_ALL) $(ECO_SCRIPTS),)
+
+$(FLOW_STAMPS)/final.md5: $(FLOW_DIR)/5_3_eco.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/5_3_eco.odb $(FLOW_SDC_ALL) $(FINAL_SCRIPTS),)
 
 # =============================================================================
 # Synthesis
@@ -158,6 +173,30 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_STAMPS)/route.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call layout_command,flow/route.tcl,$(FLOW_LOGS)/5_2_route.log) || { tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1; }
 	@grep -E '^(global route|route):' $(FLOW_LOGS)/5_2_route.log
+
+$(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_2_route.odb
+
+# =============================================================================
+# Sign-off parasitics and ECO
+# =============================================================================
+
+# Sign-off extracts the routed design itself, with more capacitance at the
+# slow corner than the flow's extraction reads. Its parasitics of the routed
+# stage are taken from a run of its parasitics check alone, and the ECO
+# stage repairs the routed database on them.
+$(ECO_SPEF) &: $(FLOW_STAMPS)/parasitics.md5
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $(ECO_SPEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D stage=5_2_route -j $(FLOW_THREADS) --only parasitics \
+	  --out $(ECO_SIGNOFF_DIR) > $(FLOW_LOGS)/5_3_parasitics.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_parasitics.log; exit 1; }
+	@for file in $(ECO_SPEF); do test -s $$file || { echo "eco: sign-off wrote no $$file"; exit 1; }; done
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_STAMPS)/eco.md5
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics \
+	$(call layout_command,flow/eco.tcl,$(FLOW_LOGS)/5_3_eco.log) || { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
+	@grep -E '^eco:' $(FLOW_LOGS)/5_3_eco.log
+	@cat $(FLOW_REPORTS)/5_3_eco.rpt
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.md5
 	@mkdir -p $(FLOW_LOGS)

@@ -135,3 +135,12 @@ set route_seed          1
 # Detailed routing that has not closed after this many seconds stops with its
 # violations left, so that the run ends and reports them.
 set route_time_limit    5400
+
+# =============================================================================
+# Sign-off ECO
+# =============================================================================
+
+# The ECO times unchanged nets on sign-off's own parasitics, so it keeps no
+# setup margin and only this much for hold, against the estimates of the
+# nets that it routes again.
+set eco_hold_margin     0.01
