@@ -45,8 +45,7 @@ SIGNOFF           ?= signoff
 SIGNOFF_CONFIG    := signoff/void_engine.toml
 SIGNOFF_CONFIGS   := $(SIGNOFF_CONFIG) signoff/void_engine.limits.toml
 SIGNOFF_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
-ECO_SIGNOFF_DIR   := $(FLOW_DIR)/5_3_signoff
-ECO_SPEF          := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_SIGNOFF_DIR)/parasitics/$(corner).spef)
+ECO_LAST          := 5_4_eco
 
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_SDC
@@ -63,7 +62,7 @@ place:      $(FLOW_DIR)/3_place.odb $(FLOW_REPORTS)/3_place.png
 cts:        $(FLOW_DIR)/4_cts.odb
 groute:     $(FLOW_DIR)/5_1_grt.odb
 route:      $(FLOW_DIR)/5_2_route.odb
-eco:        $(FLOW_DIR)/5_3_eco.odb
+eco:        $(FLOW_DIR)/$(ECO_LAST).odb
 final:      $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_filled.gds $(FLOW_REPORTS)/6_final.png
 views:      $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
             $(FLOW_DIR)/views/$(FLOW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(FLOW_DESIGN)_$(corner).lib)
@@ -102,14 +101,8 @@ $(FLOW_STAMPS)/groute.md5: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_STAMPS)/route.md5: $(FLOW_DIR)/5_1_grt.odb FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/5_1_grt.odb $(FLOW_SDC_ALL) $(ROUTE_SCRIPTS),)
 
-$(FLOW_STAMPS)/parasitics.md5: $(FLOW_DIR)/5_2_route.def FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/5_2_route.def $(SIGNOFF_CONFIGS),$(SIGNOFF_CORNERS))
-
-$(FLOW_STAMPS)/eco.md5: $(FLOW_DIR)/5_2_route.odb $(ECO_SPEF) FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/parasitics.md5 $(FLOW_SDC_ALL) $(ECO_SCRIPTS),)
-
-$(FLOW_STAMPS)/final.md5: $(FLOW_DIR)/5_3_eco.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/5_3_eco.odb $(FLOW_SDC_ALL) $(FINAL_SCRIPTS),)
+$(FLOW_STAMPS)/final.md5: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/$(ECO_LAST).odb $(FLOW_SDC_ALL) $(FINAL_SCRIPTS),)
 
 # =============================================================================
 # Synthesis
@@ -177,26 +170,44 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_STAMPS)/route.md5
 $(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_2_route.odb
 
 # =============================================================================
-# Sign-off parasitics and ECO
+# ECO on sign-off's parasitics
 # =============================================================================
 
 # Sign-off extracts the routed design itself, with more capacitance at the
-# slow corner than the flow's extraction reads. Its parasitics of the routed
-# stage are taken from a run of its parasitics check alone, and the ECO
-# stage repairs the routed database on them.
-$(ECO_SPEF) &: $(FLOW_STAMPS)/parasitics.md5
-	@mkdir -p $(FLOW_LOGS)
-	rm -f $(ECO_SPEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D stage=5_2_route -j $(FLOW_THREADS) --only parasitics \
-	  --out $(ECO_SIGNOFF_DIR) > $(FLOW_LOGS)/5_3_parasitics.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_parasitics.log; exit 1; }
-	@for file in $(ECO_SPEF); do test -s $$file || { echo "eco: sign-off wrote no $$file"; exit 1; }; done
+# slow corner than the flow's extraction reads. An ECO round takes sign-off's
+# parasitics of its input stage, from a run of the parasitics check alone,
+# and repairs that database on them. The router moves some nets beside the
+# changed ones, so a second round repairs what the first one's wiring broke.
+# $(call eco_spef,input)
+eco_spef = $(foreach corner,$(SIGNOFF_CORNERS),$(FLOW_DIR)/$(1)_signoff/parasitics/$(corner).spef)
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_STAMPS)/eco.md5
+# $(call eco_round,input,output)
+define eco_round
+$(FLOW_STAMPS)/$(1)_parasitics.md5: $(FLOW_DIR)/$(1).def FORCE
+	$$(call content_stamp,$$@,$(FLOW_DIR)/$(1).def $(SIGNOFF_CONFIGS),$(SIGNOFF_CORNERS))
+
+$(call eco_spef,$(1)) &: $(FLOW_STAMPS)/$(1)_parasitics.md5
 	@mkdir -p $(FLOW_LOGS)
-	FLOW_ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics \
-	$(call layout_command,flow/eco.tcl,$(FLOW_LOGS)/5_3_eco.log) || { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
-	@grep -E '^eco:' $(FLOW_LOGS)/5_3_eco.log
-	@cat $(FLOW_REPORTS)/5_3_eco.rpt
+	rm -f $(call eco_spef,$(1))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D stage=$(1) -j $(FLOW_THREADS) --only parasitics \
+	  --out $(FLOW_DIR)/$(1)_signoff > $(FLOW_LOGS)/$(1)_parasitics.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1)_parasitics.log; exit 1; }
+	@for file in $(call eco_spef,$(1)); do test -s $$$$file || { echo "eco: sign-off wrote no $$$$file"; exit 1; }; done
+
+$(FLOW_STAMPS)/$(2).md5: $(FLOW_DIR)/$(1).odb $(call eco_spef,$(1)) FORCE
+	$$(call content_stamp,$$@,$(FLOW_DIR)/$(1).odb $(FLOW_STAMPS)/$(1)_parasitics.md5 $(FLOW_SDC_ALL) $(ECO_SCRIPTS),)
+
+$(FLOW_DIR)/$(2).odb: $(FLOW_STAMPS)/$(2).md5
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_ECO_INPUT=$(1) FLOW_ECO_OUTPUT=$(2) FLOW_ECO_PARASITICS=$(FLOW_DIR)/$(1)_signoff/parasitics \
+	$$(call layout_command,flow/eco.tcl,$(FLOW_LOGS)/$(2).log) || { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }
+	@grep -E '^eco:' $(FLOW_LOGS)/$(2).log
+	@cat $(FLOW_REPORTS)/$(2).rpt
+
+$(FLOW_DIR)/$(2).def: $(FLOW_DIR)/$(2).odb
+endef
+
+$(eval $(call eco_round,5_2_route,5_3_eco))
+$(eval $(call eco_round,5_3_eco,$(ECO_LAST)))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.md5
 	@mkdir -p $(FLOW_LOGS)

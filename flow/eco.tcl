@@ -4,7 +4,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/5_2_route.odb
+set input  $::env(FLOW_ECO_INPUT)
+set output $::env(FLOW_ECO_OUTPUT)
+
+read_db $build/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -66,7 +69,7 @@ proc eco_report {file label} {
   close $channel
 }
 
-set eco_report_file $reports/5_3_eco.rpt
+set eco_report_file $reports/$output.rpt
 file delete $eco_report_file
 eco_report $eco_report_file "sign-off parasitics, before repair"
 
@@ -191,7 +194,7 @@ eco_report $eco_report_file "sign-off parasitics and global-route estimates, aft
 # =============================================================================
 
 detailed_route \
-  -output_drc         $reports/5_3_eco_drc_first.rpt \
+  -output_drc         $reports/${output}_drc_first.rpt \
   -or_seed            $route_seed \
   -droute_time_limit  $route_time_limit \
   -verbose            1
@@ -199,7 +202,7 @@ detailed_route \
 # Rerouted nets can break the antenna rule again; each round of diodes is
 # routed in detail once more.
 for {set round 0} {$round < 3} {incr round} {
-  if {[check_antennas -report_file $reports/5_3_eco_antenna.rpt] == 0} {
+  if {[check_antennas -report_file $reports/${output}_antenna.rpt] == 0} {
     break
   }
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -219,9 +222,10 @@ check_placement -verbose
 # Checks
 # =============================================================================
 
-set violations [layout_route_violations $reports/5_3_eco_drc.rpt]
+set violations [layout_route_violations $reports/${output}_drc.rpt]
 set opens [layout_wiring_faults]
-set antennas [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
+set antennas [check_antennas -report_file $reports/${output}_antenna.rpt]
 puts "eco: $violations router violations, $opens wiring faults, $antennas antenna violations"
 
-write_db $build/5_3_eco.odb
+write_db  $build/$output.odb
+write_def $build/$output.def
