@@ -46,6 +46,9 @@ set channel [open $platform/setRC.tcl]
 set layer_values [regexp -all -inline -line \
   {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} [read $channel]]
 close $channel
+if {![llength $layer_values]} {
+  error "eco: no layer values in $platform/setRC.tcl"
+}
 foreach {scene file} [list slow $parasitics/$corner.spef fast $parasitics/$fast_corner.spef] {
   set scale [spef_capacitance_scale $file]
   foreach {line layer resistance capacitance} $layer_values {
