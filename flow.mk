@@ -189,7 +189,7 @@ $(FLOW_STAMPS)/$(1)_parasitics.md5: $(FLOW_DIR)/$(1).def FORCE
 $(call eco_spef,$(1)) &: $(FLOW_STAMPS)/$(1)_parasitics.md5
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $(call eco_spef,$(1))
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D stage=$(1) -j $(FLOW_THREADS) --only parasitics \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/$(1).def -j $(FLOW_THREADS) --only parasitics \
 	  --out $(FLOW_DIR)/$(1)_signoff > $(FLOW_LOGS)/$(1)_parasitics.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1)_parasitics.log; exit 1; }
 	@for file in $(call eco_spef,$(1)); do test -s $$$$file || { echo "eco: sign-off wrote no $$$$file"; exit 1; }; done
 

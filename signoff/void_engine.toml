@@ -4,14 +4,14 @@
 include = "signoff/void_engine.limits.toml"
 design  = "design.json"
 
-# The layout's stage; the flow's ECO stage reads sign-off's parasitics of
-# the routed stage with -D stage=5_2_route.
+# The layout judged; the flow's ECO rounds take sign-off's parasitics of an
+# earlier stage with -D layout=build/void_engine/STAGE.def.
 [vars]
-stage = "6_final"
+layout = "build/void_engine/6_final.def"
 
 [files]
 synth = "build/void_engine/1_synth.v"
-def   = "build/void_engine/$stage.def"
+def   = "$layout"
 gds   = "build/void_engine/6_final_filled.gds"
 
 # ---------------------------------------------------------------------------
