@@ -52,6 +52,7 @@ export FLOW_SDC
 export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
+export FLOW_ECO_LAST = $(ECO_LAST)
 
 .PHONY: synth floorplan place cts groute route eco final fill views picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
         synth-lanes flow-clean FORCE

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] density.tcl]
 
-read_db $build/5_3_eco.odb
+read_db $build/$::env(FLOW_ECO_LAST).odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
