@@ -37,15 +37,23 @@ PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/d
 CTS_SCRIPTS       := $(SETUP_SCRIPTS) flow/cts.tcl
 GROUTE_SCRIPTS    := $(SETUP_SCRIPTS) flow/groute.tcl tools/layout_hooks.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/rail_stacks.tcl tools/layout_hooks.tcl
+ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl tools/layout_hooks.tcl
 FINAL_SCRIPTS     := $(SETUP_SCRIPTS) flow/final.tcl flow/density.tcl
+
+SIGNOFF           ?= signoff
+SIGNOFF_CONFIG    := signoff/void_engine.toml
+SIGNOFF_CONFIGS   := $(SIGNOFF_CONFIG) signoff/void_engine.limits.toml signoff/void_engine.shared.toml
+SIGNOFF_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
+ECO_LAST          := 5_4_eco
 
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_SDC
 export FLOW_THREADS
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
+export FLOW_ECO_LAST = $(ECO_LAST)
 
-.PHONY: synth floorplan place cts groute route final fill views check-views check-views-fault picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
+.PHONY: synth floorplan place cts groute route eco final fill views check-views check-views-fault picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
         synth-lanes flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
@@ -54,6 +62,7 @@ place:      $(FLOW_DIR)/3_place.odb $(FLOW_REPORTS)/3_place.png
 cts:        $(FLOW_DIR)/4_cts.odb
 groute:     $(FLOW_DIR)/5_1_grt.odb
 route:      $(FLOW_DIR)/5_2_route.odb
+eco:        $(FLOW_DIR)/$(ECO_LAST).odb
 final:      $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_filled.gds $(FLOW_REPORTS)/6_final.png
 
 # =============================================================================
@@ -90,8 +99,8 @@ $(FLOW_STAMPS)/groute.md5: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_STAMPS)/route.md5: $(FLOW_DIR)/5_1_grt.odb FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/5_1_grt.odb $(FLOW_SDC_ALL) $(ROUTE_SCRIPTS),)
 
-$(FLOW_STAMPS)/final.md5: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/5_2_route.odb $(FLOW_SDC_ALL) $(FINAL_SCRIPTS),)
+$(FLOW_STAMPS)/final.md5: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/$(ECO_LAST).odb $(FLOW_SDC_ALL) $(FINAL_SCRIPTS),)
 
 # =============================================================================
 # Synthesis
@@ -155,6 +164,48 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_STAMPS)/route.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call layout_command,flow/route.tcl,$(FLOW_LOGS)/5_2_route.log) || { tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1; }
 	@grep -E '^(global route|route):' $(FLOW_LOGS)/5_2_route.log
+
+$(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_2_route.odb
+
+# =============================================================================
+# ECO on sign-off's parasitics
+# =============================================================================
+
+# Sign-off extracts the routed design itself, with more capacitance at the
+# slow corner than the flow's extraction reads. An ECO round takes sign-off's
+# parasitics of its input stage, from a run of the parasitics check alone,
+# and repairs that database on them. The router moves some nets beside the
+# changed ones, so a second round repairs what the first one's wiring broke.
+# $(call eco_spef,input)
+eco_spef = $(foreach corner,$(SIGNOFF_CORNERS),$(FLOW_DIR)/$(1)_signoff/parasitics/$(corner).spef)
+
+# $(call eco_round,input,output)
+define eco_round
+$(FLOW_STAMPS)/$(1)_parasitics.md5: $(FLOW_DIR)/$(1).def FORCE
+	$$(call content_stamp,$$@,$(FLOW_DIR)/$(1).def $(SIGNOFF_CONFIGS),$(SIGNOFF_CORNERS))
+
+$(call eco_spef,$(1)) &: $(FLOW_STAMPS)/$(1)_parasitics.md5
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $(call eco_spef,$(1))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/$(1).def -j $(FLOW_THREADS) --only parasitics \
+	  --out $(FLOW_DIR)/$(1)_signoff > $(FLOW_LOGS)/$(1)_parasitics.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1)_parasitics.log; exit 1; }
+	@for file in $(call eco_spef,$(1)); do test -s $$$$file || { echo "eco: sign-off wrote no $$$$file"; exit 1; }; done
+
+$(FLOW_STAMPS)/$(2).md5: $(FLOW_DIR)/$(1).odb $(call eco_spef,$(1)) FORCE
+	$$(call content_stamp,$$@,$(FLOW_DIR)/$(1).odb $(FLOW_STAMPS)/$(1)_parasitics.md5 $(FLOW_SDC_ALL) $(ECO_SCRIPTS),)
+
+$(FLOW_DIR)/$(2).odb: $(FLOW_STAMPS)/$(2).md5
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_ECO_INPUT=$(1) FLOW_ECO_OUTPUT=$(2) FLOW_ECO_PARASITICS=$(FLOW_DIR)/$(1)_signoff/parasitics \
+	$$(call layout_command,flow/eco.tcl,$(FLOW_LOGS)/$(2).log) || { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }
+	@grep -E '^eco:' $(FLOW_LOGS)/$(2).log
+	@cat $(FLOW_REPORTS)/$(2).rpt
+
+$(FLOW_DIR)/$(2).def: $(FLOW_DIR)/$(2).odb
+endef
+
+$(eval $(call eco_round,5_2_route,5_3_eco))
+$(eval $(call eco_round,5_3_eco,$(ECO_LAST)))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/final.md5
 	@mkdir -p $(FLOW_LOGS)
