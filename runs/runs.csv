@@ -63,3 +63,19 @@ signoff_place,2026-12-24,8d6afbb,signoff,,,,,,3669517,"sign-off placement check 
 union_find_structure,2026-12-24,uncommitted,synthesis,,,,,,,"third area attempt, union_find alone with sketches: 1,345,483 to 934,254 um2 (merge log as a 64-pair queue, no valid bits, two current-table find ports); whole block estimated at 2.19 mm2 synthesized and 2.96 mm2 routed against 2.297 mm2; set aside before RTL"
 views_probe,2026-12-24,1e7c4fb,signoff,-0.290,-7.000,0.006,routable,0,,"--only slack,clocks on the rebuilt final database of 8d6afbb's flow: same setup and hold as signoff_b, 3 clock pins at 156.0 ps; mean vclk arrival 2.735 ns slow, 1.833 typical, 1.330 fast"
 views_readback,2026-12-24,1e7c4fb,views,-0.047,-0.393,0.051,routable,0,3669517,"make views and check-views: abstract equal to the DEF at 332 signal pins, hand-off GDS equal to 6_final_filled.gds, models within the window at 9 ports and 3 corners (model slack -0.197 to +0.015 ns from sign-off's); fails on an abstract with vin_data[5] moved"
+ci_c,2026-12-24,1c48ed6,ci,-0.290,-7.000,0.006,routable,0,3669517,"clean clone, empty HOME, .ci/run with the RTL checks beside the flow: passed in 5,040 s on 7 cores shared with four other runs (load 11 to 26), so not a measure of CI's own time"
+clock_channels,2026-12-24,uncommitted,final,0.404,0.000,0.072,routable,0,3674932,"tree on the LEF's cut resistance, a net for each column pin channel, clock nets routed first, gate copies moved back among their registers; clock check 2.502 to 3.106 ns, skew 0.604 ns; not signed off"
+clock_routed,2026-12-24,f2e81b3,final,0.442,0.000,0.024,routable,0,3686096,"clock_channels with H-tree cells out of the macro columns and double spacing on 690 tree nets; clock check 2.426 to 2.906 ns, skew 0.480 ns, pass; 494 gate buffers; 4 threads; make rebuild gives the same DEF"
+signoff_clock_routed,2026-12-24,f2e81b3,signoff,-0.237,-0.453,0.041,routable,0,3686096,"--only slack,electrical,clocks on clock_routed: setup 2 endpoints (u_label.bank_data[25] to bank 3 A_DIN); clock pins met (141.9 ps); slew met; 3 load pins (307.2 fF); hold met"
+row_pass_channel,2026-12-24,uncommitted,groute,,,,"check: may not route, 8689 foretold",,,"dilation row pass held in the first dilation macro's channel and mouth; channel crowded at (346, 634)"
+row_pass_block,2026-12-24,uncommitted,groute,,,,"check: may not route, 8022 foretold",,,"row pass in a 340 x 383 um centre block, spacing rule on 450 tree nets, earlier tree stage; crowded at the east channel mouths"
+row_pass_centre,2026-12-24,uncommitted,final,-0.393,-3.628,0.028,routable,0,3673479,"centre block with the clock_routed tree without the spacing rule; dilation +1.25 ns at global route, accumulator terms -0.39 ns routed; not taken"
+row_pass_inclusive,2026-12-24,uncommitted,groute,-0.774,-5.536,0.079,routable,,,"row_pass_centre with an inclusive region and the spacing rule; stopped at global route"
+revision_b_eco,2026-12-24,a53a8e6,final,-0.048,-0.286,0.051,,0,3669698,"revision B by ECO on A's rebuilt 6_final.odb of 8d6afbb: north edge 132.30 um down (35 rows), die 9.955 mm2, utilization 54.3%; no cell in the strip, 0 moved or resized, 14 repair buffers; 70 nets rerouted; flow extraction"
+revision_b_probe,2026-12-24,a53a8e6,signoff,-0.255,-4.983,0.006,,0,3669698,"--only frozen,placement,routing,slack,electrical,goals: frozen, placement, routing pass; setup on A's u_accum.sums_write paths (34 endpoints); 1 slew and 2 load pins; goals error only for the locked bench figures; nets_rerouted 493, moved_share 0"
+eco_before,2026-12-24,8d6afbb,signoff,-0.290,-7.000,0.006,routable,0,3669517,"slack, electrical and clocks on main's rebuild of 8d6afbb (DEF equal to route_stacks): of 35 setup ends 29 are u_accum.sums_write from word_forward_6[30], 4 u_dilate.row_lanes, 2 u_label.front; 1 slew and 3 load pins; 3 clock pins at 156.0 ps"
+eco_first,2026-12-24,uncommitted,final,-0.077,-0.945,0.051,routable,0,,"one ECO round on sign-off's parasitics with the setup repair kept as it left the wiring (about 430 nets routed again); sign-off setup -0.317 ns (36 ends, -8.27 ns), slew and load met, hold +0.006, clock pins 156.3 ps; not taken"
+eco_sizes,2026-12-24,dd5ff95,final,-0.058,-0.414,0.051,routable,0,3669573,"one ECO round, setup repair taken back with its wiring and its sizes set again; sign-off setup -0.287 ns (34 ends, -6.73 ns), 1 load pin at 300.5 fF on a net the router moved, hold +0.006, clock pins 156.0 ps"
+eco_rounds,2026-12-24,6c97fcf,final,-0.056,-0.440,0.051,routable,0,3669579,"two ECO rounds on sign-off's parasitics on the flow of 8d6afbb; sign-off setup -0.286 ns (34 ends, -6.76 ns: 30 accumulator, 3 dilation, 1 label), slew and load met in both modes, hold met at every corner (+0.006 fast), clock pins 156.0 ps; 4 buffers, 62 um2"
+eco_adopted,2026-12-24,316275b,final,0.442,0.000,0.024,routable,0,,"the two ECO rounds on the release's routed database (clock-tree flow, DEF equal to clock_routed): round 1 on sign-off's SPEF, 5 cells added, 61 nets routed again; round 2 found nothing; sign-off --only slack,electrical,clocks: setup +0.041 ns, hold +0.041 ns, slew and load met in both modes, clock pins met; project clock check 2.426 to 2.906 ns, skew 0.480 ns; whole sign-off not run"
+revision_b_on_eco,2026-12-24,316275b,final,0.429,0.000,0.024,,0,,"make revision-b on eco_adopted's final database: 0 moved or resized of 227,301 standard cells, 0 added; check-revision-b passes; sign-off not run"
