@@ -103,7 +103,7 @@ signoff:
 	@mkdir -p $(RELEASE_DIR)
 	@status=0; for check in $(RELEASE_CHECKS); do \
 	  if $(MAKE) --no-print-directory release-$$check > $(RELEASE_DIR)/$$check.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
-	  verdict=$$(grep -E '^SIGNOFF ' $(RELEASE_DIR)/$$check.log | tail -1); \
+	  verdict=$$(grep -E '^SIGNOFF ' $(RELEASE_DIR)/$$check.log | tail -1 || true); \
 	  echo "release $$check: $$result$${verdict:+, $$verdict}"; \
 	done; exit $$status
 
