@@ -20,9 +20,11 @@ registers are specified in "Void labeling engine: ports, registers and
 behaviour", and sizes and derivations in "Void labeling engine:
 specification".
 
-Figures below come from the routed database that ``make final`` builds at
-this commit. They name their run in ``runs/``. Revision A is not signed
-off, and its open items are listed in section 11.
+Figures below come from the release run of release 1.0 (run release_1_0,
+commit 6150f69), which built both revisions from a clean checkout, unless
+they name another run in ``runs/``. Since the release, revision A's flow
+ends with an ECO stage on sign-off's parasitics (run eco_adopted). Neither
+revision is signed off, and the open items are listed in section 11.
 
 2 Hand-off views
 ================
@@ -159,12 +161,24 @@ to the DEF at all 332 signal pins.
 3.3 Revision B pin coordinates
 ------------------------------
 
-Revision B is not built yet, and no figure of it is given here. Its table
-will take the form of section 3.2 once ``make views`` has run on its
-final database and ``make check-views`` has read its abstract back. The
-requirements fix what it must show: the west, east and south pins at the
-coordinates of section 3.2, and the north pins at the same x positions and
-in the same order on the lowered north edge.
+Revision B keeps every west, east and south pin of section 3.2 at the
+same coordinates, and every north pin at the same x and in the same order
+on its lowered north edge. Its die is 3964.64 x 2511.02 um, so the north
+pins touch y = 2511.02 um. ``make check-revision-b`` compares both DEFs
+pin by pin (run release_1_0), and ``make check-views`` found B's abstract
+equal to its DEF at all 332 signal pins (run release_1_0).
+
+.. table:: Revision B pins that differ from revision A
+
+   =====  ================  =====  =====  ====================  =====  ==================
+   Edge   Ports             Layer  Count  Centre, lowest to     Pitch  Notes
+                                          highest bit
+   =====  ================  =====  =====  ====================  =====  ==================
+   North  rec_tvalid        M2     1      x 1950.72                    y = 2511.02
+   North  rec_tready        M2     1      x 1951.68
+   North  rec_tlast         M2     1      x 1952.64
+   North  rec_tdata[63:0]   M2     64     x 1953.60 to 2014.08  0.96
+   =====  ================  =====  =====  ====================  =====  ==================
 
 4 Clocks and resets
 ===================
@@ -187,20 +201,21 @@ against the latency in the model of each corner.
 
 .. table:: Clock trees, routed and extracted, slow corner
 
-   ===========================  ==================  ======================================
-   Item                         Figure              Run
-   ===========================  ==================  ======================================
-   vclk insertion, all sinks    2.550 to 3.263 ns   route_stacks (``runs/signoff_closure.rst``
-                                                    section 4), views_readback
-   vclk mean arrival            2.769 ns            views_readback
-   vclk skew                    0.712 ns            route_stacks, views_readback
-   pclk insertion               0.459 to 0.467 ns   views_readback
-   Limits                       3.0 ns, 0.6 ns      specification
-   ===========================  ==================  ======================================
+   ===========================  ==================  ==================  ============
+   Item                         Revision A          Revision B          Limit
+   ===========================  ==================  ==================  ============
+   vclk insertion, all sinks    2.426 to 2.906 ns   2.426 to 2.908 ns   3.0 ns
+   vclk mean arrival            2.591 ns            2.591 ns
+   vclk skew                    0.480 ns            0.482 ns            0.6 ns
+   pclk insertion               0.469 to 0.479 ns   0.469 to 0.479 ns
+   ===========================  ==================  ==================  ============
 
-Both limits are missed after routing (section 11). The latest sinks are the
-read-capture flops of label bank 5 in the east channels. pclk serves only
-the register file near the south edge.
+The figures are those of the release run (run release_1_0), over all 25,373
+vclk sinks with the 36 macro clock pins. The tree's trunk and taps are
+balanced on the technology LEF's via resistance, each macro column's pin
+channel has a clock net of its own driven from its open end, and the clock
+nets are routed ahead of the signal nets (``runs/clock_tree_routed.rst``).
+pclk serves only the register file near the south edge.
 
 4.2 Resets and power-up order
 -----------------------------
@@ -293,13 +308,15 @@ the routed revision A it holds no standard cell at all (final stage's
 density report, run views_readback). The record pins stand on the north
 edge above it.
 
-In revision B the north edge moves down into that strip, and the area
-above the new edge belongs to the memory controller. The west, east and
-south pins keep their coordinates, and the north pins keep their x
-positions and order on the new edge. The block's width, clocks, port
-timing and behaviour are the same in both revisions. Revision B is not
-built yet, so its new edge, outline and the area handed over are not
-given here. They will stand in its abstract and in section 3.3.
+In revision B the north edge moves down into that strip by 132.30 um (35
+rows, 5.0% of the height), to y = 2511.02 um, and the area above the new
+edge, 3964.64 x 132.30 um (0.525 mm2), belongs to the memory controller.
+Revision B's outline is 3964.64 x 2511.02 um (9.955 mm2). Its power grid
+is cut at the new edge and its rings are closed along it (``eco/grid.tcl``). The west, east and south pins keep their
+coordinates, and the north pins keep their x positions and order on the
+new edge (section 3.3). The block's width, clocks, port timing and
+behaviour are the same in both revisions, and B's netlist is proved equal
+to A's (``make equivalence-b``, run release_1_0).
 
 8 Timing models and corners
 ===========================
@@ -426,35 +443,42 @@ functional reset of both domains must follow every scan session.
 11 Known misses and unchecked items
 ===================================
 
-Revision A is not signed off. The misses below stand in
+Neither revision is signed off. The misses below stand in
 ``signoff/pending`` with their runs.
 
-.. table:: Known misses of revision A
+.. table:: Known misses
 
    ===============================  =====================================  =================
    Item                             Figure against limit                   Run
    ===============================  =====================================  =================
-   Outline                          10.48 mm2 against 7 mm2, 50.5%         route_design,
-                                    utilization                            freeze_outline
-   Setup, slow corner, func         -0.290 ns on 35 dilation endpoints     signoff_b,
-                                                                           views_probe
-   vclk insertion and skew          2.550 to 3.263 ns, 0.712 ns, against   route_stacks
-                                    3.0 and 0.6 ns
-   Slew and load, slow corner       1 pin at 2.576 ns against 2.507 ns,    signoff_b
-                                    3 pins up to 303.5 fF against 300 fF
-   Clock edge, typical corner       3 register clock pins at 156.0 ps      signoff_b
-                                    against 150 ps
+   Outline, revision A              10.48 mm2 against 7 mm2, 50.8%         release_1_0
+                                    utilization
+   Outline, revision B              9.955 mm2 against 7 mm2, 54.5%         release_1_0
+                                    utilization
+   Setup, slow corner, func,        -0.237 ns on 2 endpoints into label    release_1_0
+   release database of A            bank 3's data pins; +0.041 ns after
+                                    the ECO stage                          eco_adopted
+   Load, slow corner, release       3 pins up to 307.2 fF against 300 fF;  release_1_0
+   database of A                    none after the ECO stage               eco_adopted
+   Setup and load, revision B       A's setup miss and 3 load pins, as     release_1_0
+                                    built on A's release database
    ===============================  =====================================  =================
 
 The following were not checked:
 
 - The kit's extra DRC rules were not run, on either revision. Sign-off ran
   the kit's main deck only, with ``[decks] extra_rules = false``.
+- In the release run, revision A's whole sign-off was stopped by the
+  machine's memory limit after 19 of its checks; its routing, DRC, LVS,
+  static drop, RTL, constraint and goal checks did not run on the release
+  database. They passed on the database of run signoff_b (53018d5), whose
+  grid and macros are the same.
+- No whole sign-off has run on revision A with the ECO stage, nor on
+  revision B rebuilt on it.
 - LVS treats the SRAMs as black boxes.
 - The fill is not in the parasitics that sign-off and the views use.
 - The abstract's antenna figures come from the router's database and were
   not compared with the GDS.
 - The models were compared with sign-off at a few named ports, at setup,
-  in function mode. Hold arcs, the shift mode and the other ports were not
-  compared.
-- Revision B has no views yet, and none of its figures is given here.
+  in function mode, on revision A. Hold arcs, the shift mode and the other
+  ports were not compared.

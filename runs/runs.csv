@@ -79,3 +79,5 @@ eco_sizes,2026-12-24,dd5ff95,final,-0.058,-0.414,0.051,routable,0,3669573,"one E
 eco_rounds,2026-12-24,6c97fcf,final,-0.056,-0.440,0.051,routable,0,3669579,"two ECO rounds on sign-off's parasitics on the flow of 8d6afbb; sign-off setup -0.286 ns (34 ends, -6.76 ns: 30 accumulator, 3 dilation, 1 label), slew and load met in both modes, hold met at every corner (+0.006 fast), clock pins 156.0 ps; 4 buffers, 62 um2"
 eco_adopted,2026-12-24,316275b,final,0.442,0.000,0.024,routable,0,,"the two ECO rounds on the release's routed database (clock-tree flow, DEF equal to clock_routed): round 1 on sign-off's SPEF, 5 cells added, 61 nets routed again; round 2 found nothing; sign-off --only slack,electrical,clocks: setup +0.041 ns, hold +0.041 ns, slew and load met in both modes, clock pins met; project clock check 2.426 to 2.906 ns, skew 0.480 ns; whole sign-off not run"
 revision_b_on_eco,2026-12-24,316275b,final,0.429,0.000,0.024,,0,,"make revision-b on eco_adopted's final database: 0 moved or resized of 227,301 standard cells, 0 added; check-revision-b passes; sign-off not run"
+release_1_0,2026-12-24,6150f69,signoff,-0.237,-0.453,,routable,0,3686121,"make signoff in a clean clone: A rebuilt in 21 min (final DEF equal to clock_routed), B built, views of both; A's whole sign-off stopped by the kernel for memory after 19 checks (17 pass; slack and electrical open as pending); project checks pass on both revisions: floorplan, four-state, scan flush, equivalence (A to RTL, B to A), clock trees (A 2.426 to 2.906 ns, skew 0.480; B 2.426 to 2.908, 0.482), revision B (0 moved or resized)"
+release_1_0_b,2026-12-24,6150f69,signoff,-0.237,-0.453,,routable,0,3686121,"revision B's whole sign-off from the release clone, alone on the machine: stopped by the kernel for memory after 20 checks (18 pass incl. frozen, grid, macros, power; slack and electrical open as pending, A's paths); die 9.955 mm2, utilization 54.5%"

@@ -11,54 +11,56 @@ bits a beat. An APB register file on its own clock holds the thresholds,
 the enable, the status and the interrupt. The block holds 24 SRAM macros
 (twelve 512x64 single-port, twelve 256x32 two-port).
 
-![Routed layout, LANES = 4, 10.48 mm2 die](doc/layout.png)
+It is delivered in two revisions. Revision A is the full outline. Revision
+B is an ECO on A's routed database that lowers the north edge by 132.30 um
+(5% of the height) to give the memory controller a strip of the outline;
+its logic, macros and pins are A's.
 
-The picture is the routed design with its fill cells, drawn by
-`flow/picture.tcl` from the final database of run route_stacks (commit
-53018d5, the flow of this commit) and copied to `doc/layout.png`; the metal
-layers are left out so that the cells show.
+![Routed layout of revision A, LANES = 4, 10.48 mm2 die](doc/layout.png)
 
-**State: revision A is routed and filled at full size and not signed off.**
-The RTL is frozen (`runs/rtl_freeze.rst`). The whole sign-off ran in one
-call on the routed, filled GDS of 53018d5 (run signoff_b,
-`runs/signoff_closure.rst`): 26 checks pass, among them DRC, LVS, static
-drop, equivalence, gate-level simulation and coverage, and three fail by
-small margins: setup -0.290 ns on 35 dilation endpoints, one slew and
-three load pins a few percent over at the slow corner, and three register
-clock pins at 156 ps against 150 ps. These, the routed clock tree's
-insertion and skew, and the outline above 7 mm2 stand in `signoff/pending`
-and below. Revision B has not started.
+The picture is revision A's routed design with its fill cells, drawn by
+`flow/picture.tcl` from the final database of the release run (commit
+6150f69) and resized to 900 pixels; the metal layers are left out so that
+the cells show.
+
+**Release 1.0 is commit 6150f69. Neither revision is signed off.** Revision A is routed, filled and has its hand-off views; in the release run its whole sign-off was stopped by the machine's memory limit after 19 of its checks, of which 17 passed and setup and load stayed open as listed. Since the release, revision A's flow ends with an ECO stage on sign-off's parasitics, and sign-off's slack, electrical and clocks checks then pass on it (run eco_adopted); the outline stays above 7 mm2 in both revisions. Revision B is built by ECO on A's routed database, moves no cell, keeps every pin, and is proved equal to A; its whole sign-off in the release run was also stopped by the memory limit, after 20 checks of which 18 passed and setup and load stayed open as in A, and its remaining checks were run again on fewer cores (`runs/release_1_0.rst`).
 
 ## Targets and measured results
 
-Layout figures come from the routed database of run route_stacks (commit
-53018d5, the flow of this commit; a clean `make final` gave the same DEF
-and netlist) and sign-off figures from the whole `signoff run` on it (run
-signoff_b, `runs/signoff_closure.rst`, figures in `runs/signoff.csv`, which
-`signoff run --record` writes), unless a row names another run. The runs are recorded in `runs/` (table `runs/runs.csv`).
+The figures come from the release run (`make signoff` from a clean checkout
+of commit 6150f69, record `runs/release_1_0.rst`; revision B's sign-off
+figures are in `runs/signoff.csv`, which its `signoff run --record` wrote),
+unless a row names another run. All runs are in `runs/runs.csv`. Revision
+A's flow has since gained the ECO stage on sign-off's parasitics (commit
+316275b), whose figures name run eco_adopted.
 
-| Target (specification) | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8241 cycles | sign-off bench check, `+test=workload +case=throughput` | met |
-| LANES | 4 to 8 | 4 (160,032 cells against 204,434 at 8, first synthesis) | `runs/first_design_runs.rst` | chosen |
-| Cells | about 105,000 (estimate) | 177,545 cells, 25,509 flops | `make synth` | over the estimate, union-find 109,093 cells alone |
-| Standard-cell area | outline under 7 mm2 needs under 2.30 mm2 routed | 2.70 mm2 synthesized, 3.66 mm2 routed at freeze, 3.67 mm2 now | `make final`, `runs/rtl_freeze.rst` | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 10.48 mm2 die (3964.6 x 2643.3 um) at 50.5%; the 60% outline, 9.30 mm2, does not route | `runs/rtl_freeze.rst`, `runs/route_closure.rst` | missed (open) |
-| Routing | no overflow, no router DRC, no open | routable by the router's check; 0 router violations, 0 opens, 0 antenna violations | `make final`; sign-off routing and antenna checks | met |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | -0.290 ns on 35 dilation endpoints whose nets run round a west macro (-0.047 ns in the flow's extraction) | sign-off slack check | missed (open) |
-| Hold, every corner | no negative slack | +0.006 ns worst, both modes, three corners | sign-off slack check | met |
-| Slew, load, ports | Liberty's limits, a buffer at each port | 1 slew pin at 2.576 ns against 2.507 ns, 3 load pins at up to 303.5 fF against 300 fF, slow corner; every port buffered | sign-off electrical check | missed (open) |
-| Clock edge at registers | 150 ps at the typical corner | 3 of 25,509 pins at 156.0 ps | sign-off clocks check | missed (open) |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.550 to 3.263 ns over all 25,373 sinks, skew 0.712 ns on the routed, extracted tree (2.29 to 2.84 ns, 0.55 ns before routing) | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` | missed after routing (open) |
-| Static IR drop | 3% per rail | 0.05% on VDD, 0.06% on VSS at 126.08 mW (25.5% before the rail stacks, run signoff_a2) | sign-off power and ir checks | met |
-| DRC, LVS | clean | DRC clean on the filled GDS (kit's main deck), LVS 11 of 11; SRAMs as black boxes; the kit's extra rules not run | sign-off drc and lvs checks | met (extra rules open) |
-| Metal density | kit's density rules | Metal1 to Metal5 44 to 51%, Activ 38%, GatPoly 24%; only TM2.c, the top level's TopMetal2, fails | kit's density run on `6_final_filled.gds`, `runs/signoff_closure.rst` | met for the block's layers |
-| Testbench | every run passes | 13 of 13 items pass, the runs take 37 to 45 s together | sign-off bench check | met |
-| Four-state simulation | no control output unknown after reset | 4 runs, no unknown control value | `make four-state` | met |
-| Scan chains | every chain shifts | 16 of 16 chains flush on the routed netlist (1,689 or 1,690 vclk flops a chain, 172 on pclk) | `make scan-flush SCAN_STAGE=6_final` | met |
-| Equivalence | netlist equal to the RTL | routed netlist proved equal in two steps, about two minutes (`runs/equivalence_routed.rst`); sign-off's equiv and rtl checks pass | `make equivalence EQUIVALENCE_STAGE=6_final` | met |
-| Mutants | 85% of 30 caught, 70% of 20 control | 26 of 30 (86.7%), control 17 of 20 (85%) at 09e245d | sign-off mutants check | met |
-| Coverage | 90% lines and branches | 98.4% lines, 97.0% branches (ab394c4) | sign-off coverage check | met |
+The table gives each target of the specification against both revisions.
+
+| Target (specification) | Limit | Revision A | Revision B | Run | State |
+|---|---|---|---|---|---|
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8241 cycles | same RTL | sign-off bench check (release_1_0), `+test=workload +case=throughput` | met |
+| Cells | about 105,000 (estimate) | 177,545 cells, 25,509 flops | A's netlist | `make synth` (release_1_0) | over the estimate, union-find 109,093 cells alone |
+| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.70 mm2 synthesized, 3.686 mm2 routed | 3.686 mm2 | final density report (release_1_0) | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 10.48 mm2 (3964.64 x 2643.32 um) at 50.8% | 9.955 mm2 (3964.64 x 2511.02 um) at 54.5% | release_1_0; 60% outline did not route (`runs/route_closure.rst`) | missed (open) |
+| Moved or resized cells in B | at most 25% | | 0 of 227,296 (0.00%), no cell added | `make check-revision-b` (release_1_0) | met |
+| Pins of B | W, E, S at A's coordinates; N at A's x and order | | 265 W/E/S pins equal, 67 N pins at their x and order | `make check-revision-b` (release_1_0) | met |
+| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal in two steps | proved equal to A's routed netlist | `make equivalence`, `make equivalence-b` (release_1_0); sign-off equiv check | met |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | -0.237 ns on 2 endpoints into label bank 3's data pins; +0.041 ns with the ECO stage (eco_adopted, 316275b) | -0.237 ns on 2 endpoints, A's paths | sign-off slack check | A met since 316275b; B missed (open) |
+| Hold, every corner, both modes | no negative slack | met (+0.041 ns worst, eco_adopted) | met (slack check, release_1_0) | sign-off slack check | met |
+| Slew, load | Liberty's limits | 0 slew pins; 3 load pins up to 307.2 fF against 300 fF at the slow corner; met with the ECO stage (eco_adopted) | 0 slew pins; A's 3 load pins up to 307.2 fF | sign-off electrical check | A met since 316275b; B missed (open) |
+| Clock edge at registers | 150 ps at the typical corner | met, worst 141.9 ps (signoff_clock_routed, eco_adopted) | not reported in the release run (release_1_0_b_rest) | sign-off clocks check | met |
+| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included | 2.426 to 2.906 ns, skew 0.480 ns | 2.426 to 2.908 ns, skew 0.482 ns | `make check-clock-tree` on the routed trees (release_1_0) | met |
+| Static IR drop | 3% per rail | 0.05% VDD, 0.06% VSS (signoff_b, 53018d5) | not reported in the release run (release_1_0_b_rest) | sign-off ir check | A met at 53018d5; B open |
+| DRC, LVS | clean | clean, LVS 11 of 11 (signoff_b, 53018d5); kit's extra rules not run | not reported in the release run (release_1_0_b_rest) | sign-off drc and lvs checks | A met at 53018d5; B open |
+| Routing | no overflow, no router DRC, no open | 0 router violations, 0 opens, 0 antenna violations | 0 router violations | flow reports (release_1_0) | met |
+| Testbench | every run passes | 13 of 13 | same RTL | sign-off bench check (release_1_0) | met |
+| Mutants | 85% of 30, 70% of 20 control | passed, 7 survivors listed by the check | same RTL | sign-off mutants check (release_1_0) | met |
+| Coverage | 90% lines and branches | passed | same RTL | sign-off coverage check (release_1_0) | met |
+| Four-state simulation | no control output unknown after reset | 4 runs pass | same RTL | `make four-state` (release_1_0) | met |
+| Scan chains | every chain shifts | 16 of 16 | 16 of 16 | `make scan-flush` (release_1_0) | met |
+| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass | | `make check-floorplan` (release_1_0) | met |
+| Hand-off views | LEF pins equal the DEF, models agree with sign-off | 332 pins equal, 27 port arcs agree (views_readback, d4b5fb8) | built (release_1_0); LEF pins equal B's DEF in a trial on an earlier B (views_readback); models not compared, since B's sign-off stopped before its report | `make views`, `make check-views` | met for A at d4b5fb8; not run on the release databases |
+
 
 ## What is closed and what is open
 
@@ -66,75 +68,78 @@ Closed: the specification and interface (`doc/`), the design review table,
 the reference model and its cases, the RTL of every unit at full size
 (frozen), the testbench with its throughput measurement, constraints for
 the `func` and `shift` modes, the flow from synthesis to a routed GDS with
-metal fill and its hand-off views (`make views`), the floorplan, scan and
-clock checks, and the project's four-state, scan shift and equivalence
-checks on the routed netlist. The whole sign-off has run on the routed,
-filled GDS; 26 of its checks pass. CI runs the flow through detailed
-routing and fill and judges the routed design with sign-off's constraint,
-macro, supply, routing, antenna and slack checks. Every open item stands
-in `signoff/pending` with its figure.
+metal fill, revision B by ECO on A's final database with its moved-cell
+and pin check, the hand-off views of both revisions with their read-back
+(`make views`, `make check-views`), the integration notes
+(`doc/integration.rst`), and the project's floorplan, clock-tree,
+four-state, scan-shift and equivalence checks. CI runs the flow through
+detailed routing and fill and judges the routed design with sign-off's
+constraint, macro, supply, routing, antenna and slack checks.
 
 Open, in order of weight:
 
-- Setup: -0.290 ns at the slow corner on 35 endpoints, the dilation's
-  paths from flush_y_active into row_lanes, whose logic is split between
-  two channels of the west column with a macro between them. The flow's
-  extraction reads -0.047 ns; sign-off's slow corner takes 12% more
-  capacitance. The placement has not been changed.
-- Limits a few percent over at sign-off: one slew pin and three load pins
-  at the slow corner, three register clock pins at 156 ps behind a
-  clock-gate copy on a long wire. Margins before routing and more gate
-  buffers met them all (run route_limits) but cost about 0.35 ns of setup,
-  so they were not taken.
-- The routed clock tree: 2.550 to 3.263 ns, skew 0.712 ns, against 3.0 ns
-  and 0.6 ns.
-- The outline misses 7 mm2. The design routes on 10.48 mm2 and not on
-  the 9.30 mm2 that 60% of its routed cell area gives, nor on 8.8 or
-  9.6 mm2 trials: the label banks' channel mouths and the north band's gaps
-  run out of tracks (`runs/route_closure.rst`). The design has 25,509
-  flops against about 18,700 in the size estimate; as scan flops they alone
-  take 1.6 mm2 of the 2.30 mm2 that the outline allows for routed cells.
-  The union-find takes 1.35 mm2 of cells against about 0.5 mm2 estimated;
-  two attempts on its area (`runs/union_find_area.rst`, ef24c66) left it as
-  it was.
+- The outline misses 7 mm2 in both revisions: A is 10.48 mm2 and B
+  9.955 mm2. The routed cells take 3.69 mm2 where 7 mm2 at 60% allows
+  2.297 mm2. Three attempts on the area have been made
+  (`runs/union_find_area.rst`, `runs/union_find_structure.rst`); the
+  third, on the union-find's structure, was estimated at 2.96 mm2 routed
+  and set aside before its RTL, because 20,655 scan flops with their
+  clock tree take about 1.6 mm2 routed whatever the logic. The
+  specification's area budget is derived in its section 1.3.
+- Revision B was built on A's release database, before the ECO stage on
+  sign-off's parasitics, so it keeps A's setup miss (-0.237 ns on 2
+  endpoints into label bank 3's data pins) and A's three load pins (up to
+  307.2 fF against 300 fF) at sign-off (run release_1_0). B has not been
+  rebuilt on A's flow with that stage.
+- The release run did not complete as one call: revision A's whole
+  sign-off was stopped by the machine's memory limit after 19 checks, and
+  the release target then stopped on a fault of its own (fixed in
+  82949a2). B's sign-off and the project checks ran from the same clean
+  clone by their own targets (`runs/release_1_0.rst`).
+- The ECO stage on sign-off's parasitics (`flow/eco.tcl`, commit
+  316275b) came after the release. On the release's routed database it
+  met setup and the load limits at sign-off (run eco_adopted, `--only
+  slack,electrical,clocks`), so the slack and electrical rows of revision A
+  are gone from `signoff/pending`; a whole sign-off of A with it, and
+  revision B rebuilt on it, have not run.
 - The locked limits give `cells = 210000`, twice the specification's
   estimate of 105,000, so sign-off's size check allows up to 315,000
   synthesized cells. The project counts against the specification's figure.
 - The kit's extra DRC rules are left out of the sign-off runs
-  (`[decks] extra_rules = false`), as a release run leaves them out over
-  10,000 cells; on this die they run for hours on one core each.
-- The metal fill is not in the extracted parasitics, since both the flow
-  and sign-off extract the routed DEF; its minimum width follows the kit's
-  deck (1.0 um) where the kit's rule table lists 2.0 um
-  (`runs/metal_fill.rst`).
-- The Metal5 straps over the rows are drawn in the floorplan and removed
-  before detailed routing (`flow/rail_stacks.tcl`), so that placement and
-  global route stay those that routed; a floorplan without them placed
-  differently and did not finish routing in 30 minutes.
+  (`[decks] extra_rules = false`); on this die they run for hours on one
+  core each. The metal fill is not in the extracted parasitics.
+- Revision B moved no cell, since A's strip held none, so B's utilization
+  is 54.5% and not the 66% that the requirements expect from the 60%
+  outline; the router shifted segments of a few hundred nets beside the 70
+  rerouted ones (`runs/revision_b_eco.rst`).
 - Weaknesses found along the way: the labeler's unit bench does not
   exercise an item held behind a replay and corrected by the union's match
-  bits; four mutants survive that no case was found to show at a port
-  (dilation z position, output-stage reset bypass, the second survivor of
-  a two-loss union at LANES = 4, a stale valid bit of current entry 40),
-  and three control mutants (valid bits of entries 40 and 45, an age bit of
-  the accumulator); the new joins case relies on every record being free
-  when its last volume starts.
-- Revision B.
+  bits; four mutants survive that no case was found to show at a port, and
+  three control mutants (sign-off's mutants check lists them); the joins
+  case relies on every record being free when its last volume starts.
+- CI's time: the last clean-clone run took 84 minutes on 7 cores shared
+  with four other runs (run ci_c), against the 30 minutes it aims at; it
+  was not measured on a quiet machine.
+
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage, the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, and the project's own checks below on the routed netlist |
+| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush and the equivalence proof of the routed netlist side by side |
+| `make signoff` | The release run: rebuilds revision A and revision B to GDS with their views, runs the whole sign-off on each, and every project check below on both; prints one line a check and fails if any fails |
+| `make revision-b` | Revision B by ECO on A's final database, stage by stage in `build/void_engine_b/` (`eco/`) |
+| `make check-revision-b` | Counts B's moved and resized standard cells against 25% of A's and holds B's west, east and south pins at A's coordinates and its north pins at A's x and order |
+| `make views` | Hand-off views of A (add `FLOW_DIR=build/void_engine_b VIEWS_ODB=build/void_engine_b/7_final.odb` for B): filled GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC of each mode |
+| `make check-views` | Reads the views back: LEF pins against the DEF, the timing models' port arcs against sign-off's timing of the same ports |
 | `make four-state` | Four bench runs in the four-state simulator from unknown flops and macros; fails when a control output is unknown at a clock edge after reset |
-| `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, default the latest stage) |
+| `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, `SCAN_ODB`) |
 | `make equivalence` | Proves the synthesized netlist, or a layout stage's (`EQUIVALENCE_STAGE`), equal to the RTL |
-| `make four-state-fault`, `scan-flush-fault`, `equivalence-fault` | Each check on a broken input, where it must fail |
+| `make equivalence-b` | Proves revision B's routed netlist equal to revision A's |
+| `make check-floorplan`, `check-clock-tree` | Floorplan and scan targets of the placed design; insertion delay and skew of a stage's clock tree (`CLOCK_CHECK_STAGE=6_final` for the routed one) |
+| `make four-state-fault`, `scan-flush-fault`, `equivalence-fault`, `equivalence-b-fault`, `check-floorplan-fault`, `check-clock-tree-fault`, `check-revision-b-fault`, `check-views-fault` | Each check on a broken input, where it must fail |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | Flow stages of A; each saves its database in `build/void_engine/`; `final` also writes the merged GDS and the filled one |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | Flow stages; each saves its database in `build/void_engine/`; `final` also writes the merged GDS and the filled one |
-| `make fill` | Metal, Activ and GatPoly fill in a copy of the merged GDS (`6_final_filled.gds`), the GDS that sign-off reads |
-| `make views` | Hand-off views: GDS, LEF abstract, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC |
-| `make signoff` | The whole sign-off run on the final layout |
 
 The project needs the installed `signoff` command, which is its sign-off;
 only its SIGNOFF PASS is signed off. The implementation tools, their
@@ -151,8 +156,9 @@ cache folder, and `make` rebuilds every result from the committed files.
 | `model/` | Reference model, case generator and its checks |
 | `tests/` | Cases (`tests/cases/`) and the project's own checks |
 | `constraints/` | SDC by mode |
-| `flow/` | Layout flow by stage |
-| `tools/` | Tool-specific include, synthesis script and notes |
-| `signoff/` | Sign-off configuration, locked limits, open items |
+| `flow/` | Layout flow of revision A by stage |
+| `eco/` | Revision B: the ECO stages on A's final database |
+| `tools/` | Tool-specific include, synthesis script, hooks and notes |
+| `signoff/` | Sign-off configurations of A and B, locked limits, open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
