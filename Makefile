@@ -108,12 +108,15 @@ signoff:
 	done; exit $$status
 
 # The release's figures are written to runs/signoff.csv, which is committed
-# after the run.
+# after the run. On all 15 cores a whole sign-off ran out of the machine's
+# 47 GB twice in the release run of 6150f69, so its tasks are held to six.
+SIGNOFF_JOBS ?= 6
+
 release-signoff-a:
-	$(SIGNOFF) run $(CONFIG) --record
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record
 
 release-signoff-b:
-	$(SIGNOFF) run signoff/void_engine_b.toml --record
+	$(SIGNOFF) run signoff/void_engine_b.toml -j $(SIGNOFF_JOBS) --record
 
 release-floorplan: test-floorplan
 

@@ -111,7 +111,7 @@ B's logic, ports and pin order equal to A's final DEF.
 
 The checks that did not report (static drop, routing, DRC, LVS, RTL,
 clocks, the constraint checks, goals and record) were started again at
-20:05 on six cores with ``--only`` (run release_1_0_b_rest). ⟨B_REST⟩
+20:05 on six cores with ``--only`` (run release_1_0_b_rest).
 
 
 4 Project checks
