@@ -165,8 +165,10 @@ Revision B keeps every west, east and south pin of section 3.2 at the
 same coordinates, and every north pin at the same x and in the same order
 on its lowered north edge. Its die is 3964.64 x 2511.02 um, so the north
 pins touch y = 2511.02 um. ``make check-revision-b`` compares both DEFs
-pin by pin (run release_1_0), and ``make check-views`` found B's abstract
-equal to its DEF at all 332 signal pins (run release_1_0).
+pin by pin (run release_1_0). ``make check-views`` found the abstract of an
+earlier build of B, with the same pins, equal to its DEF at all 332 signal
+pins (run views_readback); the release's views of B were built but not read
+back.
 
 .. table:: Revision B pins that differ from revision A
 
