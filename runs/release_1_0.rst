@@ -111,7 +111,10 @@ B's logic, ports and pin order equal to A's final DEF.
 
 The checks that did not report (static drop, routing, DRC, LVS, RTL,
 clocks, the constraint checks, goals and record) were started again at
-20:05 on six cores with ``--only`` (run release_1_0_b_rest).
+20:05 on six cores with ``--only`` (run release_1_0_b_rest). At 20:28 only
+the bench had reported (13 of 13); the run was still in its activity
+simulation and timing audits when this record was written, so its other
+checks are not known.
 
 
 4 Project checks
@@ -149,7 +152,12 @@ B's netlist with one register-file AND gate made an OR gate, as it must.
 ========================
 
 - Revision A's routing, DRC, LVS, static drop, RTL, clocks, constraint,
-  goal and record checks on the release database (section 2).
+  goal and record checks on the release database (section 2), and the
+  same checks of revision B (section 3). On revision B they matter most
+  for the grid cut at the new edge, which only the grid check (pass) has
+  judged.
+- ``runs/signoff.csv`` was not renewed, since neither sign-off reached its
+  record.
 - The kit's extra DRC rules, on both revisions (``[decks] extra_rules =
   false``).
 - The ECO stage on sign-off's parasitics (``flow/eco.tcl``) landed after

@@ -23,14 +23,14 @@ The picture is revision A's routed design with its fill cells, drawn by
 6150f69) and resized to 900 pixels; the metal layers are left out so that
 the cells show.
 
-**Release 1.0 is commit 6150f69. Neither revision is signed off.** Revision A is routed, filled and has its hand-off views; in the release run its whole sign-off was stopped by the machine's memory limit after 19 of its checks, of which 17 passed and setup and load stayed open as listed. Since the release, revision A's flow ends with an ECO stage on sign-off's parasitics, and sign-off's slack, electrical and clocks checks then pass on it (run eco_adopted); the outline stays above 7 mm2 in both revisions. Revision B is built by ECO on A's routed database, moves no cell, keeps every pin, and is proved equal to A; its whole sign-off in the release run was also stopped by the memory limit, after 20 checks of which 18 passed and setup and load stayed open as in A, and its remaining checks were run again on fewer cores (`runs/release_1_0.rst`).
+**Release 1.0 is commit 6150f69. Neither revision is signed off.** Revision A is routed, filled and has its hand-off views; in the release run its whole sign-off was stopped by the machine's memory limit after 19 of its checks, of which 17 passed and setup and load stayed open as listed. Since the release, revision A's flow ends with an ECO stage on sign-off's parasitics, and sign-off's slack, electrical and clocks checks then pass on it (run eco_adopted); the outline stays above 7 mm2 in both revisions. Revision B is built by ECO on A's routed database, moves no cell, keeps every pin, and is proved equal to A; its whole sign-off in the release run was also stopped by the memory limit, after 20 checks of which 18 passed and setup and load stayed open as in A, and its remaining checks (static drop, routing, DRC, LVS, RTL, clocks, constraints, goals) were started again on six cores and had not reported when this README was written (`runs/release_1_0.rst`).
 
 ## Targets and measured results
 
 The figures come from the release run (`make signoff` from a clean checkout
-of commit 6150f69, record `runs/release_1_0.rst`; revision B's sign-off
-figures are in `runs/signoff.csv`, which its `signoff run --record` wrote),
-unless a row names another run. All runs are in `runs/runs.csv`. Revision
+of commit 6150f69, record `runs/release_1_0.rst`), unless a row names
+another run. Neither sign-off of the release reached its record, so
+`runs/signoff.csv` still holds the figures of run signoff_b (53018d5). All runs are in `runs/runs.csv`. Revision
 A's flow has since gained the ECO stage on sign-off's parasitics (commit
 316275b), whose figures name run eco_adopted.
 
@@ -48,10 +48,10 @@ The table gives each target of the specification against both revisions.
 | vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | -0.237 ns on 2 endpoints into label bank 3's data pins; +0.041 ns with the ECO stage (eco_adopted, 316275b) | -0.237 ns on 2 endpoints, A's paths | sign-off slack check | A met since 316275b; B missed (open) |
 | Hold, every corner, both modes | no negative slack | met (+0.041 ns worst, eco_adopted) | met (slack check, release_1_0) | sign-off slack check | met |
 | Slew, load | Liberty's limits | 0 slew pins; 3 load pins up to 307.2 fF against 300 fF at the slow corner; met with the ECO stage (eco_adopted) | 0 slew pins; A's 3 load pins up to 307.2 fF | sign-off electrical check | A met since 316275b; B missed (open) |
-| Clock edge at registers | 150 ps at the typical corner | met, worst 141.9 ps (signoff_clock_routed, eco_adopted) | not reported in the release run (release_1_0_b_rest) | sign-off clocks check | met |
+| Clock edge at registers | 150 ps at the typical corner | met, worst 141.9 ps (signoff_clock_routed, eco_adopted) | not reported (release_1_0_b; rerun unfinished) | sign-off clocks check | met |
 | Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included | 2.426 to 2.906 ns, skew 0.480 ns | 2.426 to 2.908 ns, skew 0.482 ns | `make check-clock-tree` on the routed trees (release_1_0) | met |
-| Static IR drop | 3% per rail | 0.05% VDD, 0.06% VSS (signoff_b, 53018d5) | not reported in the release run (release_1_0_b_rest) | sign-off ir check | A met at 53018d5; B open |
-| DRC, LVS | clean | clean, LVS 11 of 11 (signoff_b, 53018d5); kit's extra rules not run | not reported in the release run (release_1_0_b_rest) | sign-off drc and lvs checks | A met at 53018d5; B open |
+| Static IR drop | 3% per rail | 0.05% VDD, 0.06% VSS (signoff_b, 53018d5) | not reported (release_1_0_b; rerun unfinished) | sign-off ir check | A met at 53018d5; B open |
+| DRC, LVS | clean | clean, LVS 11 of 11 (signoff_b, 53018d5); kit's extra rules not run | not reported (release_1_0_b; rerun unfinished) | sign-off drc and lvs checks | A met at 53018d5; B open |
 | Routing | no overflow, no router DRC, no open | 0 router violations, 0 opens, 0 antenna violations | 0 router violations | flow reports (release_1_0) | met |
 | Testbench | every run passes | 13 of 13 | same RTL | sign-off bench check (release_1_0) | met |
 | Mutants | 85% of 30, 70% of 20 control | passed, 7 survivors listed by the check | same RTL | sign-off mutants check (release_1_0) | met |
