@@ -44,7 +44,34 @@ $(eval $(call eco_stage,3_grid,grid,$(ECO_DIR)/2_pins.odb))
 $(eval $(call eco_stage,4_place,place,$(ECO_DIR)/3_grid.odb))
 $(eval $(call eco_stage,5_route,route,$(ECO_DIR)/4_place.odb))
 $(eval $(call eco_stage,6_repair,repair,$(ECO_DIR)/5_route.odb))
-$(eval $(call eco_stage,7_final,final,$(ECO_DIR)/6_repair.odb))
+$(eval $(call eco_stage,7_final,final,$(ECO_DIR)/6_eco.odb))
+
+$(ECO_DIR)/6_repair.def: $(ECO_DIR)/6_repair.odb
+
+# As in revision A's last stage, the repaired database is repaired once more
+# on sign-off's own parasitics of its DEF, with unchanged cells locked.
+ECO_SIGNOFF_CONFIG := signoff/void_engine_b.toml
+ECO_SPEF := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_DIR)/6_repair_signoff/parasitics/$(corner).spef)
+
+$(ECO_STAMPS)/eco_parasitics.md5: $(ECO_DIR)/6_repair.def FORCE
+	$(call content_stamp,$@,$(ECO_DIR)/6_repair.def $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_CONFIGS),$(SIGNOFF_CORNERS))
+
+$(ECO_SPEF) &: $(ECO_STAMPS)/eco_parasitics.md5
+	@mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_SPEF)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D layout=$(ECO_DIR)/6_repair.def -j $(FLOW_THREADS) --only parasitics \
+	  --out $(ECO_DIR)/6_repair_signoff > $(ECO_LOGS)/6_repair_parasitics.log 2>&1 || { tail -20 $(ECO_LOGS)/6_repair_parasitics.log; exit 1; }
+	@for file in $(ECO_SPEF); do test -s $$file || { echo "eco: sign-off wrote no $$file"; exit 1; }; done
+
+$(ECO_STAMPS)/eco_signoff_repair.md5: $(ECO_DIR)/6_repair.odb $(ECO_SPEF) FORCE
+	$(call content_stamp,$@,$(ECO_DIR)/6_repair.odb $(ECO_STAMPS)/eco_parasitics.md5 $(FLOW_SDC_ALL) $(ECO_SCRIPTS) flow/eco.tcl,)
+
+$(ECO_DIR)/6_eco.odb: $(ECO_STAMPS)/eco_signoff_repair.md5
+	@mkdir -p $(ECO_LOGS)
+	FLOW_BUILD=$(ECO_DIR) FLOW_ECO_INPUT=6_repair FLOW_ECO_OUTPUT=6_eco FLOW_ECO_PARASITICS=$(ECO_DIR)/6_repair_signoff/parasitics \
+	$(call layout_command,flow/eco.tcl,$(ECO_LOGS)/6_eco.log) || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
+	@grep -E '^eco:' $(ECO_LOGS)/6_eco.log
+	@cat $(ECO_DIR)/reports/6_eco.rpt
 
 $(ECO_DIR)/7_final.def $(ECO_DIR)/7_final.v $(ECO_DIR)/7_final.spef $(ECO_DIR)/7_final.sdc: $(ECO_DIR)/7_final.odb
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow density.tcl]
 
-read_db $build/6_repair.odb
+read_db $build/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

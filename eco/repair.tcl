@@ -83,7 +83,8 @@ puts "repair: $violations router violations, $opens wiring faults"
 # Reports
 # =============================================================================
 
-write_db $build/6_repair.odb
+write_db  $build/6_repair.odb
+write_def $build/6_repair.def
 
 # The database is written first, since extraction drops the router's
 # patches.

@@ -4,9 +4,14 @@
 include = ["signoff/void_engine.limits.toml", "signoff/void_engine.shared.toml"]
 design  = "design.json"
 
+# The layout judged; B's ECO round takes sign-off's parasitics of the
+# repaired stage with -D layout=build/void_engine_b/6_repair.def.
+[vars]
+layout = "build/void_engine_b/7_final.def"
+
 [files]
 synth = "build/void_engine_b/1_synth.v"
-def   = "build/void_engine_b/7_final.def"
+def   = "$layout"
 gds   = "build/void_engine_b/7_final_filled.gds"
 
 # ---------------------------------------------------------------------------
