@@ -108,9 +108,10 @@ signoff:
 	done; exit $$status
 
 # The release's figures are written to runs/signoff.csv, which is committed
-# after the run. On all 15 cores a whole sign-off ran out of the machine's
-# 47 GB twice in the release run of 6150f69, so its tasks are held to six.
-SIGNOFF_JOBS ?= 6
+# after the run. A whole sign-off on 15 tasks ran out of the machine's 47 GB
+# twice, and on six it left 0.9 GB free while its DRC and LVS ran together,
+# so its tasks are held to four.
+SIGNOFF_JOBS ?= 4
 
 release-signoff-a:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record
