@@ -20,11 +20,11 @@ registers are specified in "Void labeling engine: ports, registers and
 behaviour", and sizes and derivations in "Void labeling engine:
 specification".
 
-Figures below come from the release run of release 1.0 (run release_1_0,
-commit 6150f69), which built both revisions from a clean checkout, unless
-they name another run in ``runs/``. Since the release, revision A's flow
-ends with an ECO stage on sign-off's parasitics (run eco_adopted). Neither
-revision is signed off, and the open items are listed in section 11.
+Figures below come from the run of release 1.1 (commit 560c1b0, runs
+release_1_1 and release_1_1_b), which built both revisions from a clean
+checkout, unless they name another run in ``runs/``. Neither revision is
+signed off, because the outline misses 7 mm2 in both. The open items are
+listed in section 11.
 
 2 Hand-off views
 ================
@@ -66,7 +66,7 @@ the timing models' port arcs with a sign-off run of the same layout
 the abstract with one pin moved by one track. The hand-off GDS was also
 compared object by object with the filled GDS of the final stage, which
 sign-off reads, and is equal (run views_readback,
-``runs/views_readback.rst``).
+``runs/views_readback.rst``, on an earlier build).
 
 3 Pins
 ======
@@ -114,7 +114,7 @@ pins on the north and south edges Metal2 shapes of 0.20 x 0.72 um, each
 touching its edge. The table gives the centre of each pin along its edge,
 from the die's lower left corner, for the lowest and highest bit of each
 bus. Bits lie in index order at the pitch given. Figures are those of
-``make check-views`` (run views_readback), which found the abstract equal
+``make check-views`` (run release_1_1), which found the abstract equal
 to the DEF at all 332 signal pins.
 
 .. table:: Revision A pins by edge (um along the edge)
@@ -165,10 +165,10 @@ Revision B keeps every west, east and south pin of section 3.2 at the
 same coordinates, and every north pin at the same x and in the same order
 on its lowered north edge. Its die is 3964.64 x 2511.02 um, so the north
 pins touch y = 2511.02 um. ``make check-revision-b`` compares both DEFs
-pin by pin (run release_1_0). ``make check-views`` found the abstract of an
-earlier build of B, with the same pins, equal to its DEF at all 332 signal
-pins (run views_readback); the release's views of B were built but not read
-back.
+pin by pin (run release_1_1). ``make check-views`` found B's abstract
+equal to B's DEF at all 332 signal pins, and B's timing models within
+-0.191 to +0.028 ns of B's sign-off at the named ports (run
+release_1_1_b).
 
 .. table:: Revision B pins that differ from revision A
 
@@ -206,13 +206,13 @@ against the latency in the model of each corner.
    ===========================  ==================  ==================  ============
    Item                         Revision A          Revision B          Limit
    ===========================  ==================  ==================  ============
-   vclk insertion, all sinks    2.426 to 2.906 ns   2.426 to 2.908 ns   3.0 ns
+   vclk insertion, all sinks    2.426 to 2.906 ns   2.426 to 2.914 ns   3.0 ns
    vclk mean arrival            2.591 ns            2.591 ns
-   vclk skew                    0.480 ns            0.482 ns            0.6 ns
+   vclk skew                    0.480 ns            0.488 ns            0.6 ns
    pclk insertion               0.469 to 0.479 ns   0.469 to 0.479 ns
    ===========================  ==================  ==================  ============
 
-The figures are those of the release run (run release_1_0), over all 25,373
+The figures are those of the release run (run release_1_1), over all 25,373
 vclk sinks with the 36 macro clock pins. The tree's trunk and taps are
 balanced on the technology LEF's via resistance, each macro column's pin
 channel has a clock net of its own driven from its open end, and the clock
@@ -275,10 +275,10 @@ figures.
    =====================  ==========================  ===============================
    Item                   Figure                      Run
    =====================  ==========================  ===============================
-   Power, workload,       126.08 mW (about 105 mA)    signoff_b, sign-off power check
+   Power, workload,       128.4 mW (about 107 mA)     release_1_1, sign-off power check
    typical corner
-   Static drop, VDD       0.05% (0.65 mV)             signoff_b, sign-off ir check
-   Static drop, VSS       0.06% (0.71 mV)             signoff_b, sign-off ir check
+   Static drop, VDD       0.044% (0.53 mV)            release_1_1, sign-off ir check
+   Static drop, VSS       0.046% (0.56 mV)            release_1_1, sign-off ir check
    Block's share          3% (36 mV) per rail         specification
    =====================  ==========================  ===============================
 
@@ -318,7 +318,7 @@ is cut at the new edge and its rings are closed along it (``eco/grid.tcl``). The
 coordinates, and the north pins keep their x positions and order on the
 new edge (section 3.3). The block's width, clocks, port timing and
 behaviour are the same in both revisions, and B's netlist is proved equal
-to A's (``make equivalence-b``, run release_1_0).
+to A's (``make equivalence-b``, run release_1_1).
 
 8 Timing models and corners
 ===========================
@@ -394,27 +394,30 @@ less slack than sign-off, by up to the derates' spread on the mean arrival
 An input is compared only where sign-off reports it as the start of an
 endpoint's worst path. The slow corner's comparison is below.
 
-.. table:: Port slack at the slow corner, function mode (run views_readback)
+.. table:: Port slack at the slow corner, function mode (run release_1_1)
 
    =============  ======  =====  ==============  ========  ========  =======
    Port           Kind    Clock  Model arc (ns)  Model     Sign-off  Apart
                                                  slack     slack
    =============  ======  =====  ==============  ========  ========  =======
-   vin_valid      setup   vclk   0.603           +1.085    +1.196    -0.112
-   vin_data[1]    setup   vclk   1.397           +0.291    +0.419    -0.128
-   rec_tready     setup   vclk   -0.268          +0.756    +0.776    -0.020
-   apb_paddr[8]   setup   pclk   2.443           +7.490    +7.578    -0.088
-   vin_ready      output  vclk   4.068           +2.488    +2.685    -0.197
-   mask_data[0]   output  vclk   3.544           +3.037    +3.193    -0.156
-   rec_tdata[63]  output  vclk   3.955           +1.805    +1.990    -0.184
-   apb_prdata[0]  output  pclk   1.211           +9.551    +9.540    +0.012
-   irq            output  pclk   1.402           +9.350    +9.335    +0.015
+   vin_valid      setup   vclk   0.823           +1.052    +1.144    -0.092
+   vin_data[1]    setup   vclk   1.494           +0.380    +0.520    -0.140
+   rec_tready     setup   vclk   0.215           +0.459    +0.548    -0.089
+   apb_paddr[8]   setup   pclk   2.612           +7.307    +7.409    -0.102
+   vin_ready      output  vclk   3.398           +3.022    +3.213    -0.191
+   mask_data[0]   output  vclk   3.263           +3.163    +3.352    -0.188
+   rec_tdata[63]  output  vclk   3.812           +1.787    +1.939    -0.152
+   apb_prdata[0]  output  pclk   1.164           +9.612    +9.591    +0.022
+   irq            output  pclk   1.462           +9.300    +9.272    +0.028
    =============  ======  =====  ==============  ========  ========  =======
 
-At the typical corner the same ports lie -0.115 to +0.007 ns apart, and at
-the fast corner -0.105 to +0.002 ns, so the model is nowhere above sign-off
-by more than 0.015 ns. The fast model read in place of the slow one fails at eight
-of the nine ports, by up to 2.17 ns. A top level timed by the models is
+At the typical corner the same ports lie -0.111 to +0.013 ns apart, and at
+the fast corner -0.131 to +0.004 ns, so the model is nowhere above sign-off
+by more than 0.028 ns. Each corner's model is written in a session that
+holds that corner alone, so the fast model's clock to output (1.498 ns at
+vin_ready) is not the slow corner's (3.398 ns). In run views_readback the
+fast model read in place of the slow one failed at eight of the nine
+ports, by up to 2.17 ns. A top level timed by the models is
 therefore slightly pessimistic on vclk ports against sign-off's budgets.
 
 9 Fill
@@ -453,34 +456,24 @@ Neither revision is signed off. The misses below stand in
    ===============================  =====================================  =================
    Item                             Figure against limit                   Run
    ===============================  =====================================  =================
-   Outline, revision A              10.48 mm2 against 7 mm2, 50.8%         release_1_0
+   Outline, revision A              10.48 mm2 against 7 mm2, 50.8%         release_1_1
                                     utilization
-   Outline, revision B              9.955 mm2 against 7 mm2, 54.5%         release_1_0
+   Outline, revision B              9.955 mm2 against 7 mm2, 54.5%         release_1_1_b
                                     utilization
-   Setup, slow corner, func,        -0.237 ns on 2 endpoints into label    release_1_0
-   release database of A            bank 3's data pins; +0.041 ns after
-                                    the ECO stage                          eco_adopted
-   Load, slow corner, release       3 pins up to 307.2 fF against 300 fF;  release_1_0
-   database of A                    none after the ECO stage               eco_adopted
-   Setup and load, revision B       A's setup miss and 3 load pins, as     release_1_0
-                                    built on A's release database
    ===============================  =====================================  =================
 
 The following were not checked:
 
-- The kit's extra DRC rules were not run, on either revision. Sign-off ran
-  the kit's main deck only, with ``[decks] extra_rules = false``.
-- In the release run, revision A's whole sign-off was stopped by the
-  machine's memory limit after 19 of its checks; its routing, DRC, LVS,
-  static drop, RTL, constraint and goal checks did not run on the release
-  database. They passed on the database of run signoff_b (53018d5), whose
-  grid and macros are the same.
-- No whole sign-off has run on revision A with the ECO stage, nor on
-  revision B rebuilt on it.
+- The kit's extra DRC rules and its density rules were not run, on either
+  revision. Sign-off ran the kit's main deck only, with ``[decks]
+  extra_rules = false``.
+- Sign-off's RTL check leaves 397 of 83,725 compare points, in the
+  accumulator's counters, to 20,000 random cycles. The project's
+  equivalence check proves the routed netlist equal to the RTL in full.
 - LVS treats the SRAMs as black boxes.
 - The fill is not in the parasitics that sign-off and the views use.
 - The abstract's antenna figures come from the router's database and were
   not compared with the GDS.
 - The models were compared with sign-off at a few named ports, at setup,
-  in function mode, on revision A. Hold arcs, the shift mode and the other
+  in function mode, on both revisions. Hold arcs, the shift mode and the other
   ports were not compared.

@@ -82,4 +82,6 @@ revision_b_on_eco,2026-12-24,316275b,final,0.429,0.000,0.024,,0,,"make revision-
 release_1_0,2026-12-24,6150f69,signoff,-0.237,-0.453,,routable,0,3686121,"make signoff in a clean clone: A rebuilt in 21 min (final DEF equal to clock_routed), B built, views of both; A's whole sign-off stopped by the kernel for memory after 19 checks (17 pass; slack and electrical open as pending); project checks pass on both revisions: floorplan, four-state, scan flush, equivalence (A to RTL, B to A), clock trees (A 2.426 to 2.906 ns, skew 0.480; B 2.426 to 2.908, 0.482), revision B (0 moved or resized)"
 release_1_0_b,2026-12-24,6150f69,signoff,-0.237,-0.453,,routable,0,3686121,"revision B's whole sign-off from the release clone, alone on the machine: stopped by the kernel for memory after 20 checks (18 pass incl. frozen, grid, macros, power; slack and electrical open as pending, A's paths); die 9.955 mm2, utilization 54.5%"
 ci_d,2026-12-25,d284f2d,ci,0.041,0.000,0.041,routable,0,3686175,"clean clone, empty HOME, .ci/run on 7 cores beside the release run: passed in 83 min; final DEF equal to the release run (md5 7fba1e15); sign-off flow checks 9 of 9 pass; build folder 12 GB; the CI run of the same commit had stopped on a full disk at the routed database write (runs/ci_disk.rst)"
+release_1_1,2026-12-25,d284f2d,signoff,0.041,0.000,0.041,routable,0,3686175,"make signoff in a clean clone on 8 cores: A rebuilt with the ECO stage in 41 min (two rounds on sign-off's SPEF: -0.235 to +0.040 ns in the flow, 5 cells added); whole sign-off of A: SIGNOFF OPEN, 28 pass, only the outline goal open; memory peak 41 GB of 47 at -j 6; project checks pass on both revisions; views of A read back (332 pins, 27 port arcs)"
+release_1_1_b,2026-12-25,560c1b0,signoff,0.041,0.000,0.041,routable,0,3686175,"whole sign-off of B from the release clone moved to 560c1b0 (B's stale setup and load rows removed; a first run at d284f2d failed only on them): SIGNOFF OPEN, 29 pass incl. frozen (0 changes), only the outline goal open; moved share 0; views of B read back (332 pins, 27 port arcs); memory peak 47.4 GB of 47 at -j 6"
 b_signoff_eco,2026-12-25,uncommitted,eco,0.040,0.000,0.022,routable,0,3686175,"revision B with a repair round on sign-off's parasitics of 6_repair.def (flow/eco.tcl), on copies of the release 1.1 databases: setup +0.040 ns on sign-off's SPEF, 0 cells changed, 0 nets rerouted; final DEF equal to release_1_1_b (md5 256c4713)"

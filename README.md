@@ -19,48 +19,60 @@ its logic, macros and pins are A's.
 ![Routed layout of revision A, LANES = 4, 10.48 mm2 die](doc/layout.png)
 
 The picture is revision A's routed design with its fill cells, drawn by
-`flow/picture.tcl` from the final database of the release run (commit
-6150f69) and resized to 900 pixels; the metal layers are left out so that
-the cells show.
+`flow/picture.tcl` from the final database of the release 1.1 run and
+resized to 900 pixels; the metal layers are left out so that the cells
+show.
 
-**Release 1.0 is commit 6150f69. Neither revision is signed off.** Revision A is routed, filled and has its hand-off views; in the release run its whole sign-off was stopped by the machine's memory limit after 19 of its checks, of which 17 passed and setup and load stayed open as listed. Since the release, revision A's flow ends with an ECO stage on sign-off's parasitics, and sign-off's slack, electrical and clocks checks then pass on it (run eco_adopted); the outline stays above 7 mm2 in both revisions. Revision B is built by ECO on A's routed database, moves no cell, keeps every pin, and is proved equal to A; its whole sign-off in the release run was also stopped by the memory limit, after 20 checks of which 18 passed and setup and load stayed open as in A, and its remaining checks (static drop, routing, DRC, LVS, RTL, clocks, constraints, goals) were started again on six cores and had not reported when this README was written (`runs/release_1_0.rst`).
+**Release 1.1 is commit 560c1b0. Neither revision is signed off, because
+the outline misses 7 mm2 in both.** Revision A went through the whole
+sign-off in the release run with SIGNOFF OPEN: 28 checks pass, and only
+the outline goal is open, as listed in `signoff/pending` after three
+attempts on the area. Revision B, built by ECO on A's routed database,
+moves no cell, keeps every pin, is proved equal to A, and went
+through its whole sign-off with SIGNOFF OPEN: 29 checks pass, and only its
+outline goal is open. Every project check passes on both revisions
+(`runs/release_1_1.rst`).
 
 ## Targets and measured results
 
-The figures come from the release run (`make signoff` from a clean checkout
-of commit 6150f69, record `runs/release_1_0.rst`), unless a row names
-another run. Neither sign-off of the release reached its record, so
-`runs/signoff.csv` still holds the figures of run signoff_b (53018d5). All runs are in `runs/runs.csv`. Revision
-A's flow has since gained the ECO stage on sign-off's parasitics (commit
-316275b), whose figures name run eco_adopted.
+The figures come from the release 1.1 run (`make signoff` from a clean
+clone, record `runs/release_1_1.rst`, runs release_1_1 for A and
+release_1_1_b for B), unless a row names another run. Revision A was
+built, signed off and checked at commit d284f2d, and B's sign-off ran in
+the same clone moved to 560c1b0, which changes only `signoff/pending`,
+`.ci/run` and `runs/`. Since the release, revision B ends with a repair
+round on sign-off's own parasitics (commit bcea7c1), which changes no cell
+of the release's database and leaves B's final DEF byte-equal to it (run
+b_signoff_eco). Sign-off's own figures are in `runs/signoff.csv`, and every
+run is in `runs/runs.csv`.
 
 The table gives each target of the specification against both revisions.
 
 | Target (specification) | Limit | Revision A | Revision B | Run | State |
 |---|---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8241 cycles | same RTL | sign-off bench check (release_1_0), `+test=workload +case=throughput` | met |
-| Cells | about 105,000 (estimate) | 177,545 cells, 25,509 flops | A's netlist | `make synth` (release_1_0) | over the estimate, union-find 109,093 cells alone |
-| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.70 mm2 synthesized, 3.686 mm2 routed | 3.686 mm2 | final density report (release_1_0) | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 10.48 mm2 (3964.64 x 2643.32 um) at 50.8% | 9.955 mm2 (3964.64 x 2511.02 um) at 54.5% | release_1_0; 60% outline did not route (`runs/route_closure.rst`) | missed (open) |
-| Moved or resized cells in B | at most 25% | | 0 of 227,296 (0.00%), no cell added | `make check-revision-b` (release_1_0) | met |
-| Pins of B | W, E, S at A's coordinates; N at A's x and order | | 265 W/E/S pins equal, 67 N pins at their x and order | `make check-revision-b` (release_1_0) | met |
-| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal in two steps | proved equal to A's routed netlist | `make equivalence`, `make equivalence-b` (release_1_0); sign-off equiv check | met |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | -0.237 ns on 2 endpoints into label bank 3's data pins; +0.041 ns with the ECO stage (eco_adopted, 316275b) | -0.237 ns on 2 endpoints, A's paths | sign-off slack check | A met since 316275b; B missed (open) |
-| Hold, every corner, both modes | no negative slack | met (+0.041 ns worst, eco_adopted) | met (slack check, release_1_0) | sign-off slack check | met |
-| Slew, load | Liberty's limits | 0 slew pins; 3 load pins up to 307.2 fF against 300 fF at the slow corner; met with the ECO stage (eco_adopted) | 0 slew pins; A's 3 load pins up to 307.2 fF | sign-off electrical check | A met since 316275b; B missed (open) |
-| Clock edge at registers | 150 ps at the typical corner | met, worst 141.9 ps (signoff_clock_routed, eco_adopted) | not reported (release_1_0_b; rerun unfinished) | sign-off clocks check | met |
-| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included | 2.426 to 2.906 ns, skew 0.480 ns | 2.426 to 2.908 ns, skew 0.482 ns | `make check-clock-tree` on the routed trees (release_1_0) | met |
-| Static IR drop | 3% per rail | 0.05% VDD, 0.06% VSS (signoff_b, 53018d5) | not reported (release_1_0_b; rerun unfinished) | sign-off ir check | A met at 53018d5; B open |
-| DRC, LVS | clean | clean, LVS 11 of 11 (signoff_b, 53018d5); kit's extra rules not run | not reported (release_1_0_b; rerun unfinished) | sign-off drc and lvs checks | A met at 53018d5; B open |
-| Routing | no overflow, no router DRC, no open | 0 router violations, 0 opens, 0 antenna violations | 0 router violations | flow reports (release_1_0) | met |
-| Testbench | every run passes | 13 of 13 | same RTL | sign-off bench check (release_1_0) | met |
-| Mutants | 85% of 30, 70% of 20 control | passed, 7 survivors listed by the check | same RTL | sign-off mutants check (release_1_0) | met |
-| Coverage | 90% lines and branches | passed | same RTL | sign-off coverage check (release_1_0) | met |
-| Four-state simulation | no control output unknown after reset | 4 runs pass | same RTL | `make four-state` (release_1_0) | met |
-| Scan chains | every chain shifts | 16 of 16 | 16 of 16 | `make scan-flush` (release_1_0) | met |
-| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass | | `make check-floorplan` (release_1_0) | met |
-| Hand-off views | LEF pins equal the DEF, models agree with sign-off | 332 pins equal, 27 port arcs agree (views_readback, d4b5fb8) | built (release_1_0); LEF pins equal B's DEF in a trial on an earlier B (views_readback); models not compared, since B's sign-off stopped before its report | `make views`, `make check-views` | met for A at d4b5fb8; not run on the release databases |
-
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8241 cycles | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off bench check, `+test=workload +case=throughput` | met |
+| Cells | about 105,000 (estimate) | 177,545 cells, 25,509 flops | A's netlist | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off size check | over the estimate, union-find 109,093 cells alone |
+| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.70 mm2 synthesized, 3.686 mm2 routed | 3.686 mm2 | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off figures, final density report | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 10.48 mm2 (3964.64 x 2643.32 um) at 50.8% | 9.955 mm2 (3964.64 x 2511.02 um) at 54.5% | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off goals check; the 60% outline did not route (`runs/route_closure.rst`) | missed (open) |
+| Moved or resized cells in B | at most 25% | | 0 of 227,301 (0.00%), no cell added | `make check-revision-b`; sign-off goal moved_share | release_1_1 (d284f2d), release_1_1_b (560c1b0): met |
+| Pins of B | W, E, S at A's coordinates; N at A's x and order | | 265 W/E/S pins equal, 67 N pins at their x and order | `make check-revision-b`; sign-off frozen check | release_1_1 (d284f2d), release_1_1_b (560c1b0): met |
+| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal in two steps | proved equal to A's routed netlist | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make equivalence`, `make equivalence-b`; sign-off equiv check | met |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.041 ns | +0.041 ns | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off slack check | met |
+| Hold, every corner, both modes | no negative slack | +0.041 ns worst | +0.041 ns worst | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off slack check | met |
+| Slew, load, fanout | Liberty's limits | no pin over | no pin over | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off electrical check | met |
+| Clock edge at registers | 150 ps at the typical corner | worst 141.9 ps | worst 141.9 ps | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off clocks check | met |
+| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included | 2.426 to 2.906 ns, skew 0.480 ns | 2.426 to 2.914 ns, skew 0.488 ns | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make check-clock-tree` on the routed trees | met |
+| Static IR drop | 3% per rail | 0.044% VDD, 0.046% VSS | 0.044% VDD, 0.046% VSS | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off ir check | met |
+| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean, LVS 11 of 11; kit's extra rules and density not run | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off drc and lvs checks | met, extra rules unchecked |
+| Routing | no overflow, no router DRC, no open | 6 of 6 items | 6 of 6 items | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off routing and antenna checks | met |
+| Power, workload | reported | 128.4 mW | 128.4 mW | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off power check | reported |
+| Testbench | every run passes | 13 of 13 | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off bench check | met |
+| Mutants | 85% of 30, 70% of 20 control | passed, 7 survivors listed by the check | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off mutants check | met |
+| Coverage | 90% lines and branches | passed | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off coverage check | met |
+| Four-state simulation | no control output unknown after reset | 4 runs pass | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make four-state` | met |
+| Scan chains | every chain shifts | 16 of 16 | 16 of 16 | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make scan-flush` | met |
+| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass | | `make check-floorplan` | release_1_1 (d284f2d), release_1_1_b (560c1b0): met |
+| Hand-off views | LEF pins equal the DEF, models agree with sign-off | 332 pins equal, 27 port arcs agree at three corners | 332 pins equal, 27 port arcs agree at three corners | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make views`, `make check-views` | met |
 
 ## What is closed and what is open
 
@@ -68,12 +80,13 @@ Closed: the specification and interface (`doc/`), the design review table,
 the reference model and its cases, the RTL of every unit at full size
 (frozen), the testbench with its throughput measurement, constraints for
 the `func` and `shift` modes, the flow from synthesis to a routed GDS with
-metal fill, revision B by ECO on A's final database with its moved-cell
-and pin check, the hand-off views of both revisions with their read-back
+metal fill and an ECO stage on sign-off's own parasitics, revision A's
+whole sign-off with only the outline open, revision B by ECO on A's final
+database with its moved-cell and pin check, the hand-off views of both revisions with their read-back
 (`make views`, `make check-views`), the integration notes
 (`doc/integration.rst`), and the project's floorplan, clock-tree,
 four-state, scan-shift and equivalence checks. CI runs the flow through
-detailed routing and fill and judges the routed design with sign-off's
+detailed routing, the ECO stage and fill and judges the routed design with sign-off's
 constraint, macro, supply, routing, antenna and slack checks.
 
 Open, in order of weight:
@@ -86,28 +99,17 @@ Open, in order of weight:
   and set aside before its RTL, because 20,655 scan flops with their
   clock tree take about 1.6 mm2 routed whatever the logic. The
   specification's area budget is derived in its section 1.3.
-- Revision B was built on A's release database, before the ECO stage on
-  sign-off's parasitics, so it keeps A's setup miss (-0.237 ns on 2
-  endpoints into label bank 3's data pins) and A's three load pins (up to
-  307.2 fF against 300 fF) at sign-off (run release_1_0). B has not been
-  rebuilt on A's flow with that stage.
-- The release run did not complete as one call: revision A's whole
-  sign-off was stopped by the machine's memory limit after 19 checks, and
-  the release target then stopped on a fault of its own (fixed in
-  82949a2). B's sign-off and the project checks ran from the same clean
-  clone by their own targets (`runs/release_1_0.rst`).
-- The ECO stage on sign-off's parasitics (`flow/eco.tcl`, commit
-  316275b) came after the release. On the release's routed database it
-  met setup and the load limits at sign-off (run eco_adopted, `--only
-  slack,electrical,clocks`), so the slack and electrical rows of revision A
-  are gone from `signoff/pending`; a whole sign-off of A with it, and
-  revision B rebuilt on it, have not run.
 - The locked limits give `cells = 210000`, twice the specification's
   estimate of 105,000, so sign-off's size check allows up to 315,000
   synthesized cells. The project counts against the specification's figure.
-- The kit's extra DRC rules are left out of the sign-off runs
-  (`[decks] extra_rules = false`); on this die they run for hours on one
-  core each. The metal fill is not in the extracted parasitics.
+- The kit's extra DRC rules and its density rules are left out of the
+  sign-off runs (`[decks] extra_rules = false`); on this die the extra
+  rules run for hours on one core each. The metal fill is not in the
+  extracted parasitics.
+- Sign-off's RTL check proves 83,328 of 83,725 compare points; the other
+  397, in the accumulator's counters, rest on 20,000 random cycles. The
+  project's equivalence check proves the routed netlist equal to the RTL
+  in full.
 - Revision B moved no cell, since A's strip held none, so B's utilization
   is 54.5% and not the 66% that the requirements expect from the 60%
   outline; the router shifted segments of a few hundred nets beside the 70
@@ -117,9 +119,13 @@ Open, in order of weight:
   bits; four mutants survive that no case was found to show at a port, and
   three control mutants (sign-off's mutants check lists them); the joins
   case relies on every record being free when its last volume starts.
-- CI's time: the last clean-clone run took 84 minutes on 7 cores shared
-  with four other runs (run ci_c), against the 30 minutes it aims at; it
-  was not measured on a quiet machine.
+- CI's time: the last clean-clone run took 83 minutes on 7 cores shared
+  with the release run (run ci_d), against the 30 minutes it aims at. The
+  flow to the routed database takes about 15 minutes on 8 cores, the two
+  extractions of the ECO stage 23, and sign-off's routing check alone over
+  half an hour. CI's run of d284f2d on the CI machine stopped when its disk
+  filled at the routed database write (`runs/ci_disk.rst`); `.ci/run` now
+  stops at once with less than 20 GB free.
 
 
 ## Using the repository
@@ -128,7 +134,7 @@ Open, in order of weight:
 |---|---|
 | `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush and the equivalence proof of the routed netlist side by side |
 | `make signoff` | The release run: rebuilds revision A and revision B to GDS with their views, runs the whole sign-off on each, and every project check below on both; prints one line a check and fails if any fails |
-| `make revision-b` | Revision B by ECO on A's final database, stage by stage in `build/void_engine_b/` (`eco/`) |
+| `make revision-b` | Revision B by ECO on A's final database, stage by stage in `build/void_engine_b/` (`eco/`), ending with a repair round on sign-off's own parasitics as in A's flow |
 | `make check-revision-b` | Counts B's moved and resized standard cells against 25% of A's and holds B's west, east and south pins at A's coordinates and its north pins at A's x and order |
 | `make views` | Hand-off views of A (add `FLOW_DIR=build/void_engine_b VIEWS_ODB=build/void_engine_b/7_final.odb` for B): filled GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC of each mode |
 | `make check-views` | Reads the views back: LEF pins against the DEF, the timing models' port arcs against sign-off's timing of the same ports |
