@@ -37,10 +37,10 @@ outline goal is open. Every project check passes on both revisions
 
 The figures come from the release 1.1 run (`make signoff` from a clean
 clone, record `runs/release_1_1.rst`, runs release_1_1 for A and
-release_1_1_b for B), unless a row names another run. Revision A was
-built, signed off and checked at commit d284f2d, and B's sign-off ran in
-the same clone moved to 560c1b0, which changes only `signoff/pending`,
-`.ci/run` and `runs/`. Since the release, revision B ends with a repair
+release_1_1_b for B), unless a row names another run. Both revisions
+were built and A was signed off at commit d284f2d; B's sign-off and the
+project checks ran in the same clone moved to 560c1b0, which changes only
+`signoff/pending`, `.ci/run` and `runs/`. Since the release, revision B ends with a repair
 round on sign-off's own parasitics (commit bcea7c1), which changes no cell
 of the release's database and leaves B's final DEF byte-equal to it (run
 b_signoff_eco). Sign-off's own figures are in `runs/signoff.csv`, and every
