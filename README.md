@@ -119,11 +119,11 @@ Open, in order of weight:
   bits; four mutants survive that no case was found to show at a port, and
   three control mutants (sign-off's mutants check lists them); the joins
   case relies on every record being free when its last volume starts.
-- CI's time: the last clean-clone run took 83 minutes on 7 cores shared
-  with the release run (run ci_d), against the 30 minutes it aims at. The
-  flow to the routed database takes about 15 minutes on 8 cores, the two
-  extractions of the ECO stage 23, and sign-off's routing check alone over
-  half an hour. CI's run of d284f2d on the CI machine stopped when its disk
+- CI's time: a clean-clone run of 3bd7228 on the otherwise idle machine
+  passed in 74 minutes (run ci_e), against the 30 minutes it aims at. The
+  flow to the routed database takes about 16 minutes, the two extractions
+  of the ECO stage 24, and sign-off's flow checks about 30, of which the
+  routing check reports last at 1,752 s. CI's run of d284f2d on the CI machine stopped when its disk
   filled at the routed database write (`runs/ci_disk.rst`); `.ci/run` now
   stops at once with less than 20 GB free.
 
