@@ -51,7 +51,7 @@ test-signoff:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) --out $(BUILD)/signoff/test
 
 # The routed design is judged by sign-off's checks of constraints, macros,
-# supplies, routing and slack; a miss passes only while signoff/pending
+# supplies, routing and slack; a miss passes only while tb/pending
 # lists it.
 FLOW_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack
 
@@ -69,7 +69,7 @@ test-verify: four-state
 	$(MAKE) --no-print-directory -j2 -Otarget test-routed-netlist SCAN_STAGE=6_final EQUIVALENCE_STAGE=6_final
 
 
-# A failing floorplan item passes here only while signoff/pending lists it
+# A failing floorplan item passes here only while tb/pending lists it
 # as floorplan.ITEM; a check that stops without naming its failures fails.
 FLOORPLAN_LOG := $(BUILD)/void_engine/logs/check_floorplan.log
 
@@ -78,8 +78,8 @@ test-floorplan:
 	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(FLOORPLAN_LOG)); \
 	if [ $$status -ne 0 ] && [ -z "$$failed" ]; then echo "floorplan check stopped"; exit 1; fi; \
 	for item in $$failed; do \
-	  grep -q "^floorplan\.$$item[[:space:]]" signoff/pending || { echo "floorplan check: $$item fails and is not pending"; exit 1; }; \
-	  echo "floorplan check: $$item fails, listed in signoff/pending"; \
+	  grep -q "^floorplan\.$$item[[:space:]]" tb/pending || { echo "floorplan check: $$item fails and is not pending"; exit 1; }; \
+	  echo "floorplan check: $$item fails, listed in tb/pending"; \
 	done
 
 # ---------------------------------------------------------------------------

@@ -449,7 +449,7 @@ functional reset of both domains must follow every scan session.
 ===================================
 
 Neither revision is signed off. The misses below stand in
-``signoff/pending`` with their runs.
+``tb/pending`` with their runs.
 
 .. table:: Known misses
 
@@ -467,8 +467,9 @@ The following were not checked:
 - The kit's extra DRC rules and its density rules were not run, on either
   revision. Sign-off ran the kit's main deck only, with ``[decks]
   extra_rules = false``.
-- Sign-off's RTL check leaves 397 of 83,725 compare points, in the
-  accumulator's counters, to 20,000 random cycles. The project's
+- Sign-off's RTL check leaves some compare points, in the accumulator's
+  counters, to 20,000 random cycles: 397 of 83,725 in run release_1_1,
+  447 of 83,780 in a later clean-checkout run of the same build inputs. The project's
   equivalence check proves the routed netlist equal to the RTL in full.
 - LVS treats the SRAMs as black boxes.
 - The fill is not in the parasitics that sign-off and the views use.

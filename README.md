@@ -26,7 +26,7 @@ show.
 **Release 1.1 is commit 560c1b0. Neither revision is signed off, because
 the outline misses 7 mm2 in both.** Revision A went through the whole
 sign-off in the release run with SIGNOFF OPEN: 28 checks pass, and only
-the outline goal is open, as listed in `signoff/pending` after three
+the outline goal is open, as listed in `tb/pending` after three
 attempts on the area. Revision B, built by ECO on A's routed database,
 moves no cell, keeps every pin, is proved equal to A, and went
 through its whole sign-off with SIGNOFF OPEN: 29 checks pass, and only its
@@ -106,10 +106,15 @@ Open, in order of weight:
   sign-off runs (`[decks] extra_rules = false`); on this die the extra
   rules run for hours on one core each. The metal fill is not in the
   extracted parasitics.
-- Sign-off's RTL check proves 83,328 of 83,725 compare points; the other
-  397, in the accumulator's counters, rest on 20,000 random cycles. The
-  project's equivalence check proves the routed netlist equal to the RTL
-  in full.
+- Sign-off's RTL check leaves some compare points, in the accumulator's
+  counters, to 20,000 random cycles, and the count differs from run to
+  run: 397 of 83,725 in run release_1_1 (d284f2d), and 447 of 83,780 in a
+  clean-checkout `make signoff` of f0cfe14 that has no record in runs/.
+  The project's equivalence check proves the routed netlist equal to the
+  RTL in full.
+- Sign-off notes that the testbench's runs take 44 s, against the 40 s
+  that keeps its gate-level and mutant runs short. The bench is locked,
+  and its runs are not shortened.
 - Revision B moved no cell, since A's strip held none, so B's utilization
   is 54.5% and not the 66% that the requirements expect from the 60%
   outline; the router shifted segments of a few hundred nets beside the 70
