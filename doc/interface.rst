@@ -237,8 +237,9 @@ most 255 live voids.
   label 255. The merged void's label overflow bit is set, and
   ``EVENTS.LABEL_OVERFLOW`` is set.
 - Record overflow: when a void needs a record and none is free, the input
-  stalls while a closed record waits to leave, since that frees one. With none
-  waiting, the void joins the overflow record, and every void that joins it
+  stalls while a closed record waits to leave, or while a merge that the
+  block has started frees one. With neither, the void joins the overflow
+  record, and every void that joins it
   is reported as one record with the record overflow bit set.
   ``EVENTS.RECORD_OVERFLOW`` is set. Which voids join it depends on timing.
 
@@ -253,6 +254,8 @@ cycles or faster (4352 cycles at LANES = 8), provided that the record port
 is always ready and that in every slice:
 
 - at most 64 voids merge (count the records lost to merges),
+- at most 8 of the voids that merge had taken over another void earlier in
+  the same slice,
 - at most 64 voids close,
 - at most one run of the opened mask ends in any group of LANES voxels,
 - no union of one group of LANES voxels loses more than two voids.
