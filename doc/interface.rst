@@ -29,9 +29,9 @@ The block has the following ports. Directions are from the block.
 
 .. table:: Port list
 
-   ===================  =====  =====  ======  ============================================
-   Port                 Dir    Width  Clock   Function
-   ===================  =====  =====  ======  ============================================
+   ===================  =====  =====  =====  =============================================
+   Port                 Dir    Width  Clock  Function
+   ===================  =====  =====  =====  =============================================
    vclk                 in     1             Voxel clock, 125 MHz
    vrst_n               in     1             Active-low reset of the vclk domain
    pclk                 in     1             Register clock, 50 MHz, asynchronous to vclk
@@ -64,7 +64,7 @@ The block has the following ports. Directions are from the block.
    test_mode            in     1             Test mode
    scan_in              in     16            Scan chain inputs
    scan_out             out    16            Scan chain outputs
-   ===================  =====  =====  ======  ============================================
+   ===================  =====  =====  =====  =============================================
 
 In functional operation ``scan_en`` and ``test_mode`` must be 0.
 
@@ -239,9 +239,9 @@ most 255 live voids.
 - Record overflow: when a void needs a record and none is free, the input
   stalls while a closed record waits to leave, or while a merge that the
   block has started frees one. With neither, the void joins the overflow
-  record, and every void that joins it
-  is reported as one record with the record overflow bit set.
-  ``EVENTS.RECORD_OVERFLOW`` is set. Which voids join it depends on timing.
+  record, and every void that joins it is reported as one record with the
+  record overflow bit set. ``EVENTS.RECORD_OVERFLOW`` is set. Which voids
+  join it depends on timing.
 
 With no overflow in a volume, the record stream is a function of the input
 alone, with the order freedom of section 5.3.
@@ -254,8 +254,6 @@ cycles or faster (4352 cycles at LANES = 8), provided that the record port
 is always ready and that in every slice:
 
 - at most 64 voids merge (count the records lost to merges),
-- at most 8 of the voids that merge had taken over another void earlier in
-  the same slice,
 - at most 64 voids close,
 - at most one run of the opened mask ends in any group of LANES voxels,
 - no union of one group of LANES voxels loses more than two voids.

@@ -93,7 +93,7 @@ no void).
 ends, with the void identifier that its group kept in that cycle (section 6).
 A run is a maximal sequence of void voxels in one line.
 
-.. table:: Run-end channel (prefix run_)
+.. table:: Run-end channel (prefix ``run_``)
 
    ==============  ======  ==========================================================
    Signal          Width   Meaning
@@ -134,7 +134,8 @@ list, and once used it is flagged and closes like any other void.
    ==============  ======  ==========================================================
    alloc_valid     1       alloc_id is free and may be taken
    alloc_id        8       Lowest free identifier
-   alloc_wait      1       None free, but a closed record waits to leave: stall
+   alloc_wait      1       None free, but a closed record or a released merge pair
+                           waits: stall
    alloc_take      1       From u_union: take alloc_id in a cycle where alloc_valid is 1
    ==============  ======  ==========================================================
 
@@ -146,28 +147,38 @@ identifier per cycle, and stalls one cycle for each further new void of a
 cycle. An identifier taken in cycle t is presented again as free no earlier
 than t + 2.
 
-5.2 Slice end
--------------
+5.2 Merge pairs and slice end
+-----------------------------
+
+Every identifier that a union loses leaves ``u_union`` as a pair (lost,
+survivor), up to two a cycle, on a channel without a ready
+(``merge_valid``, ``merge_lost``, ``merge_survivor``). ``u_resolve`` returns
+``merge_room`` from a flop, and ``u_union`` registers no more losses than
+that room allows. The pairs wait in the resolver's queue of 64 entries,
+which is kept flat. A pair (s, r) rewrites the survivor of every held pair
+whose survivor is s to r in the cycle it is written, so a survivor is final
+when the pair is released. The queue and its drain points are specified in
+sections 5.6 and 7.5 of the specification.
 
 When the last transfer of a slice has been labeled and its unions applied,
 ``u_union`` raises ``slice_done`` (a level, with ``slice_last`` for the last
 slice of a volume) and takes no further input. ``u_resolve`` then:
 
-1. waits until ``accum_idle`` (no update in flight, no run end queued),
-2. pulses ``resolve_start``,
-3. takes merge pairs from ``u_union`` (``merge_valid``, ``merge_ready``,
-   ``merge_lost``, ``merge_survivor``) and sends each to ``u_accum`` as a merge
-   command, freeing the lost identifier,
-4. takes closed identifiers (``closed_valid``, ``closed_ready``, ``closed_id``)
+1. waits until ``accum_idle`` (no update in flight, no run end queued) and
+   no released pair is left,
+2. releases every pair in the queue and pulses ``resolve_start``,
+3. takes closed identifiers (``closed_valid``, ``closed_ready``, ``closed_id``)
    and appends them to the closed queue,
-5. waits for ``resolve_done`` from ``u_union``, which has then swapped the tables
+4. waits for ``resolve_done`` from ``u_union``, which has then swapped the tables
    (the current table becomes the previous one, and the current one is empty).
    At the end of a volume both tables are empty after the swap, and every void
    live in either table has been reported closed.
 
-``u_union`` lowers ``slice_done`` with ``resolve_done`` and resumes. A merge pair
-is (lost, survivor) with the survivor final, so merges can be applied in any
-order. All merge pairs come before all closed identifiers.
+``u_union`` lowers ``slice_done`` with ``resolve_done`` and resumes. Released
+pairs go to ``u_accum`` as merge commands in queue order, and an emission
+read is issued only while no released pair is left in the queue or the
+command register. The early drain point, when the queue is full
+(``merge_drain``), releases the queue the same way with the labeler held.
 
 5.3 Accumulator commands
 ------------------------
@@ -198,6 +209,9 @@ same record.
 A merge adds the lost record into the survivor, re-basing the z sums to the
 earlier first slice, combining first slice, depth and flags, and marks the
 lost record unwritten. A merge of an unwritten lost record changes nothing.
-The output stage takes ``record_data`` when it is empty, so ``u_resolve``
-issues an emission read only then. ``u_resolve`` frees an identifier when
-its emission read is taken.
+Merge commands are taken in the order they are sent, a merge every two
+cycles with up to four in progress, and no merge waits for another, because
+every survivor is final. The lost identifier is freed when its merge
+command is taken. The output stage takes ``record_data`` when it is empty,
+so ``u_resolve`` issues an emission read only then. ``u_resolve`` frees an
+identifier when its emission read is taken.
