@@ -6,6 +6,9 @@
 Void labeling engine: design review
 =====================================
 
+1 Plan
+======
+
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets.
 Findings 1 to 16 come from that review and cases a to c from a second
@@ -213,3 +216,106 @@ covers two run ends in one cycle and 75 merges in one slice,
 ``+test=stream +case=directed:0-2,directed:4-8,random,entries`` covers 16x3 and 256x128 slices and
 voids on the borders, and ``+test=stream +case=malformed,labels`` covers
 label exhaustion.
+
+2 Union-find without merge log
+==============================
+
+The change to the union-find (merge pairs into the resolver's queue, tables
+without valid bits, R current-table find ports) and to the labeler
+(compaction onto R ports, one-row label write delay at L = 4) was reviewed
+from the requirements and the changed sections of the specification (3 to 7,
+with 1.1, 1.4, 2, 8 and 10) and of the interface (5 and 6) only. The seven
+findings are below. The tests named are planned and not yet written.
+
+.. list-table:: Findings of the union-find change
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Slice-end label writes were not ordered before the next slice's bank
+       reads. At W = 16 with H = 3 or 4 the next slice read a bank word
+       before it was written, and at H = 9, L = 4 a bank was asked for a
+       read and a write in one cycle.
+     - Serious
+     - Stage 1 takes no transfer of the next slice until every label word
+       of the slice is written, and the labeler resumes at the later of the
+       last write and ``resolve_done`` (3.1, 7.2). A slice end with fewer
+       than about 20 closures is lengthened by up to about 25 cycles, at
+       L = 4 and at L = 8.
+     - tb/unit/label_write_tb.sv and the top-level ``merges`` case with
+       W = 16, H = 3 and 4, and H = 9 (planned).
+   * - 2
+     - A run needing the 256th label found label 255 one cycle after its
+       assignment and read the stale entry, so its voxels went to another
+       record.
+     - Serious
+     - Each current-table find compares its address with the completion
+       registers and takes ``new_id`` on a match (5.3). The present RTL
+       already does this (``find_new_hit``).
+     - Top-level ``merges`` case with label 255 in consecutive blocks, and
+       at L = 8 with W = 16 (planned).
+   * - 3
+     - The gap budget left out the 64 emission reads, which take port A
+       ahead of run ends. With a run end in every cycle the slice end
+       costs about 204 cycles, not 140.
+     - Serious
+     - The reads are counted, 64 cycles at L = 4 and at L = 8, and the
+       margin for geometry stalls is 52 (7.3). Run ends first was rejected,
+       since with dense run ends it delays emission until records run out
+       and lowers the closure rate of 7.4, so port A keeps its order.
+     - tb/unit/record_path_tb.sv for the port-A order, and the top-level
+       ``merges`` case with dense run ends after a 64-merge, 64-closure
+       slice end, measuring the interval (planned).
+   * - 4
+     - At L = 8, 127 blocks each starting two voids cost 267 cycles while
+       every condition of interface 6 held.
+     - Serious
+     - Interface 6 bounds such blocks to 52 a slice at L = 8 (7.3). The
+       bound is not new. The design with the merge log charged the same
+       stall to a margin of 85 cycles and its interface left it out as
+       well. At L = 4 the five-label windows of 4.4 share the margin and
+       remain unbounded.
+     - Top-level ``merges`` case at LANES 8 with the bound met and
+       exceeded (planned).
+   * - 5
+     - A completion write and a rewrite of a stale entry met on entry 37,
+       and with the rewrite winning label 37 mapped to the wrong void.
+     - Minor
+     - The completion write takes priority (5.3). The present RTL gives it
+       priority, and its valid bits also keep stale entries from being
+       rewritten.
+     - Top-level ``merges`` case with entry 37 stale (planned).
+   * - 6
+     - At L = 4 a stall held block 2w+2 in stage 5 while word w of its
+       row above was replaced, so two diagonally touching cubes gave two
+       records. The last word of a row had no trigger.
+     - Minor
+     - Word w is handed over after block 2w+2 has left stage 5, the last
+       word after the row's last block, and the handover is held during
+       stalls (3.1).
+     - tb/unit/label_write_tb.sv and tb/unit/label_tb.sv with the two
+       cubes and a stall at block 2w+2, and W = 16 (planned).
+   * - 7
+     - A closed record 255 was not counted as waiting, so a new void
+       joined it before its emission and was reported inside an earlier
+       void's record.
+     - Minor
+     - A closed record 255 counts for ``alloc_wait``, and its emission read
+       clears its written bit (6.5). The present RTL counts every closed
+       record in the queue, 255 included.
+     - tb/unit/record_path_tb.sv and the top-level ``merges`` case with a
+       closed record 255 and an empty free list (planned).
+
+The cases worked that held were unions in consecutive cycles, two losses in
+one pass, the 65th pair, a slice end with a full queue, a drain point with a
+run end in flight, a released pair with an empty free list, label overflow
+with unions, a volume end with pairs queued, ``vrst_n`` during a drain, the
+current-table port count, the L = 4 write delay within a slice, the L = 8
+bank use, the flat-queue rewrite, record freeing against a run end, emission
+of a closed survivor with merges queued, the ``merge_room`` count and the
+64-merge, 64-closure slice-end sequence.

@@ -237,7 +237,8 @@ most 255 live voids.
   label 255. The merged void's label overflow bit is set, and
   ``EVENTS.LABEL_OVERFLOW`` is set.
 - Record overflow: when a void needs a record and none is free, the input
-  stalls while a closed record waits to leave, or while a merge that the
+  stalls while a closed record waits to leave, the overflow record
+  included, or while a merge that the
   block has started frees one. With neither, the void joins the overflow
   record, and every void that joins it is reported as one record with the
   record overflow bit set. ``EVENTS.RECORD_OVERFLOW`` is set. Which voids
@@ -256,10 +257,17 @@ is always ready and that in every slice:
 - at most 64 voids merge (count the records lost to merges),
 - at most 64 voids close,
 - at most one run of the opened mask ends in any group of LANES voxels,
-- no union of one group of LANES voxels loses more than two voids.
+- no union of one group of LANES voxels loses more than two voids,
+- at LANES = 8, at most 52 groups of LANES voxels hold two runs that each
+  begin in the group and touch no void voxel of the line above or of the
+  three nearest lines of the previous slice.
+
+At LANES = 4 a group holds at most one such run, so the last condition
+applies at LANES = 8 only.
 
 The sustained closure rate is 60 voids per slice. More merges, more closures,
-more run ends or more union losses stall the input and never lose data. A
+more run ends, more union losses or more such groups stall the input and
+never lose data. A
 record port held not ready stalls the input once all records are in use.
 Back-to-back volumes of equal size lose no cycles at the volume boundary.
 
