@@ -85,7 +85,7 @@ $(FLOW_STAMPS)/synth.md5: FORCE
 	$(call content_stamp,$@,$(FLOW_JSON) $(RTL_FILES) $(FLOW_SDC_ALL) tools/synth.tcl,$(LANES) $(FLOW_UNITS) $(FLOW_SYNCHRONIZERS))
 
 $(FLOW_STAMPS)/floorplan.md5: $(FLOW_DIR)/1_synth.v FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sync $(FLOW_SDC_ALL) $(FLOORPLAN_SCRIPTS),)
+	$(call content_stamp,$@,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sync $(FLOW_SDC_ALL) $(FLOORPLAN_SCRIPTS),$(FLOW_DIE_AREA))
 
 $(FLOW_STAMPS)/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/1_synth.sync $(FLOW_SDC_ALL) $(PLACE_SCRIPTS),)
@@ -145,7 +145,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.md5
 $(FLOW_DIR)/3_place.odb: $(FLOW_STAMPS)/place.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call layout_command,flow/place.tcl,$(FLOW_LOGS)/3_place.log) || { tail -20 $(FLOW_LOGS)/3_place.log; exit 1; }
-	@cat $(FLOW_REPORTS)/3_place_density.rpt
+	@cat $(FLOW_REPORTS)/3_place_density.rpt $(FLOW_REPORTS)/3_place_mouths.rpt
 	@head -3 $(FLOW_REPORTS)/3_place_timing.rpt
 
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
@@ -357,15 +357,15 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(call check_command,tests/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan.log) || status=$$?; \
 	grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
-# The check must fail on a copy with a turned macro, a pin on the wrong edge
-# and a flop out of its chain.
+# The check must fail on a copy with a turned macro, a pin on the wrong edge,
+# a blockage over the revision-B strip and a flop out of its chain.
 check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	CHECK_ODB=$(FLOW_DIR)/3_place.odb BROKEN_ODB=$(FLOW_DIR)/broken/3_place.odb \
 	$(call layout_command,tests/cases/broken_floorplan.tcl,$(FLOW_LOGS)/broken_floorplan.log)
 	CHECK_ODB=$(FLOW_DIR)/broken/3_place.odb CHECK_SYNC=$(FLOW_SYNC) FLOW_BUILD=$(FLOW_DIR)/broken \
 	$(call check_command,tests/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan_fault.log); \
 	status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_LOGS)/check_floorplan_fault.log; \
-	for item in macro_orientation pin_sides scan_chains; do \
+	for item in macro_orientation pin_sides revision_b_strip scan_chains; do \
 	  grep -q "^FAIL $$item" $(FLOW_LOGS)/check_floorplan_fault.log || { echo "check-floorplan-fault: $$item passed"; exit 1; }; \
 	done; \
 	test $$status -ne 0 && echo "check-floorplan-fault: the check failed on the broken copy, as it must"

@@ -20,10 +20,9 @@ set tp_master           RM_IHPSG13_2P_256x32_c2_bm_bist
 # Floorplan
 # =============================================================================
 
-# At 8.8 mm2 (59% utilization) the placed design left 8% of the die short
-# of tracks and 10% after the clock tree, at the label banks' channel mouths
-# and in the north band's gaps. 10.5 mm2 (45%) is the smallest die tried
-# that routes; it is above the specification's 7 mm2.
+# The die area is a parameter; the default is revision A's routed die. At
+# 60% utilization the present netlist needs 9.30 mm2 (core 2.956 mm2 of
+# macros plus 3.660 / 0.6 mm2).
 set die_area_target     [expr {[info exists ::env(FLOW_DIE_AREA)] ? $::env(FLOW_DIE_AREA) : 10500000.0}]
 set die_aspect          1.5
 set die_margin          20.0
@@ -33,17 +32,27 @@ set track_x_pitch       0.48
 set track_y_pitch       0.42
 
 # Revision B lowers the north edge by 5% of the die height; 10 um more keeps
-# its new grid cut clear of the last row.
+# its new grid cut clear of the last row. The strip holds rows and cells.
 set revision_b_share    0.05
 set revision_b_extra    10.0
-set revision_b_density  0.25
 
 # =============================================================================
 # Macros
 # =============================================================================
 
+# A channel gives each active pin of the macros that it serves one track
+# along it, a quarter spare, at 0.42 um on Metal3: 141 pins of a 512x64 need
+# 74.0 um, 2 x 86 of the facing 256x32 rows 90.3 um, and 86 of one band row
+# over a column 45.2 um. An apron outside a column mouth gives the same
+# escapes one upright track each on Metal2 and Metal4 at 0.48 um (4.17 a um),
+# 42.3 um. The pin band holds a 512x64's 64 capture flops, 207 ties and its
+# hold cells, about 12,000 um2, at half density.
 set macro_halo          5.0
-set pin_channel         96.0
+set pin_channel         75.60
+set band_channel        90.72
+set band_edge_channel   45.36
+set apron_width         42.24
+set pin_band_rows       8
 set abut_gap            4.8
 set band_gap            150.0
 set allowed_orients     {R0 MX}

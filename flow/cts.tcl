@@ -60,12 +60,8 @@ set centre_x    [expr {($core_x0 + $core_x1) / 2}]
 set centre_y    [expr {($core_y0 + $core_y1) / 2}]
 
 # The revision-B strip carries no part of the tree.
-set tree_top $core_y1
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    set tree_top [expr {min($tree_top, [to_microns [[$blockage getBBox] yMin]] - $row_height)}]
-  }
-}
+set die_top  [to_microns [[$block getDieArea] yMax]]
+set tree_top [expr {$die_top - $revision_b_share * $die_top - $revision_b_extra - $row_height}]
 
 # Macro outlines with their halos, in microns
 set macro_boxes {}

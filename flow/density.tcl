@@ -2,10 +2,26 @@
 # density.tcl : utilization and cell density by floorplan region
 # -----------------------------------------------------------------------------
 
-# Regions follow the macros as placed: the revision-B strip above the partial
-# blockage, the north band of record words, the west and east columns, and
+# Regions follow the macros as placed: the revision-B strip along the north
+# edge, the north band of record words, the west and east columns, and
 # the centre between them. Density is cell area over the row area that the
-# region keeps after the macros and their halos.
+# region keeps after the macros and their halos. A left-over pair of label
+# banks counts with the centre.
+# The column that a macro stands in, by the core edge within its halo that it
+# meets; a macro on the site grid can stop short of the east edge.
+proc column_side {inst} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box  [$inst getBBox]
+  set halo [to_dbu $::macro_halo]
+  if {[$box xMin] <= [$core xMin] + $halo} {
+    return west
+  }
+  if {[$box xMax] >= [$core xMax] - $halo} {
+    return east
+  }
+  return none
+}
+
 proc floorplan_regions {} {
   global sp_master tp_master
   set block [ord::get_db_block]
@@ -14,12 +30,7 @@ proc floorplan_regions {} {
   set die_y1 [$die yMax]
   set centre [expr {($die_x1 + [$die xMin]) / 2}]
 
-  set strip_bottom $die_y1
-  foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-      set strip_bottom [expr {min($strip_bottom, [[$blockage getBBox] yMin])}]
-    }
-  }
+  set strip_bottom [expr {$die_y1 - [to_dbu [expr {$::revision_b_share * [to_microns $die_y1] + $::revision_b_extra}]]}]
   set band_bottom $strip_bottom
   foreach inst [macros_of $tp_master] {
     set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
@@ -27,14 +38,9 @@ proc floorplan_regions {} {
   set west_right [$die xMin]
   set east_left  $die_x1
   foreach inst [macros_of $sp_master] {
-    set box [$inst getBBox]
-    if {[$box yMin] <= [[$block getCoreArea] yMin] && [$box xMin] > [$die xMin] + ($die_x1 - [$die xMin]) / 4} {
-      continue
-    }
-    if {[$box xMax] < $centre} {
-      set west_right [expr {max($west_right, [$box xMax])}]
-    } else {
-      set east_left [expr {min($east_left, [$box xMin])}]
+    switch [column_side $inst] {
+      west { set west_right [expr {max($west_right, [[$inst getBBox] xMax])}] }
+      east { set east_left  [expr {min($east_left,  [[$inst getBBox] xMin])}] }
     }
   }
   set halo [to_dbu $::macro_halo]
@@ -50,7 +56,9 @@ proc overlap {a0 a1 b0 b1} {
   return [expr {max(0, min($a1, $b1) - max($a0, $b0))}]
 }
 
-proc report_density {file} {
+# Writes the report and returns utilization, density by region and the mean
+# density of all rows ("all").
+proc region_densities {file} {
   set block   [ord::get_db_block]
   set regions [floorplan_regions]
   set dbu2    [expr {double([$block getDbUnitsPerMicron]) ** 2}]
@@ -97,6 +105,16 @@ proc report_density {file} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu2}]
   set utilization [expr {$cells / ($core_area - $macros)}]
 
+  set densities [dict create utilization $utilization]
+  set rows_total 0.0
+  set cells_total 0.0
+  foreach {name box} $regions {
+    dict set densities $name [expr {$row_area($name) > 0 ? $cell_area($name) / $row_area($name) : 0}]
+    set rows_total  [expr {$rows_total + $row_area($name)}]
+    set cells_total [expr {$cells_total + $cell_area($name)}]
+  }
+  dict set densities all [expr {$rows_total > 0 ? $cells_total / $rows_total : 0}]
+
   set channel [open $file w]
   puts $channel [format "%-14s %14.1f um2" "core" $core_area]
   puts $channel [format "%-14s %14.1f um2" "macros" $macros]
@@ -108,6 +126,91 @@ proc report_density {file} {
     set density [expr {$row_area($name) > 0 ? $cell_area($name) / $row_area($name) : 0}]
     puts $channel [format "%-14s %14.1f %14.1f %8.1f%%" $name $row_area($name) $cell_area($name) [expr {100 * $density}]]
   }
+  puts $channel [format "%-14s %14.1f %14.1f %8.1f%%" all $rows_total $cells_total [expr {100 * [dict get $densities all]}]]
   close $channel
-  return $utilization
+  return $densities
+}
+
+proc report_density {file} {
+  return [dict get [region_densities $file] utilization]
+}
+
+# Nets through the mouth of each column channel: those with a pin in the
+# channel, the macro's own pins included, and a pin in the centre beyond the
+# mouth. Cells count by their centre.
+proc report_mouths {file} {
+  global sp_master
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set columns [list]
+  foreach inst [macros_of $sp_master] {
+    set box [$inst getBBox]
+    switch [column_side $inst] {
+      west { lappend columns [list $inst west [$box xMax] [$box yMin]] }
+      east { lappend columns [list $inst east [$box xMin] [$box yMin]] }
+    }
+  }
+
+  set channel [open $file w]
+  puts $channel [format "%-42s %-5s %9s %9s %8s" macro side cell_um2 density nets]
+  foreach column [lsort -index 1 [lsort -index 3 -integer $columns]] {
+    lassign $column inst side mouth
+    set box [$inst getBBox]
+    set floor [$core yMin]
+    foreach other [macros_of $sp_master] {
+      set obox [$other getBBox]
+      if {$other ne $inst && [$obox yMax] <= [$box yMin] && [$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin]} {
+        set floor [expr {max($floor, [$obox yMax])}]
+      }
+    }
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 $floor
+    set y1 [$box yMin]
+
+    set inside [dict create]
+    set area 0.0
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock]} {
+        continue
+      }
+      set cbox [$cell getBBox]
+      set cx [expr {([$cbox xMin] + [$cbox xMax]) / 2}]
+      set cy [expr {([$cbox yMin] + [$cbox yMax]) / 2}]
+      if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+        dict set inside $cell 1
+        set area [expr {$area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight] / $dbu2}]
+      }
+    }
+
+    set nets [dict create]
+    foreach cell [concat [dict keys $inside] [list $inst]] {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets $net 1
+        }
+      }
+    }
+    set crossing 0
+    foreach net [dict keys $nets] {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $inst || [dict exists $inside $other]} {
+          continue
+        }
+        set obox [$other getBBox]
+        set ox [expr {([$obox xMin] + [$obox xMax]) / 2}]
+        if {($side eq "west" && $ox > $mouth) || ($side eq "east" && $ox < $mouth)} {
+          incr crossing
+          break
+        }
+      }
+    }
+    set channel_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu2}]
+    puts $channel [format "%-42s %-5s %9.0f %8.1f%% %8d" [string map {\\ ""} [$inst getName]] $side $area \
+      [expr {$channel_area > 0 ? 100 * $area / $channel_area : 0}] $crossing]
+  }
+  close $channel
 }

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# macros.tcl : SRAM columns, north band and revision-B strip
+# macros.tcl : SRAM columns, north band and channel keep-outs
 # -----------------------------------------------------------------------------
 
 set block       [ord::get_db_block]
@@ -23,17 +23,33 @@ proc put_macro {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+proc rows_of {height} {
+  global row_height
+  return [expr {ceil($height / $row_height - 1e-9) * $row_height}]
+}
+
+# A soft blockage: global placement leaves it empty, and legalization and the
+# later repairs may still put cells there.
+proc keep_out {x0 y0 x1 y1} {
+  global block core_left core_right
+  set x0 [expr {max($x0, $core_left)}]
+  set x1 [expr {min($x1, $core_right)}]
+  if {$x1 - $x0 < 1.0 || $y1 - $y0 < 1.0} {
+    return
+  }
+  set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+  $blockage setSoft
+}
+
 # =============================================================================
 # Revision-B strip
 # =============================================================================
 
+# Rows reach the north edge and the strip is placed like the rest of the
+# core. Macros and their halos stay under it, and its only grid shapes are
+# straps that revision B cuts.
 set strip_height [expr {$revision_b_share * $die_top + $revision_b_extra}]
 set strip_bottom [expr {$die_top - $strip_height}]
-
-# Cells may stand in the strip, but few, so that revision B moves few of them.
-set strip [odb::dbBlockage_create $block [to_dbu $core_left] [to_dbu $strip_bottom] \
-  [to_dbu $core_right] [to_dbu $die_top]]
-$strip setMaxDensity [expr {100.0 * $revision_b_density}]
 
 # =============================================================================
 # North band of record words
@@ -50,7 +66,7 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 set row_1_y      [expr {$strip_bottom - $macro_halo - $tp_height}]
-set row_2_y      [expr {$row_1_y - $pin_channel - $tp_height}]
+set row_2_y      [expr {$row_1_y - [rows_of $band_channel] - $tp_height}]
 set row_3_y      [expr {$row_2_y - $abut_gap - $tp_height}]
 set band_rows    [list [list $row_3_y R0] [list $row_2_y MX] [list $row_1_y R0]]
 set band_bottom  $row_3_y
@@ -65,8 +81,9 @@ for {set word 0} {$word < 12} {incr word} {
 # West and east columns of 512x64 macros
 # =============================================================================
 
-# Pins face south over a channel each; the morphology slices sit lowest, next
-# to the voxel input and the clock corner.
+# The morphology slices sit lowest in the west column, next to the voxel input
+# and the clock corner, with the first two label banks above them; the other
+# six banks stand in the east column. Pins face south over a channel each.
 set west_column [list \
   [find_macro $sp_master "u_erode*u_slice_ram_0*"] \
   [find_macro $sp_master "u_erode*u_slice_ram_1*"] \
@@ -79,12 +96,16 @@ for {set bank 2} {$bank < 8} {incr bank} {
   lappend east_column [find_macro $sp_master "u_label*g_bank\\\[$bank\\\]*"]
 }
 
-set stack_pitch [expr {$sp_height + $pin_channel}]
-set stack_room  [expr {$band_bottom - $macro_halo - $core_bottom}]
-set stacked     [expr {min(6, int(floor($stack_room / $stack_pitch + 1e-9)))}]
+# The pitch holds a macro and its channel in whole rows. Above the columns,
+# the outer macros of band row 3 face south over them, so a channel for their
+# pins is kept under the band.
+set stack_pitch    [rows_of [expr {$sp_height + $pin_channel}]]
+set channel_height [expr {$stack_pitch - $sp_height}]
+set stack_room     [expr {$band_bottom - [rows_of $band_edge_channel] - $core_bottom}]
+set stacked        [expr {min(6, int(floor($stack_room / $stack_pitch + 1e-9)))}]
 
 # A smaller core takes five macros a column; the two left over face each other
-# across one channel at the south of the centre.
+# across one channel in the south of the centre, east of the clock trunk.
 set leftover {}
 if {$stacked < 6} {
   if {$stacked < 5} {
@@ -95,18 +116,49 @@ if {$stacked < 6} {
   set east_column [lrange $east_column 0 end-1]
 }
 
+set west_edge [expr {$core_left + $sp_width}]
+set east_edge [expr {$core_right - $sp_width}]
 set level 0
 foreach west $west_column east $east_column {
-  set y [expr {$core_bottom + $pin_channel + $level * $stack_pitch}]
+  set y [expr {$core_bottom + $channel_height + $level * $stack_pitch}]
   put_macro $west $core_left $y R0
-  put_macro $east [expr {$core_right - $sp_width}] $y R0
+  put_macro $east $east_edge $y R0
   incr level
 }
 
+set pair_channel [rows_of [expr {2 * $pin_channel}]]
 if {[llength $leftover]} {
-  set x [expr {($core_left + $core_right - $sp_width) / 2}]
-  put_macro [lindex $leftover 0] $x $core_bottom MX
-  put_macro [lindex $leftover 1] $x [expr {$core_bottom + $sp_height + $pin_channel}] R0
+  set pair_x [expr {($core_left + $core_right) / 2 + 3 * $macro_halo}]
+  if {$pair_x + $sp_width > $east_edge - $macro_halo - $apron_width} {
+    error "macros: no room for the left-over pair between the clock trunk and the east column"
+  }
+  put_macro [lindex $leftover 0] $pair_x $core_bottom MX
+  put_macro [lindex $leftover 1] $pair_x [expr {$core_bottom + $sp_height + $pair_channel}] R0
+}
+
+# =============================================================================
+# Channel keep-outs
+# =============================================================================
+
+# A channel escapes its macro's pins. Only the rows next to the pins stay open
+# to cells, for the capture flops, ties and hold cells of that macro; the rest
+# is kept out, because every cell placed there sends its wires through the
+# channel's mouth. Outside each mouth that opens into the centre, an apron is
+# kept clear so that the escapes can turn.
+set pin_band [expr {$pin_band_rows * $row_height}]
+for {set level 0} {$level < $stacked} {incr level} {
+  set floor   [expr {$core_bottom + $level * $stack_pitch + ($level ? $macro_halo : 0)}]
+  set ceiling [expr {$core_bottom + $channel_height + $level * $stack_pitch - $macro_halo}]
+  keep_out $core_left $floor $west_edge [expr {$ceiling - $pin_band}]
+  keep_out $east_edge $floor $core_right [expr {$ceiling - $pin_band}]
+  keep_out [expr {$west_edge + $macro_halo}] $floor [expr {$west_edge + $macro_halo + $apron_width}] $ceiling
+  keep_out [expr {$east_edge - $macro_halo - $apron_width}] $floor [expr {$east_edge - $macro_halo}] $ceiling
+}
+
+if {[llength $leftover]} {
+  set floor   [expr {$core_bottom + $sp_height + $macro_halo + $pin_band}]
+  set ceiling [expr {$core_bottom + $sp_height + $pair_channel - $macro_halo - $pin_band}]
+  keep_out $pair_x $floor [expr {$pair_x + $sp_width}] $ceiling
 }
 
 # =============================================================================
@@ -124,3 +176,5 @@ foreach master [list $sp_master $tp_master] {
     }
   }
 }
+puts [format "macros: %d a column at a pitch of %.2f um, channels %.2f um, %d left over" \
+  $stacked $stack_pitch $channel_height [llength $leftover]]

@@ -64,7 +64,7 @@ proc place_in_channels {ports edge channels pitch layer} {
 set channels {}
 for {set level 0} {$level < $stacked} {incr level} {
   set bottom [expr {$core_bottom + $level * $stack_pitch}]
-  lappend channels $bottom [expr {$bottom + $pin_channel}]
+  lappend channels $bottom [expr {$bottom + $channel_height}]
 }
 
 # =============================================================================
@@ -109,8 +109,9 @@ set south_ports [port_list {
   pclk prst_n
   apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr irq
 }]
-set centre_left  [expr {$core_left + $sp_width + $macro_halo}]
-set centre_right [expr {$core_right - $sp_width - $macro_halo}]
+# With a left-over pair at the south of the centre, they stay west of it.
+set centre_left  [expr {$west_edge + $macro_halo}]
+set centre_right [expr {[llength $leftover] ? $pair_x - $macro_halo : $east_edge - $macro_halo}]
 set south_start  [expr {($centre_left + $centre_right - $south_pin_pitch * ([llength $south_ports] - 1)) / 2}]
 place_run $south_ports south [snap $south_start $site_width] $south_pin_pitch $end_pin_layer
 

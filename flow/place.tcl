@@ -77,6 +77,7 @@ set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 puts "scan_en drives [llength [$enable_net getITerms]] pins directly"
 
 report_density $reports/3_place_density.rpt
+report_mouths $reports/3_place_mouths.rpt
 report_design_area
 
 write_db  $build/3_place.odb

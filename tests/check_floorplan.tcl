@@ -8,6 +8,11 @@ source [file join [file dirname [info script]] .. flow density.tcl]
 
 set utilization_max [expr {[info exists ::env(CHECK_UTILIZATION_MAX)] ? $::env(CHECK_UTILIZATION_MAX) : 0.60}]
 
+# The strip is placed like the rest of the core: rows over nearly all of it,
+# and cells at no less than this share of the mean density of the rows.
+set strip_row_share     0.95
+set strip_density_share 0.80
+
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -41,7 +46,8 @@ foreach master [list $sp_master $tp_master] {
 # Utilization
 # =============================================================================
 
-set utilization [report_density $reports/check_density.rpt]
+set densities   [region_densities $reports/check_density.rpt]
+set utilization [dict get $densities utilization]
 set problems {}
 if {$utilization > $utilization_max} {
   lappend problems [format "standard-cell area is %.1f%% of the core less macros, above %.1f%%" \
@@ -103,6 +109,9 @@ verdict macro_halo $problems
 # Revision-B strip
 # =============================================================================
 
+# The strip holds rows and cells like the rest of the core, and nothing that
+# revision B could not move or cut: no macro or halo, no blockage, no clock
+# trunk and no ring.
 set die_top       [$die yMax]
 set strip_height  [to_dbu [expr {$revision_b_share * [to_microns $die_top] + $revision_b_extra}]]
 set strip_bottom  [expr {$die_top - $strip_height}]
@@ -112,17 +121,28 @@ foreach inst $macros {
     lappend problems "[$inst getName] or its halo reaches into the strip"
   }
 }
-set covered 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set density [$blockage getMaxDensity]
-  if {$density > 0 && $density <= 100 * $revision_b_density && [$box yMin] <= $strip_bottom \
-      && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
-    set covered 1
+  if {[$box yMax] > $strip_bottom} {
+    lappend problems "a placement blockage reaches into the strip at [box_microns $box]"
   }
 }
-if {!$covered} {
-  lappend problems "no partial placement blockage covers the strip"
+set row_area 0.0
+foreach row [$block getRows] {
+  set rbox [$row getBBox]
+  set row_area [expr {$row_area + double([overlap [$rbox xMin] [$rbox xMax] [$core xMin] [$core xMax]]) \
+    * [overlap [$rbox yMin] [$rbox yMax] $strip_bottom [$core yMax]]}]
+}
+set strip_core [expr {double([$core dx]) * ([$core yMax] - $strip_bottom)}]
+if {$row_area < $strip_row_share * $strip_core} {
+  lappend problems [format "rows cover %.0f%% of the strip's core" [expr {100 * $row_area / $strip_core}]]
+}
+set strip_density [dict get $densities strip]
+set mean_density  [dict get $densities all]
+puts [format "strip density %.1f%%, placeable area %.1f%%" [expr {100 * $strip_density}] [expr {100 * $mean_density}]]
+if {$strip_density < $strip_density_share * $mean_density} {
+  lappend problems [format "the strip holds cells at %.1f%%, under %.0f%% of the mean %.1f%%" \
+    [expr {100 * $strip_density}] [expr {100 * $strip_density_share}] [expr {100 * $mean_density}]]
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -137,17 +157,17 @@ foreach net [$block getNets] {
     }
   }
 }
+# The trunk and H-tree are the nets under the tree's trunk rule; leaf
+# buffers and clock gates of the strip's registers move with them.
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
     set box [[$iterm getInst] getBBox]
     if {[$box yMax] > $strip_bottom} {
-      lappend problems "clock driver [[$iterm getInst] getName] stands in the strip"
+      lappend problems "clock trunk cell [[$iterm getInst] getName] stands in the strip"
     }
   }
 }

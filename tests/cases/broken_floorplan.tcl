@@ -21,6 +21,13 @@ set die [$block getDieArea]
 place_pin -pin_name {vin_data[5]} -layer Metal3 \
   -location [list [to_microns [$die xMax]] [expr {[to_microns [$die yMax]] / 3}]] -force_to_die_boundary
 
+# The revision-B strip made a reduced-density region again
+set die_top [to_microns [$die yMax]]
+set strip_bottom [expr {$die_top - $revision_b_share * $die_top - $revision_b_extra}]
+set core [$block getCoreArea]
+set blockage [odb::dbBlockage_create $block [$core xMin] [to_dbu $strip_bottom] [$core xMax] [$core yMax]]
+$blockage setMaxDensity 25.0
+
 # A flop cut out of its scan chain
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
