@@ -81,12 +81,15 @@ for {set word 0} {$word < 12} {incr word} {
 # West and east columns of 512x64 macros
 # =============================================================================
 
-# The label banks' pins all talk to the labeler, which sits in the east half
-# beside the union-find, so the banks stand there: the east column holds as
-# many as fit and two more face each other across one channel in the south
-# of the centre, east of the clock trunk. The west column holds the
-# morphology slices, lowest next to the voxel input and the clock corner,
-# and any bank left over. Column pins face south over a channel each.
+# The label banks' pins all talk to the labeler, which sits east of the
+# union-find: the east column holds as many banks as fit, and two more face
+# each other across one channel in the south of the centre. The pair stands
+# just west of the clock trunk's upright leg, so that its mouths open into
+# the centre and not into the mouths of the east column, and one channel
+# height up, where the trunk's leg along the south edge passes under it.
+# The west column holds the morphology slices, lowest next to the voxel input
+# and the clock corner, and any bank left over. Column pins face south over a
+# channel each.
 set banks {}
 for {set bank 0} {$bank < 8} {incr bank} {
   lappend banks [find_macro $sp_master "u_label*g_bank\\\[$bank\\\]*"]
@@ -123,12 +126,13 @@ for {set level 0} {$level < $stacked} {incr level} {
 }
 
 set pair_channel [rows_of [expr {2 * $pin_channel}]]
-set pair_x       [expr {($core_left + $core_right) / 2 + 3 * $macro_halo}]
-if {$pair_x + $sp_width > $east_edge - $macro_halo - $apron_width} {
-  error "macros: no room for the bank pair between the clock trunk and the east column"
+set pair_x       [expr {($core_left + $core_right) / 2 - 3 * $macro_halo - $sp_width}]
+set pair_y       [expr {$core_bottom + $channel_height}]
+if {$pair_x - $macro_halo < $west_edge + $macro_halo + $apron_width} {
+  error "macros: no room for the bank pair between the west column and the clock trunk"
 }
-put_macro [lindex $pair 0] $pair_x $core_bottom MX
-put_macro [lindex $pair 1] $pair_x [expr {$core_bottom + $sp_height + $pair_channel}] R0
+put_macro [lindex $pair 0] $pair_x $pair_y MX
+put_macro [lindex $pair 1] $pair_x [expr {$pair_y + $sp_height + $pair_channel}] R0
 
 # =============================================================================
 # Channel keep-outs
@@ -151,8 +155,8 @@ for {set level 0} {$level < $stacked} {incr level} {
   }
 }
 
-set floor   [expr {$core_bottom + $sp_height + $macro_halo + $pin_band}]
-set ceiling [expr {$core_bottom + $sp_height + $pair_channel - $macro_halo - $pin_band}]
+set floor   [expr {$pair_y + $sp_height + $macro_halo + $pin_band}]
+set ceiling [expr {$pair_y + $sp_height + $pair_channel - $macro_halo - $pin_band}]
 keep_out $pair_x $floor [expr {$pair_x + $sp_width}] $ceiling
 
 # =============================================================================
