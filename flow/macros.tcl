@@ -81,24 +81,23 @@ for {set word 0} {$word < 12} {incr word} {
 # West and east columns of 512x64 macros
 # =============================================================================
 
-# The label banks' pins all talk to the labeler, which sits east of the
-# union-find: the east column holds as many banks as fit, and two more face
-# each other across one channel in the south of the centre. The pair stands
-# just west of the clock trunk's upright leg, so that its mouths open into
-# the centre and not into the mouths of the east column, and one channel
-# height up, where the trunk's leg along the south edge passes under it.
-# The west column holds the morphology slices, lowest next to the voxel input
-# and the clock corner, and any bank left over. Column pins face south over a
-# channel each.
-set banks {}
-for {set bank 0} {$bank < 8} {incr bank} {
-  lappend banks [find_macro $sp_master "u_label*g_bank\\\[$bank\\\]*"]
-}
-set morphology [list \
+# The morphology slices sit lowest in the west column, next to the voxel input
+# and the clock corner, with the first two label banks above them; the other
+# six banks stand in the east column. Pins face south over a channel each.
+# All eight banks in the east half would bring the labeler's logic together
+# between their mouths, which crowded the route there more than the long
+# wires of the two west banks do.
+set west_column [list \
   [find_macro $sp_master "u_erode*u_slice_ram_0*"] \
   [find_macro $sp_master "u_erode*u_slice_ram_1*"] \
   [find_macro $sp_master "u_dilate*u_slice_ram_0*"] \
-  [find_macro $sp_master "u_dilate*u_slice_ram_1*"]]
+  [find_macro $sp_master "u_dilate*u_slice_ram_1*"] \
+  [find_macro $sp_master "u_label*g_bank\\\[0\\\]*"] \
+  [find_macro $sp_master "u_label*g_bank\\\[1\\\]*"]]
+set east_column {}
+for {set bank 2} {$bank < 8} {incr bank} {
+  lappend east_column [find_macro $sp_master "u_label*g_bank\\\[$bank\\\]*"]
+}
 
 # The pitch holds a macro and its channel in whole rows. Above the columns,
 # the outer macros of band row 3 face south over them, so a channel for their
@@ -108,31 +107,41 @@ set channel_height [expr {$stack_pitch - $sp_height}]
 set stack_room     [expr {$band_bottom - [rows_of $band_edge_channel] - $core_bottom}]
 set stacked        [expr {min(6, int(floor($stack_room / $stack_pitch + 1e-9)))}]
 
-set east_column [lrange $banks end-[expr {$stacked - 1}] end]
-set pair        [lrange $banks end-[expr {$stacked + 1}] end-$stacked]
-set west_column [concat $morphology [lrange $banks 0 end-[expr {$stacked + 2}]]]
-if {[llength $west_column] > $stacked} {
-  error "macros: a column holds only $stacked macros under the north band"
+# A smaller core takes five macros a column. The two left over face each
+# other across one channel in the south of the centre, just west of the clock
+# trunk's upright leg, so that their mouths open into the centre and not
+# into those of the east column, and one channel height up, where the
+# trunk's leg along the south edge passes under them.
+set leftover {}
+if {$stacked < 6} {
+  if {$stacked < 5} {
+    error "macros: a column holds only $stacked macros under the north band"
+  }
+  lappend leftover [lindex $west_column end] [lindex $east_column end]
+  set west_column [lrange $west_column 0 end-1]
+  set east_column [lrange $east_column 0 end-1]
 }
 
 set west_edge [expr {$core_left + $sp_width}]
 set east_edge [expr {$core_right - $sp_width}]
-for {set level 0} {$level < $stacked} {incr level} {
+set level 0
+foreach west $west_column east $east_column {
   set y [expr {$core_bottom + $channel_height + $level * $stack_pitch}]
-  if {$level < [llength $west_column]} {
-    put_macro [lindex $west_column $level] $core_left $y R0
-  }
-  put_macro [lindex $east_column $level] $east_edge $y R0
+  put_macro $west $core_left $y R0
+  put_macro $east $east_edge $y R0
+  incr level
 }
 
 set pair_channel [rows_of [expr {2 * $pin_channel}]]
 set pair_x       [expr {($core_left + $core_right) / 2 - 3 * $macro_halo - $sp_width}]
 set pair_y       [expr {$core_bottom + $channel_height}]
-if {$pair_x - $macro_halo < $west_edge + $macro_halo + $apron_width} {
-  error "macros: no room for the bank pair between the west column and the clock trunk"
+if {[llength $leftover]} {
+  if {$pair_x - $macro_halo < $west_edge + $macro_halo + $apron_width} {
+    error "macros: no room for the left-over pair between the west column and the clock trunk"
+  }
+  put_macro [lindex $leftover 0] $pair_x $pair_y MX
+  put_macro [lindex $leftover 1] $pair_x [expr {$pair_y + $sp_height + $pair_channel}] R0
 }
-put_macro [lindex $pair 0] $pair_x $pair_y MX
-put_macro [lindex $pair 1] $pair_x [expr {$pair_y + $sp_height + $pair_channel}] R0
 
 # =============================================================================
 # Channel keep-outs
@@ -147,17 +156,17 @@ set pin_band [expr {$pin_band_rows * $row_height}]
 for {set level 0} {$level < $stacked} {incr level} {
   set floor   [expr {$core_bottom + $level * $stack_pitch + ($level ? $macro_halo : 0)}]
   set ceiling [expr {$core_bottom + $channel_height + $level * $stack_pitch - $macro_halo}]
+  keep_out $core_left $floor $west_edge [expr {$ceiling - $pin_band}]
   keep_out $east_edge $floor $core_right [expr {$ceiling - $pin_band}]
+  keep_out [expr {$west_edge + $macro_halo}] $floor [expr {$west_edge + $macro_halo + $apron_width}] $ceiling
   keep_out [expr {$east_edge - $macro_halo - $apron_width}] $floor [expr {$east_edge - $macro_halo}] $ceiling
-  if {$level < [llength $west_column]} {
-    keep_out $core_left $floor $west_edge [expr {$ceiling - $pin_band}]
-    keep_out [expr {$west_edge + $macro_halo}] $floor [expr {$west_edge + $macro_halo + $apron_width}] $ceiling
-  }
 }
 
-set floor   [expr {$pair_y + $sp_height + $macro_halo + $pin_band}]
-set ceiling [expr {$pair_y + $sp_height + $pair_channel - $macro_halo - $pin_band}]
-keep_out $pair_x $floor [expr {$pair_x + $sp_width}] $ceiling
+if {[llength $leftover]} {
+  set floor   [expr {$pair_y + $sp_height + $macro_halo + $pin_band}]
+  set ceiling [expr {$pair_y + $sp_height + $pair_channel - $macro_halo - $pin_band}]
+  keep_out $pair_x $floor [expr {$pair_x + $sp_width}] $ceiling
+}
 
 # =============================================================================
 # Rows
@@ -174,5 +183,5 @@ foreach master [list $sp_master $tp_master] {
     }
   }
 }
-puts [format "macros: %d in the east column, %d in the west, a pitch of %.2f um, channels %.2f um" \
-  $stacked [llength $west_column] $stack_pitch $channel_height]
+puts [format "macros: %d a column at a pitch of %.2f um, channels %.2f um, %d left over" \
+  $stacked $stack_pitch $channel_height [llength $leftover]]

@@ -109,8 +109,9 @@ set south_ports [port_list {
   pclk prst_n
   apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr irq
 }]
-# Between the clock trunk and the east column
-set centre_left  [expr {$pair_x + $sp_width + 3 * $macro_halo}]
+# Between the columns, or east of the clock trunk where a left-over pair
+# stands west of it
+set centre_left  [expr {[llength $leftover] ? $pair_x + $sp_width + 3 * $macro_halo : $west_edge + $macro_halo}]
 set centre_right [expr {$east_edge - $macro_halo}]
 set south_start  [expr {($centre_left + $centre_right - $south_pin_pitch * ([llength $south_ports] - 1)) / 2}]
 place_run $south_ports south [snap $south_start $site_width] $south_pin_pitch $end_pin_layer
