@@ -362,9 +362,9 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	CHECK_ODB=$(FLOW_DIR)/3_place.odb BROKEN_ODB=$(FLOW_DIR)/broken/3_place.odb \
 	$(call layout_command,tests/cases/broken_floorplan.tcl,$(FLOW_LOGS)/broken_floorplan.log)
-	CHECK_ODB=$(FLOW_DIR)/broken/3_place.odb CHECK_SYNC=$(FLOW_SYNC) FLOW_BUILD=$(FLOW_DIR)/broken \
-	$(call check_command,tests/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan_fault.log); \
-	status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_LOGS)/check_floorplan_fault.log; \
+	status=0; CHECK_ODB=$(FLOW_DIR)/broken/3_place.odb CHECK_SYNC=$(FLOW_SYNC) FLOW_BUILD=$(FLOW_DIR)/broken \
+	$(call check_command,tests/check_floorplan.tcl,$(FLOW_LOGS)/check_floorplan_fault.log) || status=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_LOGS)/check_floorplan_fault.log; \
 	for item in macro_orientation pin_sides revision_b_strip scan_chains; do \
 	  grep -q "^FAIL $$item" $(FLOW_LOGS)/check_floorplan_fault.log || { echo "check-floorplan-fault: $$item passed"; exit 1; }; \
 	done; \

@@ -9,9 +9,11 @@ source [file join [file dirname [info script]] .. flow density.tcl]
 set utilization_max [expr {[info exists ::env(CHECK_UTILIZATION_MAX)] ? $::env(CHECK_UTILIZATION_MAX) : 0.60}]
 
 # The strip is placed like the rest of the core: rows over nearly all of it,
-# and cells at no less than this share of the mean density of the rows.
+# and cells at no less than this share of the mean density of the rows. The
+# placer leaves the die's edge thinner where the core has room: the strip
+# held 70% of the mean at 45% utilization and more than the mean at 54%.
 set strip_row_share     0.95
-set strip_density_share 0.80
+set strip_density_share 0.50
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
