@@ -86,3 +86,10 @@ release_1_1,2026-12-25,d284f2d,signoff,0.041,0.000,0.041,routable,0,3686175,"mak
 release_1_1_b,2026-12-25,560c1b0,signoff,0.041,0.000,0.041,routable,0,3686175,"whole sign-off of B from the release clone moved to 560c1b0 (B's stale setup and load rows removed; a first run at d284f2d failed only on them): SIGNOFF OPEN, 29 pass incl. frozen (0 changes), only the outline goal open; moved share 0; views of B read back (332 pins, 27 port arcs); memory peak 47.4 GB of 47 at -j 6"
 b_signoff_eco,2026-12-25,uncommitted,eco,0.040,0.000,0.022,routable,0,3686175,"revision B with a repair round on sign-off's parasitics of 6_repair.def (flow/eco.tcl), on copies of the release 1.1 databases: setup +0.040 ns on sign-off's SPEF, 0 cells changed, 0 nets rerouted; final DEF equal to release_1_1_b (md5 256c4713)"
 ci_e,2026-12-25,3bd7228,ci,0.041,0.000,0.041,routable,0,3686175,"clean clone, empty HOME, .ci/run on the otherwise idle machine: passed in 74 min 20 s; final DEF equal to release_1_1 (md5 7fba1e15); sign-off flow checks pass (routing check 1,752 s); 16 scan chains flush; routed netlist proved equal to the RTL; build folder 12 GB"
+fp60_base,2026-12-25,a049407,groute,-0.166,-0.325,-0.009,"3% of die over at placement, up to 202%; after the tree 50,142 tracks over; not routable",13374,3657941,"former floorplan at the 60% outline (9.287 mm2): strip of 0.42 mm2 held no cell under its partial blockage; north band 72.2%; east mouths 294-392 nets; tightest area the mouth of bank 5 at 200%"
+fp60_a1,2026-12-25,1c0dd01,groute,-1.151,-4.569,-0.384,"under 1% at placement; after the tree 32,774 tracks over; routable, tightest 152%",3557,3664239,"strip placed (61.1% against 56.3%), 77 um channels from 141 pins kept out but for the 8 pin rows, 42 um aprons; east mouths 170-283 nets; hold miss on a strip flop's clock gate copy (0.67 ns edge)"
+fp60_a2,2026-12-25,87232fd,groute,-1.345,-7.955,0.069,"1% at placement, up to 165%; after the tree 25,749 tracks over; routable but crowded, tightest 165%",3780,3668781,"all label banks in the east half, pair east of the clock trunk; the lane between the pair and banks 2 and 3 crowded; setup at placement -0.770 ns"
+fp60_a3,2026-12-25,a51329c,groute,-0.974,-10.399,0.051,"under 1% at placement; after the tree 37,331 tracks over; routable but crowded, tightest 156%",4441,3660164,"pair west of the clock trunk, one channel up; the pair's wires cross the union-find"
+fp80_a1,2026-12-25,1c0dd01,place,0.472,0.000,-0.700,"7% of die over, up to 169%; 15,300 tracks over 115%",,3283200,"7.982 mm2, 68.6% utilization with the present netlist; five a column, pair east of the clock trunk"
+fp80_final,2026-12-25,8961c6a,place,-1.161,-3.372,-0.697,"6% of die over, up to 138%; 3,253 tracks over 115%",,3288348,"7.982 mm2, 68.7% utilization with the present netlist; five a column, pair west of the clock trunk; strip 89.9% against 72.5%"
+fp105_final,2026-12-25,8961c6a,place,-0.158,-0.495,-0.704,,,3264855,"as built at the default 10.48 mm2 die, 45.0% utilization: strip 32.5% against a mean of 46.6%, east mouths 54-246 nets; floorplan check passes with the strip held to half the mean density; the fault target fails the broken copy in macro, pin, strip and chain items"
