@@ -147,11 +147,11 @@ if {[llength $leftover]} {
 # Channel keep-outs
 # =============================================================================
 
-# A channel escapes its macro's pins. Only the rows next to the pins stay open
-# to cells, for the capture flops, ties and hold cells of that macro; the rest
-# is kept out, because every cell placed there sends its wires through the
-# channel's mouth. Outside each mouth that opens into the centre, an apron is
-# kept clear so that the escapes can turn.
+# A channel carries the escapes of its macro's pins. Only the rows next to the
+# pins stay open to cells, for the capture flops, ties and hold cells of that
+# macro; the rest is kept out, because every cell placed there sends its
+# wires through the channel's mouth. Outside each mouth that opens into the
+# centre, an apron is kept clear so that the escapes can turn.
 set pin_band [expr {$pin_band_rows * $row_height}]
 for {set level 0} {$level < $stacked} {incr level} {
   set floor   [expr {$core_bottom + $level * $stack_pitch + ($level ? $macro_halo : 0)}]
