@@ -159,8 +159,9 @@ foreach net [$block getNets] {
     }
   }
 }
-# The trunk and H-tree are the nets under the tree's trunk rule; leaf
-# buffers and clock gates of the strip's registers move with them.
+# The trunk and H-tree are the nets under the tree's trunk rule. Leaf
+# buffers and clock gates in the strip move out with its registers in
+# revision B.
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
