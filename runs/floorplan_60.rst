@@ -199,9 +199,11 @@ short at every die here: fp60_a1 misses setup by 1.151 ns on a labeler
 path of single-strength cells, as the release did at the same stage
 (-1.039 ns), which the routed repair and the ECO stage closed there; they
 were not run. fp60_a1 also misses hold by 0.384 ns at the fast corner on
-a scan path into a flop of the labeler's row buffer that the placer put in
-the strip, whose clock gate copy gives a 0.67 ns edge, because the tree's
-trunk and taps stay under the strip. Revision B was not built on the new
+a scan path between two flops of the labeler's row buffer that the placer
+put in the strip. The capturing flop's clock gate copy stands in the strip,
+about 190 um above the leaf buffer that drives it, since the tree's taps
+stay under the strip, and its clock comes 0.8 ns after the launching
+flop's. Revision B was not built on the new
 floorplan, and with the strip placed it now moves about 14,000 cells
 (6.6% of the standard cells of fp60_a1 at placement, 6.9% after the
 global-route repair) instead of none. The congestion maps used to find
