@@ -87,7 +87,7 @@ release_1_1_b,2026-12-25,560c1b0,signoff,0.041,0.000,0.041,routable,0,3686175,"w
 b_signoff_eco,2026-12-25,uncommitted,eco,0.040,0.000,0.022,routable,0,3686175,"revision B with a repair round on sign-off's parasitics of 6_repair.def (flow/eco.tcl), on copies of the release 1.1 databases: setup +0.040 ns on sign-off's SPEF, 0 cells changed, 0 nets rerouted; final DEF equal to release_1_1_b (md5 256c4713)"
 ci_e,2026-12-25,3bd7228,ci,0.041,0.000,0.041,routable,0,3686175,"clean clone, empty HOME, .ci/run on the otherwise idle machine: passed in 74 min 20 s; final DEF equal to release_1_1 (md5 7fba1e15); sign-off flow checks pass (routing check 1,752 s); 16 scan chains flush; routed netlist proved equal to the RTL; build folder 12 GB"
 fp60_base,2026-12-25,a049407,groute,-0.166,-0.325,-0.009,"3% of die over at placement, up to 202%; after the tree 50,142 tracks over; not routable",13374,3657941,"former floorplan at the 60% outline (9.287 mm2): strip of 0.42 mm2 held no cell under its partial blockage; north band 72.2%; east mouths 294-392 nets; tightest area the mouth of bank 5 at 200%"
-fp60_a1,2026-12-25,1c0dd01,groute,-1.151,-4.569,-0.384,"under 1% at placement; after the tree 32,774 tracks over; routable, tightest 152%",3557,3664239,"strip placed (61.1% against 56.3%), 77 um channels from 141 pins kept out but for the 8 pin rows, 42 um aprons; east mouths 170-283 nets; hold miss on a strip flop's clock gate copy (0.67 ns edge)"
+fp60_a1,2026-12-25,1c0dd01,groute,-1.151,-4.569,-0.384,"under 1% at placement; after the tree 32,774 tracks over; routable, tightest 152%",3557,3664239,"strip placed (61.1% against 56.3%), 77 um channels from 141 pins kept out but for the 8 pin rows, 42 um aprons; east mouths 170-283 nets; hold miss into a row-buffer flop in the strip whose clock gate copy stands 190 um above its leaf buffer"
 fp60_a2,2026-12-25,87232fd,groute,-1.345,-7.955,0.069,"1% at placement, up to 165%; after the tree 25,749 tracks over; routable but crowded, tightest 165%",3780,3668781,"all label banks in the east half, pair east of the clock trunk; the lane between the pair and banks 2 and 3 crowded; setup at placement -0.770 ns"
 fp60_a3,2026-12-25,a51329c,groute,-0.974,-10.399,0.051,"under 1% at placement; after the tree 37,331 tracks over; routable but crowded, tightest 156%",4441,3660164,"pair west of the clock trunk, one channel up; the pair's wires cross the union-find"
 fp80_a1,2026-12-25,1c0dd01,place,0.472,0.000,-0.700,"7% of die over, up to 169%; 15,300 tracks over 115%",,3283200,"7.982 mm2, 68.6% utilization with the present netlist; five a column, pair east of the clock trunk"
