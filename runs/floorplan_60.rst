@@ -177,6 +177,14 @@ better placed route:
    Mean density of the rows         72.3%        72.5%
    ===============================  ===========  ===========
 
+fp80_final was also taken through the clock tree and global route. With
+3.70 mm2 of cells after the repair, 1.29 times what the 7.98 mm2 outline
+allows at 60%, it does not route: the router's check leaves 235,979
+violations, 19% of the die is over capacity, and the tightest areas are
+the band's gaps, the band's east end over the east column and the east
+mouths. It shows nothing of the smaller netlist that this outline is
+meant for.
+
 The floorplan stage also builds at 7.49 mm2 (fp75_final: five a column,
 the pair about 73 um east of the west column, room for the column's
 aprons and the pair's halo).
