@@ -154,7 +154,7 @@ that of the repaired design.
    ===============================  ===========  ===========  ===========  ===========
 
 The floorplan as built (commit 8961c6a) is attempt 1 wherever a column
-holds six macros, which is from about 8.05 mm2 up, so at 9.30 mm2 it is
+holds six macros, which is from about 8.06 mm2 up, so at 9.30 mm2 it is
 fp60_a1. Below that a column holds five, and the two banks left over form
 the pair of attempt 3, whose mouths face the lightly loaded morphology
 mouths instead of the label banks'. At 7.98 mm2 the present netlist is at
@@ -187,7 +187,9 @@ meant for.
 
 The floorplan stage also builds at 7.49 mm2 (fp75_final: five a column,
 the pair about 73 um east of the west column, room for the column's
-aprons and the pair's halo).
+aprons and the pair's halo). Floorplans alone at 8.035 and 8.087 mm2
+(fp_probe_8050000 and fp_probe_8100000) put five and six macros in a
+column.
 
 At the default die of 10.48 mm2 (fp105_final, 45.0% utilization) the
 placer left the strip thinner than the rest, at 32.5% against a mean of
