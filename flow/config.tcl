@@ -43,10 +43,10 @@ set revision_b_extra    10.0
 # A channel gives each active pin of the macros that it serves one track
 # along it, a quarter spare, at 0.42 um on Metal3: 141 pins of a 512x64 need
 # 74.0 um, 2 x 86 of the facing 256x32 rows 90.3 um, and 86 of one band row
-# over a column 45.2 um. An apron outside a column mouth gives the same
-# escapes one upright track each on Metal2 and Metal4 at 0.48 um (4.17 a um),
-# 42.3 um. The pin band holds a 512x64's 64 capture flops, 207 ties and its
-# hold cells, about 12,000 um2, at half density.
+# over a column 45.2 um, each drawn in whole rows. An apron outside a column
+# mouth gives the same escapes one upright track each on Metal2 and Metal4 at
+# 0.48 um (4.17 a um), 42.3 um. The pin band holds a 512x64's 64 capture
+# flops, 207 ties and its hold cells, about 12,000 um2, at half density.
 set macro_halo          5.0
 set pin_channel         75.60
 set band_channel        90.72
