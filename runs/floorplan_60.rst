@@ -201,6 +201,14 @@ fails. On fp105_final ``make check-floorplan`` passes every item, and
 strip and chain items, as it must. That target had stopped at the first
 failing check before it could compare the items, and now runs through.
 
+fp105_final was then taken through the clock tree and global route, since
+the flow's default build and the CI run use this die. The router's check
+after the repair leaves 1,071 violations, 0.1 a net, with the tightest
+area at the west edge beside the lowest erosion macro (135%), against
+5,027 for the release's floorplan on the same die. Setup after the repair
+is -0.436 ns (release -1.039 ns) and hold +0.054 ns (release +0.082 ns).
+It was not routed in detail.
+
 7 Not done and open
 ===================
 

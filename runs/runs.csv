@@ -94,3 +94,4 @@ fp80_a1,2026-12-25,1c0dd01,place,0.472,0.000,-0.700,"7% of die over, up to 169%;
 fp80_final,2026-12-25,8961c6a,place,-1.161,-3.372,-0.697,"6% of die over, up to 138%; 3,253 tracks over 115%",,3288348,"7.982 mm2, 68.7% utilization with the present netlist; five a column, pair west of the clock trunk; strip 89.9% against 72.5%"
 fp105_final,2026-12-25,8961c6a,place,-0.158,-0.495,-0.704,,,3264855,"as built at the default 10.48 mm2 die, 45.0% utilization: strip 32.5% against a mean of 46.6%, east mouths 54-246 nets; floorplan check passes with the strip held to half the mean density; the fault target fails the broken copy in macro, pin, strip and chain items"
 fp80_final_groute,2026-12-25,ccd424b,groute,-4.350,-293.735,-1.058,"19% of die over after the tree, up to 316%; not routable",235979,3703601,"fp80_final taken on through the clock tree and global route: 3.70 mm2 of cells, 1.29 times the 60% budget of the 7.98 mm2 outline; crowded in the band gaps, at the band's east end and at the east mouths"
+fp105_final_groute,2026-12-25,e3d478a,groute,-0.436,-3.327,0.054,"1% of die over after the tree, up to 135%; 10,825 tracks over before repair; routable",1071,3648726,"as built at the default 10.48 mm2 die through the clock tree and global route; the release's floorplan left 5,027 first-pass violations there; tightest area at the west edge beside the lowest erosion macro; not routed in detail"
