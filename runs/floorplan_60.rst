@@ -36,10 +36,11 @@ again after the repair. Detailed routing was not run.
    fp60_a3      a51329c  9.287        As fp60_a2, the pair west of the trunk, one
                                       channel up
    fp80_a1      1c0dd01  7.982        As fp60_a1; five a column, pair east of the trunk
-   fp80_final   8961c6a  7.982        As built; five a column, pair west of the trunk
+   fp80_final   8961c6a  7.982        As built; five a column, pair west of the trunk;
+                                      through global route
    fp75_final   8961c6a  7.492        As built; floorplan stage only
-   fp105_final  8961c6a  10.480       As built, at the default die; placement and the
-                                      floorplan check
+   fp105_final  8961c6a  10.480       As built, at the default die; placement, the
+                                      floorplan check and global route
    ===========  =======  ===========  ===================================================
 
 2 Former floorplan at 9.30 mm2
