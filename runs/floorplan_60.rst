@@ -14,9 +14,10 @@ at the floorplan), in a build folder of its own, with the floorplan
 scripts of the commit named. The 60% outline of that netlist is
 ``FLOW_DIE_AREA=9300000``: a die of 3732.32 x 2488.34 um (9.287 mm2) and a
 core of 3692.16 x 2445.66 um, in which the 3.66 mm2 of routed cells of
-revision A are 60.3% of the core less macros. Each run went through
-placement, the clock tree and global route with
-``FLOW_ALLOW_CONGESTION=1`` on eight threads, and is judged by its
+revision A are 60.3% of the core less macros. The runs at that die went
+through placement, the clock tree and global route with
+``FLOW_ALLOW_CONGESTION=1`` on eight threads, the others as far as the
+table says. A run is judged by its
 density by region, the nets through each column mouth (both reported at
 placement), the global route's overflow and the router's routability
 check, which routes a copy in detail without timing after the tree and
@@ -52,8 +53,8 @@ and repair leaves 13,374 violations in a first detailed routing, 2.7 a
 net where they lie, the tightest at (2937.6, 979.2) um at 200%, which is
 the mouth of label bank 5 on the inner edge of the east column.
 
-The density report and the mouth report of its placement show three
-causes. The revision-B strip, 0.42 mm2 of rows under a partial blockage
+The density report and the mouth report, taken afterwards from its placed
+database with the report procedures of 1c0dd01, show three causes. The revision-B strip, 0.42 mm2 of rows under a partial blockage
 of 25%, held no cell at all, because legalization clears a partial
 blockage like a full one; the other regions took its share. The north
 band was the densest region, at 72.2%. The east channels were filled to
