@@ -157,7 +157,8 @@ that of the repaired design.
 
 The floorplan as built (commit 8961c6a) is attempt 1 wherever a column
 holds six macros, which is from about 8.06 mm2 up, so at 9.30 mm2 it is
-fp60_a1. Below that a column holds five, and the two banks left over form
+fp60_a1: a floorplan of the final scripts there (fp_probe_9300000) puts
+every macro, blockage, pin and row where fp60_a1 has it. Below that a column holds five, and the two banks left over form
 the pair of attempt 3, whose mouths face the lightly loaded morphology
 mouths instead of the label banks'. At 7.98 mm2 the present netlist is at
 68.7% utilization, 14% over that outline's 60%, so the placements there
