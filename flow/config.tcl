@@ -98,6 +98,9 @@ set route_adjustments {
 }
 set density_bin         100.0
 
+# Pins on one tie cell, Liberty's fanout limit
+set tie_fanout          8
+
 # Resistance of one cut, in ohms, as the technology LEF gives it
 set cut_resistance {
   Via1     20.0

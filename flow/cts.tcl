@@ -34,6 +34,7 @@ set tree_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set pad_buffer      sg13g2_buf_8
 set macro_buffer    sg13g2_buf_8
 set fanout_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set enable_leaf     sg13g2_buf_1
 set trunk_step      400.0
 set tap_levels      4
 set leaf_cluster    8
@@ -584,12 +585,12 @@ proc fanout_of {net} {
 
 # Items {x y iterm} grouped under buffers, level by level, until at most
 # top loads remain for the net
-proc build_tree_onto {net items prefix top} {
-  global fanout_buffers leaf_cluster
+proc build_tree_onto {net items prefix top buffers} {
+  global leaf_cluster
   set level 0
   set count 0
   while {[llength $items] > $top} {
-    set master [lindex $fanout_buffers [expr {min($level, [llength $fanout_buffers] - 1)}]]
+    set master [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]
     set next {}
     foreach group [split_groups $items $leaf_cluster] {
       lassign [centroid $group] x y
@@ -611,9 +612,20 @@ proc build_tree_onto {net items prefix top} {
 
 # Loads that the old buffering reached through an odd number of inverters
 # get a tree of their own behind one inverter at the root.
+#
+# Scan enables are held at 0 in the functional mode and shift at a fifth of
+# vclk's rate, so a tree of scan enables (all its loads but under 1%) gets
+# the smallest buffer at its leaves. The repair after the tree is not sure to
+# size larger leaves down: in one run it made nearly all of them the
+# smallest, in another its changes were taken back and they stayed.
 proc build_fanout_tree {net prefix} {
-  global leaf_cluster
+  global leaf_cluster fanout_buffers enable_leaf
   lassign [fanout_of $net] loads cells
+  set enables [llength [lsearch -all -exact [lmap load $loads {[[lindex $load 0] getMTerm] getName}] SCE]]
+  set buffers $fanout_buffers
+  if {$enables >= 0.99 * [llength $loads]} {
+    set buffers [lreplace $fanout_buffers 0 0 $enable_leaf]
+  }
   set even {}
   set odd  {}
   foreach load $loads {
@@ -637,10 +649,10 @@ proc build_fanout_tree {net prefix} {
   set top $leaf_cluster
   if {[llength $odd]} {
     set inverter [new_buffer "${prefix}_invert" sg13g2_inv_8 {*}[centroid $odd] $net]
-    build_tree_onto [output_net $inverter] $odd "${prefix}_odd" $leaf_cluster
+    build_tree_onto [output_net $inverter] $odd "${prefix}_odd" $leaf_cluster $buffers
     incr top -1
   }
-  lassign [build_tree_onto $net $even $prefix $top] levels count
+  lassign [build_tree_onto $net $even $prefix $top $buffers] levels count
   puts "cts: [$net getName] rebuilt as a tree of $levels levels for [llength $even] loads and [llength $odd] inverted ones ([llength $cells] cells before)"
 }
 
