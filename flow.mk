@@ -54,7 +54,7 @@ export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 export FLOW_ECO_LAST = $(ECO_LAST)
 
 .PHONY: synth floorplan place cts groute route eco final fill views check-views check-views-fault picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault \
-        synth-lanes flow-clean FORCE
+        synth-lanes area-breakdown flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
 floorplan:  $(FLOW_DIR)/2_floorplan.odb
@@ -390,6 +390,34 @@ check-clock-tree-fault: $(FLOW_DIR)/4_cts.odb
 	  grep -q "^FAIL $$item" $(FLOW_LOGS)/check_clock_tree_fault.log || { echo "check-clock-tree-fault: $$item passed"; exit 1; }; \
 	done; \
 	test $$status -ne 0 && echo "check-clock-tree-fault: the check failed on the broken copy, as it must"
+
+# =============================================================================
+# Area breakdown
+# =============================================================================
+
+# Standard-cell area of each stage by master and purpose. Another build's
+# databases are read with AREA_SOURCE=FOLDER; give each source its own
+# AREA_DIR, since the lists are remade only when they are older than the
+# databases.
+AREA_SOURCE ?= $(FLOW_DIR)
+AREA_STAGES ?= 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_eco $(ECO_LAST) 6_final
+AREA_DIR    ?= $(FLOW_REPORTS)/area
+
+# $(call area_session,stage,log)
+area_session = AREA_SOURCE=$(AREA_SOURCE) AREA_DIR=$(AREA_DIR) AREA_STAGE=$(1) AREA_STAGES="$(AREA_STAGES)" \
+	$(call layout_command,flow/area_breakdown.tcl,$(2)) || { tail -20 $(2); exit 1; }
+
+$(AREA_DIR)/1_synth.cells: $(AREA_SOURCE)/1_synth.v flow/area_breakdown.tcl
+	@mkdir -p $(AREA_DIR)
+	$(call area_session,1_synth,$(AREA_DIR)/1_synth.log)
+
+$(AREA_DIR)/%.cells: $(AREA_SOURCE)/%.odb flow/area_breakdown.tcl
+	@mkdir -p $(AREA_DIR)
+	$(call area_session,$*,$(AREA_DIR)/$*.log)
+
+area-breakdown: $(foreach stage,$(AREA_STAGES),$(AREA_DIR)/$(stage).cells)
+	$(call area_session,report,$(AREA_DIR)/report.log)
+	@cat $(AREA_DIR)/area_breakdown.rpt
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
