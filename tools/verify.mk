@@ -14,6 +14,10 @@ MODEL_TOOL   ?= yosys
 rtl_sim_command  = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 \
                    --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) $(3) > $(4) 2>&1
 
+# The lines that a bench printed, without the simulator's own diagnostics.
+# $(call sim_bench_output,log)
+sim_bench_output = grep -v -E '^(poppy: |[^ :]+:[0-9]+: (warning|error): )' $(1)
+
 # Gate netlists run without delays, from unknown start values.
 # $(call gate_sim_command,files,top,plusarg file,log)
 gate_sim_command = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify --top $(2) --seed 1 \
