@@ -9,7 +9,7 @@ endif
 
 include tools/verify.mk
 
-.PHONY: four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
+.PHONY: unit four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
         equivalence-b equivalence-b-fault
 
 # =============================================================================
@@ -41,6 +41,53 @@ latest_stage     = $(firstword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard 
 
 # $(call require_files,check,files)
 require_files    = for file in $(2); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+
+# =============================================================================
+# Unit testbenches
+# =============================================================================
+
+# Each bench in tb/unit runs alone, one after the other, with the design's
+# lane count where it takes one. A bench passes when the simulator ends with
+# status 0 and the last line that the bench prints is its own pass line.
+UNIT_DIR      := $(VERIFY_DIR)/unit
+UNIT_LIST     := tb/unit/unit.f
+UNIT_BENCHES  := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+
+unit_options_label_tb        := -G LANES=$(LANES)
+unit_options_morph_stage_tb  := -G LANES=$(LANES)
+unit_options_reg_file_tb     := -G LANES=$(LANES)
+unit_options_voxel_input_tb  := -G LANES=$(LANES)
+
+unit_pass_label_tb           := PASS label_tb LANES=$(LANES)
+unit_pass_label_write_tb     := PASS label_write_tb
+unit_pass_merge_queue_tb     := PASS merge_queue_tb
+unit_pass_morph_stage_tb     := morph_stage_tb PASSED
+unit_pass_record_path_tb     := PASS record_path_tb
+unit_pass_reg_file_tb        := REG_FILE_TB PASS
+unit_pass_sram_wrapper_tb    := sram_wrapper_tb PASSED
+unit_pass_voxel_input_tb     := voxel_input_tb PASSED
+
+# The bench's own file and parameters follow the common list.
+$(UNIT_DIR)/%.log: FORCE
+	@mkdir -p $(UNIT_DIR)
+	@$(call require_files,unit,$(UNIT_LIST) tb/unit/$*.sv)
+	@status=0; $(call rtl_sim_command,$(UNIT_LIST),$*,tb/unit/$*.sv $(unit_options_$*),$@.new) || status=$$?; \
+	echo "simulator exit status $$status" >> $@.new; mv $@.new $@
+
+# $(call unit_passed,log,pass line)
+unit_last_line = $$($(call sim_bench_output,$(1)) | grep -v '^simulator exit status' | tail -1)
+unit_passed    = test -n "$(2)" && grep -q '^simulator exit status 0$$' $(1) && test "$(call unit_last_line,$(1))" = "$(2)"
+
+unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).log)
+	@failed=0; \
+	$(foreach bench,$(UNIT_BENCHES),\
+	  if $(call unit_passed,$(UNIT_DIR)/$(bench).log,$(unit_pass_$(bench))); then \
+	    echo "unit $(bench): pass"; \
+	  else \
+	    failed=1; \
+	    echo "unit $(bench): FAIL, $$(grep -m1 -E '^(FAIL|ERROR|.*: error: )' $(UNIT_DIR)/$(bench).log || echo "last line: $(call unit_last_line,$(UNIT_DIR)/$(bench).log)")"; \
+	  fi;) \
+	test $$failed -eq 0 && echo "unit: every bench passed"
 
 # =============================================================================
 # Four-state simulation
