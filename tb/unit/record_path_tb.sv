@@ -565,7 +565,7 @@ module record_path_tb;
         end
       end
       cover_late_saturation += int'(u_accum.saturation_late_3 && u_accum.op_3.valid && u_accum.saturated_write);
-      cover_read_left_out   += int'(u_accum.op_4.valid && !u_accum.op_4.store && !u_accum.sums_read);
+      cover_read_left_out   += int'(u_accum.op_4.valid && !u_accum.op_4.store && !u_accum.word_read[0]);
     end
   end
 
