@@ -910,6 +910,79 @@ def case_throughput(log):
 
 
 # ---------------------------------------------------------------------------
+# merges : the resolver's merge queue full, at its limit and at a volume end
+# ---------------------------------------------------------------------------
+
+def teeth_under_plate(teeth):
+    """Cubes in slices 0 to 2 under a plate in slices 3 to 5.
+
+    Each cube is a void of its own until the plate joins them all in slice 3,
+    which loses every identifier but the lowest in that one slice.
+    """
+    void = empty(64, 20, 6)
+    for i in range(teeth):
+        row, k = divmod(i, 16)
+        box(void, (4 * k, 4 * k + 2), (4 * row, 4 * row + 2), (0, 2))
+    box(void, (0, 62), (0, 18), (3, 5))
+    return void
+
+
+def stair_chain(void, x0, steps):
+    """Cubes that step down to the left under a bar, taken over one group at a time.
+
+    The rightmost cube starts in the highest row, so it takes the lowest
+    identifier, and each cube to its left a higher one. At L = 4 the bar in
+    slice 3 meets two of them in its first group and one more in each group
+    after, so each union loses the survivor of the union a cycle before.
+    """
+    for k in range(steps):
+        x = x0 + 4 * (steps - 1 - k)
+        box(void, (x, x + 2), (k, k + 2), (0, 2))
+    box(void, (x0, x0 + 4 * steps - 2), (steps - 1, steps + 1), (3, 5))
+
+
+def chain_volume():
+    void = empty(64, 8, 6)
+    stair_chain(void, 0, 3)
+    stair_chain(void, 20, 3)
+    stair_chain(void, 44, 4)
+    return void
+
+
+def last_slice_overflow_volume():
+    """Label overflow that first comes in the last slice of the volume.
+
+    A solid block in slices 0 to 2 carries 256 teeth into slice 3, where each
+    tooth asks a label of its own. The twenty cubes below them ask labels
+    257 to 276 in that slice, join label 255 and merge into the block's void,
+    so their pairs are still queued when the volume ends.
+    """
+    void = empty(256, 20, 4)
+    box(void, (0, 255), (0, 14), (0, 2))
+    for y0 in (0, 4, 8, 12):
+        for k in range(64):
+            box(void, (4 * k, 4 * k + 2), (y0, y0 + 2), (0, 3))
+    for k in range(20):
+        box(void, (4 * k, 4 * k + 2), (17, 19), (1, 3))
+    return void
+
+
+def case_merges(log):
+    beats = Beats(0x0A00, 0x0AFF, 97)
+    beats.volume(teeth_under_plate(80))
+    beats.volume(teeth_under_plate(65))
+    beats.volume(chain_volume())
+    beats.volume(last_slice_overflow_volume())
+    outcome = write_case("merges", beats, log, expect_flags=model.CASE_LABEL_OVERFLOW)
+
+    # the slices that the case is for
+    for lanes in model.LANE_COUNTS:
+        merges = [f["merges"] for f in outcome.activity[lanes]]
+        if merges[3] != 79 or merges[9] != 64 or merges[-1] == 0:
+            raise SystemExit("merges: per-slice merges %s at L=%d" % (merges, lanes))
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -926,6 +999,7 @@ CASES = collections.OrderedDict([
     ("joins",     case_joins),
     ("workload",  case_workload),
     ("throughput", case_throughput),
+    ("merges",    case_merges),
     ("depth",     case_depth),
 ])
 
