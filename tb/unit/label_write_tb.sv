@@ -1,0 +1,386 @@
+// ---------------------------------------------------------------------------
+// label_write_tb.sv : label bank write schedule at four lanes
+// ---------------------------------------------------------------------------
+
+module label_write_tb;
+
+  localparam int LANES = 4;
+  localparam int RUNS  = (LANES + 2) / 4 + 1;
+
+  typedef struct {
+    int width;
+    int height;
+    bit first;
+    bit last;
+    bit voxels [128][256];
+  } slice_s;
+
+  // ===========================================================================
+  // Clock, reset, labeler
+  // ===========================================================================
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4 clk = ~clk;
+
+  logic             in_valid;
+  logic             in_ready;
+  logic [LANES-1:0] in_bits;
+  logic             in_sov;
+  logic             in_eol;
+  logic             in_eos;
+  logic             in_eov;
+  logic             item_valid;
+  logic             item_ready;
+  logic             item_eos;
+  logic             item_eov;
+
+  label_scan #(.LANES(LANES)) u_label (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_bits    (in_bits),
+    .in_sov     (in_sov),
+    .in_eol     (in_eol),
+    .in_eos     (in_eos),
+    .in_eov     (in_eov),
+    .item_valid (item_valid),
+    .item_ready (item_ready),
+    .item_eos   (item_eos),
+    .item_eov   (item_eov)
+  );
+
+  // ===========================================================================
+  // Errors
+  // ===========================================================================
+
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR %0t: %s", $time, text);
+    end
+  endfunction
+
+  // ===========================================================================
+  // Input and item sides
+  // ===========================================================================
+
+  typedef struct packed {
+    logic [LANES-1:0] bits;
+    logic             sov;
+    logic             eol;
+    logic             eos;
+    logic             eov;
+  } transfer_t;
+
+  transfer_t transfers [$];
+  int        input_gap = 10;
+  int        item_gap = 15;
+  int        slice_end_hold = 0;
+
+  always @(negedge clk) begin
+    in_valid <= rst_n && transfers.size() > 0 && $urandom_range(99) >= input_gap;
+    if (transfers.size() > 0) begin
+      in_bits <= transfers[0].bits;
+      in_sov  <= transfers[0].sov;
+      in_eol  <= transfers[0].eol;
+      in_eos  <= transfers[0].eos;
+      in_eov  <= transfers[0].eov;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (in_valid && in_ready) begin
+      void'(transfers.pop_front());
+    end
+  end
+
+  // The union-find holds its input through each slice end.
+  int hold = 0;
+
+  always @(negedge clk) begin
+    if (hold > 0) begin
+      hold--;
+    end
+    item_ready <= rst_n && hold == 0 && $urandom_range(99) >= item_gap;
+  end
+
+  always @(posedge clk) begin
+    if (item_valid && item_ready && item_eos) begin
+      hold = slice_end_hold + $urandom_range(20);
+    end
+  end
+
+  // ===========================================================================
+  // Bank accesses
+  // ===========================================================================
+
+  slice_s slices [$];
+  int     write_slice = 0;
+  int     write_row = -1;
+  bit     word_written [32];
+  int     row_labels [256];
+  int     writes = 0;
+  int     reads = 0;
+  int     rows_checked = 0;
+
+  // A row is complete when the writes move on to the next row.
+  function automatic void close_row();
+    slice_s current;
+    current = slices[write_slice];
+    for (int w = 0; w < current.width / 8; w++) begin
+      if (!word_written[w]) begin
+        fail($sformatf("slice %0d row %0d: word %0d never written", write_slice, write_row, w));
+      end
+    end
+    for (int x = 1; x < current.width; x++) begin
+      if (current.voxels[write_row][x] && current.voxels[write_row][x - 1] && row_labels[x] != row_labels[x - 1]) begin
+        fail($sformatf("slice %0d row %0d: one run written with labels %0d and %0d at x %0d",
+                       write_slice, write_row, row_labels[x - 1], row_labels[x], x));
+      end
+    end
+    rows_checked++;
+  endfunction
+
+  function automatic void bank_write(int bank, int address, logic [63:0] data);
+    int     y;
+    int     w;
+    slice_s current;
+    y = (address >> 5) * 8 + bank;
+    w = address & 31;
+    writes++;
+    if (write_slice >= slices.size()) begin
+      fail($sformatf("bank write of row %0d word %0d after the last slice", y, w));
+      return;
+    end
+    if (y != write_row) begin
+      int expected_row;
+      if (write_row >= 0) begin
+        close_row();
+      end
+      if (write_row < 0) begin
+        expected_row = 0;
+      end else if (write_row == slices[write_slice].height - 1) begin
+        expected_row = 0;
+        write_slice++;
+        if (write_slice >= slices.size()) begin
+          fail($sformatf("bank write of row %0d word %0d after the last slice", y, w));
+          return;
+        end
+      end else begin
+        expected_row = write_row + 1;
+      end
+      if (y != expected_row) begin
+        fail($sformatf("slice %0d: row %0d written after row %0d, row %0d expected", write_slice, y, write_row,
+                       expected_row));
+      end
+      write_row = y;
+      foreach (word_written[i]) begin
+        word_written[i] = 1'b0;
+      end
+    end
+    current = slices[write_slice];
+    if (w >= current.width / 8) begin
+      fail($sformatf("slice %0d row %0d: word %0d written beyond the width %0d", write_slice, y, w, current.width));
+      return;
+    end
+    if (word_written[w]) begin
+      fail($sformatf("slice %0d row %0d: word %0d written twice", write_slice, y, w));
+    end
+    word_written[w] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      int label;
+      label             = int'(data[8*i +: 8]);
+      row_labels[8*w+i] = label;
+      if (current.voxels[y][8*w+i] != (label != 0)) begin
+        fail($sformatf("slice %0d row %0d x %0d: label %0d written for a voxel that is %s", write_slice, y,
+                       8 * w + i, label, current.voxels[y][8*w+i] ? "void" : "empty"));
+      end
+    end
+  endfunction
+
+  // Current row y is written while the windows of rows y+1 and y+2 run, so
+  // no read of a written word of that row may follow while its writes last,
+  // and rows above it are read again only by the next slice's first three
+  // rows, from the writes of the last two rows on.
+  function automatic void bank_read(int bank, int address);
+    int     y;
+    int     w;
+    bit     next_slice;
+    slice_s current;
+    y = (address >> 5) * 8 + bank;
+    w = address & 31;
+    reads++;
+    if (write_row < 0 || write_slice >= slices.size()) begin
+      return;
+    end
+    current    = slices[write_slice];
+    next_slice = write_row >= current.height - 2 && y <= 3;
+    if (current.first && write_row < current.height - 2) begin
+      fail($sformatf("slice %0d, the first of its volume: bank read of row %0d word %0d", write_slice, y, w));
+    end
+    if (y == write_row && word_written[w] && !(next_slice && write_row == current.height - 1)) begin
+      fail($sformatf("slice %0d: row %0d word %0d read after its write in the same row", write_slice, y, w));
+    end
+    if (y < write_row && !next_slice) begin
+      fail($sformatf("slice %0d: row %0d word %0d read while row %0d is written", write_slice, y, w, write_row));
+    end
+  endfunction
+
+  for (genvar b = 0; b < 8; b++) begin : g_watch
+    always @(posedge clk) begin
+      if (rst_n && u_label.g_bank[b].u_bank_ram.enable) begin
+        if (u_label.g_bank[b].u_bank_ram.write) begin
+          bank_write(b, int'(u_label.g_bank[b].u_bank_ram.address), u_label.g_bank[b].u_bank_ram.write_data);
+        end else begin
+          bank_read(b, int'(u_label.g_bank[b].u_bank_ram.address));
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Volumes
+  // ===========================================================================
+
+  // Every void voxel lies in a 3x3x3 cube of void voxels, as in the opened
+  // mask, so that the windows stay within the labeler's bounds.
+  task automatic volume(int width, int height, int depth, int boxes);
+    slice_s volume_slices [$];
+    for (int z = 0; z < depth; z++) begin
+      slice_s current;
+      current.width  = width;
+      current.height = height;
+      current.first  = (z == 0);
+      current.last   = (z == depth - 1);
+      for (int y = 0; y < 128; y++) begin
+        for (int x = 0; x < 256; x++) begin
+          current.voxels[y][x] = 1'b0;
+        end
+      end
+      volume_slices.push_back(current);
+    end
+    for (int k = 0; k < boxes; k++) begin
+      int size_x;
+      int size_y;
+      int size_z;
+      int x0;
+      int y0;
+      int z0;
+      size_x = $urandom_range(3, (width < 24) ? width / 2 : 12);
+      size_y = $urandom_range(3, (height < 8) ? 3 : 6);
+      size_z = $urandom_range(3, depth);
+      x0     = $urandom_range(width - size_x);
+      y0     = $urandom_range(height - size_y);
+      z0     = $urandom_range(depth - size_z);
+      for (int z = z0; z < z0 + size_z; z++) begin
+        for (int y = y0; y < y0 + size_y; y++) begin
+          for (int x = x0; x < x0 + size_x; x++) begin
+            volume_slices[z].voxels[y][x] = 1'b1;
+          end
+        end
+      end
+    end
+    foreach (volume_slices[z]) begin
+      slices.push_back(volume_slices[z]);
+      for (int y = 0; y < height; y++) begin
+        for (int x0 = 0; x0 < width; x0 += LANES) begin
+          transfer_t transfer;
+          for (int i = 0; i < LANES; i++) begin
+            transfer.bits[i] = volume_slices[z].voxels[y][x0+i];
+          end
+          transfer.sov = (z == 0 && y == 0 && x0 == 0);
+          transfer.eol = (x0 == width - LANES);
+          transfer.eos = transfer.eol && y == height - 1;
+          transfer.eov = transfer.eos && z == depth - 1;
+          transfers.push_back(transfer);
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_done();
+    int guard;
+    guard = 0;
+    while ((transfers.size() > 0 || hold > 0 || item_valid) && guard < 2000000) begin
+      @(posedge clk);
+      guard++;
+    end
+    repeat (400) @(posedge clk);
+    if (guard >= 2000000) begin
+      fail("the labeler stopped");
+    end
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    in_valid   = 1'b0;
+    item_ready = 1'b0;
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // full throughput, then stalls on both sides, then long slice ends
+    $display("widths 16, 24 and 256 without stalls");
+    input_gap      = 0;
+    item_gap       = 0;
+    slice_end_hold = 30;
+    volume(16, 8, 4, 6);
+    volume(24, 6, 3, 5);
+    volume(256, 10, 4, 30);
+    wait_done();
+
+    $display("widths 16, 24 and 256 with stalls");
+    input_gap      = 25;
+    item_gap       = 30;
+    slice_end_hold = 60;
+    volume(16, 3, 3, 2);
+    volume(24, 9, 5, 8);
+    volume(256, 12, 3, 40);
+    volume(16, 16, 4, 10);
+    wait_done();
+
+    $display("long slice ends, back to back volumes");
+    input_gap      = 5;
+    item_gap       = 10;
+    slice_end_hold = 200;
+    volume(24, 4, 3, 3);
+    volume(256, 6, 3, 20);
+    volume(16, 5, 4, 4);
+    wait_done();
+
+    // the last row of the last slice is written at its slice end
+    if (write_row >= 0) begin
+      close_row();
+    end
+    if (write_slice != slices.size() - 1 || write_row != slices[slices.size() - 1].height - 1) begin
+      fail($sformatf("writes ended at slice %0d row %0d, %0d slices were sent", write_slice, write_row,
+                     slices.size()));
+    end
+    $display("label banks: %0d slices, %0d rows checked, %0d writes, %0d reads", slices.size(), rows_checked,
+             writes, reads);
+    if (errors == 0) begin
+      $display("PASS label_write_tb");
+    end else begin
+      $display("FAIL label_write_tb: %0d errors", errors);
+      $error("label write bench failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #200ms;
+    $display("FAIL label_write_tb: time-out");
+    $error("label write bench timed out");
+    $finish;
+  end
+
+endmodule
