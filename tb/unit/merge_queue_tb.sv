@@ -463,6 +463,7 @@ module merge_queue_tb;
   int       command_released_at = 0;
   bit       trace = 1'b0;
   bit       is_free [256];
+  int       free_changed = 0;
   int       released_waiting = 0;
   int       wait_checks = 0;
 
@@ -484,6 +485,15 @@ module merge_queue_tb;
     return count;
   endfunction
 
+  function automatic int lowest_free();
+    for (int i = 0; i < 255; i++) begin
+      if (is_free[i]) begin
+        return i;
+      end
+    end
+    return 255;
+  endfunction
+
   function automatic void free_all();
     for (int i = 0; i < 256; i++) begin
       is_free[i] = (i != 255);
@@ -502,6 +512,7 @@ module merge_queue_tb;
       emit_valid_last   = 1'b0;
       emit_taken_last   = 1'b0;
       released_waiting  = 0;
+      free_changed      = cycle;
       free_all();
     end else begin
       bit     new_command;
@@ -669,18 +680,28 @@ module merge_queue_tb;
         end
       end
 
-      // An offered identifier is free, and 255 never is
+      // An offered identifier is free, and 255 never is. Once the free list
+      // has stood for two cycles, the offer is its lowest identifier.
       if (alloc_valid && !is_free[alloc_id]) begin
         fail($sformatf("identifier %0d offered while in use", alloc_id));
       end
+      if (alloc_valid && cycle - free_changed > 2 && alloc_id != 8'(lowest_free())) begin
+        fail($sformatf("identifier %0d offered, the lowest free one is %0d", alloc_id, lowest_free()));
+      end
+      if (!alloc_valid && cycle - free_changed > 2 && free_count() > 0) begin
+        fail("no identifier offered with one free");
+      end
       if (alloc_valid && alloc_take) begin
         is_free[alloc_id] = 1'b0;
+        free_changed      = cycle;
       end
       if (merge_cmd_valid && merge_cmd_ready && merge_cmd_lost != 8'd255) begin
         is_free[merge_cmd_lost] = 1'b1;
+        free_changed            = cycle;
       end
       if (emit_valid && emit_ready && emit_id != 8'd255) begin
         is_free[emit_id] = 1'b1;
+        free_changed     = cycle;
       end
 
       cmd_valid_last  = merge_cmd_valid;
@@ -789,6 +810,7 @@ module merge_queue_tb;
   // ===========================================================================
 
   bit live [256];
+  int parent [256];
   int slice_index = 0;
 
   task automatic cycles(int count);
@@ -837,6 +859,7 @@ module merge_queue_tb;
     @(negedge clk);
     alloc_take = 1'b0;
     live[id]   = 1'b1;
+    parent[id] = id;
   endtask
 
   // A new void with a few run ends
@@ -855,7 +878,8 @@ module merge_queue_tb;
       fail($sformatf("bench: pass (%0d, %0d) is not a union of live voids", lost0, survivor0));
     end
     ref_merge(lost0, survivor0);
-    live[lost0] = 1'b0;
+    live[lost0]    = 1'b0;
+    parent[lost0]  = survivor0;
     pass.count       = 1;
     pass.lost[0]     = lost0;
     pass.survivor[0] = survivor0;
@@ -864,7 +888,8 @@ module merge_queue_tb;
         fail($sformatf("bench: pass (%0d, %0d) is not a union of live voids", lost1, survivor1));
       end
       ref_merge(lost1, survivor1);
-      live[lost1] = 1'b0;
+      live[lost1]   = 1'b0;
+      parent[lost1] = survivor1;
       pass.count  = 2;
       if (lost1 < lost0) begin
         pass.lost[1]     = lost0;
@@ -879,8 +904,20 @@ module merge_queue_tb;
     pass_queue.push_back(pass);
   endtask
 
+  // A union of the voids that two identifiers stand for, whichever survived
+  function automatic int find(int id);
+    while (parent[id] != id) begin
+      id = parent[id];
+    end
+    return id;
+  endfunction
+
   task automatic add_union(int first, int second);
-    add_pass((first > second) ? first : second, (first > second) ? second : first);
+    first  = find(first);
+    second = find(second);
+    if (first != second) begin
+      add_pass((first > second) ? first : second, (first > second) ? second : first);
+    end
   endtask
 
   task automatic wait_passes();
@@ -1301,7 +1338,8 @@ module merge_queue_tb;
       alloc_take = alloc_valid;
       if (alloc_valid) begin
         ids.push_back(alloc_id);
-        live[alloc_id] = 1'b1;
+        live[alloc_id]   = 1'b1;
+        parent[alloc_id] = alloc_id;
       end
       @(negedge clk);
     end
@@ -1319,7 +1357,8 @@ module merge_queue_tb;
     end
 
     // the overflow record, which keeps its pairs
-    live[255] = 1'b1;
+    live[255]   = 1'b1;
+    parent[255] = 255;
     add_run(255);
     add_run(255);
     add_pass(255, ids[3]);
@@ -1370,7 +1409,8 @@ module merge_queue_tb;
     end
     add_run(ids[4], 1'b1);
     add_run(ids[5], 1'b1);
-    live[255] = 1'b1;
+    live[255]   = 1'b1;
+    parent[255] = 255;
     add_run(255);
     add_pass(ids[4], ids[1], ids[5], ids[0]);
     add_pass(255, ids[2]);
@@ -1379,7 +1419,8 @@ module merge_queue_tb;
     add_run(ids[1]);
     slice_end('{ids[0], ids[1]}, 1'b0);
     wait_queue_empty();
-    live[255] = 1'b1;
+    live[255]   = 1'b1;
+    parent[255] = 255;
     add_run(255);
     add_pass(255, ids[3]);
     slice_end('{}, 1'b1);
