@@ -809,6 +809,8 @@ module merge_queue_tb;
   // Union-find stand-in: voids, runs, unions and slice ends
   // ===========================================================================
 
+  // Every run end in flight belongs to one slice, so the slice index moves
+  // only at a slice end.
   bit live [256];
   int parent [256];
   int slice_index = 0;
@@ -1414,8 +1416,7 @@ module merge_queue_tb;
     add_run(255);
     add_pass(ids[4], ids[1], ids[5], ids[0]);
     add_pass(255, ids[2]);
-    wait_passes();
-    slice_index = 1;
+    slice_end('{}, 1'b0);
     add_run(ids[1]);
     slice_end('{ids[0], ids[1]}, 1'b0);
     wait_queue_empty();
