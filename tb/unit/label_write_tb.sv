@@ -5,13 +5,11 @@
 module label_write_tb;
 
   localparam int LANES = 4;
-  localparam int RUNS  = (LANES + 2) / 4 + 1;
 
   typedef struct {
     int width;
     int height;
     bit first;
-    bit last;
     bit voxels [128][256];
   } slice_s;
 
@@ -257,7 +255,6 @@ module label_write_tb;
       current.width  = width;
       current.height = height;
       current.first  = (z == 0);
-      current.last   = (z == depth - 1);
       for (int y = 0; y < 128; y++) begin
         for (int x = 0; x < 256; x++) begin
           current.voxels[y][x] = 1'b0;
