@@ -98,12 +98,16 @@ module label_write_tb;
     end
   end
 
-  // The union-find holds its input through each slice end.
+  // The union-find holds its input through each slice end, and in bursts
+  // within a row when burst_percent is set.
   int hold = 0;
+  int burst_percent = 0;
 
   always @(negedge clk) begin
     if (hold > 0) begin
       hold--;
+    end else if ($urandom_range(999) < 10 * burst_percent) begin
+      hold = $urandom_range(3, 40);
     end
     item_ready <= rst_n && hold == 0 && $urandom_range(99) >= item_gap;
   end
@@ -352,6 +356,16 @@ module label_write_tb;
     volume(24, 4, 3, 3);
     volume(256, 6, 3, 20);
     volume(16, 5, 4, 4);
+    wait_done();
+
+    $display("bursts of stalls within rows");
+    input_gap      = 15;
+    item_gap       = 5;
+    slice_end_hold = 40;
+    burst_percent  = 3;
+    volume(16, 10, 3, 6);
+    volume(24, 7, 4, 6);
+    volume(256, 8, 3, 25);
     wait_done();
 
     // the last row of the last slice is written at its slice end
