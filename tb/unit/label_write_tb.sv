@@ -114,7 +114,7 @@ module label_write_tb;
 
   always @(posedge clk) begin
     if (item_valid && item_ready && item_eos) begin
-      hold = slice_end_hold + $urandom_range(20);
+      hold = (slice_end_hold > 0) ? slice_end_hold + $urandom_range(20) : 0;
     end
   end
 
@@ -208,12 +208,26 @@ module label_write_tb;
 
   // Current row y is written while the windows of rows y+1 and y+2 run, so
   // no read of a written word of that row may follow while its writes last,
-  // and rows above it are read again only by the next slice's first three
-  // rows, from the writes of the last two rows on.
+  // and no row above it is read again in the slice. The next slice reads
+  // only once every word of the slice has been written, and the first slice
+  // of a volume reads nothing.
+  function automatic bit slice_written();
+    slice_s current;
+    current = slices[write_slice];
+    if (write_row != current.height - 1) begin
+      return 1'b0;
+    end
+    for (int w = 0; w < current.width / 8; w++) begin
+      if (!word_written[w]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void bank_read(int bank, int address);
     int     y;
     int     w;
-    bit     next_slice;
     slice_s current;
     y = (address >> 5) * 8 + bank;
     w = address & 31;
@@ -221,15 +235,22 @@ module label_write_tb;
     if (write_row < 0 || write_slice >= slices.size()) begin
       return;
     end
-    current    = slices[write_slice];
-    next_slice = write_row >= current.height - 2 && y <= 3;
-    if (current.first && write_row < current.height - 2) begin
+    current = slices[write_slice];
+    if (slice_written()) begin
+      if (write_slice + 1 < slices.size() && slices[write_slice + 1].first) begin
+        fail($sformatf("slice %0d, the first of its volume: bank read of row %0d word %0d", write_slice + 1, y, w));
+      end else if (y > 3) begin
+        fail($sformatf("slice %0d: row %0d word %0d read before the slice's first write", write_slice + 1, y, w));
+      end
+      return;
+    end
+    if (current.first) begin
       fail($sformatf("slice %0d, the first of its volume: bank read of row %0d word %0d", write_slice, y, w));
-    end
-    if (y == write_row && word_written[w] && !(next_slice && write_row == current.height - 1)) begin
+    end else if (write_row == current.height - 1) begin
+      fail($sformatf("slice %0d: row %0d word %0d read during the slice-end writes", write_slice, y, w));
+    end else if (y == write_row && word_written[w]) begin
       fail($sformatf("slice %0d: row %0d word %0d read after its write in the same row", write_slice, y, w));
-    end
-    if (y < write_row && !next_slice) begin
+    end else if (y < write_row) begin
       fail($sformatf("slice %0d: row %0d word %0d read while row %0d is written", write_slice, y, w, write_row));
     end
   endfunction
@@ -366,6 +387,17 @@ module label_write_tb;
     volume(16, 10, 3, 6);
     volume(24, 7, 4, 6);
     volume(256, 8, 3, 25);
+    wait_done();
+
+    $display("short slices back to back and slice ends without a hold");
+    input_gap      = 0;
+    item_gap       = 0;
+    slice_end_hold = 0;
+    burst_percent  = 0;
+    volume(16, 3, 6, 4);
+    volume(16, 4, 6, 4);
+    volume(256, 9, 3, 25);
+    volume(16, 3, 4, 3);
     wait_done();
 
     // the last row of the last slice is written at its slice end
