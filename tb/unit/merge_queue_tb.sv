@@ -1398,6 +1398,62 @@ module merge_queue_tb;
     wait_port_empty();
   endtask
 
+  // Every identifier taken, and record 255 closed behind a record that the
+  // port holds in the output stage. The closed 255 counts for alloc_wait
+  // until its emission read, which frees no identifier, and the next void
+  // to join record 255 starts it anew.
+  task automatic case_closed_overflow();
+    int ids [$];
+    int other;
+    int guard;
+    $display("case: closed record 255 with the free list empty");
+    reset_all();
+    @(negedge clk);
+    while (ids.size() < 255) begin
+      alloc_take = alloc_valid;
+      if (alloc_valid) begin
+        ids.push_back(alloc_id);
+        live[alloc_id]   = 1'b1;
+        parent[alloc_id] = alloc_id;
+      end
+      @(negedge clk);
+    end
+    alloc_take = 1'b0;
+    foreach (ids[i]) begin
+      add_run(ids[i]);
+    end
+    live[255]   = 1'b1;
+    parent[255] = 255;
+    add_run(255);
+    add_run(255);
+    ready_mode = READY_LOW;
+    slice_end('{ids[7]}, 1'b0);
+    new_void(other, 1);
+    if (other != ids[7]) begin
+      fail($sformatf("identifier %0d offered after the emission read of %0d", other, ids[7]));
+    end
+    slice_end('{255}, 1'b0);
+    cycles(20);
+    if (alloc_valid || !alloc_wait) begin
+      fail("alloc_wait is 0 while the closed record 255 waits and nothing is free");
+    end
+    ready_mode = READY_ALWAYS;
+    guard = 0;
+    while (!(emit_valid && emit_ready && emit_id == 8'd255) && guard < 5000) begin
+      @(posedge clk);
+      guard++;
+    end
+    cycles(3);
+    if (alloc_valid || alloc_wait) begin
+      fail("alloc_valid or alloc_wait after the emission read of record 255 with nothing free");
+    end
+    live[255] = 1'b1;
+    add_run(255);
+    slice_end('{255}, 1'b0);
+    slice_end('{}, 1'b1);
+    wait_port_empty();
+  endtask
+
   // Label overflow flags travel with the pairs, and a void that joined
   // record 255 merges out of it into a lower identifier.
   task automatic case_label_overflow();
@@ -1632,6 +1688,7 @@ module merge_queue_tb;
     case_full_queue();
     case_full_slice_end();
     case_free_list();
+    case_closed_overflow();
     case_label_overflow();
     case_volume_end();
     case_reset_in_drain();
