@@ -983,6 +983,65 @@ def case_merges(log):
 
 
 # ---------------------------------------------------------------------------
+# banks : label bank writes at short slices, long rows and word boundaries
+# ---------------------------------------------------------------------------
+
+def short_slices_volume(height):
+    """Slices of 16 x 3 or 16 x 4 whose voids continue from slice to slice.
+
+    The next slice reads rows 0 to 2 of the slice just ended right after its
+    last label words are written.
+    """
+    void = empty(16, height, 5)
+    rows = (0, 2) if height == 3 else (1, 3)
+    box(void, (0, 2), (0, 2), (0, 2))
+    box(void, (4, 6), rows, (1, 3))
+    box(void, (9, 11), (0, 2), (1, 4))
+    box(void, (13, 15), rows, (0, 4))
+    box(void, (1, 14), rows, (2, 4))
+    return void
+
+
+def columns_volume():
+    """Columns through every slice of 256 x 9, so no slice end merges or closes."""
+    void = empty(256, 9, 3)
+    rng = np.random.default_rng(101)
+    for k in range(20):
+        x = 12 * k + int(rng.integers(0, 8))
+        y = 3 * int(rng.integers(0, 3))
+        box(void, (x, x + 2), (y, y + 2), (0, 2))
+    return void
+
+
+def word_corners_volume(width):
+    """Cubes that touch only at the corner of two bank words.
+
+    The run at column 8w + 8 of row y + 1 finds the label at column 8w + 7
+    of row y, the last column of word w. The last word of a row is touched
+    from its left, by the row's last block.
+    """
+    void = empty(width, 12, 3)
+    for w in range(width // 8):
+        y = 2 + 4 * (w % 2)
+        box(void, (8 * w + 5, 8 * w + 7), (y - 2, y), (0, 2))
+        if 8 * w + 10 < width:
+            box(void, (8 * w + 8, 8 * w + 10), (y + 1, y + 3), (0, 2))
+        else:
+            box(void, (8 * w + 2, 8 * w + 4), (y + 1, y + 3), (0, 2))
+    return void
+
+
+def case_banks(log):
+    beats = Beats(0x0B00, 0x0BFF, 103)
+    beats.volume(short_slices_volume(3))
+    beats.volume(short_slices_volume(4))
+    beats.volume(columns_volume())
+    for width in (16, 24, 256):
+        beats.volume(word_corners_volume(width))
+    write_case("banks", beats, log, expect_flags=0)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -1000,6 +1059,7 @@ CASES = collections.OrderedDict([
     ("workload",  case_workload),
     ("throughput", case_throughput),
     ("merges",    case_merges),
+    ("banks",     case_banks),
     ("depth",     case_depth),
 ])
 
