@@ -31,6 +31,8 @@ module label_write_tb;
   logic             in_eov;
   logic             item_valid;
   logic             item_ready;
+  logic [6:0]       item_y;
+  logic             item_last;
   logic             item_eos;
   logic             item_eov;
 
@@ -47,6 +49,8 @@ module label_write_tb;
     .in_eov     (in_eov),
     .item_valid (item_valid),
     .item_ready (item_ready),
+    .item_y     (item_y),
+    .item_last  (item_last),
     .item_eos   (item_eos),
     .item_eov   (item_eov)
   );
@@ -118,6 +122,33 @@ module label_write_tb;
     end
   end
 
+  // Blocks that have left the labeler, by slice, row and block
+  int item_slice_count = 0;
+  int item_row = -1;
+  int item_block = 0;
+  int block_left [int];
+  int cycle = 0;
+
+  function automatic int block_key(int slice, int y, int block);
+    return (slice * 128 + y) * 64 + block;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && item_valid && item_ready && item_last) begin
+      if (int'(item_y) != item_row) begin
+        item_row   = int'(item_y);
+        item_block = 0;
+      end
+      block_left[block_key(item_slice_count, item_row, item_block)] = cycle;
+      item_block++;
+      if (item_eos) begin
+        item_slice_count++;
+        item_row = -1;
+      end
+    end
+  end
+
   // ===========================================================================
   // Bank accesses
   // ===========================================================================
@@ -128,6 +159,7 @@ module label_write_tb;
   bit     word_written [32];
   int     row_labels [256];
   int     writes = 0;
+  int     early_writes = 0;
   int     reads = 0;
   int     rows_checked = 0;
 
@@ -195,6 +227,27 @@ module label_write_tb;
       fail($sformatf("slice %0d row %0d: word %0d written twice", write_slice, y, w));
     end
     word_written[w] = 1'b1;
+
+    // Word w of row y is handed over once block 2w+2 of row y+1 has left
+    // stage 5, the last word once the row's last block has, and row H-1
+    // once the slice's last block has.
+    begin
+      int blocks;
+      int row;
+      int block;
+      blocks = current.width / LANES;
+      row    = (y < current.height - 1) ? y + 1 : y;
+      block  = (y < current.height - 1 && 2 * w + 2 < blocks) ? 2 * w + 2 : blocks - 1;
+      if (!block_left.exists(block_key(write_slice, row, block)) ||
+          block_left[block_key(write_slice, row, block)] >= cycle) begin
+        early_writes++;
+        if (early_writes <= 3) begin
+          $display("slice %0d row %0d word %0d written before block %0d of row %0d left the labeler", write_slice,
+                   y, w, block, row);
+        end
+      end
+    end
+
     for (int i = 0; i < 8; i++) begin
       int label;
       label             = int'(data[8*i +: 8]);
@@ -403,6 +456,10 @@ module label_write_tb;
     // the last row of the last slice is written at its slice end
     if (write_row >= 0) begin
       close_row();
+    end
+    if (early_writes > 0) begin
+      fail($sformatf("%0d of %0d bank writes came before the block that reads the word last had left the labeler",
+                     early_writes, writes));
     end
     if (write_slice != slices.size() - 1 || write_row != slices[slices.size() - 1].height - 1) begin
       fail($sformatf("writes ended at slice %0d row %0d, %0d slices were sent", write_slice, write_row,
