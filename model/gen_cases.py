@@ -1042,6 +1042,38 @@ def case_banks(log):
 
 
 # ---------------------------------------------------------------------------
+# bypass : label 255 found in the cycle after its assignment
+# ---------------------------------------------------------------------------
+
+def stale_label_volume():
+    """Label 255 of slice 5 found one block after it is assigned.
+
+    Combs over a solid block ask 256 labels in slices 3 and 5, so label 255
+    names the block's void in slice 3. In slice 5 the comb asks 254, and two
+    new voids below it, in blocks 0 and 1 of one row, ask labels 255 and 256.
+    The second joins label 255 one cycle after its assignment, while the
+    current-table entry still holds the block's identifier from slice 3, so
+    only the new-label bypass joins it to the right void.
+    """
+    void = empty(256, 19, 8)
+    box(void, (0, 255), (0, 14), (0, 2))
+    for tooth in range(254):
+        row, k = divmod(tooth, 64)
+        box(void, (4 * k, 4 * k + 2), (4 * row, 4 * row + 2), (3, 5))
+    for x in (248, 252):
+        box(void, (x, x + 2), (12, 14), (1, 3))
+    for x in (0, 4):
+        box(void, (x, x + 2), (16, 18), (5, 7))
+    return void
+
+
+def case_bypass(log):
+    beats = Beats(0x0C00, 0x0CFF, 107)
+    beats.volume(stale_label_volume())
+    write_case("bypass", beats, log, expect_flags=model.CASE_LABEL_OVERFLOW)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -1060,6 +1092,7 @@ CASES = collections.OrderedDict([
     ("throughput", case_throughput),
     ("merges",    case_merges),
     ("banks",     case_banks),
+    ("bypass",    case_bypass),
     ("depth",     case_depth),
 ])
 
