@@ -1050,20 +1050,19 @@ def stale_label_volume():
 
     Combs over a solid block ask 256 labels in slices 3 and 5, so label 255
     names the block's void in slice 3. In slice 5 the comb asks 254, and two
-    new voids below it, in blocks 0 and 1 of one row, ask labels 255 and 256.
+    new voids in the last two blocks of its last row ask labels 255 and 256.
     The second joins label 255 one cycle after its assignment, while the
     current-table entry still holds the block's identifier from slice 3, so
     only the new-label bypass joins it to the right void.
     """
-    void = empty(256, 19, 8)
+    void = empty(256, 15, 8)
     box(void, (0, 255), (0, 14), (0, 2))
     for tooth in range(254):
         row, k = divmod(tooth, 64)
         box(void, (4 * k, 4 * k + 2), (4 * row, 4 * row + 2), (3, 5))
     for x in (248, 252):
         box(void, (x, x + 2), (12, 14), (1, 3))
-    for x in (0, 4):
-        box(void, (x, x + 2), (16, 18), (5, 7))
+        box(void, (x, x + 2), (12, 14), (5, 7))
     return void
 
 
