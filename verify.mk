@@ -9,7 +9,7 @@ endif
 
 include tools/verify.mk
 
-.PHONY: unit four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
+.PHONY: unit merge-channel four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
         equivalence-b equivalence-b-fault
 
 # =============================================================================
@@ -88,6 +88,41 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).log)
 	    echo "unit $(bench): FAIL, $$(grep -m1 -E '^(FAIL|ERROR|.*: error: )' $(UNIT_DIR)/$(bench).log || echo "last line: $(call unit_last_line,$(UNIT_DIR)/$(bench).log)")"; \
 	  fi;) \
 	test $$failed -eq 0 && echo "unit: every bench passed"
+
+# =============================================================================
+# Merge pair channel
+# =============================================================================
+
+# Bench runs with merges, with a watch on the union-find's side of the merge
+# pair channel: the room limit, pairs of one cycle, and merge_drain.
+MERGE_CHANNEL_DIR          := $(VERIFY_DIR)/merge_channel
+MERGE_CHANNEL_LIST         := tests/merge_channel/merge_channel.f
+MERGE_CHANNEL_RUNS         := merges unions stress vreset
+merge_channel_args_merges  := +test=stream +case=merges,banks,bypass +seed=9
+merge_channel_args_unions  := +test=stream +case=review,unions,entries +seed=2
+merge_channel_args_stress  := +test=backpressure +case=stress,records +seed=4
+merge_channel_args_vreset  := +test=vreset +case=random:1,unions,merges +check_case=directed:0 +seed=12
+
+$(MERGE_CHANNEL_DIR)/%.log: FORCE
+	@mkdir -p $(MERGE_CHANNEL_DIR)
+	@$(call require_files,merge-channel,$(MERGE_CHANNEL_LIST) tests/merge_channel/merge_channel_tb.sv)
+	@status=0; $(call rtl_sim_command,$(MERGE_CHANNEL_LIST),merge_channel_tb,$(merge_channel_args_$*),$@.new) || status=$$?; \
+	echo "simulator exit status $$status" >> $@.new; mv $@.new $@
+
+merge_channel_passed = grep -q '^simulator exit status 0$$' $(1) && grep -q '^BENCH PASS' $(1) && grep -q '^MERGE CHANNEL PASS' $(1)
+
+merge-channel: $(foreach run,$(MERGE_CHANNEL_RUNS),$(MERGE_CHANNEL_DIR)/$(run).log)
+	@failed=0; for log in $^; do \
+	  run=$$(basename $$log .log); \
+	  echo "merge-channel $$run: $$(grep -E '^merge channel: ' $$log)"; \
+	  if $(call merge_channel_passed,$$log); then \
+	    echo "merge-channel $$run: pass"; \
+	  else \
+	    failed=1; \
+	    echo "merge-channel $$run: FAIL, $$(grep -m1 -E '^(MERGE CHANNEL FAIL|BENCH FAIL|ERROR|.*: error: )' $$log || tail -1 $$log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "merge-channel: every run passed"
 
 # =============================================================================
 # Four-state simulation

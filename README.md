@@ -145,6 +145,7 @@ Open, in order of weight:
 | `make check-views` | Reads the views back: LEF pins against the DEF, the timing models' port arcs against sign-off's timing of the same ports |
 | `make four-state` | Four bench runs in the four-state simulator from unknown flops and macros; fails when a control output is unknown at a clock edge after reset |
 | `make unit` | Every unit testbench in `tb/unit` in the simulator, at the design's lane count; fails unless each bench ends with its own pass line |
+| `make merge-channel` | Four bench runs with merges under a watch of the union-find's side of the merge pair channel (room limit, pairs of one cycle, `merge_drain`) |
 | `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, `SCAN_ODB`) |
 | `make equivalence` | Proves the synthesized netlist, or a layout stage's (`EQUIVALENCE_STAGE`), equal to the RTL |
 | `make equivalence-b` | Proves revision B's routed netlist equal to revision A's |
