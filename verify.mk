@@ -9,7 +9,7 @@ endif
 
 include tools/verify.mk
 
-.PHONY: four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
+.PHONY: unit merge-channel four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
         equivalence-b equivalence-b-fault
 
 # =============================================================================
@@ -41,6 +41,88 @@ latest_stage     = $(firstword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard 
 
 # $(call require_files,check,files)
 require_files    = for file in $(2); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+
+# =============================================================================
+# Unit testbenches
+# =============================================================================
+
+# Each bench in tb/unit runs alone, one after the other, with the design's
+# lane count where it takes one. A bench passes when the simulator ends with
+# status 0 and the last line that the bench prints is its own pass line.
+UNIT_DIR      := $(VERIFY_DIR)/unit
+UNIT_LIST     := tb/unit/unit.f
+UNIT_BENCHES  := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+
+unit_options_label_tb        := -G LANES=$(LANES)
+unit_options_morph_stage_tb  := -G LANES=$(LANES)
+unit_options_reg_file_tb     := -G LANES=$(LANES)
+unit_options_voxel_input_tb  := -G LANES=$(LANES)
+
+unit_pass_label_tb           := PASS label_tb LANES=$(LANES)
+unit_pass_label_write_tb     := PASS label_write_tb
+unit_pass_merge_queue_tb     := PASS merge_queue_tb
+unit_pass_morph_stage_tb     := morph_stage_tb PASSED
+unit_pass_record_path_tb     := PASS record_path_tb
+unit_pass_reg_file_tb        := REG_FILE_TB PASS
+unit_pass_sram_wrapper_tb    := sram_wrapper_tb PASSED
+unit_pass_voxel_input_tb     := voxel_input_tb PASSED
+
+# The bench's own file and parameters follow the common list.
+$(UNIT_DIR)/%.log: FORCE
+	@mkdir -p $(UNIT_DIR)
+	@$(call require_files,unit,$(UNIT_LIST) tb/unit/$*.sv)
+	@status=0; $(call rtl_sim_command,$(UNIT_LIST),$*,tb/unit/$*.sv $(unit_options_$*),$@.new) || status=$$?; \
+	echo "simulator exit status $$status" >> $@.new; mv $@.new $@
+
+# $(call unit_passed,log,pass line)
+unit_last_line = $$($(call sim_bench_output,$(1)) | grep -v '^simulator exit status' | tail -1)
+unit_passed    = test -n "$(2)" && grep -q '^simulator exit status 0$$' $(1) && test "$(call unit_last_line,$(1))" = "$(2)"
+
+unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).log)
+	@failed=0; \
+	$(foreach bench,$(UNIT_BENCHES),\
+	  if $(call unit_passed,$(UNIT_DIR)/$(bench).log,$(unit_pass_$(bench))); then \
+	    echo "unit $(bench): pass"; \
+	  else \
+	    failed=1; \
+	    echo "unit $(bench): FAIL, $$(grep -m1 -E '^(FAIL|ERROR|.*: error: )' $(UNIT_DIR)/$(bench).log || echo "last line: $(call unit_last_line,$(UNIT_DIR)/$(bench).log)")"; \
+	  fi;) \
+	test $$failed -eq 0 && echo "unit: every bench passed"
+
+# =============================================================================
+# Merge pair channel
+# =============================================================================
+
+# Bench runs with merges, with a watch on the union-find's side of the merge
+# pair channel: the room limit, pairs of one cycle, and merge_drain.
+MERGE_CHANNEL_DIR          := $(VERIFY_DIR)/merge_channel
+MERGE_CHANNEL_LIST         := tests/merge_channel/merge_channel.f
+MERGE_CHANNEL_RUNS         := merges unions stress vreset
+merge_channel_args_merges  := +test=stream +case=merges,banks,bypass +seed=9
+merge_channel_args_unions  := +test=stream +case=review,unions,entries +seed=2
+merge_channel_args_stress  := +test=backpressure +case=stress,records +seed=4
+merge_channel_args_vreset  := +test=vreset +case=random:1,unions,merges +check_case=directed:0 +seed=12
+
+$(MERGE_CHANNEL_DIR)/%.log: FORCE
+	@mkdir -p $(MERGE_CHANNEL_DIR)
+	@$(call require_files,merge-channel,$(MERGE_CHANNEL_LIST) tests/merge_channel/merge_channel_tb.sv)
+	@status=0; $(call rtl_sim_command,$(MERGE_CHANNEL_LIST),merge_channel_tb,$(merge_channel_args_$*),$@.new) || status=$$?; \
+	echo "simulator exit status $$status" >> $@.new; mv $@.new $@
+
+merge_channel_passed = grep -q '^simulator exit status 0$$' $(1) && grep -q '^BENCH PASS' $(1) && grep -q '^MERGE CHANNEL PASS' $(1)
+
+merge-channel: $(foreach run,$(MERGE_CHANNEL_RUNS),$(MERGE_CHANNEL_DIR)/$(run).log)
+	@failed=0; for log in $^; do \
+	  run=$$(basename $$log .log); \
+	  echo "merge-channel $$run: $$(grep -E '^merge channel: ' $$log)"; \
+	  if $(call merge_channel_passed,$$log); then \
+	    echo "merge-channel $$run: pass"; \
+	  else \
+	    failed=1; \
+	    echo "merge-channel $$run: FAIL, $$(grep -m1 -E '^(MERGE CHANNEL FAIL|BENCH FAIL|ERROR|.*: error: )' $$log || tail -1 $$log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "merge-channel: every run passed"
 
 # =============================================================================
 # Four-state simulation

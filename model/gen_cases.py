@@ -910,6 +910,169 @@ def case_throughput(log):
 
 
 # ---------------------------------------------------------------------------
+# merges : the resolver's merge queue full, at its limit and at a volume end
+# ---------------------------------------------------------------------------
+
+def teeth_under_plate(teeth):
+    """Cubes in slices 0 to 2 under a plate in slices 3 to 5.
+
+    Each cube is a void of its own until the plate joins them all in slice 3,
+    which loses every identifier but the lowest in that one slice.
+    """
+    void = empty(64, 20, 6)
+    for i in range(teeth):
+        row, k = divmod(i, 16)
+        box(void, (4 * k, 4 * k + 2), (4 * row, 4 * row + 2), (0, 2))
+    box(void, (0, 62), (0, 18), (3, 5))
+    return void
+
+
+def stair_chain(void, x0, steps):
+    """Cubes that step down to the left under a bar, taken over one group at a time.
+
+    The rightmost cube starts in the highest row, so it takes the lowest
+    identifier, and each cube to its left a higher one. At L = 4 the bar in
+    slice 3 meets two of them in its first group and one more in each group
+    after, so each union loses the survivor of the union a cycle before.
+    """
+    for k in range(steps):
+        x = x0 + 4 * (steps - 1 - k)
+        box(void, (x, x + 2), (k, k + 2), (0, 2))
+    box(void, (x0, x0 + 4 * steps - 2), (steps - 1, steps + 1), (3, 5))
+
+
+def chain_volume():
+    void = empty(64, 8, 6)
+    stair_chain(void, 0, 3)
+    stair_chain(void, 20, 3)
+    stair_chain(void, 44, 4)
+    return void
+
+
+def last_slice_overflow_volume():
+    """Label overflow that first comes in the last slice of the volume.
+
+    A solid block in slices 0 to 2 carries 256 teeth into slice 3, where each
+    tooth asks a label of its own. The twenty cubes below them ask labels
+    257 to 276 in that slice, join label 255 and merge into the block's void,
+    so their pairs are still queued when the volume ends.
+    """
+    void = empty(256, 20, 4)
+    box(void, (0, 255), (0, 14), (0, 2))
+    for y0 in (0, 4, 8, 12):
+        for k in range(64):
+            box(void, (4 * k, 4 * k + 2), (y0, y0 + 2), (0, 3))
+    for k in range(20):
+        box(void, (4 * k, 4 * k + 2), (17, 19), (1, 3))
+    return void
+
+
+def case_merges(log):
+    beats = Beats(0x0A00, 0x0AFF, 97)
+    beats.volume(teeth_under_plate(80))
+    beats.volume(teeth_under_plate(65))
+    beats.volume(chain_volume())
+    beats.volume(last_slice_overflow_volume())
+    outcome = write_case("merges", beats, log, expect_flags=model.CASE_LABEL_OVERFLOW)
+
+    # the slices that the case is for
+    for lanes in model.LANE_COUNTS:
+        merges = [f["merges"] for f in outcome.activity[lanes]]
+        if merges[3] != 79 or merges[9] != 64 or merges[-1] == 0:
+            raise SystemExit("merges: per-slice merges %s at L=%d" % (merges, lanes))
+
+
+# ---------------------------------------------------------------------------
+# banks : label bank writes at short slices, long rows and word boundaries
+# ---------------------------------------------------------------------------
+
+def short_slices_volume(height):
+    """Slices of 16 x 3 or 16 x 4 whose voids continue from slice to slice.
+
+    The next slice reads rows 0 to 2 of the slice just ended right after its
+    last label words are written.
+    """
+    void = empty(16, height, 5)
+    rows = (0, 2) if height == 3 else (1, 3)
+    box(void, (0, 2), (0, 2), (0, 2))
+    box(void, (4, 6), rows, (1, 3))
+    box(void, (9, 11), (0, 2), (1, 4))
+    box(void, (13, 15), rows, (0, 4))
+    box(void, (1, 14), rows, (2, 4))
+    return void
+
+
+def columns_volume():
+    """Columns through every slice of 256 x 9, so no slice end merges or closes."""
+    void = empty(256, 9, 3)
+    rng = np.random.default_rng(101)
+    for k in range(20):
+        x = 12 * k + int(rng.integers(0, 8))
+        y = 3 * int(rng.integers(0, 3))
+        box(void, (x, x + 2), (y, y + 2), (0, 2))
+    return void
+
+
+def word_corners_volume(width):
+    """Cubes that touch only at the corner of two bank words.
+
+    The run at column 8w + 8 of row y + 1 finds the label at column 8w + 7
+    of row y, the last column of word w. The last word of a row is touched
+    from its left, by the row's last block.
+    """
+    void = empty(width, 12, 3)
+    for w in range(width // 8):
+        y = 2 + 4 * (w % 2)
+        box(void, (8 * w + 5, 8 * w + 7), (y - 2, y), (0, 2))
+        if 8 * w + 10 < width:
+            box(void, (8 * w + 8, 8 * w + 10), (y + 1, y + 3), (0, 2))
+        else:
+            box(void, (8 * w + 2, 8 * w + 4), (y + 1, y + 3), (0, 2))
+    return void
+
+
+def case_banks(log):
+    beats = Beats(0x0B00, 0x0BFF, 103)
+    beats.volume(short_slices_volume(3))
+    beats.volume(short_slices_volume(4))
+    beats.volume(columns_volume())
+    for width in (16, 24, 256):
+        beats.volume(word_corners_volume(width))
+    write_case("banks", beats, log, expect_flags=0)
+
+
+# ---------------------------------------------------------------------------
+# bypass : label 255 found in the cycle after its assignment
+# ---------------------------------------------------------------------------
+
+def stale_label_volume():
+    """Label 255 of slice 5 found one block after it is assigned.
+
+    Combs over a solid block ask 256 labels in slices 3 and 5, so label 255
+    names the block's void in slice 3. In slice 5 the comb asks 254, and two
+    new voids in the last two blocks of its last row ask labels 255 and 256.
+    The second joins label 255 one cycle after its assignment, while the
+    current-table entry still holds the block's identifier from slice 3, so
+    only the new-label bypass joins it to the right void.
+    """
+    void = empty(256, 15, 8)
+    box(void, (0, 255), (0, 14), (0, 2))
+    for tooth in range(254):
+        row, k = divmod(tooth, 64)
+        box(void, (4 * k, 4 * k + 2), (4 * row, 4 * row + 2), (3, 5))
+    for x in (248, 252):
+        box(void, (x, x + 2), (12, 14), (1, 3))
+        box(void, (x, x + 2), (12, 14), (5, 7))
+    return void
+
+
+def case_bypass(log):
+    beats = Beats(0x0C00, 0x0CFF, 107)
+    beats.volume(stale_label_volume())
+    write_case("bypass", beats, log, expect_flags=model.CASE_LABEL_OVERFLOW)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -926,6 +1089,9 @@ CASES = collections.OrderedDict([
     ("joins",     case_joins),
     ("workload",  case_workload),
     ("throughput", case_throughput),
+    ("merges",    case_merges),
+    ("banks",     case_banks),
+    ("bypass",    case_bypass),
     ("depth",     case_depth),
 ])
 
