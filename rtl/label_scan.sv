@@ -5,7 +5,8 @@
 module label_scan #(
   parameter  int LANES = 8,
   localparam int RUNS  = (LANES + 2) / 4 + 1,
-  localparam int PORTS = 2 * LANES
+  localparam int PORTS = RUNS + LANES,
+  localparam int LINKS = RUNS * (RUNS - 1)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -24,7 +25,8 @@ module label_scan #(
   output logic [PORTS-1:0]      item_port_valid,
   output logic [PORTS*8-1:0]    item_port_label,
   output logic [RUNS*PORTS-1:0] item_member,
-  output logic [RUNS*RUNS-1:0]  item_link,
+  output logic [LINKS-1:0]      item_link,
+  output logic                  item_run_cont,
   output logic [RUNS-1:0]       item_run_new,
   output logic [RUNS*8-1:0]     item_run_label,
   output logic [RUNS-1:0]       item_run_alloc,
@@ -43,7 +45,9 @@ module label_scan #(
 
   localparam int SPAN       = LANES + 2;
   localparam int HEADS      = (LANES + 4) / 4;
-  localparam int CUR_SLOTS  = HEADS + 2;
+  localparam int CUR_SLOTS  = HEADS + 1;
+  localparam int PAIRS      = RUNS * (RUNS - 1) / 2;
+  localparam int CRW        = $clog2(2 * RUNS);
   localparam int PREV_SLOTS = 3 * HEADS;
   localparam int STEPS      = 256 / LANES;
   localparam int XW         = $clog2(STEPS);
@@ -103,62 +107,21 @@ module label_scan #(
     end
 
   // ---------------------------------------------------------------------------
-  // Row buffers of the current slice
+  // Row buffer interface
   // ---------------------------------------------------------------------------
 
-  logic [LANES-1:0][7:0] row_slot [2][STEPS];
-  logic [7:0]            row_word [2][32][8];
-  logic [4:0]            read_word;
-  logic [7:0]            port_word   [2][8];
-  logic [7:0]            port_before [2];
-  logic [7:0]            port_after  [2];
-  logic [STEPS-1:0]      row_write [2];
+  // The labels of a transfer reach their row slot one cycle after assignment,
+  // from the pending register, so the assignment logic does not drive the
+  // whole row buffer.
   logic                  pending_valid;
   logic [LANES-1:0][7:0] pending_labels;
   logic [XW-1:0]         pending_slot;
-  logic                  pending_row;
-
-  always_comb
-    for (int b = 0; b < 2; b++)
-      for (int w = 0; w < 32; w++)
-        for (int k = 0; k < 8; k++)
-          row_word[b][w][k] = row_slot[b][w * HALVES + k / LANES][k % LANES];
-
-  always_comb
-    for (int b = 0; b < 2; b++) begin
-      for (int k = 0; k < 8; k++)
-        port_word[b][k] = row_word[b][read_word][k];
-      port_before[b] = row_word[b][read_word - 5'd1][7];
-      port_after[b]  = row_word[b][read_word + 5'd1][0];
-    end
-
-  // The labels of a transfer reach their slot one cycle after assignment,
-  // from the pending register, so the assignment logic does not drive the
-  // whole row buffer.
-  always_comb
-    for (int b = 0; b < 2; b++)
-      for (int x = 0; x < STEPS; x++)
-        row_write[b][x] = pending_valid & pending_row == b[0] & pending_slot == XW'(x);
-
-  for (genvar b = 0; b < 2; b++) begin : g_row
-    for (genvar x = 0; x < STEPS; x++) begin : g_slot
-      logic slot_clk;
-
-      clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (row_write[b][x]),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
-      logic [LANES-1:0][7:0] labels;
-
-      always_ff @(posedge slot_clk)
-        labels <= pending_labels;
-
-      assign row_slot[b][x] = labels;
-    end
-  end
+  logic [4:0]            read_word;
+  logic [SPAN-1:0][7:0]  fetch_labels;
+  logic                  above_last;
+  logic                  retire_ready;
+  logic                  read_yield;
+  logic                  flush_ready;
 
   // ---------------------------------------------------------------------------
   // Label assignment
@@ -179,6 +142,7 @@ module label_scan #(
   logic                cont_ovf;
   logic [8:0]          next_label;
   logic                flush_second;
+  logic                flush_final;
   logic [4:0]          flush_word;
   logic                flushed_eov;
   logic                reader_active;
@@ -195,7 +159,6 @@ module label_scan #(
   logic [7:0]          x0;
   logic [SPAN-1:0][7:0] above;
   logic [SPAN-1:0][7:0] above_next;
-  logic                above_last;
   logic [LANES-1:0]    seg_start;
   logic [RUNS-1:0][LANES-1:0] member;
   logic [RUNS-1:0]     seg_valid;
@@ -214,7 +177,7 @@ module label_scan #(
   logic [RUNS-1:0][7:0] seg_label;
   logic [RUNS-1:0]     entry_new;
   logic [RUNS-1:0]     port255;
-  logic [RUNS-1:0][RUNS-1:0] link255;
+  logic [PAIRS-1:0]    link255;
   logic [RUNS-1:0]     run_ovf;
   logic [RUNS-1:0][7:0] x_first;
   logic [RUNS-1:0][7:0] x_last;
@@ -253,15 +216,11 @@ module label_scan #(
     end
 
   // ---------------------------------------------------------------------------
-  // Row-above fetch for the next transfer
+  // Row-above fetch address for the next transfer
   // ---------------------------------------------------------------------------
 
   logic [XW-1:0]        fetch_x;
   int                   fetch_half;
-  logic                 fetch_row;
-  logic [SPAN-1:0][7:0] fetch_labels;
-  logic [63:0]          write_next;
-  logic [63:0]          write_held;
 
   // The next transfer follows this one in raster order, at the start of the
   // next row after a line end; a volume start after it has its row above
@@ -270,34 +229,7 @@ module label_scan #(
   // zero outside a flush, so the row buffers are addressed straight from flops.
   assign fetch_x    = head.eol ? '0 : fetch_pos;
   assign fetch_half = int'(fetch_pos) % HALVES;
-  assign fetch_row  = head.eol ? y_here[0] : !y_here[0];
   assign read_word  = 5'(fetch_pos >> HW) | flush_word;
-
-  // The transfer before this one may still sit in the pending register.
-  always_comb
-    for (int p = 0; p < SPAN; p++) begin
-      automatic int index = fetch_half * LANES + p - 1;
-      automatic int lane  = (p + LANES - 1) % LANES;
-      automatic logic [XW-1:0] slot = fetch_x + XW'((p + LANES - 1) / LANES) - 1'b1;
-      automatic logic [7:0] label;
-      if (head.eol)
-        label = p == 0 ? 8'd0 : row_word[y_here[0]][(p - 1) / 8][(p - 1) % 8];
-      else if (index < 0)
-        label = port_before[!y_here[0]];
-      else if (index > 7)
-        label = port_after[!y_here[0]];
-      else
-        label = port_word[!y_here[0]][index[2:0]];
-      if (pending_row == fetch_row && pending_slot == slot)
-        label = pending_labels[lane];
-      fetch_labels[p] = label;
-    end
-
-  // Row y-2 of the next transfer's word, for its bank write; its slots are
-  // overwritten only after that transfer.
-  always_comb
-    for (int k = 0; k < 8; k++)
-      write_next[k * 8 +: 8] = head.eol ? row_word[!y_here[0]][0][k] : port_word[y_here[0]][k];
 
   // runs of the transfer
   always_comb begin
@@ -372,9 +304,9 @@ module label_scan #(
     new_count = 4'(rank);
     for (int s = 0; s < RUNS; s++) begin
       port255[s] = seg_ovf[s];
-      for (int t = 0; t < RUNS; t++) begin
-        link255[s][t] = t < s & seg_ovf[s] & holder[t];
-        if (t < s && holder[t])
+      for (int t = 0; t < s; t++) begin
+        link255[s * (s - 1) / 2 + t] = seg_ovf[s] & holder[t];
+        if (holder[t])
           port255[s] = 1'b0;
       end
     end
@@ -413,12 +345,11 @@ module label_scan #(
   logic [RUNS-1:0]            la_new;
   logic [RUNS-1:0][7:0]       la_label;
   logic [RUNS-1:0]            la_port255;
-  logic [RUNS-1:0][RUNS-1:0]  la_link255;
+  logic [PAIRS-1:0]           la_link255;
   logic [RUNS-1:0]            la_ovf;
   logic [RUNS-1:0][7:0]       la_x_first;
   logic [RUNS-1:0][7:0]       la_x_last;
   logic [SPAN-1:0][7:0]       la_above;
-  logic [7:0]                 la_cont_label;
   logic [LANES-1:0]           la_shared_above;
   logic [6:0]                 la_y;
   logic [11:0]                la_slice;
@@ -431,7 +362,7 @@ module label_scan #(
   logic                       la_eov;
   logic                       wf_go;
 
-  assign la_go      = la_ready & (!la_valid | wf_go);
+  assign la_go      = la_ready & (!la_valid | wf_go) & retire_ready;
   assign buffer_pop = la_go;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -470,7 +401,6 @@ module label_scan #(
     la_x_first      <= x_first;
     la_x_last       <= x_last;
     la_above        <= above;
-    la_cont_label   <= cont_label;
     la_shared_above <= shared_above;
     la_y            <= y_here;
     la_slice        <= slice_here;
@@ -485,10 +415,7 @@ module label_scan #(
     la_eov          <= head.eov;
     pending_labels  <= lane_label;
     pending_slot    <= x_here;
-    pending_row     <= y_here[0];
     above_next      <= fetch_labels;
-    above_last      <= head.eol & x_here == XW'(1);
-    write_held      <= write_next;
   end
 
   // position, learned frame size, continuation and label counter
@@ -538,7 +465,7 @@ module label_scan #(
       end
       case (phase)
         FLUSH_WAIT:
-          if (!reader_active) begin
+          if (flush_ready) begin
             phase        <= FLUSH;
             flush_second <= 1'b0;
             flush_word   <= '0;
@@ -546,7 +473,7 @@ module label_scan #(
         FLUSH:
           if (flush_word == 5'(line_last >> HW)) begin
             flush_word <= '0;
-            if (flush_second)
+            if (flush_final)
               phase <= RUN;
             flush_second <= 1'b1;
           end else begin
@@ -556,37 +483,18 @@ module label_scan #(
       endcase
     end
 
-  assign reader_start = phase == FLUSH & flush_second & flush_word == 5'(line_last >> HW) & !flushed_eov;
+  // Eight lanes leave two rows to flush at a slice end, four lanes one.
+  assign flush_final  = flush_second | LANES == 4;
+  assign reader_start = phase == FLUSH & flush_final & flush_word == 5'(line_last >> HW) & !flushed_eov;
 
   // ---------------------------------------------------------------------------
   // Label banks
   // ---------------------------------------------------------------------------
 
-  // Current row y goes to the banks during row y+2, because the previous
-  // slice's row y is read until current row y+1 ends.
   logic        write_request;
   logic [6:0]  write_row;
   logic [4:0]  write_word;
   logic [63:0] write_data;
-  logic        write_buffer;
-
-  always_comb begin
-    write_request = 1'b0;
-    write_row     = y_here - 7'd2;
-    write_word    = la_word;
-    if (phase == FLUSH) begin
-      write_request = 1'b1;
-      write_row     = flush_second ? height_last : height_last - 7'd1;
-      write_word    = flush_word;
-    end else if (la_go && y_here >= 7'd2 && la_half == 0) begin
-      write_request = 1'b1;
-    end
-    write_buffer = write_row[0];
-    write_data   = write_held;
-    if (phase == FLUSH)
-      for (int k = 0; k < 8; k++)
-        write_data[k * 8 +: 8] = port_word[write_buffer][k];
-  end
 
   logic [6:0]        reader_y;
   logic [4:0]        reader_word;
@@ -613,7 +521,261 @@ module label_scan #(
     for (int j = 0; j < 3; j++)
       if (read_row_valid[j] && write_request && read_row[j][2:0] == write_row[2:0])
         read_conflict = 1'b1;
-    read_issue = reader_active & (outstanding < CW'(CREDITS) | fifo_pop);
+    read_issue = reader_active & (outstanding < CW'(CREDITS) | fifo_pop) & !read_yield;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row buffers of the current slice and bank writes
+  // ---------------------------------------------------------------------------
+
+  if (LANES == 8) begin : g_two_rows
+    // Three banks are read in every cycle, so current row y goes to the banks
+    // during row y+2, after current row y+1 has read previous row y for the
+    // last time. Rows alternate between the two buffers by the parity of y.
+    logic [LANES-1:0][7:0] row_slot [2][STEPS];
+    logic [7:0]            row_word [2][32][8];
+    logic [7:0]            port_word   [2][8];
+    logic [7:0]            port_before [2];
+    logic [7:0]            port_after  [2];
+    logic [STEPS-1:0]      row_write [2];
+    logic                  pending_row;
+    logic                  fetch_row;
+    logic [63:0]           write_next;
+    logic [63:0]           write_held;
+    logic [6:0]            flush_row;
+
+    always_comb
+      for (int b = 0; b < 2; b++)
+        for (int w = 0; w < 32; w++)
+          for (int k = 0; k < 8; k++)
+            row_word[b][w][k] = row_slot[b][w * HALVES + k / LANES][k % LANES];
+
+    always_comb
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < 8; k++)
+          port_word[b][k] = row_word[b][read_word][k];
+        port_before[b] = row_word[b][read_word - 5'd1][7];
+        port_after[b]  = row_word[b][read_word + 5'd1][0];
+      end
+
+    always_comb
+      for (int b = 0; b < 2; b++)
+        for (int x = 0; x < STEPS; x++)
+          row_write[b][x] = pending_valid & pending_row == b[0] & pending_slot == XW'(x);
+
+    for (genvar b = 0; b < 2; b++) begin : g_row
+      for (genvar x = 0; x < STEPS; x++) begin : g_slot
+        logic slot_clk;
+
+        clock_gate u_slot_gate (
+          .clk         (clk),
+          .enable      (row_write[b][x]),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clk)
+        );
+
+        logic [LANES-1:0][7:0] labels;
+
+        always_ff @(posedge slot_clk)
+          labels <= pending_labels;
+
+        assign row_slot[b][x] = labels;
+      end
+    end
+
+    // row above, corrected by the transfer before in the pending register
+    assign fetch_row = head.eol ? y_here[0] : !y_here[0];
+
+    always_comb
+      for (int p = 0; p < SPAN; p++) begin
+        automatic int index = fetch_half * LANES + p - 1;
+        automatic int lane  = (p + LANES - 1) % LANES;
+        automatic logic [XW-1:0] slot = fetch_x + XW'((p + LANES - 1) / LANES) - 1'b1;
+        automatic logic [7:0] label;
+        if (head.eol)
+          label = p == 0 ? 8'd0 : row_word[y_here[0]][(p - 1) / 8][(p - 1) % 8];
+        else if (index < 0)
+          label = port_before[!y_here[0]];
+        else if (index > 7)
+          label = port_after[!y_here[0]];
+        else
+          label = port_word[!y_here[0]][index[2:0]];
+        if (pending_row == fetch_row && pending_slot == slot)
+          label = pending_labels[lane];
+        fetch_labels[p] = label;
+      end
+
+    // Row y-2 of the next transfer's word, for its bank write; its slots are
+    // overwritten only after that transfer.
+    always_comb
+      for (int k = 0; k < 8; k++)
+        write_next[k * 8 +: 8] = head.eol ? row_word[!y_here[0]][0][k] : port_word[y_here[0]][k];
+
+    // A line of two transfers reads the second one's labels at use.
+    always_ff @(posedge la_clk) begin
+      pending_row <= y_here[0];
+      above_last  <= head.eol & x_here == XW'(1);
+      write_held  <= write_next;
+    end
+
+    // bank write of row y-2, and of the last two rows at the slice end
+    assign flush_row = flush_second ? height_last : height_last - 7'd1;
+
+    always_comb begin
+      write_request = 1'b0;
+      write_row     = y_here - 7'd2;
+      write_word    = la_word;
+      write_data    = write_held;
+      if (phase == FLUSH) begin
+        write_request = 1'b1;
+        write_row     = flush_row;
+        write_word    = flush_word;
+        for (int k = 0; k < 8; k++)
+          write_data[k * 8 +: 8] = port_word[flush_row[0]][k];
+      end else if (la_go && y_here >= 7'd2) begin
+        write_request = 1'b1;
+      end
+    end
+
+    assign retire_ready = 1'b1;
+    assign read_yield   = 1'b0;
+    assign flush_ready  = !reader_active;
+  end else begin : g_one_row
+    // A bank is read in at most every second cycle, so current row y goes to
+    // the banks during row y+1 and one row of labels is kept. The first
+    // transfer of row y+1 on a word copies word w of row y, which it is about
+    // to overwrite, into the retire register, and the word is written from
+    // there into a cycle that the reads leave free.
+    logic [LANES-1:0][7:0] row_slot [STEPS];
+    logic [7:0]            row_word [32][8];
+    logic [7:0]            port_word [8];
+    logic [7:0]            port_before;
+    logic [7:0]            port_after;
+    logic [STEPS-1:0]      row_write;
+    logic                  retire_valid;
+    logic [63:0]           retire_data;
+    logic [6:0]            retire_line;
+    logic [6:0]            retire_row;
+    logic [4:0]            retire_word;
+    logic                  retire_take;
+    logic                  retire_wait;
+    logic                  retire_write;
+    logic                  retire_bank_read;
+    logic                  retire_clk;
+
+    always_comb
+      for (int w = 0; w < 32; w++)
+        for (int k = 0; k < 8; k++)
+          row_word[w][k] = row_slot[w * HALVES + k / LANES][k % LANES];
+
+    always_comb begin
+      for (int k = 0; k < 8; k++)
+        port_word[k] = row_word[read_word][k];
+      port_before = row_word[read_word - 5'd1][7];
+      port_after  = row_word[read_word + 5'd1][0];
+    end
+
+    always_comb
+      for (int x = 0; x < STEPS; x++)
+        row_write[x] = pending_valid & pending_slot == XW'(x);
+
+    for (genvar x = 0; x < STEPS; x++) begin : g_slot
+      logic slot_clk;
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (row_write[x]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      logic [LANES-1:0][7:0] labels;
+
+      always_ff @(posedge slot_clk)
+        labels <= pending_labels;
+
+      assign row_slot[x] = labels;
+    end
+
+    // A line has at least four transfers, so the slots that the next
+    // transfer reads were written before this one, and the labels of this
+    // row have not yet reached the slots of the row above that it reads.
+    always_comb
+      for (int p = 0; p < SPAN; p++) begin
+        automatic int index = fetch_half * LANES + p - 1;
+        if (head.eol)
+          fetch_labels[p] = p == 0 ? 8'd0 : row_word[0][(p - 1) % 8];
+        else if (index < 0)
+          fetch_labels[p] = port_before;
+        else if (index > 7)
+          fetch_labels[p] = port_after;
+        else
+          fetch_labels[p] = port_word[index[2:0]];
+      end
+
+    assign above_last = 1'b0;
+
+    // The first half of word w reads word w of the row above for the second
+    // half, so the read port gives the whole word to the retire register.
+    // The write waits for the last read of previous row y (for current row
+    // y+1 at word w), which is still to come only for the first word of a
+    // line. Reads of the word's bank give way to the write by a cycle.
+    assign retire_take  = la_go & la_half == 0 & y_here != '0;
+    assign retire_row   = retire_line - 7'd1;
+    assign retire_wait  = reader_active & reader_y == retire_line & reader_word == retire_word;
+    assign retire_write = retire_valid & !retire_wait;
+    assign retire_ready = la_half != 0 | y_here == '0 | !retire_valid | retire_write;
+    assign flush_ready  = !reader_active & !retire_valid;
+
+    always_comb begin
+      retire_bank_read = 1'b0;
+      for (int j = 0; j < 3; j++)
+        if (read_row_valid[j] && read_row[j][2:0] == retire_row[2:0])
+          retire_bank_read = 1'b1;
+    end
+
+    assign read_yield = retire_write & retire_bank_read;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        retire_valid <= 1'b0;
+      else if (retire_take)
+        retire_valid <= 1'b1;
+      else if (retire_write)
+        retire_valid <= 1'b0;
+
+    clock_gate u_retire_gate (
+      .clk         (clk),
+      .enable      (retire_take),
+      .test_enable (scan_en),
+      .gated_clk   (retire_clk)
+    );
+
+    always_ff @(posedge retire_clk) begin
+      for (int k = 0; k < 8; k++)
+        retire_data[k * 8 +: 8] <= port_word[k];
+      retire_line <= y_here;
+      retire_word <= la_word;
+    end
+
+    // bank write of row y-1, and of the last row at the slice end
+    always_comb begin
+      write_request = retire_write;
+      write_row     = retire_row;
+      write_word    = retire_word;
+      write_data    = retire_data;
+      if (phase == FLUSH) begin
+        write_request = 1'b1;
+        write_row     = height_last;
+        write_word    = flush_word;
+        for (int k = 0; k < 8; k++)
+          write_data[k * 8 +: 8] = port_word[k];
+      end
+    end
+
+    retire_order: assert property (@(posedge clk) disable iff (!rst_n)
+                                   retire_write |-> !reader_active || reader_y > retire_line
+                                                    || reader_y == retire_line && reader_word > retire_word);
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -902,12 +1064,9 @@ module label_scan #(
       cur_label[j] = label[j];
       cur_touch[j] = touched[j];
     end
-    cur_valid[HEADS]     = la_cont[0];
-    cur_label[HEADS]     = la_cont_label;
-    cur_touch[HEADS][0]  = 1'b1;
-    cur_valid[HEADS + 1] = la_port255 != '0;
-    cur_label[HEADS + 1] = 8'd255;
-    cur_touch[HEADS + 1] = la_port255;
+    cur_valid[HEADS] = la_port255 != '0;
+    cur_label[HEADS] = 8'd255;
+    cur_touch[HEADS] = la_port255;
     for (int k = 0; k < 3; k++) begin
       row_slots(need_prev[k], prev_window[k], la_member, valid, label, touched);
       for (int j = 0; j < HEADS; j++) begin
@@ -955,7 +1114,8 @@ module label_scan #(
   logic [PREV_SLOTS-1:0][RUNS-1:0] wf_prev_touch;
   logic [RUNS-1:0]                 wf_new;
   logic [RUNS-1:0][7:0]            wf_label;
-  logic [RUNS-1:0][RUNS-1:0]       wf_link255;
+  logic [PAIRS-1:0]                wf_link255;
+  logic                            wf_cont;
   logic [RUNS-1:0]                 wf_end;
   logic [RUNS-1:0][7:0]            wf_x_first;
   logic [RUNS-1:0][7:0]            wf_x_last;
@@ -993,6 +1153,7 @@ module label_scan #(
     wf_new        <= la_new;
     wf_label      <= la_label;
     wf_link255    <= la_link255;
+    wf_cont       <= la_cont[0];
     for (int s = 0; s < RUNS; s++)
       wf_end[s] <= la_member[s] != '0 & la_end[s];
     wf_x_first    <= la_x_first;
@@ -1012,7 +1173,8 @@ module label_scan #(
   logic                               sub;
   logic [CUR_SLOTS-1:0]               cur_first;
   logic [CUR_SLOTS-1:0][RUNS-1:0]     cur_owned;
-  logic [CUR_SLOTS-1:0][LW:0]         cur_rank;
+  logic [CUR_SLOTS-1:0][CRW-1:0]      cur_rank;
+  logic [CRW-1:0]                     cur_distinct;
   logic [PREV_SLOTS-1:0]              prev_first;
   logic [PREV_SLOTS-1:0][RUNS-1:0]    prev_owned;
   logic [PREV_SLOTS-1:0][LW+1:0]      prev_rank;
@@ -1023,7 +1185,7 @@ module label_scan #(
   logic [RUNS-1:0][PORTS-1:0]         port_member;
   logic [PORTS-1:0]                   port_valid;
   logic [PORTS-1:0][7:0]              port_label;
-  logic [RUNS-1:0][RUNS-1:0]          run_link;
+  logic [LINKS-1:0]                   run_link;
 
   // Slots with equal labels share the port of the first one.
   always_comb begin
@@ -1038,7 +1200,8 @@ module label_scan #(
           cur_owned[k] = cur_owned[k] | wf_cur_touch[j];
     end
     for (int k = 0; k < CUR_SLOTS; k++)
-      cur_rank[k] = (LW+1)'($countones(cur_first & CUR_SLOTS'((1 << k) - 1)));
+      cur_rank[k] = CRW'($countones(cur_first & CUR_SLOTS'((1 << k) - 1)));
+    cur_distinct = CRW'($countones(cur_first));
     for (int k = 0; k < PREV_SLOTS; k++) begin
       prev_first[k] = wf_prev_valid[k];
       prev_owned[k] = wf_prev_touch[k] & {RUNS{wf_prev_valid[k]}};
@@ -1054,9 +1217,10 @@ module label_scan #(
     prev_distinct = (LW+2)'($countones(prev_first));
   end
 
-  // A window with more distinct previous-slice labels than ports takes a
-  // second item; the union stage carries each run's group minimum across.
-  assign two_items = prev_distinct > (LW+2)'(LANES);
+  // A window with more distinct labels than ports takes a second item, and
+  // the union stage carries each run's group minimum across. The current
+  // table needs it only when label 255 joins a full row above.
+  assign two_items = cur_distinct > CRW'(RUNS) | prev_distinct > (LW+2)'(LANES);
 
   always_comb begin
     port_valid  = '0;
@@ -1064,9 +1228,9 @@ module label_scan #(
     port_member = '0;
     prev_any    = '0;
     for (int k = 0; k < CUR_SLOTS; k++)
-      if (cur_first[k] && !sub)
-        for (int q = 0; q < LANES; q++)
-          if (cur_rank[k] == (LW+1)'(q)) begin
+      if (cur_first[k])
+        for (int q = 0; q < RUNS; q++)
+          if (cur_rank[k] == CRW'(int'(sub) * RUNS + q)) begin
             port_valid[q] = 1'b1;
             port_label[q] = wf_cur_label[k];
             for (int s = 0; s < RUNS; s++)
@@ -1078,17 +1242,23 @@ module label_scan #(
       if (prev_first[k])
         for (int q = 0; q < LANES; q++)
           if (prev_rank[k] == (LW+2)'(int'(sub) * LANES + q)) begin
-            port_valid[LANES + q] = 1'b1;
-            port_label[LANES + q] = wf_prev_label[k];
+            port_valid[RUNS + q] = 1'b1;
+            port_label[RUNS + q] = wf_prev_label[k];
             for (int s = 0; s < RUNS; s++)
-              port_member[s][LANES + q] = prev_owned[k][s];
+              port_member[s][RUNS + q] = prev_owned[k][s];
           end
     end
-    for (int s = 0; s < RUNS; s++)
-      for (int t = 0; t < RUNS; t++)
-        run_link[s][t] = (s != t) & ((port_member[s] & port_member[t]) != '0
-                                     | wf_link255[s][t] | wf_link255[t][s]);
   end
+
+  // links by label 255 in both directions, run r against every other run
+  always_comb
+    for (int r = 0; r < RUNS; r++)
+      for (int j = 0; j < RUNS - 1; j++) begin
+        automatic int s    = j < r ? j : j + 1;
+        automatic int high = r > s ? r : s;
+        automatic int low  = r > s ? s : r;
+        run_link[r * (RUNS - 1) + j] = wf_link255[high * (high - 1) / 2 + low];
+      end
 
   assign item_last = !two_items | sub;
   assign item_cont = sub;
@@ -1097,7 +1267,7 @@ module label_scan #(
   // A window with no more slots than ports is done with its first item, which
   // the window stage can see without the comparison of labels. A crowded
   // window that still fits one item costs a cycle.
-  assign crowded   = $countones(wf_prev_valid) > LANES;
+  assign crowded   = $countones(wf_cur_valid) > RUNS | $countones(wf_prev_valid) > LANES;
   assign cp_free   = item_ready & (sub | !crowded);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1112,9 +1282,10 @@ module label_scan #(
 
   // Every void voxel of the opened mask lies in a 3x3x3 cube of void voxels, so
   // runs are at least three voxels long; the slots and ports are sized for it.
-  // A write never meets a read in a bank: row y-2 is written while row y is
-  // labeled, when every read of row y-1 has been issued, and the credit limit
-  // keeps the reads fewer than six rows ahead.
+  // A write never meets a read in a bank. At eight lanes row y-2 is written
+  // while row y is labeled, when every read of row y-1 has been issued, and
+  // the credit limit keeps the reads fewer than six rows ahead. At four lanes
+  // a read of the retire register's bank gives way to its write.
   logic [CUR_SLOTS-1:0]  cur_overflow;
   logic [2:0]            prev_overflow;
   int                    run_count;
@@ -1134,7 +1305,7 @@ module label_scan #(
   slots_fit: assert property (@(posedge clk) disable iff (!rst_n)
                               wf_go |-> cur_overflow == '0 && prev_overflow == '0);
   ports_fit: assert property (@(posedge clk) disable iff (!rst_n)
-                              wf_valid |-> $countones(cur_first) <= LANES
+                              wf_valid |-> $countones(cur_first) <= 2 * RUNS
                                            && prev_distinct <= (LW+2)'(2 * LANES));
   origin:    assert property (@(posedge clk) disable iff (!rst_n)
                               la_go && head.sov |-> x_pos == '0 && y_pos == '0 && slice_pos == '0);
@@ -1146,6 +1317,7 @@ module label_scan #(
     item_port_label    = port_label;
     item_member        = port_member;
     item_link          = run_link;
+    item_run_cont      = wf_cont & !sub;
     item_run_new       = wf_new & {RUNS{item_last}};
     item_run_label     = wf_label;
     item_run_alloc     = wf_new & ~prev_any & {RUNS{item_last}};

@@ -7,8 +7,10 @@ module label_tb;
   parameter int LANES = 8;
   parameter int SEED  = 1;
 
-  localparam int RUNS  = (LANES + 2) / 4 + 1;
-  localparam int PORTS = 2 * LANES;
+  localparam int RUNS     = (LANES + 2) / 4 + 1;
+  localparam int PORTS    = RUNS + LANES;
+  localparam int LINKS    = RUNS * (RUNS - 1);
+  localparam int FIND     = 2 * LANES;
   localparam int FREE_ALL = 255;
 
   // ---------------------------------------------------------------------------
@@ -33,7 +35,8 @@ module label_tb;
   logic [PORTS-1:0]      item_port_valid;
   logic [PORTS*8-1:0]    item_port_label;
   logic [RUNS*PORTS-1:0] item_member;
-  logic [RUNS*RUNS-1:0]  item_link;
+  logic [LINKS-1:0]      item_link;
+  logic                  item_run_cont;
   logic [RUNS-1:0]       item_run_new;
   logic [RUNS*8-1:0]     item_run_label;
   logic [RUNS-1:0]       item_run_alloc;
@@ -48,6 +51,14 @@ module label_tb;
   logic                  item_last;
   logic                  item_eos;
   logic                  item_eov;
+
+  logic                  find_valid;
+  logic                  find_ready;
+  logic [FIND-1:0]       find_port_valid;
+  logic [FIND*8-1:0]     find_port_label;
+  logic [RUNS*FIND-1:0]  find_member;
+  logic [RUNS*RUNS-1:0]  find_link;
+  logic                  item_hold;
 
   logic                  run_valid;
   logic                  run_ready;
@@ -83,17 +94,57 @@ module label_tb;
     .in_eol (in_eol), .in_eos (in_eos), .in_eov (in_eov),
     .item_valid (item_valid), .item_ready (item_ready), .item_port_valid (item_port_valid),
     .item_port_label (item_port_label), .item_member (item_member), .item_link (item_link),
-    .item_run_new (item_run_new), .item_run_label (item_run_label), .item_run_alloc (item_run_alloc),
-    .item_run_end (item_run_end), .item_run_x_first (item_run_x_first),
-    .item_run_x_last (item_run_x_last), .item_run_shared (item_run_shared),
-    .item_run_label_ovf (item_run_label_ovf), .item_y (item_y), .item_slice (item_slice),
-    .item_cont (item_cont), .item_last (item_last), .item_eos (item_eos), .item_eov (item_eov)
+    .item_run_cont (item_run_cont), .item_run_new (item_run_new), .item_run_label (item_run_label),
+    .item_run_alloc (item_run_alloc), .item_run_end (item_run_end),
+    .item_run_x_first (item_run_x_first), .item_run_x_last (item_run_x_last),
+    .item_run_shared (item_run_shared), .item_run_label_ovf (item_run_label_ovf),
+    .item_y (item_y), .item_slice (item_slice), .item_cont (item_cont), .item_last (item_last),
+    .item_eos (item_eos), .item_eov (item_eov)
   );
+
+  // The union-find here has L current-table find ports and takes a
+  // continuing run as a find of its label, with runs that share a port
+  // linked. Spare current ports carry the continuing run, so that each
+  // window keeps the finds and groups of the item channel.
+  always_comb begin
+    find_port_valid = '0;
+    find_port_label = '0;
+    find_member     = '0;
+    find_link       = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p < RUNS ? p : p - RUNS + LANES;
+      find_port_valid[q]         = item_port_valid[p];
+      find_port_label[q * 8 +: 8] = item_port_label[p * 8 +: 8];
+      for (int r = 0; r < RUNS; r++)
+        find_member[r * FIND + q] = item_member[r * PORTS + p];
+    end
+    if (item_run_cont) begin
+      find_port_valid[LANES - 1]         = 1'b1;
+      find_port_label[(LANES - 1) * 8 +: 8] = item_run_label[7:0];
+      find_member[LANES - 1]             = 1'b1;
+    end
+    for (int r = 0; r < RUNS; r++)
+      for (int j = 0; j < RUNS - 1; j++) begin
+        automatic int s = j < r ? j : j + 1;
+        find_link[r * RUNS + s] = item_link[r * (RUNS - 1) + j];
+        for (int q = 0; q < FIND; q++)
+          if (find_member[r * FIND + q] && find_member[s * FIND + q])
+            find_link[r * RUNS + s] = 1'b1;
+      end
+  end
+
+  int hold_percent = 0;
+
+  always @(posedge clk)
+    item_hold <= rst_n && $urandom_range(99, 0) < hold_percent;
+
+  assign find_valid = item_valid & !item_hold;
+  assign item_ready = find_ready & !item_hold;
 
   union_find #(.LANES(LANES)) u_union (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
-    .item_valid (item_valid), .item_ready (item_ready), .item_port_valid (item_port_valid),
-    .item_port_label (item_port_label), .item_member (item_member), .item_link (item_link),
+    .item_valid (find_valid), .item_ready (find_ready), .item_port_valid (find_port_valid),
+    .item_port_label (find_port_label), .item_member (find_member), .item_link (find_link),
     .item_run_new (item_run_new), .item_run_label (item_run_label), .item_run_alloc (item_run_alloc),
     .item_run_end (item_run_end), .item_run_x_first (item_run_x_first),
     .item_run_x_last (item_run_x_last), .item_run_shared (item_run_shared),
@@ -654,7 +705,7 @@ module label_tb;
   // what it holds.
   always @(posedge clk)
     if (rst_n && u_union.fi_go)
-      for (int p = 0; p < PORTS; p++) begin
+      for (int p = 0; p < FIND; p++) begin
         automatic int label = int'(u_union.find_label[p]);
         automatic logic       valid_after;
         automatic logic [7:0] value_after;
