@@ -119,9 +119,6 @@ module label_scan #(
   logic [4:0]            read_word;
   logic [SPAN-1:0][7:0]  fetch_labels;
   logic                  above_last;
-  logic                  retire_ready;
-  logic                  read_yield;
-  logic                  flush_ready;
 
   // ---------------------------------------------------------------------------
   // Label assignment
@@ -362,7 +359,7 @@ module label_scan #(
   logic                       la_eov;
   logic                       wf_go;
 
-  assign la_go      = la_ready & (!la_valid | wf_go) & retire_ready;
+  assign la_go      = la_ready & (!la_valid | wf_go);
   assign buffer_pop = la_go;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -465,7 +462,7 @@ module label_scan #(
       end
       case (phase)
         FLUSH_WAIT:
-          if (flush_ready) begin
+          if (!reader_active) begin
             phase        <= FLUSH;
             flush_second <= 1'b0;
             flush_word   <= '0;
@@ -521,7 +518,7 @@ module label_scan #(
     for (int j = 0; j < 3; j++)
       if (read_row_valid[j] && write_request && read_row[j][2:0] == write_row[2:0])
         read_conflict = 1'b1;
-    read_issue = reader_active & (outstanding < CW'(CREDITS) | fifo_pop) & !read_yield;
+    read_issue = reader_active & (outstanding < CW'(CREDITS) | fifo_pop);
   end
 
   // ---------------------------------------------------------------------------
@@ -637,30 +634,23 @@ module label_scan #(
       end
     end
 
-    assign retire_ready = 1'b1;
-    assign read_yield   = 1'b0;
-    assign flush_ready  = !reader_active;
   end else begin : g_one_row
     // A bank is read in at most every second cycle, so current row y goes to
     // the banks during row y+1 and one row of labels is kept. The first
-    // transfer of row y+1 on a word copies word w of row y, which it is about
-    // to overwrite, into the retire register, and the word is written from
-    // there into a cycle that the reads leave free.
+    // transfer of word w of row y+1 reads word w of row y for the second one,
+    // and the retire register takes that word before the new labels overwrite
+    // it. The word is written in the next cycle.
     logic [LANES-1:0][7:0] row_slot [STEPS];
     logic [7:0]            row_word [32][8];
     logic [7:0]            port_word [8];
     logic [7:0]            port_before;
     logic [7:0]            port_after;
     logic [STEPS-1:0]      row_write;
+    logic                  retire_take;
     logic                  retire_valid;
     logic [63:0]           retire_data;
-    logic [6:0]            retire_line;
     logic [6:0]            retire_row;
     logic [4:0]            retire_word;
-    logic                  retire_take;
-    logic                  retire_wait;
-    logic                  retire_write;
-    logic                  retire_bank_read;
     logic                  retire_clk;
 
     always_comb
@@ -697,9 +687,8 @@ module label_scan #(
       assign row_slot[x] = labels;
     end
 
-    // A line has at least four transfers, so the slots that the next
-    // transfer reads were written before this one, and the labels of this
-    // row have not yet reached the slots of the row above that it reads.
+    // A line has at least four transfers, so the pending register never holds
+    // a slot that the next transfer reads.
     always_comb
       for (int p = 0; p < SPAN; p++) begin
         automatic int index = fetch_half * LANES + p - 1;
@@ -715,34 +704,19 @@ module label_scan #(
 
     assign above_last = 1'b0;
 
-    // The first half of word w reads word w of the row above for the second
-    // half, so the read port gives the whole word to the retire register.
-    // The write waits for the last read of previous row y (for current row
-    // y+1 at word w), which is still to come only for the first word of a
-    // line. Reads of the word's bank give way to the write by a cycle.
-    assign retire_take  = la_go & la_half == 0 & y_here != '0;
-    assign retire_row   = retire_line - 7'd1;
-    assign retire_wait  = reader_active & reader_y == retire_line & reader_word == retire_word;
-    assign retire_write = retire_valid & !retire_wait;
-    assign retire_ready = la_half != 0 | y_here == '0 | !retire_valid | retire_write;
-    assign flush_ready  = !reader_active & !retire_valid;
-
-    always_comb begin
-      retire_bank_read = 1'b0;
-      for (int j = 0; j < 3; j++)
-        if (read_row_valid[j] && read_row[j][2:0] == retire_row[2:0])
-          retire_bank_read = 1'b1;
-    end
-
-    assign read_yield = retire_write & retire_bank_read;
+    // Reads are issued with the pop of a word, when the window stage takes a
+    // second half, so the write goes one cycle after the copy, when that stage
+    // can take only a first half, and never meets a read. The last read of
+    // word w of previous row y, for word w of row y+1, was needed by the
+    // window before the copy, and for the first word of a line it was issued
+    // at the latest with the pop of the line's last word.
+    assign retire_take = la_go & la_half == 0 & y_here != '0;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         retire_valid <= 1'b0;
-      else if (retire_take)
-        retire_valid <= 1'b1;
-      else if (retire_write)
-        retire_valid <= 1'b0;
+      else
+        retire_valid <= retire_take;
 
     clock_gate u_retire_gate (
       .clk         (clk),
@@ -754,13 +728,13 @@ module label_scan #(
     always_ff @(posedge retire_clk) begin
       for (int k = 0; k < 8; k++)
         retire_data[k * 8 +: 8] <= port_word[k];
-      retire_line <= y_here;
+      retire_row  <= y_here - 7'd1;
       retire_word <= la_word;
     end
 
     // bank write of row y-1, and of the last row at the slice end
     always_comb begin
-      write_request = retire_write;
+      write_request = retire_valid;
       write_row     = retire_row;
       write_word    = retire_word;
       write_data    = retire_data;
@@ -774,8 +748,9 @@ module label_scan #(
     end
 
     retire_order: assert property (@(posedge clk) disable iff (!rst_n)
-                                   retire_write |-> !reader_active || reader_y > retire_line
-                                                    || reader_y == retire_line && reader_word > retire_word);
+                                   retire_valid |-> !reader_active || reader_y > retire_row + 7'd1
+                                                    || reader_y == retire_row + 7'd1 && reader_word > retire_word);
+    retire_alone: assert property (@(posedge clk) disable iff (!rst_n) !(retire_valid && phase == FLUSH));
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1285,7 +1260,8 @@ module label_scan #(
   // A write never meets a read in a bank. At eight lanes row y-2 is written
   // while row y is labeled, when every read of row y-1 has been issued, and
   // the credit limit keeps the reads fewer than six rows ahead. At four lanes
-  // a read of the retire register's bank gives way to its write.
+  // a row write comes in a cycle without a pop, and reads come only with pops
+  // once the first credits of a slice are spent, during its first row.
   logic [CUR_SLOTS-1:0]  cur_overflow;
   logic [2:0]            prev_overflow;
   int                    run_count;

@@ -134,9 +134,15 @@ module label_tb;
   end
 
   int hold_percent = 0;
+  int hold_period = 0;
+  int hold_phase = 0;
+  int hold_cycle = 0;
 
-  always @(posedge clk)
-    item_hold <= rst_n && $urandom_range(99, 0) < hold_percent;
+  always @(posedge clk) begin
+    hold_cycle++;
+    item_hold <= rst_n && ($urandom_range(99, 0) < hold_percent
+                           || hold_period != 0 && hold_cycle % hold_period == hold_phase);
+  end
 
   assign find_valid = item_valid & !item_hold;
   assign item_ready = find_ready & !item_hold;
@@ -179,6 +185,8 @@ module label_tb;
   int  comp_size [$];
   int  comp_seen [$];
   int  comp_joined [$];
+  int  label_store [$];
+  byte kind_store [$];
 
   byte work [];
   byte opened [];
@@ -323,6 +331,51 @@ module label_tb;
     return count;
   endfunction
 
+  // Provisional labels by the labeling rule, block by block: a run that
+  // continues from the block before keeps its label, a run that starts in the
+  // block takes the leftmost label of the row above within the block's
+  // window, and the rest count up from 1. Requests from the 255th on take
+  // label 255. The kind of a request's first voxel is 3 below the 255th, 1
+  // for the 255th, which holds label 255, and 2 for the later ones.
+  int  label_of_voxel [];
+  byte kind_of_voxel [];
+
+  function automatic void label_volume();
+    label_of_voxel = new[w * h * d];
+    kind_of_voxel  = new[w * h * d];
+    for (int i = 0; i < w * h * d; i++) begin
+      label_of_voxel[i] = 0;
+      kind_of_voxel[i]  = 0;
+    end
+    for (int z = 0; z < d; z++) begin
+      automatic int requests = 0;
+      for (int y = 0; y < h; y++)
+        for (int x0 = 0; x0 < w; x0 += LANES)
+          for (int x = x0; x < x0 + LANES; x++) begin
+            automatic int label = 0;
+            automatic int last = x;
+            if (opened[at(x, y, z)] == 0)
+              continue;
+            if (x > 0 && opened[at(x - 1, y, z)] != 0) begin
+              label_of_voxel[at(x, y, z)] = label_of_voxel[at(x - 1, y, z)];
+              continue;
+            end
+            while (last + 1 < x0 + LANES && opened[at(last + 1, y, z)] != 0)
+              last++;
+            if (y > 0)
+              for (int p = (x > 0 ? x - 1 : 0); p <= last + 1 && p < w && label == 0; p++)
+                if (opened[at(p, y - 1, z)] != 0)
+                  label = label_of_voxel[at(p, y - 1, z)];
+            if (label == 0) begin
+              requests++;
+              label = requests < 255 ? requests : 255;
+              kind_of_voxel[at(x, y, z)] = requests < 255 ? 3 : requests == 255 ? 1 : 2;
+            end
+            label_of_voxel[at(x, y, z)] = label;
+          end
+    end
+  endfunction
+
   // transfers of every volume, in order
   logic [LANES-1:0] send_bits [$];
   logic [3:0]       send_marks [$];
@@ -332,6 +385,7 @@ module label_tb;
     int joined;
     open_volume();
     comps = reference(joined);
+    label_volume();
     vol_w.push_back(w);
     vol_h.push_back(h);
     vol_d.push_back(d);
@@ -346,6 +400,8 @@ module label_tb;
     end
     for (int i = 0; i < w * h * d; i++) begin
       mask_store.push_back(opened[i]);
+      label_store.push_back(label_of_voxel[i]);
+      kind_store.push_back(kind_of_voxel[i]);
       comp_store.push_back(label_of[i]);
       if (label_of[i] >= 0)
         comp_size[vol_comp_base[vol_comp_base.size() - 1] + label_of[i]]++;
@@ -407,6 +463,8 @@ module label_tb;
 
   int send_index = 0;
   int gap_percent = 0;
+  int gap_period = 0;
+  int gap_phase = 0;
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -416,7 +474,8 @@ module label_tb;
       if (in_valid && in_ready)
         next++;
       send_index <= next;
-      if (next < send_bits.size() && $urandom_range(99, 0) >= gap_percent) begin
+      if (next < send_bits.size() && $urandom_range(99, 0) >= gap_percent
+          && !(gap_period != 0 && cycle % gap_period == gap_phase)) begin
         in_valid <= 1'b1;
         in_bits  <= send_bits[next];
         in_sov   <= send_marks[next][0];
@@ -742,6 +801,219 @@ module label_tb;
     end
 
   // ---------------------------------------------------------------------------
+  // Bank schedule
+  // ---------------------------------------------------------------------------
+
+  // Row writes and slice-end writes of the label banks. At four lanes, the
+  // cycles in which a row write is issued while the label stage or the window
+  // stage stands still.
+  int cover_write = 0;
+  int cover_flush = 0;
+  int cover_write_label_stall = 0;
+  int cover_write_window_stall = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (u_label.write_request && u_label.phase != 2'd2)
+        cover_write++;
+      if (u_label.write_request && u_label.phase == 2'd2)
+        cover_flush++;
+    end
+
+  if (LANES == 4) begin : g_four
+    always @(posedge clk)
+      if (rst_n && u_label.g_one_row.retire_valid) begin
+        if (!u_label.la_go)
+          cover_write_label_stall++;
+        if (u_label.la_valid && !u_label.wf_go)
+          cover_write_window_stall++;
+      end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Item channel against the labeling rule
+  // ---------------------------------------------------------------------------
+
+  // Every transfer gives one window, in raster order, and a window takes a
+  // second item when its labels of one table exceed that table's ports.
+  int item_volume = 0;
+  int window_z = 0;
+  int window_y = 0;
+  int window_block = 0;
+  int window_items = 0;
+  int windows_checked = 0;
+  int second_items = 0;
+  int second_current = 0;
+  bit [RUNS-1:0] got_current [int];
+  bit [RUNS-1:0] got_previous [int];
+
+  function automatic bit void_at(int x, int y, int z);
+    automatic int vw = vol_w[item_volume];
+    automatic int vh = vol_h[item_volume];
+    if (x < 0 || y < 0 || z < 0 || x >= vw || y >= vh || z >= vol_d[item_volume])
+      return 0;
+    return mask_store[vol_base[item_volume] + (z * vh + y) * vw + x] != 0;
+  endfunction
+
+  function automatic int stored(int x, int y, int z, bit kind);
+    automatic int i = vol_base[item_volume] + (z * vol_h[item_volume] + y) * vol_w[item_volume] + x;
+    return kind ? int'(kind_store[i]) : label_store[i];
+  endfunction
+
+  function automatic string label_list(bit [RUNS-1:0] labels [int]);
+    automatic string text = "";
+    foreach (labels[l])
+      text = {text, $sformatf(" %0d:%b", l, labels[l])};
+    return text;
+  endfunction
+
+  task automatic check_item();
+    automatic int x0 = window_block * LANES;
+    automatic int z = window_z;
+    automatic int y = window_y;
+    automatic int run_of [LANES];
+    automatic int run_start [LANES];
+    automatic int runs = 0;
+    automatic int holder = -1;
+    automatic bit [RUNS-1:0] want_current [int];
+    automatic bit [RUNS-1:0] want_previous [int];
+    automatic bit [RUNS-1:0] want_new = '0;
+    automatic bit [RUNS-1:0] touch_previous = '0;
+    automatic bit [LINKS-1:0] want_link = '0;
+    automatic bit want_cont;
+    automatic bit two;
+    automatic string where = $sformatf("window z %0d y %0d x0 %0d", z, y, x0);
+
+    // runs of the block and their joins by label 255
+    for (int i = 0; i < LANES; i++) begin
+      run_of[i] = -1;
+      if (void_at(x0 + i, y, z)) begin
+        if (i == 0 || run_of[i - 1] < 0) begin
+          run_start[runs] = i;
+          runs++;
+        end
+        run_of[i] = runs - 1;
+      end
+    end
+    if (runs > RUNS) begin
+      fail($sformatf("%s holds %0d runs", where, runs));
+      runs = RUNS;
+    end
+    for (int r = 0; r < runs; r++) begin
+      automatic int kind = stored(x0 + run_start[r], y, z, 1);
+      if (kind == 1 || kind == 3)
+        want_new[r] = 1'b1;
+      if (kind == 1)
+        holder = r;
+      if (kind == 2 && holder >= 0) begin
+        want_link[r * (RUNS - 1) + holder] = 1'b1;
+        want_link[holder * (RUNS - 1) + r - 1] = 1'b1;
+      end else if (kind == 2) begin
+        want_current[255] |= RUNS'(1) << r;
+      end
+    end
+    want_cont = run_of[0] >= 0 && void_at(x0 - 1, y, z);
+
+    // labels that the runs touch: row y-1 of this slice, rows y-1 to y+1 of
+    // the slice before, columns x0-1 to x0+L within the line
+    for (int row = -1; row <= 2; row++)
+      for (int p = x0 - 1; p <= x0 + LANES; p++) begin
+        automatic int yy = row == 2 ? y - 1 : y + row;
+        automatic int zz = row == 2 ? z : z - 1;
+        automatic bit [RUNS-1:0] near = '0;
+        if (!void_at(p, yy, zz))
+          continue;
+        for (int i = p - x0 - 1; i <= p - x0 + 1; i++)
+          if (i >= 0 && i < LANES && run_of[i] >= 0)
+            near[run_of[i]] = 1'b1;
+        if (near == '0)
+          continue;
+        if (row == 2) begin
+          want_current[stored(p, yy, zz, 0)] |= near;
+        end else begin
+          want_previous[stored(p, yy, zz, 0)] |= near;
+          touch_previous |= near;
+        end
+      end
+
+    if (int'(item_y) != y || int'(item_slice) != z)
+      fail($sformatf("%s: item at y %0d slice %0d", where, item_y, item_slice));
+    if (item_cont != (window_items == 1))
+      fail($sformatf("%s: item_cont %0d in item %0d", where, item_cont, window_items));
+    if (item_run_cont != (window_items == 0 && want_cont))
+      fail($sformatf("%s: item_run_cont %0d", where, item_run_cont));
+    if (item_link != want_link)
+      fail($sformatf("%s: item_link %b, expected %b", where, item_link, want_link));
+    for (int r = 0; r < runs; r++)
+      if (int'(item_run_label[r * 8 +: 8]) != stored(x0 + run_start[r], y, z, 0))
+        fail($sformatf("%s: run %0d label %0d, expected %0d", where, r, item_run_label[r * 8 +: 8],
+                       stored(x0 + run_start[r], y, z, 0)));
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int label = int'(item_port_label[p * 8 +: 8]);
+      automatic bit [RUNS-1:0] member;
+      for (int r = 0; r < RUNS; r++)
+        member[r] = item_member[r * PORTS + p];
+      if (!item_port_valid[p])
+        continue;
+      if (p < RUNS && got_current.exists(label) || p >= RUNS && got_previous.exists(label))
+        fail($sformatf("%s: label %0d on two ports", where, label));
+      if (p < RUNS)
+        got_current[label] = member;
+      else
+        got_previous[label] = member;
+    end
+    window_items++;
+
+    if (item_last) begin
+      two = want_current.num() > RUNS || want_previous.num() > LANES;
+      if (label_list(got_current) != label_list(want_current))
+        fail($sformatf("%s: current ports%s, expected%s", where, label_list(got_current),
+                       label_list(want_current)));
+      if (label_list(got_previous) != label_list(want_previous))
+        fail($sformatf("%s: previous ports%s, expected%s", where, label_list(got_previous),
+                       label_list(want_previous)));
+      if (two != (window_items == 2))
+        fail($sformatf("%s: %0d items for %0d and %0d labels", where, window_items,
+                       want_current.num(), want_previous.num()));
+      if (item_run_new != want_new || item_run_alloc != (want_new & ~touch_previous))
+        fail($sformatf("%s: new runs %b, allocations %b", where, item_run_new, item_run_alloc));
+      if (item_eos != (y == vol_h[item_volume] - 1 && x0 + LANES == vol_w[item_volume])
+          || item_eov != (item_eos && z == vol_d[item_volume] - 1))
+        fail($sformatf("%s: slice or volume end marks wrong", where));
+      if (window_items == 2) begin
+        second_items++;
+        if (want_current.num() > RUNS)
+          second_current++;
+        if (LANES == 8 && want_previous.num() > LANES)
+          fail($sformatf("%s: more previous-slice labels than ports at eight lanes", where));
+      end
+      windows_checked++;
+      window_items = 0;
+      got_current.delete();
+      got_previous.delete();
+      window_block++;
+      if (window_block * LANES == vol_w[item_volume]) begin
+        window_block = 0;
+        window_y++;
+      end
+      if (window_y == vol_h[item_volume]) begin
+        window_y = 0;
+        window_z++;
+      end
+      if (window_z == vol_d[item_volume]) begin
+        window_z = 0;
+        item_volume++;
+      end
+    end else if (window_items > 1) begin
+      fail($sformatf("%s: third item", where));
+    end
+  endtask
+
+  always @(posedge clk)
+    if (rst_n && item_valid && item_ready)
+      check_item();
+
+  // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
 
@@ -1005,6 +1277,36 @@ module label_tb;
     $display("phase 6 (throughput): %0d transfers in %0d cycles", send_index - transfers_before,
              cycle - cycles_before);
 
+    // Label bank schedule: lines of 16, 24 and 256 voxels, a stall of the
+    // input or of the item channel at each phase of periods 2 to 5, full
+    // height, and three-line slices with the item channel held at random.
+    for (int width = 16; width <= 24; width += 8)
+      for (int period = 2; period <= 5; period++)
+        for (int phase = 0; phase < 2 * period; phase++) begin
+          gap_period  = phase < period ? period : 0;
+          hold_period = phase < period ? 0 : period;
+          gap_phase   = phase % period;
+          hold_phase  = phase % period;
+          random_volume(width, 5, 3, 8, 20);
+          run_all();
+        end
+    gap_period  = 0;
+    hold_period = 0;
+    random_volume(256, 128, 3, 400, 10);
+    run_all();
+    gap_percent  = 20;
+    hold_percent = 20;
+    random_volume(256, 128, 2, 300, 10);
+    random_volume(256, 9, 3, 40, 20);
+    run_all();
+    gap_percent  = 0;
+    hold_percent = 50;
+    for (int v = 0; v < 12; v++)
+      random_volume(8 * $urandom_range(3, 2), 3, $urandom_range(4, 1), 6, 40);
+    run_all();
+    hold_percent = 0;
+    $display("phase 7 (bank schedule): %0d volumes, %0d windows", volume_now, windows_checked);
+
     $display("coverage: replays %0d, split windows %0d, cross-run joins %0d, two run ends %0d",
              cover_replay, cover_split, cover_cross, cover_two_ends);
     $display("coverage: finds corrected by the bypass %0d", cover_bypass);
@@ -1012,12 +1314,20 @@ module label_tb;
              empty_merges, label_events, record_events, wait_cycles);
     $display("totals: %0d runs, %0d merges, %0d closed voids, %0d volumes", run_count,
              merges_total, closed_total, volume_now);
+    $display("banks: %0d row writes, %0d slice-end writes", cover_write, cover_flush);
+    if (LANES == 4)
+      $display("banks: row writes with the label stage held %0d, with the window stage held %0d",
+               cover_write_label_stall, cover_write_window_stall);
+    $display("items: %0d windows checked, %0d with a second item, %0d of them for the current table",
+             windows_checked, second_items, second_current);
     if (cover_replay == 0 || cover_cross == 0 || empty_merges == 0 || label_events == 0
         || record_events == 0 || wait_cycles == 0 || cover_bypass == 0
         || (LANES == 8 && cover_two_ends == 0))
       fail("a review case was not reached");
     if (LANES == 4 && cover_split == 0)
       fail("no window needed a second item");
+    if (LANES == 4 && (cover_write_label_stall == 0 || cover_write_window_stall == 0))
+      fail("no row write met a held stage");
     if (errors == 0)
       $display("PASS label_tb LANES=%0d", LANES);
     else
