@@ -50,7 +50,8 @@ module void_engine #(
 );
 
   localparam int RUNS  = (LANES + 2) / 4 + 1;
-  localparam int PORTS = 2 * LANES;
+  localparam int PORTS = RUNS + LANES;
+  localparam int LINKS = RUNS * (RUNS - 1);
 
   assign scan_out = '0;
 
@@ -253,7 +254,8 @@ module void_engine #(
   logic [PORTS-1:0]      item_port_valid;
   logic [PORTS*8-1:0]    item_port_label;
   logic [RUNS*PORTS-1:0] item_member;
-  logic [RUNS*RUNS-1:0]  item_link;
+  logic [LINKS-1:0]      item_link;
+  logic                  item_run_cont;
   logic [RUNS-1:0]       item_run_new;
   logic [RUNS*8-1:0]     item_run_label;
   logic [RUNS-1:0]       item_run_alloc;
@@ -288,6 +290,7 @@ module void_engine #(
     .item_port_label    (item_port_label),
     .item_member        (item_member),
     .item_link          (item_link),
+    .item_run_cont      (item_run_cont),
     .item_run_new       (item_run_new),
     .item_run_label     (item_run_label),
     .item_run_alloc     (item_run_alloc),
