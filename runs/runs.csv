@@ -86,3 +86,5 @@ release_1_1,2026-12-25,d284f2d,signoff,0.041,0.000,0.041,routable,0,3686175,"mak
 release_1_1_b,2026-12-25,560c1b0,signoff,0.041,0.000,0.041,routable,0,3686175,"whole sign-off of B from the release clone moved to 560c1b0 (B's stale setup and load rows removed; a first run at d284f2d failed only on them): SIGNOFF OPEN, 29 pass incl. frozen (0 changes), only the outline goal open; moved share 0; views of B read back (332 pins, 27 port arcs); memory peak 47.4 GB of 47 at -j 6"
 b_signoff_eco,2026-12-25,uncommitted,eco,0.040,0.000,0.022,routable,0,3686175,"revision B with a repair round on sign-off's parasitics of 6_repair.def (flow/eco.tcl), on copies of the release 1.1 databases: setup +0.040 ns on sign-off's SPEF, 0 cells changed, 0 nets rerouted; final DEF equal to release_1_1_b (md5 256c4713)"
 ci_e,2026-12-25,3bd7228,ci,0.041,0.000,0.041,routable,0,3686175,"clean clone, empty HOME, .ci/run on the otherwise idle machine: passed in 74 min 20 s; final DEF equal to release_1_1 (md5 7fba1e15); sign-off flow checks pass (routing check 1,752 s); 16 scan chains flush; routed netlist proved equal to the RTL; build folder 12 GB"
+label_row_buffer_4,2026-12-25,9bf1353,synth,0.610,0.000,,,,272369,"label_scan alone at LANES 4, one label row and a retire register: 11727 cells, 4028 flops, 78 clock gates; before (d405e78) 16654 cells, 6086 flops, 403860 um2 at +0.793 ns"
+label_row_buffer_8,2026-12-25,9bf1353,synth,-1.367,-97.699,,,,449609,"label_scan alone at LANES 8, two label rows as before: 19764 cells, 6515 flops; before (d405e78) 19702 cells, 6540 flops, 450281 um2 at -1.020 ns, TNS -51.761 ns"
