@@ -608,7 +608,8 @@ module label_scan #(
       for (int k = 0; k < 8; k++)
         write_next[k * 8 +: 8] = head.eol ? row_word[!y_here[0]][0][k] : port_word[y_here[0]][k];
 
-    // A line of two transfers reads the second one's labels at use.
+    // A line of two transfers takes its second transfer's labels at use, as
+    // the row-above read runs before they are assigned.
     always_ff @(posedge la_clk) begin
       pending_row <= y_here[0];
       above_last  <= head.eol & x_here == XW'(1);
@@ -633,7 +634,6 @@ module label_scan #(
         write_request = 1'b1;
       end
     end
-
   end else begin : g_one_row
     // A bank is read in at most every second cycle, so current row y goes to
     // the banks during row y+1 and one row of labels is kept. The first
