@@ -95,3 +95,5 @@ fp80_final,2026-12-25,8961c6a,place,-1.161,-3.372,-0.697,"6% of die over, up to 
 fp105_final,2026-12-25,8961c6a,place,-0.158,-0.495,-0.704,,,3264855,"as built at the default 10.48 mm2 die, 45.0% utilization: strip 32.5% against a mean of 46.6%, east mouths 54-246 nets; floorplan check passes with the strip held to half the mean density; the fault target fails the broken copy in macro, pin, strip and chain items"
 fp80_final_groute,2026-12-25,ccd424b,groute,-4.350,-293.735,-1.058,"19% of die over after the tree, up to 316%; not routable",235979,3703601,"fp80_final taken on through the clock tree and global route: 3.70 mm2 of cells, 1.29 times the 60% budget of the 7.98 mm2 outline; crowded in the band gaps, at the band's east end and at the east mouths"
 fp105_final_groute,2026-12-25,e3d478a,groute,-0.436,-3.327,0.054,"1% of die over after the tree, up to 135%; 10,825 tracks over before repair; routable",1071,3648726,"as built at the default 10.48 mm2 die through the clock tree and global route; the release's floorplan left 5,027 first-pass violations there; tightest area at the west edge beside the lowest erosion macro; not routed in detail"
+label_row_buffer_4,2026-12-25,9bf1353,synth,0.610,0.000,,,,272369,"label_scan alone at LANES 4, one label row and a retire register: 11727 cells, 4028 flops, 78 clock gates; before (d405e78) 16654 cells, 6086 flops, 403860 um2 at +0.793 ns"
+label_row_buffer_8,2026-12-25,9bf1353,synth,-1.367,-97.699,,,,449609,"label_scan alone at LANES 8, two label rows as before: 19764 cells, 6515 flops; before (d405e78) 19702 cells, 6540 flops, 450281 um2 at -1.020 ns, TNS -51.761 ns"
