@@ -5,7 +5,8 @@
 module union_find #(
   parameter  int LANES = 8,
   localparam int RUNS  = (LANES + 2) / 4 + 1,
-  localparam int PORTS = 2 * LANES
+  localparam int PORTS = RUNS + LANES,
+  localparam int LINKS = RUNS * (RUNS - 1)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -16,7 +17,7 @@ module union_find #(
   input  logic [PORTS-1:0]      item_port_valid,
   input  logic [PORTS*8-1:0]    item_port_label,
   input  logic [RUNS*PORTS-1:0] item_member,
-  input  logic [RUNS*RUNS-1:0]  item_link,
+  input  logic [LINKS-1:0]      item_link,
   input  logic [RUNS-1:0]       item_run_new,
   input  logic [RUNS*8-1:0]     item_run_label,
   input  logic [RUNS-1:0]       item_run_alloc,
@@ -25,6 +26,7 @@ module union_find #(
   input  logic [RUNS*8-1:0]     item_run_x_last,
   input  logic [RUNS*10-1:0]    item_run_shared,
   input  logic [RUNS-1:0]       item_run_label_ovf,
+  input  logic                  item_run_cont,
   input  logic [6:0]            item_y,
   input  logic [11:0]           item_slice,
   input  logic                  item_cont,
@@ -52,10 +54,11 @@ module union_find #(
   output logic                  slice_last,
   input  logic                  resolve_start,
   output logic                  resolve_done,
-  output logic                  merge_valid,
-  input  logic                  merge_ready,
-  output logic [7:0]            merge_lost,
-  output logic [7:0]            merge_survivor,
+  output logic [1:0]            merge_valid,
+  output logic [15:0]           merge_lost,
+  output logic [15:0]           merge_survivor,
+  input  logic [6:0]            merge_room,
+  output logic                  merge_drain,
   output logic                  closed_valid,
   input  logic                  closed_ready,
   output logic [7:0]            closed_id,
@@ -74,7 +77,7 @@ module union_find #(
   typedef struct packed {
     logic [PORTS-1:0]           port_valid;
     logic [RUNS-1:0][PORTS-1:0] member;
-    logic [RUNS-1:0][RUNS-1:0]  link;
+    logic [RUNS-1:0][RUNS-2:0]  link;
     logic [RUNS-1:0]            run_new;
     logic [RUNS-1:0][7:0]       run_label;
     logic [RUNS-1:0]            run_end;
@@ -82,6 +85,7 @@ module union_find #(
     logic [RUNS-1:0][7:0]       x_last;
     logic [RUNS-1:0][9:0]       shared;
     logic [RUNS-1:0]            label_ovf;
+    logic                       run_cont;
     logic [6:0]                 y;
     logic [11:0]                slice;
     logic                       last;
@@ -102,12 +106,11 @@ module union_find #(
     LABEL,
     DRAIN,
     WAIT,
-    MERGE,
     CLOSE,
     SWAP
   } mode_t;
 
-  // Registered union, applied to both tables and the merge log next cycle.
+  // Registered union, applied to both tables next cycle.
   function automatic logic [7:0] pending(input logic [7:0] value,
                                          input logic [1:0] valid,
                                          input logic [1:0][7:0] lost,
@@ -142,6 +145,12 @@ module union_find #(
     return one_hot;
   endfunction
 
+  // The item carries no link of a run with itself: run r keeps the bits of
+  // the other runs in increasing order.
+  function automatic int link_bit(input int r, input int s);
+    return s < r ? s : s - 1;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Declarations shared by the stages
   // ---------------------------------------------------------------------------
@@ -157,28 +166,12 @@ module union_find #(
   logic [RUNS-1:0][7:0]    new_label;
   logic [RUNS-1:0][7:0]    new_id;
 
-  logic [255:0]            current_valid;
   logic [7:0]              current_value [256];
-  logic [255:0]            previous_valid;
   logic [7:0]              previous_value [256];
-  logic [255:0]            merged;
-  logic [7:0]              merged_into [256];
-
-  logic [255:0]            current_valid_next;
   logic [7:0]              current_value_next [256];
-  logic [255:0]            previous_valid_next;
   logic [7:0]              previous_value_next [256];
-  logic [255:0]            merged_next;
-  logic [7:0]              merged_into_next [256];
 
   logic                    swap;
-  logic                    list_take;
-  logic [7:0]              list_first;
-  logic                    merge_load;
-  logic [7:0]              merge_final;
-  logic                    direct_valid;
-  logic [7:0]              direct_lost;
-  logic [7:0]              direct_survivor;
 
   // ---------------------------------------------------------------------------
   // Item register
@@ -205,6 +198,7 @@ module union_find #(
     item_work.x_last     = item_run_x_last;
     item_work.shared     = item_run_shared;
     item_work.label_ovf  = item_run_label_ovf;
+    item_work.run_cont   = item_run_cont;
     item_work.y          = item_y;
     item_work.slice      = item_slice;
     item_work.last       = item_last;
@@ -329,14 +323,12 @@ module union_find #(
   end
 
   // ---------------------------------------------------------------------------
-  // Tables and merge log
+  // Tables
   // ---------------------------------------------------------------------------
 
   logic [255:0] new_hit     [RUNS];
   logic [255:0] lost_hit    [2];
   logic [255:0] survive_hit [2];
-  logic [255:0] taken_hit;
-  logic [255:0] final_hit;
   logic         swap_clear;
 
   always_comb
@@ -349,46 +341,34 @@ module union_find #(
       survive_hit[k] = decode(union_valid[k], union_survivor[k]);
     end
 
-  assign taken_hit = decode(list_take, list_first);
-  assign final_hit = decode(merge_load, direct_lost);
-
-  // The merge list writes back while no union is applied, so its final
-  // survivor shares the log's first write bus.
-  logic [7:0] log_first_data;
-
-  assign log_first_data = merge_load ? merge_final : union_survivor[0];
-
-  // The last slice of a volume leaves both tables empty.
+  // The last slice of a volume leaves both live vectors empty.
   assign swap_clear = swap & slice_last;
 
   logic [255:0] current_write;
   logic [255:0] previous_write;
-  logic [255:0] merged_write;
 
+  // Entries have no valid bit. Every entry that a find reads was written in
+  // the slice of its label, so entries that are never read may hold anything,
+  // and the rewrite may change them freely.
   always_comb
     for (int i = 0; i < 256; i++) begin
       automatic logic       hit_new   = 1'b0;
       automatic logic [7:0] hit_value = new_id[0];
       automatic logic [1:0] current_hit;
       automatic logic [1:0] previous_hit;
-      automatic logic [1:0] log_hit;
       for (int r = RUNS - 1; r >= 0; r--)
         if (new_hit[r][i]) begin
           hit_new   = 1'b1;
           hit_value = new_id[r];
         end
       for (int k = 0; k < 2; k++) begin
-        current_hit[k]  = current_valid[i] & union_valid[k] & current_value[i] == union_lost[k];
-        previous_hit[k] = previous_valid[i] & union_valid[k] & previous_value[i] == union_lost[k];
-        log_hit[k]      = lost_hit[k][i] | survive_hit[k][i];
+        current_hit[k]  = union_valid[k] & current_value[i] == union_lost[k];
+        previous_hit[k] = union_valid[k] & previous_value[i] == union_lost[k];
       end
-      log_hit[0] = log_hit[0] | final_hit[i];
-      current_write[i]  = swap | hit_new | current_hit != 2'b00;
+      current_write[i]  = hit_new | current_hit != 2'b00;
       previous_write[i] = swap | previous_hit != 2'b00;
-      merged_write[i]   = log_hit != 2'b00 | taken_hit[i];
 
       // current table entry
-      current_valid_next[i] = !swap & (hit_new | current_valid[i]);
       if (hit_new)
         current_value_next[i] = hit_value;
       else if (current_hit[0])
@@ -399,30 +379,14 @@ module union_find #(
         current_value_next[i] = current_value[i];
 
       // previous table entry
-      if (swap) begin
-        previous_valid_next[i] = current_valid[i] & !swap_clear;
+      if (swap)
         previous_value_next[i] = current_value[i];
-      end else begin
-        previous_valid_next[i] = previous_valid[i];
-        if (previous_hit[0])
-          previous_value_next[i] = union_survivor[0];
-        else if (previous_hit[1])
-          previous_value_next[i] = union_survivor[1];
-        else
-          previous_value_next[i] = previous_value[i];
-      end
-
-      // Merge log entry. A lost identifier records its direct survivor, and a
-      // survivor records itself, so the survivor's own entry always names its
-      // final survivor by the time the slice end reads it (the list runs in
-      // ascending order, and a survivor is smaller than what it takes over).
-      merged_next[i] = (merged[i] | lost_hit[0][i] | lost_hit[1][i]) & !taken_hit[i];
-      if (log_hit[0])
-        merged_into_next[i] = log_first_data;
-      else if (log_hit[1])
-        merged_into_next[i] = union_survivor[1];
+      else if (previous_hit[0])
+        previous_value_next[i] = union_survivor[0];
+      else if (previous_hit[1])
+        previous_value_next[i] = union_survivor[1];
       else
-        merged_into_next[i] = merged_into[i];
+        previous_value_next[i] = previous_value[i];
     end
 
   // One clock gate serves a group of entries. Every entry's next state holds
@@ -430,7 +394,6 @@ module union_find #(
   // entries is written.
   logic [GROUPS-1:0] current_group_clk;
   logic [GROUPS-1:0] previous_group_clk;
-  logic [GROUPS-1:0] merged_group_clk;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     clock_gate u_current_gate (
@@ -446,64 +409,25 @@ module union_find #(
       .test_enable (scan_en),
       .gated_clk   (previous_group_clk[g])
     );
-
-    clock_gate u_merged_gate (
-      .clk         (clk),
-      .enable      (merged_write[g * GROUP +: GROUP] != '0),
-      .test_enable (scan_en),
-      .gated_clk   (merged_group_clk[g])
-    );
   end
 
   for (genvar i = 0; i < 256; i++) begin : g_entry
-    logic current_clk;
-    logic previous_clk;
-    logic merged_clk;
+    logic       current_clk;
+    logic       previous_clk;
+    logic [7:0] current_value_q;
+    logic [7:0] previous_value_q;
 
     assign current_clk  = current_group_clk[i / GROUP];
     assign previous_clk = previous_group_clk[i / GROUP];
-    assign merged_clk   = merged_group_clk[i / GROUP];
-
-    logic       current_valid_q;
-    logic [7:0] current_value_q;
-    logic       previous_valid_q;
-    logic [7:0] previous_value_q;
-    logic       merged_q;
-    logic [7:0] merged_into_q;
-
-    always_ff @(posedge current_clk or negedge rst_n)
-      if (!rst_n)
-        current_valid_q <= 1'b0;
-      else
-        current_valid_q <= current_valid_next[i];
 
     always_ff @(posedge current_clk)
       current_value_q <= current_value_next[i];
 
-    always_ff @(posedge previous_clk or negedge rst_n)
-      if (!rst_n)
-        previous_valid_q <= 1'b0;
-      else
-        previous_valid_q <= previous_valid_next[i];
-
     always_ff @(posedge previous_clk)
       previous_value_q <= previous_value_next[i];
 
-    always_ff @(posedge merged_clk or negedge rst_n)
-      if (!rst_n)
-        merged_q <= 1'b0;
-      else
-        merged_q <= merged_next[i];
-
-    always_ff @(posedge merged_clk)
-      merged_into_q <= merged_into_next[i];
-
-    assign current_valid[i]  = current_valid_q;
     assign current_value[i]  = current_value_q;
-    assign previous_valid[i] = previous_valid_q;
     assign previous_value[i] = previous_value_q;
-    assign merged[i]         = merged_q;
-    assign merged_into[i]    = merged_into_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -518,24 +442,21 @@ module union_find #(
 
   // Finds read the registered entries. The union and the new labels being
   // written in this cycle are applied to the few found values instead, which
-  // keeps the rewrite of every entry out of the find path.
+  // keeps the rewrite of every entry out of the find path. Ports 0 to RUNS-1
+  // read the current table, the others the previous one.
   assign find_label = fi_label;
 
   always_comb
     for (int p = 0; p < PORTS; p++) begin
-      automatic logic raw_valid;
-      if (p < LANES) begin
+      if (p < RUNS)
         find_raw[p] = current_value[find_label[p]];
-        raw_valid   = current_valid[find_label[p]];
-      end else begin
+      else
         find_raw[p] = previous_value[find_label[p]];
-        raw_valid   = previous_valid[find_label[p]];
-      end
       for (int k = 0; k < 2; k++)
-        find_union_hit[p][k] = raw_valid & union_valid[k] & find_raw[p] == union_lost[k];
+        find_union_hit[p][k] = union_valid[k] & find_raw[p] == union_lost[k];
       find_union_hit[p][1] = find_union_hit[p][1] & !find_union_hit[p][0];
       find_new_hit[p] = '0;
-      if (p < LANES)
+      if (p < RUNS)
         for (int r = RUNS - 1; r >= 0; r--)
           if (new_valid[r] && new_label[r] == find_label[p])
             find_new_hit[p] = RUNS'(1) << r;
@@ -586,6 +507,9 @@ module union_find #(
   logic [ELEMS-1:0]            pick_low;
   logic [ELEMS-1:0]            pick_high;
   logic [ELEMS-1:0]            pick_second;
+  logic [ELEMS-1:0]            take_low;
+  logic [ELEMS-1:0]            take_second;
+  logic [1:0]                  room;
   logic [RUNS-1:0][7:0]        group_min;
   logic [RUNS-1:0]             group_valid;
   logic                        more;
@@ -594,7 +518,7 @@ module union_find #(
   logic [1:0][7:0]             union_lost_next;
   logic [1:0][7:0]             union_survivor_next;
 
-  // replay of a cycle that lost more than two identifiers
+  // replay of a cycle that lost more identifiers than it could register
   assign su_valid = replay | ui_valid;
   assign su       = replay ? rp : ui;
   assign su_carry = replay ? rp_carry : ui_carry;
@@ -630,10 +554,16 @@ module union_find #(
       end
 
   // Runs that share an identifier join one group before the minimum is taken.
+  // Runs that touch one label share its port, and the item links only the
+  // runs that label 255 joins.
   always_comb begin
     for (int r = 0; r < RUNS; r++)
       for (int s = 0; s < RUNS; s++) begin
-        link[r][s] = r == s | su.link[r][s] | su.link[s][r];
+        link[r][s] = r == s;
+        if (r != s)
+          link[r][s] = su.link[r][link_bit(r, s)] | su.link[s][link_bit(s, r)];
+        for (int e = 0; e < PORTS; e++)
+          link[r][s] = link[r][s] | ok[e] & in_run[e][r] & in_run[e][s];
         for (int e = 0; e < ELEMS; e++)
           for (int f = 0; f < ELEMS; f++)
             if (e != f)
@@ -676,8 +606,18 @@ module union_find #(
     end
   end
 
+  // Room in the merge queue for the pairs of this pass, from registers only:
+  // the resolver's free entries less the pairs that the union registers send
+  // in this cycle.
+  always_comb begin
+    automatic logic [6:0] sending = 7'(union_valid[0]) + 7'(union_valid[1]);
+    room[0] = merge_room > sending;
+    room[1] = merge_room > sending + 7'd1;
+  end
+
   // Two distinct losers per cycle at most: the lowest and highest elements
-  // that hold a distinct lost identifier.
+  // that hold a distinct lost identifier, or the lowest alone when the queue
+  // has room for one. The rest repeat the pass.
   always_comb begin
     for (int e = 0; e < ELEMS; e++) begin
       first_seen[e] = ok[e];
@@ -696,9 +636,13 @@ module union_find #(
       end
     end
     pick_second            = pick_high & ~pick_low;
-    more                   = $countones(distinct_lost) > 2;
-    union_valid_next[0]    = distinct_lost != '0;
-    union_valid_next[1]    = pick_second != '0;
+    take_low               = pick_low & {ELEMS{room[0]}};
+    take_second            = pick_second & {ELEMS{room[1]}};
+    more                   = (distinct_lost & ~pick_low & ~pick_high) != '0
+                           | (distinct_lost != '0 & !room[0])
+                           | (pick_second != '0 & !room[1]);
+    union_valid_next[0]    = take_low != '0;
+    union_valid_next[1]    = take_second != '0;
     union_lost_next        = '0;
     union_survivor_next    = '0;
     for (int e = 0; e < ELEMS; e++)
@@ -736,6 +680,11 @@ module union_find #(
     loop_survivor  <= union_survivor_next;
   end
 
+  // Each lost identifier leaves as a pair in the cycle its union is applied.
+  assign merge_valid    = union_valid;
+  assign merge_lost     = union_lost;
+  assign merge_survivor = union_survivor;
+
   // ---------------------------------------------------------------------------
   // Union stage input
   // ---------------------------------------------------------------------------
@@ -755,8 +704,39 @@ module union_find #(
   logic [ELEMS-1:0][ELEMS-1:0] entering_same;
   logic [ELEMS-1:0][1:0]  ui_hit_next;
   logic [ELEMS-1:0][1:0]  rp_hit_next;
+  logic [RUNS-1:0]        present;
+  logic [RUNS-1:0]        last_run;
+  logic [RUNS-1:0]        last_carry;
+  logic [7:0]             cont_id;
+  logic                   cont_valid;
   logic                   ui_room;
   logic                   queue_ok;
+
+  // The run that continues into the next block is the last run of its item,
+  // which the item's own fields tell apart from the runs that are absent.
+  always_comb begin
+    for (int r = 0; r < RUNS; r++) begin
+      present[r] = su_carry[r] | (su.member[r] & su.port_valid) != '0 | su.link[r] != '0;
+      for (int s = 0; s < RUNS; s++)
+        if (s != r)
+          present[r] = present[r] | su.link[s][link_bit(s, r)];
+    end
+    for (int r = 0; r < RUNS; r++) begin
+      last_run[r]   = present[r];
+      last_carry[r] = carry_valid[r];
+      for (int s = r + 1; s < RUNS; s++) begin
+        last_run[r]   = last_run[r] & !present[s];
+        last_carry[r] = last_carry[r] & !carry_valid[s];
+      end
+    end
+    cont_id    = '0;
+    cont_valid = 1'b0;
+    for (int r = 0; r < RUNS; r++)
+      if (su_valid ? last_run[r] : last_carry[r]) begin
+        cont_id    = cont_id | (su_valid ? group_min[r] : carry_id[r]);
+        cont_valid = cont_valid | (su_valid ? group_valid[r] : 1'b1);
+      end
+  end
 
   // The item about to enter the union stage may name a label that the union
   // stage creates in this very cycle; it takes the new group minimum.
@@ -764,7 +744,7 @@ module union_find #(
     for (int p = 0; p < PORTS; p++) begin
       ui_port_next[p]    = find_value[p];
       ui_port_created[p] = 1'b0;
-      if (p < LANES)
+      if (p < RUNS)
         for (int r = 0; r < RUNS; r++)
           if (su_valid && su.last && su.run_new[r] && fi_label[p] == su.run_label[r]) begin
             ui_port_next[p]    = group_min[r];
@@ -779,6 +759,9 @@ module union_find #(
       end else if (fi_cont) begin
         ui_carry_valid_next[r] = su_valid ? group_valid[r] : carry_valid[r];
         ui_carry_next[r]       = su_valid ? group_min[r] : carry_id[r];
+      end else if (r == 0 && fi.run_cont) begin
+        ui_carry_valid_next[r] = cont_valid;
+        ui_carry_next[r]       = cont_id;
       end else begin
         ui_carry_valid_next[r] = 1'b0;
         ui_carry_next[r]       = '0;
@@ -831,10 +814,10 @@ module union_find #(
       ui_hit_next[e] = '0;
       rp_hit_next[e] = '0;
       for (int f = 0; f < ELEMS; f++) begin
-        ui_hit_next[e][0] = ui_hit_next[e][0] | entering_known[e] & pick_low[f] & entering_same[e][f];
-        ui_hit_next[e][1] = ui_hit_next[e][1] | entering_known[e] & pick_second[f] & entering_same[e][f];
-        rp_hit_next[e][0] = rp_hit_next[e][0] | pick_low[f] & same[e][f];
-        rp_hit_next[e][1] = rp_hit_next[e][1] | pick_second[f] & same[e][f];
+        ui_hit_next[e][0] = ui_hit_next[e][0] | entering_known[e] & take_low[f] & entering_same[e][f];
+        ui_hit_next[e][1] = ui_hit_next[e][1] | entering_known[e] & take_second[f] & entering_same[e][f];
+        rp_hit_next[e][0] = rp_hit_next[e][0] | take_low[f] & same[e][f];
+        rp_hit_next[e][1] = rp_hit_next[e][1] | take_second[f] & same[e][f];
       end
     end
   end
@@ -1012,14 +995,21 @@ module union_find #(
   logic [255:0]  closing;
   logic          emit_close;
   logic [7:0]    emit_close_id;
-  logic          listed_valid;
-  logic [7:0]    listed_lost;
-  logic          direct_free;
-  logic          listed_free;
+  logic          settled;
 
-  assign drained = !ui_valid & !replay & union_valid == '0 & new_valid == '0 & push == '0
-                 & queue_count == '0 & !run_valid;
+  // Nothing of the union-find is still on its way to the accumulator or the
+  // resolver.
+  assign settled = union_valid == '0 & new_valid == '0 & push == '0 & queue_count == '0 & !run_valid;
+  assign drained = !ui_valid & !replay & settled;
   assign swap    = mode == SWAP;
+
+  // A pass that cannot register its loss for want of room asks the resolver
+  // to release the queue, once every run end before it has left.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      merge_drain <= 1'b0;
+    else
+      merge_drain <= distinct_lost != '0 & merge_room == '0 & settled;
 
   // Live vectors follow the tables: a new entry sets its identifier, and a
   // union moves a lost identifier's bit to its survivor.
@@ -1060,42 +1050,19 @@ module union_find #(
   assign emit_close    = mode == CLOSE & closing != '0 & (!closed_valid | closed_ready);
   assign emit_close_id = lowest(closing);
 
-  // Merge list in three steps: the lowest lost identifier is taken from the
-  // log, its direct survivor is read, and the survivor's own entry gives the
-  // final survivor, which is written back for the identifiers still to come.
-  assign merge_load  = direct_valid & (!merge_valid | merge_ready);
-  assign merge_final = merged_into[direct_survivor];
-  assign direct_free = !direct_valid | merge_load;
-  assign listed_free = !listed_valid | direct_free;
-  assign list_take   = mode == MERGE & merged != '0 & listed_free;
-  assign list_first  = lowest(merged);
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      mode         <= LABEL;
-      slice_done   <= 1'b0;
-      slice_last   <= 1'b0;
-      resolve_done <= 1'b0;
-      listed_valid <= 1'b0;
-      direct_valid <= 1'b0;
-      merge_valid  <= 1'b0;
-      closed_valid <= 1'b0;
+      mode          <= LABEL;
+      slice_done    <= 1'b0;
+      slice_last    <= 1'b0;
+      resolve_done  <= 1'b0;
+      closed_valid  <= 1'b0;
       live_current  <= '0;
       live_previous <= '0;
     end else begin
       resolve_done  <= swap;
       live_current  <= live_current_next;
       live_previous <= live_previous_next;
-      if (list_take)
-        listed_valid <= 1'b1;
-      else if (direct_free)
-        listed_valid <= 1'b0;
-      if (direct_free)
-        direct_valid <= listed_valid;
-      if (merge_load)
-        merge_valid <= 1'b1;
-      else if (merge_ready)
-        merge_valid <= 1'b0;
       if (emit_close)
         closed_valid <= 1'b1;
       else if (closed_ready)
@@ -1113,9 +1080,6 @@ module union_find #(
           end
         WAIT:
           if (resolve_start)
-            mode <= MERGE;
-        MERGE:
-          if (merged == '0 && !listed_valid && !direct_valid && !merge_valid)
             mode <= CLOSE;
         CLOSE:
           if (closing == '0 && !closed_valid)
@@ -1127,19 +1091,8 @@ module union_find #(
       endcase
     end
 
-  always_ff @(posedge clk) begin
-    if (list_take)
-      listed_lost <= list_first;
-    if (direct_free) begin
-      direct_lost     <= listed_lost;
-      direct_survivor <= merged_into[listed_lost];
-    end
-    if (merge_load) begin
-      merge_lost     <= direct_lost;
-      merge_survivor <= merge_final;
-    end
+  always_ff @(posedge clk)
     if (emit_close)
       closed_id <= emit_close_id;
-  end
 
 endmodule
