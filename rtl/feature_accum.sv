@@ -103,7 +103,6 @@ module feature_accum (
 
   typedef struct packed {
     logic [7:0]  id;
-    logic [11:0] slice;
     logic [6:0]  y;
     logic [7:0]  x_first;
     logic [7:0]  x_last;
@@ -113,12 +112,24 @@ module feature_accum (
   } run_t;
 
   typedef struct packed {
+    logic [7:0] lost;
+    logic [7:0] survivor;
+  } pair_t;
+
+  typedef struct packed {
     logic       valid;
     logic       swap;
     logic       survivor_written;
     logic [7:0] lost;
     logic [7:0] survivor;
   } merge_t;
+
+  // A cancelled merge always finds its survivor written when it replays.
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] lost;
+    logic [7:0] survivor;
+  } replay_t;
 
   function automatic logic is_merge(input logic valid, input logic [2:0] kind);
     return valid && (kind == KIND_MERGE || kind == KIND_SWAP);
@@ -144,21 +155,25 @@ module feature_accum (
   // Request buffers
   // ===========================================================================
 
-  logic   run_head_valid;
-  run_t   run_head;
-  logic   run_spare_valid;
-  run_t   run_spare;
-  logic   run_push;
-  logic   run_pop;
-  run_t   run_in;
+  // Every run end in flight belongs to one slice, because a slice end waits
+  // until all of them are applied, so the head's slice serves the spare too
+  // and the stages that follow.
+  logic        run_head_valid;
+  run_t        run_head;
+  logic [11:0] run_head_slice;
+  logic        run_spare_valid;
+  run_t        run_spare;
+  logic        run_push;
+  logic        run_pop;
+  run_t        run_in;
 
-  logic   merge_head_valid;
-  merge_t merge_head;
-  logic   merge_spare_valid;
-  merge_t merge_spare;
-  logic   merge_push;
-  logic   merge_pop;
-  merge_t merge_in;
+  logic        merge_head_valid;
+  pair_t       merge_head;
+  logic        merge_spare_valid;
+  pair_t       merge_spare;
+  logic        merge_push;
+  logic        merge_pop;
+  pair_t       merge_in;
 
   logic       emit_held;
   logic [7:0] emit_held_id;
@@ -171,7 +186,6 @@ module feature_accum (
 
   assign run_in = '{
     id:         run_id,
-    slice:      run_slice,
     y:          run_y,
     x_first:    run_x_first,
     x_last:     run_x_last,
@@ -181,11 +195,8 @@ module feature_accum (
   };
 
   assign merge_in = '{
-    valid:            1'b1,
-    swap:             1'b0,
-    survivor_written: 1'b0,
-    lost:             merge_cmd_lost,
-    survivor:         merge_cmd_surv
+    lost:     merge_cmd_lost,
+    survivor: merge_cmd_surv
   };
 
   // Each request waits for the earlier requests on its record. Requests
@@ -246,6 +257,7 @@ module feature_accum (
     if (!rst_n) begin
       run_head_valid         <= 1'b0;
       run_head               <= '0;
+      run_head_slice         <= '0;
       run_head_before_emit   <= 1'b0;
       run_head_before_merge  <= '0;
       run_spare_valid        <= 1'b0;
@@ -268,6 +280,7 @@ module feature_accum (
     end else begin
       run_head_valid                                <= run_push;
       run_head                                      <= run_in;
+      run_head_slice                                <= run_slice;
       {run_head_before_emit, run_head_before_merge} <= 3'b000;
     end
   end
@@ -334,8 +347,6 @@ module feature_accum (
   written_op_t op_history_1;
   written_op_t op_history_2;
 
-  logic [11:0] slice_1;
-  logic [11:0] slice_2;
   logic [1:0]  run_flags_1;
   logic [1:0]  run_flags_2;
 
@@ -435,7 +446,7 @@ module feature_accum (
 
   logic [255:0] written;
   merge_t       delay [4];
-  merge_t       replay [MAX_OUTSTANDING];
+  replay_t      replay [MAX_OUTSTANDING];
   logic [2:0]   outstanding;
   logic         turned;
   logic [7:0]   turned_lost;
@@ -490,7 +501,8 @@ module feature_accum (
   // issued without a known outcome.
   always_comb begin
     for (int i = 0; i < MAX_OUTSTANDING; i++) begin
-      taken_merges[i] = replay[i];
+      taken_merges[i] = '{valid: replay[i].valid, swap: 1'b0, survivor_written: 1'b1,
+                          lost: replay[i].lost, survivor: replay[i].survivor};
     end
     for (int i = 0; i < 4; i++) begin
       taken_merges[MAX_OUTSTANDING + i] = delay[i];
@@ -702,12 +714,12 @@ module feature_accum (
     resolved    = 1'b0;
     op_2_out    = '{valid: op_2.valid, kind: op_2.kind, writer: op_2.writer, store: op_2.store,
                     read_id: op_2.read_id, write_id: op_2.write_id};
-    z           = slice_2 - base_info.first;
+    z           = run_head_slice - base_info.first;
     reach       = z + 12'd1;
     case (op_2.valid ? op_2.kind : KIND_EMIT)
       KIND_RUN: begin
         if (op_2.store) begin
-          result_info.first      = slice_2;
+          result_info.first      = run_head_slice;
           result_info.depth      = 12'd1;
           result_info.label_ovf  = run_flags_2[1];
           result_info.record_ovf = run_flags_2[0];
@@ -751,32 +763,36 @@ module feature_accum (
   // Control registers
   // ===========================================================================
 
-  merge_t delay_entry;
-  merge_t replay_next [MAX_OUTSTANDING];
+  merge_t  delay_entry;
+  replay_t replay_next [MAX_OUTSTANDING];
 
   always_comb begin
     delay_entry = '0;
     if (issue_take) begin
-      delay_entry                  = merge_head;
+      delay_entry.valid            = 1'b1;
       delay_entry.survivor_written = written[merge_head.survivor];
+      delay_entry.lost             = merge_head.lost;
+      delay_entry.survivor         = merge_head.survivor;
     end else if (issue_replay) begin
-      delay_entry                  = replay[replay_pick];
+      delay_entry.valid            = 1'b1;
       delay_entry.survivor_written = 1'b1;
+      delay_entry.lost             = replay[replay_pick].lost;
+      delay_entry.survivor         = replay[replay_pick].survivor;
     end
   end
 
   // Cancelled merges go back to the replay slots in any order.
   always_comb begin
-    merge_t cancelled [3];
+    replay_t cancelled [3];
     for (int i = 0; i < MAX_OUTSTANDING; i++) begin
       replay_next[i] = replay[i];
     end
     if (issue_replay) begin
       replay_next[replay_pick].valid = 1'b0;
     end
-    cancelled[0] = '{valid: cancel_2,   swap: 1'b0, survivor_written: 1'b1, lost: op_2.lost_id,   survivor: op_2.write_id};
-    cancelled[1] = '{valid: cancel_1,   swap: 1'b0, survivor_written: 1'b1, lost: op_1.lost_id,   survivor: op_1.write_id};
-    cancelled[2] = '{valid: cancel_due, swap: 1'b0, survivor_written: 1'b1, lost: delay[0].lost, survivor: delay[0].survivor};
+    cancelled[0] = '{valid: cancel_2,   lost: op_2.lost_id,   survivor: op_2.write_id};
+    cancelled[1] = '{valid: cancel_1,   lost: op_1.lost_id,   survivor: op_1.write_id};
+    cancelled[2] = '{valid: cancel_due, lost: delay[0].lost, survivor: delay[0].survivor};
     for (int c = 0; c < 3; c++) begin
       logic placed;
       placed = 1'b0;
@@ -800,8 +816,6 @@ module feature_accum (
       op_write        <= '0;
       op_history_1    <= '0;
       op_history_2    <= '0;
-      slice_1         <= '0;
-      slice_2         <= '0;
       run_flags_1     <= '0;
       run_flags_2     <= '0;
       turned          <= 1'b0;
@@ -830,10 +844,8 @@ module feature_accum (
       end
 
       if (issue_run) begin
-        slice_1     <= run_head.slice;
         run_flags_1 <= {run_head.label_ovf, run_head.record_ovf};
       end
-      slice_2     <= slice_1;
       run_flags_2 <= run_flags_1;
 
       turned          <= turning;
