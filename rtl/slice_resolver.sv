@@ -13,10 +13,11 @@ module slice_resolver (
   input  logic         slice_last,
   output logic         resolve_start,
   input  logic         resolve_done,
-  input  logic         merge_valid,
-  output logic         merge_ready,
-  input  logic [7:0]   merge_lost,
-  input  logic [7:0]   merge_survivor,
+  input  logic [1:0]   merge_valid,
+  input  logic [15:0]  merge_lost,
+  input  logic [15:0]  merge_survivor,
+  output logic [6:0]   merge_room,
+  input  logic         merge_drain,
   input  logic         closed_valid,
   output logic         closed_ready,
   input  logic [7:0]   closed_id,
@@ -74,14 +75,10 @@ module slice_resolver (
   endfunction
 
   // ===========================================================================
-  // Input buffers and the merge queue
+  // Input buffers
   // ===========================================================================
 
-  logic [15:0] merge_entry [MERGE_DEPTH];
-  logic [5:0]  merge_write;
-  logic [5:0]  merge_read;
-  logic [6:0]  merge_count;
-  logic        merge_push;
+  logic [6:0]  merge_released;
   logic        merge_load;
   logic        merge_sent;
 
@@ -151,7 +148,7 @@ module slice_resolver (
           end
         end
         PHASE_DRAIN: begin
-          if (accum_idle && merge_count == 7'd0 && !merge_cmd_valid) begin
+          if (accum_idle && merge_released == 7'd0 && !merge_cmd_valid) begin
             phase         <= PHASE_RESOLVE;
             resolve_start <= 1'b1;
           end
@@ -248,10 +245,11 @@ module slice_resolver (
 
   assign emit_taken = emit_valid & emit_ready;
 
-  // A closed survivor may still have merges in the merge queue, out of the
-  // accumulator's sight, so emission reads wait until the accumulator holds
-  // every queued merge; from there it orders them itself.
-  assign merges_handed_over = (merge_count == 7'd0) && !merge_cmd_valid;
+  // A closed survivor may still have merges among the released pairs, out of
+  // the accumulator's sight, so emission reads wait until the accumulator
+  // holds every released pair; from there it orders them itself. Held pairs
+  // never involve a closed void.
+  assign merges_handed_over = (merge_released == 7'd0) && !merge_cmd_valid;
   assign marker_pop = !queue_empty && head_is_marker && !emit_valid && !emit_pending && !output_busy;
   assign queue_pop  = emit_taken || marker_pop;
 
@@ -297,56 +295,134 @@ module slice_resolver (
   // Merge queue
   // ===========================================================================
 
-  // The labeler hands over a slice end's merge pairs at one per cycle and
-  // goes on to its closures while the accumulator, at two reads per merge,
-  // works through them. The command register in front of the accumulator
-  // adds one entry to the queue.
-  assign merge_push  = merge_valid & merge_ready;
-  assign merge_ready = !merge_count[6];
-  assign merge_sent  = merge_cmd_valid & merge_cmd_ready;
-  assign merge_load  = (merge_count != 7'd0) && (!merge_cmd_valid || merge_cmd_ready);
+  // Pairs wait here in the order of their unions, held until a drain point
+  // releases them, and released pairs go to the accumulator in order. Entries
+  // from merge_read hold pairs: the first merge_released of them are
+  // released, the rest are held.
+  logic [7:0]       merge_entry_lost     [MERGE_DEPTH];
+  logic [7:0]       merge_entry_survivor [MERGE_DEPTH];
+  logic [5:0]       merge_write;
+  logic [5:0]       merge_read;
+  logic [1:0]       merge_push_count;
+  logic             merge_release;
+  logic [1:0][7:0]  pair_lost;
+  logic [1:0][7:0]  pair_survivor;
+  logic [1:0][7:0]  pair_final;
+  logic             pair_swap;
+  logic [1:0]       slot_valid;
+  logic [1:0][7:0]  slot_lost;
+  logic [1:0][7:0]  slot_survivor;
 
+  assign pair_lost     = merge_lost;
+  assign pair_survivor = merge_survivor;
+  assign merge_sent    = merge_cmd_valid & merge_cmd_ready;
+  assign merge_load    = (merge_released != 7'd0) && (!merge_cmd_valid || merge_cmd_ready);
+
+  // Pair 0 is applied first and pair 1 against the result, so a pair that
+  // names the other's lost identifier as its survivor takes the other's
+  // survivor, whichever comes first.
+  always_comb begin
+    pair_final[1] = pair_survivor[1];
+    if (merge_valid[0] && pair_survivor[1] == pair_lost[0])
+      pair_final[1] = pair_survivor[0];
+    pair_final[0] = pair_survivor[0];
+    if (merge_valid[1] && pair_survivor[0] == pair_lost[1])
+      pair_final[0] = pair_final[1];
+  end
+
+  // The pair with the lower lost identifier takes the earlier entry.
+  always_comb begin
+    pair_swap        = merge_valid[1] && (!merge_valid[0] || pair_lost[1] < pair_lost[0]);
+    merge_push_count = 2'(merge_valid[0]) + 2'(merge_valid[1]);
+    slot_valid[0]    = merge_valid != 2'b00;
+    slot_valid[1]    = merge_valid == 2'b11;
+    slot_lost[0]     = pair_swap ? pair_lost[1] : pair_lost[0];
+    slot_survivor[0] = pair_swap ? pair_final[1] : pair_final[0];
+    slot_lost[1]     = pair_swap ? pair_lost[0] : pair_lost[1];
+    slot_survivor[1] = pair_swap ? pair_final[0] : pair_final[1];
+  end
+
+  // Every entry that is not released takes the rewrite of the pairs written
+  // in this cycle, so the survivor of every held pair stays final. Entries
+  // holding no pair may take it too, since a push overwrites them.
   for (genvar i = 0; i < MERGE_DEPTH; i++) begin : g_merge
-    logic        entry_clk;
-    logic [15:0] value;
+    logic       entry_clk;
+    logic [7:0] lost;
+    logic [7:0] survivor;
+    logic [5:0] offset;
+    logic       released;
+    logic [1:0] match;
+    logic [1:0] write;
+    logic       rewrite;
+
+    assign offset   = 6'(i) - merge_read;
+    assign released = {1'b0, offset} < merge_released;
+    assign match[0] = merge_valid[0] & survivor == pair_lost[0];
+    assign match[1] = merge_valid[1] & survivor == pair_lost[1];
+    assign write[0] = slot_valid[0] & merge_write == 6'(i);
+    assign write[1] = slot_valid[1] & merge_write + 6'd1 == 6'(i);
+    assign rewrite  = !released & match != 2'b00;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (merge_push && (merge_write == 6'(i))),
+      .enable      (write != 2'b00 || rewrite),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {merge_lost, merge_survivor};
+      if (write[0]) begin
+        lost     <= slot_lost[0];
+        survivor <= slot_survivor[0];
+      end else if (write[1]) begin
+        lost     <= slot_lost[1];
+        survivor <= slot_survivor[1];
+      end else if (match[0]) begin
+        survivor <= pair_final[0];
+      end else begin
+        survivor <= pair_final[1];
+      end
     end
 
-    assign merge_entry[i] = value;
+    assign merge_entry_lost[i]     = lost;
+    assign merge_entry_survivor[i] = survivor;
   end
+
+  // A drain point releases every pair in the queue: at the slice end, or
+  // early when a pass of the union-find waits for room. Both wait until the
+  // pairs released before have reached the accumulator and it is idle.
+  assign merge_release = accum_idle && merge_released == 7'd0 && !merge_cmd_valid &&
+                         (phase == PHASE_DRAIN || merge_drain);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_write     <= '0;
       merge_read      <= '0;
-      merge_count     <= '0;
+      merge_room      <= 7'(MERGE_DEPTH);
+      merge_released  <= '0;
       merge_cmd_valid <= 1'b0;
       merge_cmd_lost  <= '0;
       merge_cmd_surv  <= '0;
     end else begin
-      if (merge_push) begin
-        merge_write <= merge_write + 6'd1;
+      merge_write <= merge_write + 6'(merge_push_count);
+      merge_room  <= merge_room - 7'(merge_push_count) + 7'(merge_load);
+      if (merge_release) begin
+        merge_released <= 7'(MERGE_DEPTH) - merge_room;
+      end else if (merge_load) begin
+        merge_released <= merge_released - 7'd1;
       end
       if (merge_load) begin
         merge_read      <= merge_read + 6'd1;
-        merge_cmd_lost  <= merge_entry[merge_read][15:8];
-        merge_cmd_surv  <= merge_entry[merge_read][7:0];
+        merge_cmd_lost  <= merge_entry_lost[merge_read];
+        merge_cmd_surv  <= merge_entry_survivor[merge_read];
         merge_cmd_valid <= 1'b1;
       end else if (merge_sent) begin
         merge_cmd_valid <= 1'b0;
       end
-      merge_count <= merge_count + 7'(merge_push) - 7'(merge_load);
     end
   end
+
+  merge_fits : assert property (@(posedge clk) disable iff (!rst_n) 7'(merge_push_count) <= merge_room);
 
   // ===========================================================================
   // Free list and allocation
@@ -363,9 +439,10 @@ module slice_resolver (
   assign offered = 256'd1 << alloc_id;
 
   // A lost identifier is freed when the accumulator takes its merge, not when
-  // the merge is queued: from then on the accumulator keeps any later run end
-  // into that record behind the merge. A merge still queued is certain to
-  // free a record, so like a closed record it makes the labeler wait.
+  // the pair is queued or released: from then on the accumulator keeps any
+  // later run end into that record behind the merge. A released pair is
+  // certain to free a record, so like a closed record it makes the labeler
+  // wait. A held pair frees nothing before the next drain point.
   always_comb begin
     freed = '0;
     for (int i = 0; i < 255; i++) begin
@@ -394,7 +471,7 @@ module slice_resolver (
       alloc_valid <= next_offer[8];
       alloc_id    <= next_offer[7:0];
       alloc_wait  <= !next_offer[8] && (queue_records != 9'd0 || closed_head_valid ||
-                                        merge_count != 7'd0 || merge_cmd_valid);
+                                        merge_released != 7'd0 || merge_cmd_valid);
     end
   end
 

@@ -50,7 +50,8 @@ module void_engine #(
 );
 
   localparam int RUNS  = (LANES + 2) / 4 + 1;
-  localparam int PORTS = 2 * LANES;
+  localparam int PORTS = RUNS + LANES;
+  localparam int LINKS = RUNS * (RUNS - 1);
 
   assign scan_out = '0;
 
@@ -253,7 +254,8 @@ module void_engine #(
   logic [PORTS-1:0]      item_port_valid;
   logic [PORTS*8-1:0]    item_port_label;
   logic [RUNS*PORTS-1:0] item_member;
-  logic [RUNS*RUNS-1:0]  item_link;
+  logic [LINKS-1:0]      item_link;
+  logic                  item_run_cont;
   logic [RUNS-1:0]       item_run_new;
   logic [RUNS*8-1:0]     item_run_label;
   logic [RUNS-1:0]       item_run_alloc;
@@ -288,6 +290,7 @@ module void_engine #(
     .item_port_label    (item_port_label),
     .item_member        (item_member),
     .item_link          (item_link),
+    .item_run_cont      (item_run_cont),
     .item_run_new       (item_run_new),
     .item_run_label     (item_run_label),
     .item_run_alloc     (item_run_alloc),
@@ -324,10 +327,11 @@ module void_engine #(
   logic        slice_last;
   logic        resolve_start;
   logic        resolve_done;
-  logic        merge_valid;
-  logic        merge_ready;
-  logic [7:0]  merge_lost;
-  logic [7:0]  merge_survivor;
+  logic [1:0]  merge_valid;
+  logic [15:0] merge_lost;
+  logic [15:0] merge_survivor;
+  logic [6:0]  merge_room;
+  logic        merge_drain;
   logic        closed_valid;
   logic        closed_ready;
   logic [7:0]  closed_id;
@@ -344,6 +348,7 @@ module void_engine #(
     .item_port_label       (item_port_label),
     .item_member           (item_member),
     .item_link             (item_link),
+    .item_run_cont         (item_run_cont),
     .item_run_new          (item_run_new),
     .item_run_label        (item_run_label),
     .item_run_alloc        (item_run_alloc),
@@ -377,9 +382,10 @@ module void_engine #(
     .resolve_start         (resolve_start),
     .resolve_done          (resolve_done),
     .merge_valid           (merge_valid),
-    .merge_ready           (merge_ready),
     .merge_lost            (merge_lost),
     .merge_survivor        (merge_survivor),
+    .merge_room            (merge_room),
+    .merge_drain           (merge_drain),
     .closed_valid          (closed_valid),
     .closed_ready          (closed_ready),
     .closed_id             (closed_id),
@@ -438,9 +444,10 @@ module void_engine #(
     .resolve_start     (resolve_start),
     .resolve_done      (resolve_done),
     .merge_valid       (merge_valid),
-    .merge_ready       (merge_ready),
     .merge_lost        (merge_lost),
     .merge_survivor    (merge_survivor),
+    .merge_room        (merge_room),
+    .merge_drain       (merge_drain),
     .closed_valid      (closed_valid),
     .closed_ready      (closed_ready),
     .closed_id         (closed_id),

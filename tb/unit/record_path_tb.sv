@@ -68,10 +68,11 @@ module record_path_tb;
   logic         slice_last;
   logic         resolve_start;
   logic         resolve_done;
-  logic         merge_valid;
-  logic         merge_ready;
-  logic [7:0]   merge_lost;
-  logic [7:0]   merge_survivor;
+  logic [1:0]   merge_valid;
+  logic [15:0]  merge_lost;
+  logic [15:0]  merge_survivor;
+  logic [6:0]   merge_room;
+  logic         merge_drain;
   logic         closed_valid;
   logic         closed_ready;
   logic [7:0]   closed_id;
@@ -129,9 +130,10 @@ module record_path_tb;
     .resolve_start     (resolve_start),
     .resolve_done      (resolve_done),
     .merge_valid       (merge_valid),
-    .merge_ready       (merge_ready),
     .merge_lost        (merge_lost),
     .merge_survivor    (merge_survivor),
+    .merge_room        (merge_room),
+    .merge_drain       (merge_drain),
     .closed_valid      (closed_valid),
     .closed_ready      (closed_ready),
     .closed_id         (closed_id),
@@ -321,18 +323,34 @@ module record_path_tb;
   int   run_gap = 0;
 
 
+  // Every run end in flight belongs to one slice, as the union-find's slice
+  // end guarantees, so a run end of another slice waits until no run end is
+  // left in the accumulator's buffer or in the stages that read the slice.
+  function automatic bit runs_in_flight();
+    return u_accum.run_head_valid || u_accum.run_spare_valid ||
+           (u_accum.op_1.valid && u_accum.op_1.kind == 3'd0) ||
+           (u_accum.op_2.valid && u_accum.op_2.kind == 3'd0);
+  endfunction
+
+  int run_slice_held = -1;
+  bit run_slice_wait;
+
   // Queues are read only in clocked blocks, so the channel fields are set at
   // the falling edge together with valid.
   always @(negedge clk) begin
+    run_slice_wait = run_queue.size() > 0 && run_queue[0].slice != run_slice_held && runs_in_flight();
     if (!rst_n) begin
       run_valid <= 1'b0;
-    end else if (run_gap > 0) begin
+    end else if (run_gap > 0 || run_slice_wait) begin
       run_valid <= 1'b0;
-      run_gap   <= run_gap - 1;
+      if (run_gap > 0) begin
+        run_gap <= run_gap - 1;
+      end
     end else begin
       run_valid <= run_queue.size() > 0;
     end
-    if (run_queue.size() > 0) begin
+    if (run_queue.size() > 0 && !run_slice_wait) begin
+      run_slice_held = run_queue[0].slice;
       run_id         <= 8'(run_queue[0].id);
       run_slice      <= 12'(run_queue[0].slice);
       run_y          <= 7'(run_queue[0].y);
@@ -384,28 +402,193 @@ module record_path_tb;
     end
   end
 
-  // Labeler side: merge pairs, closed identifiers, identifier takes
-  int union_merges [$];
-  int union_closed [$];
+  // Labeler side: merge pairs and run ends in the order of the labeler,
+  // closed identifiers. A pair goes out only with room in the queue, up to
+  // two a cycle, and a pair that waits for room holds everything behind it,
+  // as the union-find's repeating pass holds the labeler. A pair marked
+  // together leaves in the same cycle as the pair after it.
+  typedef struct {
+    bit   is_run;
+    run_s run;
+    int   lost;
+    int   survivor;
+    bit   together;
+  } label_item_s;
+
+  label_item_s label_items [$];
+  int          union_closed [$];
+  int          pairs_sent = 0;
+  int          pair_percent = 100;
+  bit          drain_force = 1'b0;
+
+  task automatic send_pair(int lost, int survivor, bit together = 1'b0);
+    label_item_s item;
+    item.is_run   = 1'b0;
+    item.lost     = lost;
+    item.survivor = survivor;
+    item.together = together;
+    label_items.push_back(item);
+  endtask
+
+  task automatic send_labeled_run(run_s run);
+    label_item_s item;
+    ref_run(run);
+    item.is_run = 1'b1;
+    item.run    = run;
+    label_items.push_back(item);
+  endtask
 
   always @(posedge clk) begin
-    if (merge_valid && merge_ready) begin
-      void'(union_merges.pop_front());
-    end
     if (closed_valid && closed_ready) begin
       void'(union_closed.pop_front());
     end
   end
 
   always @(negedge clk) begin
-    merge_valid  <= rst_n && union_merges.size() > 0;
-    closed_valid <= rst_n && union_closed.size() > 0;
-    if (union_merges.size() > 0) begin
-      merge_lost     <= 8'(union_merges[0] >> 8);
-      merge_survivor <= 8'(union_merges[0]);
+    int room;
+    int count;
+    bit waiting;
+    room    = int'(merge_room);
+    count   = 0;
+    waiting = 1'b0;
+    merge_valid    <= 2'b00;
+    merge_lost     <= 16'hxxxx;
+    merge_survivor <= 16'hxxxx;
+    while (rst_n && label_items.size() > 0 && count < 2 && !waiting) begin
+      if (label_items[0].is_run) begin
+        run_queue.push_back(label_items[0].run);
+        void'(label_items.pop_front());
+      end else if (room > count && (count == 1 || $urandom_range(99) < pair_percent) &&
+                   (!label_items[0].together || (room > count + 1 && count == 0))) begin
+        merge_lost[8*count +: 8]     <= 8'(label_items[0].lost);
+        merge_survivor[8*count +: 8] <= 8'(label_items[0].survivor);
+        merge_valid[count]           <= 1'b1;
+        pairs_sent++;
+        count++;
+        if (!label_items[0].together && count == 1 && $urandom_range(1) == 0) begin
+          waiting = 1'b1;
+        end
+        void'(label_items.pop_front());
+      end else begin
+        waiting = 1'b1;
+      end
     end
+    // A pass that waits for room asks for the release once its run ends have
+    // left.
+    merge_drain <= rst_n && (drain_force || (label_items.size() > 0 && !label_items[0].is_run &&
+                                             count == 0 && room == 0 && run_queue.size() == 0 &&
+                                             !run_valid));
+    closed_valid <= rst_n && union_closed.size() > 0;
     if (union_closed.size() > 0) begin
       closed_id <= 8'(union_closed[0]);
+    end
+  end
+
+  // ===========================================================================
+  // Merge queue model
+  // ===========================================================================
+
+  // The queue as the specification keeps it: pairs in union order, the first
+  // queue_released of them released, the held ones rewritten by every pair
+  // written. Each merge command must be the next released pair.
+  int  queue_lost [$];
+  int  queue_survivor [$];
+  int  queue_released = 0;
+  int  command_expected [$];
+  int  releases = 0;
+  int  early_releases = 0;
+  int  commands_taken = 0;
+  bit  emit_valid_last = 1'b0;
+  bit  handed_over_last = 1'b1;
+
+  function automatic void queue_write(int lost [2], int survivor [2], bit valid [2]);
+    int final_survivor [2];
+    int first;
+    final_survivor[1] = survivor[1];
+    if (valid[0] && survivor[1] == lost[0]) begin
+      final_survivor[1] = survivor[0];
+    end
+    final_survivor[0] = survivor[0];
+    if (valid[1] && survivor[0] == lost[1]) begin
+      final_survivor[0] = final_survivor[1];
+    end
+    for (int i = queue_released; i < queue_lost.size(); i++) begin
+      if (valid[0] && queue_survivor[i] == lost[0]) begin
+        queue_survivor[i] = final_survivor[0];
+      end else if (valid[1] && queue_survivor[i] == lost[1]) begin
+        queue_survivor[i] = final_survivor[1];
+      end
+    end
+    first = (valid[1] && (!valid[0] || lost[1] < lost[0])) ? 1 : 0;
+    for (int k = 0; k < 2; k++) begin
+      int j;
+      j = k == 0 ? first : 1 - first;
+      if (valid[j]) begin
+        queue_lost.push_back(lost[j]);
+        queue_survivor.push_back(final_survivor[j]);
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_lost.delete();
+      queue_survivor.delete();
+      queue_released = 0;
+      command_expected.delete();
+    end else begin
+      int  held_at_start;
+      int  lost [2];
+      int  survivor [2];
+      bit  valid [2];
+      // An emission read is issued only once every released pair has reached
+      // the accumulator.
+      if (resolve_emit_valid && !emit_valid_last && !handed_over_last) begin
+        fail("emission read issued while a released pair has not reached the accumulator");
+      end
+      emit_valid_last  = resolve_emit_valid;
+      handed_over_last = queue_released == 0 && command_expected.size() == 0;
+      if (merge_room != 7'(64 - queue_lost.size())) begin
+        fail($sformatf("merge_room %0d with %0d pairs in the queue", merge_room, queue_lost.size()));
+      end
+      if (!direct && resolve_merge_valid && accum_merge_ready) begin
+        commands_taken++;
+        if (command_expected.size() == 0) begin
+          fail("merge command without a released pair");
+        end else begin
+          int want;
+          want = command_expected.pop_front();
+          if (resolve_merge_lost != 8'(want >> 8) || resolve_merge_surv != 8'(want)) begin
+            fail($sformatf("merge command (%0d, %0d), expected (%0d, %0d)", resolve_merge_lost,
+                           resolve_merge_surv, want >> 8, want & 255));
+          end
+        end
+        ref_merge(resolve_merge_lost, resolve_merge_surv);
+      end
+      if (queue_released > 0 && (!resolve_merge_valid || (!direct && accum_merge_ready))) begin
+        command_expected.push_back((queue_lost.pop_front() << 8) | queue_survivor.pop_front());
+        queue_released--;
+      end
+      held_at_start = queue_lost.size();
+      for (int k = 0; k < 2; k++) begin
+        valid[k]    = merge_valid[k];
+        lost[k]     = merge_lost[8*k +: 8];
+        survivor[k] = merge_survivor[8*k +: 8];
+      end
+      if (valid[0] || valid[1]) begin
+        queue_write(lost, survivor, valid);
+      end
+      if (u_resolve.merge_release) begin
+        releases++;
+        early_releases += int'(merge_drain);
+        if (!accum_idle || run_valid || run_queue.size() > 0 || resolve_merge_valid || queue_released != 0) begin
+          fail("pairs released with a run end or a released pair still on its way");
+        end
+        if (!merge_drain && u_resolve.phase != 1) begin
+          fail("pairs released outside a drain point");
+        end
+        queue_released = held_at_start;
+      end
     end
   end
 
@@ -492,6 +675,23 @@ module record_path_tb;
   int records_dropped = 0;
   int volume_marks [$];
 
+  // Through the resolver, the model's record is taken when the accumulator
+  // takes the emission read, since every released pair has reached the
+  // accumulator by then. Records leave in the order of their closures.
+  int closed_order [$];
+
+  always @(posedge clk) begin
+    if (rst_n && !direct && resolve_emit_valid && accum_emit_ready) begin
+      if (closed_order.size() == 0) begin
+        fail($sformatf("emission read of %0d with no closed record", resolve_emit_id));
+      end else if (closed_order.pop_front() != int'(resolve_emit_id)) begin
+        fail($sformatf("emission read of %0d out of closure order", resolve_emit_id));
+      end
+      expected.push_back(ref_record(resolve_emit_id));
+      ref_written[resolve_emit_id] = 0;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && event_volume_done) begin
       volumes_done++;
@@ -565,7 +765,7 @@ module record_path_tb;
         end
       end
       cover_late_saturation += int'(u_accum.saturation_late_3 && u_accum.op_3.valid && u_accum.saturated_write);
-      cover_read_left_out   += int'(u_accum.op_4.valid && !u_accum.op_4.store && !u_accum.sums_read);
+      cover_read_left_out   += int'(u_accum.op_4.valid && !u_accum.op_4.store && !u_accum.word_read[0]);
     end
   end
 
@@ -614,11 +814,19 @@ module record_path_tb;
     run_queue.delete();
     bench_merges.delete();
     bench_emits.delete();
-    union_merges.delete();
+    label_items.delete();
     union_closed.delete();
+    closed_order.delete();
     beat_index = 0;
     cycles(2);
+    if (merge_room != 7'd64 || merge_cmd_pending()) begin
+      fail("merge queue not empty after reset");
+    end
   endtask
+
+  function automatic bit merge_cmd_pending();
+    return resolve_merge_valid || u_resolve.merge_released != 7'd0;
+  endfunction
 
   task automatic wait_idle();
     int guard;
@@ -627,7 +835,8 @@ module record_path_tb;
       @(posedge clk);
       guard++;
     end while ((run_queue.size() > 0 || bench_merges.size() > 0 || bench_emits.size() > 0 ||
-                !accum_idle || run_valid) && guard < 100000);
+                label_items.size() > 0 || merge_cmd_pending() || !accum_idle || run_valid) &&
+               guard < 100000);
     cycles(2);
     if (guard >= 100000) begin
       fail("accumulator never went idle");
@@ -637,7 +846,7 @@ module record_path_tb;
   task automatic wait_port_empty();
     int guard;
     guard = 0;
-    while ((expected.size() > 0 || rec_tvalid) && guard < 200000) begin
+    while ((expected.size() > 0 || closed_order.size() > 0 || rec_tvalid) && guard < 200000) begin
       @(posedge clk);
       guard++;
     end
@@ -701,28 +910,35 @@ module record_path_tb;
     alloc_take = 1'b0;
   endtask
 
-  // One slice end as the labeler performs it.
+  // One slice end as the labeler performs it. The pairs of the slice go out
+  // first, during its labeling, and the slice end waits until they and every
+  // run end have been sent.
   task automatic slice_end(int lost[$], int survivors[$], int closed[$], bit last);
     int guard;
-    @(negedge clk);
-    slice_done = 1'b1;
-    slice_last = last;
-    guard      = 0;
-    while (!resolve_start && guard < 100000) begin
+    foreach (lost[i]) begin
+      send_pair(lost[i], survivors[i]);
+    end
+    guard = 0;
+    while ((label_items.size() > 0 || run_queue.size() > 0 || run_valid) && guard < 100000) begin
       @(posedge clk);
       guard++;
     end
-    foreach (lost[i]) begin
-      ref_merge(lost[i], survivors[i]);
-      union_merges.push_back((lost[i] << 8) | survivors[i]);
-    end
-    while (union_merges.size() > 0) begin
+    @(negedge clk);
+    slice_done = 1'b1;
+    slice_last = last;
+    while (!resolve_start && guard < 200000) begin
       @(posedge clk);
+      guard++;
+    end
+    if (guard >= 200000) begin
+      fail("slice end never started");
+    end
+    if (queue_released != queue_lost.size()) begin
+      fail("pairs still held after the slice end's release");
     end
     foreach (closed[i]) begin
-      expected.push_back(ref_record(closed[i]));
       records_expected++;
-      ref_written[closed[i]] = 0;
+      closed_order.push_back(closed[i]);
       union_closed.push_back(closed[i]);
     end
     if (last) begin
@@ -1287,8 +1503,12 @@ module record_path_tb;
     int start;
     int resolved;
     int settled;
+    int releases_before;
+    int early_before;
     $display("case: slice end with 64 merges and 64 closures");
     reset_all();
+    releases_before = releases;
+    early_before    = early_releases;
     direct     = 1'b0;
     ready_mode = READY_ALWAYS;
     for (int i = 0; i < 128; i++) begin
@@ -1306,6 +1526,18 @@ module record_path_tb;
     for (int i = 0; i < 64; i++) begin
       closed.push_back(ids[i]);
     end
+    foreach (lost[i]) begin
+      send_pair(lost[i], survivors[i]);
+    end
+    while (label_items.size() > 0) begin
+      @(posedge clk);
+    end
+    if (releases != releases_before) begin
+      fail("64 pairs released before the slice end");
+    end
+    lost.delete();
+    survivors.delete();
+    @(posedge clk);
     start = $time / 8;
     fork
       slice_end(lost, survivors, closed, 1'b0);
@@ -1321,8 +1553,11 @@ module record_path_tb;
       end
     join
     $display("slice end: labeler held %0d cycles, merges done after %0d cycles", resolved - start, settled - start);
-    if (resolved - start > 160 || settled - start > 200) begin
+    if (resolved - start > 90 || settled - start > 160) begin
       fail("slice end beyond its budget");
+    end
+    if (early_releases != early_before || releases != releases_before + 1) begin
+      fail("a full queue was released other than by its slice end");
     end
     wait_port_empty();
 
@@ -1439,6 +1674,8 @@ module record_path_tb;
         void'(expected.pop_back());
         records_dropped++;
       end
+      records_dropped += closed_order.size();
+      closed_order.delete();
       cycles(200);
       @(negedge clk);
       ref_clear();
@@ -1497,6 +1734,11 @@ module record_path_tb;
       fail($sformatf("%0d expected records never arrived", expected.size()));
     end
     report_cover();
+    $display("merge queue: %0d pairs, %0d releases of which %0d early, %0d commands", pairs_sent, releases,
+             early_releases, commands_taken);
+    if (early_releases == 0) begin
+      fail("the queue never filled during a slice");
+    end
     $display("records checked %0d", records_checked);
     if (errors == 0) begin
       $display("PASS record_path_tb");
