@@ -498,6 +498,7 @@ module record_path_tb;
   int  releases = 0;
   int  early_releases = 0;
   int  commands_taken = 0;
+  int  commands_log [$];
   bit  emit_valid_last = 1'b0;
   bit  handed_over_last = 1'b1;
 
@@ -553,6 +554,7 @@ module record_path_tb;
       end
       if (!direct && resolve_merge_valid && accum_merge_ready) begin
         commands_taken++;
+        commands_log.push_back((int'(resolve_merge_lost) << 8) | int'(resolve_merge_surv));
         if (command_expected.size() == 0) begin
           fail("merge command without a released pair");
         end else begin
@@ -1381,6 +1383,221 @@ module record_path_tb;
     bench_emits.push_back(id);
   endtask
 
+  // ===========================================================================
+  // Merge queue cases
+  // ===========================================================================
+
+  task automatic wait_labeled();
+    int guard;
+    guard = 0;
+    while ((label_items.size() > 0 || run_queue.size() > 0 || run_valid) && guard < 100000) begin
+      @(posedge clk);
+      guard++;
+    end
+    cycles(2);
+  endtask
+
+  function automatic void expect_commands(int from, int pairs [$], string what);
+    if (commands_log.size() != from + pairs.size()) begin
+      fail($sformatf("%s: %0d merge commands, expected %0d", what, commands_log.size() - from, pairs.size()));
+      return;
+    end
+    foreach (pairs[i]) begin
+      if (commands_log[from + i] != pairs[i]) begin
+        fail($sformatf("%s: merge command %0d is (%0d, %0d), expected (%0d, %0d)", what, i,
+                       commands_log[from + i] >> 8, commands_log[from + i] & 255, pairs[i] >> 8, pairs[i] & 255));
+      end
+    end
+  endfunction
+
+  // (a, s) and (s, r) written in one cycle, in both orders, with (b, a) and
+  // (c, s) held: the queue gains (s, r) and then (a, r), and the held pairs
+  // become (b, r) and (c, r).
+  task automatic case_flat_rewrite();
+    int r = 10;
+    int s = 20;
+    int a = 30;
+    int b = 40;
+    int c = 50;
+    int ids [5];
+    ids = '{r, s, a, b, c};
+    $display("case: pairs that rewrite held pairs");
+    for (int order = 0; order < 2; order++) begin
+      int from;
+      reset_all();
+      direct       = 1'b0;
+      pair_percent = 100;
+      foreach (ids[i]) begin
+        send_run(random_run(ids[i], 3 + i));
+      end
+      wait_idle();
+      from = commands_log.size();
+      send_pair(b, a);
+      send_pair(c, s);
+      wait_labeled();
+      if (merge_room != 7'd62) begin
+        fail($sformatf("merge_room %0d with two pairs held", merge_room));
+      end
+      if (order == 0) begin
+        send_pair(a, s, 1'b1);
+        send_pair(s, r);
+      end else begin
+        send_pair(s, r, 1'b1);
+        send_pair(a, s);
+      end
+      wait_labeled();
+      if (merge_room != 7'd60) begin
+        fail($sformatf("merge_room %0d after two pairs in one cycle", merge_room));
+      end
+      for (int i = 0; i < 4; i++) begin
+        int want [4] = '{(b << 8) | r, (c << 8) | r, (s << 8) | r, (a << 8) | r};
+        if (((int'(u_resolve.merge_entry_lost[i]) << 8) | int'(u_resolve.merge_entry_survivor[i])) != want[i]) begin
+          fail($sformatf("entry %0d holds (%0d, %0d), expected (%0d, %0d)", i, u_resolve.merge_entry_lost[i],
+                         u_resolve.merge_entry_survivor[i], want[i] >> 8, want[i] & 255));
+        end
+      end
+      slice_end('{}, '{}, '{r}, 1'b0);
+      wait_idle();
+      expect_commands(from, '{(b << 8) | r, (c << 8) | r, (s << 8) | r, (a << 8) | r}, "flat rewrite");
+      wait_port_empty();
+    end
+    pair_percent = 100;
+  endtask
+
+  // (a, s) held and (s, r) written in the cycle in which a drain point
+  // releases the queue: (a, s) leaves as (a, r) and (s, r) waits, held, for
+  // the slice end.
+  task automatic case_release_rewrite();
+    int r = 11;
+    int s = 21;
+    int a = 31;
+    int from;
+    int early;
+    $display("case: pair written in a release cycle");
+    reset_all();
+    direct       = 1'b0;
+    pair_percent = 100;
+    send_run(random_run(r, 4));
+    send_run(random_run(s, 2));
+    send_run(random_run(a, 6));
+    wait_idle();
+    from  = commands_log.size();
+    early = early_releases;
+    send_pair(a, s);
+    wait_labeled();
+    @(posedge clk);
+    send_pair(s, r);
+    drain_force = 1'b1;
+    @(posedge clk);
+    drain_force = 1'b0;
+    cycles(20);
+    if (early_releases != early + 1) begin
+      fail("the drain point did not come in the cycle of the pair");
+    end
+    expect_commands(from, '{(a << 8) | r}, "release cycle");
+    if (merge_room != 7'd63) begin
+      fail($sformatf("merge_room %0d with one pair held after the release", merge_room));
+    end
+    slice_end('{}, '{}, '{r}, 1'b0);
+    wait_idle();
+    expect_commands(from, '{(a << 8) | r, (s << 8) | r}, "release cycle");
+    wait_port_empty();
+  endtask
+
+  // The 65th pair of a slice waits for room. A run end into a lost record is
+  // issued after the 64 pairs, the pass holds the labeler, merge_drain rises
+  // once the run end has left, and the resolver releases the 64 pairs when
+  // the accumulator is idle. The 65th pair loses the survivor of released
+  // pairs, so it stays as sent, held until the slice end.
+  task automatic case_queue_overflow();
+    int survivors [4] = '{1, 2, 3, 4};
+    int from;
+    int early;
+    int sent;
+    $display("case: the 65th pair of a slice");
+    reset_all();
+    direct       = 1'b0;
+    pair_percent = 100;
+    for (int i = 0; i < 4; i++) begin
+      send_run(random_run(survivors[i], 5 + i));
+    end
+    for (int i = 0; i < 64; i++) begin
+      send_run(random_run(100 + i, 2 + i % 7));
+    end
+    wait_idle();
+    from  = commands_log.size();
+    early = early_releases;
+    for (int i = 0; i < 64; i++) begin
+      send_pair(100 + i, survivors[i % 4]);
+    end
+    send_labeled_run(random_run(140, 9));
+    send_pair(survivors[1], survivors[0]);
+    sent = pairs_sent;
+    wait_labeled();
+    wait_idle();
+    if (early_releases != early + 1) begin
+      fail($sformatf("%0d early releases for the 65th pair", early_releases - early));
+    end
+    if (commands_log.size() != from + 64 || merge_room != 7'd63) begin
+      fail($sformatf("%0d merge commands and merge_room %0d before the slice end", commands_log.size() - from,
+                     merge_room));
+    end
+    slice_end('{}, '{}, '{survivors[0], survivors[2], survivors[3]}, 1'b0);
+    wait_idle();
+    if (commands_log.size() != from + 65 || commands_log[from + 64] != ((survivors[1] << 8) | survivors[0])) begin
+      fail("the 65th pair did not wait for the slice end");
+    end
+    wait_port_empty();
+  endtask
+
+  // With every identifier taken, a held pair frees nothing and lets no wait
+  // be signalled, while a released pair makes the labeler wait until the
+  // accumulator takes it, and its lost identifier is offered then.
+  task automatic case_pair_frees();
+    int  taken;
+    int  guard;
+    bit  waited;
+    $display("case: pairs while no identifier is free");
+    reset_all();
+    direct = 1'b0;
+    @(negedge clk);
+    taken = 0;
+    while (taken < 255) begin
+      alloc_take = alloc_valid;
+      taken += int'(alloc_valid);
+      @(negedge clk);
+    end
+    alloc_take = 1'b0;
+    send_run(random_run(4, 3));
+    send_run(random_run(5, 3));
+    wait_idle();
+    send_pair(5, 4);
+    wait_labeled();
+    cycles(20);
+    if (alloc_valid || alloc_wait) begin
+      fail("a held pair offered an identifier or signalled a wait");
+    end
+    @(posedge clk);
+    drain_force = 1'b1;
+    @(posedge clk);
+    drain_force = 1'b0;
+    waited = 1'b0;
+    guard  = 0;
+    while (!alloc_valid && guard < 100) begin
+      @(posedge clk);
+      waited |= alloc_wait;
+      guard++;
+    end
+    if (!waited) begin
+      fail("no wait signalled while a released pair was on its way");
+    end
+    if (!alloc_valid || alloc_id != 8'd5) begin
+      fail("the lost identifier was not offered once its merge was taken");
+    end
+    slice_end('{}, '{}, '{4}, 1'b0);
+    wait_port_empty();
+  endtask
+
   // Identifiers run out with no closed record waiting, then with closed
   // records waiting behind a record port that is held not ready.
   task automatic case_exhaustion();
@@ -1728,6 +1945,10 @@ module record_path_tb;
     case_slice_end_budget();
     case_queue_full();
     case_reset_mid_record();
+    case_flat_rewrite();
+    case_release_rewrite();
+    case_queue_overflow();
+    case_pair_frees();
 
     cycles(20);
     if (expected.size() != 0) begin
