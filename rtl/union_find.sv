@@ -507,8 +507,6 @@ module union_find #(
   logic [ELEMS-1:0]            pick_low;
   logic [ELEMS-1:0]            pick_high;
   logic [ELEMS-1:0]            pick_second;
-  logic [ELEMS-1:0]            take_low;
-  logic [ELEMS-1:0]            take_second;
   logic [1:0]                  room;
   logic [RUNS-1:0][7:0]        group_min;
   logic [RUNS-1:0]             group_valid;
@@ -636,13 +634,11 @@ module union_find #(
       end
     end
     pick_second            = pick_high & ~pick_low;
-    take_low               = pick_low & {ELEMS{room[0]}};
-    take_second            = pick_second & {ELEMS{room[1]}};
     more                   = (distinct_lost & ~pick_low & ~pick_high) != '0
                            | (distinct_lost != '0 & !room[0])
                            | (pick_second != '0 & !room[1]);
-    union_valid_next[0]    = take_low != '0;
-    union_valid_next[1]    = take_second != '0;
+    union_valid_next[0]    = distinct_lost != '0 & room[0];
+    union_valid_next[1]    = pick_second != '0 & room[1];
     union_lost_next        = '0;
     union_survivor_next    = '0;
     for (int e = 0; e < ELEMS; e++)
@@ -810,15 +806,18 @@ module union_find #(
               entering_same[e][f] = new_same[r][f];
         end
       end
+    // The room, known from the start of the cycle, gates the match bits last.
     for (int e = 0; e < ELEMS; e++) begin
       ui_hit_next[e] = '0;
       rp_hit_next[e] = '0;
       for (int f = 0; f < ELEMS; f++) begin
-        ui_hit_next[e][0] = ui_hit_next[e][0] | entering_known[e] & take_low[f] & entering_same[e][f];
-        ui_hit_next[e][1] = ui_hit_next[e][1] | entering_known[e] & take_second[f] & entering_same[e][f];
-        rp_hit_next[e][0] = rp_hit_next[e][0] | take_low[f] & same[e][f];
-        rp_hit_next[e][1] = rp_hit_next[e][1] | take_second[f] & same[e][f];
+        ui_hit_next[e][0] = ui_hit_next[e][0] | entering_known[e] & pick_low[f] & entering_same[e][f];
+        ui_hit_next[e][1] = ui_hit_next[e][1] | entering_known[e] & pick_second[f] & entering_same[e][f];
+        rp_hit_next[e][0] = rp_hit_next[e][0] | pick_low[f] & same[e][f];
+        rp_hit_next[e][1] = rp_hit_next[e][1] | pick_second[f] & same[e][f];
       end
+      ui_hit_next[e] = ui_hit_next[e] & room;
+      rp_hit_next[e] = rp_hit_next[e] & room;
     end
   end
 
