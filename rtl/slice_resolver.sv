@@ -310,8 +310,11 @@ module slice_resolver (
   logic [1:0][7:0]  pair_final;
   logic             pair_swap;
   logic [1:0]       slot_valid;
-  logic [1:0][7:0]  slot_lost;
-  logic [1:0][7:0]  slot_survivor;
+  logic [6:0]       release_end;
+  logic [MERGE_DEPTH-1:0] from_read;
+  logic [MERGE_DEPTH-1:0] from_end;
+  logic [MERGE_DEPTH-1:0] released;
+  logic [MERGE_DEPTH-1:0] write_at;
 
   assign pair_lost     = merge_lost;
   assign pair_survivor = merge_survivor;
@@ -336,52 +339,62 @@ module slice_resolver (
     merge_push_count = 2'(merge_valid[0]) + 2'(merge_valid[1]);
     slot_valid[0]    = merge_valid != 2'b00;
     slot_valid[1]    = merge_valid == 2'b11;
-    slot_lost[0]     = pair_swap ? pair_lost[1] : pair_lost[0];
-    slot_survivor[0] = pair_swap ? pair_final[1] : pair_final[0];
-    slot_lost[1]     = pair_swap ? pair_lost[0] : pair_lost[1];
-    slot_survivor[1] = pair_swap ? pair_final[0] : pair_final[1];
   end
+
+  // Released entries run from merge_read for merge_released entries, and may
+  // wrap past the last one. Both bounds are decoded once for all entries.
+  assign release_end = {1'b0, merge_read} + merge_released;
+
+  always_comb
+    for (int i = 0; i < MERGE_DEPTH; i++) begin
+      from_read[i] = 6'(i) >= merge_read;
+      from_end[i]  = 6'(i) >= release_end[5:0];
+      released[i]  = release_end[6] ? from_read[i] | !from_end[i] : from_read[i] & !from_end[i];
+      write_at[i]  = merge_write == 6'(i);
+    end
 
   // Every entry that is not released takes the rewrite of the pairs written
   // in this cycle, so the survivor of every held pair stays final. Entries
-  // holding no pair may take it too, since a push overwrites them.
+  // holding no pair may take it too, since a push overwrites them. A write
+  // and a rewrite both take one of the two pairs, so each entry selects
+  // between pair 0 and pair 1 alone.
   for (genvar i = 0; i < MERGE_DEPTH; i++) begin : g_merge
-    logic       entry_clk;
+    logic       lost_clk;
+    logic       survivor_clk;
     logic [7:0] lost;
     logic [7:0] survivor;
-    logic [5:0] offset;
-    logic       released;
     logic [1:0] match;
     logic [1:0] write;
     logic       rewrite;
+    logic       second;
 
-    assign offset   = 6'(i) - merge_read;
-    assign released = {1'b0, offset} < merge_released;
     assign match[0] = merge_valid[0] & survivor == pair_lost[0];
     assign match[1] = merge_valid[1] & survivor == pair_lost[1];
-    assign write[0] = slot_valid[0] & merge_write == 6'(i);
-    assign write[1] = slot_valid[1] & merge_write + 6'd1 == 6'(i);
-    assign rewrite  = !released & match != 2'b00;
+    assign write[0] = slot_valid[0] & write_at[i];
+    assign write[1] = slot_valid[1] & write_at[(i + MERGE_DEPTH - 1) % MERGE_DEPTH];
+    assign rewrite  = !released[i] & match != 2'b00;
+    assign second   = write[0] ? pair_swap : write[1] ? !pair_swap : !match[0];
 
-    clock_gate u_entry_gate (
+    clock_gate u_lost_gate (
+      .clk         (clk),
+      .enable      (write != 2'b00),
+      .test_enable (scan_en),
+      .gated_clk   (lost_clk)
+    );
+
+    clock_gate u_survivor_gate (
       .clk         (clk),
       .enable      (write != 2'b00 || rewrite),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (survivor_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      if (write[0]) begin
-        lost     <= slot_lost[0];
-        survivor <= slot_survivor[0];
-      end else if (write[1]) begin
-        lost     <= slot_lost[1];
-        survivor <= slot_survivor[1];
-      end else if (match[0]) begin
-        survivor <= pair_final[0];
-      end else begin
-        survivor <= pair_final[1];
-      end
+    always_ff @(posedge lost_clk) begin
+      lost <= second ? pair_lost[1] : pair_lost[0];
+    end
+
+    always_ff @(posedge survivor_clk) begin
+      survivor <= second ? pair_final[1] : pair_final[0];
     end
 
     assign merge_entry_lost[i]     = lost;
