@@ -105,7 +105,9 @@ The same seed fails the same way with the union-find of 1b18c21.
 
 The top-level testbench passes all nine runs with the labeler of cc0d0e7.
 The workload gives 8,223 cycles per slice, against 8,241 before and the
-specification's 8,448.
+specification's 8,448. The four-state simulation of its stream and vreset
+runs, with the same labeler, finds no unknown control output after reset,
+although the tables no longer have valid bits that reset.
 
 5 Not checked
 =============
@@ -114,7 +116,8 @@ specification's 8,448.
   synthesized.
 - No layout was made, so the union loop's slack rests on ideal clocks and
   estimated wires.
-- Equivalence, four-state simulation and scan were not run on this RTL.
+- Equivalence and scan were not run on this RTL, and the four-state
+  simulation ran two of its four runs (stream and vreset).
 - The label-overflow and record-overflow paths of the union-find were
   checked by the labeler's bench only, not by directed cases of the merge
   queue.
