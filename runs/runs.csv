@@ -97,3 +97,4 @@ fp80_final_groute,2026-12-25,ccd424b,groute,-4.350,-293.735,-1.058,"19% of die o
 fp105_final_groute,2026-12-25,e3d478a,groute,-0.436,-3.327,0.054,"1% of die over after the tree, up to 135%; 10,825 tracks over before repair; routable",1071,3648726,"as built at the default 10.48 mm2 die through the clock tree and global route; the release's floorplan left 5,027 first-pass violations there; tightest area at the west edge beside the lowest erosion macro; not routed in detail"
 label_row_buffer_4,2026-12-25,9bf1353,synth,0.610,0.000,,,,272369,"label_scan alone at LANES 4, one label row and a retire register: 11727 cells, 4028 flops, 78 clock gates; before (d405e78) 16654 cells, 6086 flops, 403860 um2 at +0.793 ns"
 label_row_buffer_8,2026-12-25,9bf1353,synth,-1.367,-97.699,,,,449609,"label_scan alone at LANES 8, two label rows as before: 19764 cells, 6515 flops; before (d405e78) 19702 cells, 6540 flops, 450281 um2 at -1.020 ns, TNS -51.761 ns"
+merge_queue_rtl,2026-12-25,40ef041,synth,-1.193,,,,,2183875,"block at LANES 4 with the labeler of branch label (cc0d0e7): u_union 71,844 cells 5,533 flops 921,541 um2, u_resolve 17,071 / 4,093 / 331,474, u_accum 29,168 / 4,118 / 442,711; union loop -0.643 ns register to register (before -0.419); worst path in the accumulator as before"
