@@ -86,3 +86,7 @@ release_1_1,2026-12-25,d284f2d,signoff,0.041,0.000,0.041,routable,0,3686175,"mak
 release_1_1_b,2026-12-25,560c1b0,signoff,0.041,0.000,0.041,routable,0,3686175,"whole sign-off of B from the release clone moved to 560c1b0 (B's stale setup and load rows removed; a first run at d284f2d failed only on them): SIGNOFF OPEN, 29 pass incl. frozen (0 changes), only the outline goal open; moved share 0; views of B read back (332 pins, 27 port arcs); memory peak 47.4 GB of 47 at -j 6"
 b_signoff_eco,2026-12-25,uncommitted,eco,0.040,0.000,0.022,routable,0,3686175,"revision B with a repair round on sign-off's parasitics of 6_repair.def (flow/eco.tcl), on copies of the release 1.1 databases: setup +0.040 ns on sign-off's SPEF, 0 cells changed, 0 nets rerouted; final DEF equal to release_1_1_b (md5 256c4713)"
 ci_e,2026-12-25,3bd7228,ci,0.041,0.000,0.041,routable,0,3686175,"clean clone, empty HOME, .ci/run on the otherwise idle machine: passed in 74 min 20 s; final DEF equal to release_1_1 (md5 7fba1e15); sign-off flow checks pass (routing check 1,752 s); 16 scan chains flush; routed netlist proved equal to the RTL; build folder 12 GB"
+area_base,2026-12-25,a049407,cts,0.402,0.000,0.101,,,3644816,"release 1.1 netlist, flow of a049407 at 6 threads through the clock tree: 4_cts.def byte-equal to the release's, so release_1_1 stands as the routed reference; standard cells 3.276 mm2 placed (setup +0.094), 3.645 mm2 at the tree"
+area_ties,2026-12-25,uncommitted,cts,0.009,0.000,0.100,,,3600242,"tie nets split into groups of 8 at placement (3,480 tie cells; 3.273 mm2 placed, setup +0.301) and buf_1 leaves on every scan-enable and reset tree: chains of slew buffers on the reset tree of _0619_, the tree stage's setup repair taken back whole, tile 6's tree nine levels deep and branches before balance to 2.693 ns (2.453 before), 1,548 hold cells; not taken (runs/routed_area.rst)"
+area_ties2,2026-12-25,uncommitted,cts,-0.101,-0.221,0.100,,,3637865,"tie split alone: the tree stage's setup repair was taken back whole and left the scan-enable leaves at buf_4; 1,437 hold cells; not taken"
+area_ties3,2026-12-25,59eb410,final,0.357,0.000,0.056,routable,0,3599516,"tie split at placement and buf_1 leaves on trees of scan enables only: cells 3.273 mm2 placed, 3.574 at the tree (setup +0.536, hold +0.100), 3.587 at global route (setup -0.989), 3.600 routed; ECO rounds on sign-off's SPEF: setup +0.101 then +0.116 ns, hold fast +0.032; 86,659 um2 and 2,843 cells fewer than release_1_1; global route 14,342 edges over adjusted capacity (13,362 before)"
