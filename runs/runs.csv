@@ -98,3 +98,7 @@ fp105_final_groute,2026-12-25,e3d478a,groute,-0.436,-3.327,0.054,"1% of die over
 label_row_buffer_4,2026-12-25,9bf1353,synth,0.610,0.000,,,,272369,"label_scan alone at LANES 4, one label row and a retire register: 11727 cells, 4028 flops, 78 clock gates; before (d405e78) 16654 cells, 6086 flops, 403860 um2 at +0.793 ns"
 label_row_buffer_8,2026-12-25,9bf1353,synth,-1.367,-97.699,,,,449609,"label_scan alone at LANES 8, two label rows as before: 19764 cells, 6515 flops; before (d405e78) 19702 cells, 6540 flops, 450281 um2 at -1.020 ns, TNS -51.761 ns"
 merge_queue_rtl,2026-12-25,40ef041,synth,-1.193,,,,,2183875,"block at LANES 4 with the labeler of branch label (cc0d0e7): u_union 71,844 cells 5,533 flops 921,541 um2, u_resolve 17,071 / 4,093 / 331,474, u_accum 29,168 / 4,118 / 442,711; union loop -0.643 ns register to register (before -0.419); worst path in the accumulator as before"
+area_base,2026-12-25,a049407,cts,0.402,0.000,0.101,,,3644816,"release 1.1 netlist, flow of a049407 at 6 threads through the clock tree: 4_cts.def byte-equal to the release's, so release_1_1 stands as the routed reference; standard cells 3.276 mm2 placed (setup +0.094), 3.645 mm2 at the tree"
+area_ties,2026-12-25,uncommitted,cts,0.009,0.000,0.100,,,3600242,"tie nets split into groups of 8 at placement (3,480 tie cells; 3.273 mm2 placed, setup +0.301) and buf_1 leaves on every scan-enable and reset tree: chains of slew buffers on the reset tree of _0619_, the tree stage's setup repair taken back whole, tile 6's tree nine levels deep and branches before balance to 2.693 ns (2.453 before), 1,548 hold cells; not taken (runs/routed_area.rst)"
+area_ties2,2026-12-25,uncommitted,cts,-0.101,-0.221,0.100,,,3637865,"tie split alone: the tree stage's setup repair was taken back whole and left the scan-enable leaves at buf_4; 1,437 hold cells; not taken"
+area_ties3,2026-12-25,59eb410,final,0.357,0.000,0.056,routable,0,3599516,"tie split at placement and buf_1 leaves on trees of scan enables only: cells 3.273 mm2 placed, 3.574 at the tree (setup +0.536, hold +0.100), 3.587 at global route (setup -0.989), 3.600 routed; ECO rounds on sign-off's SPEF: setup +0.101 then +0.116 ns, hold fast +0.032; 86,659 um2 and 2,843 cells fewer than release_1_1; global route 14,342 edges over adjusted capacity (13,362 before)"
