@@ -83,7 +83,7 @@ proc layout_trial_end {undo} {
   if {$undo} {
     end_trial -undo
   } else {
-    end_trial
+    end_trial -keep
   }
 }
 
