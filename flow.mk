@@ -12,6 +12,10 @@ FLOW_DESIGN       ?= void_engine
 FLOW_DIR          ?= build/$(FLOW_DESIGN)
 FLOW_JSON         ?= design.json
 FLOW_THREADS      ?= 8
+# The outline of the RTL freeze: 2.956 mm2 of macros and 2.921 mm2 of
+# routed cells at 60% give a core of 7.824 mm2, which whole rows and sites
+# meet at a die of 3476.96 x 2318.24 um (8.060 mm2).
+FLOW_DIE_AREA     ?= 8070000
 LANES             ?= 4
 LANES_COMPARED    ?= 4 8
 
@@ -49,6 +53,7 @@ ECO_LAST          := 5_4_eco
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_SDC
 export FLOW_THREADS
+export FLOW_DIE_AREA
 export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 export FLOW_ECO_LAST = $(ECO_LAST)
