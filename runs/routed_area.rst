@@ -44,6 +44,9 @@ The flow runs below all start from the release's synthesized netlist, with
    area_ties3    59eb410      tie nets split at placement, buf_1 leaves on trees
                               of scan enables only; routed through both ECO
                               rounds
+   area_recover  1738217      area_ties3 and power recovery at the tree stage
+                              after its setup repair; routed through both ECO
+                              rounds, then taken out again (4ea54b7)
    ============  ===========  ===================================================
 
 2 Area by purpose
@@ -196,7 +199,8 @@ one dlygate4sd1_1, so no slower cell would save area there.
 4 Changes
 =========
 
-Two changes act on the classes without a timing cause.
+Two changes act on the classes without a timing cause, and a third was
+tried.
 
 * ``flow/place.tcl``: after the first global placement every tie net with
   more than ``tie_fanout`` (8) pins is split into groups of eight pins that
@@ -208,51 +212,61 @@ Two changes act on the classes without a timing cause.
   gets buf_1 leaves, in place of buf_4. This is the tree of the flops'
   enables and that of the clock gates'. The reset tree keeps buf_4.
 
+Run area_recover tried the upsized cells with slack. After the tree
+stage's setup repair, ``repair_timing -recover_power 100`` sized 7,664 cells
+down and 1,012 up, which took 19,193 um2 and left setup at +0.271 ns. On
+global routes setup then read -4.267 ns before repair, whose 6,963 larger
+cells and 3,081 buffers took most of that area back. The routed design came
+out 8,820 um2 smaller than area_ties3, with 79 more hold cells and less
+margin at sign-off (section 6), so the step was taken out again. Those
+sizes serve the global-routed wires, not the placement estimates.
+
 In run area_ties every control tree got buf_1 leaves. The reset tree of
 ``_0619_`` then took chains of up to 40 slew buffers, setup at the tree
 stage fell to +0.009 ns, the router took the setup repair there back as a
 whole, having timed it worse in full, and the tree builder made tile 6's
 tree nine levels deep, so the branches before balance reached 2.693 ns
-against 2.453. In area_ties2,
-with ties alone, the tree stage's setup repair was also taken back, left
-its buf_4 enable leaves unsized and ended at -0.101 ns. Neither was taken.
+against 2.453. In area_ties2, with ties alone, the tree stage's setup
+repair was also taken back, left its buf_4 enable leaves unsized and ended
+at -0.101 ns. Neither was taken.
 
 5 Results
 =========
 
 The table gives standard-cell area and timing at each stage, before
-(release_1_1, equal to area_base up to the tree) and after (area_ties3).
+(release_1_1, equal to area_base up to the tree) and after (area_ties3, the
+flow as committed), with the run that was taken back.
 Flow slacks are at the slow corner for setup and the fast corner for hold,
 on placement estimates, global routes or the flow's extraction; the ECO
 rows are on sign-off's parasitics of the round's input.
 
 .. table:: Before and after
 
-   =====================================  ===============  ===============
-   Item                                   release_1_1      area_ties3
-   =====================================  ===============  ===============
-   Cells, placement (um2)                 3,276,387        3,273,002
-   Cells, clock tree (um2)                3,644,816        3,574,065
-   Cells, global route (um2)              3,675,441        3,586,550
-   Cells, route (um2)                     3,686,121        3,599,490
-   Cells, final (um2)                     3,686,175        3,599,516
-   Standard cells, final                  227,301          224,458
-   Setup, placement (ns)                  +0.094           +0.301
-   Setup, clock tree (ns)                 +0.402           +0.536
-   Hold, clock tree (ns)                  +0.101           +0.100
-   Setup, global route (ns)               -1.039           -0.989
-   Hold, global route (ns)                +0.082           +0.074
-   Global route, edges over capacity      13,362           14,342
-   Setup, route (ns)                      +0.442           +0.413
-   Router violations                      0                0
-   ECO round 1 input, setup (ns)          -0.235           +0.101
-   ECO round 2 output, setup (ns)         +0.040           +0.116
-   ECO round 2 output, hold fast (ns)     +0.022           +0.032
-   Final, flow setup, hold (ns)           +0.442, +0.024   +0.357, +0.056
-   Registers at the tree stage (ns)       2.277 - 2.596    2.315 - 2.610
-   Hold cells                             1,707            1,900
-   Clock-gate copies, drive buffers       5,989, 512       5,793, 587
-   =====================================  ===============  ===============
+   =====================================  ===============  ===============  ===============
+   Item                                   release_1_1      area_ties3       area_recover
+   =====================================  ===============  ===============  ===============
+   Cells, placement (um2)                 3,276,387        3,273,002        3,273,002
+   Cells, clock tree (um2)                3,644,816        3,574,065        3,554,872
+   Cells, global route (um2)              3,675,441        3,586,550        3,576,113
+   Cells, route (um2)                     3,686,121        3,599,490        3,590,618
+   Cells, final (um2)                     3,686,175        3,599,516        3,590,696
+   Standard cells, final                  227,301          224,458          224,190
+   Setup, placement (ns)                  +0.094           +0.301           +0.301
+   Setup, clock tree (ns)                 +0.402           +0.536           +0.271
+   Hold, clock tree (ns)                  +0.101           +0.100           +0.100
+   Setup, global route (ns)               -1.039           -0.989           -0.355
+   Hold, global route (ns)                +0.082           +0.074           +0.019
+   Global route, edges over capacity      13,362           14,342           13,421
+   Setup, route (ns)                      +0.442           +0.413           +0.426
+   Router violations                      0                0                0
+   ECO round 1 input, setup (ns)          -0.235           +0.101           -0.018
+   ECO round 2 output, setup (ns)         +0.040           +0.116           +0.067
+   ECO round 2 output, hold fast (ns)     +0.022           +0.032           +0.023
+   Final, flow setup, hold (ns)           +0.442, +0.024   +0.357, +0.056   +0.421, +0.059
+   Registers at the tree stage (ns)       2.277 - 2.596    2.315 - 2.610    2.315 - 2.610
+   Hold cells                             1,707            1,900            1,979
+   Clock-gate copies, drive buffers       5,989, 512       5,793, 587       5,793, 584
+   =====================================  ===============  ===============  ===============
 
 The final standard-cell area falls by 86,659 um2 (2.4%) and 2,843 cells.
 The reset constant's tree (74,848 um2 in the release) is gone, and tie
@@ -281,31 +295,32 @@ The breakdown of area_ties3:
 6 Sign-off and checks
 =====================
 
-Sign-off ran on the final database of area_ties3 with ``signoff run
-signoff/void_engine.toml --only slack,electrical,clocks``: slack 36 of 36,
-electrical 19 of 19 and clocks 16 of 16 items pass. The table compares its
-figures with the release's whole sign-off of run release_1_1.
+Sign-off ran on the final databases of area_ties3 and area_recover with
+``signoff run signoff/void_engine.toml --only slack,electrical,clocks``:
+slack 36 of 36, electrical 19 of 19 and clocks 16 of 16 items pass on each.
+The table compares their figures with the release's whole sign-off of run
+release_1_1.
 
 .. table:: Sign-off figures
 
-   ==================================  ===========  ===========
-   Figure                              release_1_1  area_ties3
-   ==================================  ===========  ===========
-   Setup, func, slow (ns)              +0.041       +0.118
-   Hold, func, fast (ns)               +0.041       +0.032
-   Hold, shift, fast (ns)              +0.041       +0.032
-   Hold, func and shift, slow (ns)     +0.175       +0.163
-   Hold, func and shift, typical (ns)  +0.109       +0.116
-   Clock latency (ns)                  2.558        2.542
-   Clock skew (ns)                     0.497        0.443
-   Port skew (ns)                      0.308        0.230
-   Clock-pin slew, typical (ps)        141.9        141.6
-   ==================================  ===========  ===========
+   ==================================  ===========  ===========  ============
+   Figure                              release_1_1  area_ties3   area_recover
+   ==================================  ===========  ===========  ============
+   Setup, func, slow (ns)              +0.041       +0.118       +0.066
+   Hold, func, fast (ns)               +0.041       +0.032       +0.023
+   Hold, shift, fast (ns)              +0.041       +0.032       +0.023
+   Hold, func and shift, slow (ns)     +0.175       +0.163       +0.156
+   Hold, func and shift, typical (ns)  +0.109       +0.116       +0.108
+   Clock latency (ns)                  2.558        2.542        2.563
+   Clock skew (ns)                     0.497        0.443        0.473
+   Port skew (ns)                      0.308        0.230        0.222
+   Clock-pin slew, typical (ps)        141.9        141.6        139.1
+   ==================================  ===========  ===========  ============
 
-Hold is met at every corner in both modes, 9 ps closer than in the release
-at the fast corner. The repair margins were not changed.
+In area_ties3 hold is met at every corner in both modes, 9 ps closer than
+in the release at the fast corner. The repair margins were not changed.
 
-The project's checks on the same database also pass: the clock tree check
+The project's checks on area_ties3's final database also pass: the clock tree check
 on ``6_final`` (vclk 2.415 to 2.838 ns, skew 0.424 ns, against 2.426 to
 2.906 and 0.480), the floorplan check on ``3_place``, the scan flush of all
 16 chains, and equivalence of ``6_final`` to the synthesized netlist and so
@@ -320,7 +335,11 @@ to the RTL.
 - Global route reads 7% more edges over the adjusted capacity than the
   release. Detailed routing closed with no violation.
 - The whole sign-off (DRC, LVS, antennas, grid and IR drop among others),
-  the hand-off views and revision B were not run on area_ties3.
+  the hand-off views and revision B were not run on area_ties3. The
+  project's checks were not run on area_recover.
+- Hold at the fast corner is 9 ps closer than in the release (+0.032
+  against +0.041 ns), from the changed placement and tree; it was not
+  traced to single paths.
 - Left as they are: one tie cell on each tied macro pin (36,687 um2 in
   area_ties3), inverter pairs among the rebuffer cells, the slew-buffer
   chains on the reset net ``_0619_``, and the gate copies, which the

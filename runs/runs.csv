@@ -90,3 +90,4 @@ area_base,2026-12-25,a049407,cts,0.402,0.000,0.101,,,3644816,"release 1.1 netlis
 area_ties,2026-12-25,uncommitted,cts,0.009,0.000,0.100,,,3600242,"tie nets split into groups of 8 at placement (3,480 tie cells; 3.273 mm2 placed, setup +0.301) and buf_1 leaves on every scan-enable and reset tree: chains of slew buffers on the reset tree of _0619_, the tree stage's setup repair taken back whole, tile 6's tree nine levels deep and branches before balance to 2.693 ns (2.453 before), 1,548 hold cells; not taken (runs/routed_area.rst)"
 area_ties2,2026-12-25,uncommitted,cts,-0.101,-0.221,0.100,,,3637865,"tie split alone: the tree stage's setup repair was taken back whole and left the scan-enable leaves at buf_4; 1,437 hold cells; not taken"
 area_ties3,2026-12-25,59eb410,final,0.357,0.000,0.056,routable,0,3599516,"tie split at placement and buf_1 leaves on trees of scan enables only: cells 3.273 mm2 placed, 3.574 at the tree (setup +0.536, hold +0.100), 3.587 at global route (setup -0.989), 3.600 routed; ECO rounds on sign-off's SPEF: setup +0.101 then +0.116 ns, hold fast +0.032; 86,659 um2 and 2,843 cells fewer than release_1_1; global route 14,342 edges over adjusted capacity (13,362 before)"
+area_recover,2026-12-25,1738217,final,0.421,0.000,0.059,routable,0,3590696,"area_ties3 with power recovery after the tree stage's setup repair: 7,664 cells smaller there (3.555 mm2, setup +0.271), global route read -4.267 ns before its repair sized 6,963 up again (3.576 mm2, setup -0.355, hold +0.019); ECO rounds -0.018 then +0.067 ns, hold fast +0.023; sign-off --only slack,electrical,clocks passes with setup +0.066 and hold +0.023 ns; 8,820 um2 below area_ties3 for less margin, taken out again in 4ea54b7"
