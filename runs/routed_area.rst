@@ -329,7 +329,9 @@ to the RTL.
 7 Not checked and open
 ======================
 
-- The figures rest on one run of each setting. The tree stage's setup
+- The figures rest on one run of each setting. The flow repeats itself:
+  a rebuild at 4ea54b7 after area_recover gave area_ties3's final cell
+  list, with its masters and slacks, exactly. But the tree stage's setup
   repair was taken back in two of the three tie runs, and the tree builder
   once made a tile nine levels deep; other placements may do the same.
 - Global route reads 7% more edges over the adjusted capacity than the
