@@ -1023,6 +1023,14 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
 drive_far_gates
+
+# The setup repair sizes cells on paths that met as well as on those that
+# failed (over 12,000 made larger here). Power recovery gives the slack
+# beyond the target back as smaller cells, before hold repair so that hold
+# is repaired on the final sizes.
+estimate_parasitics -placement
+repair_timing -recover_power 100
+detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
