@@ -22,7 +22,11 @@ specification".
 
 Figures below come from the run of release 1.1 (commit 560c1b0, runs
 release_1_1 and release_1_1_b), which built both revisions from a clean
-checkout, unless they name another run in ``runs/``. Neither revision is
+checkout, unless they name another run in ``runs/``. The design after that
+release carries a changed union-find and labeler, frozen on an outline of
+3476.96 x 2318.24 um (8.060 mm2, run record rtl_freeze), whose pins keep
+their edges and order. Its views and its revision B are not yet rebuilt,
+so these notes still describe release 1.1. Neither revision is
 signed off, because the outline misses 7 mm2 in both. The open items are
 listed in section 11.
 

@@ -105,3 +105,5 @@ area_ties3,2026-12-25,59eb410,final,0.357,0.000,0.056,routable,0,3599516,"tie sp
 area_recover,2026-12-25,1738217,final,0.421,0.000,0.059,routable,0,3590696,"area_ties3 with power recovery after the tree stage's setup repair: 7,664 cells smaller there (3.555 mm2, setup +0.271), global route read -4.267 ns before its repair sized 6,963 up again (3.576 mm2, setup -0.355, hold +0.019); ECO rounds -0.018 then +0.067 ns, hold fast +0.023; sign-off --only slack,electrical,clocks passes with setup +0.066 and hold +0.023 ns; 8,820 um2 below area_ties3 for less margin, taken out again in 4ea54b7"
 freeze_probe,2026-12-25,f4f430d,final,0.128,0.000,0.051,"routable; 16,249 tracks over the adjusted capacity after the tree; router's check 1,363",0,2920618,"frozen netlist (140,791 cells, 20,483 flops) on a 7.956 mm2 die, 61.3% routed: 0 router violations; sign-off parasitics -0.272 ns before the repair rounds (1,461 buffers), +0.006 ns and hold +0.014 ns after; gives the routed cell area of the freeze"
 freeze_a,2026-12-25,f4f430d,final,0.296,0.000,0.058,"routable; 26,700 tracks over the adjusted capacity after the tree; router's check 2,237",0,2920264,"RTL freeze outline, FLOW_DIE_AREA=8070000: die 3476.96 x 2318.24 um (8.060 mm2), 60.0% routed; six macros a column; strip 72.1%; sign-off parasitics +0.224 ns, hold +0.032 ns fast; 2 cells added by the repair rounds; rerun at 1872298 gave the same figures"
+b_probe,2026-12-25,f4f430d,route,,,,"14,084-cell ECO placement; stopped in detailed routing",31880,,"revision B stages of release 1.1 on freeze_probe's 7.956 mm2 database: 15,638 cells displaced by the new edge and placed incrementally with the rest locked; detailed routing at 31,880 violations after 17 iterations and 25 min, stopped"
+b_freeze_1,2026-12-25,7ceff33,route,,,,"overflow 107,540 after the incremental global route of 14,914 nets; stopped in detailed routing",121653,,"revision B stages on freeze_a: edge 117.18 um lower, 65.1% utilization, 14,084 cells displaced (7.8%), placed 500 to 1,000 um away through the north band into the centre; detailed routing at 121,653 violations after 7 iterations, stopped (runs/revision_b_strip.rst)"
