@@ -10,8 +10,8 @@ module label_tb;
   localparam int RUNS     = (LANES + 2) / 4 + 1;
   localparam int PORTS    = RUNS + LANES;
   localparam int LINKS    = RUNS * (RUNS - 1);
-  localparam int FIND     = 2 * LANES;
   localparam int FREE_ALL = 255;
+  localparam int QUEUE    = 64;
 
   // ---------------------------------------------------------------------------
   // Clock, reset and the two units
@@ -52,12 +52,8 @@ module label_tb;
   logic                  item_eos;
   logic                  item_eov;
 
-  logic                  find_valid;
-  logic                  find_ready;
-  logic [FIND-1:0]       find_port_valid;
-  logic [FIND*8-1:0]     find_port_label;
-  logic [RUNS*FIND-1:0]  find_member;
-  logic [RUNS*RUNS-1:0]  find_link;
+  logic                  union_valid;
+  logic                  union_ready;
   logic                  item_hold;
 
   logic                  run_valid;
@@ -78,10 +74,11 @@ module label_tb;
   logic                  slice_last;
   logic                  resolve_start;
   logic                  resolve_done;
-  logic                  merge_valid;
-  logic                  merge_ready;
-  logic [7:0]            merge_lost;
-  logic [7:0]            merge_survivor;
+  logic [1:0]            merge_valid;
+  logic [15:0]           merge_lost;
+  logic [15:0]           merge_survivor;
+  logic [6:0]            merge_room;
+  logic                  merge_drain;
   logic                  closed_valid;
   logic                  closed_ready;
   logic [7:0]            closed_id;
@@ -102,37 +99,6 @@ module label_tb;
     .item_eos (item_eos), .item_eov (item_eov)
   );
 
-  // The union-find here has L current-table find ports and takes a
-  // continuing run as a find of its label, with runs that share a port
-  // linked. Spare current ports carry the continuing run, so that each
-  // window keeps the finds and groups of the item channel.
-  always_comb begin
-    find_port_valid = '0;
-    find_port_label = '0;
-    find_member     = '0;
-    find_link       = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      automatic int q = p < RUNS ? p : p - RUNS + LANES;
-      find_port_valid[q]         = item_port_valid[p];
-      find_port_label[q * 8 +: 8] = item_port_label[p * 8 +: 8];
-      for (int r = 0; r < RUNS; r++)
-        find_member[r * FIND + q] = item_member[r * PORTS + p];
-    end
-    if (item_run_cont) begin
-      find_port_valid[LANES - 1]         = 1'b1;
-      find_port_label[(LANES - 1) * 8 +: 8] = item_run_label[7:0];
-      find_member[LANES - 1]             = 1'b1;
-    end
-    for (int r = 0; r < RUNS; r++)
-      for (int j = 0; j < RUNS - 1; j++) begin
-        automatic int s = j < r ? j : j + 1;
-        find_link[r * RUNS + s] = item_link[r * (RUNS - 1) + j];
-        for (int q = 0; q < FIND; q++)
-          if (find_member[r * FIND + q] && find_member[s * FIND + q])
-            find_link[r * RUNS + s] = 1'b1;
-      end
-  end
-
   int hold_percent = 0;
   int hold_period = 0;
   int hold_phase = 0;
@@ -144,14 +110,15 @@ module label_tb;
                            || hold_period != 0 && hold_cycle % hold_period == hold_phase);
   end
 
-  assign find_valid = item_valid & !item_hold;
-  assign item_ready = find_ready & !item_hold;
+  assign union_valid = item_valid & !item_hold;
+  assign item_ready  = union_ready & !item_hold;
 
   union_find #(.LANES(LANES)) u_union (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
-    .item_valid (find_valid), .item_ready (find_ready), .item_port_valid (find_port_valid),
-    .item_port_label (find_port_label), .item_member (find_member), .item_link (find_link),
-    .item_run_new (item_run_new), .item_run_label (item_run_label), .item_run_alloc (item_run_alloc),
+    .item_valid (union_valid), .item_ready (union_ready), .item_port_valid (item_port_valid),
+    .item_port_label (item_port_label), .item_member (item_member), .item_link (item_link),
+    .item_run_cont (item_run_cont), .item_run_new (item_run_new), .item_run_label (item_run_label),
+    .item_run_alloc (item_run_alloc),
     .item_run_end (item_run_end), .item_run_x_first (item_run_x_first),
     .item_run_x_last (item_run_x_last), .item_run_shared (item_run_shared),
     .item_run_label_ovf (item_run_label_ovf), .item_y (item_y), .item_slice (item_slice),
@@ -162,7 +129,8 @@ module label_tb;
     .alloc_valid (alloc_valid), .alloc_id (alloc_id), .alloc_wait (alloc_wait),
     .alloc_take (alloc_take), .slice_done (slice_done), .slice_last (slice_last),
     .resolve_start (resolve_start), .resolve_done (resolve_done), .merge_valid (merge_valid),
-    .merge_ready (merge_ready), .merge_lost (merge_lost), .merge_survivor (merge_survivor),
+    .merge_lost (merge_lost), .merge_survivor (merge_survivor), .merge_room (merge_room),
+    .merge_drain (merge_drain),
     .closed_valid (closed_valid), .closed_ready (closed_ready), .closed_id (closed_id),
     .event_label_overflow (event_label_overflow), .event_record_overflow (event_record_overflow)
   );
@@ -497,7 +465,7 @@ module label_tb;
   int  free_limit = FREE_ALL;
   int  emit_delay = 3;
   int  resolve_delay = 2;
-  int  merge_ready_percent = 100;
+  int  closed_ready_percent = 100;
 
   bit  id_taken [256];
   int  rec_vox [256][$];
@@ -509,7 +477,6 @@ module label_tb;
   int  slice_now = 0;
   int  cycle = 0;
   int  resolve_wait = -1;
-  int  seen_closed = 0;
   int  empty_merges = 0;
   int  overflow_uses = 0;
   int  label_events = 0;
@@ -621,8 +588,93 @@ module label_tb;
     volume_now++;
   endtask
 
-  typedef enum int {IDLE, START, MERGES, CLOSES} resolve_t;
+  // Merge pairs wait in a queue of 64 entries, as in the resolver. A drain
+  // point releases the whole queue once no released pair is left: at a slice
+  // end before resolve_start, and early when merge_drain asks for it. Run
+  // ends are applied as they arrive, so a drain point waits only for the
+  // run-end channel to be empty. Released pairs leave the queue one every
+  // two cycles, as the accumulator takes them, and only then give their
+  // entry back to merge_room. The pairs of a slice end are applied to the
+  // records at once, because emission waits for them, but keep their
+  // entries at the same pace. An identifier counts as lost from the pair
+  // that loses it until it is allocated again, and the overflow record's
+  // identifier until the next table swap.
+  typedef enum int {IDLE, START, CLOSES} resolve_t;
   resolve_t resolve_state = IDLE;
+  int  queue_lost [$];
+  int  queue_survivor [$];
+  bit  lost_now [256];
+  int  early_drains = 0;
+  int  queue_peak = 0;
+  int  released = 0;
+  int  applied_held = 0;
+  int  take_wait = 0;
+  int  room_before = QUEUE;
+  int  drain_cycles = 0;
+  int  single_room_pairs = 0;
+  int  single_room_losses = 0;
+
+  task automatic take_pair(int lost, int survivor);
+    merges_total++;
+    if (resolve_state == CLOSES)
+      fail("merge pair after resolve_start");
+    if (lost != 255 && !id_taken[lost])
+      fail($sformatf("merge of free identifier %0d", lost));
+    if (survivor != 255 && !id_taken[survivor])
+      fail($sformatf("merge into free identifier %0d", survivor));
+    if (lost == survivor)
+      fail("merge of an identifier into itself");
+    if (lost_now[lost] || lost_now[survivor])
+      fail($sformatf("pair (%0d, %0d) names an identifier already lost", lost, survivor));
+    lost_now[lost] = 1;
+    queue_lost.push_back(lost);
+    queue_survivor.push_back(survivor);
+    if (queue_lost.size() + applied_held > QUEUE)
+      fail("more merge pairs than the queue holds");
+    if (queue_lost.size() + applied_held > queue_peak)
+      queue_peak = queue_lost.size() + applied_held;
+  endtask
+
+  task automatic apply_pair();
+    automatic int lost = queue_lost.pop_front();
+    automatic int survivor = queue_survivor.pop_front();
+    if (rec_runs[lost] == 0)
+      empty_merges++;
+    foreach (rec_vox[lost][k])
+      rec_vox[survivor].push_back(rec_vox[lost][k]);
+    rec_flag[survivor] |= rec_flag[lost];
+    rec_runs[survivor] += rec_runs[lost];
+    rec_vox[lost].delete();
+    rec_flag[lost] = 0;
+    rec_runs[lost] = 0;
+    if (lost != 255)
+      id_taken[lost] = 0;
+  endtask
+
+  task automatic apply_pairs();
+    while (queue_lost.size() != 0) begin
+      apply_pair();
+      applied_held++;
+    end
+  endtask
+
+  // Flat tables: no entry, new label or run end may hold an identifier that
+  // an earlier pair has lost.
+  task automatic check_flat();
+    for (int i = 0; i < 256; i++) begin
+      if (lost_now[u_union.current_value[i]])
+        fail($sformatf("current label %0d holds lost identifier %0d", i, u_union.current_value[i]));
+      if (lost_now[u_union.previous_value[i]])
+        fail($sformatf("previous label %0d holds lost identifier %0d", i, u_union.previous_value[i]));
+    end
+    for (int r = 0; r < RUNS; r++) begin
+      if (u_union.new_valid[r] && lost_now[u_union.new_id[r]])
+        fail($sformatf("new label %0d written with lost identifier %0d", u_union.new_label[r],
+                       u_union.new_id[r]));
+      if (u_union.push[r] && lost_now[u_union.group_min[r]])
+        fail($sformatf("run end with lost identifier %0d", u_union.group_min[r]));
+    end
+  endtask
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -630,11 +682,12 @@ module label_tb;
       alloc_valid   <= 1'b0;
       alloc_wait    <= 1'b0;
       resolve_start <= 1'b0;
-      merge_ready   <= 1'b0;
       closed_ready  <= 1'b0;
+      merge_room    <= 7'(QUEUE);
     end else begin
       automatic int free;
       cycle++;
+      check_flat();
       if (event_label_overflow)
         label_events++;
       if (event_record_overflow)
@@ -650,6 +703,7 @@ module label_tb;
         if (id_taken[alloc_id])
           fail($sformatf("identifier %0d taken twice", alloc_id));
         id_taken[alloc_id] = 1;
+        lost_now[alloc_id] = 0;
       end
       if (alloc_take && !alloc_valid && alloc_wait)
         wait_cycles++;
@@ -664,41 +718,63 @@ module label_tb;
       alloc_id    <= free >= 0 ? 8'(free) : 8'd0;
       alloc_wait  <= free < 0 && emit_queue.size() != 0;
 
+      // merge pairs and the early drain point
+      if (merge_valid[1] && !merge_valid[0])
+        fail("second merge pair without the first");
+      if (merge_valid == 2'b11
+          && (merge_lost[15:8] == merge_survivor[7:0] || merge_lost[7:0] == merge_survivor[15:8]))
+        fail($sformatf("pairs (%0d, %0d) and (%0d, %0d) of one cycle share an identifier",
+                       merge_lost[7:0], merge_survivor[7:0], merge_lost[15:8], merge_survivor[15:8]));
+      if (merge_valid != 2'b00 && int'(merge_room) == 1)
+        single_room_pairs++;
+      if (u_union.su_valid && int'(merge_room) - $countones(merge_valid) == 1
+          && $countones(u_union.distinct_lost) > 1)
+        single_room_losses++;
+      for (int k = 0; k < 2; k++)
+        if (merge_valid[k])
+          take_pair(int'(merge_lost[k * 8 +: 8]), int'(merge_survivor[k * 8 +: 8]));
+
+      // merge_drain rises only after a cycle without room, and while it
+      // stands the pass is held, so nothing is sent
+      if (merge_drain) begin
+        drain_cycles++;
+        if (room_before != 0)
+          fail($sformatf("merge_drain after a cycle with room %0d", room_before));
+        if (merge_valid != 2'b00)
+          fail("merge pair sent with merge_drain");
+        if (run_valid)
+          fail("run end on the output with merge_drain");
+      end
+      if (merge_drain && !run_valid && released == 0 && applied_held == 0 && queue_lost.size() != 0) begin
+        early_drains++;
+        released = queue_lost.size();
+      end
+
+      // the accumulator takes a released pair every two cycles
+      if (take_wait > 0) begin
+        take_wait--;
+      end else if (applied_held > 0) begin
+        applied_held--;
+        take_wait = 1;
+      end else if (released > 0) begin
+        apply_pair();
+        released--;
+        take_wait = 1;
+      end
+      room_before = int'(merge_room);
+      merge_room <= 7'(QUEUE - queue_lost.size() - applied_held);
+
       // slice end
       if (resolve_state == IDLE && resolve_done)
         fail("resolve_done without a slice end");
       resolve_start <= 1'b0;
-      if (merge_valid && merge_ready) begin
-        merges_total++;
-        if (resolve_state != MERGES || seen_closed != 0)
-          fail("merge pair outside the merge phase");
-        if (merge_lost != 8'd255 && !id_taken[merge_lost])
-          fail($sformatf("merge of free identifier %0d", merge_lost));
-        if (merge_survivor != 8'd255 && !id_taken[merge_survivor])
-          fail($sformatf("merge into free identifier %0d", merge_survivor));
-        if (merge_lost == merge_survivor)
-          fail("merge of an identifier into itself");
-        if (rec_runs[merge_lost] == 0)
-          empty_merges++;
-        foreach (rec_vox[merge_lost][k])
-          rec_vox[merge_survivor].push_back(rec_vox[merge_lost][k]);
-        rec_flag[merge_survivor] |= rec_flag[merge_lost];
-        rec_runs[merge_survivor] += rec_runs[merge_lost];
-        rec_vox[merge_lost].delete();
-        rec_flag[merge_lost] = 0;
-        rec_runs[merge_lost] = 0;
-        if (merge_lost != 8'd255)
-          id_taken[merge_lost] = 0;
-      end
       if (closed_valid && closed_ready) begin
         closed_total++;
-        seen_closed++;
         check_void(closed_id);
         emit_queue.push_back(closed_id);
         emit_time.push_back(cycle + emit_delay);
       end
-      merge_ready  <= $urandom_range(99, 0) < merge_ready_percent;
-      closed_ready <= $urandom_range(99, 0) < merge_ready_percent;
+      closed_ready <= $urandom_range(99, 0) < closed_ready_percent;
       case (resolve_state)
         IDLE:
           if (slice_done) begin
@@ -706,18 +782,19 @@ module label_tb;
             resolve_wait  = resolve_delay;
           end
         START:
-          if (resolve_wait == 0) begin
-            resolve_start <= 1'b1;
-            resolve_state = MERGES;
-            seen_closed   = 0;
-          end else begin
+          if (resolve_wait > 0) begin
             resolve_wait--;
+          end else if (!run_valid && released == 0 && applied_held == 0) begin
+            apply_pairs();
+            resolve_start <= 1'b1;
+            resolve_state = CLOSES;
           end
         default:
           if (resolve_done) begin
             if (slice_done)
               fail("slice_done still high with resolve_done");
             resolve_state = IDLE;
+            lost_now[255] = 0;
             if (slice_last)
               finish_volume();
             slice_now++;
@@ -736,49 +813,29 @@ module label_tb;
   int busy_cycles = 0;
   int cover_bypass = 0;
 
-  // Flat tables: no entry, new label or run end may hold an identifier that
-  // the merge log already records as lost.
   always @(posedge clk)
-    if (rst_n) begin
-      for (int i = 0; i < 256; i++) begin
-        if (u_union.current_valid[i] && u_union.merged[u_union.current_value[i]])
-          fail($sformatf("current label %0d holds lost identifier %0d", i, u_union.current_value[i]));
-        if (u_union.previous_valid[i] && u_union.merged[u_union.previous_value[i]])
-          fail($sformatf("previous label %0d holds lost identifier %0d", i, u_union.previous_value[i]));
-      end
-      for (int r = 0; r < RUNS; r++) begin
-        if (u_union.new_valid[r] && u_union.merged[u_union.new_id[r]])
-          fail($sformatf("new label %0d written with lost identifier %0d", u_union.new_label[r],
-                         u_union.new_id[r]));
-        if (u_union.push[r] && u_union.merged[u_union.group_min[r]])
-          fail($sformatf("run end with lost identifier %0d", u_union.group_min[r]));
+    if (rst_n)
+      for (int r = 0; r < RUNS; r++)
         for (int k = 0; k < 2; k++)
           if (u_union.su_valid && u_union.group_valid[r] && u_union.union_valid_next[k]
               && u_union.union_lost_next[k] == u_union.group_min[r])
             fail($sformatf("group minimum %0d lost in its own cycle", u_union.group_min[r]));
-      end
-    end
 
   // A find reads the registered table and is corrected by the union and the
-  // new labels of its cycle: a label that the table holds after them must give
-  // what it holds.
+  // new labels of its cycle: it must give what the table holds after them.
   always @(posedge clk)
     if (rst_n && u_union.fi_go)
-      for (int p = 0; p < FIND; p++) begin
+      for (int p = 0; p < PORTS; p++) begin
         automatic int label = int'(u_union.find_label[p]);
-        automatic logic       valid_after;
         automatic logic [7:0] value_after;
-        if (p < LANES) begin
-          valid_after = u_union.current_valid_next[label];
+        if (p < RUNS)
           value_after = u_union.current_value_next[label];
-        end else begin
-          valid_after = u_union.previous_valid_next[label];
+        else
           value_after = u_union.previous_value_next[label];
-        end
-        if (valid_after && u_union.find_value[p] != value_after)
+        if (u_union.fi.port_valid[p] && u_union.find_value[p] != value_after)
           fail($sformatf("find port %0d label %0d gives %0d, table after the rewrite %0d", p,
                          label, u_union.find_value[p], value_after));
-        if (valid_after && u_union.find_value[p] != u_union.find_raw[p])
+        if (u_union.fi.port_valid[p] && u_union.find_value[p] != u_union.find_raw[p])
           cover_bypass++;
       end
 
@@ -1191,6 +1248,20 @@ module label_tb;
     add_volume();
   endtask
 
+  // Pillars under a plate: the plate's first slice loses nearly every
+  // pillar's identifier, more pairs than the merge queue holds. With 130
+  // pillars the pairs after the first drain point meet a queue whose room
+  // grows one entry at a time. A plate whose first row lies between two
+  // rows of pillars loses two pillars in each window at four lanes too.
+  task automatic pillars_under_plate(int rows, int columns, int plate_y);
+    start_volume(4 * columns + 8, 4 * rows + 4, 8);
+    for (int py = 0; py < rows; py++)
+      for (int px = 0; px < columns; px++)
+        box(2 + 4 * px, 4 + 4 * px, 2 + 4 * py, 4 + 4 * py, 1, 3);
+    box(1, 4 * columns + 4, plate_y, 4 * rows + 1, 4, 6);
+    add_volume();
+  endtask
+
   // cubes: more voids at once than identifiers
   task automatic cube_field(int width, int height);
     start_volume(width, height, 5);
@@ -1234,7 +1305,7 @@ module label_tb;
     // stalls everywhere
     gap_percent         = 30;
     ready_percent       = 60;
-    merge_ready_percent = 50;
+    closed_ready_percent = 50;
     resolve_delay       = 5;
     for (int v = 0; v < 24; v++)
       random_volume(8 * $urandom_range(6, 2), $urandom_range(20, 3), $urandom_range(8, 1),
@@ -1245,7 +1316,7 @@ module label_tb;
     // label exhaustion
     gap_percent         = 0;
     ready_percent       = 100;
-    merge_ready_percent = 100;
+    closed_ready_percent = 100;
     resolve_delay       = 2;
     label_exhaustion();
     label_exhaustion_cubes();
@@ -1266,6 +1337,15 @@ module label_tb;
     random_volume(40, 12, 6, 10, 20);
     run_all();
     $display("phase 5 (identifiers exhausted): record overflow events %0d", record_events);
+
+    // more merge pairs in a slice than the queue holds
+    free_limit = FREE_ALL;
+    pillars_under_plate(4, 20, 1);
+    pillars_under_plate(5, 26, 1);
+    pillars_under_plate(2, 40, 5);
+    run_all();
+    $display("phase 5a (merge queue): %0d pairs at most, %0d early drain points", queue_peak,
+             early_drains);
 
     // throughput with no stall sources: wide slices, sparse voids
     free_limit = FREE_ALL;
@@ -1314,6 +1394,10 @@ module label_tb;
              empty_merges, label_events, record_events, wait_cycles);
     $display("totals: %0d runs, %0d merges, %0d closed voids, %0d volumes", run_count,
              merges_total, closed_total, volume_now);
+    $display("merge queue: at most %0d pairs, %0d early drain points, %0d cycles of merge_drain",
+             queue_peak, early_drains, drain_cycles);
+    $display("merge queue: %0d cycles with pairs sent at room 1, %0d passes with two losses and room for one",
+             single_room_pairs, single_room_losses);
     $display("banks: %0d row writes, %0d slice-end writes", cover_write, cover_flush);
     if (LANES == 4)
       $display("banks: row writes with the label stage held %0d, with the window stage held %0d",
@@ -1326,6 +1410,10 @@ module label_tb;
       fail("a review case was not reached");
     if (LANES == 4 && cover_split == 0)
       fail("no window needed a second item");
+    if (early_drains == 0)
+      fail("no early drain point");
+    if (single_room_pairs == 0 || single_room_losses == 0)
+      fail("no pass met room for one");
     if (LANES == 4 && (cover_write_label_stall == 0 || cover_write_window_stall == 0))
       fail("no row write met a held stage");
     if (errors == 0)
