@@ -122,29 +122,50 @@ module label_write_tb;
     end
   end
 
-  // Blocks that have left the labeler, by slice, row and block
-  int item_slice_count = 0;
-  int item_row = -1;
-  int item_block = 0;
-  int block_left [int];
-  int cycle = 0;
+  // ===========================================================================
+  // Label and window stages
+  // ===========================================================================
 
-  function automatic int block_key(int slice, int y, int block);
-    return (slice * 128 + y) * 64 + block;
+  // Each transfer is placed by its slice, row and first column as it enters,
+  // and followed through the label stage and the window stage, which take
+  // transfers in order.
+  typedef struct {
+    int slice;
+    int y;
+    int x0;
+  } place_t;
+
+  place_t entered [$];
+  place_t labeled [$];
+  int     enter_slice = 0;
+  int     enter_y = 0;
+  int     enter_x = 0;
+  int     cycle = 0;
+  int     slice_labeled = -1;
+
+  // Step 1 of word w of row y is the labeling of the first transfer of word
+  // w of row y+1. The write is issued in the next cycle and reaches the bank
+  // pins one cycle later, as a read does.
+  int     write_due [int];
+  bit     read_allowed = 1'b0;
+  int     unpaced_reads = 0;
+  int     steps = 0;
+
+  function automatic int word_key(int slice, int y, int w);
+    return (slice * 128 + y) * 32 + w;
   endfunction
 
   always @(posedge clk) begin
-    cycle++;
-    if (rst_n && item_valid && item_ready && item_last) begin
-      if (int'(item_y) != item_row) begin
-        item_row   = int'(item_y);
-        item_block = 0;
+    if (rst_n && in_valid && in_ready) begin
+      entered.push_back('{enter_slice, enter_y, enter_x});
+      enter_x += LANES;
+      if (in_eol) begin
+        enter_x = 0;
+        enter_y++;
       end
-      block_left[block_key(item_slice_count, item_row, item_block)] = cycle;
-      item_block++;
-      if (item_eos) begin
-        item_slice_count++;
-        item_row = -1;
+      if (in_eos) begin
+        enter_y = 0;
+        enter_slice++;
       end
     end
   end
@@ -159,7 +180,7 @@ module label_write_tb;
   bit     word_written [32];
   int     row_labels [256];
   int     writes = 0;
-  int     early_writes = 0;
+  int     schedule_misses = 0;
   int     reads = 0;
   int     rows_checked = 0;
 
@@ -228,24 +249,36 @@ module label_write_tb;
     end
     word_written[w] = 1'b1;
 
-    // Word w of row y is handed over once block 2w+2 of row y+1 has left
-    // stage 5, the last word once the row's last block has, and row H-1
-    // once the slice's last block has.
-    begin
-      int blocks;
-      int row;
-      int block;
-      blocks = current.width / LANES;
-      row    = (y < current.height - 1) ? y + 1 : y;
-      block  = (y < current.height - 1 && 2 * w + 2 < blocks) ? 2 * w + 2 : blocks - 1;
-      if (!block_left.exists(block_key(write_slice, row, block)) ||
-          block_left[block_key(write_slice, row, block)] >= cycle) begin
-        early_writes++;
-        if (early_writes <= 3) begin
-          $display("slice %0d row %0d word %0d written before block %0d of row %0d left the labeler", write_slice,
-                   y, w, block, row);
+    // Word w of row y reaches the bank two cycles after its step 1, and row
+    // H-1 only once the slice's last transfer has been labeled.
+    if (y < current.height - 1) begin
+      int key;
+      key = word_key(write_slice, y, w);
+      if (!write_due.exists(key)) begin
+        schedule_misses++;
+        if (schedule_misses <= 3) begin
+          $display("slice %0d row %0d word %0d written without its step 1", write_slice, y, w);
         end
+      end else begin
+        if (write_due[key] != cycle) begin
+          schedule_misses++;
+          if (schedule_misses <= 3) begin
+            $display("slice %0d row %0d word %0d written in cycle %0d, step 1 gives cycle %0d", write_slice, y, w,
+                     cycle, write_due[key]);
+          end
+        end
+        write_due.delete(key);
       end
+    end else if (slice_labeled < write_slice) begin
+      schedule_misses++;
+      if (schedule_misses <= 3) begin
+        $display("slice %0d: last row word %0d written before the slice's last transfer was labeled", write_slice,
+                 w);
+      end
+    end
+
+    if (slice_written()) begin
+      unpaced_reads = 0;
     end
 
     for (int i = 0; i < 8; i++) begin
@@ -308,13 +341,77 @@ module label_write_tb;
     end
   endfunction
 
-  for (genvar b = 0; b < 8; b++) begin : g_watch
-    always @(posedge clk) begin
-      if (rst_n && u_label.g_bank[b].u_bank_ram.enable) begin
-        if (u_label.g_bank[b].u_bank_ram.write) begin
-          bank_write(b, int'(u_label.g_bank[b].u_bank_ram.address), u_label.g_bank[b].u_bank_ram.write_data);
-        end else begin
-          bank_read(b, int'(u_label.g_bank[b].u_bank_ram.address));
+  // Bank pins
+  logic [7:0]  pin_enable;
+  logic [7:0]  pin_write;
+  logic [8:0]  pin_address [8];
+  logic [63:0] pin_data [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_pins
+    assign pin_enable[b]  = u_label.g_bank[b].u_bank_ram.enable;
+    assign pin_write[b]   = u_label.g_bank[b].u_bank_ram.write;
+    assign pin_address[b] = u_label.g_bank[b].u_bank_ram.address;
+    assign pin_data[b]    = u_label.g_bank[b].u_bank_ram.write_data;
+  end
+
+  // One block per clock edge, so that the stages, the bank pins and the
+  // cycle count are taken in a fixed order. The stages are watched inside
+  // the labeler (la_go, wf_go), as the ports do not show them.
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n) begin
+      bit read_here;
+      bit write_here;
+      read_here  = (pin_enable & ~pin_write) != '0;
+      write_here = (pin_enable & pin_write) != '0;
+
+      // A write never meets a read.
+      if (read_here && write_here) begin
+        schedule_misses++;
+        if (schedule_misses <= 3) begin
+          $display("cycle %0d: bank write and bank read in one cycle", cycle);
+        end
+      end
+
+      // Reads follow a cycle in which the window stage took the second half
+      // of a word. Only the first four read cycles of a slice, before its
+      // first write, go without one.
+      if (read_here && !read_allowed) begin
+        unpaced_reads++;
+        if (unpaced_reads > 4 || !(write_row >= 0 && write_slice < slices.size() && slice_written())) begin
+          schedule_misses++;
+          if (schedule_misses <= 3) begin
+            $display("cycle %0d: bank read without a second half taken by the window stage", cycle);
+          end
+        end
+      end
+
+      for (int b = 0; b < 8; b++) begin
+        if (pin_enable[b]) begin
+          if (pin_write[b]) begin
+            bank_write(b, int'(pin_address[b]), pin_data[b]);
+          end else begin
+            bank_read(b, int'(pin_address[b]));
+          end
+        end
+      end
+
+      read_allowed = 1'b0;
+      if (u_label.wf_go) begin
+        place_t place;
+        place = labeled.pop_front();
+        read_allowed = place.x0 % 8 == 4;
+      end
+      if (u_label.la_go) begin
+        place_t place;
+        place = entered.pop_front();
+        labeled.push_back(place);
+        if (place.x0 % 8 == 0 && place.y > 0) begin
+          write_due[word_key(place.slice, place.y - 1, place.x0 / 8)] = cycle + 2;
+          steps++;
+        end
+        if (place.y == slices[place.slice].height - 1 && place.x0 == slices[place.slice].width - LANES) begin
+          slice_labeled = place.slice;
         end
       end
     end
@@ -457,9 +554,11 @@ module label_write_tb;
     if (write_row >= 0) begin
       close_row();
     end
-    if (early_writes > 0) begin
-      fail($sformatf("%0d of %0d bank writes came before the block that reads the word last had left the labeler",
-                     early_writes, writes));
+    if (schedule_misses > 0) begin
+      fail($sformatf("%0d bank accesses off the schedule, %0d writes", schedule_misses, writes));
+    end
+    if (write_due.num() != 0) begin
+      fail($sformatf("%0d words of step 1 never written", write_due.num()));
     end
     if (write_slice != slices.size() - 1 || write_row != slices[slices.size() - 1].height - 1) begin
       fail($sformatf("writes ended at slice %0d row %0d, %0d slices were sent", write_slice, write_row,
@@ -467,6 +566,7 @@ module label_write_tb;
     end
     $display("label banks: %0d slices, %0d rows checked, %0d writes, %0d reads", slices.size(), rows_checked,
              writes, reads);
+    $display("label banks: %0d row words written at step 1 plus two cycles", steps);
     if (errors == 0) begin
       $display("PASS label_write_tb");
     end else begin
