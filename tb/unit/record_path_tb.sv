@@ -1084,6 +1084,36 @@ module record_path_tb;
     wait_port_empty();
   endtask
 
+  // A merge into every identifier up to 253, once into a written survivor
+  // and once into one never written, so that the written bit of each
+  // survivor decides between an add and a copy.
+  task automatic case_every_survivor();
+    $display("case: merges into every identifier");
+    for (int round = 0; round < 4; round++) begin
+      int lost [127];
+      int survivor [127];
+      reset_all();
+      direct = 1'b1;
+      for (int k = 0; k < 127; k++) begin
+        survivor[k] = (round < 2) ? k : k + 127;
+        lost[k]     = (round < 2) ? k + 128 : k;
+        send_run(random_run(lost[k], 6));
+        if (round % 2 == 0) begin
+          send_run(random_run(survivor[k], 2 + k % 7));
+        end
+      end
+      wait_idle();
+      for (int k = 0; k < 127; k++) begin
+        direct_merge(lost[k], survivor[k]);
+      end
+      wait_idle();
+      for (int k = 0; k < 127; k++) begin
+        direct_emit(survivor[k]);
+      end
+      wait_port_empty();
+    end
+  endtask
+
   // A 12 x 12 channel 460 slices deep, whose sum of z squared saturates.
   task automatic case_saturation();
     logic [383:0] record;
@@ -1949,6 +1979,7 @@ module record_path_tb;
     case_release_rewrite();
     case_queue_overflow();
     case_pair_frees();
+    case_every_survivor();
 
     cycles(20);
     if (expected.size() != 0) begin
