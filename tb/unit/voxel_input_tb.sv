@@ -233,6 +233,8 @@ module voxel_input_tb #(
   int    accepted = 0;
   int    checked = 0;
   int    input_stalls = 0;
+  int    gap_period = 0;
+  int    last_accept = 0;
   bit    cfg_open_before = 0;
   logic [15:0] low_before;
   logic [15:0] high_before;
@@ -254,6 +256,7 @@ module voxel_input_tb #(
         logic [15:0] high;
         bit          refused;
         accepted++;
+        last_accept = cycle;
         refused = vin.sov && !cfg_open_before;
         if (vin.sov && !model_in_volume && !cfg_open_before) begin
           errors++;
@@ -271,7 +274,8 @@ module voxel_input_tb #(
       if (vin_valid && !vin_ready)
         input_stalls++;
       if (!(vin_valid && !vin_ready)) begin
-        if (source_queue.size() != 0 && ($urandom % 100) >= source_gap) begin
+        if (source_queue.size() != 0 && ($urandom % 100) >= source_gap
+            && !(gap_period != 0 && cycle % gap_period < 4)) begin
           vin_valid <= 1'b1;
           vin       <= source_queue[0];
         end else begin
@@ -595,6 +599,47 @@ module voxel_input_tb #(
       end
     end
     expect_events("full rate");
+
+    // The configuration is taken at the volume start, so closing it inside a
+    // volume changes no input cycle. The source idles in bursts, which lets
+    // the skid buffer take two beats in a row.
+    begin
+      int open_cycles;
+      int open_stalls;
+      int closed_cycles;
+      int closed_stalls;
+      gap_period = 9;
+      for (int pass = 0; pass < 2; pass++) begin
+        int start;
+        while (cycle % gap_period != gap_period - 1)
+          @(posedge clk);
+        start = cycle;
+        input_stalls = 0;
+        add_volume(24, 6, 3);
+        if (pass == 1) begin
+          wait (source_queue.size() < 24 * 6 * 3 - 2);
+          cfg_enable <= 1'b0;
+        end
+        drain();
+        cfg_enable <= 1'b1;
+        if (pass == 0) begin
+          open_cycles = last_accept - start;
+          open_stalls = input_stalls;
+        end else begin
+          closed_cycles = last_accept - start;
+          closed_stalls = input_stalls;
+        end
+        repeat (5) @(posedge clk);
+      end
+      gap_period = 0;
+      $display("volume with the configuration open: %0d cycles, %0d stalls; closed after its start: %0d cycles, %0d stalls",
+               open_cycles, open_stalls, closed_cycles, closed_stalls);
+      if (open_cycles != closed_cycles || open_stalls != closed_stalls) begin
+        errors++;
+        $display("input timing depends on the configuration inside a volume");
+      end
+    end
+    expect_events("configuration closed inside a volume");
 
     // reset in mid-traffic: the volume is lost and beats up to the next sov
     // are dropped without an event
