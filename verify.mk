@@ -49,9 +49,14 @@ require_files    = for file in $(2); do test -f $$file || { echo "$(1): $$file i
 # Each bench in tb/unit runs alone, one after the other, with the design's
 # lane count where it takes one. A bench passes when the simulator ends with
 # status 0 and the last line that the bench prints is its own pass line.
+# The labeler and union-find bench runs once more at eight lanes, where two
+# groups of one pass lose an identifier each far more often than at four.
 UNIT_DIR      := $(VERIFY_DIR)/unit
 UNIT_LIST     := tb/unit/unit.f
-UNIT_BENCHES  := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+UNIT_BENCHES  := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))) label_tb_lanes8
+
+unit_source_label_tb_lanes8  := label_tb
+unit_options_label_tb_lanes8 := -G LANES=8
 
 unit_options_label_tb        := -G LANES=$(LANES)
 unit_options_morph_stage_tb  := -G LANES=$(LANES)
@@ -59,19 +64,21 @@ unit_options_reg_file_tb     := -G LANES=$(LANES)
 unit_options_voxel_input_tb  := -G LANES=$(LANES)
 
 unit_pass_label_tb           := PASS label_tb LANES=$(LANES)
+unit_pass_label_tb_lanes8    := PASS label_tb LANES=8
 unit_pass_label_write_tb     := PASS label_write_tb
 unit_pass_merge_queue_tb     := PASS merge_queue_tb
 unit_pass_morph_stage_tb     := morph_stage_tb PASSED
 unit_pass_record_path_tb     := PASS record_path_tb
 unit_pass_reg_file_tb        := REG_FILE_TB PASS
+unit_pass_reset_sync_tb      := PASS reset_sync_tb
 unit_pass_sram_wrapper_tb    := sram_wrapper_tb PASSED
 unit_pass_voxel_input_tb     := voxel_input_tb PASSED
 
 # The bench's own file and parameters follow the common list.
 $(UNIT_DIR)/%.log: FORCE
 	@mkdir -p $(UNIT_DIR)
-	@$(call require_files,unit,$(UNIT_LIST) tb/unit/$*.sv)
-	@status=0; $(call rtl_sim_command,$(UNIT_LIST),$*,tb/unit/$*.sv $(unit_options_$*),$@.new) || status=$$?; \
+	@$(call require_files,unit,$(UNIT_LIST) tb/unit/$(or $(unit_source_$*),$*).sv)
+	@status=0; $(call rtl_sim_command,$(UNIT_LIST),$(or $(unit_source_$*),$*),tb/unit/$(or $(unit_source_$*),$*).sv $(unit_options_$*),$@.new) || status=$$?; \
 	echo "simulator exit status $$status" >> $@.new; mv $@.new $@
 
 # $(call unit_passed,log,pass line)
