@@ -74,7 +74,8 @@
       "+test=vreset +case=random:1,unions,joins +check_case=directed:0 +seed=6",
       "+test=preset +case=random:5 +check_case=directed:0 +seed=7",
       "+test=cfgsweep +case=directed:0 +seed=8",
-      "+test=stream +case=merges,banks,bypass +seed=9"
+      "+test=stream +case=merges,banks,bypass +seed=9",
+      "+test=stream +case=survivors +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

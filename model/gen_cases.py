@@ -1073,6 +1073,32 @@ def case_bypass(log):
 
 
 # ---------------------------------------------------------------------------
+# survivors : a merge into a record far up the identifier range
+# ---------------------------------------------------------------------------
+
+def high_survivor_volume():
+    """160 cubes in slices 0 to 2, and a bar that joins two of the last row.
+
+    The cubes take identifiers 0 to 159 in raster order in slice 0, so the
+    second and third cubes of the last row hold 145 and 146. The bar in
+    slices 3 to 5 joins them, and the merge adds record 146 into the written
+    record 145.
+    """
+    void = empty(64, 40, 6)
+    for row in range(10):
+        for k in range(16):
+            box(void, (4 * k, 4 * k + 2), (4 * row, 4 * row + 2), (0, 2))
+    box(void, (4, 10), (36, 38), (3, 5))
+    return void
+
+
+def case_survivors(log):
+    beats = Beats(0x0D00, 0x0DFF, 109)
+    beats.volume(high_survivor_volume())
+    write_case("survivors", beats, log, expect_flags=0)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -1093,6 +1119,7 @@ CASES = collections.OrderedDict([
     ("banks",     case_banks),
     ("bypass",    case_bypass),
     ("depth",     case_depth),
+    ("survivors", case_survivors),
 ])
 
 
