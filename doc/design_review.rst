@@ -225,7 +225,10 @@ without valid bits, R current-table find ports) and to the labeler
 (compaction onto R ports, one-row label write delay at L = 4) was reviewed
 from the requirements and the changed sections of the specification (3 to 7,
 with 1.1, 1.4, 2, 8 and 10) and of the interface (5 and 6) only. The seven
-findings are below. The tests named are planned and not yet written.
+findings are below. Each row names the tests that cover it now and whether
+they pass, from ``make unit`` and the testbench runs of sign-off's bench
+check on the RTL with the merge queue. Tests that are not written yet are
+marked (planned).
 
 .. list-table:: Findings of the union-find change
    :header-rows: 1
@@ -243,12 +246,21 @@ findings are below. The tests named are planned and not yet written.
        read and a write in one cycle.
      - Serious
      - Stage 1 takes no transfer of the next slice until every label word
-       of the slice is written, and the labeler resumes at the later of the
-       last write and ``resolve_done`` (3.1, 7.2). A slice end with fewer
-       than about 20 closures is lengthened by up to about 25 cycles, at
-       L = 4 and at L = 8.
-     - tb/unit/label_write_tb.sv and the top-level ``merges`` case with
-       W = 16, H = 3 and 4, and H = 9 (planned).
+       of the slice is in its bank, and the labeler resumes at the later of
+       the last write and ``resolve_done`` (7.2). At L = 4 the last word of
+       row H-2 and the words of row H-1 are written at the slice end, one
+       a cycle, after the last read of the slice. Within a slice a word is
+       written one cycle after the word register takes it, and bank reads
+       are issued only when the window stage takes the second half of a
+       word, so a write never meets a read and nothing arbitrates (3.1). A
+       slice end with fewer than about 20 closures is lengthened by up to
+       about 25 cycles, at L = 4 and at L = 8.
+     - tb/unit/label_write_tb.sv (no read of the next slice before the last
+       write, no write in a cycle with a read, the schedule of 3.1) and the
+       bank phase of tb/unit/label_tb.sv at LANES 4 and 8 pass in
+       ``make unit``. ``+test=stream +case=merges,banks,bypass`` passes with
+       slices of 16 x 3 and 16 x 4 back to back and slices of 256 x 9. The
+       top-level case at LANES 8 is not run.
    * - 2
      - A run needing the 256th label found label 255 one cycle after its
        assignment and read the stale entry, so its voxels went to another
@@ -257,8 +269,11 @@ findings are below. The tests named are planned and not yet written.
      - Each current-table find compares its address with the completion
        registers and takes ``new_id`` on a match (5.3). The present RTL
        already does this (``find_new_hit``).
-     - Top-level ``merges`` case with label 255 in consecutive blocks, and
-       at L = 8 with W = 16 (planned).
+     - ``+test=stream +case=merges,banks,bypass`` passes with label 255
+       found one block after its assignment. tb/unit/label_tb.sv checks
+       every find against the table after its cycle's rewrite and passes at
+       LANES 4 and 8 (188 and 258 finds corrected by the bypass). The
+       top-level case at L = 8 with W = 16 (planned).
    * - 3
      - The gap budget left out the 64 emission reads, which take port A
        ahead of run ends. With a run end in every cycle the slice end
@@ -268,9 +283,10 @@ findings are below. The tests named are planned and not yet written.
        margin for geometry stalls is 52 (7.3). Run ends first was rejected,
        since with dense run ends it delays emission until records run out
        and lowers the closure rate of 7.4, so port A keeps its order.
-     - tb/unit/record_path_tb.sv for the port-A order, and the top-level
-       ``merges`` case with dense run ends after a 64-merge, 64-closure
-       slice end, measuring the interval (planned).
+     - tb/unit/record_path_tb.sv passes with the port-A order of requests
+       on one record and a slice end of 64 merges and 64 closures within
+       160 cycles. The top-level case with dense run ends after a 64-merge,
+       64-closure slice end, measuring the interval (planned).
    * - 4
      - At L = 8, 127 blocks each starting two voids cost 267 cycles while
        every condition of interface 6 held.
@@ -280,26 +296,41 @@ findings are below. The tests named are planned and not yet written.
        stall to a margin of 85 cycles and its interface left it out as
        well. At L = 4 the five-label windows of 4.4 share the margin and
        remain unbounded.
-     - Top-level ``merges`` case at LANES 8 with the bound met and
-       exceeded (planned).
+     - A top-level run at LANES 8 with the bound met and exceeded
+       (planned). The testbench runs at the design's LANES 4.
    * - 5
      - A completion write and a rewrite of a stale entry met on entry 37,
        and with the rewrite winning label 37 mapped to the wrong void.
      - Minor
-     - The completion write takes priority (5.3). The present RTL gives it
-       priority, and its valid bits also keep stale entries from being
-       rewritten.
-     - Top-level ``merges`` case with entry 37 stale (planned).
+     - The completion write takes priority (5.3), and the RTL gives it
+       priority. The tables have no valid bits, so a stale entry is
+       rewritten like any other and the completion write replaces it.
+     - tb/unit/label_tb.sv checks every find against the table after the
+       completion writes and rewrites of its cycle, and passes at LANES 4
+       and 8, without placing the meeting on one entry. The top-level case
+       with entry 37 stale (planned).
    * - 6
      - At L = 4 a stall held block 2w+2 in stage 5 while word w of its
        row above was replaced, so two diagonally touching cubes gave two
        records. The last word of a row had no trigger.
      - Minor
-     - Word w is handed over after block 2w+2 has left stage 5, the last
-       word after the row's last block, and the handover is held during
-       stalls (3.1).
-     - tb/unit/label_write_tb.sv and tb/unit/label_tb.sv with the two
-       cubes and a stall at block 2w+2, and W = 16 (planned).
+     - The labeler holds one row of labels and a 64-bit word register.
+       When the first transfer of word w of row y+1 is labeled, the word
+       register takes word w of row y whole, and the bank write follows in
+       the next cycle. Each transfer's labels replace those of row y one
+       cycle after it is labeled, after the last window that reads them,
+       so a stall of either stage delays the copy and the write together.
+       The last word of a row is taken like the others, and the last row
+       of a slice is written at the slice end (3.1).
+     - tb/unit/label_write_tb.sv checks that word w of row y reaches its
+       bank two cycles after the first transfer of word w of row y+1 is
+       labeled, with stalls on both sides at widths 16, 24 and 256, and
+       tb/unit/label_tb.sv checks the labels against a flood fill with a
+       stall at each phase of periods 2 to 5 at widths 16 and 24. Both pass
+       in ``make unit``. ``+test=stream +case=merges,banks,bypass`` passes
+       with cubes that touch only at the corner of two bank words at
+       widths 16, 24 and 256. The two cubes with a stall at one block are
+       not a directed case.
    * - 7
      - A closed record 255 was not counted as waiting, so a new void
        joined it before its emission and was reported inside an earlier
@@ -308,8 +339,10 @@ findings are below. The tests named are planned and not yet written.
      - A closed record 255 counts for ``alloc_wait``, and its emission read
        clears its written bit (6.5). The present RTL counts every closed
        record in the queue, 255 included.
-     - tb/unit/record_path_tb.sv and the top-level ``merges`` case with a
-       closed record 255 and an empty free list (planned).
+     - tb/unit/record_path_tb.sv passes with ``alloc_wait`` raised for a
+       closed record in the queue and none free, on record 7, not on record
+       255. The top-level case with a closed record 255 and an empty free
+       list (planned).
 
 The cases worked that held were unions in consecutive cycles, two losses in
 one pass, the 65th pair, a slice end with a full queue, a drain point with a
