@@ -94,8 +94,13 @@ Pair 1 in the live vectors. The mutant leaves the live bit of pair 1's
 lost identifier off its survivor, so a void can close early. It needs two
 groups of one pass that each lose an identifier, with different survivors.
 At LANES 8 the label testbench meets this in its random volumes. At LANES
-4, where the design runs, neither that testbench nor any case file does,
-and no case was found that reaches it.
+4, where the design runs, it is not expected to occur. Two runs of one
+block are a run that ends at x0 or x0+1 and a run that starts two columns
+later, and the only column that the first run's window adds over the block
+before it is also in the second run's window, so any label new to the
+first run joins both runs in one group. This was reasoned, not proved, and
+neither the label testbench at LANES 4 nor any case file catches the
+mutant.
 
 Dilation read. The mutant adds a read of the word at lane 4 of the z pass.
 The word was read at lane 0 and is written only after its last lane, so
@@ -120,9 +125,10 @@ read.
 4 Open
 ======
 
-- union_find.sv:144 (caught only at LANES 8), feature_accum.sv:227 (caught
-  only by a unit testbench) and voxel_input.sv:364 (tb/pending) still
-  survive the mutants check.
+- union_find.sv:144 (caught only at LANES 8, not expected to be reachable
+  at LANES 4), feature_accum.sv:227 (caught only by a unit testbench, no
+  case written) and voxel_input.sv:364 (tb/pending) still survive the
+  mutants check.
 - morph_stage.sv:422, reset_sync.sv:23 and slice_resolver.sv:351 and 352 are
   not expected to be caught at the ports, for the reasons above.
 - Only feature_accum.sv:773 is now caught by the top-level testbench, so the
