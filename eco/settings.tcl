@@ -24,18 +24,3 @@ set eco_dont_use       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 # =============================================================================
 
 set eco_route_time_limit 1800
-
-# =============================================================================
-# Placement
-# =============================================================================
-
-# The cells that the new edge displaces need room near the edge. The rows
-# from the edge down are freed until they hold their cells at this density,
-# so that the north region packs down as a whole. The incremental placement
-# aims at the same density, or it would send the cells to the emptier centre.
-# The freed rows stop early where their cells would pass the share of all
-# cells kept for placement, which leaves the rest of the 25% limit for the
-# repair's resized cells.
-set eco_region_density 0.80
-set eco_place_share    0.20
-
