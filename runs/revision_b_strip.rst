@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. revision_b_strip.rst : revision B on the frozen outline, first attempt
+.. revision_b_strip.rst : revision B on the frozen outline, attempts 1 and 2
 .. ---------------------------------------------------------------------------
 
-=============================================
-Revision B on the frozen outline, attempt 1
-=============================================
+=======================================
+Revision B on the frozen outline
+=======================================
 
 1 Run
 =====
@@ -56,20 +56,62 @@ connect to, which the locked cells of the band and the centre leave no
 tracks for. The overflow of 107,540 after the incremental global route is
 the result.
 
-3 Next attempt
-==============
+3 Attempt 2
+===========
 
 The edge has to take cells with it, as the requirements describe, so that
 the north region packs down as a whole rather than sending the strip's
-cells to the centre. The next attempt frees every cell between the new
-edge and the bottom of the north band for the incremental placement, and
-keeps the rest locked. The band and the strip together hold about a fifth
-of A's cells, so the moved share stays under the 25% limit, and the region
-goes from about 75% to about 85% density. Its changed nets are routed again
-by the same stages, and the repair rounds follow.
+cells to the centre. Attempt 2 (run b_freeze_2, placement script of commit
+71c1e5e) freed the cells of the rows below the new edge, from the edge
+down, until the freed rows held their cells at 80%, or until the freed and
+displaced cells reached 20% of all cells, and placed them incrementally at
+the region's density.
 
-4 Not checked
-=============
+::
+
+   place: rows freed from the new edge down to 1659.42 um, 140 rows at 120.8%
+   place: 14084 cells displaced by the new edge, 21629 freed below it, 144468 locked
+   place: 35637 cells moved
+   [INFO GRT-0752] Incremental routing of 37005 nets left an overflow of 279088.
+   route: 671590 router violations, 9 wiring faults
+
+The share limit stopped the region at the bottom of the north band, where
+its cells would need 120.8% of its rows. At 80% the region would have
+reached 1111 um, with 80,567 cells moved, 45% of all. The band's macros
+take most of the height between the edge and the centre, so the rows that
+remain under the new edge cannot hold the strip's cells and the band's
+logic together, and the freed cells were pushed into the centre as in
+attempt 1, now with 37,005 nets to route again. The placement of attempt 1
+was restored (commit fea2d7f).
+
+.. table:: Attempts on revision B's placement
+
+   ==========================  ==============  ==============
+   Figure                      b_freeze_1      b_freeze_2
+   ==========================  ==============  ==============
+   Cells displaced             14,084          14,084
+   Cells freed below the edge  0               21,629
+   Cells moved                 14,084 (7.8%)   35,637 (19.8%)
+   Nets routed again           14,914          37,005
+   Overflow, incremental GRT   107,540         279,088
+   Router violations           121,653         671,590
+   ==========================  ==============  ==============
+
+4 Cause and next attempt
+========================
+
+The north band holds 76.9% cells in A and the strip 72.1%, above the mean
+of 63.3%, and removing 117 um of the strip takes 46% of the rows above the
+band's bottom. Whatever the placement, about 0.12 mm2 of cells must go
+below the band, through channels that the band's word slices already fill.
+The next attempt belongs in A's placement rather than in B's: hold the
+north band and the strip at the mean density in A, so that the rows left
+under B's edge can take the displaced cells near their nets, and judge it
+by the overflow of B's incremental global route before any detailed
+routing.
+
+5 Not checked
+==============
 
 Neither run reached repair, timing, fill or the project's checks of
 revision B. B has not been rebuilt on the frozen outline, so its figures in

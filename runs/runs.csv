@@ -107,3 +107,4 @@ freeze_probe,2026-12-25,f4f430d,final,0.128,0.000,0.051,"routable; 16,249 tracks
 freeze_a,2026-12-25,f4f430d,final,0.296,0.000,0.058,"routable; 26,700 tracks over the adjusted capacity after the tree; router's check 2,237",0,2920264,"RTL freeze outline, FLOW_DIE_AREA=8070000: die 3476.96 x 2318.24 um (8.060 mm2), 60.0% routed; six macros a column; strip 72.1%; sign-off parasitics +0.224 ns, hold +0.032 ns fast; 2 cells added by the repair rounds; rerun at 1872298 gave the same figures"
 b_probe,2026-12-25,f4f430d,route,,,,"14,084-cell ECO placement; stopped in detailed routing",31880,,"revision B stages of release 1.1 on freeze_probe's 7.956 mm2 database: 15,638 cells displaced by the new edge and placed incrementally with the rest locked; detailed routing at 31,880 violations after 17 iterations and 25 min, stopped"
 b_freeze_1,2026-12-25,7ceff33,route,,,,"overflow 107,540 after the incremental global route of 14,914 nets; stopped in detailed routing",121653,,"revision B stages on freeze_a: edge 117.18 um lower, 65.1% utilization, 14,084 cells displaced (7.8%), placed 500 to 1,000 um away through the north band into the centre; detailed routing at 121,653 violations after 7 iterations, stopped (runs/revision_b_strip.rst)"
+b_freeze_2,2026-12-25,71c1e5e,route,,,,"overflow 279,088 after the incremental global route of 37,005 nets; router stopped",671590,,"revision B, attempt 2 on freeze_a: rows below the new edge freed down to 1659.42 um (bottom of the north band) within 20% of all cells, region at 120.8% of its rows; 35,637 cells moved (19.8%); placement restored to attempt 1 at fea2d7f (runs/revision_b_strip.rst)"
