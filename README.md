@@ -137,7 +137,7 @@ Open, in order of weight:
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush and the equivalence proof of the routed netlist side by side |
+| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, the unit testbenches and the merge channel watch, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush and the equivalence proof of the routed netlist side by side |
 | `make signoff` | The release run: rebuilds revision A and revision B to GDS with their views, runs the whole sign-off on each, and every project check below on both; prints one line a check and fails if any fails |
 | `make revision-b` | Revision B by ECO on A's final database, stage by stage in `build/void_engine_b/` (`eco/`), ending with a repair round on sign-off's own parasitics as in A's flow |
 | `make check-revision-b` | Counts B's moved and resized standard cells against 25% of A's and holds B's west, east and south pins at A's coordinates and its north pins at A's x and order |
@@ -172,6 +172,6 @@ cache folder, and `make` rebuilds every result from the committed files.
 | `flow/` | Layout flow of revision A by stage |
 | `eco/` | Revision B: the ECO stages on A's final database |
 | `tools/` | Tool-specific include, synthesis script, hooks and notes |
-| `signoff/` | Sign-off configurations of A and B, locked limits, open items |
+| `signoff/` | Sign-off configurations of A and B and the locked limits; the open items are in `tb/pending` |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
