@@ -346,3 +346,34 @@ to the RTL.
   area_ties3), inverter pairs among the rebuffer cells, the slew-buffer
   chains on the reset net ``_0619_``, and the gate copies, which the
   clock-pin edge needs while each gate drives its registers directly.
+
+8 Frozen netlist
+================
+
+The same breakdown was run on the databases of run freeze_a, the frozen
+merge-queue netlist on its 8.06 mm2 outline, with the flow of commit
+f4f430d (tie split, scan-enable leaves and power recovery at the tree
+stage). The flow adds 0.735 mm2 to 2.185 mm2 synthesized, a ratio of
+1.34 against the release's 1.37. The larger classes are below.
+
+.. table:: Area added from synthesis to the final database, freeze_a
+
+   ==========================================  =======  ==========  ======
+   Purpose                                     Cells    um2         Share
+   ==========================================  =======  ==========  ======
+   Scan swap of synthesized flops               20,483     297,315   40.4%
+   Repair cells named rebuffer                  31,696     222,491   30.3%
+   Clock-gate copies                             4,035     124,459   16.9%
+   Clock tree below the taps                     1,970      56,390    7.7%
+   Tie cells added by repair                     5,068      36,782    5.0%
+   Slew, load and fanout repair cells            4,319      35,519    4.8%
+   Scan-enable and reset trees                   3,854      31,144    4.2%
+   Tie cells split at placement                  2,923      21,214    2.9%
+   Hold cells                                    1,772      21,170    2.9%
+   Synthesized buffers removed at placement     15,882    -132,110  -18.0%
+   Other classes, net                                       20,848    2.8%
+   Total                                                   735,222  100.0%
+   ==========================================  =======  ==========  ======
+
+The scan-enable and reset trees take 31,144 um2 against 119,495 in the
+release, and the repair rounds on sign-off's parasitics added two cells.
