@@ -12,126 +12,108 @@ the enable, the status and the interrupt. The block holds 24 SRAM macros
 (twelve 512x64 single-port, twelve 256x32 two-port).
 
 It is delivered in two revisions. Revision A is the full outline. Revision
-B is an ECO on A's routed database that lowers the north edge by 132.30 um
-(5% of the height) to give the memory controller a strip of the outline;
-its logic, macros and pins are A's.
+B is an ECO on A's routed database that lowers the north edge by about 5%
+of the height to give the memory controller a strip of the outline; its
+logic, macros and pins are A's.
 
-![Routed layout of revision A, LANES = 4, 10.48 mm2 die](doc/layout.png)
+![Routed layout of revision A, LANES = 4, 8.06 mm2 die](doc/layout.png)
 
-The picture is revision A's routed design with its fill cells, drawn by
-`flow/picture.tcl` from the final database of the release 1.1 run and
-resized to 900 pixels; the metal layers are left out so that the cells
-show.
+The picture is revision A's routed design with its fill cells at the RTL
+freeze, drawn by `flow/picture.tcl` from the final database of run
+freeze_a and resized to 900 pixels; the metal layers are left out so that
+the cells show.
 
-**Release 1.1 is commit 560c1b0. Neither revision is signed off, because
-the outline misses 7 mm2 in both.** Revision A went through the whole
-sign-off in the release run with SIGNOFF OPEN: 28 checks pass, and only
-the outline goal is open, as listed in `tb/pending` after three
-attempts on the area. Revision B, built by ECO on A's routed database,
-moves no cell, keeps every pin, is proved equal to A, and went
-through its whole sign-off with SIGNOFF OPEN: 29 checks pass, and only its
-outline goal is open. Every project check passes on both revisions
-(`runs/release_1_1.rst`).
+**Nothing is signed off, and release 2.0 has not been made. The last
+release is 1.1, commit 560c1b0.** Since then the union-find sends the
+identifiers it loses as merge pairs to a flat 64-pair queue in the
+resolver, its tables have no valid bits, its current table has two find
+ports, and at four lanes the labeler holds one label row and writes it one
+row late (specification, sections 3.1 and 4 to 7, reviewed as recorded in
+`doc/design_review.rst`). The synthesized design went from 2.70 to
+2.18 mm2. The RTL is frozen again on an outline of 8.060 mm2 at 60%
+utilization, against 10.48 mm2 at release 1.1 (`runs/rtl_freeze.rst`).
+@STATUS@ Revision B has not been rebuilt on that outline: two attempts of
+its ECO did not route, because the strip's cells find no room under the
+new edge (`runs/revision_b_strip.rst`). Its figures below are those of
+release 1.1, on the former design.
+
+Release 1.1 is rebuilt from its commit: a clean clone checked out at
+560c1b0, then `make signoff`.
 
 ## Targets and measured results
 
-The figures come from the release 1.1 run (`make signoff` from a clean
-clone, record `runs/release_1_1.rst`, runs release_1_1 for A and
-release_1_1_b for B), unless a row names another run. Both revisions
-were built and A was signed off at commit d284f2d; B's sign-off and the
-project checks ran in the same clone moved to 560c1b0, which changes only
-`signoff/pending`, `.ci/run` and `runs/`. Since the release, revision B ends with a repair
-round on sign-off's own parasitics (commit bcea7c1), which changes no cell
-of the release's database and leaves B's final DEF byte-equal to it (run
-b_signoff_eco). Sign-off's own figures are in `runs/signoff.csv`, and every
-run is in `runs/runs.csv`.
+Revision A's figures come from the whole sign-off of commit @COMMIT@ on
+the build of run freeze_a (run signoff_freeze, `runs/signoff.csv`), and the
+project's checks from the same build, unless a row names another run.
+Revision B's come from the release 1.1 run (`runs/release_1_1.rst`, runs
+release_1_1 and release_1_1_b at d284f2d and 560c1b0), on the former
+design and outline. Every run is in `runs/runs.csv`.
 
 The table gives each target of the specification against both revisions.
 
-| Target (specification) | Limit | Revision A | Revision B | Run | State |
-|---|---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8241 cycles | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off bench check, `+test=workload +case=throughput` | met |
-| Cells | about 105,000 (estimate) | 177,545 cells, 25,509 flops | A's netlist | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off size check | over the estimate, union-find 109,093 cells alone |
-| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.70 mm2 synthesized, 3.686 mm2 routed | 3.686 mm2 | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off figures, final density report | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 10.48 mm2 (3964.64 x 2643.32 um) at 50.8% | 9.955 mm2 (3964.64 x 2511.02 um) at 54.5% | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off goals check; the 60% outline did not route (`runs/route_closure.rst`) | missed (open) |
-| Moved or resized cells in B | at most 25% | | 0 of 227,301 (0.00%), no cell added | `make check-revision-b`; sign-off goal moved_share | release_1_1 (d284f2d), release_1_1_b (560c1b0): met |
-| Pins of B | W, E, S at A's coordinates; N at A's x and order | | 265 W/E/S pins equal, 67 N pins at their x and order | `make check-revision-b`; sign-off frozen check | release_1_1 (d284f2d), release_1_1_b (560c1b0): met |
-| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal in two steps | proved equal to A's routed netlist | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make equivalence`, `make equivalence-b`; sign-off equiv check | met |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.041 ns | +0.041 ns | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off slack check | met |
-| Hold, every corner, both modes | no negative slack | +0.041 ns worst | +0.041 ns worst | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off slack check | met |
-| Slew, load, fanout | Liberty's limits | no pin over | no pin over | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off electrical check | met |
-| Clock edge at registers | 150 ps at the typical corner | worst 141.9 ps | worst 141.9 ps | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off clocks check | met |
-| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included | 2.426 to 2.906 ns, skew 0.480 ns | 2.426 to 2.914 ns, skew 0.488 ns | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make check-clock-tree` on the routed trees | met |
-| Static IR drop | 3% per rail | 0.044% VDD, 0.046% VSS | 0.044% VDD, 0.046% VSS | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off ir check | met |
-| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean, LVS 11 of 11; kit's extra rules and density not run | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off drc and lvs checks | met, extra rules unchecked |
-| Routing | no overflow, no router DRC, no open | 6 of 6 items | 6 of 6 items | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off routing and antenna checks | met |
-| Power, workload | reported | 128.4 mW | 128.4 mW | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off power check | reported |
-| Testbench | every run passes | 13 of 13 | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off bench check | met |
-| Mutants | 85% of 30, 70% of 20 control | passed, 7 survivors listed by the check | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off mutants check | met |
-| Coverage | 90% lines and branches | passed | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): sign-off coverage check | met |
-| Four-state simulation | no control output unknown after reset | 4 runs pass | same RTL | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make four-state` | met |
-| Scan chains | every chain shifts | 16 of 16 | 16 of 16 | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make scan-flush` | met |
-| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass | | `make check-floorplan` | release_1_1 (d284f2d), release_1_1_b (560c1b0): met |
-| Hand-off views | LEF pins equal the DEF, models agree with sign-off | 332 pins equal, 27 port arcs agree at three corners | 332 pins equal, 27 port arcs agree at three corners | release_1_1 (d284f2d), release_1_1_b (560c1b0): `make views`, `make check-views` | met |
+| Target (specification) | Limit | Revision A | Revision B (release 1.1) | State |
+|---|---|---|---|---|
+@TABLE@
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table,
-the reference model and its cases, the RTL of every unit at full size
-(frozen), the testbench with its throughput measurement, constraints for
-the `func` and `shift` modes, the flow from synthesis to a routed GDS with
-metal fill and an ECO stage on sign-off's own parasitics, revision A's
-whole sign-off with only the outline open, revision B by ECO on A's final
-database with its moved-cell and pin check, the hand-off views of both revisions with their read-back
-(`make views`, `make check-views`), the integration notes
-(`doc/integration.rst`), and the project's floorplan, clock-tree,
-four-state, scan-shift and equivalence checks. CI runs the flow through
-detailed routing, the ECO stage and fill and judges the routed design with sign-off's
+Closed: the specification and interface (`doc/`), the design review table
+with the review of the merge-queue change, the reference model and its
+cases, the RTL of every unit at full size (frozen at c074c36), the locked
+testbench with its throughput measurement and the project's added cases,
+the unit testbenches, constraints for the `func` and `shift` modes, the
+flow from synthesis to a routed GDS with metal fill and an ECO stage on
+sign-off's own parasitics, the breakdown of the area that the flow adds
+(`runs/routed_area.rst`), the floorplan whose rows fill the strip
+(`runs/floorplan_60.rst`), revision A's layout on the frozen outline, and
+the project's floorplan, clock-tree, four-state, scan-shift and
+equivalence checks on it. CI runs the flow through detailed routing, the
+ECO stage and fill and judges the routed design with sign-off's
 constraint, macro, supply, routing, antenna and slack checks.
 
 Open, in order of weight:
 
-- The outline misses 7 mm2 in both revisions: A is 10.48 mm2 and B
-  9.955 mm2. The routed cells take 3.69 mm2 where 7 mm2 at 60% allows
-  2.297 mm2. Three attempts on the area have been made
-  (`runs/union_find_area.rst`, `runs/union_find_structure.rst`); the
-  third, on the union-find's structure, was estimated at 2.96 mm2 routed
-  and set aside before its RTL, because 20,655 scan flops with their
-  clock tree take about 1.6 mm2 routed whatever the logic. The
-  specification's area budget is derived in its section 1.3.
+- Revision B is not rebuilt on the frozen outline. The new edge displaces
+  14,084 cells (7.8%), and the north band under it is already at 76.9%
+  density, so the incremental placement sends them into the centre and
+  their rerouted nets leave 121,653 router violations (run b_freeze_1);
+  freeing the band's cells as well made it worse (run b_freeze_2). The
+  next attempt is in A's placement: the band and strip held at the mean
+  density (`runs/revision_b_strip.rst`). B's views, its sign-off and
+  `make check-revision-b` wait on it.
+- The outline misses 7 mm2: A is 8.060 mm2 at 60%. The routed cells take
+  2.920 mm2 where 7 mm2 at 60% allows 2.297 mm2. Three attempts on the
+  area have been made, the third built as the merge queue; 20,483 scan
+  flops with their clock tree take about 1.3 mm2 routed. The row stands in
+  `tb/pending`.
+- Release 2.0 (`make signoff` from a clean checkout, both revisions and
+  their views) has not been run, and the hand-off views and integration
+  notes still describe release 1.1.
 - The locked limits give `cells = 210000`, twice the specification's
-  estimate of 105,000, so sign-off's size check allows up to 315,000
-  synthesized cells. The project counts against the specification's figure.
+  estimate of 105,000. The project counts against the specification's
+  figure.
 - The kit's extra DRC rules and its density rules are left out of the
-  sign-off runs (`[decks] extra_rules = false`); on this die the extra
-  rules run for hours on one core each. The metal fill is not in the
-  extracted parasitics.
+  sign-off runs (`[decks] extra_rules = false`), LVS treats the SRAMs as
+  black boxes, and the metal fill is not in the extracted parasitics.
 - Sign-off's RTL check leaves some compare points, in the accumulator's
   counters, to 20,000 random cycles, and the count differs from run to
-  run: 397 of 83,725 in run release_1_1 (d284f2d), and 447 of 83,780 in a
-  clean-checkout `make signoff` of f0cfe14 that has no record in runs/.
-  The project's equivalence check proves the routed netlist equal to the
-  RTL in full.
-- Sign-off notes that the testbench's runs take 44 s, against the 40 s
-  that keeps its gate-level and mutant runs short. The bench is locked,
-  and its runs are not shortened.
-- Revision B moved no cell, since A's strip held none, so B's utilization
-  is 54.5% and not the 66% that the requirements expect from the 60%
-  outline; the router shifted segments of a few hundred nets beside the 70
-  rerouted ones (`runs/revision_b_eco.rst`).
-- Weaknesses found along the way: the labeler's unit bench does not
-  exercise an item held behind a replay and corrected by the union's match
-  bits; four mutants survive that no case was found to show at a port, and
-  three control mutants (sign-off's mutants check lists them); the joins
-  case relies on every record being free when its last volume starts.
-- CI's time: a clean-clone run of 3bd7228 on the otherwise idle machine
-  passed in 74 minutes (run ci_e), against the 30 minutes it aims at. The
-  flow to the routed database takes about 16 minutes, the two extractions
-  of the ECO stage 24, and sign-off's flow checks about 30, of which the
-  routing check reports last at 1,752 s. CI's run of d284f2d on the CI machine stopped when its disk
-  filled at the routed database write (`runs/ci_disk.rst`); `.ci/run` now
-  stops at once with less than 20 GB free.
-
+  run: 397 of 83,725 in run release_1_1, 447 of 83,780 in a clean-checkout
+  `make signoff` of f0cfe14 that has no record in runs/, and @RTLPOINTS@ in
+  run signoff_freeze. The project's equivalence check proves the routed
+  netlist equal to the RTL in full.
+- The testbench's runs take about 40 s together, at the limit that keeps
+  sign-off's gate-level and mutant runs short; the bench is locked.
+- Mutants: @MUTANTS@ `runs/mutant_survivors.rst` names the test that
+  catches each survivor, or why none at the ports can; the one that only a
+  change of the locked bench could catch is listed in `tb/pending`.
+- Weaknesses found along the way: at four lanes the labeler's second item
+  for the current table is never needed by any window found, but is built
+  as specified; the specification's cycle counts of the slice end and of a
+  full queue are hand counts, not measured; the record path bench's
+  slice-end bound depends on its random draws; the union loop reads
+  -0.64 ns at synthesis with ideal clocks (it closes after layout).
+- CI's time was last measured on 3bd7228 (74 minutes, run ci_e) against
+  the 30 minutes it aims at, and not since the design shrank.
 
 ## Using the repository
 
