@@ -108,3 +108,4 @@ freeze_a,2026-12-25,f4f430d,final,0.296,0.000,0.058,"routable; 26,700 tracks ove
 b_probe,2026-12-25,f4f430d,route,,,,"14,084-cell ECO placement; stopped in detailed routing",31880,,"revision B stages of release 1.1 on freeze_probe's 7.956 mm2 database: 15,638 cells displaced by the new edge and placed incrementally with the rest locked; detailed routing at 31,880 violations after 17 iterations and 25 min, stopped"
 b_freeze_1,2026-12-25,7ceff33,route,,,,"overflow 107,540 after the incremental global route of 14,914 nets; stopped in detailed routing",121653,,"revision B stages on freeze_a: edge 117.18 um lower, 65.1% utilization, 14,084 cells displaced (7.8%), placed 500 to 1,000 um away through the north band into the centre; detailed routing at 121,653 violations after 7 iterations, stopped (runs/revision_b_strip.rst)"
 b_freeze_2,2026-12-25,71c1e5e,route,,,,"overflow 279,088 after the incremental global route of 37,005 nets; router stopped",671590,,"revision B, attempt 2 on freeze_a: rows below the new edge freed down to 1659.42 um (bottom of the north band) within 20% of all cells, region at 120.8% of its rows; 35,637 cells moved (19.8%); placement restored to attempt 1 at fea2d7f (runs/revision_b_strip.rst)"
+signoff_freeze,2026-12-25,1872298,signoff,0.184,0.000,0.032,routable,0,2920264,"whole sign-off of revision A on freeze_a's build (signoff run -j 4 --record): SIGNOFF OPEN, 28 pass, only the outline goal open (8,060,428 um2); IR 0.051%/0.173%; power 108.9 mW; clock pins 135.6 ps; mutants 26/30 and 16/20 with 8 survivors; coverage 98.8%/97.3%; rtl check 390 of 68,648 points on random cycles"

@@ -32,7 +32,7 @@ row late (specification, sections 3.1 and 4 to 7, reviewed as recorded in
 `doc/design_review.rst`). The synthesized design went from 2.70 to
 2.18 mm2. The RTL is frozen again on an outline of 8.060 mm2 at 60%
 utilization, against 10.48 mm2 at release 1.1 (`runs/rtl_freeze.rst`).
-@STATUS@ Revision B has not been rebuilt on that outline: two attempts of
+Revision A on that outline went through the whole sign-off at commit 1872298 (run signoff_freeze) with SIGNOFF OPEN: 28 checks pass, and only the outline goal is open, as listed in `tb/pending`. Revision B has not been rebuilt on that outline: two attempts of
 its ECO did not route, because the strip's cells find no room under the
 new edge (`runs/revision_b_strip.rst`). Its figures below are those of
 release 1.1, on the former design.
@@ -42,7 +42,7 @@ Release 1.1 is rebuilt from its commit: a clean clone checked out at
 
 ## Targets and measured results
 
-Revision A's figures come from the whole sign-off of commit @COMMIT@ on
+Revision A's figures come from the whole sign-off of commit 1872298 on
 the build of run freeze_a (run signoff_freeze, `runs/signoff.csv`), and the
 project's checks from the same build, unless a row names another run.
 Revision B's come from the release 1.1 run (`runs/release_1_1.rst`, runs
@@ -51,9 +51,32 @@ design and outline. Every run is in `runs/runs.csv`.
 
 The table gives each target of the specification against both revisions.
 
-| Target (specification) | Limit | Revision A | Revision B (release 1.1) | State |
-|---|---|---|---|---|
-@TABLE@
+| Target (specification) | Limit | Revision A | Revision B (release 1.1) | Run of A | State |
+|---|---|---|---|---|---|
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8223 cycles | 8241 cycles | signoff_freeze (1872298): bench check | met |
+| Cells | about 105,000 (estimate) | 140,791 cells, 20,483 flops | 177,545 cells, 25,509 flops | signoff_freeze (1872298): size check | over the estimate, union-find 71,844 cells alone |
+| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.18 mm2 synthesized, 2.920 mm2 routed | 3.686 mm2 routed | signoff_freeze (1872298): figures; `runs/routed_area.rst` | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um) at 60.0% | 9.955 mm2 at 54.5% | signoff_freeze (1872298): goals check; `runs/rtl_freeze.rst` | missed (open) |
+| Moved or resized cells in B | at most 25% |  | 0 of 227,301; B not rebuilt on the frozen outline (`runs/revision_b_strip.rst`) | b_freeze_1, b_freeze_2 (`runs/revision_b_strip.rst`) | open |
+| Pins of B | W, E, S at A's coordinates; N at A's x and order |  | met in release 1.1 | b_freeze_1 | open on the frozen outline |
+| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal in two steps; sign-off's RTL check proves 20,091 of 20,481 register next states, the rest on random cycles | proved equal to A's routed netlist | `make equivalence` on freeze_a; signoff_freeze (1872298): equiv and rtl checks | met for A |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.184 ns | +0.041 ns | signoff_freeze (1872298): slack check | met |
+| Hold, every corner, both modes | no negative slack | +0.032 ns worst (fast corner) | +0.041 ns | signoff_freeze (1872298): slack check | met |
+| Slew, load, fanout | Liberty's limits | no pin over | no pin over | signoff_freeze (1872298): electrical check | met |
+| Clock edge at registers | 150 ps at the typical corner | worst 135.6 ps | worst 141.9 ps | signoff_freeze (1872298): clocks check | met |
+| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included | 2.300 to 2.838 ns, skew 0.538 ns | 2.426 to 2.914 ns, skew 0.488 ns | `make check-clock-tree` on freeze_a's routed tree | met |
+| Static IR drop | 3% per rail | 0.051% VDD, 0.173% VSS | 0.044% VDD, 0.046% VSS | signoff_freeze (1872298): ir check | met |
+| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_freeze (1872298): drc and lvs checks | met, extra rules unchecked |
+| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_freeze (1872298): routing and antenna checks | met |
+| Power, workload | reported | 108.9 mW | 128.4 mW | signoff_freeze (1872298): power check | reported |
+| Testbench | every run passes | 10 of 10 runs; 11 of 11 with the survivors case at the landing commit | 13 of 13 | signoff_freeze (1872298); bench check at the landing commit | met |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% and 80.0%, 8 survivors | passed, 7 survivors | signoff_freeze (1872298): mutants check | met |
+| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_freeze (1872298): coverage check | met |
+| Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 1f32e14 | met |
+| Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on freeze_a | met |
+| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip rows at 72.1% | all pass | `make check-floorplan` on freeze_a | met |
+| Unit testbenches | every bench passes | 10 of 10 |  | `make unit` at the landing commit | met |
+| Hand-off views | LEF pins equal the DEF, models agree with sign-off | not rebuilt | 332 pins equal, 27 port arcs agree | not run | open on the frozen outline |
 
 ## What is closed and what is open
 
@@ -98,12 +121,12 @@ Open, in order of weight:
 - Sign-off's RTL check leaves some compare points, in the accumulator's
   counters, to 20,000 random cycles, and the count differs from run to
   run: 397 of 83,725 in run release_1_1, 447 of 83,780 in a clean-checkout
-  `make signoff` of f0cfe14 that has no record in runs/, and @RTLPOINTS@ in
+  `make signoff` of f0cfe14 that has no record in runs/, and 390 of 68,648 in
   run signoff_freeze. The project's equivalence check proves the routed
   netlist equal to the RTL in full.
 - The testbench's runs take about 40 s together, at the limit that keeps
   sign-off's gate-level and mutant runs short; the bench is locked.
-- Mutants: @MUTANTS@ `runs/mutant_survivors.rst` names the test that
+- Mutants: sign-off caught 26 of 30 and 16 of 20 control mutants in run signoff_freeze, above both bars, with 8 survivors; the survivors case added since catches one of them. `runs/mutant_survivors.rst` names the test that
   catches each survivor, or why none at the ports can; the one that only a
   change of the locked bench could catch is listed in `tb/pending`.
 - Weaknesses found along the way: at four lanes the labeler's second item
