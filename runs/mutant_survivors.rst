@@ -36,8 +36,8 @@ in ``make unit``, which passes on the RTL with all ten of its runs.
    ===========================================  ===============================  ===========================================  ==========
    Survivor                                     Test                             Result on the mutant copy                    On the RTL
    ===========================================  ===============================  ===========================================  ==========
-   feature_accum.sv:773, ``written[145]``       ``+test=stream +case=survivors   BENCH FAIL, record 159 matches no record     BENCH PASS
-   inverted at the merge head                   +seed=11`` (new case and run)    due at slice end 5
+   feature_accum.sv:773, ``written[145]``       survivors case, seed 11          BENCH FAIL, record 159 matches no record     BENCH PASS
+   inverted at the merge head                   (new case and run)               due at slice end 5
                                                 record_path_tb, case of merges   record differs from the model (2 errors)     PASS
                                                 into every identifier (new)
    slice_resolver.sv:351, ``from_end[26]``      merge_queue_tb (existing)        merge command (111, 0), the queue's head     PASS
@@ -45,8 +45,8 @@ in ``make unit``, which passes on the RTL with all ten of its runs.
    slice_resolver.sv:352, wrapped release       merge_queue_tb (existing)        merge command (11, 0), the queue's head      PASS
    term stuck at 0                                                               is (11, 5)
                                                 record_path_tb (existing)        merge command (105, 1), expected (105, 2)    PASS
-   voxel_input.sv:364, ``!(vin_sov &            voxel_input_tb, configuration    974 cycles and 216 stalls open, 1296 and     PASS
-   cfg_open)`` stuck at 1                       closed inside a volume (new)     430 closed; tb/pending row
+   voxel_input.sv:364, expect_sov term          voxel_input_tb, configuration    974 cycles and 216 stalls open, 1296 and     PASS
+   stuck at 1                                   closed inside a volume (new)     430 closed; tb/pending row
    union_find.sv:144, ``union_valid[1]`` stuck  label_tb at LANES 8, now in      45 errors, the first: void 0 holds 429 of    PASS
    at 0 in ``survive_hit``                      ``make unit`` (existing bench)   993 voxels of a component
                                                 label_tb at LANES 4              PASS, not caught                             PASS
