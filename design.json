@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_sp_512x64.sv",
     "rtl/sram_tp_256x32.sv",

@@ -53,21 +53,24 @@ module reg_file #(
   // ===========================================================================
 
   // Both halves of every crossing are cleared while either domain is in reset,
-  // so that neither half ever sees a toggle that the other half dropped.
+  // so that neither half ever sees a toggle that the other half dropped. Each
+  // half is cleared at an edge of its own clock, because registers of that
+  // domain outside the link keep sampling it. The other half's clear then
+  // reaches a synchronizer output no earlier than this half's clear.
   logic both_out_of_reset;
   logic pclk_link_rst_n;
   logic vclk_link_rst_n;
 
   assign both_out_of_reset = prst_n & vrst_n;
 
-  reset_sync u_pclk_link_reset (
+  reset_sync_clocked u_pclk_link_reset (
     .clk        (pclk),
     .rst_n      (both_out_of_reset),
     .test_mode  (test_mode),
     .rst_sync_n (pclk_link_rst_n)
   );
 
-  reset_sync u_vclk_link_reset (
+  reset_sync_clocked u_vclk_link_reset (
     .clk        (vclk),
     .rst_n      (both_out_of_reset),
     .test_mode  (test_mode),
@@ -272,8 +275,10 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge vclk or negedge vrst_n) begin
-    if (!vrst_n) begin
+  // The committed configuration belongs to the link, so a commit in the cycle
+  // that the link reset asserts never survives it.
+  always_ff @(posedge vclk or negedge vclk_link_rst_n) begin
+    if (!vclk_link_rst_n) begin
       cfg_enable <= 1'b0;
       cfg_high   <= RESET_HIGH;
       cfg_low    <= RESET_LOW;

@@ -166,16 +166,24 @@ module reg_file_tb;
     end
   end
 
-  // First configuration presented after a reset
+  // First configuration presented after a reset. The link reset clears
+  // cfg_ready at the second or third vclk edge after the pin falls.
   bit          watch_active;
   realtime     watch_start;
+  int          watch_edges;
   bit          watch_dropped;
   bit          watch_seen;
   logic [32:0] watch_value;
   realtime     watch_time;
 
+  always @(posedge vclk) begin
+    if (watch_active && $realtime > watch_start) begin
+      watch_edges++;
+    end
+  end
+
   always @(negedge vclk) begin
-    if (watch_active && !watch_dropped && $realtime > watch_start) begin
+    if (watch_active && !watch_dropped && watch_edges >= 3) begin
       watch_dropped = 1'b1;
       checks++;
       if (cfg_ready !== 1'b0) begin
@@ -480,6 +488,7 @@ module reg_file_tb;
     #(offset);
     watch_active  = 1'b1;
     watch_start   = $realtime;
+    watch_edges   = 0;
     watch_dropped = 1'b0;
     watch_seen    = 1'b0;
     if (pclk_domain) begin
