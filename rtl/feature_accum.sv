@@ -1096,10 +1096,12 @@ module feature_accum (
   // Checks
   // ===========================================================================
 
-  read_copy       : assert property (@(posedge clk) disable iff (!rst_n)
+  // The reset comes from a synchronizer without reset of its own, so it is
+  // unknown at the first edges after power-up.
+  read_copy       : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      word_read[0] == (op_4.valid && !op_4.store &&
                                                       !(record_write && op_write.write_id == op_4.read_id)));
-  write_copy      : assert property (@(posedge clk) disable iff (!rst_n)
+  write_copy      : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      word_write[0] == record_write && word_write_id[0] == op_write.write_id);
   emit_of_written : assert property (@(posedge clk) issue_emit |-> written[emit_held_id]);
   swap_order      : assert property (@(posedge clk)

@@ -61,6 +61,7 @@ module void_engine #(
 
   logic vclk_rst_n;
   logic pclk_rst_n;
+  logic accum_rst_n;
   logic output_rst_n;
   logic both_in_reset_n;
 
@@ -76,6 +77,16 @@ module void_engine #(
     .rst_n      (prst_n),
     .test_mode  (test_mode),
     .rst_sync_n (pclk_rst_n)
+  );
+
+  // The record output stage takes record_valid and record_data through a vclk
+  // reset alone, so the accumulator that drives them is cleared at a vclk
+  // edge, two or three edges after the rest of the domain.
+  reset_sync_clocked u_accum_reset (
+    .clk        (vclk),
+    .rst_n      (vclk_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (accum_rst_n)
   );
 
   // The record output stage is cleared only while both pins are low, so that a
@@ -410,7 +421,7 @@ module void_engine #(
 
   feature_accum u_accum (
     .clk             (vclk),
-    .rst_n           (vclk_rst_n),
+    .rst_n           (accum_rst_n),
     .scan_en         (scan_en),
     .run_valid       (run_valid),
     .run_ready       (run_ready),
