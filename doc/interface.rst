@@ -91,7 +91,8 @@ Every line and slice of the volume must have the same size. A volume has 1 to
 
 A beat is accepted in a cycle where ``vin_valid`` and ``vin_ready`` are both
 1. ``vin_ready`` does not depend combinationally on ``vin_valid``. The
-upstream block may hold ``vin_valid`` low for any number of cycles.
+upstream block may hold ``vin_valid`` low for any number of cycles, and
+``vin_valid`` may fall before its beat is accepted.
 
 3.2 Void mask
 -------------
@@ -121,8 +122,7 @@ at most 8 pclk cycles plus 8 vclk cycles (``STATUS.CFG_BUSY`` is 1 meanwhile).
 The input repairs a malformed frame so that the rest of the engine always
 sees whole volumes. The following are frame errors:
 
-- A beat without ``vin_sov`` between volumes (after ``vin_eov``, or at power
-  up before the first volume).
+- A beat without ``vin_sov`` between volumes (after ``vin_eov``).
 - ``vin_sov`` on a beat inside a volume.
 - A line whose length differs from W, or a first line of fewer than 2 or more
   than 32 beats.
@@ -136,11 +136,17 @@ the current line to W with background voxels (not void), completes the
 current slice to H with background lines, and marks that slice as the last of
 the volume. Where W or H is not fixed yet, the smallest legal value that is
 not below what was received is used (a first line of 33 beats ends at 32, and
-the 33rd beat is the error). While it completes the volume, ``vin_ready`` is
-0. The beat that caused the error is discarded, except a beat with
+the 33rd beat is the error). The position of a discarded error beat counts
+as received, so its line is completed to W and its slice to H, also where it
+would begin a new line or slice. A beat with ``vin_sov`` and ``vin_eol`` is
+discarded, and its volume is one background slice of 16 x 3. While it
+completes the volume, ``vin_ready`` is 0, and the length of the completion
+is free. A beat that ends a line at W, or a slice at H, without ``vin_eol``
+or ``vin_eos`` is kept, and the volume ends after it. The beat that caused the error is discarded, except a beat with
 ``vin_sov``, which starts the next volume. Beats are then discarded until a
-beat with ``vin_sov``. Every discarded beat, except those after a vclk reset
-(section 8.2), is a frame error. Each frame error sets
+beat with ``vin_sov``. Every discarded beat, except those after a reset of the
+vclk domain, alone or with the pclk domain, power-up included (section 8),
+is a frame error. Each frame error sets
 ``EVENTS.FRAME_ERROR``.
 
 4 Opened mask
@@ -162,9 +168,10 @@ and the volume's outer layer of voxels is background after erosion. A volume
 of fewer than 3 slices, or a repaired volume, is opened the same way.
 
 Every volume leaves the mask port in full, slice by slice, including slices
-that are all background. The last slice of a volume leaves within 3 slice
-periods of the volume's last input beat, whether or not another volume
-follows.
+that are all background. The last slice of a volume leaves within
+3 x (32768/LANES + 256) cycles of the volume's last input beat, while the
+record port is ready and the conditions of section 6 hold, whether or not
+another volume follows.
 
 5 Void records
 ==============
@@ -252,7 +259,9 @@ alone, with the order freedom of section 5.3.
 
 With W = 256 and H = 128, the block accepts one slice every 32768/LANES + 256
 cycles or faster (4352 cycles at LANES = 8), provided that the record port
-is always ready and that in every slice:
+is always ready and that in every slice the conditions below hold. The bound
+is on the mean interval between slice starts over the slices after the
+first, volume boundaries included; a single interval may be longer.
 
 - at most 64 voids merge (count the records lost to merges),
 - at most 64 voids close,
@@ -265,7 +274,8 @@ is always ready and that in every slice:
 At LANES = 4 a group holds at most one such run, so the last condition
 applies at LANES = 8 only.
 
-The sustained closure rate is 60 voids per slice. More merges, more closures,
+The sustained closure rate is 60 voids per slice at LANES = 4 and 59 at
+LANES = 8. More merges, more closures,
 more run ends, more union losses or more such groups stall the input and
 never lose data. A
 record port held not ready stalls the input once all records are in use.
@@ -279,8 +289,9 @@ Back-to-back volumes of equal size lose no cycles at the volume boundary.
 
 Registers are 32 bits wide at word addresses. Every transfer completes in its
 access phase (``apb_pready`` is 1). A transfer to an address not listed reads
-0, writes nothing and sets ``apb_pslverr``. Read data is sampled in the setup
-phase. A byte address with bits 1:0 not zero is treated as its word address.
+0, writes nothing and sets ``apb_pslverr``. Bits not listed read 0 and
+ignore writes. A write to a RO register changes nothing and completes
+without ``apb_pslverr``. Read data is sampled in the setup phase. A byte address with bits 1:0 not zero is treated as its word address.
 
 .. table:: Register map
 
@@ -341,6 +352,10 @@ two-stage synchronizer in its own clock domain. After release, the pclk side
 sends the configuration to the vclk side, and volumes start once software
 has set ``CTRL.ENABLE``.
 
+Either clock may run below its rated frequency, at any ratio to the other.
+The minimum reset lengths are then two pclk periods plus one vclk period,
+and two pclk periods.
+
 8.2 Reset of the vclk domain alone
 ----------------------------------
 
@@ -356,6 +371,9 @@ While ``vrst_n`` is 0:
   lost, and the volume in progress produces no further mask beats.
 - The pclk side is not reset. Its registers keep their values.
   ``STATUS.VCLK_RESET`` reads 1.
+- A volume whose end has not been reported when ``vrst_n`` falls is not
+  counted in VOLUMES and raises no VOLUME_DONE, even if its last record
+  leaves the output stage afterwards.
 
 After ``vrst_n`` rises, the input discards beats without a frame error until a
 beat with ``vin_sov``, and volume starts wait for a configuration sent after
@@ -377,7 +395,11 @@ length of ``prst_n`` alone is 40 ns (two pclk periods).
 8.4 Events across resets
 ------------------------
 
-An event raised in the vclk domain reaches EVENTS within 4 pclk cycles. The
+An event raised in the vclk domain reaches EVENTS within 4 pclk cycles. A
+frame error is raised when the input reaches the erroneous beat, which can
+wait behind the completion of a repaired volume, and VOLUME_DONE once the
+last beat of the volume's last record has been accepted, or, for a volume
+without voids, once it has been labeled and every earlier record has left. The
 event detectors ignore their inputs while either domain is in reset and for
 3 pclk cycles after, so a reset never raises a false event. An event raised
 in that window can be lost.
