@@ -348,13 +348,15 @@ At power-up both resets must be asserted together, with both clocks
 running, for at least 48 ns (two pclk periods plus one vclk period), because
 the record output stage is cleared only while both are asserted (section
 8.2). Each reset asserts asynchronously and is released through a
-two-stage synchronizer in its own clock domain. After release, the pclk side
-sends the configuration to the vclk side, and volumes start once software
-has set ``CTRL.ENABLE``.
+two-stage synchronizer in its own clock domain. The link between the
+domains is cleared at the second or third edge of each clock after either
+reset asserts. After release, the pclk side sends the configuration to the
+vclk side, and volumes start once software has set ``CTRL.ENABLE``.
 
 Either clock may run below its rated frequency, at any ratio to the other.
-The minimum reset lengths are then two pclk periods plus one vclk period,
-and two pclk periods.
+The minimum reset lengths are then two pclk periods plus one vclk period for
+``vrst_n`` alone and for both together, and two periods of the slower clock
+for ``prst_n`` alone.
 
 8.2 Reset of the vclk domain alone
 ----------------------------------
@@ -365,8 +367,10 @@ While ``vrst_n`` is 0:
   latest) after ``vrst_n`` falls. No beat is accepted and no mask beat is
   sent.
 - The record output stage finishes the record it holds, beat by beat under
-  ``rec_tready``, and then holds ``rec_tvalid`` at 0. It takes no other
-  record. A record is never cut.
+  ``rec_tready``, and then holds ``rec_tvalid`` at 0. An empty stage can
+  still take the one record whose read was under way, at one of the first
+  three vclk edges after ``vrst_n`` falls, and sends it whole. It takes no
+  other record. A record is never cut.
 - Every other vclk register is cleared. Records of the voids in progress are
   lost, and the volume in progress produces no further mask beats.
 - The pclk side is not reset. Its registers keep their values.
@@ -389,8 +393,11 @@ APB transfer completes. All registers return to their reset values, and
 events that arrive meanwhile are lost. The vclk side keeps running, and the
 volume in progress completes with the configuration it started with. After
 release, the pclk side sends its configuration (with ENABLE at 0), so no
-further volume starts until software enables the block again. The minimum
-length of ``prst_n`` alone is 40 ns (two pclk periods).
+further volume starts until software enables the block again. The vclk side
+drops its committed configuration at the second or third vclk edge after
+``prst_n`` falls, so a beat with ``vin_sov`` is accepted at the fourth vclk
+edge after the fall at the latest, and from then on waits at ``vin_ready``
+0. The minimum length of ``prst_n`` alone is 40 ns (two pclk periods).
 
 8.4 Events across resets
 ------------------------
@@ -400,9 +407,10 @@ frame error is raised when the input reaches the erroneous beat, which can
 wait behind the completion of a repaired volume, and VOLUME_DONE once the
 last beat of the volume's last record has been accepted, or, for a volume
 without voids, once it has been labeled and every earlier record has left. The
-event detectors ignore their inputs while either domain is in reset and for
-3 pclk cycles after, so a reset never raises a false event. An event raised
-in that window can be lost.
+event detectors ignore their inputs from the second or third pclk edge after
+either reset pin falls, while either domain is in reset, and for 3 pclk
+cycles after, so a reset never raises a false event. An event raised in that
+window, or less than 4 pclk cycles before it, can be lost.
 
 9 Scan
 ======
