@@ -101,8 +101,10 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[15]}]
 # =============================================================================
 
 # vrst_n asserts asynchronously through its reset synchronizer and must clear
-# every vclk register, vin_ready and mask_valid included, before the next vclk
-# edge. Its release is retimed by the synchronizer, so hold does not apply.
+# the vclk registers of that reset, vin_ready and mask_valid included, before
+# the next vclk edge. Its release is retimed by the synchronizer, so hold does
+# not apply. The link and accumulator resets leave flops and are timed as
+# ordinary recovery paths.
 set_max_delay $vclk_period -ignore_clock_latency -from [get_ports vrst_n]
 set_false_path -hold -from [get_ports vrst_n]
 

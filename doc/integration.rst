@@ -242,12 +242,16 @@ the following order is required.
    then ``vin_ready`` stays 0 for it.
 
 Either reset may also be asserted alone, ``vrst_n`` for at least 48 ns and
-``prst_n`` for at least 40 ns. During a vclk reset alone the record port
-finishes the record it holds, so the DMA never sees a partial record, and
-the volume in progress is lost. During a pclk reset alone no APB transfer
-completes and the volume in progress continues. Section 8 of the interface
-gives the behaviour in both cases. In the constraints each reset pin has
-one period of its clock to reach every register, and no hold check.
+``prst_n`` for at least 40 ns at the rated clocks (section 8.1 of the
+interface gives the lengths at slower clocks). During a vclk reset alone the
+record port finishes the record it holds, or one whose read was under way
+when the reset fell, so the DMA never sees a partial record, and the volume
+in progress is lost. During a pclk reset alone no APB transfer completes and
+the volume in progress continues. Section 8 of the interface gives the
+behaviour in both cases. In the constraints each reset pin has one period
+of its clock to reach every register that it clears asynchronously, and no
+hold check. The link between the clocks and the feature accumulator are
+cleared from synchronizer flops, on a clock edge, and are timed from them.
 
 5 Supplies and power grid
 =========================

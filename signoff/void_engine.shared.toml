@@ -68,7 +68,7 @@ reason = "configuration request and acknowledge toggles, sticky event toggles an
 [[crossing]]
 scheme = "reset"
 from   = ["u_pclk_reset.stages[1]", "u_vclk_reset.stages[1]"]
-reason = "each domain's synchronized reset also asserts the other domain's link reset through its reset_sync, so both halves of every crossing stay in reset while either domain is (specification, reset structure)"
+reason = "each domain's synchronized reset also asserts the other domain's link reset, entering the first of the two stages of that domain's reset_sync_clocked, so both halves of every crossing stay in reset while either domain is and each is cleared at an edge of its own clock (specification, reset structure)"
 
 [[crossing]]
 scheme = "qualified"
