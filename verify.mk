@@ -70,6 +70,7 @@ unit_pass_merge_queue_tb     := PASS merge_queue_tb
 unit_pass_morph_stage_tb     := morph_stage_tb PASSED
 unit_pass_record_path_tb     := PASS record_path_tb
 unit_pass_reg_file_tb        := REG_FILE_TB PASS
+unit_pass_reg_file_skew_tb   := PASS reg_file_skew_tb
 unit_pass_reset_sync_tb      := PASS reset_sync_tb
 unit_pass_sram_wrapper_tb    := sram_wrapper_tb PASSED
 unit_pass_voxel_input_tb     := voxel_input_tb PASSED
