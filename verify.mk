@@ -62,9 +62,11 @@ unit_options_label_tb        := -G LANES=$(LANES)
 unit_options_morph_stage_tb  := -G LANES=$(LANES)
 unit_options_reg_file_tb     := -G LANES=$(LANES)
 unit_options_voxel_input_tb  := -G LANES=$(LANES)
+unit_options_input_pclk_reset_tb := -G LANES=$(LANES)
 
 unit_pass_label_tb           := PASS label_tb LANES=$(LANES)
 unit_pass_label_tb_lanes8    := PASS label_tb LANES=8
+unit_pass_input_pclk_reset_tb := PASS input_pclk_reset_tb
 unit_pass_label_write_tb     := PASS label_write_tb
 unit_pass_merge_queue_tb     := PASS merge_queue_tb
 unit_pass_morph_stage_tb     := morph_stage_tb PASSED

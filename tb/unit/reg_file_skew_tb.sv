@@ -145,13 +145,14 @@ module reg_file_skew_tb;
   int errors;
   int checks;
   int trial_errors;
+  int wrong;
   int trial_phase;
   bit irq_watch;
 
   function automatic void fail(input string message);
     errors++;
     trial_errors++;
-    if (errors <= 40) begin
+    if (trial_errors <= 4 && wrong < 6) begin
       $display("ERROR %0.3f ns, skew %0d ps, phase %0d: %s", $realtime, int'(skew * 1000.0), trial_phase, message);
     end
   endfunction
@@ -320,7 +321,6 @@ module reg_file_skew_tb;
     prst_pin = 1'b1;
     vrst_pin = 1'b1;
     for (int s = 0; s < SKEWS; s++) begin
-      int wrong;
       wrong = 0;
       skew  = skew_values[s];
       for (int phase = 0; phase < PHASES; phase++) begin
