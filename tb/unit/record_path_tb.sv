@@ -1945,6 +1945,137 @@ module record_path_tb;
   endtask
 
   // ===========================================================================
+  // vclk reset alone in the cycle that loads the output stage
+  // ===========================================================================
+
+  // load is record_valid, which the vclk reset clears, and its endpoints in
+  // the output stage (the clock gate enable, the load selects and the
+  // rec_tvalid logic) take a change of it at different times. For the skew
+  // after each fall the clock gate enable sees the fall while the rest of
+  // the stage still sees load at 1.
+  localparam int LOAD_PHASES = 160;
+
+  realtime load_skew     = 0.0;
+  bit      load_settling = 1'b0;
+  bit      load_watch    = 1'b0;
+  realtime last_edge     = 0.0;
+  int      load_moved    = 0;
+  realtime load_moved_by = 0.0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(negedge u_accum.record_valid) begin
+    if (load_skew > 0.0 && !load_settling && u_accum.record_valid === 1'b0) begin
+      load_settling = 1'b1;
+      force u_resolve.u_output.load                = 1'b1;
+      force u_resolve.u_output.u_held_gate.enable  = 1'b0;
+      #(load_skew);
+      release u_resolve.u_output.load;
+      release u_resolve.u_output.u_held_gate.enable;
+      load_settling = 1'b0;
+    end
+  end
+
+  always @(u_resolve.u_output.load) begin
+    if (load_watch && load_skew == 0.0 && $realtime != last_edge) begin
+      load_moved++;
+      load_moved_by = $realtime - last_edge;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (load_watch && out_rst_n) begin
+      if ($isunknown({rec_tvalid, rec_tlast}) || (rec_tvalid === 1'b1 && $isunknown(rec_tdata))) begin
+        fail($sformatf("record port unknown after a vclk reset with load skew %0d ps: rec_tvalid %b rec_tlast %b",
+                       int'(load_skew * 1000.0), rec_tvalid, rec_tlast));
+      end
+    end
+  end
+
+  // The reset falls the phase's share of a period before the edge that
+  // samples load. The stage sends the whole record or none of it.
+  task automatic load_reset_trial(int phase, output bit loaded);
+    int      id;
+    int      received;
+    int      taken;
+    int      guard;
+    realtime ahead;
+    reset_all();
+    direct     = 1'b0;
+    ready_mode = READY_ALWAYS;
+    take_id(id);
+    send_run(random_run(id, 20));
+    wait_idle();
+    received   = records_received;
+    taken      = beats_taken;
+    load_watch = 1'b1;
+    fork
+      slice_end('{}, '{}, '{id}, 1'b0);
+    join_none
+    guard = 0;
+    while (u_accum.record_valid !== 1'b1 && guard < 2000) begin
+      @(u_accum.record_valid or posedge clk);
+      guard++;
+    end
+    ahead = (real'(phase) + 0.5) * 8.0 / real'(LOAD_PHASES);
+    #(8.0 - ahead);
+    rst_n = 1'b0;
+    #(48.0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait fork;
+    cycles(30);
+    load_watch = 1'b0;
+    loaded     = beats_taken != taken;
+    if (!loaded) begin
+      if (expected.size() != 1) begin
+        fail($sformatf("%0d records expected after a dropped load", expected.size()));
+      end
+      while (expected.size() > 0) begin
+        void'(expected.pop_front());
+        records_dropped++;
+      end
+    end else if (records_received != received + 1 || beat_index != 0 || beats_taken != taken + 6) begin
+      fail($sformatf("vclk reset %0.3f ns before the load edge: %0d beats and %0d records left", ahead,
+                     beats_taken - taken, records_received - received));
+    end
+    if (rec_tvalid !== 1'b0 || expected.size() != 0) begin
+      fail("output stage not empty after the vclk reset");
+    end
+    ref_clear();
+  endtask
+
+  task automatic case_reset_load();
+    realtime skews [3] = '{0.0, 0.1, 0.2};
+    $display("case: vclk reset alone in the cycle that loads the output stage");
+    foreach (skews[s]) begin
+      int errors_before;
+      int wrong;
+      int loads;
+      load_skew  = skews[s];
+      load_moved = 0;
+      wrong      = 0;
+      loads      = 0;
+      for (int phase = 0; phase < LOAD_PHASES; phase++) begin
+        bit loaded;
+        errors_before = errors;
+        load_reset_trial(phase, loaded);
+        loads += int'(loaded);
+        wrong += int'(errors != errors_before);
+      end
+      if (load_moved != 0) begin
+        fail($sformatf("load changed between clock edges %0d times, last %0.3f ns after an edge", load_moved,
+                       load_moved_by));
+      end
+      $display("  load skew %0d ps: %0d of %0d phases wrong, %0d records sent whole, %0d dropped",
+               int'(load_skew * 1000.0), wrong, LOAD_PHASES, loads, LOAD_PHASES - loads);
+    end
+    load_skew = 0.0;
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1975,6 +2106,7 @@ module record_path_tb;
     case_slice_end_budget();
     case_queue_full();
     case_reset_mid_record();
+    case_reset_load();
     case_flat_rewrite();
     case_release_rewrite();
     case_queue_overflow();
