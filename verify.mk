@@ -55,27 +55,29 @@ UNIT_DIR      := $(VERIFY_DIR)/unit
 UNIT_LIST     := tb/unit/unit.f
 UNIT_BENCHES  := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))) label_tb_lanes8
 
-unit_source_label_tb_lanes8  := label_tb
-unit_options_label_tb_lanes8 := -G LANES=8
+unit_source_label_tb_lanes8      := label_tb
+unit_options_label_tb_lanes8     := -G LANES=8
 
-unit_options_label_tb        := -G LANES=$(LANES)
-unit_options_morph_stage_tb  := -G LANES=$(LANES)
-unit_options_reg_file_tb     := -G LANES=$(LANES)
-unit_options_voxel_input_tb  := -G LANES=$(LANES)
+unit_options_label_tb            := -G LANES=$(LANES)
+unit_options_morph_stage_tb      := -G LANES=$(LANES)
+unit_options_reg_file_tb         := -G LANES=$(LANES)
+unit_options_voxel_input_tb      := -G LANES=$(LANES)
 unit_options_input_pclk_reset_tb := -G LANES=$(LANES)
+unit_options_vclk_reset_ports_tb := -G LANES=$(LANES)
 
-unit_pass_label_tb           := PASS label_tb LANES=$(LANES)
-unit_pass_label_tb_lanes8    := PASS label_tb LANES=8
-unit_pass_input_pclk_reset_tb := PASS input_pclk_reset_tb
-unit_pass_label_write_tb     := PASS label_write_tb
-unit_pass_merge_queue_tb     := PASS merge_queue_tb
-unit_pass_morph_stage_tb     := morph_stage_tb PASSED
-unit_pass_record_path_tb     := PASS record_path_tb
-unit_pass_reg_file_tb        := REG_FILE_TB PASS
-unit_pass_reg_file_skew_tb   := PASS reg_file_skew_tb
-unit_pass_reset_sync_tb      := PASS reset_sync_tb
-unit_pass_sram_wrapper_tb    := sram_wrapper_tb PASSED
-unit_pass_voxel_input_tb     := voxel_input_tb PASSED
+unit_pass_label_tb               := PASS label_tb LANES=$(LANES)
+unit_pass_label_tb_lanes8        := PASS label_tb LANES=8
+unit_pass_input_pclk_reset_tb    := PASS input_pclk_reset_tb
+unit_pass_label_write_tb         := PASS label_write_tb
+unit_pass_merge_queue_tb         := PASS merge_queue_tb
+unit_pass_morph_stage_tb         := morph_stage_tb PASSED
+unit_pass_record_path_tb         := PASS record_path_tb
+unit_pass_reg_file_tb            := REG_FILE_TB PASS
+unit_pass_reg_file_skew_tb       := PASS reg_file_skew_tb
+unit_pass_reset_sync_tb          := PASS reset_sync_tb
+unit_pass_sram_wrapper_tb        := sram_wrapper_tb PASSED
+unit_pass_voxel_input_tb         := voxel_input_tb PASSED
+unit_pass_vclk_reset_ports_tb    := PASS vclk_reset_ports_tb
 
 # The bench's own file and parameters follow the common list.
 $(UNIT_DIR)/%.log: FORCE
