@@ -114,7 +114,9 @@ module reg_file_skew_tb;
   // flop that reads a synchronizer (the taken copies and the flag that a
   // transfer carries the latest write) gets its clear the skew later than
   // the synchronizers and the toggles: it is forced to the value it held
-  // when the net fell, then to its reset value, and released.
+  // when the net fell, then to its reset value, and released. Where the
+  // volume synchronizer has not been cleared by then, as with a reset taken
+  // at a clock edge, the flop is released holding its value.
   realtime skew = 0.0;
 
   always @(negedge dut.pclk_link_rst_n) begin
@@ -129,9 +131,11 @@ module reg_file_skew_tb;
       force dut.sticky_taken          = sticky_held;
       force dut.config_carries_latest = latest_held;
       #(skew);
-      force dut.volume_binary_taken   = 3'b000;
-      force dut.sticky_taken          = 3'b000;
-      force dut.config_carries_latest = 1'b0;
+      if (dut.u_volume_sync.q === 3'b000) begin
+        force dut.volume_binary_taken   = 3'b000;
+        force dut.sticky_taken          = 3'b000;
+        force dut.config_carries_latest = 1'b0;
+      end
       release dut.volume_binary_taken;
       release dut.sticky_taken;
       release dut.config_carries_latest;
