@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// vclk_reset_ports_tb.sv : input and mask ports in a vclk reset
+// vclk_reset_ports_tb.sv : voxel, mask and record ports in a vclk reset
 // ---------------------------------------------------------------------------
 
 module vclk_reset_ports_tb;
@@ -20,6 +20,15 @@ module vclk_reset_ports_tb;
   localparam int      LINE_BEATS  = 2;
   localparam int      LINES       = 8;
   localparam int      SLICES      = 40;
+
+  // Record trials: a volume of boxes, six closing at every fourth slice
+  localparam int      LOAD_PHASES   = 80;
+  localparam int      BOX_LINES     = 10;
+  localparam int      BOX_GROUPS    = 4;
+  localparam int      BOX_SLICES    = 4 * BOX_GROUPS + 1;
+  localparam int      BOX_RECORDS   = 6 * BOX_GROUPS;
+  localparam int      TARGETS       = 12;
+  localparam realtime LOAD_SKEW     = 0.2;
 
   // ===========================================================================
   // Clocks and design
@@ -54,6 +63,7 @@ module vclk_reset_ports_tb;
   logic         rec_tvalid;
   logic [63:0]  rec_tdata;
   logic         rec_tlast;
+  logic         rec_tready = 1'b1;
   logic         psel    = 1'b0;
   logic         penable = 1'b0;
   logic         pwrite  = 1'b0;
@@ -86,7 +96,7 @@ module vclk_reset_ports_tb;
     .rec_tvalid  (rec_tvalid),
     .rec_tdata   (rec_tdata),
     .rec_tlast   (rec_tlast),
-    .rec_tready  (1'b1),
+    .rec_tready  (rec_tready),
     .apb_psel    (psel),
     .apb_penable (penable),
     .apb_pwrite  (pwrite),
@@ -111,11 +121,14 @@ module vclk_reset_ports_tb;
   int trial_errors;
   int trial_phase;
   int wrong;
+  int port_errors;
 
-  function automatic void fail(input string message);
+  // Errors seen at the record port are shown even after the first trials.
+  function automatic void fail(input string message, input bit at_port = 1'b0);
     errors++;
     trial_errors++;
-    if (trial_errors <= 4 && wrong < 6) begin
+    port_errors += int'(at_port);
+    if ((trial_errors <= 4 && wrong < 6) || (at_port && port_errors <= 6)) begin
       $display("ERROR %0.3f ns, phase %0d: %s", $realtime, trial_phase, message);
     end
   endfunction
@@ -206,29 +219,53 @@ module vclk_reset_ports_tb;
   // Voxel source
   // ===========================================================================
 
-  // Beats leave in raster order while the stream runs, void everywhere but
-  // on a diagonal band, so that the mask has both values.
+  // Beats leave in raster order while the stream runs. The port trials send
+  // void everywhere but on a diagonal band, so that the mask has both values.
+  // The record trials send boxes of void, which the opening keeps whole.
   bit stream_on;
 
-  task automatic stream();
+  localparam int BOX_X_FIRST [3] = '{1, 5, 10};
+  localparam int BOX_X_LAST  [3] = '{3, 8, 13};
+  localparam int BOX_Y_FIRST [2] = '{1, 5};
+  localparam int BOX_Y_LAST  [2] = '{3, 8};
+
+  function automatic bit in_box(input int x, input int y, input int slice);
+    bit found;
+    found = 1'b0;
+    if (slice % 4 != 0 && slice / 4 < BOX_GROUPS) begin
+      for (int column = 0; column < 3; column++) begin
+        for (int row = 0; row < 2; row++) begin
+          found |= x >= BOX_X_FIRST[column] && x <= BOX_X_LAST[column] &&
+                    y >= BOX_Y_FIRST[row] && y <= BOX_Y_LAST[row];
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  task automatic stream(input bit boxes);
     int beat;
+    int lines;
     int total;
-    total = LINE_BEATS * LINES * SLICES;
+    lines = boxes ? BOX_LINES : LINES;
+    total = LINE_BEATS * lines * (boxes ? BOX_SLICES : SLICES);
     beat  = 0;
     while (stream_on && beat < total) begin
       int x0;
       int line;
       int slice;
+      bit void_voxel;
       x0    = (beat % LINE_BEATS) * 8;
-      line  = (beat / LINE_BEATS) % LINES;
-      slice = beat / (LINE_BEATS * LINES);
+      line  = (beat / LINE_BEATS) % lines;
+      slice = beat / (LINE_BEATS * lines);
       for (int i = 0; i < 8; i++) begin
-        vin_data[16*i +: 16] = ((x0 + i + line + slice) % 7 == 0) ? 16'h0010 : 16'h0200;
+        void_voxel           = boxes ? in_box(x0 + i, line, slice) : (x0 + i + line + slice) % 7 != 0;
+        vin_data[16*i +: 16] = void_voxel ? 16'h0200 : 16'h0010;
       end
       vin_valid = 1'b1;
       vin_sov   = beat == 0;
       vin_eol   = beat % LINE_BEATS == LINE_BEATS - 1;
-      vin_eos   = beat % (LINE_BEATS * LINES) == LINE_BEATS * LINES - 1;
+      vin_eos   = beat % (LINE_BEATS * lines) == LINE_BEATS * lines - 1;
       vin_eov   = beat == total - 1;
       @(posedge vclk);
       if (vin_ready === 1'b1) begin
@@ -264,7 +301,7 @@ module vclk_reset_ports_tb;
     mask_beats = 0;
     stream_on  = 1'b1;
     fork
-      stream();
+      stream(1'b0);
     join_none
     guard = 0;
     while (mask_beats < 20 && guard < 5000) begin
@@ -288,6 +325,296 @@ module vclk_reset_ports_tb;
   endtask
 
   // ===========================================================================
+  // Expected records
+  // ===========================================================================
+
+  // One record for each box, in the order of the boxes, since records that
+  // close at the same slice end may leave in any order.
+  logic [383:0] box_record [BOX_RECORDS];
+  bit           box_taken [BOX_RECORDS];
+
+  function automatic logic [383:0] record_of_box(input int group, input int column, input int row);
+    logic [31:0] word [12];
+    int          pairs;
+    for (int k = 0; k < 12; k++) begin
+      word[k] = '0;
+    end
+    pairs = 0;
+    for (int z = 0; z < 3; z++) begin
+      for (int y = BOX_Y_FIRST[row]; y <= BOX_Y_LAST[row]; y++) begin
+        for (int x = BOX_X_FIRST[column]; x <= BOX_X_LAST[column]; x++) begin
+          word[0]  += 1;
+          word[2]  += x;
+          word[3]  += y;
+          word[4]  += z;
+          word[5]  += x * x;
+          word[6]  += y * y;
+          word[7]  += z * z;
+          word[8]  += x * y;
+          word[9]  += x * z;
+          word[10] += y * z;
+          pairs    += int'(x < BOX_X_LAST[column]) + int'(y < BOX_Y_LAST[row]) + int'(z < 2);
+        end
+      end
+    end
+    word[1]  = 6 * word[0] - 2 * pairs;
+    word[11] = {8'd0, 12'd3, 12'(4 * group + 1)};
+    return {word[11], word[10], word[9], word[8], word[7], word[6], word[5], word[4], word[3], word[2], word[1],
+            word[0]};
+  endfunction
+
+  initial begin
+    for (int group = 0; group < BOX_GROUPS; group++) begin
+      for (int column = 0; column < 3; column++) begin
+        for (int row = 0; row < 2; row++) begin
+          box_record[6 * group + 2 * column + row] = record_of_box(group, column, row);
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Record port watch
+  // ===========================================================================
+
+  // Every record leaves as six beats with rec_tlast on the sixth, is the
+  // record of a box not sent before in the volume, and a record loaded after
+  // vrst_n fell is the one the accumulator offered when it fell.
+  bit           record_watch = 1'b0;
+  bit           ready_random = 1'b0;
+  bit           reset_pulsed = 1'b0;
+  bit           late_record  = 1'b0;
+  logic [383:0] offered;
+  logic [383:0] assembling;
+  int           beat_index;
+  int           records_received;
+  int           late_records;
+  int           zero_records;
+  int           foreign_records;
+
+  always @(posedge vclk) begin
+    #(0.2);
+    rec_tready = ready_random ? ($urandom_range(3) != 0) : 1'b1;
+  end
+
+  always @(posedge rec_tvalid) begin
+    if (record_watch && reset_pulsed) begin
+      late_records++;
+      late_record = 1'b1;
+    end
+  end
+
+  function automatic void check_record(input logic [383:0] record);
+    int found;
+    records_received++;
+    found = -1;
+    for (int i = 0; i < BOX_RECORDS; i++) begin
+      if (box_record[i] == record && !box_taken[i]) begin
+        found = i;
+      end
+    end
+    if (record == '0) begin
+      zero_records++;
+      fail("record of all zeros sent", 1'b1);
+    end else if (found < 0) begin
+      foreign_records++;
+      fail($sformatf("record that no box produced or sent twice: n %0d, faces %0d, word 11 %h", record[31:0],
+                     record[63:32], record[383:352]), 1'b1);
+    end else begin
+      box_taken[found] = 1'b1;
+    end
+    if (late_record && record != offered) begin
+      fail("record loaded after vrst_n fell is not the one offered when it fell", 1'b1);
+    end
+    late_record = 1'b0;
+  endfunction
+
+  always @(posedge vclk) begin
+    if (record_watch) begin
+      if ($isunknown({rec_tvalid, rec_tlast}) || (rec_tvalid === 1'b1 && $isunknown(rec_tdata))) begin
+        fail($sformatf("record port unknown: rec_tvalid %b, rec_tlast %b", rec_tvalid, rec_tlast), 1'b1);
+      end
+      if (beat_index != 0 && rec_tvalid !== 1'b1) begin
+        fail($sformatf("record cut after %0d beats", beat_index), 1'b1);
+        beat_index = 0;
+      end
+      if (rec_tvalid === 1'b1 && rec_tready === 1'b1) begin
+        assembling[64*beat_index +: 64] = rec_tdata;
+        if (rec_tlast !== (beat_index == 5)) begin
+          fail($sformatf("rec_tlast %b on beat %0d", rec_tlast, beat_index), 1'b1);
+        end
+        if (beat_index == 5) begin
+          check_record(assembling);
+          beat_index = 0;
+        end else begin
+          beat_index++;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Output stage load
+  // ===========================================================================
+
+  // load of the output stage is the accumulator's record_valid. Its three
+  // endpoints (the clock gate enable of the held record, the load selects
+  // and the rec_tvalid logic) are modelled as taking each fall of load
+  // LOAD_SKEW apart: the gate enable at once and the rest afterwards. A fall
+  // at a clock edge leaves the next edge untouched, while a fall inside
+  // LOAD_SKEW before an edge loads rec_tvalid and not the record.
+  realtime last_edge = 0.0;
+  int      offers;
+  realtime offer_edge;
+  int      load_moved;
+  realtime load_moved_by;
+
+  always @(posedge vclk) begin
+    last_edge = $realtime;
+  end
+
+  always @(posedge dut.u_accum.record_valid) begin
+    offers++;
+    offer_edge = $realtime;
+  end
+
+  always @(dut.u_accum.record_valid) begin
+    if (record_watch && $realtime != last_edge) begin
+      load_moved++;
+      load_moved_by = $realtime - last_edge;
+      fail($sformatf("load changed %0.3f ns after a vclk edge", load_moved_by));
+    end
+  end
+
+  always @(negedge dut.u_accum.record_valid) begin
+    if (record_watch && dut.u_accum.record_valid === 1'b0) begin
+      force dut.u_resolve.u_output.load               = 1'b1;
+      force dut.u_resolve.u_output.u_held_gate.enable = 1'b0;
+      #(LOAD_SKEW);
+      release dut.u_resolve.u_output.load;
+      release dut.u_resolve.u_output.u_held_gate.enable;
+    end
+  end
+
+  // ===========================================================================
+  // Record trials
+  // ===========================================================================
+
+  task automatic volume_start();
+    for (int i = 0; i < BOX_RECORDS; i++) begin
+      box_taken[i] = 1'b0;
+    end
+    offers = 0;
+  endtask
+
+  task automatic drain_records();
+    int guard;
+    guard = 0;
+    while ((rec_tvalid !== 1'b0 || beat_index != 0) && guard < 200) begin
+      @(posedge vclk);
+      guard++;
+    end
+    repeat (20) @(posedge vclk);
+  endtask
+
+  // The box volume once without a reset: every box leaves as its record.
+  task automatic record_reference();
+    int guard;
+    int missing;
+    trial_errors = 0;
+    trial_phase  = -1;
+    volume_start();
+    record_watch = 1'b1;
+    ready_random = 1'b1;
+    stream_on    = 1'b1;
+    fork
+      stream(1'b1);
+    join_none
+    wait fork;
+    guard = 0;
+    while (records_received < BOX_RECORDS && guard < 20000) begin
+      @(posedge vclk);
+      guard++;
+    end
+    drain_records();
+    missing = 0;
+    foreach (box_taken[i]) begin
+      missing += int'(!box_taken[i]);
+    end
+    checks++;
+    if (missing != 0 || records_received != BOX_RECORDS) begin
+      fail($sformatf("box volume without a reset: %0d records, %0d boxes without one", records_received, missing));
+    end
+    $display("box volume without a reset: %0d records of %0d boxes", records_received, BOX_RECORDS);
+  endtask
+
+  // vrst_n alone falls the phase's share of a vclk period after the edge at
+  // which the accumulator offers a record, early or late in the volume.
+  task automatic record_trial(input int phase, output bit loaded);
+    int      target;
+    int      late_before;
+    realtime after;
+
+    trial_errors = 0;
+    trial_phase  = phase;
+    target       = phase % TARGETS;
+    volume_start();
+    reset_pulsed = 1'b0;
+    late_record  = 1'b0;
+    late_before  = late_records;
+    stream_on    = 1'b1;
+    fork
+      stream(1'b1);
+    join_none
+    wait (offers > target);
+    after = offer_edge + (real'(phase) + 0.5) * VCLK_PERIOD / real'(LOAD_PHASES) - $realtime;
+    #(after);
+    checks++;
+    if (dut.u_accum.record_valid !== 1'b1) begin
+      fail("no record offered when vrst_n falls");
+    end
+    offered      = dut.u_accum.record_data;
+    reset_pulsed = 1'b1;
+    reset_watch  = 1'b1;
+    vrst_n       = 1'b0;
+    #(RST_LENGTH);
+    stream_on = 1'b0;
+    wait fork;
+    reset_watch = 1'b0;
+    vrst_n      = 1'b1;
+    drain_records();
+    loaded = late_records != late_before;
+    checks++;
+    if (late_records > late_before + 1) begin
+      fail($sformatf("%0d records loaded after vrst_n fell", late_records - late_before), 1'b1);
+    end
+    if (rec_tvalid !== 1'b0 || beat_index != 0) begin
+      fail("output stage not empty at a record boundary after the vclk reset");
+    end
+  endtask
+
+  task automatic record_trials();
+    int loads;
+    int failed;
+    loads  = 0;
+    failed = 0;
+    record_reference();
+    for (int phase = 0; phase < LOAD_PHASES; phase++) begin
+      bit loaded;
+      record_trial(phase, loaded);
+      loads  += int'(loaded);
+      failed += int'(trial_errors != 0);
+      wrong  += int'(trial_errors != 0);
+    end
+    record_watch = 1'b0;
+    ready_random = 1'b0;
+    $display("vclk reset at %0d phases of a record offer: %0d wrong, %0d records loaded after the fall, %0d not",
+             LOAD_PHASES, failed, loads, LOAD_PHASES - loads);
+    $display("load moved between vclk edges %0d times, %0d all-zero and %0d other foreign records", load_moved,
+             zero_records, foreign_records);
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -303,6 +630,18 @@ module vclk_reset_ports_tb;
       wrong += int'(trial_errors != 0);
     end
     $display("vclk reset at %0d phases: %0d wrong", PHASES, wrong);
+
+    // record trials after one reset of both domains
+    prst_n = 1'b0;
+    vrst_n = 1'b0;
+    #(RST_LENGTH);
+    prst_n = 1'b1;
+    vrst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    apb_write(ADDRESS_THRESH, {16'hFFFF, 16'h0100});
+    apb_write(ADDRESS_CTRL, 32'h1);
+    wait_committed();
+    record_trials();
     $display("checks %0d, errors %0d", checks, errors);
     if (errors == 0) begin
       $display("PASS vclk_reset_ports_tb");
