@@ -94,9 +94,22 @@ module record_path_tb;
   assign accum_emit_valid  = direct ? bench_emit_valid : resolve_emit_valid;
   assign accum_emit_id     = direct ? bench_emit_id : resolve_emit_id;
 
+  // The accumulator's reset as the design makes it from the vclk domain
+  // reset, asserted and released at clock edges. Only the case of a reset in
+  // the cycle that loads the output stage selects it.
+  logic accum_rst_n;
+  logic accum_clocked = 1'b0;
+
+  reset_sync_clocked u_accum_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (accum_rst_n)
+  );
+
   feature_accum u_accum (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (accum_clocked ? accum_rst_n : rst_n),
     .scan_en         (scan_en),
     .run_valid       (run_valid),
     .run_ready       (run_ready),
@@ -1948,11 +1961,12 @@ module record_path_tb;
   // vclk reset alone in the cycle that loads the output stage
   // ===========================================================================
 
-  // load is record_valid, which the vclk reset clears, and its endpoints in
-  // the output stage (the clock gate enable, the load selects and the
-  // rec_tvalid logic) take a change of it at different times. For the skew
-  // after each fall the clock gate enable sees the fall while the rest of
-  // the stage still sees load at 1.
+  // load is record_valid, and its endpoints in the output stage (the clock
+  // gate enable, the load selects and the rec_tvalid logic) take a change of
+  // it at different times. For the skew after each fall the clock gate
+  // enable sees the fall while the rest of the stage still sees load at 1.
+  // The accumulator is reset through u_accum_reset here, as in the design,
+  // so record_valid must fall only at clock edges.
   localparam int LOAD_PHASES = 160;
 
   realtime load_skew     = 0.0;
@@ -2050,6 +2064,7 @@ module record_path_tb;
   task automatic case_reset_load();
     realtime skews [3] = '{0.0, 0.1, 0.2};
     $display("case: vclk reset alone in the cycle that loads the output stage");
+    accum_clocked = 1'b1;
     foreach (skews[s]) begin
       int errors_before;
       int wrong;
@@ -2072,7 +2087,8 @@ module record_path_tb;
       $display("  load skew %0d ps: %0d of %0d phases wrong, %0d records sent whole, %0d dropped",
                int'(load_skew * 1000.0), wrong, LOAD_PHASES, loads, LOAD_PHASES - loads);
     end
-    load_skew = 0.0;
+    load_skew     = 0.0;
+    accum_clocked = 1'b0;
   endtask
 
   // ===========================================================================
