@@ -140,7 +140,10 @@ release-clock-tree-a:
 release-clock-tree-b:
 	@test -f $(REVISION_B_DIR)/$(REVISION_B_STAGE).odb || { echo "clock check: no database of revision B"; exit 1; }
 	@mkdir -p $(REVISION_B_DIR)/logs $(REVISION_B_DIR)/reports
+	$(SIGNOFF) run signoff/void_engine_b.toml -j $(FLOW_THREADS) --only parasitics --out $(REVISION_B_DIR)/final_signoff \
+	  > $(REVISION_B_DIR)/logs/final_parasitics.log 2>&1 || { tail -20 $(REVISION_B_DIR)/logs/final_parasitics.log; exit 1; }
 	status=0; CHECK_ODB=$(REVISION_B_DIR)/$(REVISION_B_STAGE).odb FLOW_BUILD=$(REVISION_B_DIR) \
+	CHECK_SPEF=$(REVISION_B_DIR)/final_signoff/parasitics/$(firstword $(SIGNOFF_CORNERS)).spef \
 	$(call check_command,tests/check_clock_tree.tcl,$(REVISION_B_DIR)/logs/check_clock_tree.log) || status=$$?; \
 	grep -E '^(PASS|FAIL|check_clock_tree|vclk|pclk|clock)' $(REVISION_B_DIR)/logs/check_clock_tree.log; exit $$status
 

@@ -184,8 +184,8 @@ $(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_2_route.odb
 # $(call eco_spef,input)
 eco_spef = $(foreach corner,$(SIGNOFF_CORNERS),$(FLOW_DIR)/$(1)_signoff/parasitics/$(corner).spef)
 
-# $(call eco_round,input,output)
-define eco_round
+# $(call signoff_parasitics,stage)
+define signoff_parasitics
 $(FLOW_STAMPS)/$(1)_parasitics.md5: $(FLOW_DIR)/$(1).def FORCE
 	$$(call content_stamp,$$@,$(FLOW_DIR)/$(1).def $(SIGNOFF_CONFIGS),$(SIGNOFF_CORNERS))
 
@@ -194,7 +194,12 @@ $(call eco_spef,$(1)) &: $(FLOW_STAMPS)/$(1)_parasitics.md5
 	rm -f $(call eco_spef,$(1))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/$(1).def -j $(FLOW_THREADS) --only parasitics \
 	  --out $(FLOW_DIR)/$(1)_signoff > $(FLOW_LOGS)/$(1)_parasitics.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1)_parasitics.log; exit 1; }
-	@for file in $(call eco_spef,$(1)); do test -s $$$$file || { echo "eco: sign-off wrote no $$$$file"; exit 1; }; done
+	@for file in $(call eco_spef,$(1)); do test -s $$$$file || { echo "parasitics: sign-off wrote no $$$$file"; exit 1; }; done
+endef
+
+# $(call eco_round,input,output)
+define eco_round
+$(call signoff_parasitics,$(1))
 
 $(FLOW_STAMPS)/$(2).md5: $(FLOW_DIR)/$(1).odb $(call eco_spef,$(1)) FORCE
 	$$(call content_stamp,$$@,$(FLOW_DIR)/$(1).odb $(FLOW_STAMPS)/$(1)_parasitics.md5 $(FLOW_SDC_ALL) $(ECO_SCRIPTS),)
@@ -375,12 +380,16 @@ check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	done; \
 	test $$status -ne 0 && echo "check-floorplan-fault: the check failed on the broken copy, as it must"
 
-# The clock check reads the tree's database, or with CLOCK_CHECK_STAGE=6_final
-# the routed one, whose wires it extracts.
+# The clock check reads the tree's database with the placement estimate, or
+# with CLOCK_CHECK_STAGE=6_final the routed one with sign-off's slow-corner
+# parasitics of that stage, the wire load that sign-off times it with.
 CLOCK_CHECK_STAGE ?= 4_cts
+CLOCK_CHECK_SPEF   = $(if $(filter 4_cts,$(CLOCK_CHECK_STAGE)),,$(firstword $(call eco_spef,$(CLOCK_CHECK_STAGE))))
 
-check-clock-tree: $(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb
-	status=0; CHECK_ODB=$(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb \
+$(eval $(call signoff_parasitics,6_final))
+
+check-clock-tree: $(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb $(CLOCK_CHECK_SPEF)
+	status=0; CHECK_ODB=$(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb CHECK_SPEF=$(CLOCK_CHECK_SPEF) \
 	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree.log) || status=$$?; \
 	grep -E '^(PASS|FAIL|check_clock_tree|vclk|pclk|clock)' $(FLOW_LOGS)/check_clock_tree.log; exit $$status
 

@@ -17,7 +17,9 @@ read_sdc $sdc
 load_parasitics
 set_propagated_clock [all_clocks]
 
-# Routed wires are extracted; a placed database takes the placement estimate.
+# A routed database is timed on sign-off's slow-corner parasitics, which
+# carry more wire capacitance than the flow's own extraction; a placed one
+# takes the placement estimate.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -25,10 +27,15 @@ foreach net [$block getNets] {
     break
   }
 }
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$routed} {
-  use_cut_resistance
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  set parasitics extracted
+  if {$spef eq "" || ![file exists $spef]} {
+    puts "FAIL parasitics: routed database without sign-off's slow-corner parasitics (CHECK_SPEF '$spef')"
+    puts "check_clock_tree: 1 check(s) failed"
+    exit 1
+  }
+  read_spef -corner slow $spef
+  set parasitics "sign-off parasitics [file tail $spef]"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
