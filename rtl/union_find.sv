@@ -68,7 +68,8 @@ module union_find #(
 );
 
   localparam int ELEMS       = PORTS + RUNS;
-  localparam int QUEUE       = RUNS + 1;
+  localparam int CREDIT_LOOP = 4;
+  localparam int QUEUE       = CREDIT_LOOP > RUNS ? CREDIT_LOOP : RUNS;
   localparam int QW          = $clog2(QUEUE + 1);
   localparam int GROUP       = 8;
   localparam int GROUPS      = 256 / GROUP;
@@ -925,7 +926,7 @@ module union_find #(
     end
   end
 
-  // The head entry is chosen by name, as a queue of three leaves an index unused.
+  // The head entry is chosen by name, so no index falls outside the queue.
   always_comb begin
     queue_out = queue[0];
     for (int k = 1; k < QUEUE; k++)
