@@ -991,38 +991,83 @@ module label_scan #(
                         & (p != 0 || la_left) & (p != SPAN - 1 || !la_eol);
     end
 
-  function automatic int heads_in(input logic [SPAN-1:0] need);
-    automatic int count = 0;
+  // A head is the first needed position of a run of equal nonzero labels. A
+  // run that the void lanes of the block meet twice still takes one head.
+  function automatic logic [SPAN-1:0] run_heads(input logic [SPAN-1:0]      need,
+                                                input logic [SPAN-1:0][7:0] labels);
+    logic [SPAN-1:0] same;
     for (int p = 0; p < SPAN; p++)
-      if (need[p] && (p == 0 || !need[p - 1]))
-        count++;
-    return count;
+      same[p] = p > 0 && labels[p] == labels[p - 1];
+    for (int p = 0; p < SPAN; p++) begin
+      automatic logic met = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        automatic logic joined = need[q];
+        for (int i = q + 1; i <= p; i++)
+          joined = joined & same[i];
+        met = met | joined;
+      end
+      run_heads[p] = need[p] & !met;
+    end
+  endfunction
+
+  function automatic int heads_in(input logic [SPAN-1:0]      need,
+                                  input logic [SPAN-1:0][7:0] labels);
+    return $countones(run_heads(need, labels));
   endfunction
 
   // Each row of the window holds at most HEADS runs of the opened mask; a slot
-  // covers one of them and records which runs of this transfer touch it.
+  // covers one of them and records which runs of this transfer touch it. The
+  // head counts are formed as parallel terms rather than a running count.
   function automatic void row_slots(input  logic [SPAN-1:0]      need,
                                     input  logic [SPAN-1:0][7:0] labels,
                                     input  logic [RUNS-1:0][LANES-1:0] runs,
                                     output logic [HEADS-1:0]     valid,
                                     output logic [HEADS-1:0][7:0] label,
                                     output logic [HEADS-1:0][RUNS-1:0] touched);
-    automatic int order = 0;
+    logic [SPAN-1:0]            head;
+    logic [HEADS+1:0][SPAN-1:0] reached;
+    logic [HEADS:0][SPAN-1:0]   reached_before;
+    head = run_heads(need, labels);
+
+    // reached[j][p]: at least j heads at positions 0 to p. The last slot
+    // takes every position from its head on.
+    reached = '0;
+    for (int p = 0; p < SPAN; p++)
+      reached[0][p] = 1'b1;
+    for (int j = 1; j <= HEADS; j++)
+      for (int p = 0; p < SPAN; p++) begin
+        reached[j][p] = 1'b0;
+        for (int r = 0; r <= p; r++)
+          if (j == 1)
+            reached[j][p] = reached[j][p] | head[r];
+          else if (r > 0)
+            reached[j][p] = reached[j][p] | head[r] & reached[j - 1][r - 1];
+      end
+    for (int j = 0; j <= HEADS; j++)
+      for (int p = 0; p < SPAN; p++)
+        reached_before[j][p] = p > 0 ? reached[j][p - 1] : j == 0;
+
+    // The first and the last slot take their labels from the first and the
+    // last needed position, which needs no head count, as every position of
+    // a run holds its label.
     valid   = '0;
     label   = '0;
     touched = '0;
-    for (int p = 0; p < SPAN; p++) begin
-      if (need[p] && (p == 0 || !need[p - 1]))
-        order++;
-      for (int j = 0; j < HEADS; j++)
-        if (need[p] && order == j + 1) begin
-          valid[j] = 1'b1;
-          label[j] = labels[p];
+    for (int j = 0; j < HEADS; j++) begin
+      valid[j] = reached[j + 1][SPAN - 1];
+      for (int p = 0; p < SPAN; p++) begin
+        if (j == 0 && need[p] && !reached_before[1][p])
+          label[j] = label[j] | labels[p];
+        else if (j > 0 && j == HEADS - 1 && need[p] && (need >> (p + 1)) == '0)
+          label[j] = label[j] | labels[p];
+        else if (j > 0 && j < HEADS - 1 && head[p] && reached_before[j][p] && !reached_before[j + 1][p])
+          label[j] = label[j] | labels[p];
+        if (need[p] && reached[j + 1][p] && !reached[j + 2][p])
           for (int s = 0; s < RUNS; s++)
             for (int i = p - 2; i <= p; i++)
               if (i >= 0 && i < LANES && runs[s][i])
                 touched[j][s] = 1'b1;
-        end
+      end
     end
   endfunction
 
@@ -1270,10 +1315,10 @@ module label_scan #(
     run_count = $countones(seg_start);
     cur_overflow = '0;
     prev_overflow = '0;
-    if (heads_in(need_above) > HEADS)
+    if (heads_in(need_above, la_above) > HEADS)
       cur_overflow[0] = 1'b1;
     for (int k = 0; k < 3; k++)
-      if (heads_in(need_prev[k]) > HEADS)
+      if (heads_in(need_prev[k], prev_window[k]) > HEADS)
         prev_overflow[k] = 1'b1;
   end
 
