@@ -179,6 +179,7 @@ module label_scan #(
   logic [RUNS-1:0][7:0] x_first;
   logic [RUNS-1:0][7:0] x_last;
   logic [LANES-1:0]    shared_above;
+  logic [SPAN-1:0]     near;
   logic [LANES-1:0][7:0] lane_label;
   logic [3:0]          new_count;
   logic [RUNS:0][8:0]  label_step;
@@ -330,12 +331,21 @@ module label_scan #(
       end
   end
 
+  // window positions within one column of a void lane
+  always_comb
+    for (int p = 0; p < SPAN; p++) begin
+      near[p] = 1'b0;
+      for (int i = p - 2; i <= p; i++)
+        if (i >= 0 && i < LANES)
+          near[p] = near[p] | head.bits[i];
+    end
+
   // ---------------------------------------------------------------------------
   // Label assignment register
   // ---------------------------------------------------------------------------
 
   logic                       la_valid;
-  logic [LANES-1:0]           la_bits;
+  logic [SPAN-1:0]            la_near;
   logic [RUNS-1:0][LANES-1:0] la_member;
   logic [RUNS-1:0]            la_cont;
   logic [RUNS-1:0]            la_end;
@@ -386,7 +396,7 @@ module label_scan #(
   );
 
   always_ff @(posedge la_clk) begin
-    la_bits         <= head.bits;
+    la_near         <= near;
     la_member       <= member;
     la_cont         <= seg_cont;
     la_end          <= seg_end;
@@ -940,7 +950,6 @@ module label_scan #(
   // ---------------------------------------------------------------------------
 
   logic [2:0][SPAN-1:0][7:0]   prev_window;
-  logic [SPAN-1:0]             near;
   logic [SPAN-1:0]             need_above;
   logic [2:0][SPAN-1:0]        need_prev;
   logic                        window_ok;
@@ -957,6 +966,11 @@ module label_scan #(
   logic [PREV_SLOTS-1:0]       prev_valid;
   logic [PREV_SLOTS-1:0][7:0]  prev_label;
   logic [PREV_SLOTS-1:0][RUNS-1:0] prev_touch;
+  logic [CUR_SLOTS-1:0]        cur_first;
+  logic [CUR_SLOTS-1:0][RUNS-1:0] cur_owned;
+  logic [PREV_SLOTS-1:0]       prev_first;
+  logic [PREV_SLOTS-1:0][RUNS-1:0] prev_owned;
+  logic                        two_items_next;
 
   assign need_next = la_half_last & !la_eol;
   assign window_ok = la_first_slice
@@ -981,13 +995,9 @@ module label_scan #(
 
   always_comb
     for (int p = 0; p < SPAN; p++) begin
-      near[p] = 1'b0;
-      for (int i = p - 2; i <= p; i++)
-        if (i >= 0 && i < LANES)
-          near[p] = near[p] | la_bits[i];
-      need_above[p] = near[p] & la_above[p] != '0;
+      need_above[p] = la_near[p] & la_above[p] != '0;
       for (int k = 0; k < 3; k++)
-        need_prev[k][p] = near[p] & prev_window[k][p] != '0 & la_row_live[k]
+        need_prev[k][p] = la_near[p] & prev_window[k][p] != '0 & la_row_live[k]
                         & (p != 0 || la_left) & (p != SPAN - 1 || !la_eol);
     end
 
@@ -1097,6 +1107,33 @@ module label_scan #(
     end
   end
 
+  // Slots with equal labels share the port of the first one. The window stage
+  // compares the labels, so that the compaction stage and its stall decision
+  // start from flops.
+  always_comb begin
+    for (int k = 0; k < CUR_SLOTS; k++) begin
+      cur_first[k] = cur_valid[k];
+      cur_owned[k] = cur_touch[k] & {RUNS{cur_valid[k]}};
+      for (int j = 0; j < k; j++)
+        if (cur_valid[j] && cur_label[j] == cur_label[k])
+          cur_first[k] = 1'b0;
+      for (int j = k + 1; j < CUR_SLOTS; j++)
+        if (cur_valid[j] && cur_label[j] == cur_label[k])
+          cur_owned[k] = cur_owned[k] | cur_touch[j];
+    end
+    for (int k = 0; k < PREV_SLOTS; k++) begin
+      prev_first[k] = prev_valid[k];
+      prev_owned[k] = prev_touch[k] & {RUNS{prev_valid[k]}};
+      for (int j = 0; j < k; j++)
+        if (prev_valid[j] && prev_label[j] == prev_label[k])
+          prev_first[k] = 1'b0;
+      for (int j = k + 1; j < PREV_SLOTS; j++)
+        if (prev_valid[j] && prev_label[j] == prev_label[k])
+          prev_owned[k] = prev_owned[k] | prev_touch[j];
+    end
+    two_items_next = $countones(cur_first) > RUNS | $countones(prev_first) > LANES;
+  end
+
   // shared faces with the row above and the previous slice
   always_comb begin
     last_shared = '0;
@@ -1126,12 +1163,12 @@ module label_scan #(
   // Window register
   // ---------------------------------------------------------------------------
 
-  logic [CUR_SLOTS-1:0]            wf_cur_valid;
+  logic [CUR_SLOTS-1:0]            wf_cur_first;
   logic [CUR_SLOTS-1:0][7:0]       wf_cur_label;
-  logic [CUR_SLOTS-1:0][RUNS-1:0]  wf_cur_touch;
-  logic [PREV_SLOTS-1:0]           wf_prev_valid;
+  logic [CUR_SLOTS-1:0][RUNS-1:0]  wf_cur_owned;
+  logic [PREV_SLOTS-1:0]           wf_prev_first;
   logic [PREV_SLOTS-1:0][7:0]      wf_prev_label;
-  logic [PREV_SLOTS-1:0][RUNS-1:0] wf_prev_touch;
+  logic [PREV_SLOTS-1:0][RUNS-1:0] wf_prev_owned;
   logic [RUNS-1:0]                 wf_new;
   logic [RUNS-1:0][7:0]            wf_label;
   logic [PAIRS-1:0]                wf_link255;
@@ -1141,6 +1178,7 @@ module label_scan #(
   logic [RUNS-1:0][7:0]            wf_x_last;
   logic [RUNS-1:0][9:0]            wf_shared;
   logic [RUNS-1:0]                 wf_ovf;
+  logic                            wf_two_items;
   logic [6:0]                      wf_y;
   logic [11:0]                     wf_slice;
   logic                            wf_eos;
@@ -1164,12 +1202,13 @@ module label_scan #(
   );
 
   always_ff @(posedge wf_clk) begin
-    wf_cur_valid  <= cur_valid;
+    wf_cur_first  <= cur_first;
     wf_cur_label  <= cur_label;
-    wf_cur_touch  <= cur_touch;
-    wf_prev_valid <= prev_valid;
+    wf_cur_owned  <= cur_owned;
+    wf_prev_first <= prev_first;
     wf_prev_label <= prev_label;
-    wf_prev_touch <= prev_touch;
+    wf_prev_owned <= prev_owned;
+    wf_two_items  <= two_items_next;
     wf_new        <= la_new;
     wf_label      <= la_label;
     wf_link255    <= la_link255;
@@ -1191,56 +1230,29 @@ module label_scan #(
   // ---------------------------------------------------------------------------
 
   logic                               sub;
-  logic [CUR_SLOTS-1:0]               cur_first;
-  logic [CUR_SLOTS-1:0][RUNS-1:0]     cur_owned;
   logic [CUR_SLOTS-1:0][CRW-1:0]      cur_rank;
-  logic [CRW-1:0]                     cur_distinct;
-  logic [PREV_SLOTS-1:0]              prev_first;
-  logic [PREV_SLOTS-1:0][RUNS-1:0]    prev_owned;
   logic [PREV_SLOTS-1:0][LW+1:0]      prev_rank;
   logic [LW+1:0]                      prev_distinct;
   logic                               two_items;
-  logic                               crowded;
   logic [RUNS-1:0]                    prev_any;
   logic [RUNS-1:0][PORTS-1:0]         port_member;
   logic [PORTS-1:0]                   port_valid;
   logic [PORTS-1:0][7:0]              port_label;
   logic [LINKS-1:0]                   run_link;
 
-  // Slots with equal labels share the port of the first one.
+  // port of each distinct label by its rank
   always_comb begin
-    for (int k = 0; k < CUR_SLOTS; k++) begin
-      cur_first[k] = wf_cur_valid[k];
-      cur_owned[k] = wf_cur_touch[k] & {RUNS{wf_cur_valid[k]}};
-      for (int j = 0; j < k; j++)
-        if (wf_cur_valid[j] && wf_cur_label[j] == wf_cur_label[k])
-          cur_first[k] = 1'b0;
-      for (int j = k + 1; j < CUR_SLOTS; j++)
-        if (wf_cur_valid[j] && wf_cur_label[j] == wf_cur_label[k])
-          cur_owned[k] = cur_owned[k] | wf_cur_touch[j];
-    end
     for (int k = 0; k < CUR_SLOTS; k++)
-      cur_rank[k] = CRW'($countones(cur_first & CUR_SLOTS'((1 << k) - 1)));
-    cur_distinct = CRW'($countones(cur_first));
-    for (int k = 0; k < PREV_SLOTS; k++) begin
-      prev_first[k] = wf_prev_valid[k];
-      prev_owned[k] = wf_prev_touch[k] & {RUNS{wf_prev_valid[k]}};
-      for (int j = 0; j < k; j++)
-        if (wf_prev_valid[j] && wf_prev_label[j] == wf_prev_label[k])
-          prev_first[k] = 1'b0;
-      for (int j = k + 1; j < PREV_SLOTS; j++)
-        if (wf_prev_valid[j] && wf_prev_label[j] == wf_prev_label[k])
-          prev_owned[k] = prev_owned[k] | wf_prev_touch[j];
-    end
+      cur_rank[k] = CRW'($countones(wf_cur_first & CUR_SLOTS'((1 << k) - 1)));
     for (int k = 0; k < PREV_SLOTS; k++)
-      prev_rank[k] = (LW+2)'($countones(prev_first & PREV_SLOTS'((1 << k) - 1)));
-    prev_distinct = (LW+2)'($countones(prev_first));
+      prev_rank[k] = (LW+2)'($countones(wf_prev_first & PREV_SLOTS'((1 << k) - 1)));
+    prev_distinct = (LW+2)'($countones(wf_prev_first));
   end
 
   // A window with more distinct labels than ports takes a second item, and
   // the union stage carries each run's group minimum across. The current
   // table needs it only when label 255 joins a full row above.
-  assign two_items = cur_distinct > CRW'(RUNS) | prev_distinct > (LW+2)'(LANES);
+  assign two_items = wf_two_items;
 
   always_comb begin
     port_valid  = '0;
@@ -1248,24 +1260,24 @@ module label_scan #(
     port_member = '0;
     prev_any    = '0;
     for (int k = 0; k < CUR_SLOTS; k++)
-      if (cur_first[k])
+      if (wf_cur_first[k])
         for (int q = 0; q < RUNS; q++)
           if (cur_rank[k] == CRW'(int'(sub) * RUNS + q)) begin
             port_valid[q] = 1'b1;
             port_label[q] = wf_cur_label[k];
             for (int s = 0; s < RUNS; s++)
-              port_member[s][q] = cur_owned[k][s];
+              port_member[s][q] = wf_cur_owned[k][s];
           end
     for (int k = 0; k < PREV_SLOTS; k++) begin
-      if (prev_first[k])
-        prev_any = prev_any | prev_owned[k];
-      if (prev_first[k])
+      if (wf_prev_first[k])
+        prev_any = prev_any | wf_prev_owned[k];
+      if (wf_prev_first[k])
         for (int q = 0; q < LANES; q++)
           if (prev_rank[k] == (LW+2)'(int'(sub) * LANES + q)) begin
             port_valid[RUNS + q] = 1'b1;
             port_label[RUNS + q] = wf_prev_label[k];
             for (int s = 0; s < RUNS; s++)
-              port_member[s][RUNS + q] = prev_owned[k][s];
+              port_member[s][RUNS + q] = wf_prev_owned[k][s];
           end
     end
   end
@@ -1283,12 +1295,7 @@ module label_scan #(
   assign item_last = !two_items | sub;
   assign item_cont = sub;
   assign cp_done   = item_valid & item_ready & item_last;
-
-  // A window with no more slots than ports is done with its first item, which
-  // the window stage can see without the comparison of labels. A crowded
-  // window that still fits one item costs a cycle.
-  assign crowded   = $countones(wf_cur_valid) > RUNS | $countones(wf_prev_valid) > LANES;
-  assign cp_free   = item_ready & (sub | !crowded);
+  assign cp_free   = item_ready & (sub | !two_items);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -1326,7 +1333,7 @@ module label_scan #(
   slots_fit: assert property (@(posedge clk) disable iff (!rst_n)
                               wf_go |-> cur_overflow == '0 && prev_overflow == '0);
   ports_fit: assert property (@(posedge clk) disable iff (!rst_n)
-                              wf_valid |-> $countones(cur_first) <= 2 * RUNS
+                              wf_valid |-> $countones(wf_cur_first) <= 2 * RUNS
                                            && prev_distinct <= (LW+2)'(2 * LANES));
   origin:    assert property (@(posedge clk) disable iff (!rst_n)
                               la_go && head.sov |-> x_pos == '0 && y_pos == '0 && slice_pos == '0);
