@@ -1099,6 +1099,98 @@ def case_survivors(log):
 
 
 # ---------------------------------------------------------------------------
+# bars : a run end in every group of four voxels at full rate
+# ---------------------------------------------------------------------------
+
+def bar_volume(first, count):
+    """Bars of three columns from x = first, every fourth column, through five full slices."""
+    void = empty(256, 128, 5)
+    for k in range(count):
+        x = first + 4 * k
+        box(void, (x, x + 2), (0, 127), (0, 4))
+    return void
+
+
+def case_bars(log):
+    """Two volumes of bars that the opening keeps, each void closing at its volume end.
+
+    The 64 bars at x = 4k end one run in every group of four voxels. The 63
+    bars at x = 4k + 2 do the same, and every group of four voxels then meets
+    two runs in each of its three previous-slice rows, with two distinct
+    labels. Both volumes are within the limits of the throughput section at
+    L = 4. At L = 8 a group of eight voxels holds two run ends.
+    """
+    beats = Beats(0x0E00, 0x0EFF, 113)
+    beats.volume(bar_volume(0, 64))
+    beats.volume(bar_volume(2, 63))
+    outcome = write_case("bars", beats, log, expect_flags=0)
+    figures = outcome.activity[4]
+    if max(f["run_ends"] for f in figures) > 1 or max(f["merges"] for f in figures) > 0:
+        raise SystemExit("bars: outside the throughput limits at L=4")
+    closures = slice_closures(outcome.records[4], outcome.slices)
+    if [count for count in closures if count] != [64, 63]:
+        raise SystemExit("bars: closures %s" % closures)
+
+
+# ---------------------------------------------------------------------------
+# heads : a previous-slice run met twice by one block at L = 8
+# ---------------------------------------------------------------------------
+
+def heads_volume():
+    """Five bars through every line that form one void.
+
+    A, B and C (x 5-7, 9-11, 13-15) fill slices 0 to 2, D and R (x 6-8 and
+    12-14) slices 3 to 5. A and D share x 6 and 7, B touches D and R at a
+    corner, and C and R share x 13 and 14. At L = 8 the block at x0 = 8 of
+    slice 3 has void lanes 0 and 4 to 6, and both meet run B of the previous
+    slice across the empty lanes between them.
+    """
+    void = empty(24, 6, 7)
+    for x in (5, 9, 13):
+        box(void, (x, x + 2), (0, 5), (0, 2))
+    for x in (6, 12):
+        box(void, (x, x + 2), (0, 5), (3, 5))
+    return void
+
+
+def case_heads(log):
+    beats = Beats(0x0F00, 0x0FFF, 127)
+    beats.volume(heads_volume())
+    outcome = write_case("heads", beats, log, expect_flags=0)
+    for lanes in model.LANE_COUNTS:
+        if len(outcome.records[lanes]) != 1:
+            raise SystemExit("heads: %d records at L=%d" % (len(outcome.records[lanes]), lanes))
+
+
+# ---------------------------------------------------------------------------
+# splits : blocks whose void lanes are split, across a full line
+# ---------------------------------------------------------------------------
+
+def splits_volume():
+    """Narrow bars under wide bars, one void across the whole width.
+
+    Bars of three columns at x = 2 + 4k fill lines 0 to 3 of slices 2 to 4,
+    and bars of five columns at x = 5 + 8k lines 0 to 4 of slices 3 to 5.
+    Slice 6 is empty and closes the void. Blocks of slices 3 to 5 meet
+    previous-slice runs on both sides of their empty lanes.
+    """
+    void = empty(256, 12, 7)
+    for k in range(63):
+        x = 2 + 4 * k
+        box(void, (x, x + 2), (0, 3), (2, 4))
+    for k in range(31):
+        x = 5 + 8 * k
+        box(void, (x, x + 4), (0, 4), (3, 5))
+    return void
+
+
+def case_splits(log):
+    beats = Beats(0x1100, 0x11FF, 131)
+    beats.volume(splits_volume())
+    write_case("splits", beats, log, expect_flags=0)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -1120,6 +1212,9 @@ CASES = collections.OrderedDict([
     ("bypass",    case_bypass),
     ("depth",     case_depth),
     ("survivors", case_survivors),
+    ("bars",      case_bars),
+    ("heads",     case_heads),
+    ("splits",    case_splits),
 ])
 
 
