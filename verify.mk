@@ -9,7 +9,7 @@ endif
 
 include tools/verify.mk
 
-.PHONY: unit merge-channel four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
+.PHONY: unit merge-channel bench-lanes8 four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
         equivalence-b equivalence-b-fault
 
 # =============================================================================
@@ -130,6 +130,45 @@ merge-channel: $(foreach run,$(MERGE_CHANNEL_RUNS),$(MERGE_CHANNEL_DIR)/$(run).l
 	  fi; \
 	done; \
 	test $$failed -eq 0 && echo "merge-channel: every run passed"
+
+# =============================================================================
+# Eight lanes
+# =============================================================================
+
+# Bench runs with the design at LANES = 8, which a wrapper top sets. A run
+# passes when the simulator ends with status 0, which a failed assertion of
+# the RTL prevents, and the bench reads eight lanes from the ID register and
+# prints BENCH PASS. At eight lanes the bars case puts two run ends in a group
+# of eight voxels, outside the throughput conditions, so it runs there in a
+# stream test for its records.
+LANES8_DIR             := $(VERIFY_DIR)/lanes8
+LANES8_LIST            := tests/bench_lanes8/bench_lanes8.f
+LANES8_RUNS            := throughput heads bars directed
+lanes8_args_throughput := +test=workload +case=throughput
+lanes8_args_heads      := +test=stream +case=heads,splits +seed=13
+lanes8_args_bars       := +test=stream +case=bars:1 +seed=14
+lanes8_args_directed   := +test=stream +case=directed:0-2,directed:4-8,random,entries +seed=1
+
+$(LANES8_DIR)/%.log: FORCE
+	@mkdir -p $(LANES8_DIR)
+	@$(call require_files,bench-lanes8,$(LANES8_LIST) tests/bench_lanes8/bench_lanes8_tb.sv)
+	@status=0; $(call rtl_sim_command,$(LANES8_LIST),bench_lanes8_tb,$(lanes8_args_$*),$@.new) || status=$$?; \
+	echo "simulator exit status $$status" >> $@.new; mv $@.new $@
+
+# $(call bench_passed,log,lanes)
+bench_passed = grep -q '^simulator exit status 0$$' $(1) && grep -q "^FIGURE lanes $(2)\$$" $(1) && grep -q '^BENCH PASS' $(1)
+
+bench-lanes8: $(foreach run,$(LANES8_RUNS),$(LANES8_DIR)/$(run).log)
+	@failed=0; for log in $^; do \
+	  run=$$(basename $$log .log); \
+	  if $(call bench_passed,$$log,8); then \
+	    echo "bench-lanes8 $$run: pass"; \
+	  else \
+	    failed=1; \
+	    echo "bench-lanes8 $$run: FAIL, $$(grep -m1 -E '^(BENCH FAIL|ERROR|.*: error: )' $$log || tail -1 $$log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "bench-lanes8: every run passed"
 
 # =============================================================================
 # Four-state simulation
