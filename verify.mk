@@ -9,7 +9,7 @@ endif
 
 include tools/verify.mk
 
-.PHONY: unit merge-channel bench-lanes8 four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
+.PHONY: unit merge-channel bench-lanes8 slice-interval four-state four-state-fault scan-flush scan-flush-fault equivalence equivalence-fault \
         equivalence-b equivalence-b-fault
 
 # =============================================================================
@@ -169,6 +169,43 @@ bench-lanes8: $(foreach run,$(LANES8_RUNS),$(LANES8_DIR)/$(run).log)
 	  fi; \
 	done; \
 	test $$failed -eq 0 && echo "bench-lanes8: every run passed"
+
+# =============================================================================
+# Slice interval
+# =============================================================================
+
+# Workload runs, at full input rate with the record port always ready: the
+# bars case at the design's four lanes and the throughput case at eight. The
+# bench checks the last mask slice against 3 slice periods itself. Each case's
+# mean slice interval, as the bench prints it, must also be within
+# 32768/LANES + 256 cycles, and a run that prints none fails.
+LANES4_DIR        := $(VERIFY_DIR)/lanes4
+lanes4_args_bars  := +test=workload +case=bars
+INTERVAL_LOGS     := $(LANES4_DIR)/bars.log $(LANES8_DIR)/throughput.log
+
+$(LANES4_DIR)/%.log: FORCE
+	@mkdir -p $(LANES4_DIR)
+	@status=0; $(call rtl_sim_command,tb/bench.f,void_engine_tb,$(lanes4_args_$*),$@.new) || status=$$?; \
+	echo "simulator exit status $$status" >> $@.new; mv $@.new $@
+
+# $(call interval_within,log,limit)
+interval_within = awk -v limit=$(2) '/^case [^ ]+: mean slice interval [0-9]+ cycles/ { seen = 1; if ($$6 > limit) over = 1 } \
+                  END { exit !(seen && !over) }' $(1)
+
+slice-interval: $(INTERVAL_LOGS)
+	@failed=0; for log in $^; do \
+	  run=$$(basename $$(dirname $$log))/$$(basename $$log .log); \
+	  lanes=$$(sed -n 's/^FIGURE lanes \([48]\)$$/\1/p' $$log | head -1); \
+	  limit=$$(( 32768 / $${lanes:-1} + 256 )); \
+	  grep -E '^case [^ ]+: mean slice interval' $$log | sed "s|^|slice-interval $$run: |; s|\$$|, limit $$limit|" || true; \
+	  if [ -n "$$lanes" ] && $(call bench_passed,$$log,$$lanes) && $(call interval_within,$$log,$$limit); then \
+	    echo "slice-interval $$run: pass"; \
+	  else \
+	    failed=1; \
+	    echo "slice-interval $$run: FAIL, $$(grep -m1 -E '^(BENCH FAIL|ERROR|.*: error: )' $$log || echo "mean slice interval missing or above $$limit")"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "slice-interval: every run passed"
 
 # =============================================================================
 # Four-state simulation
