@@ -40,7 +40,7 @@ TEST_CHECKS ?= lock,design,bench,mutants,coverage
 test: check-cases
 	$(MAKE) --no-print-directory -j2 -Otarget test-rtl test-layout
 
-test-rtl: test-signoff four-state unit merge-channel
+test-rtl: test-signoff four-state unit merge-channel bench-lanes8 slice-interval
 
 test-layout: test-flow
 	$(MAKE) --no-print-directory -j2 -Otarget test-routed-netlist SCAN_STAGE=6_final EQUIVALENCE_STAGE=6_final

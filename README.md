@@ -142,7 +142,7 @@ Open, in order of weight:
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, the unit testbenches and the merge channel watch, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush and the equivalence proof of the routed netlist side by side |
+| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, the unit testbenches, the merge channel watch, the bench at eight lanes and the slice interval runs, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush and the equivalence proof of the routed netlist side by side |
 | `make signoff` | The release run: rebuilds revision A and revision B to GDS with their views, runs the whole sign-off on each, and every project check below on both; prints one line a check and fails if any fails |
 | `make revision-b` | Revision B by ECO on A's final database, stage by stage in `build/void_engine_b/` (`eco/`), ending with a repair round on sign-off's own parasitics as in A's flow |
 | `make check-revision-b` | Counts B's moved and resized standard cells against 25% of A's and holds B's west, east and south pins at A's coordinates and its north pins at A's x and order |
@@ -151,6 +151,8 @@ Open, in order of weight:
 | `make four-state` | Four bench runs in the four-state simulator from unknown flops and macros; fails when a control output is unknown at a clock edge after reset |
 | `make unit` | Every unit testbench in `tb/unit` in the simulator, at the design's lane count; fails unless each bench ends with its own pass line |
 | `make merge-channel` | Four bench runs with merges under a watch of the union-find's side of the merge pair channel (room limit, pairs of one cycle, `merge_drain`) |
+| `make bench-lanes8` | Four runs of the top-level bench with the design at LANES = 8 (throughput workload, the heads and splits cases, the bars case's second volume, and the directed, random and entries stream); fails on a failed assertion of the RTL as well |
+| `make slice-interval` | Workload runs of the bars case at four lanes and the throughput case at eight; fails when a case's mean slice interval exceeds 32768/LANES + 256 cycles or the last mask slice leaves more than 3 slice periods after the last input beat |
 | `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, `SCAN_ODB`) |
 | `make equivalence` | Proves the synthesized netlist, or a layout stage's (`EQUIVALENCE_STAGE`), equal to the RTL |
 | `make equivalence-b` | Proves revision B's routed netlist equal to revision A's |
