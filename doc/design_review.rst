@@ -352,3 +352,80 @@ current-table port count, the L = 4 write delay within a slice, the L = 8
 bank use, the flat-queue rewrite, record freeing against a run end, emission
 of a closed survivor with merges queued, the ``merge_room`` count and the
 64-merge, 64-closure slice-end sequence.
+
+3 Clocked link and accumulator resets
+=====================================
+
+The reset structure that clears both halves of the clock link and the
+feature accumulator at an edge of their readers' clock
+(``reset_sync_clocked``), with the minimum lengths derived again, was
+reviewed from the requirements and the changed sections only (specification
+9.2 and 10, interface 8). The four findings are below. The tests named were
+run with ``make unit`` and ``make four-state`` on the RTL with the change.
+
+.. list-table:: Findings of the reset change
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``vrst_n`` is held low while the output stage sends beat 3 of a
+       record, and ``prst_n`` falls. With both pins low the output stage is
+       cleared at once, between clock edges, and the record is cut.
+     - Serious
+     - No change of the design: the output stage is cleared only in a
+       reset of both domains, which is what lets it finish a record in a
+       vclk reset alone. Interface 8.1 and specification 10.2 now state
+       that any time both pins are 0 is a reset of both domains, which
+       cuts a record in progress, is held only while the receiver of the
+       records is reset too, and lasts at least the both-together minimum.
+     - The four-state run with both resets in mid-traffic passes. No test
+       overlaps the two resets during a record, because the interface now
+       excludes it.
+   * - 2
+     - vclk at 100 ns and pclk at 20 ns, both resets for the stated 140 ns.
+       ``accum_rst_n`` asserts at the second or third vclk edge, after
+       ``output_rst_n`` may already be released, so an empty output stage
+       could load a record from an uncleared accumulator.
+     - Serious
+     - The both-together minimum is the longer of two pclk periods plus one
+       vclk period and three vclk periods (interface 8.1, specification
+       10.2, with the derivation row for the accumulator). At the rated
+       clocks it stays 48 ns.
+     - Derivation only. The testbenches run at the rated clocks, where
+       48 ns covers the 20.7 ns need.
+   * - 3
+     - ``vrst_n`` falls 0.3 ns before a vclk edge. Its clear reaches
+       ``vin_ready`` after the edge, so a beat is accepted at that edge by
+       logic that is being reset. An APB transfer completes likewise
+       just after ``prst_n`` falls.
+     - Minor
+     - Interface 8.1 and 8.2 state that a reset pin takes effect at the
+       ports from the first clock edge more than 2 ns after it falls, and
+       that a transfer completed before that is lost.
+     - tb/unit/vclk_reset_ports_tb.sv checks ``vin_ready`` and
+       ``mask_valid`` at 0 after every vclk edge in reset, at 80 phases, in
+       zero-delay simulation only.
+   * - 4
+     - The specification let a busy output stage that empties in the first
+       cycles of ``vrst_n`` take the record under way, where the interface
+       allowed it only for a stage empty when ``vrst_n`` fell.
+     - Minor
+     - Both now state one rule: at any of the first three vclk edges at
+       which the stage is empty, it can take the one record whose read was
+       under way, whole.
+     - tb/unit/vclk_reset_ports_tb.sv (at most one record loaded after the
+       fall, the one on offer, sent whole) and tb/unit/record_path_tb.sv
+       (160 phases at skews of 0, 100 and 200 ps) pass.
+
+The cases worked that held were the order of the two halves' clears at both
+phases and with late resolution, clock ratios from 8/20 to 8/200 and 100/20
+ns, release order in both directions, a configuration transfer reset in
+each cycle, a volume start in the cycles after ``prst_n`` falls, and a
+second reset during a release. The derivation's rows for
+``STATUS.VCLK_RESET`` (21.1 ns, the pin itself) and for ``accum_rst_n``
+(2.74 ns) were corrected.

@@ -353,23 +353,34 @@ domains is cleared at the second or third edge of each clock after either
 reset asserts. After release, the pclk side sends the configuration to the
 vclk side, and volumes start once software has set ``CTRL.ENABLE``.
 
+Any time both pins are 0 is a reset of both domains. It clears the record
+output stage at once and cuts a record in progress, so both pins are held at
+0 together only while the receiver of the records is reset too, as at
+power-up, and for at least the minimum length of both together.
+
+A reset pin takes effect at the ports from the first edge of its clock more
+than 2 ns after it falls. A beat accepted, or an APB transfer completed, at
+an edge less than 2 ns after the fall is lost, and its read data is
+undefined.
+
 Either clock may run below its rated frequency, at any ratio to the other.
 The minimum reset lengths are then two pclk periods plus one vclk period for
-``vrst_n`` alone and for both together, and two periods of the slower clock
-for ``prst_n`` alone.
+``vrst_n`` alone, the longer of that and three vclk periods for both
+together, and two periods of the slower clock for ``prst_n`` alone.
 
 8.2 Reset of the vclk domain alone
 ----------------------------------
 
 While ``vrst_n`` is 0:
 
-- ``vin_ready`` and ``mask_valid`` are 0 from the first vclk edge (at the
-  latest) after ``vrst_n`` falls. No beat is accepted and no mask beat is
-  sent.
+- ``vin_ready`` and ``mask_valid`` are 0 from the first vclk edge more than
+  2 ns after ``vrst_n`` falls (section 8.1). No beat is accepted and no mask
+  beat is sent.
 - The record output stage finishes the record it holds, beat by beat under
-  ``rec_tready``, and then holds ``rec_tvalid`` at 0. An empty stage can
-  still take the one record whose read was under way, at one of the first
-  three vclk edges after ``vrst_n`` falls, and sends it whole. It takes no
+  ``rec_tready``, and then holds ``rec_tvalid`` at 0. At any of the first
+  three vclk edges after ``vrst_n`` falls at which the stage is empty,
+  whether or not it was empty when ``vrst_n`` fell, it can still take the
+  one record whose read was under way, and sends it whole. It takes no
   other record. A record is never cut.
 - Every other vclk register is cleared. Records of the voids in progress are
   lost, and the volume in progress produces no further mask beats.

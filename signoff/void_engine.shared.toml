@@ -26,10 +26,18 @@ lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Two runs of the workload test: the throughput case gives the activity and
+# the slice interval, the bar case only checks its own interval.
+[power]
+workload = "+test=workload +case=throughput"
+
+# ---------------------------------------------------------------------------
 # Decks
 # ---------------------------------------------------------------------------
 # The kit's extra rules run on one core each and take hours on a die of
-# 10.5 mm2; they are left out, as a release run leaves them out over 10,000
+# 8 mm2; they are left out, as a release run leaves them out over 10,000
 # cells.
 [decks]
 extra_rules = false
