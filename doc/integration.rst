@@ -25,9 +25,11 @@ release_1_1 and release_1_1_b), which built both revisions from a clean
 checkout, unless they name another run in ``runs/``. The design after that
 release carries a changed union-find and labeler, frozen on an outline of
 3476.96 x 2318.24 um (8.060 mm2, run record rtl_freeze), whose pins keep
-their edges and order. Its views and its revision B are not yet rebuilt,
-so these notes still describe release 1.1. Neither revision is
-signed off, because the outline misses 7 mm2 in both. The open items are
+their edges and order. Revision A of that design, with the fixes of its
+ports and resets, is laid out as run fix_a, from which the clock figures of
+section 4.1 come. Its views and its revision B are not yet rebuilt, so the
+other figures still describe release 1.1. Neither revision is signed off,
+because the outline misses 7 mm2 in both. The open items are
 listed in section 11.
 
 2 Hand-off views
@@ -199,28 +201,34 @@ Setup uncertainty is 240 ps on vclk and 600 ps on pclk, and hold
 uncertainty 50 ps on both.
 
 The specification allows vclk at most 3.0 ns of insertion delay with at
-most 0.6 ns of skew, macro clock pins included. The project's clock check
-(``make check-clock-tree CLOCK_CHECK_STAGE=6_final``) measures the routed,
-extracted tree at the slow corner as below. The timing models carry the
-tree's own range (section 8.2), and the top level balances its neighbours
-against the latency in the model of each corner.
+most 0.6 ns of skew, macro clock pins included, at the slow corner. The
+project's clock check (``make check-clock-tree CLOCK_CHECK_STAGE=6_final``)
+times the routed tree on sign-off's slow-corner parasitics of the same
+layout, with 5% OCV, as below. The timing models carry the tree's own range
+(section 8.2), and the top level balances its neighbours against the
+latency in the model of each corner.
 
-.. table:: Clock trees, routed and extracted, slow corner
+.. table:: Clock trees, routed, sign-off's slow-corner parasitics
 
-   ===========================  ==================  ==================  ============
-   Item                         Revision A          Revision B          Limit
-   ===========================  ==================  ==================  ============
-   vclk insertion, all sinks    2.426 to 2.906 ns   2.426 to 2.914 ns   3.0 ns
-   vclk mean arrival            2.591 ns            2.591 ns
-   vclk skew                    0.480 ns            0.488 ns            0.6 ns
-   pclk insertion               0.469 to 0.479 ns   0.469 to 0.479 ns
-   ===========================  ==================  ==================  ============
+   ===========================  ==================  ============
+   Item                         Revision A          Limit
+   ===========================  ==================  ============
+   vclk insertion, all sinks    2.509 to 2.967 ns   3.0 ns
+   vclk mean arrival            2.687 ns
+   vclk skew                    0.458 ns            0.6 ns
+   pclk insertion               0.486 to 0.498 ns
+   ===========================  ==================  ============
 
-The figures are those of the release run (run release_1_1), over all 25,373
-vclk sinks with the 36 macro clock pins. The tree's trunk and taps are
-balanced on the technology LEF's via resistance, each macro column's pin
-channel has a clock net of its own driven from its open end, and the clock
-nets are routed ahead of the signal nets (``runs/clock_tree_routed.rst``).
+The figures are those of revision A's present layout (run fix_a), over all
+20,396 vclk sinks with the 36 macro clock pins; the latest sink is 33 ps
+inside the insertion limit. Revision B is not rebuilt on this layout. The
+release 1.1 figures of both revisions were taken on the flow's own
+extraction at nominal wire capacitance, which reads about 0.08 ns less at
+the latest sink (``runs/port_defects.rst`` section 3). The tree's trunk and
+taps are balanced on the technology LEF's via resistance, each macro
+column's pin channel has a clock net of its own driven from its open end,
+and the clock nets are routed ahead of the signal nets
+(``runs/clock_tree_routed.rst``).
 pclk serves only the register file near the south edge.
 
 4.2 Resets and power-up order
@@ -240,6 +248,10 @@ the following order is required.
 5. Software writes THRESH and then ``CTRL.ENABLE`` = 1. The first beat with
    ``vin_sov`` is accepted once that configuration is committed, and until
    then ``vin_ready`` stays 0 for it.
+
+Any time both pins are 0 together is a reset of both domains, which clears
+the record output stage at once and cuts a record in progress, so the two
+are held at 0 together only while the DMA is reset too.
 
 Either reset may also be asserted alone, ``vrst_n`` for at least 48 ns and
 ``prst_n`` for at least 40 ns at the rated clocks (section 8.1 of the

@@ -126,3 +126,77 @@ committed files (run freeze_rebuild) and its routed tree timed both ways.
 
 The nominal figures are those of run freeze_a; the slow-SPEF ones come from
 ``make check-clock-tree CLOCK_CHECK_STAGE=6_final`` on freeze_rebuild.
+
+4 Layout and sign-off
+=====================
+
+Revision A was laid out again from synthesis on the frozen outline with the
+fixed RTL (run fix_a, flow from commit e7cc5b0 at eight threads), and the
+whole sign-off ran on that build at commit 7ce9b4d (run signoff_fix,
+``signoff run signoff/void_engine.toml -j 4 --record``, 108 minutes).
+
+.. table:: Revision A before and after the fixes
+
+   ===============================  ===================  ===================
+   Figure                           signoff_freeze       signoff_fix
+   ===============================  ===================  ===================
+   Synthesized cells, flops         140,791, 20,483      141,059, 20,532
+   Routed cell area                 2.920 mm2            2.955 mm2
+   Utilization                      60.0%                60.7%
+   Setup, slow corner               +0.184 ns            +0.043 ns
+   Hold, fast corner                +0.032 ns            +0.035 ns
+   Clock edge at registers          135.6 ps             131.5 ps
+   vclk tree, latest sink           2.917 ns (rebuild)   2.967 ns
+   vclk skew, macro pins included   0.553 ns (rebuild)   0.458 ns
+   IR drop VDD, VSS                 0.051%, 0.173%       0.061%, 0.119%
+   Power, workload                  108.9 mW             108.2 mW
+   Mutants, all and control         26/30, 16/20         25/30, 16/20
+   Coverage, lines and branches     98.8%, 97.3%         98.8%, 97.3%
+   Bench runs, time                 11, 40 s             12, 53 s
+   ===============================  ===================  ===================
+
+The clock figures of both columns are on sign-off's slow-corner parasitics
+(the first from run freeze_rebuild). The worst setup path of fix_a is the
+recovery check of ``accum_rst_n``, from the clocked synchronizer to the
+accumulator's flops, and the flow's two ECO rounds took the slow corner
+from -0.255 ns to +0.052 ns on sign-off's parasitics. The verdict lines:
+
+::
+
+   PASS  crossings    6 of 6 items passed, 365 s
+   PASS  slack        36 of 36 items passed, 3194 s
+   PASS  drc          3 of 3 items passed, 3841 s
+   PASS  lvs          11 of 11 items passed, 3918 s
+   PASS  gatesim      24 of 24 items passed, 5795 s
+   FAIL  mutants      1 of 2 items passed, 6466 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL void_engine (not signed off): 27 passed; failed: mutants; open: goals; ...
+
+The project's checks on fix_a all pass: clock tree (2.509 to 2.967 ns, skew
+0.458 ns), floorplan, scan flush (16 of 16 chains) and the equivalence of
+the routed netlist with the RTL.
+
+5 Mutant survivors
+==================
+
+The draw comes from the text of each expression, so the rewritten window
+slot count and the new reset synchronizer moved it. Run signoff_fix left
+five survivors in the draw over all modules and four in the control draw.
+
+.. table:: Survivors of run signoff_fix
+
+   ===============================================  =======  =================================================
+   Mutant                                           Draw     State
+   ===============================================  =======  =================================================
+   label_scan.sv:1054, one unrolled term of the     all      new with this RTL; no case catches it yet
+   slot count stuck at 1, in ``cur_touch``
+   reset_sync_clocked.sv:21, ``rst_n`` stuck at 1   all      new; acts only in test mode, which the locked
+   in the test-mode bypass                                   bench holds at 0
+   reset_sync.sv:23, ``test_mode`` inverted         all      as before (caught by tb/unit/reset_sync_tb.sv)
+   morph_stage.sv:422, ``z_pos[2]`` stuck at 0      all      as before, an extra slice read at lane 4
+   union_find.sv:145, ``union_valid[1]`` stuck at   all      as before, caught at LANES 8 by label_tb
+   0 in ``survive_hit``
+   slice_resolver.sv:351, 352; feature_accum.sv:    control  as before (``runs/mutant_survivors.rst``)
+   227; voxel_input.sv:364
+   ===============================================  =======  =================================================

@@ -109,3 +109,6 @@ b_probe,2026-12-25,f4f430d,route,,,,"14,084-cell ECO placement; stopped in detai
 b_freeze_1,2026-12-25,7ceff33,route,,,,"overflow 107,540 after the incremental global route of 14,914 nets; stopped in detailed routing",121653,,"revision B stages on freeze_a: edge 117.18 um lower, 65.1% utilization, 14,084 cells displaced (7.8%), placed 500 to 1,000 um away through the north band into the centre; detailed routing at 121,653 violations after 7 iterations, stopped (runs/revision_b_strip.rst)"
 b_freeze_2,2026-12-25,71c1e5e,route,,,,"overflow 279,088 after the incremental global route of 37,005 nets; router stopped",671590,,"revision B, attempt 2 on freeze_a: rows below the new edge freed down to 1659.42 um (bottom of the north band) within 20% of all cells, region at 120.8% of its rows; 35,637 cells moved (19.8%); placement restored to attempt 1 at fea2d7f (runs/revision_b_strip.rst)"
 signoff_freeze,2026-12-25,1872298,signoff,0.184,0.000,0.032,routable,0,2920264,"whole sign-off of revision A on freeze_a's build (signoff run -j 4 --record): SIGNOFF OPEN, 28 pass, only the outline goal open (8,060,428 um2); IR 0.051%/0.173%; power 108.9 mW; clock pins 135.6 ps; mutants 26/30 and 16/20 with 8 survivors; coverage 98.8%/97.3%; rtl check 390 of 68,648 points on random cycles"
+freeze_rebuild,2026-12-26,99935e1,final,0.224,0.000,0.032,routable,0,,"layout of the frozen design (0140ae7's RTL and flow) rebuilt on this machine at eight threads; slack from the flow's second ECO round on sign-off's parasitics; clock check on sign-off's slow SPEF: vclk 2.364 to 2.917 ns, skew 0.553 ns (runs/port_defects.rst)"
+fix_a,2026-12-26,e7cc5b0,final,0.108,0.000,0.035,routable,0,2954881,"revision A from synthesis with the port and reset fixes: 141,059 cells, 20,532 flops; placement +0.440 ns, global route -0.285 ns, ECO rounds on sign-off's parasitics -0.255 to +0.052 ns; clock check on sign-off's slow SPEF 2.509 to 2.967 ns, skew 0.458 ns; 60.7% (runs/port_defects.rst)"
+signoff_fix,2026-12-26,7ce9b4d,signoff,0.043,0.000,0.035,routable,0,2954881,"whole sign-off of revision A on fix_a's build (signoff run -j 4 --record): SIGNOFF FAIL, 27 pass, mutants 25/30 (bar 26) and 16/20, outline goal open; IR 0.061%/0.119%; power 108.2 mW; clock pins 131.5 ps; coverage 98.8%/97.3%; rtl check 397 of 68,795 points on random cycles"

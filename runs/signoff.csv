@@ -1,21 +1,21 @@
 name,figure,value
-void_engine,bench_cycles,100381
+void_engine,bench_cycles,100336
 void_engine,bench_lanes,4
-void_engine,bench_slice_cycles,8223
-void_engine,cell_area_um2,2.92026e+06
+void_engine,bench_slice_cycles,8220
+void_engine,cell_area_um2,2.95488e+06
 void_engine,core_area_um2,7.82064e+06
 void_engine,die_area_um2,8.06043e+06
-void_engine,excepted_endpoints,210
+void_engine,excepted_endpoints,206
 void_engine,exceptions,14
-void_engine,hold_slack_ns,0.031913
+void_engine,hold_slack_ns,0.034671
 void_engine,max_delays_ns,68
 void_engine,period_ns,8
-void_engine,power_mw,108.927
-void_engine,setup_slack_ns,0.184158
-void_engine,slice_interval_excess_cycles,-225
-void_engine,synth_cells,140791
-void_engine,timed_endpoints,97348
-void_engine,wire_length_um,1.43365e+07
+void_engine,power_mw,108.178
+void_engine,setup_slack_ns,0.04268
+void_engine,slice_interval_excess_cycles,-228
+void_engine,synth_cells,141059
+void_engine,timed_endpoints,97275
+void_engine,wire_length_um,1.43972e+07
 void_engine_b,bench_cycles,100638
 void_engine_b,bench_lanes,4
 void_engine_b,bench_slice_cycles,8241

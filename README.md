@@ -18,10 +18,9 @@ logic, macros and pins are A's.
 
 ![Routed layout of revision A, LANES = 4, 8.06 mm2 die](doc/layout.png)
 
-The picture is revision A's routed design with its fill cells at the RTL
-freeze, drawn by `flow/picture.tcl` from the final database of run
-freeze_a and resized to 900 pixels; the metal layers are left out so that
-the cells show.
+The picture is revision A's routed design with its fill cells, drawn by
+`flow/picture.tcl` from the final database of run fix_a and resized to 900
+pixels; the metal layers are left out so that the cells show.
 
 **Nothing is signed off, and release 2.0 has not been made. The last
 release is 1.1, commit 560c1b0.** Since then the union-find sends the
@@ -30,72 +29,109 @@ resolver, its tables have no valid bits, its current table has two find
 ports, and at four lanes the labeler holds one label row and writes it one
 row late (specification, sections 3.1 and 4 to 7, reviewed as recorded in
 `doc/design_review.rst`). The synthesized design went from 2.70 to
-2.18 mm2. The RTL is frozen again on an outline of 8.060 mm2 at 60%
-utilization, against 10.48 mm2 at release 1.1 (`runs/rtl_freeze.rst`).
-Revision A on that outline went through the whole sign-off at commit 1872298 (run signoff_freeze) with SIGNOFF OPEN: 28 checks pass, and only the outline goal is open, as listed in `tb/pending`. Revision B has not been rebuilt on that outline: two attempts of
-its ECO did not route, because the strip's cells find no room under the
-new edge (`runs/revision_b_strip.rst`). Its figures below are those of
-release 1.1, on the former design.
+2.19 mm2, frozen on an outline of 8.060 mm2 at 60% utilization, against
+10.48 mm2 at release 1.1 (`runs/rtl_freeze.rst`).
+
+Five faults at the ports of that design are fixed (`runs/port_defects.rst`):
+at four lanes the labeler no longer stalls on one run end a cycle or on a
+crowded window that fits one item; at eight lanes a run met twice by one
+block takes one window slot; the two halves of the clock link and the
+feature accumulator are cleared at an edge of their readers' clock, so a
+reset of one domain alone raises no false event, loses no volume and loads
+no half-formed record; and the clock check times the routed tree on
+sign-off's slow-corner parasitics. Each fault has a test that failed before
+and passes now. Revision A was laid out again from synthesis on the same
+outline at commit e7cc5b0 (run fix_a; its RTL, constraints and flow are
+unchanged since) and went through the whole sign-off at commit 7ce9b4d
+(run signoff_fix) with SIGNOFF FAIL: 27 checks pass, the outline goal is
+open, and the mutants check caught 25 of its 30 mutants against a bar of 26,
+because the new RTL moved the draw onto two survivors in new code
+(`runs/port_defects.rst` section 5).
+
+Revision B has not been rebuilt on the frozen outline: two attempts of its
+ECO did not route, because the strip's cells find no room under the new
+edge (`runs/revision_b_strip.rst`). Its figures below are those of release
+1.1, on the former design, and its ECO scripts in `eco/` last ran to the
+end at 560c1b0 (release 1.1) and on the frozen outline at 7ceff33 and
+71c1e5e (runs b_freeze_1 and b_freeze_2).
 
 Release 1.1 is rebuilt from its commit: a clean clone checked out at
 560c1b0, then `make signoff`.
 
 ## Targets and measured results
 
-Revision A's figures come from the whole sign-off of commit 1872298 on
-the build of run freeze_a (run signoff_freeze, `runs/signoff.csv`), and the
-project's checks from the same build, unless a row names another run.
-Revision B's come from the release 1.1 run (`runs/release_1_1.rst`, runs
-release_1_1 and release_1_1_b at d284f2d and 560c1b0), on the former
-design and outline. Every run is in `runs/runs.csv`.
+Revision A's figures come from the whole sign-off of commit 7ce9b4d on
+the build of run fix_a (run signoff_fix, `runs/signoff.csv`,
+`runs/port_defects.rst`), and the project's checks from the same build,
+unless a row names another run. Revision B's come from the release 1.1 run
+(`runs/release_1_1.rst`, runs release_1_1 and release_1_1_b at d284f2d and
+560c1b0), on the former design and outline. Every run is in
+`runs/runs.csv`.
 
 The table gives each target of the specification against both revisions.
 
 | Target (specification) | Limit | Revision A | Revision B (release 1.1) | Run of A | State |
 |---|---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8223 cycles | 8241 cycles | signoff_freeze (1872298): bench check | met |
-| Cells | about 105,000 (estimate) | 140,791 cells, 20,483 flops | 177,545 cells, 25,509 flops | signoff_freeze (1872298): size check | over the estimate, union-find 71,844 cells alone |
-| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.18 mm2 synthesized, 2.920 mm2 routed | 3.686 mm2 routed | signoff_freeze (1872298): figures; `runs/routed_area.rst` | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um) at 60.0% | 9.955 mm2 at 54.5% | signoff_freeze (1872298): goals check; `runs/rtl_freeze.rst` | missed (open) |
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | 8241 cycles | signoff_fix (7ce9b4d): bench check; `make slice-interval` | met |
+| Throughput at LANES = 8 | 4352 cycles a slice | 4142 cycles (throughput case) |  | `make slice-interval` at 26ded38 | met in simulation; LANES = 8 is not laid out |
+| Cells | about 105,000 (estimate) | 141,059 cells, 20,532 flops | 177,545 cells, 25,509 flops | signoff_fix (7ce9b4d): size check; synthesis of fix_a | over the estimate, union-find about 72,000 cells alone |
+| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.955 mm2 routed | 3.686 mm2 routed | signoff_fix (7ce9b4d): figures | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 60.7% in fix_a | 9.955 mm2 at 54.5% | signoff_fix (7ce9b4d): goals check; `runs/rtl_freeze.rst` | missed (open) |
 | Moved or resized cells in B | at most 25% |  | 0 of 227,301; B not rebuilt on the frozen outline (`runs/revision_b_strip.rst`) | b_freeze_1, b_freeze_2 (`runs/revision_b_strip.rst`) | open |
 | Pins of B | W, E, S at A's coordinates; N at A's x and order |  | met in release 1.1 | b_freeze_1 | open on the frozen outline |
-| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal in two steps; sign-off's RTL check proves 20,091 of 20,481 register next states, the rest on random cycles | proved equal to A's routed netlist | `make equivalence` on freeze_a; signoff_freeze (1872298): equiv and rtl checks | met for A |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.184 ns | +0.041 ns | signoff_freeze (1872298): slack check | met |
-| Hold, every corner, both modes | no negative slack | +0.032 ns worst (fast corner) | +0.041 ns | signoff_freeze (1872298): slack check | met |
-| Slew, load, fanout | Liberty's limits | no pin over | no pin over | signoff_freeze (1872298): electrical check | met |
-| Clock edge at registers | 150 ps at the typical corner | worst 135.6 ps | worst 141.9 ps | signoff_freeze (1872298): clocks check | met |
-| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included | 2.300 to 2.838 ns, skew 0.538 ns | 2.426 to 2.914 ns, skew 0.488 ns | `make check-clock-tree` on freeze_a's routed tree | met |
-| Static IR drop | 3% per rail | 0.051% VDD, 0.173% VSS | 0.044% VDD, 0.046% VSS | signoff_freeze (1872298): ir check | met |
-| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_freeze (1872298): drc and lvs checks | met, extra rules unchecked |
-| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_freeze (1872298): routing and antenna checks | met |
-| Power, workload | reported | 108.9 mW | 128.4 mW | signoff_freeze (1872298): power check | reported |
-| Testbench | every run passes | 10 of 10 runs; 11 of 11 with the survivors case at the landing commit | 13 of 13 | signoff_freeze (1872298); bench check at the landing commit | met |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% and 80.0%, 8 survivors | passed, 7 survivors | signoff_freeze (1872298): mutants check | met |
-| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_freeze (1872298): coverage check | met |
-| Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 1f32e14 | met |
-| Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on freeze_a | met |
-| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip rows at 72.1% | all pass | `make check-floorplan` on freeze_a | met |
-| Unit testbenches | every bench passes | 10 of 10 |  | `make unit` at the landing commit | met |
+| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 397 of 68,795 compare points, the rest on random cycles | proved equal to A's routed netlist | `make equivalence EQUIVALENCE_STAGE=6_final` on fix_a; signoff_fix (7ce9b4d): equiv and rtl checks | met for A |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.043 ns | +0.041 ns | signoff_fix (7ce9b4d): slack check | met |
+| Hold, every corner, both modes | no negative slack | +0.035 ns worst (fast corner) | +0.041 ns | signoff_fix (7ce9b4d): slack check | met |
+| Slew, load, fanout | Liberty's limits | no pin over | no pin over | signoff_fix (7ce9b4d): electrical check | met |
+| Clock edge at registers | 150 ps at the typical corner | worst 131.5 ps | worst 141.9 ps | signoff_fix (7ce9b4d): clocks check | met |
+| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included, slow corner | 2.509 to 2.967 ns, skew 0.458 ns, on sign-off's slow parasitics | 2.426 to 2.914 ns, skew 0.488 ns, on the flow's nominal extraction | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` on fix_a | met, 33 ps inside the insertion limit |
+| Static IR drop | 3% per rail | 0.061% VDD, 0.119% VSS | 0.044% VDD, 0.046% VSS | signoff_fix (7ce9b4d): ir check | met |
+| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_fix (7ce9b4d): drc and lvs checks | met, extra rules unchecked |
+| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_fix (7ce9b4d): routing and antenna checks | met |
+| Power, workload | reported | 108.2 mW | 128.4 mW | signoff_fix (7ce9b4d): power check | reported |
+| Testbench | every run passes | 12 of 12 runs (53 s together) | 13 of 13 | signoff_fix (7ce9b4d): bench check | met |
+| Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_fix (7ce9b4d): gatesim check | met |
+| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80.0% (16 of 20), 9 survivors | passed, 7 survivors | signoff_fix (7ce9b4d): mutants check | missed (open) |
+| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_fix (7ce9b4d): coverage check | met |
+| Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 26ded38 | met |
+| Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on fix_a | met |
+| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip rows at 70.0% | all pass | `make check-floorplan` on fix_a | met |
+| Unit testbenches | every bench passes | 13 of 13 | | `make unit` at 26ded38 | met |
+| Top-level bench at LANES = 8 | every run passes | 4 of 4 runs | | `make bench-lanes8` at 26ded38 | met |
 | Hand-off views | LEF pins equal the DEF, models agree with sign-off | not rebuilt | 332 pins equal, 27 port arcs agree | not run | open on the frozen outline |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the design review table
-with the review of the merge-queue change, the reference model and its
-cases, the RTL of every unit at full size (frozen at c074c36), the locked
-testbench with its throughput measurement and the project's added cases,
-the unit testbenches, constraints for the `func` and `shift` modes, the
-flow from synthesis to a routed GDS with metal fill and an ECO stage on
-sign-off's own parasitics, the breakdown of the area that the flow adds
-(`runs/routed_area.rst`), the floorplan whose rows fill the strip
-(`runs/floorplan_60.rst`), revision A's layout on the frozen outline, and
-the project's floorplan, clock-tree, four-state, scan-shift and
-equivalence checks on it. CI runs the flow through detailed routing, the
-ECO stage and fill and judges the routed design with sign-off's
-constraint, macro, supply, routing, antenna and slack checks.
+with the reviews of the merge-queue change and of the clocked link and
+accumulator resets, the reference model and its cases, the RTL of every
+unit at full size (frozen at c074c36, with the port and reset fixes of
+`runs/port_defects.rst`), the locked testbench with its throughput
+measurement and the project's added cases (bars, heads, splits), the unit
+testbenches with the reset-skew benches, the top-level bench at eight lanes
+and the slice-interval check, constraints for the `func` and `shift`
+modes, the flow from synthesis to a routed GDS with metal fill and an ECO
+stage on sign-off's own parasitics, the breakdown of the area that the flow
+adds (`runs/routed_area.rst`), the floorplan whose rows fill the strip
+(`runs/floorplan_60.rst`), revision A's layout on the frozen outline (run
+fix_a), and the project's floorplan, clock-tree, four-state, scan-shift and
+equivalence checks on it. The clock check times the routed tree on
+sign-off's slow-corner parasitics. CI runs the flow through detailed
+routing, the ECO stage and fill and judges the routed design with
+sign-off's constraint, macro, supply, routing, antenna and slack checks.
+
+Revision A was laid out anew from synthesis; no ECO of A's routed database
+was used for the fixes, so no ECO script or patch of A is left aside.
 
 Open, in order of weight:
 
+- Mutants: run signoff_fix caught 25 of 30 mutants of the whole design
+  (bar 26) and 16 of 20 control mutants (bar 14). The new RTL moved the
+  draw: two of the five survivors sit in new code, the window slot count
+  of the labeler (`label_scan.sv:1054`) and the clocked reset synchronizer
+  (`reset_sync_clocked.sv:21`, in its test-mode bypass, which the locked
+  bench holds off). The row stands in `tb/pending`, and
+  `runs/port_defects.rst` section 5 lists every survivor.
 - Revision B is not rebuilt on the frozen outline. The new edge displaces
   14,084 cells (7.8%), and the north band under it is already at 76.9%
   density, so the incremental placement sends them into the centre and
@@ -105,13 +141,13 @@ Open, in order of weight:
   density (`runs/revision_b_strip.rst`). B's views, its sign-off and
   `make check-revision-b` wait on it.
 - The outline misses 7 mm2: A is 8.060 mm2 at 60%. The routed cells take
-  2.920 mm2 where 7 mm2 at 60% allows 2.297 mm2. Three attempts on the
-  area have been made, the third built as the merge queue; 20,483 scan
-  flops with their clock tree take about 1.3 mm2 routed. The row stands in
-  `tb/pending`.
+  2.955 mm2 in fix_a where 7 mm2 at 60% allows 2.297 mm2. Three attempts
+  on the area have been made, the third built as the merge queue; 20,532
+  scan flops with their clock tree take about 1.3 mm2 routed. The row
+  stands in `tb/pending`.
 - Release 2.0 (`make signoff` from a clean checkout, both revisions and
-  their views) has not been run, and the hand-off views and integration
-  notes still describe release 1.1.
+  their views) has not been run, and the hand-off views and most figures
+  of the integration notes still describe release 1.1.
 - The locked limits give `cells = 210000`, twice the specification's
   estimate of 105,000. The project counts against the specification's
   figure.
@@ -121,22 +157,32 @@ Open, in order of weight:
 - Sign-off's RTL check leaves some compare points, in the accumulator's
   counters, to 20,000 random cycles, and the count differs from run to
   run: 397 of 83,725 in run release_1_1, 447 of 83,780 in a clean-checkout
-  `make signoff` of f0cfe14 that has no record in runs/, and 390 of 68,648 in
-  run signoff_freeze. The project's equivalence check proves the routed
-  netlist equal to the RTL in full.
-- The testbench's runs take about 40 s together, at the limit that keeps
-  sign-off's gate-level and mutant runs short; the bench is locked.
-- Mutants: sign-off caught 26 of 30 and 16 of 20 control mutants in run signoff_freeze, above both bars, with 8 survivors; the survivors case added since catches one of them. `runs/mutant_survivors.rst` names the test that
-  catches each survivor, or why none at the ports can; the one that only a
-  change of the locked bench could catch is listed in `tb/pending`.
+  `make signoff` of f0cfe14 that has no record in runs/, 390 of 68,648 in
+  run signoff_freeze and 397 of 68,795 in run signoff_fix. The project's
+  equivalence check proves the routed netlist equal to the RTL in full.
+- The testbench's runs take 53 s together (run signoff_fix), over the 40 s
+  that keeps sign-off's gate-level and mutant runs short; the bars case
+  alone takes about 10 s. The whole sign-off took 108 minutes, against 73
+  at the freeze.
+- Margins of fix_a are thin: setup +0.043 ns, where the worst path is the
+  recovery of the accumulator's clocked reset across its 817 flops, and the
+  latest clock sink 33 ps inside the 3.0 ns insertion limit.
+- The record output fault (`runs/port_defects.rst` row 4) was shown in
+  simulation only with a modelled skew between the stage's endpoints; the
+  reset review's first finding is settled by a rule of the interface (both
+  pins low together is a reset of both, which cuts a record), not by the
+  design.
 - Weaknesses found along the way: at four lanes the labeler's second item
   for the current table is never needed by any window found, but is built
   as specified; the specification's cycle counts of the slice end and of a
   full queue are hand counts, not measured; the record path bench's
   slice-end bound depends on its random draws; the union loop reads
-  -0.64 ns at synthesis with ideal clocks (it closes after layout).
-- CI's time was last measured on 3bd7228 (74 minutes, run ci_e) against
-  the 30 minutes it aims at, and not since the design shrank.
+  -0.76 ns at synthesis with ideal clocks (it closes after layout); at
+  eight lanes, which is not laid out, the labeler's window stage reads
+  -1.06 ns at synthesis; the new reset unit benches repeat the register
+  file bench's port wiring and clock set-up.
+- CI passed in 2,203 s (37 minutes) at the landing of 0140ae7, against the
+  30 minutes it aims at; the two new bench targets add about a minute.
 
 ## Using the repository
 
