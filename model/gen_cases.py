@@ -1191,6 +1191,52 @@ def case_splits(log):
 
 
 # ---------------------------------------------------------------------------
+# slots : the split of the line above into two slots, at each window position
+# ---------------------------------------------------------------------------
+
+def slot_bars_volume():
+    """Three bars at x = 3, 7 and 11, each its own void.
+
+    The bars are three columns wide with one empty column between them. In
+    the blocks at x0 = 4 and 8 the line above holds two runs of different
+    voids, at window positions 0 to 2 and 4 to 5, and the run of lanes 0
+    and 1 meets only the first of them, at positions 0 to 2.
+    """
+    void = empty(16, 4, 4)
+    for x in (3, 7, 11):
+        box(void, (x, x + 2), (0, 3), (0, 2))
+    return void
+
+
+def slot_corner_volume(upper, lower):
+    """A cube at x = upper, lines 0 to 2, and one at x = lower, lines 3 to 5.
+
+    The two cubes meet only at a corner and form one void. A cube at x = 0
+    before them forms a void of its own, so that the pair does not take
+    the first identifier. The lower cube's first run meets the line above
+    at one window position of the block at x0 = 4 (position 3 when it
+    starts at x = 7, position 4 when it starts at x = 4), and the cubes
+    start in the same slice, so no previous-slice label joins that run.
+    """
+    void = empty(16, 6, 4)
+    box(void, (0, 2), (0, 2), (0, 2))
+    box(void, (upper, upper + 2), (0, 2), (0, 2))
+    box(void, (lower, lower + 2), (3, 5), (0, 2))
+    return void
+
+
+def case_slots(log):
+    beats = Beats(0x1200, 0x12FF, 137)
+    beats.volume(slot_bars_volume())
+    beats.volume(slot_corner_volume(4, 7))
+    beats.volume(slot_corner_volume(7, 4))
+    outcome = write_case("slots", beats, log, expect_flags=0)
+    for lanes in model.LANE_COUNTS:
+        if len(outcome.records[lanes]) != 7:
+            raise SystemExit("slots: %d records at L=%d" % (len(outcome.records[lanes]), lanes))
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -1215,6 +1261,7 @@ CASES = collections.OrderedDict([
     ("bars",      case_bars),
     ("heads",     case_heads),
     ("splits",    case_splits),
+    ("slots",     case_slots),
 ])
 
 
