@@ -76,7 +76,7 @@
       "+test=preset +case=random:5 +check_case=directed:0 +seed=7",
       "+test=cfgsweep +case=directed:0 +seed=8",
       "+test=stream +case=merges,banks,bypass +seed=9",
-      "+test=stream +case=survivors,heads,splits +seed=11",
+      "+test=stream +case=survivors,heads,splits,slots +seed=11",
       "+test=workload +case=bars"
     ]
   },
