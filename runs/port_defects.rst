@@ -189,8 +189,8 @@ five survivors in the draw over all modules and four in the control draw.
    ===============================================  =======  =================================================
    Mutant                                           Draw     State
    ===============================================  =======  =================================================
-   label_scan.sv:1054, one unrolled term of the     all      new with this RTL; no case catches it yet
-   slot count stuck at 1, in ``cur_touch``
+   label_scan.sv:1054, one unrolled term of the     all      new with this RTL; caught since aa0c446 by the
+   slot count stuck at 1, in ``cur_touch``                   case slots (run mutants_fix)
    reset_sync_clocked.sv:21, ``rst_n`` stuck at 1   all      new; acts only in test mode, which the locked
    in the test-mode bypass                                   bench holds at 0
    reset_sync.sv:23, ``test_mode`` inverted         all      as before (caught by tb/unit/reset_sync_tb.sv)
@@ -200,3 +200,24 @@ five survivors in the draw over all modules and four in the control draw.
    slice_resolver.sv:351, 352; feature_accum.sv:    control  as before (``runs/mutant_survivors.rst``)
    227; voxel_input.sv:364
    ===============================================  =======  =================================================
+
+The term is that of window position 3 of the current-table slots. A
+run of a block meets the line above only there when two cubes touch only at
+a corner, the lower one starting one column right of the upper one's end.
+The case slots (three small volumes: bars one column apart, that corner pair
+and its mirror, with a separate cube so that the pair's void is not record
+0) makes the mutated design send a record that matches none due: "record
+166 matches no record due at slice end 7". With the case in the seed 11
+stream run, the mutants check alone (run mutants_fix,
+``signoff run --only mutants`` at aa0c446, 10 minutes at eight jobs) gave:
+
+::
+
+   all      pass  86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control  pass  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+   pending/all  fail  nothing fails under the pending row void_engine:mutants:all: remove the row
+
+The row, added after run signoff_fix, was then removed from ``tb/pending``.
+
+The bench, coverage, gate-level and power checks, which read the same runs,
+were run again at aa0c446 (run bench_fix). The whole sign-off was not.

@@ -45,7 +45,10 @@ outline at commit e7cc5b0 (run fix_a; its RTL, constraints and flow are
 unchanged since) and went through the whole sign-off at commit 7ce9b4d
 (run signoff_fix) with SIGNOFF FAIL: 27 checks pass, the outline goal is
 open, and the mutants check caught 25 of its 30 mutants against a bar of 26,
-because the new RTL moved the draw onto two survivors in new code
+because the new RTL moved the draw onto two survivors in new code. The case
+`slots`, added at aa0c446, catches the one in the labeler's window slots, so
+the mutants check alone (run mutants_fix) now catches 26 of 30 and 16 of 20,
+both bars met; the whole sign-off was not run again at that commit
 (`runs/port_defects.rst` section 5).
 
 Revision B has not been rebuilt on the frozen outline: two attempts of its
@@ -91,7 +94,7 @@ The table gives each target of the specification against both revisions.
 | Power, workload | reported | 108.2 mW | 128.4 mW | signoff_fix (7ce9b4d): power check | reported |
 | Testbench | every run passes | 12 of 12 runs (53 s together) | 13 of 13 | signoff_fix (7ce9b4d): bench check | met |
 | Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_fix (7ce9b4d): gatesim check | met |
-| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80.0% (16 of 20), 9 survivors | passed, 7 survivors | signoff_fix (7ce9b4d): mutants check | missed (open) |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors; 25 of 30 before the slots case (signoff_fix, 7ce9b4d) | passed, 7 survivors | mutants_fix (aa0c446): mutants check alone | met at aa0c446 |
 | Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_fix (7ce9b4d): coverage check | met |
 | Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 26ded38 | met |
 | Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on fix_a | met |
@@ -125,13 +128,13 @@ was used for the fixes, so no ECO script or patch of A is left aside.
 
 Open, in order of weight:
 
-- Mutants: run signoff_fix caught 25 of 30 mutants of the whole design
-  (bar 26) and 16 of 20 control mutants (bar 14). The new RTL moved the
-  draw: two of the five survivors sit in new code, the window slot count
-  of the labeler (`label_scan.sv:1054`) and the clocked reset synchronizer
-  (`reset_sync_clocked.sv:21`, in its test-mode bypass, which the locked
-  bench holds off). The row stands in `tb/pending`, and
-  `runs/port_defects.rst` section 5 lists every survivor.
+- The whole sign-off of the present commit has not been run. Run
+  signoff_fix (7ce9b4d) failed only on mutants (25 of 30, bar 26) besides
+  the open outline; the slots case added since catches one more, and the
+  checks that read the bench were run again at aa0c446 (runs mutants_fix
+  and bench_fix, `runs/port_defects.rst` section 5). The new survivor left
+  in that draw sits in the clocked reset synchronizer's test-mode bypass,
+  which the locked bench holds off.
 - Revision B is not rebuilt on the frozen outline. The new edge displaces
   14,084 cells (7.8%), and the north band under it is already at 76.9%
   density, so the incremental placement sends them into the centre and
