@@ -112,3 +112,5 @@ signoff_freeze,2026-12-25,1872298,signoff,0.184,0.000,0.032,routable,0,2920264,"
 freeze_rebuild,2026-12-26,99935e1,final,0.224,0.000,0.032,routable,0,,"layout of the frozen design (0140ae7's RTL and flow) rebuilt on this machine at eight threads; slack from the flow's second ECO round on sign-off's parasitics; clock check on sign-off's slow SPEF: vclk 2.364 to 2.917 ns, skew 0.553 ns (runs/port_defects.rst)"
 fix_a,2026-12-26,e7cc5b0,final,0.108,0.000,0.035,routable,0,2954881,"revision A from synthesis with the port and reset fixes: 141,059 cells, 20,532 flops; placement +0.440 ns, global route -0.285 ns, ECO rounds on sign-off's parasitics -0.255 to +0.052 ns; clock check on sign-off's slow SPEF 2.509 to 2.967 ns, skew 0.458 ns; 60.7% (runs/port_defects.rst)"
 signoff_fix,2026-12-26,7ce9b4d,signoff,0.043,0.000,0.035,routable,0,2954881,"whole sign-off of revision A on fix_a's build (signoff run -j 4 --record): SIGNOFF FAIL, 27 pass, mutants 25/30 (bar 26) and 16/20, outline goal open; IR 0.061%/0.119%; power 108.2 mW; clock pins 131.5 ps; coverage 98.8%/97.3%; rtl check 397 of 68,795 points on random cycles"
+mutants_fix,2026-12-26,aa0c446,signoff,,,,,,,"signoff run --only mutants -j 8 with the slots case in the seed 11 stream run: 26 of 30 and 16 of 20 caught, both bars met; label_scan.sv:1054 caught (runs/port_defects.rst section 5)"
+bench_fix,2026-12-26,aa0c446,signoff,,,,,,,"signoff run --only lock,design,bench,coverage,gatesim,power -j 8 on fix_a's build with the slots case: all pass; bench 16 of 16 items, runs 60 s together; coverage 98.8%/97.3%; gatesim 24 of 24; power 108.2 mW"

@@ -48,8 +48,9 @@ open, and the mutants check caught 25 of its 30 mutants against a bar of 26,
 because the new RTL moved the draw onto two survivors in new code. The case
 `slots`, added at aa0c446, catches the one in the labeler's window slots, so
 the mutants check alone (run mutants_fix) now catches 26 of 30 and 16 of 20,
-both bars met; the whole sign-off was not run again at that commit
-(`runs/port_defects.rst` section 5).
+both bars met, and the bench, coverage, gate-level and power checks pass
+again there (run bench_fix); the whole sign-off was not run again at that
+commit (`runs/port_defects.rst` section 5).
 
 Revision B has not been rebuilt on the frozen outline: two attempts of its
 ECO did not route, because the strip's cells find no room under the new
@@ -92,10 +93,10 @@ The table gives each target of the specification against both revisions.
 | DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_fix (7ce9b4d): drc and lvs checks | met, extra rules unchecked |
 | Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_fix (7ce9b4d): routing and antenna checks | met |
 | Power, workload | reported | 108.2 mW | 128.4 mW | signoff_fix (7ce9b4d): power check | reported |
-| Testbench | every run passes | 12 of 12 runs (53 s together) | 13 of 13 | signoff_fix (7ce9b4d): bench check | met |
-| Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_fix (7ce9b4d): gatesim check | met |
+| Testbench | every run passes | 12 of 12 runs (60 s together with the slots case) | 13 of 13 | bench_fix (aa0c446): bench check; signoff_fix (7ce9b4d) before the case | met |
+| Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_fix (7ce9b4d) and bench_fix (aa0c446): gatesim check | met |
 | Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors; 25 of 30 before the slots case (signoff_fix, 7ce9b4d) | passed, 7 survivors | mutants_fix (aa0c446): mutants check alone | met at aa0c446 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_fix (7ce9b4d): coverage check | met |
+| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_fix (7ce9b4d) and bench_fix (aa0c446): coverage check | met |
 | Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 26ded38 | met |
 | Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on fix_a | met |
 | Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip rows at 70.0% | all pass | `make check-floorplan` on fix_a | met |
@@ -163,7 +164,7 @@ Open, in order of weight:
   `make signoff` of f0cfe14 that has no record in runs/, 390 of 68,648 in
   run signoff_freeze and 397 of 68,795 in run signoff_fix. The project's
   equivalence check proves the routed netlist equal to the RTL in full.
-- The testbench's runs take 53 s together (run signoff_fix), over the 40 s
+- The testbench's runs take 60 s together (run bench_fix), over the 40 s
   that keeps sign-off's gate-level and mutant runs short; the bars case
   alone takes about 10 s. The whole sign-off took 108 minutes, against 73
   at the freeze.
@@ -205,7 +206,7 @@ Open, in order of weight:
 | `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, `SCAN_ODB`) |
 | `make equivalence` | Proves the synthesized netlist, or a layout stage's (`EQUIVALENCE_STAGE`), equal to the RTL |
 | `make equivalence-b` | Proves revision B's routed netlist equal to revision A's |
-| `make check-floorplan`, `check-clock-tree` | Floorplan and scan targets of the placed design; insertion delay and skew of a stage's clock tree (`CLOCK_CHECK_STAGE=6_final` for the routed one) |
+| `make check-floorplan`, `check-clock-tree` | Floorplan and scan targets of the placed design; insertion delay and skew of a stage's clock tree (`CLOCK_CHECK_STAGE=6_final` for the routed one, on sign-off's slow-corner parasitics of that stage) |
 | `make four-state-fault`, `scan-flush-fault`, `equivalence-fault`, `equivalence-b-fault`, `check-floorplan-fault`, `check-clock-tree-fault`, `check-revision-b-fault`, `check-views-fault` | Each check on a broken input, where it must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | Flow stages of A; each saves its database in `build/void_engine/`; `final` also writes the merged GDS and the filled one |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
