@@ -100,15 +100,17 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[15]}]
 # Resets
 # =============================================================================
 
-# vrst_n asserts asynchronously through its reset synchronizer and must clear
-# the vclk registers of that reset, vin_ready and mask_valid included, before
-# the next vclk edge. Its release is retimed by the synchronizer, so hold does
-# not apply. The link and accumulator resets leave flops and are timed as
-# ordinary recovery paths.
+# vrst_n asserts asynchronously and must reach its reset synchronizers within
+# one vclk period. Beyond them the assertion runs on the nets of the release,
+# which is timed from the synchronizer's flops as a recovery path, so every
+# register of that reset is cleared by the third vclk edge after the fall.
+# The release is retimed by the synchronizer, so hold does not apply. The
+# link and accumulator resets leave flops and are timed as ordinary recovery
+# paths.
 set_max_delay $vclk_period -ignore_clock_latency -from [get_ports vrst_n]
 set_false_path -hold -from [get_ports vrst_n]
 
-# prst_n likewise clears the pclk registers within one pclk period.
+# prst_n likewise reaches its reset synchronizer within one pclk period.
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports prst_n]
 set_false_path -hold -from [get_ports prst_n]
 

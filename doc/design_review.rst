@@ -392,12 +392,12 @@ run with ``make unit`` and ``make four-state`` on the RTL with the change.
        ``output_rst_n`` may already be released, so an empty output stage
        could load a record from an uncleared accumulator.
      - Serious
-     - The both-together minimum is the longer of two pclk periods plus one
-       vclk period and three vclk periods (interface 8.1, specification
-       10.2, with the derivation row for the accumulator). At the rated
-       clocks it stays 48 ns.
-     - Derivation only. The testbenches run at the rated clocks, where
-       48 ns covers the 20.7 ns need.
+     - The minimum length of every reset, alone or together, is five
+       periods of the slower clock (interface 8.1, specification 10.2, with
+       the derivation row for the accumulator). At the rated clocks it is
+       100 ns.
+     - Derivation only. The unit testbenches run at the rated clocks with
+       100 ns, which covers the 24 ns need.
    * - 3
      - ``vrst_n`` falls 0.3 ns before a vclk edge. Its clear reaches
        ``vin_ready`` after the edge, so a beat is accepted at that edge by
@@ -405,8 +405,9 @@ run with ``make unit`` and ``make four-state`` on the RTL with the change.
        just after ``prst_n`` falls.
      - Minor
      - Interface 8.1 and 8.2 state that a reset pin takes effect at the
-       ports from the first clock edge more than 2 ns after it falls, and
-       that a transfer completed before that is lost.
+       ports at the fourth edge of its clock after it falls at the latest,
+       which specification 10.2 derives from the constrained reset paths,
+       and that a transfer completed before that is lost.
      - tb/unit/vclk_reset_ports_tb.sv checks ``vin_ready`` and
        ``mask_valid`` at 0 after every vclk edge in reset, at 80 phases, in
        zero-delay simulation only.
@@ -415,7 +416,7 @@ run with ``make unit`` and ``make four-state`` on the RTL with the change.
        cycles of ``vrst_n`` take the record under way, where the interface
        allowed it only for a stage empty when ``vrst_n`` fell.
      - Minor
-     - Both now state one rule: at any of the first three vclk edges at
+     - Both now state one rule: at any of the first four vclk edges at
        which the stage is empty, it can take the one record whose read was
        under way, whole.
      - tb/unit/vclk_reset_ports_tb.sv (at most one record loaded after the

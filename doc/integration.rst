@@ -239,7 +239,7 @@ the block through a two-stage synchronizer in their own domain. At power up
 the following order is required.
 
 1. Supplies up, both clocks running, ``test_mode`` and ``scan_en`` at 0.
-2. ``vrst_n`` and ``prst_n`` held at 0 together for at least 48 ns. The
+2. ``vrst_n`` and ``prst_n`` held at 0 together for at least 100 ns. The
    record output stage is cleared only while both are 0.
 3. Both released, in either order. Each domain leaves reset two edges of
    its own clock after its pin rises.
@@ -253,17 +253,47 @@ Any time both pins are 0 together is a reset of both domains, which clears
 the record output stage at once and cuts a record in progress, so the two
 are held at 0 together only while the DMA is reset too.
 
-Either reset may also be asserted alone, ``vrst_n`` for at least 48 ns and
-``prst_n`` for at least 40 ns at the rated clocks (section 8.1 of the
-interface gives the lengths at slower clocks). During a vclk reset alone the
+Either reset may also be asserted alone, for at least 100 ns at the rated
+clocks (section 8.1 of the interface gives the lengths at slower clocks). During a vclk reset alone the
 record port finishes the record it holds, or one whose read was under way
 when the reset fell, so the DMA never sees a partial record, and the volume
 in progress is lost. During a pclk reset alone no APB transfer completes and
 the volume in progress continues. Section 8 of the interface gives the
 behaviour in both cases. In the constraints each reset pin has one period
-of its clock to reach every register that it clears asynchronously, and no
-hold check. The link between the clocks and the feature accumulator are
-cleared from synchronizer flops, on a clock edge, and are timed from them.
+of its clock to reach its reset synchronizers, and no hold check. From
+there the assertion runs on the nets of the release, which is timed as a
+recovery path within one period, so a reset is guaranteed to reach the
+ports at the fourth edge of its clock after the pin falls (interface 8.1).
+The link between the clocks and the feature accumulator are cleared from
+synchronizer flops, on a clock edge, and are timed from them.
+
+The table below gives the present layout's figures at the slow corner,
+from sign-off's parasitics (run reset_assertion on the layout of run fix_a).
+
+.. table:: Reset assertion on the layout, slow corner
+
+   ===============================================  ==================
+   From the pin's fall to                           ns
+   ===============================================  ==================
+   ``vrst_n`` at its reset synchronizers            2.50 to 3.04
+   The last register cleared by ``vclk_rst_n``      9.31
+   ``vin_ready`` at 0 on the port                   6.80
+   ``mask_valid`` at 0 on the port                  9.78
+   The combined reset at the vclk and pclk link     7.105 and 7.104
+   synchronizers, after ``vrst_n``
+   ``prst_n`` at its reset synchronizer             0.22 to 0.50
+   The last register cleared by ``pclk_rst_n``      2.33
+   ``apb_pready``, ``apb_pslverr``, ``irq`` at 0    2.43, 2.86, 3.32
+   The combined reset at the link synchronizers,    2.55 and 2.55
+   after ``prst_n``
+   ===============================================  ==================
+
+On this layout ``vin_ready`` is therefore 0 for the second vclk edge after
+``vrst_n`` falls, ``mask_valid`` for the third, and the APB outputs for the
+second pclk edge after ``prst_n`` falls. The combined reset reaches the two
+link synchronizers 0.001 ns apart after ``vrst_n``, against the 6.9 ns that
+the link's ordering allows (specification 10.2). No constraint holds these
+figures, so another layout must measure them again.
 
 5 Supplies and power grid
 =========================

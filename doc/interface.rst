@@ -345,40 +345,45 @@ and allocated again (the new void starts from an empty record).
 ------------
 
 At power-up both resets must be asserted together, with both clocks
-running, for at least 48 ns (two pclk periods plus one vclk period), because
-the record output stage is cleared only while both are asserted (section
-8.2). Each reset asserts asynchronously and is released through a
-two-stage synchronizer in its own clock domain. The link between the
-domains is cleared at the second or third edge of each clock after either
-reset asserts. After release, the pclk side sends the configuration to the
-vclk side, and volumes start once software has set ``CTRL.ENABLE``.
+running, for at least 100 ns (five pclk periods), because the record output
+stage is cleared only while both are asserted (section 8.2). Each reset
+asserts asynchronously and is released through a two-stage synchronizer in
+its own clock domain. The link between the domains is in reset at most
+100 ns after either pin falls (specification 10.2 gives each half's time at
+any periods). After release, the pclk side sends the
+configuration to the vclk side, and volumes start once software has set
+``CTRL.ENABLE``.
 
 Any time both pins are 0 is a reset of both domains. It clears the record
-output stage at once and cuts a record in progress, so both pins are held at
-0 together only while the receiver of the records is reset too, as at
-power-up, and for at least the minimum length of both together.
+output stage at most 36 ns after the second pin falls (T_p + 2 x T_v) and
+cuts a record in progress, so both pins are held at 0 together only while
+the receiver of the records is reset too, as at power-up, and for at least
+the minimum length.
 
-A reset pin takes effect at the ports from the first edge of its clock more
-than 2 ns after it falls. A beat accepted, or an APB transfer completed, at
-an edge less than 2 ns after the fall is lost, and its read data is
-undefined.
+A reset pin takes effect at the ports at the fourth edge of its clock after
+it falls at the latest, and holds them from there until its release. A beat
+accepted or an APB transfer completed at any of the first three edges after
+the fall is lost, and the read data of such a transfer is undefined. A mask
+beat sent at any of them belongs to the volume that the reset cuts, and its
+data is undefined.
 
 Either clock may run below its rated frequency, at any ratio to the other.
-The minimum reset lengths are then two pclk periods plus one vclk period for
-``vrst_n`` alone, the longer of that and three vclk periods for both
-together, and two periods of the slower clock for ``prst_n`` alone.
+The minimum length of every reset, alone or together, is then five periods
+of the slower clock. The other times of this section are given at the
+rated clocks (T_v = 8 ns, T_p = 20 ns), and the formula beside each holds at
+any periods.
 
 8.2 Reset of the vclk domain alone
 ----------------------------------
 
 While ``vrst_n`` is 0:
 
-- ``vin_ready`` and ``mask_valid`` are 0 from the first vclk edge more than
-  2 ns after ``vrst_n`` falls (section 8.1). No beat is accepted and no mask
-  beat is sent.
+- ``vin_ready`` and ``mask_valid`` are 0 from the fourth vclk edge after
+  ``vrst_n`` falls at the latest (section 8.1). From there, no beat is
+  accepted and no mask beat is sent.
 - The record output stage finishes the record it holds, beat by beat under
   ``rec_tready``, and then holds ``rec_tvalid`` at 0. At any of the first
-  three vclk edges after ``vrst_n`` falls at which the stage is empty,
+  four vclk edges after ``vrst_n`` falls at which the stage is empty,
   whether or not it was empty when ``vrst_n`` fell, it can still take the
   one record whose read was under way, and sends it whole. It takes no
   other record. A record is never cut.
@@ -393,22 +398,23 @@ While ``vrst_n`` is 0:
 After ``vrst_n`` rises, the input discards beats without a frame error until a
 beat with ``vin_sov``, and volume starts wait for a configuration sent after
 the reset (section 3.3). The pclk side sends the configuration again without
-software action. The minimum length of ``vrst_n`` alone is 48 ns, so that the
-pclk side observes it.
+software action. The minimum length of ``vrst_n`` alone is 100 ns, so that
+the pclk side observes it and the link is released in order.
 
 8.3 Reset of the pclk domain alone
 ----------------------------------
 
-While ``prst_n`` is 0, ``apb_pready``, ``apb_pslverr`` and ``irq`` are 0 and no
-APB transfer completes. All registers return to their reset values, and
+While ``prst_n`` is 0, from the fourth pclk edge after its fall at the
+latest, ``apb_pready``, ``apb_pslverr`` and ``irq`` are 0 and no APB transfer
+completes. All registers return to their reset values, and
 events that arrive meanwhile are lost. The vclk side keeps running, and the
 volume in progress completes with the configuration it started with. After
 release, the pclk side sends its configuration (with ENABLE at 0), so no
 further volume starts until software enables the block again. The vclk side
-drops its committed configuration at the second or third vclk edge after
-``prst_n`` falls, so a beat with ``vin_sov`` is accepted at the fourth vclk
-edge after the fall at the latest, and from then on waits at ``vin_ready``
-0. The minimum length of ``prst_n`` alone is 40 ns (two pclk periods).
+drops its committed configuration at most 75.74 ns after ``prst_n`` falls
+(2 x T_p + 4 x T_v + 3.74 ns). A beat with ``vin_sov`` can start a volume
+until then, and from then on waits at ``vin_ready`` 0. The minimum length
+of ``prst_n`` alone is 100 ns.
 
 8.4 Events across resets
 ------------------------
@@ -418,9 +424,10 @@ frame error is raised when the input reaches the erroneous beat, which can
 wait behind the completion of a repaired volume, and VOLUME_DONE once the
 last beat of the volume's last record has been accepted, or, for a volume
 without voids, once it has been labeled and every earlier record has left. The
-event detectors ignore their inputs from the second or third pclk edge after
-either reset pin falls, while either domain is in reset, and for 3 pclk
-cycles after, so a reset never raises a false event. An event raised in that
+event detectors ignore their inputs from at most 100 ns after ``prst_n``
+falls (five pclk periods) or 88.1 ns after ``vrst_n`` falls (3 x T_v + 3 x
+T_p + 4.1 ns), while either domain is in reset, and for 3 pclk cycles
+after, so a reset never raises a false event. An event raised in that
 window, or less than 4 pclk cycles before it, can be lost.
 
 9 Scan

@@ -15,8 +15,8 @@ module input_pclk_reset_tb;
 
   localparam realtime PCLK_PERIOD = 20.0;
   localparam realtime VCLK_PERIOD = 8.0;
-  localparam realtime RST_LENGTH  = 48.0;
-  localparam realtime PRST_LENGTH = 40.0;
+  localparam realtime RST_LENGTH  = 100.0;
+  localparam realtime PRST_LENGTH = 100.0;
   localparam int      PHASES      = 160;
   localparam int      SKEWS       = 3;
   localparam int      BEATS       = 6;

@@ -2036,7 +2036,7 @@ module record_path_tb;
     ahead = (real'(phase) + 0.5) * 8.0 / real'(LOAD_PHASES);
     #(8.0 - ahead);
     rst_n = 1'b0;
-    #(48.0);
+    #(100.0);
     @(negedge clk);
     rst_n = 1'b1;
     wait fork;

@@ -17,7 +17,7 @@ module reg_file_skew_tb;
 
   localparam realtime PCLK_PERIOD = 20.0;
   localparam realtime VCLK_PERIOD = 8.0;
-  localparam realtime RST_LENGTH  = 48.0;
+  localparam realtime RST_LENGTH  = 100.0;
   localparam int      PHASES      = 400;
   localparam int      SKEWS       = 3;
   localparam int      STATUS_POLLS = 24;

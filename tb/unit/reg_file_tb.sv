@@ -25,8 +25,8 @@ module reg_file_tb;
 
   realtime pclk_period = 20.0;
   realtime vclk_period = 8.0;
-  realtime prst_length = 40.0;
-  realtime vrst_length = 48.0;
+  realtime prst_length = 100.0;
+  realtime vrst_length = 100.0;
 
   logic pclk     = 1'b0;
   logic vclk     = 1'b0;
@@ -854,8 +854,8 @@ module reg_file_tb;
     errors_before = errors;
     pclk_period   = pclk_ns;
     vclk_period   = vclk_ns;
-    prst_length   = 2.0 * pclk_ns > 40.0 ? 2.0 * pclk_ns : 40.0;
-    vrst_length   = 2.0 * pclk_ns + vclk_ns > 48.0 ? 2.0 * pclk_ns + vclk_ns : 48.0;
+    prst_length   = 5.0 * (pclk_ns > vclk_ns ? pclk_ns : vclk_ns);
+    vrst_length   = prst_length;
     $display("pclk %0.2f ns, vclk %0.2f ns", pclk_ns, vclk_ns);
     power_up();
     test_registers();

@@ -15,7 +15,7 @@ module vclk_reset_ports_tb;
 
   localparam realtime PCLK_PERIOD = 20.0;
   localparam realtime VCLK_PERIOD = 8.0;
-  localparam realtime RST_LENGTH  = 48.0;
+  localparam realtime RST_LENGTH  = 100.0;
   localparam int      PHASES      = 40;
   localparam int      LINE_BEATS  = 2;
   localparam int      LINES       = 8;
