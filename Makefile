@@ -91,7 +91,8 @@ test-floorplan:
 RELEASE_DIR    := $(BUILD)/release
 REVISION_B_VIEWS = FLOW_DIR=$(REVISION_B_DIR) VIEWS_ODB=$(REVISION_B_DIR)/$(REVISION_B_STAGE).odb
 RELEASE_CHECKS := signoff-a signoff-b floorplan four-state scan-flush-a scan-flush-b \
-                  equivalence-a equivalence-b clock-tree-a clock-tree-b revision-b views-a views-b
+                  equivalence-a equivalence-b clock-tree-a clock-tree-b reset-timing-a revision-b \
+                  views-a views-b
 
 .PHONY: $(addprefix release-,$(RELEASE_CHECKS))
 
@@ -133,6 +134,9 @@ release-equivalence-a:
 	$(MAKE) equivalence EQUIVALENCE_STAGE=6_final
 
 release-equivalence-b: equivalence-b
+
+release-reset-timing-a:
+	$(MAKE) check-reset-timing
 
 release-clock-tree-a:
 	$(MAKE) check-clock-tree CLOCK_CHECK_STAGE=6_final

@@ -58,7 +58,7 @@ export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 export FLOW_ECO_LAST = $(ECO_LAST)
 
-.PHONY: synth floorplan place cts groute route eco final fill views check-views check-views-fault picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault reset-assertion \
+.PHONY: synth floorplan place cts groute route eco final fill views check-views check-views-fault picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault check-reset-timing \
         synth-lanes area-breakdown flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
@@ -393,14 +393,15 @@ check-clock-tree: $(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb $(CLOCK_CHECK_SPEF)
 	$(call check_command,tests/check_clock_tree.tcl,$(FLOW_LOGS)/check_clock_tree.log) || status=$$?; \
 	grep -E '^(PASS|FAIL|check_clock_tree|vclk|pclk|clock)' $(FLOW_LOGS)/check_clock_tree.log; exit $$status
 
-# Reset assertion times on the routed layout, with sign-off's slow-corner
-# parasitics. A report of figures, not a check: the bounds that hold these
-# times are the constraints'.
-reset-assertion: $(FLOW_DIR)/6_final.odb $(call eco_spef,6_final)
-	CHECK_ODB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(firstword $(call eco_spef,6_final)) \
-	REPORT=$(FLOW_REPORTS)/reset_assertion.txt \
-	$(call check_command,tests/reset_assertion.tcl,$(FLOW_LOGS)/reset_assertion.log) || { tail -5 $(FLOW_LOGS)/reset_assertion.log; exit 1; }
-	cat $(FLOW_REPORTS)/reset_assertion.txt
+# Reset timing that sign-off does not time, on the routed layout with
+# sign-off's slow-corner parasitics: clocked clears through their clear-to-
+# output arcs into registers they do not clear, the two orders that the
+# clock link needs, and each reset pin's assertion times for the records.
+check-reset-timing: $(FLOW_DIR)/6_final.odb $(call eco_spef,6_final)
+	status=0; CHECK_ODB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(firstword $(call eco_spef,6_final)) \
+	REPORT=$(FLOW_REPORTS)/check_reset_timing.txt \
+	$(call check_command,tests/check_reset_timing.tcl,$(FLOW_LOGS)/check_reset_timing.log) || status=$$?; \
+	grep -E '^(PASS|FAIL|check_reset_timing)' $(FLOW_LOGS)/check_reset_timing.log; exit $$status
 
 # The check must fail on a copy whose label bank is clocked 2 ns late.
 check-clock-tree-fault: $(FLOW_DIR)/4_cts.odb
