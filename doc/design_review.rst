@@ -428,5 +428,78 @@ phases and with late resolution, clock ratios from 8/20 to 8/200 and 100/20
 ns, release order in both directions, a configuration transfer reset in
 each cycle, a volume start in the cycles after ``prst_n`` falls, and a
 second reset during a release. The derivation's rows for
-``STATUS.VCLK_RESET`` (21.1 ns, the pin itself) and for ``accum_rst_n``
-(2.74 ns) were corrected.
+``STATUS.VCLK_RESET`` and for ``accum_rst_n`` were corrected.
+
+4 Reset timing from the constrained paths
+=========================================
+
+The reset behaviour derived from what the constraints bound (specification
+10.1, 10.2 and 12.4, interface 8, integration notes 4.2 and the reset
+constraints) was reviewed from the requirements, those sections and the
+RTL of the resets, the link, the input, the accumulator and the record
+output stage. Every row of the two tables of specification 10.2 was
+recomputed and held, and no item exceeds five periods of the slower clock
+at any ratio. The five findings are below.
+
+.. list-table:: Findings of the reset timing derivation
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A clear launched by ``reset_sync_clocked`` at edge E lands anywhere
+       before E+1, and static timing does not follow the clear-to-output
+       arc to registers that stay out of that reset. With ``record_valid``
+       at 1 at the edge that launches ``accum_rst_n``, the record output
+       stage samples ``load`` in flight at the next edge and can raise
+       ``rec_tvalid`` over unloaded data. The same holds in principle for
+       the readers of the link halves (VOLUMES, events, the input's
+       configuration snapshot).
+     - Serious
+     - Specification 10.2 states the condition that each clocked clear
+       settles before the next edge at the registers it does not clear,
+       which sign-off leaves out. ``make check-reset-timing`` times it on
+       the layout: met for both link halves, missed by 3.368 ns for the
+       accumulator at the record output stage on fix_a. That is an open
+       fault, stated in interface 8.2 and the integration notes; gating
+       ``load`` with ``accum_rst_n`` would remove it and was not made
+       under this change.
+     - ``make check-reset-timing`` (fails on fix_a for the accumulator)
+   * - 2
+     - A configuration request launched as ``prst_n`` falls has no minimum
+       delay to the vclk synchronizer, while the combined reset has up to
+       a crossing bound to the vclk link synchronizer, so the commit can
+       come a vclk edge before the link clear.
+     - Serious
+     - Specification 10.1 and 10.2 state the commit order: the combined
+       reset must reach the vclk link synchronizer less than 7.26 ns after
+       ``prst_n`` falls. The check measures 2.553 ns on fix_a.
+     - ``make check-reset-timing`` (commit order)
+   * - 3
+     - The false-event order after ``vrst_n`` rests on a layout figure
+       that nothing checks after another layout.
+     - Minor
+     - The link order is an item of the same check: 0.000 ns against
+       6.9 ns on fix_a.
+     - ``make check-reset-timing`` (link order)
+   * - 4
+     - The derivation said the clear-to-output arc is faster than the
+       clock-to-output arc; in the kit's sg13g2_dfrbp_1 it is slower.
+     - Minor
+     - The design uses sg13g2_sdfrbpq only, whose clear-to-output arc is
+       faster at the slow corner (0.148 to 0.308 ns against 0.272 to
+       0.435 ns in its tables), and the pin's bound leaves the recovery
+       time, about 0.25 ns, to spare. Specification 10.2 says so.
+     - Derivation only
+   * - 5
+     - The minimum length was stated in six places, and the integration
+       notes still cleared the output stage at once.
+     - Minor
+     - Interface 8.1 states the minimum length once; the other sections
+       refer to it. The integration notes drop "at once".
+     - Reading only
+

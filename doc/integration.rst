@@ -239,8 +239,9 @@ the block through a two-stage synchronizer in their own domain. At power up
 the following order is required.
 
 1. Supplies up, both clocks running, ``test_mode`` and ``scan_en`` at 0.
-2. ``vrst_n`` and ``prst_n`` held at 0 together for at least 100 ns. The
-   record output stage is cleared only while both are 0.
+2. ``vrst_n`` and ``prst_n`` held at 0 together for at least the minimum
+   length of interface section 8.1. The record output stage is cleared only
+   while both are 0.
 3. Both released, in either order. Each domain leaves reset two edges of
    its own clock after its pin rises.
 4. The block sends its configuration across the clocks by itself, within 8
@@ -250,14 +251,14 @@ the following order is required.
    then ``vin_ready`` stays 0 for it.
 
 Any time both pins are 0 together is a reset of both domains, which clears
-the record output stage at once and cuts a record in progress, so the two
-are held at 0 together only while the DMA is reset too.
+the record output stage and cuts a record in progress, so the two are held
+at 0 together only while the DMA is reset too.
 
-Either reset may also be asserted alone, for at least 100 ns at the rated
-clocks (section 8.1 of the interface gives the lengths at slower clocks). During a vclk reset alone the
-record port finishes the record it holds, or one whose read was under way
-when the reset fell, so the DMA never sees a partial record, and the volume
-in progress is lost. During a pclk reset alone no APB transfer completes and
+Either reset may also be asserted alone, for the same minimum length.
+During a vclk reset alone the record port finishes the record it holds, or
+one whose read was under way when the reset fell, so the DMA never sees a
+partial record, and the volume in progress is lost. On the present layout
+that holds except in one case, given below. During a pclk reset alone no APB transfer completes and
 the volume in progress continues. Section 8 of the interface gives the
 behaviour in both cases. In the constraints each reset pin has one period
 of its clock to reach its reset synchronizers, and no hold check. From
@@ -268,32 +269,60 @@ The link between the clocks and the feature accumulator are cleared from
 synchronizer flops, on a clock edge, and are timed from them.
 
 The table below gives the present layout's figures at the slow corner,
-from sign-off's parasitics (run reset_assertion on the layout of run fix_a).
+with sign-off's parasitics (``make check-reset-timing`` on the layout of
+run fix_a, recorded as run reset_timing).
 
 .. table:: Reset assertion on the layout, slow corner
 
-   ===============================================  ==================
-   From the pin's fall to                           ns
-   ===============================================  ==================
-   ``vrst_n`` at its reset synchronizers            2.50 to 3.04
-   The last register cleared by ``vclk_rst_n``      9.31
-   ``vin_ready`` at 0 on the port                   6.80
-   ``mask_valid`` at 0 on the port                  9.78
-   The combined reset at the vclk and pclk link     7.105 and 7.104
-   synchronizers, after ``vrst_n``
-   ``prst_n`` at its reset synchronizer             0.22 to 0.50
-   The last register cleared by ``pclk_rst_n``      2.33
-   ``apb_pready``, ``apb_pslverr``, ``irq`` at 0    2.43, 2.86, 3.32
-   The combined reset at the link synchronizers,    2.55 and 2.55
-   after ``prst_n``
-   ===============================================  ==================
+   ==========  ================================================  ================
+   Pin         From the pin's fall to                            ns
+   ==========  ================================================  ================
+   ``vrst_n``  Its reset synchronizer                            2.33 to 2.61
+   ``vrst_n``  The last register cleared by ``vclk_rst_n``       9.31
+   ``vrst_n``  ``vin_ready`` at 0 on the port                    6.80
+   ``vrst_n``  ``mask_valid`` at 0 on the port                   9.78
+   ``vrst_n``  Both link synchronizers                           7.105
+   ``prst_n``  Its reset synchronizer                            0.22
+   ``prst_n``  The last register cleared by ``pclk_rst_n``       2.33
+   ``prst_n``  ``apb_pready``, ``apb_pslverr``, ``irq`` at 0     2.43, 2.86, 3.32
+   ``prst_n``  Both link synchronizers                           2.55
+   ==========  ================================================  ================
 
 On this layout ``vin_ready`` is therefore 0 for the second vclk edge after
 ``vrst_n`` falls, ``mask_valid`` for the third, and the APB outputs for the
-second pclk edge after ``prst_n`` falls. The combined reset reaches the two
-link synchronizers 0.001 ns apart after ``vrst_n``, against the 6.9 ns that
-the link's ordering allows (specification 10.2). No constraint holds these
-figures, so another layout must measure them again.
+second pclk edge after ``prst_n`` falls. The same check times the three
+conditions of specification section 10.2 that sign-off leaves out, listed
+below.
+
+.. table:: Reset conditions on the layout
+
+   ===========================================  ==============================  ======
+   Condition                                    Figure                          Result
+   ===========================================  ==============================  ======
+   Accumulator's clear settled at registers     -3.368 ns slack at the record   Missed
+   outside the accumulator                      output stage
+   pclk link half's clear settled at its        +6.208 ns slack                 Met
+   readers
+   vclk link half's clear settled at its        +0.405 ns slack                 Met
+   readers
+   Link order after ``vrst_n``, under 6.9 ns    0.000 ns                        Met
+   Commit order after ``prst_n``, under         2.553 ns                        Met
+   7.26 ns
+   ===========================================  ==============================  ======
+
+The accumulator's clear reaches ``record_valid`` 6.8 ns after the vclk edge
+that launches it, 2.6 ns of which is the clock's insertion delay, and the
+fall then takes 5.9 ns through the buffer tree that drives the record
+output stage's load enable, its 384 data flops and their clock gates. It
+arrives 3.4 ns after the next edge's setup time, so a record that the
+accumulator presents at the launching edge is sampled in flight by the
+stage at the next edge.
+The stage can then load part of the record, load it with part of its data
+already cleared, or raise ``rec_tvalid`` without loading, and send six
+beats of stale data. This happens only in a reset of the vclk domain
+alone, and only for a record that leaves the accumulator at that edge. It
+is an open fault of the present layout; the figures of this section hold
+for it and must be measured again on another layout.
 
 5 Supplies and power grid
 =========================

@@ -344,15 +344,16 @@ and allocated again (the new void starts from an empty record).
 8.1 Power-up
 ------------
 
-At power-up both resets must be asserted together, with both clocks
-running, for at least 100 ns (five pclk periods), because the record output
-stage is cleared only while both are asserted (section 8.2). Each reset
-asserts asynchronously and is released through a two-stage synchronizer in
-its own clock domain. The link between the domains is in reset at most
-100 ns after either pin falls (specification 10.2 gives each half's time at
-any periods). After release, the pclk side sends the
-configuration to the vclk side, and volumes start once software has set
-``CTRL.ENABLE``.
+Every reset, alone or together, must last at least five periods of the
+slower clock (100 ns at the rated clocks), with both clocks running. At
+power-up both resets must be asserted together for at least that long,
+because the record output stage is cleared only while both are asserted
+(section 8.2). Each reset asserts asynchronously and is released through a
+two-stage synchronizer in its own clock domain. The link between the
+domains is in reset at most 100 ns after either pin falls (specification
+10.2 gives each half's time at any periods). After release, the pclk side
+sends the configuration to the vclk side, and volumes start once software
+has set ``CTRL.ENABLE``.
 
 Any time both pins are 0 is a reset of both domains. It clears the record
 output stage at most 36 ns after the second pin falls (T_p + 2 x T_v) and
@@ -368,10 +369,8 @@ beat sent at any of them belongs to the volume that the reset cuts, and its
 data is undefined.
 
 Either clock may run below its rated frequency, at any ratio to the other.
-The minimum length of every reset, alone or together, is then five periods
-of the slower clock. The other times of this section are given at the
-rated clocks (T_v = 8 ns, T_p = 20 ns), and the formula beside each holds at
-any periods.
+The other times of this section are given at the rated clocks (T_v = 8 ns,
+T_p = 20 ns), and the formula beside each holds at any periods.
 
 8.2 Reset of the vclk domain alone
 ----------------------------------
@@ -386,7 +385,12 @@ While ``vrst_n`` is 0:
   four vclk edges after ``vrst_n`` falls at which the stage is empty,
   whether or not it was empty when ``vrst_n`` fell, it can still take the
   one record whose read was under way, and sends it whole. It takes no
-  other record. A record is never cut.
+  other record. A record is never cut. This holds while the accumulator's
+  clear settles within its clock cycle, which the present layout misses:
+  there a record that the accumulator presents as its clear is launched
+  can be taken one edge later, at most at the fifth edge, and sent with
+  wrong data, or the stage can send its stale contents as a record
+  (integration notes, section 4.2).
 - Every other vclk register is cleared. Records of the voids in progress are
   lost, and the volume in progress produces no further mask beats.
 - The pclk side is not reset. Its registers keep their values.
@@ -398,8 +402,7 @@ While ``vrst_n`` is 0:
 After ``vrst_n`` rises, the input discards beats without a frame error until a
 beat with ``vin_sov``, and volume starts wait for a configuration sent after
 the reset (section 3.3). The pclk side sends the configuration again without
-software action. The minimum length of ``vrst_n`` alone is 100 ns, so that
-the pclk side observes it and the link is released in order.
+software action.
 
 8.3 Reset of the pclk domain alone
 ----------------------------------
@@ -413,8 +416,7 @@ release, the pclk side sends its configuration (with ENABLE at 0), so no
 further volume starts until software enables the block again. The vclk side
 drops its committed configuration at most 75.74 ns after ``prst_n`` falls
 (2 x T_p + 4 x T_v + 3.74 ns). A beat with ``vin_sov`` can start a volume
-until then, and from then on waits at ``vin_ready`` 0. The minimum length
-of ``prst_n`` alone is 100 ns.
+until then, and from then on waits at ``vin_ready`` 0.
 
 8.4 Events across resets
 ------------------------

@@ -52,6 +52,26 @@ both bars met, and the bench, coverage, gate-level and power checks pass
 again there (run bench_fix); the whole sign-off was not run again at that
 commit (`runs/port_defects.rst` section 5).
 
+The reset timing is now derived from what the constraints bound
+(`runs/reset_timing.rst`). The constraints give a reset pin one period of
+its clock to reach its synchronizers, and the assertion beyond them only
+the one period of the release, so a reset takes effect at the ports at the
+fourth edge of its clock at the latest. The interface had promised the
+first edge more than 2 ns after the fall. With one period a path, the
+clock link needs longer resets, and every reset, alone or together, now
+lasts at least 100 ns, five periods of the slower clock, where the
+interface asked 48 ns for `vrst_n` and for both and 40 ns for `prst_n`.
+Three conditions of the reset scheme rest on paths that sign-off does not
+time, and `make check-reset-timing` times them on the layout. On fix_a it
+finds one open fault: in a reset of the vclk domain alone, the
+accumulator's clocked clear reaches the record output stage 3.368 ns too
+late, so a record that leaves the accumulator at the edge that launches
+the clear can be sent with wrong data (interface section 8.2, integration
+notes section 4.2). The layout does better than the bound at the ports:
+`vin_ready` falls 6.80 ns and `mask_valid` 9.78 ns after `vrst_n`, the APB
+outputs 2.43 to 3.32 ns after `prst_n` (run reset_timing). The design, its
+layout and its constraints, apart from a comment, did not change.
+
 Revision B has not been rebuilt on the frozen outline: two attempts of its
 ECO did not route, because the strip's cells find no room under the new
 edge (`runs/revision_b_strip.rst`). Its figures below are those of release
@@ -100,7 +120,8 @@ The table gives each target of the specification against both revisions.
 | Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 26ded38 | met |
 | Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on fix_a | met |
 | Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip rows at 70.0% | all pass | `make check-floorplan` on fix_a | met |
-| Unit testbenches | every bench passes | 13 of 13 | | `make unit` at 26ded38 | met |
+| Unit testbenches | every bench passes | 13 of 13, resets at 100 ns | | `make unit` at 92216c0 | met |
+| Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | link halves +6.208 and +0.405 ns; accumulator -3.368 ns at the record output stage; orders 0.000 and 2.553 ns against 6.9 and 7.26 ns | | `make check-reset-timing` on fix_a (run reset_timing) | missed for the accumulator (open) |
 | Top-level bench at LANES = 8 | every run passes | 4 of 4 runs | | `make bench-lanes8` at 26ded38 | met |
 | Hand-off views | LEF pins equal the DEF, models agree with sign-off | not rebuilt | 332 pins equal, 27 port arcs agree | not run | open on the frozen outline |
 
@@ -119,8 +140,9 @@ stage on sign-off's own parasitics, the breakdown of the area that the flow
 adds (`runs/routed_area.rst`), the floorplan whose rows fill the strip
 (`runs/floorplan_60.rst`), revision A's layout on the frozen outline (run
 fix_a), and the project's floorplan, clock-tree, four-state, scan-shift and
-equivalence checks on it. The clock check times the routed tree on
-sign-off's slow-corner parasitics. CI runs the flow through detailed
+equivalence checks on it, and the reset timing derived from the
+constraints, with the project's check of what sign-off leaves out of it. The clock check times
+the routed tree on sign-off's slow-corner parasitics. CI runs the flow through detailed
 routing, the ECO stage and fill and judges the routed design with
 sign-off's constraint, macro, supply, routing, antenna and slack checks.
 
@@ -136,6 +158,26 @@ Open, in order of weight:
   and bench_fix, `runs/port_defects.rst` section 5). The new survivor left
   in that draw sits in the clocked reset synchronizer's test-mode bypass,
   which the locked bench holds off.
+- In a reset of the vclk domain alone, the accumulator's clocked clear
+  reaches the record output stage 3.368 ns after the next edge's setup
+  time on fix_a, so a record that leaves the accumulator at the edge that
+  launches the clear can be loaded torn, or the stage can send its stale
+  contents as a record. Sign-off does not time this path, which runs
+  through flops' clear-to-output arcs; `make check-reset-timing` fails on
+  it. Gating the stage's load with the accumulator's reset would remove
+  it; that is a change of the RTL and the layout, not made here. The row
+  stands in `tb/pending`.
+- The top-level testbench, which is locked, still applies 48 ns to
+  `vrst_n` alone and to both pins and 40 ns to `prst_n` alone, below the
+  minimum length of 100 ns; only the unit testbenches apply 100 ns. The
+  row stands in `tb/pending`. The reset figures of the interface are hand
+  derivations from the constraints, and no simulation holds the reset
+  paths at their bounds.
+- Two orders of the clock link in a reset of one domain alone are not
+  bounded by a constraint (specification 10.2); `make check-reset-timing`
+  holds them on the layout (0.000 ns against 6.9 ns and 2.553 ns against
+  7.26 ns on fix_a). The check is not in CI, and revision B has no run of
+  it.
 - Revision B is not rebuilt on the frozen outline. The new edge displaces
   14,084 cells (7.8%), and the north band under it is already at 76.9%
   density, so the incremental placement sends them into the centre and
@@ -206,6 +248,7 @@ Open, in order of weight:
 | `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, `SCAN_ODB`) |
 | `make equivalence` | Proves the synthesized netlist, or a layout stage's (`EQUIVALENCE_STAGE`), equal to the RTL |
 | `make equivalence-b` | Proves revision B's routed netlist equal to revision A's |
+| `make check-reset-timing` | Times on the routed layout, with sign-off's slow-corner parasitics, what sign-off leaves out of the reset scheme: each clocked clear through the clear-to-output arcs into registers it does not clear, and the two orders of the clock link; fails on a miss. Also reports each reset pin's assertion times at its synchronizers, its last register, the link and the ports |
 | `make check-floorplan`, `check-clock-tree` | Floorplan and scan targets of the placed design; insertion delay and skew of a stage's clock tree (`CLOCK_CHECK_STAGE=6_final` for the routed one, on sign-off's slow-corner parasitics of that stage) |
 | `make four-state-fault`, `scan-flush-fault`, `equivalence-fault`, `equivalence-b-fault`, `check-floorplan-fault`, `check-clock-tree-fault`, `check-revision-b-fault`, `check-views-fault` | Each check on a broken input, where it must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | Flow stages of A; each saves its database in `build/void_engine/`; `final` also writes the merged GDS and the filled one |
