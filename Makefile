@@ -8,7 +8,7 @@ SIGNOFF    ?= signoff
 CONFIG     := signoff/void_engine.toml
 BUILD      := build
 
-.PHONY: all cases check-cases test test-rtl test-layout test-routed-netlist test-signoff test-flow test-verify test-floorplan ci signoff signoff-quick early
+.PHONY: all cases check-cases test test-rtl test-layout test-routed-netlist test-signoff test-flow test-verify test-floorplan test-reset-timing ci signoff signoff-quick early
 
 all: place
 
@@ -43,7 +43,7 @@ test: check-cases
 test-rtl: test-signoff four-state unit merge-channel bench-lanes8 slice-interval
 
 test-layout: test-flow
-	$(MAKE) --no-print-directory -j2 -Otarget test-routed-netlist SCAN_STAGE=6_final EQUIVALENCE_STAGE=6_final
+	$(MAKE) --no-print-directory -j2 -Otarget test-routed-netlist test-reset-timing SCAN_STAGE=6_final EQUIVALENCE_STAGE=6_final
 
 test-routed-netlist: scan-flush equivalence
 
@@ -80,6 +80,21 @@ test-floorplan:
 	for item in $$failed; do \
 	  grep -q "^floorplan\.$$item[[:space:]]" tb/pending || { echo "floorplan check: $$item fails and is not pending"; exit 1; }; \
 	  echo "floorplan check: $$item fails, listed in tb/pending"; \
+	done
+
+# The reset timing check reads the parasitics of sign-off's flow checks. A
+# failing item passes here only while tb/pending lists it as
+# check_reset_timing.ITEM.
+RESET_TIMING_LOG := $(BUILD)/void_engine/logs/check_reset_timing.log
+
+test-reset-timing:
+	status=0; $(MAKE) --no-print-directory check-reset-timing \
+	  RESET_TIMING_SPEF=$(BUILD)/signoff/flow/parasitics/$(firstword $(SIGNOFF_CORNERS)).spef || status=$$?; \
+	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(RESET_TIMING_LOG)); \
+	if [ $$status -ne 0 ] && [ -z "$$failed" ]; then echo "reset timing check stopped"; exit 1; fi; \
+	for item in $$failed; do \
+	  grep -q "^check_reset_timing\.$$item[[:space:]]" tb/pending || { echo "reset timing check: $$item fails and is not pending"; exit 1; }; \
+	  echo "reset timing check: $$item fails, listed in tb/pending"; \
 	done
 
 # ---------------------------------------------------------------------------

@@ -58,7 +58,7 @@ export FLOW_NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOW_SYNC    = $(FLOW_DIR)/1_synth.sync
 export FLOW_ECO_LAST = $(ECO_LAST)
 
-.PHONY: synth floorplan place cts groute route eco final fill views check-views check-views-fault picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault check-reset-timing \
+.PHONY: synth floorplan place cts groute route eco final fill views check-views check-views-fault picture check-floorplan check-floorplan-fault check-clock-tree check-clock-tree-fault check-reset-timing check-reset-timing-fault \
         synth-lanes area-breakdown flow-clean FORCE
 
 synth:      $(FLOW_DIR)/1_synth.v
@@ -397,11 +397,27 @@ check-clock-tree: $(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb $(CLOCK_CHECK_SPEF)
 # sign-off's slow-corner parasitics: clocked clears through their clear-to-
 # output arcs into registers they do not clear, the two orders that the
 # clock link needs, and each reset pin's assertion times for the records.
-check-reset-timing: $(FLOW_DIR)/6_final.odb $(call eco_spef,6_final)
-	status=0; CHECK_ODB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(firstword $(call eco_spef,6_final)) \
+RESET_TIMING_SPEF ?= $(firstword $(call eco_spef,6_final))
+
+check-reset-timing: $(FLOW_DIR)/6_final.odb $(RESET_TIMING_SPEF)
+	status=0; CHECK_ODB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(RESET_TIMING_SPEF) \
 	REPORT=$(FLOW_REPORTS)/check_reset_timing.txt \
 	$(call check_command,tests/check_reset_timing.tcl,$(FLOW_LOGS)/check_reset_timing.log) || status=$$?; \
 	grep -E '^(PASS|FAIL|check_reset_timing)' $(FLOW_LOGS)/check_reset_timing.log; exit $$status
+
+# The reset timing check must fail both orders on a copy whose link
+# synchronizers see the combined reset late.
+check-reset-timing-fault: $(FLOW_DIR)/6_final.odb $(RESET_TIMING_SPEF)
+	CHECK_ODB=$(FLOW_DIR)/6_final.odb BROKEN_ODB=$(FLOW_DIR)/broken/6_final.odb \
+	$(call layout_command,tests/cases/broken_reset_timing.tcl,$(FLOW_LOGS)/broken_reset_timing.log)
+	status=0; CHECK_ODB=$(FLOW_DIR)/broken/6_final.odb CHECK_SPEF=$(RESET_TIMING_SPEF) FLOW_BUILD=$(FLOW_DIR)/broken \
+	REPORT=$(FLOW_DIR)/broken/check_reset_timing.txt \
+	$(call check_command,tests/check_reset_timing.tcl,$(FLOW_LOGS)/check_reset_timing_fault.log) || status=$$?; \
+	grep -E '^(PASS|FAIL|check_reset_timing)' $(FLOW_LOGS)/check_reset_timing_fault.log; \
+	for item in link_order commit_order; do \
+	  grep -q "^FAIL $$item" $(FLOW_LOGS)/check_reset_timing_fault.log || { echo "check-reset-timing-fault: $$item passed"; exit 1; }; \
+	done; \
+	test $$status -ne 0 && echo "check-reset-timing-fault: the check failed on the broken copy, as it must"
 
 # The check must fail on a copy whose label bank is clocked 2 ns late.
 check-clock-tree-fault: $(FLOW_DIR)/4_cts.odb
