@@ -416,9 +416,9 @@ run with ``make unit`` and ``make four-state`` on the RTL with the change.
        cycles of ``vrst_n`` take the record under way, where the interface
        allowed it only for a stage empty when ``vrst_n`` fell.
      - Minor
-     - Both now state one rule: at any of the first four vclk edges at
-       which the stage is empty, it can take the one record whose read was
-       under way, whole.
+     - Both now state one rule: a record is read only into an empty
+       stage, so the record whose read was under way is taken at one of
+       the first four vclk edges after the fall, whole.
      - tb/unit/vclk_reset_ports_tb.sv (at most one record loaded after the
        fall, the one on offer, sent whole) and tb/unit/record_path_tb.sv
        (160 phases at skews of 0, 100 and 200 ps) pass.
@@ -463,8 +463,9 @@ at any ratio. The five findings are below.
      - Specification 10.2 states the condition that each clocked clear
        settles before the next edge at the registers it does not clear,
        which sign-off leaves out. ``make check-reset-timing`` times it on
-       the layout: met for both link halves, missed by 3.368 ns for the
-       accumulator at the record output stage on fix_a. That is an open
+       the layout: met for both link halves (+9.825 and +4.657 ns at their
+       readers), missed by 3.368 ns for the accumulator at the record
+       output stage on fix_a. That is an open
        fault, stated in interface 8.2 and the integration notes; gating
        ``load`` with ``accum_rst_n`` would remove it and was not made
        under this change.
@@ -476,16 +477,20 @@ at any ratio. The five findings are below.
        come a vclk edge before the link clear.
      - Serious
      - Specification 10.1 and 10.2 state the commit order: the combined
-       reset must reach the vclk link synchronizer less than 7.26 ns after
-       ``prst_n`` falls. The check measures 2.553 ns on fix_a.
+       reset must reach the vclk link synchronizer less than 7.26 ns, less
+       the clock spread of the two synchronizers, after ``prst_n`` falls.
+       The check measures 2.553 ns against 7.252 ns on fix_a.
      - ``make check-reset-timing`` (commit order)
    * - 3
      - The false-event order after ``vrst_n`` rests on a layout figure
        that nothing checks after another layout.
      - Minor
-     - The link order is an item of the same check: 0.000 ns against
-       6.9 ns on fix_a.
-     - ``make check-reset-timing`` (link order)
+     - The link order is an item of the same check, latest pclk arrival
+       against earliest vclk arrival: 0.676 ns against 6.893 ns on fix_a.
+       A layout copy with delay cells on both link synchronizers' inputs
+       fails it and the commit order (``make check-reset-timing-fault``).
+     - ``make check-reset-timing`` (link order) and
+       ``check-reset-timing-fault``
    * - 4
      - The derivation said the clear-to-output arc is faster than the
        clock-to-output arc; in the kit's sg13g2_dfrbp_1 it is slower.
@@ -501,5 +506,82 @@ at any ratio. The five findings are below.
      - Minor
      - Interface 8.1 states the minimum length once; the other sections
        refer to it. The integration notes drop "at once".
+     - Reading only
+
+A second review of the revised documents and of the check found the
+faults below; the figures of the check above are those after its fixes.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 6
+     - Specification 10.2 said that the testbench applies each reset at
+       the minimum length, while the locked top-level bench applies 48
+       and 40 ns.
+     - Serious
+     - It names the unit testbenches that apply 100 ns; the top-level
+       bench's lengths stand in ``tb/pending``.
+     - ``make unit``
+   * - 7
+     - The README said that a reset of one domain alone loads no
+       half-formed record, against the accumulator's open fault.
+     - Serious
+     - The README qualifies it.
+     - Reading only
+   * - 8
+     - The link order subtracted the latest vclk arrival from the latest
+       pclk one and left out the clock spread; the order items had not
+       been seen to fail.
+     - Minor
+     - The check takes the earliest vclk arrival at the slow corner and
+       subtracts each order's clock spread; the fault copy fails both.
+     - ``make check-reset-timing-fault``
+   * - 9
+     - The reader figures were at a scan port and at a synchronizer of the
+       other clock, not at readers.
+     - Minor
+     - The check leaves out scan pins and ports and reports readers,
+       crossings and hold apart.
+     - ``make check-reset-timing``
+   * - 10
+     - ``vin_ready`` was said to be 0 for the second vclk edge, but its
+       port budget is missed there by 0.123 ns.
+     - Minor
+     - The check finds each port's edge from its port budget; the
+       documents say the third edge.
+     - ``make check-reset-timing``
+   * - 11
+     - Edge counts of the reset nets and of a domain's release were given
+       from the pin, where the pin's path can add an edge.
+     - Minor
+     - Specification 10.1 counts from the synchronizer's input and gives
+       the second or third edge; the integration notes give the third
+       edge at the latest.
+     - Derivation only
+   * - 12
+     - The vclk reset status crossing samples ``vclk_rst_n`` and is
+       cleared with the pclk domain, not by the link reset, against
+       specification 9.2 and 10.1.
+     - Minor
+     - Both sections now say so.
+     - Reading only
+   * - 13
+     - The early side of the clocked clears was not covered: a fast clear
+       could change a reader at the launching edge.
+     - Minor
+     - The check adds a hold pass: +0.994, +0.538 and +0.420 ns on fix_a.
+     - ``make check-reset-timing``
+   * - 14
+     - The record rule spoke of a stage that was not empty when ``vrst_n``
+       fell, a case the resolver excludes.
+     - Minor
+     - Interface 8.2 and specification 10.1 state the resolver's rule of
+       one record into an empty stage.
      - Reading only
 

@@ -242,8 +242,8 @@ the following order is required.
 2. ``vrst_n`` and ``prst_n`` held at 0 together for at least the minimum
    length of interface section 8.1. The record output stage is cleared only
    while both are 0.
-3. Both released, in either order. Each domain leaves reset two edges of
-   its own clock after its pin rises.
+3. Both released, in either order. Each domain leaves reset at the third
+   edge of its own clock after its pin rises at the latest.
 4. The block sends its configuration across the clocks by itself, within 8
    pclk and 8 vclk cycles (``STATUS.CFG_BUSY`` is 1 meanwhile).
 5. Software writes THRESH and then ``CTRL.ENABLE`` = 1. The first beat with
@@ -281,16 +281,16 @@ run fix_a, recorded as run reset_timing).
    ``vrst_n``  The last register cleared by ``vclk_rst_n``       9.31
    ``vrst_n``  ``vin_ready`` at 0 on the port                    6.80
    ``vrst_n``  ``mask_valid`` at 0 on the port                   9.78
-   ``vrst_n``  Both link synchronizers                           7.105
+   ``vrst_n``  Both link synchronizers                           6.43 to 7.105
    ``prst_n``  Its reset synchronizer                            0.22
    ``prst_n``  The last register cleared by ``pclk_rst_n``       2.33
    ``prst_n``  ``apb_pready``, ``apb_pslverr``, ``irq`` at 0     2.43, 2.86, 3.32
-   ``prst_n``  Both link synchronizers                           2.55
+   ``prst_n``  Both link synchronizers                           2.31 to 2.55
    ==========  ================================================  ================
 
-On this layout ``vin_ready`` is therefore 0 for the second vclk edge after
-``vrst_n`` falls, ``mask_valid`` for the third, and the APB outputs for the
-second pclk edge after ``prst_n`` falls. The same check times the three
+Against their port budgets, ``vin_ready`` and ``mask_valid`` are therefore
+0 from the third vclk edge after ``vrst_n`` falls on this layout, and the
+APB outputs from the second pclk edge after ``prst_n`` falls. The same check times the three
 conditions of specification section 10.2 that sign-off leaves out, listed
 below.
 
@@ -300,14 +300,14 @@ below.
    Condition                                    Figure                          Result
    ===========================================  ==============================  ======
    Accumulator's clear settled at registers     -3.368 ns slack at the record   Missed
-   outside the accumulator                      output stage
-   pclk link half's clear settled at its        +6.208 ns slack                 Met
-   readers
-   vclk link half's clear settled at its        +0.405 ns slack                 Met
-   readers
-   Link order after ``vrst_n``, under 6.9 ns    0.000 ns                        Met
+   outside the accumulator                      output stage, hold +0.994 ns
+   pclk link half's clear settled at its        +9.825 ns slack, crossings      Met
+   readers                                      +6.208 ns, hold +0.538 ns
+   vclk link half's clear settled at its        +4.657 ns slack, crossings      Met
+   readers                                      +5.973 ns, hold +0.420 ns
+   Link order after ``vrst_n``, under 6.893 ns  0.676 ns                        Met
    Commit order after ``prst_n``, under         2.553 ns                        Met
-   7.26 ns
+   7.252 ns
    ===========================================  ==============================  ======
 
 The accumulator's clear reaches ``record_valid`` 6.8 ns after the vclk edge

@@ -381,11 +381,11 @@ While ``vrst_n`` is 0:
   ``vrst_n`` falls at the latest (section 8.1). From there, no beat is
   accepted and no mask beat is sent.
 - The record output stage finishes the record it holds, beat by beat under
-  ``rec_tready``, and then holds ``rec_tvalid`` at 0. At any of the first
-  four vclk edges after ``vrst_n`` falls at which the stage is empty,
-  whether or not it was empty when ``vrst_n`` fell, it can still take the
-  one record whose read was under way, and sends it whole. It takes no
-  other record. A record is never cut. This holds while the accumulator's
+  ``rec_tready``, and then holds ``rec_tvalid`` at 0. A record is read
+  only into an empty stage, so if a read was under way when ``vrst_n``
+  fell, the stage takes that record at one of the first four vclk edges
+  after the fall and sends it whole. It takes no other record. A record is
+  never cut. This holds while the accumulator's
   clear settles within its clock cycle, which the present layout misses:
   there a record that the accumulator presents as its clear is launched
   can be taken one edge later, at most at the fifth edge, and sent with

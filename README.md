@@ -37,8 +37,9 @@ at four lanes the labeler no longer stalls on one run end a cycle or on a
 crowded window that fits one item; at eight lanes a run met twice by one
 block takes one window slot; the two halves of the clock link and the
 feature accumulator are cleared at an edge of their readers' clock, so a
-reset of one domain alone raises no false event, loses no volume and loads
-no half-formed record; and the clock check times the routed tree on
+reset of one domain alone raises no false event and loses no volume, and
+loads no half-formed record in simulation (on the layout the accumulator's
+clear is late in one case, below); and the clock check times the routed tree on
 sign-off's slow-corner parasitics. Each fault has a test that failed before
 and passes now. Revision A was laid out again from synthesis on the same
 outline at commit e7cc5b0 (run fix_a; its RTL, constraints and flow are
@@ -52,25 +53,24 @@ both bars met, and the bench, coverage, gate-level and power checks pass
 again there (run bench_fix); the whole sign-off was not run again at that
 commit (`runs/port_defects.rst` section 5).
 
-The reset timing is now derived from what the constraints bound
+The reset timing is derived from what the constraints bound
 (`runs/reset_timing.rst`). The constraints give a reset pin one period of
 its clock to reach its synchronizers, and the assertion beyond them only
 the one period of the release, so a reset takes effect at the ports at the
-fourth edge of its clock at the latest. The interface had promised the
-first edge more than 2 ns after the fall. With one period a path, the
-clock link needs longer resets, and every reset, alone or together, now
-lasts at least 100 ns, five periods of the slower clock, where the
-interface asked 48 ns for `vrst_n` and for both and 40 ns for `prst_n`.
-Three conditions of the reset scheme rest on paths that sign-off does not
-time, and `make check-reset-timing` times them on the layout. On fix_a it
-finds one open fault: in a reset of the vclk domain alone, the
-accumulator's clocked clear reaches the record output stage 3.368 ns too
-late, so a record that leaves the accumulator at the edge that launches
-the clear can be sent with wrong data (interface section 8.2, integration
-notes section 4.2). The layout does better than the bound at the ports:
-`vin_ready` falls 6.80 ns and `mask_valid` 9.78 ns after `vrst_n`, the APB
-outputs 2.43 to 3.32 ns after `prst_n` (run reset_timing). The design, its
-layout and its constraints, apart from a comment, did not change.
+fourth edge of its clock at the latest, and every reset, alone or
+together, lasts at least 100 ns, five periods of the slower clock, so that
+the clock link is cleared and released in order. Three conditions of the
+reset scheme rest on paths that sign-off does not time, and
+`make check-reset-timing` times them on the layout. On fix_a it finds one
+open fault: in a reset of the vclk domain alone, the accumulator's clocked
+clear reaches the record output stage 3.368 ns too late, so a record that
+leaves the accumulator at the edge that launches the clear can be sent
+with wrong data (interface section 8.2, integration notes section 4.2).
+At the ports the layout does better than the bound: `vin_ready` and
+`mask_valid` are 0 from the third vclk edge after `vrst_n` falls, the APB
+outputs from the second pclk edge after `prst_n` falls (run reset_timing).
+The design, its layout and its constraints, apart from a comment, did not
+change for this.
 
 Revision B has not been rebuilt on the frozen outline: two attempts of its
 ECO did not route, because the strip's cells find no room under the new
@@ -121,7 +121,7 @@ The table gives each target of the specification against both revisions.
 | Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on fix_a | met |
 | Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip rows at 70.0% | all pass | `make check-floorplan` on fix_a | met |
 | Unit testbenches | every bench passes | 13 of 13, resets at 100 ns | | `make unit` at 92216c0 | met |
-| Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | link halves +6.208 and +0.405 ns; accumulator -3.368 ns at the record output stage; orders 0.000 and 2.553 ns against 6.9 and 7.26 ns | | `make check-reset-timing` on fix_a (run reset_timing) | missed for the accumulator (open) |
+| Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | link halves +9.825 and +4.657 ns at their readers; accumulator -3.368 ns at the record output stage; orders 0.676 and 2.553 ns against 6.893 and 7.252 ns | | `make check-reset-timing` on fix_a (run reset_timing) | missed for the accumulator (open, listed) |
 | Top-level bench at LANES = 8 | every run passes | 4 of 4 runs | | `make bench-lanes8` at 26ded38 | met |
 | Hand-off views | LEF pins equal the DEF, models agree with sign-off | not rebuilt | 332 pins equal, 27 port arcs agree | not run | open on the frozen outline |
 
@@ -175,9 +175,9 @@ Open, in order of weight:
   paths at their bounds.
 - Two orders of the clock link in a reset of one domain alone are not
   bounded by a constraint (specification 10.2); `make check-reset-timing`
-  holds them on the layout (0.000 ns against 6.9 ns and 2.553 ns against
-  7.26 ns on fix_a). The check is not in CI, and revision B has no run of
-  it.
+  holds them on the layout (0.676 ns against 6.893 ns and 2.553 ns against
+  7.252 ns on fix_a). CI runs the check on its own layout; revision B has
+  no run of it.
 - Revision B is not rebuilt on the frozen outline. The new edge displaces
   14,084 cells (7.8%), and the north band under it is already at 76.9%
   density, so the incremental placement sends them into the centre and
@@ -234,7 +234,7 @@ Open, in order of weight:
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, the unit testbenches, the merge channel watch, the bench at eight lanes and the slice interval runs, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush and the equivalence proof of the routed netlist side by side |
+| `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, the unit testbenches, the merge channel watch, the bench at eight lanes and the slice interval runs, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush, the equivalence proof of the routed netlist and the reset timing check side by side |
 | `make signoff` | The release run: rebuilds revision A and revision B to GDS with their views, runs the whole sign-off on each, and every project check below on both; prints one line a check and fails if any fails |
 | `make revision-b` | Revision B by ECO on A's final database, stage by stage in `build/void_engine_b/` (`eco/`), ending with a repair round on sign-off's own parasitics as in A's flow |
 | `make check-revision-b` | Counts B's moved and resized standard cells against 25% of A's and holds B's west, east and south pins at A's coordinates and its north pins at A's x and order |
@@ -248,9 +248,9 @@ Open, in order of weight:
 | `make scan-flush` | Shifts a pattern through all 16 scan chains of a layout stage's netlist at 40 ns (`SCAN_STAGE`, `SCAN_ODB`) |
 | `make equivalence` | Proves the synthesized netlist, or a layout stage's (`EQUIVALENCE_STAGE`), equal to the RTL |
 | `make equivalence-b` | Proves revision B's routed netlist equal to revision A's |
-| `make check-reset-timing` | Times on the routed layout, with sign-off's slow-corner parasitics, what sign-off leaves out of the reset scheme: each clocked clear through the clear-to-output arcs into registers it does not clear, and the two orders of the clock link; fails on a miss. Also reports each reset pin's assertion times at its synchronizers, its last register, the link and the ports |
+| `make check-reset-timing` | Times on the routed layout, with sign-off's slow-corner parasitics, what sign-off leaves out of the reset scheme: each clocked clear through the clear-to-output arcs into registers it does not clear (setup and hold), and the two orders of the clock link; fails on a miss. Also reports each reset pin's assertion times at its synchronizers, its last register, the link and the ports, with the edge from which each port shows the reset. In CI (`make test-reset-timing`) it reads the parasitics of sign-off's flow checks, and a miss passes only while `tb/pending` lists it |
 | `make check-floorplan`, `check-clock-tree` | Floorplan and scan targets of the placed design; insertion delay and skew of a stage's clock tree (`CLOCK_CHECK_STAGE=6_final` for the routed one, on sign-off's slow-corner parasitics of that stage) |
-| `make four-state-fault`, `scan-flush-fault`, `equivalence-fault`, `equivalence-b-fault`, `check-floorplan-fault`, `check-clock-tree-fault`, `check-revision-b-fault`, `check-views-fault` | Each check on a broken input, where it must fail |
+| `make four-state-fault`, `scan-flush-fault`, `equivalence-fault`, `equivalence-b-fault`, `check-floorplan-fault`, `check-clock-tree-fault`, `check-reset-timing-fault`, `check-revision-b-fault`, `check-views-fault` | Each check on a broken input, where it must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | Flow stages of A; each saves its database in `build/void_engine/`; `final` also writes the merged GDS and the filled one |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
