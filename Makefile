@@ -73,14 +73,19 @@ test-verify: four-state
 # as floorplan.ITEM; a check that stops without naming its failures fails.
 FLOORPLAN_LOG := $(BUILD)/void_engine/logs/check_floorplan.log
 
+# $(call listed_misses,log,pending prefix,check name), after status=...
+define listed_misses
+failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(1)); \
+if [ $$status -ne 0 ] && [ -z "$$failed" ]; then echo "$(3) stopped"; exit 1; fi; \
+for item in $$failed; do \
+  grep -q "^$(2)\.$$item[[:space:]]" tb/pending || { echo "$(3): $$item fails and is not pending"; exit 1; }; \
+  echo "$(3): $$item fails, listed in tb/pending"; \
+done
+endef
+
 test-floorplan:
 	status=0; $(MAKE) --no-print-directory check-floorplan || status=$$?; \
-	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(FLOORPLAN_LOG)); \
-	if [ $$status -ne 0 ] && [ -z "$$failed" ]; then echo "floorplan check stopped"; exit 1; fi; \
-	for item in $$failed; do \
-	  grep -q "^floorplan\.$$item[[:space:]]" tb/pending || { echo "floorplan check: $$item fails and is not pending"; exit 1; }; \
-	  echo "floorplan check: $$item fails, listed in tb/pending"; \
-	done
+	$(call listed_misses,$(FLOORPLAN_LOG),floorplan,floorplan check)
 
 # The reset timing check reads the parasitics of sign-off's flow checks. A
 # failing item passes here only while tb/pending lists it as
@@ -90,12 +95,7 @@ RESET_TIMING_LOG := $(BUILD)/void_engine/logs/check_reset_timing.log
 test-reset-timing:
 	status=0; $(MAKE) --no-print-directory check-reset-timing \
 	  RESET_TIMING_SPEF=$(BUILD)/signoff/flow/parasitics/$(firstword $(SIGNOFF_CORNERS)).spef || status=$$?; \
-	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(RESET_TIMING_LOG)); \
-	if [ $$status -ne 0 ] && [ -z "$$failed" ]; then echo "reset timing check stopped"; exit 1; fi; \
-	for item in $$failed; do \
-	  grep -q "^check_reset_timing\.$$item[[:space:]]" tb/pending || { echo "reset timing check: $$item fails and is not pending"; exit 1; }; \
-	  echo "reset timing check: $$item fails, listed in tb/pending"; \
-	done
+	$(call listed_misses,$(RESET_TIMING_LOG),check_reset_timing,reset timing check)
 
 # ---------------------------------------------------------------------------
 # Release: both revisions rebuilt, signed off, and the project's own checks
