@@ -227,8 +227,8 @@ Open, in order of weight:
   eight lanes, which is not laid out, the labeler's window stage reads
   -1.06 ns at synthesis; the new reset unit benches repeat the register
   file bench's port wiring and clock set-up.
-- CI passed in 2,203 s (37 minutes) at the landing of 0140ae7, against the
-  30 minutes it aims at; the two new bench targets add about a minute.
+- CI passed in 3,659 s (61 minutes) at the landing of d9699ff, against the
+  30 minutes it aims at; the reset timing check adds about 10 s.
 
 ## Using the repository
 
