@@ -126,7 +126,9 @@ second, inside the fourth edge that the constraints guarantee.
 ============================
 
 The design, its layout and its constraints are unchanged; the constraint
-file's comment was corrected. The unit testbenches now apply every reset
+file's comment was corrected. The whole sign-off of dffb973 on the same
+build (run signoff_reset) gives SIGNOFF OPEN: 28 checks pass, only the
+outline goal is open, and its figures equal those of run signoff_fix. The unit testbenches now apply every reset
 for 100 ns and pass (``make unit``, 13 of 13 benches). The top-level
 testbench is locked and still applies 48 ns to ``vrst_n`` alone and to both
 pins and 40 ns to ``prst_n`` alone, below the new minimum; the row stands

@@ -115,3 +115,4 @@ signoff_fix,2026-12-26,7ce9b4d,signoff,0.043,0.000,0.035,routable,0,2954881,"who
 mutants_fix,2026-12-26,aa0c446,signoff,,,,,,,"signoff run --only mutants -j 8 with the slots case in the seed 11 stream run: 26 of 30 and 16 of 20 caught, both bars met; label_scan.sv:1054 caught (runs/port_defects.rst section 5)"
 bench_fix,2026-12-26,aa0c446,signoff,,,,,,,"signoff run --only lock,design,bench,coverage,gatesim,power -j 8 on fix_a's build with the slots case: all pass; bench 16 of 16 items, runs 60 s together; coverage 98.8%/97.3%; gatesim 24 of 24; power 108.2 mW"
 reset_timing,2026-12-26,e13398e,check,,,,,,,"make check-reset-timing on the routed database of fix_a with sign-off's slow-corner parasitics and clear-to-output arcs: FAIL clears_accumulator -3.368 ns at u_resolve.u_output.held[110] (hold +0.994 ns); PASS clears_pclk_link +9.825 ns (crossings +6.208, hold +0.538), clears_vclk_link +4.657 ns (crossings +5.973, hold +0.420), link_order 0.676 ns under 6.893, commit_order 2.553 ns under 7.252; vrst_n: last of 1,421 registers 9.31 ns, vin_ready 6.80 ns and mask_valid 9.78 ns, at 0 from the third vclk edge; prst_n: APB outputs 2.43 to 3.32 ns, from the second pclk edge (runs/reset_timing.rst)"
+signoff_reset,2026-12-26,dffb973,signoff,0.043,0.000,0.035,routable,0,2954881,"whole sign-off of revision A on fix_a's build with the reset documents and checks (signoff run -j 4 --record, 88 min): SIGNOFF OPEN, 28 pass, only the outline goal open; mutants 26/30 and 16/20; bench 16 of 16 items, runs 45 s; coverage 98.8%/97.3%; gatesim 24/24; IR 0.061%/0.119%; power 108.2 mW; clock pins 131.5 ps; figures equal to runs/signoff.csv"

@@ -43,15 +43,12 @@ clear is late in one case, below); and the clock check times the routed tree on
 sign-off's slow-corner parasitics. Each fault has a test that failed before
 and passes now. Revision A was laid out again from synthesis on the same
 outline at commit e7cc5b0 (run fix_a; its RTL, constraints and flow are
-unchanged since) and went through the whole sign-off at commit 7ce9b4d
-(run signoff_fix) with SIGNOFF FAIL: 27 checks pass, the outline goal is
-open, and the mutants check caught 25 of its 30 mutants against a bar of 26,
-because the new RTL moved the draw onto two survivors in new code. The case
-`slots`, added at aa0c446, catches the one in the labeler's window slots, so
-the mutants check alone (run mutants_fix) now catches 26 of 30 and 16 of 20,
-both bars met, and the bench, coverage, gate-level and power checks pass
-again there (run bench_fix); the whole sign-off was not run again at that
-commit (`runs/port_defects.rst` section 5).
+unchanged since). The whole sign-off of commit dffb973 on that build (run
+signoff_reset) gives SIGNOFF OPEN: 28 checks pass and only the outline goal
+is open. Its mutants check catches 26 of 30 and 16 of 20, both bars met,
+with the case `slots` added since the first sign-off of the layout (run
+signoff_fix at 7ce9b4d, which caught 25 of 30; `runs/port_defects.rst`
+section 5).
 
 The reset timing is derived from what the constraints bound
 (`runs/reset_timing.rst`). The constraints give a reset pin one period of
@@ -84,8 +81,8 @@ Release 1.1 is rebuilt from its commit: a clean clone checked out at
 
 ## Targets and measured results
 
-Revision A's figures come from the whole sign-off of commit 7ce9b4d on
-the build of run fix_a (run signoff_fix, `runs/signoff.csv`,
+Revision A's figures come from the whole sign-off of commit dffb973 on
+the build of run fix_a (run signoff_reset, `runs/signoff.csv`,
 `runs/port_defects.rst`), and the project's checks from the same build,
 unless a row names another run. Revision B's come from the release 1.1 run
 (`runs/release_1_1.rst`, runs release_1_1 and release_1_1_b at d284f2d and
@@ -96,27 +93,27 @@ The table gives each target of the specification against both revisions.
 
 | Target (specification) | Limit | Revision A | Revision B (release 1.1) | Run of A | State |
 |---|---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | 8241 cycles | signoff_fix (7ce9b4d): bench check; `make slice-interval` | met |
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | 8241 cycles | signoff_reset (dffb973): bench check; `make slice-interval` | met |
 | Throughput at LANES = 8 | 4352 cycles a slice | 4142 cycles (throughput case) |  | `make slice-interval` at 26ded38 | met in simulation; LANES = 8 is not laid out |
-| Cells | about 105,000 (estimate) | 141,059 cells, 20,532 flops | 177,545 cells, 25,509 flops | signoff_fix (7ce9b4d): size check; synthesis of fix_a | over the estimate, union-find about 72,000 cells alone |
-| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.955 mm2 routed | 3.686 mm2 routed | signoff_fix (7ce9b4d): figures | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 60.7% in fix_a | 9.955 mm2 at 54.5% | signoff_fix (7ce9b4d): goals check; `runs/rtl_freeze.rst` | missed (open) |
+| Cells | about 105,000 (estimate) | 141,059 cells, 20,532 flops | 177,545 cells, 25,509 flops | signoff_reset (dffb973): size check; synthesis of fix_a | over the estimate, union-find about 72,000 cells alone |
+| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.955 mm2 routed | 3.686 mm2 routed | signoff_reset (dffb973): figures | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 60.7% in fix_a | 9.955 mm2 at 54.5% | signoff_reset (dffb973): goals check; `runs/rtl_freeze.rst` | missed (open) |
 | Moved or resized cells in B | at most 25% |  | 0 of 227,301; B not rebuilt on the frozen outline (`runs/revision_b_strip.rst`) | b_freeze_1, b_freeze_2 (`runs/revision_b_strip.rst`) | open |
 | Pins of B | W, E, S at A's coordinates; N at A's x and order |  | met in release 1.1 | b_freeze_1 | open on the frozen outline |
-| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 397 of 68,795 compare points, the rest on random cycles | proved equal to A's routed netlist | `make equivalence EQUIVALENCE_STAGE=6_final` on fix_a; signoff_fix (7ce9b4d): equiv and rtl checks | met for A |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.043 ns | +0.041 ns | signoff_fix (7ce9b4d): slack check | met |
-| Hold, every corner, both modes | no negative slack | +0.035 ns worst (fast corner) | +0.041 ns | signoff_fix (7ce9b4d): slack check | met |
-| Slew, load, fanout | Liberty's limits | no pin over | no pin over | signoff_fix (7ce9b4d): electrical check | met |
-| Clock edge at registers | 150 ps at the typical corner | worst 131.5 ps | worst 141.9 ps | signoff_fix (7ce9b4d): clocks check | met |
+| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 397 of 68,795 compare points, the rest on random cycles | proved equal to A's routed netlist | `make equivalence EQUIVALENCE_STAGE=6_final` on fix_a; signoff_reset (dffb973): equiv and rtl checks | met for A |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.043 ns | +0.041 ns | signoff_reset (dffb973): slack check | met |
+| Hold, every corner, both modes | no negative slack | +0.035 ns worst (fast corner) | +0.041 ns | signoff_reset (dffb973): slack check | met |
+| Slew, load, fanout | Liberty's limits | no pin over | no pin over | signoff_reset (dffb973): electrical check | met |
+| Clock edge at registers | 150 ps at the typical corner | worst 131.5 ps | worst 141.9 ps | signoff_reset (dffb973): clocks check | met |
 | Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included, slow corner | 2.509 to 2.967 ns, skew 0.458 ns, on sign-off's slow parasitics | 2.426 to 2.914 ns, skew 0.488 ns, on the flow's nominal extraction | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` on fix_a | met, 33 ps inside the insertion limit |
-| Static IR drop | 3% per rail | 0.061% VDD, 0.119% VSS | 0.044% VDD, 0.046% VSS | signoff_fix (7ce9b4d): ir check | met |
-| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_fix (7ce9b4d): drc and lvs checks | met, extra rules unchecked |
-| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_fix (7ce9b4d): routing and antenna checks | met |
-| Power, workload | reported | 108.2 mW | 128.4 mW | signoff_fix (7ce9b4d): power check | reported |
-| Testbench | every run passes | 12 of 12 runs (60 s together with the slots case) | 13 of 13 | bench_fix (aa0c446): bench check; signoff_fix (7ce9b4d) before the case | met |
-| Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_fix (7ce9b4d) and bench_fix (aa0c446): gatesim check | met |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors; 25 of 30 before the slots case (signoff_fix, 7ce9b4d) | passed, 7 survivors | mutants_fix (aa0c446): mutants check alone | met at aa0c446 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_fix (7ce9b4d) and bench_fix (aa0c446): coverage check | met |
+| Static IR drop | 3% per rail | 0.061% VDD, 0.119% VSS | 0.044% VDD, 0.046% VSS | signoff_reset (dffb973): ir check | met |
+| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_reset (dffb973): drc and lvs checks | met, extra rules unchecked |
+| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_reset (dffb973): routing and antenna checks | met |
+| Power, workload | reported | 108.2 mW | 128.4 mW | signoff_reset (dffb973): power check | reported |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 items (45 s together) | 13 of 13 | signoff_reset (dffb973): bench check | met |
+| Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_reset (dffb973): gatesim check | met |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors | passed, 7 survivors | signoff_reset (dffb973): mutants check | met |
+| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_reset (dffb973): coverage check | met |
 | Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 26ded38 | met |
 | Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on fix_a | met |
 | Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip rows at 70.0% | all pass | `make check-floorplan` on fix_a | met |
@@ -151,12 +148,9 @@ was used for the fixes, so no ECO script or patch of A is left aside.
 
 Open, in order of weight:
 
-- The whole sign-off of the present commit has not been run. Run
-  signoff_fix (7ce9b4d) failed only on mutants (25 of 30, bar 26) besides
-  the open outline; the slots case added since catches one more, and the
-  checks that read the bench were run again at aa0c446 (runs mutants_fix
-  and bench_fix, `runs/port_defects.rst` section 5). The new survivor left
-  in that draw sits in the clocked reset synchronizer's test-mode bypass,
+- Sign-off's verdict is SIGNOFF OPEN (run signoff_reset at dffb973): only
+  the outline goal is open. The mutants check leaves 4 survivors of 30 and
+  4 of 20; two of the 30 sit in the reset synchronizers' test-mode bypass,
   which the locked bench holds off.
 - In a reset of the vclk domain alone, the accumulator's clocked clear
   reaches the record output stage 3.368 ns after the next edge's setup
@@ -204,12 +198,13 @@ Open, in order of weight:
   counters, to 20,000 random cycles, and the count differs from run to
   run: 397 of 83,725 in run release_1_1, 447 of 83,780 in a clean-checkout
   `make signoff` of f0cfe14 that has no record in runs/, 390 of 68,648 in
-  run signoff_freeze and 397 of 68,795 in run signoff_fix. The project's
+  run signoff_freeze and 397 of 68,795 in runs signoff_fix and
+  signoff_reset. The project's
   equivalence check proves the routed netlist equal to the RTL in full.
-- The testbench's runs take 60 s together (run bench_fix), over the 40 s
-  that keeps sign-off's gate-level and mutant runs short; the bars case
-  alone takes about 10 s. The whole sign-off took 108 minutes, against 73
-  at the freeze.
+- The testbench's runs take 45 s together (run signoff_reset), over the
+  40 s that keeps sign-off's gate-level and mutant runs short; the bars case
+  alone takes about 10 s. The whole sign-off took 88 minutes, against 73 at
+  the freeze.
 - Margins of fix_a are thin: setup +0.043 ns, where the worst path is the
   recovery of the accumulator's clocked reset across its 817 flops, and the
   latest clock sink 33 ps inside the 3.0 ns insertion limit.
