@@ -223,7 +223,9 @@ Open, in order of weight:
   -1.06 ns at synthesis; the new reset unit benches repeat the register
   file bench's port wiring and clock set-up.
 - CI passed in 3,659 s (61 minutes) at the landing of d9699ff, against the
-  30 minutes it aims at; the reset timing check adds about 10 s.
+  30 minutes it aims at. `make test` in a clean clone of 67a2643 with an
+  empty HOME passed on this machine in 48 minutes, the reset timing check
+  included (about 10 s).
 
 ## Using the repository
 
