@@ -1076,17 +1076,22 @@ module feature_accum (
   // Outputs
   // ===========================================================================
 
+  // record_valid takes rst_n as data, not on a clear pin, so that it changes
+  // only at clock edges: the record output stage is outside this reset, and a
+  // clear pin would reach its load tree after the next edge.
+  always_ff @(posedge clk) begin
+    record_valid <= rst_n && op_6.valid && op_6.kind == KIND_EMIT;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_valid <= 1'b0;
-      accum_idle   <= 1'b1;
+      accum_idle <= 1'b1;
     end else begin
-      record_valid <= op_6.valid && op_6.kind == KIND_EMIT;
-      accum_idle   <= !(run_head_valid || run_spare_valid || run_push ||
-                        merge_head_valid || merge_spare_valid || merge_push ||
-                        emit_held || emit_push || outstanding != 3'd0 ||
-                        op_1.valid || op_2.valid || op_3.valid || op_4.valid ||
-                        op_5.valid || op_6.valid || op_write.valid);
+      accum_idle <= !(run_head_valid || run_spare_valid || run_push ||
+                      merge_head_valid || merge_spare_valid || merge_push ||
+                      emit_held || emit_push || outstanding != 3'd0 ||
+                      op_1.valid || op_2.valid || op_3.valid || op_4.valid ||
+                      op_5.valid || op_6.valid || op_write.valid);
     end
   end
 

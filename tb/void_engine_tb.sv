@@ -30,9 +30,9 @@ module void_engine_tb;
   localparam int READY_HOLD   = 3;
 
   localparam real PCLK_PERIOD   = 20.0;
-  localparam real VRST_MINIMUM  = 48.0;
-  localparam real PRST_MINIMUM  = 40.0;
-  localparam real BOTH_MINIMUM  = 48.0;
+  localparam real VRST_MINIMUM  = 100.0;
+  localparam real PRST_MINIMUM  = 100.0;
+  localparam real BOTH_MINIMUM  = 100.0;
 
   // ===========================================================================
   // Clocks and resets
