@@ -30,6 +30,13 @@ module vclk_reset_ports_tb;
   localparam int      TARGETS       = 12;
   localparam realtime LOAD_SKEW     = 0.2;
 
+  // Clear trials: the accumulator's clear and the load tree as laid out
+  localparam int         CLEAR_TARGETS [3] = '{0, 9, 20};
+  localparam int         CLEAR_PHASES      = 6;
+  localparam realtime    CLEAR_DELAY       = 6.8;
+  localparam realtime    LOAD_TREE         = 5.9;
+  localparam logic [2:0] KIND_EMIT         = 3'd1;
+
   // ===========================================================================
   // Clocks and design
   // ===========================================================================
@@ -397,10 +404,13 @@ module vclk_reset_ports_tb;
     rec_tready = ready_random ? ($urandom_range(3) != 0) : 1'b1;
   end
 
+  realtime late_load;
+
   always @(posedge rec_tvalid) begin
     if (record_watch && reset_pulsed) begin
       late_records++;
       late_record = 1'b1;
+      late_load   = $realtime;
     end
   end
 
@@ -460,9 +470,10 @@ module vclk_reset_ports_tb;
   // load of the output stage is the accumulator's record_valid. Its three
   // endpoints (the clock gate enable of the held record, the load selects
   // and the rec_tvalid logic) are modelled as taking each fall of load
-  // LOAD_SKEW apart: the gate enable at once and the rest afterwards. A fall
+  // load_skew apart: the gate enable at once and the rest afterwards. A fall
   // at a clock edge leaves the next edge untouched, while a fall inside
-  // LOAD_SKEW before an edge loads rec_tvalid and not the record.
+  // load_skew before an edge loads rec_tvalid and not the record.
+  realtime load_skew = LOAD_SKEW;
   realtime last_edge = 0.0;
   int      offers;
   realtime offer_edge;
@@ -490,7 +501,7 @@ module vclk_reset_ports_tb;
     if (record_watch && dut.u_accum.record_valid === 1'b0) begin
       force dut.u_resolve.u_output.load               = 1'b1;
       force dut.u_resolve.u_output.u_held_gate.enable = 1'b0;
-      #(LOAD_SKEW);
+      #(load_skew);
       release dut.u_resolve.u_output.load;
       release dut.u_resolve.u_output.u_held_gate.enable;
     end
@@ -615,6 +626,150 @@ module vclk_reset_ports_tb;
   endtask
 
   // ===========================================================================
+  // Late accumulator clear
+  // ===========================================================================
+
+  // Timing after routing does not follow a clear pin path within its cycle,
+  // and on the layout of run reset_timing the accumulator's clear reached
+  // record_valid 6.8 ns after its launching edge. The clear trials give the
+  // accumulator's reset input that delay.
+  logic    clear_late_n;
+  realtime launch_edge;
+
+  always @(dut.u_accum_reset.stages[1]) begin
+    clear_late_n <= #(CLEAR_DELAY) dut.u_accum_reset.stages[1];
+  end
+
+  always @(negedge dut.u_accum_reset.stages[1]) begin
+    launch_edge = $realtime;
+  end
+
+  // Emission reads in op_3 reach record_valid four edges later.
+  bit      clear_watch = 1'b0;
+  int      emits_seen;
+  realtime emit_edge;
+
+  always @(posedge vclk) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #(0.1);
+    if (dut.u_accum.op_3.valid === 1'b1 && dut.u_accum.op_3.kind === KIND_EMIT) begin
+      emits_seen++;
+      emit_edge = edge_time;
+    end
+    if (clear_watch && dut.u_accum.record_valid === 1'b1) begin
+      offered = dut.u_accum.record_data;
+    end
+  end
+
+  // ===========================================================================
+  // Clear trials
+  // ===========================================================================
+
+  // vrst_n alone falls in one of the three cycles before the edge E at which
+  // the target record is offered. A fall in the second of them makes E the
+  // second edge after the fall, which launches accum_rst_n, so record_valid
+  // rises as the clear is launched.
+  task automatic clear_trial(input int target, input int cycle, input int phase, output bit loaded,
+                             output bit hit);
+    int      late_before;
+    realtime fall;
+
+    trial_errors = 0;
+    volume_start();
+    emits_seen   = 0;
+    reset_pulsed = 1'b0;
+    late_record  = 1'b0;
+    late_before  = late_records;
+    stream_on    = 1'b1;
+    fork
+      stream(1'b1);
+    join_none
+    wait (emits_seen > target);
+    fall = emit_edge + real'(cycle + 1) * VCLK_PERIOD + (real'(phase) + 0.5) * VCLK_PERIOD / real'(CLEAR_PHASES);
+    #(fall - $realtime);
+    reset_pulsed = 1'b1;
+    reset_watch  = 1'b1;
+    vrst_n       = 1'b0;
+    #(RST_LENGTH);
+    stream_on = 1'b0;
+    wait fork;
+    reset_watch = 1'b0;
+    vrst_n      = 1'b1;
+    drain_records();
+    hit    = launch_edge > fall && offer_edge == launch_edge;
+    loaded = late_records != late_before;
+    checks++;
+    if (late_records > late_before + 1) begin
+      fail($sformatf("%0d records loaded after vrst_n fell", late_records - late_before), 1'b1);
+    end
+    if (loaded && late_load > fall + 5.0 * VCLK_PERIOD) begin
+      fail($sformatf("record loaded %0.3f ns after vrst_n fell, after the fifth vclk edge", late_load - fall), 1'b1);
+    end
+    if (rec_tvalid !== 1'b0 || beat_index != 0) begin
+      fail("output stage not empty at a record boundary after the vclk reset");
+    end
+  endtask
+
+  task automatic clear_trials();
+    int hits;
+    int aimed;
+    int loads;
+    int failed;
+    int count;
+    int moved_before;
+    int zero_before;
+    int foreign_before;
+    hits           = 0;
+    aimed          = 0;
+    loads          = 0;
+    failed         = 0;
+    count          = 0;
+    moved_before   = load_moved;
+    zero_before    = zero_records;
+    foreign_before = foreign_records;
+    record_watch = 1'b1;
+    ready_random = 1'b1;
+    clear_watch  = 1'b1;
+    load_skew    = LOAD_TREE;
+    force dut.u_accum.rst_n = clear_late_n;
+    foreach (CLEAR_TARGETS[t]) begin
+      for (int cycle = 0; cycle < 3; cycle++) begin
+        for (int phase = 0; phase < CLEAR_PHASES; phase++) begin
+          bit loaded;
+          bit hit;
+          trial_phase = count;
+          clear_trial(CLEAR_TARGETS[t], cycle, phase, loaded, hit);
+          hits   += int'(hit);
+          aimed  += int'(cycle == 1);
+          loads  += int'(loaded);
+          failed += int'(trial_errors != 0);
+          if (trial_errors != 0 && wrong < 6) begin
+            $display("clear trial %0d wrong: record %0d, fall in cycle %0d of the 3 before its offer, phase %0d, hit %0d",
+                     count, CLEAR_TARGETS[t], cycle + 1, phase, hit);
+          end
+          wrong += int'(trial_errors != 0);
+          count++;
+        end
+      end
+    end
+    release dut.u_accum.rst_n;
+    load_skew    = LOAD_SKEW;
+    clear_watch  = 1'b0;
+    record_watch = 1'b0;
+    ready_random = 1'b0;
+    $display("vclk reset with the accumulator's clear %0.1f ns late: %0d trials, %0d wrong, %0d records loaded after the fall",
+             CLEAR_DELAY, count, failed, loads);
+    $display("record offered at the edge that launches accum_rst_n in %0d trials, %0d aimed there", hits, aimed);
+    $display("load moved between vclk edges %0d times, %0d all-zero and %0d other foreign records",
+             load_moved - moved_before, zero_records - zero_before, foreign_records - foreign_before);
+    checks++;
+    if (hits == 0) begin
+      fail("no clear trial offered a record at the edge that launches accum_rst_n");
+    end
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -642,6 +797,7 @@ module vclk_reset_ports_tb;
     apb_write(ADDRESS_CTRL, 32'h1);
     wait_committed();
     record_trials();
+    clear_trials();
     $display("checks %0d, errors %0d", checks, errors);
     if (errors == 0) begin
       $display("PASS vclk_reset_ports_tb");
