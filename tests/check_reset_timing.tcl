@@ -67,11 +67,12 @@ proc scan_endpoint {object} {
 # edge, and not before the launching edge's hold time. A synchronizer of the
 # other clock needs only the crossing bound. The accumulator's registers
 # without a clear carry data that its cleared valid bits discard, so only
-# registers outside it count there.
-foreach {item synchronizer inside} {
-  clears_accumulator u_accum_reset            u_accum.*
-  clears_pclk_link   u_regs.u_pclk_link_reset {}
-  clears_vclk_link   u_regs.u_vclk_link_reset {}
+# registers outside it count there, and record_valid, which takes the clear
+# as data.
+foreach {item synchronizer inside timed} {
+  clears_accumulator u_accum_reset            u_accum.* u_accum.record_valid*
+  clears_pclk_link   u_regs.u_pclk_link_reset {}        {}
+  clears_vclk_link   u_regs.u_vclk_link_reset {}        {}
 } {
   set launch [get_pins "${synchronizer}.stages\[1\]*/CLK"]
   if {[llength $launch] != 1} {
@@ -104,7 +105,7 @@ foreach {item synchronizer inside} {
       if {![catch {get_cells -of_objects $end} cell] && [dict exists $cleared [get_full_name $cell]]} {
         continue
       }
-      if {$inside ne "" && [string match $inside $end_name]} {
+      if {$inside ne "" && [string match $inside $end_name] && !($timed ne "" && [string match $timed $end_name])} {
         continue
       }
       if {$kind eq "min"} {
