@@ -65,14 +65,16 @@ proc scan_endpoint {object} {
 # A clear launched by reset_sync_clocked lands anywhere in its cycle, so a
 # register that it does not clear must see the change settle before the next
 # edge, and not before the launching edge's hold time. A synchronizer of the
-# other clock needs only the crossing bound. The accumulator's registers
-# without a clear carry data that its cleared valid bits discard, so only
-# registers outside it count there, and record_valid, which takes the clear
-# as data.
-foreach {item synchronizer inside timed} {
-  clears_accumulator u_accum_reset            u_accum.* u_accum.record_valid*
-  clears_pclk_link   u_regs.u_pclk_link_reset {}        {}
-  clears_vclk_link   u_regs.u_vclk_link_reset {}        {}
+# other clock needs only the crossing bound. The accumulator is cleared only
+# in a vclk reset, two or three edges after vclk_rst_n, which then holds the
+# domain's valid bits in reset, so the data behind them is discarded. Its
+# clear counts only at the registers that keep working: the record output
+# stage, record_valid, which takes the clear as data, and any synchronizer of
+# the other clock.
+foreach {item synchronizer readers} {
+  clears_accumulator u_accum_reset            {u_resolve.u_output.* u_accum.record_valid*}
+  clears_pclk_link   u_regs.u_pclk_link_reset {*}
+  clears_vclk_link   u_regs.u_vclk_link_reset {*}
 } {
   set launch [get_pins "${synchronizer}.stages\[1\]*/CLK"]
   if {[llength $launch] != 1} {
@@ -105,15 +107,21 @@ foreach {item synchronizer inside timed} {
       if {![catch {get_cells -of_objects $end} cell] && [dict exists $cleared [get_full_name $cell]]} {
         continue
       }
-      if {$inside ne "" && [string match $inside $end_name] && !($timed ne "" && [string match $timed $end_name])} {
-        continue
-      }
       if {$kind eq "min"} {
         set group hold
       } elseif {[get_full_name [get_property $path endpoint_clock]] eq [get_full_name [get_property $path startpoint_clock]]} {
         set group reader
       } else {
         set group crossing
+      }
+      set counted [expr {$group eq "crossing"}]
+      foreach pattern $readers {
+        if {[string match $pattern $end_name]} {
+          set counted 1
+        }
+      }
+      if {!$counted} {
+        continue
       }
       set slack [get_property $path slack]
       if {[dict get $worst $group] eq "" || $slack < [dict get $worst $group]} {
