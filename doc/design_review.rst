@@ -417,8 +417,9 @@ run with ``make unit`` and ``make four-state`` on the RTL with the change.
        allowed it only for a stage empty when ``vrst_n`` fell.
      - Minor
      - Both now state one rule: a record is read only into an empty
-       stage, so the record whose read was under way is taken at one of
-       the first four vclk edges after the fall, whole.
+       stage, so the record whose read was under way can be taken at one
+       of the first five vclk edges after the fall, whole, and is
+       otherwise lost.
      - tb/unit/vclk_reset_ports_tb.sv (at most one record loaded after the
        fall, the one on offer, sent whole) and tb/unit/record_path_tb.sv
        (160 phases at skews of 0, 100 and 200 ps) pass.
@@ -462,14 +463,13 @@ at any ratio. The five findings are below.
      - Serious
      - Specification 10.2 states the condition that each clocked clear
        settles before the next edge at the registers it does not clear,
-       which sign-off leaves out. ``make check-reset-timing`` times it on
-       the layout: met for both link halves (+9.825 and +4.657 ns at their
-       readers), missed by 3.368 ns for the accumulator at the record
-       output stage on fix_a. That is an open
-       fault, stated in interface 8.2 and the integration notes; gating
-       ``load`` with ``accum_rst_n`` would remove it and was not made
-       under this change.
-     - ``make check-reset-timing`` (fails on fix_a for the accumulator)
+       which sign-off leaves out, and ``make check-reset-timing`` times it
+       on the layout. ``record_valid`` now takes ``accum_rst_n`` at its
+       data input instead of a clear pin, so it changes only at vclk edges
+       and a record offered at the clear's launching edge is loaded whole
+       at the next. The integration notes give the layout's figures.
+     - ``make check-reset-timing``; tb/unit/vclk_reset_ports_tb.sv (clear
+       trials with the accumulator's clear 6.8 ns late)
    * - 2
      - A configuration request launched as ``prst_n`` falls has no minimum
        delay to the vclk synchronizer, while the combined reset has up to
@@ -525,14 +525,16 @@ faults below; the figures of the check above are those after its fixes.
        the minimum length, while the locked top-level bench applies 48
        and 40 ns.
      - Serious
-     - It names the unit testbenches that apply 100 ns; the top-level
-       bench's lengths stand in ``tb/pending``.
-     - ``make unit``
+     - It names the unit testbenches that apply 100 ns. The top-level
+       bench now applies 100 ns too.
+     - ``make unit``, the sign-off's bench check
    * - 7
      - The README said that a reset of one domain alone loads no
-       half-formed record, against the accumulator's open fault.
+       half-formed record, against the accumulator's clear reaching the
+       output stage late.
      - Serious
-     - The README qualifies it.
+     - The clear no longer reaches the stage in flight (finding 1), so
+       the statement holds.
      - Reading only
    * - 8
      - The link order subtracted the latest vclk arrival from the latest

@@ -26,8 +26,8 @@ checkout, unless they name another run in ``runs/``. The design after that
 release carries a changed union-find and labeler, frozen on an outline of
 3476.96 x 2318.24 um (8.060 mm2, run record rtl_freeze), whose pins keep
 their edges and order. Revision A of that design, with the fixes of its
-ports and resets, is laid out as run fix_a, from which the clock figures of
-section 4.1 come. Its views and its revision B are not yet rebuilt, so the
+ports and resets, is laid out as run clear_a, from which the clock and
+reset figures of section 4 come. Its views and its revision B are not yet rebuilt, so the
 other figures still describe release 1.1. Neither revision is signed off,
 because the outline misses 7 mm2 in both. The open items are
 listed in section 11.
@@ -213,16 +213,16 @@ latency in the model of each corner.
    ===========================  ==================  ============
    Item                         Revision A          Limit
    ===========================  ==================  ============
-   vclk insertion, all sinks    2.509 to 2.967 ns   3.0 ns
-   vclk mean arrival            2.687 ns
-   vclk skew                    0.458 ns            0.6 ns
-   pclk insertion               0.486 to 0.498 ns
+   vclk insertion, all sinks    2.409 to 2.989 ns   3.0 ns
+   vclk mean arrival            2.580 ns
+   vclk skew                    0.580 ns            0.6 ns
+   pclk insertion               0.445 to 0.460 ns
    ===========================  ==================  ============
 
-The figures are those of revision A's present layout (run fix_a), over all
-20,396 vclk sinks with the 36 macro clock pins; the latest sink is 33 ps
-inside the insertion limit. Revision B is not rebuilt on this layout. The
-release 1.1 figures of both revisions were taken on the flow's own
+The figures are those of revision A's present layout (run clear_a), over
+all 20,396 vclk sinks with the 36 macro clock pins. The latest sink is
+11 ps inside the insertion limit, and the skew 20 ps inside its limit.
+Revision B is not rebuilt on this layout. The release 1.1 figures of both revisions were taken on the flow's own
 extraction at nominal wire capacitance, which reads about 0.08 ns less at
 the latest sink (``runs/port_defects.rst`` section 3). The tree's trunk and
 taps are balanced on the technology LEF's via resistance, each macro
@@ -255,10 +255,10 @@ the record output stage and cuts a record in progress, so the two are held
 at 0 together only while the DMA is reset too.
 
 Either reset may also be asserted alone, for the same minimum length.
-During a vclk reset alone the record port finishes the record it holds, or
-one whose read was under way when the reset fell, so the DMA never sees a
-partial record, and the volume in progress is lost. On the present layout
-that holds except in one case, given below. During a pclk reset alone no APB transfer completes and
+During a vclk reset alone the record port finishes the record it holds.
+A record whose read was under way when the reset fell is either sent whole
+or lost, so the DMA never sees a partial record, and the volume in
+progress is lost. During a pclk reset alone no APB transfer completes and
 the volume in progress continues. Section 8 of the interface gives the
 behaviour in both cases. In the constraints each reset pin has one period
 of its clock to reach its reset synchronizers, and no hold check. From
@@ -270,22 +270,22 @@ synchronizer flops, on a clock edge, and are timed from them.
 
 The table below gives the present layout's figures at the slow corner,
 with sign-off's parasitics (``make check-reset-timing`` on the layout of
-run fix_a, recorded as run reset_timing).
+run clear_a, recorded as run reset_timing_clear).
 
 .. table:: Reset assertion on the layout, slow corner
 
    ==========  ================================================  ================
    Pin         From the pin's fall to                            ns
    ==========  ================================================  ================
-   ``vrst_n``  Its reset synchronizer                            2.33 to 2.61
-   ``vrst_n``  The last register cleared by ``vclk_rst_n``       9.31
-   ``vrst_n``  ``vin_ready`` at 0 on the port                    6.80
-   ``vrst_n``  ``mask_valid`` at 0 on the port                   9.78
-   ``vrst_n``  Both link synchronizers                           6.43 to 7.105
-   ``prst_n``  Its reset synchronizer                            0.22
-   ``prst_n``  The last register cleared by ``pclk_rst_n``       2.33
-   ``prst_n``  ``apb_pready``, ``apb_pslverr``, ``irq`` at 0     2.43, 2.86, 3.32
-   ``prst_n``  Both link synchronizers                           2.31 to 2.55
+   ``vrst_n``  Its reset synchronizer                            2.01
+   ``vrst_n``  The last register cleared by ``vclk_rst_n``       8.64
+   ``vrst_n``  ``vin_ready`` at 0 on the port                    7.07
+   ``vrst_n``  ``mask_valid`` at 0 on the port                   8.00
+   ``vrst_n``  Both link synchronizers                           2.56 to 2.83
+   ``prst_n``  Its reset synchronizer                            0.38
+   ``prst_n``  The last register cleared by ``pclk_rst_n``       2.86
+   ``prst_n``  ``apb_pready``, ``apb_pslverr``, ``irq`` at 0     2.50, 2.05, 2.20
+   ``prst_n``  Both link synchronizers                           1.95 to 2.16
    ==========  ================================================  ================
 
 Against their port budgets, ``vin_ready`` and ``mask_valid`` are therefore
@@ -299,30 +299,17 @@ below.
    ===========================================  ==============================  ======
    Condition                                    Figure                          Result
    ===========================================  ==============================  ======
-   Accumulator's clear settled at registers     -3.368 ns slack at the record   Missed
-   outside the accumulator                      output stage, hold +0.994 ns
-   pclk link half's clear settled at its        +9.825 ns slack, crossings      Met
-   readers                                      +6.208 ns, hold +0.538 ns
-   vclk link half's clear settled at its        +4.657 ns slack, crossings      Met
-   readers                                      +5.973 ns, hold +0.420 ns
-   Link order after ``vrst_n``, under 6.893 ns  0.676 ns                        Met
-   Commit order after ``prst_n``, under         2.553 ns                        Met
-   7.252 ns
+   Accumulator's clear settled at the record    +2.502 ns slack at             Met
+   output stage and ``record_valid``            ``record_valid``, hold
+                                                +0.964 ns
+   pclk link half's clear settled at its        +10.622 ns slack, crossings     Met
+   readers                                      +6.186 ns, hold +0.467 ns
+   vclk link half's clear settled at its        +5.175 ns slack, crossings      Met
+   readers                                      +5.912 ns, hold +0.392 ns
+   Link order after ``vrst_n``, under 6.897 ns  0.270 ns                        Met
+   Commit order after ``prst_n``, under         2.155 ns                        Met
+   7.258 ns
    ===========================================  ==============================  ======
-
-The accumulator's clear reaches ``record_valid`` 6.8 ns after the vclk edge
-that launches it, 2.6 ns of which is the clock's insertion delay, and the
-fall then takes 5.9 ns through the buffer tree that drives the record
-output stage's load enable, its 384 data flops and their clock gates. It
-arrives 3.4 ns after the next edge's setup time, so a record that the
-accumulator presents at the launching edge is sampled in flight by the
-stage at the next edge.
-The stage can then load part of the record, load it with part of its data
-already cleared, or raise ``rec_tvalid`` without loading, and send six
-beats of stale data. This happens only in a reset of the vclk domain
-alone, and only for a record that leaves the accumulator at that edge. It
-is an open fault of the present layout; the figures of this section hold
-for it and must be measured again on another layout.
 
 5 Supplies and power grid
 =========================

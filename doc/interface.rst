@@ -382,15 +382,10 @@ While ``vrst_n`` is 0:
   accepted and no mask beat is sent.
 - The record output stage finishes the record it holds, beat by beat under
   ``rec_tready``, and then holds ``rec_tvalid`` at 0. A record is read
-  only into an empty stage, so if a read was under way when ``vrst_n``
-  fell, the stage takes that record at one of the first four vclk edges
-  after the fall and sends it whole. It takes no other record. A record is
-  never cut. This holds while the accumulator's clear settles within its
-  clock cycle, which the present layout misses: there a record that the
-  accumulator presents as its clear is launched can be taken one edge
-  later, at most at the fifth edge, and sent with wrong data, or the stage
-  can send its stale contents as a record (integration notes, section
-  4.2).
+  only into an empty stage. If a read was under way when ``vrst_n`` fell,
+  the stage can take that record at one of the first five vclk edges
+  after the fall, and then sends it whole. Otherwise that record is lost.
+  The stage takes no other record, and a record is never cut.
 - Every other vclk register is cleared. Records of the voids in progress are
   lost, and the volume in progress produces no further mask beats.
 - The pclk side is not reset. Its registers keep their values.

@@ -559,6 +559,26 @@ module vclk_reset_ports_tb;
     $display("box volume without a reset: %0d records of %0d boxes", records_received, BOX_RECORDS);
   endtask
 
+  // vrst_n alone for the reset length while the box volume streams, then
+  // the records left in the stage drain.
+  task automatic pulse_vrst();
+    reset_pulsed = 1'b1;
+    reset_watch  = 1'b1;
+    vrst_n       = 1'b0;
+    #(RST_LENGTH);
+    stream_on = 1'b0;
+    wait fork;
+    reset_watch = 1'b0;
+    vrst_n      = 1'b1;
+    drain_records();
+  endtask
+
+  function automatic void check_late_loads(input int late_before);
+    if (late_records > late_before + 1) begin
+      fail($sformatf("%0d records loaded after vrst_n fell", late_records - late_before), 1'b1);
+    end
+  endfunction
+
   // vrst_n alone falls the phase's share of a vclk period after the edge at
   // which the accumulator offers a record, early or late in the volume.
   task automatic record_trial(input int phase, output bit loaded);
@@ -585,20 +605,10 @@ module vclk_reset_ports_tb;
       fail("no record offered when vrst_n falls");
     end
     offered      = dut.u_accum.record_data;
-    reset_pulsed = 1'b1;
-    reset_watch  = 1'b1;
-    vrst_n       = 1'b0;
-    #(RST_LENGTH);
-    stream_on = 1'b0;
-    wait fork;
-    reset_watch = 1'b0;
-    vrst_n      = 1'b1;
-    drain_records();
+    pulse_vrst();
     loaded = late_records != late_before;
     checks++;
-    if (late_records > late_before + 1) begin
-      fail($sformatf("%0d records loaded after vrst_n fell", late_records - late_before), 1'b1);
-    end
+    check_late_loads(late_before);
     if (rec_tvalid !== 1'b0 || beat_index != 0) begin
       fail("output stage not empty at a record boundary after the vclk reset");
     end
@@ -688,21 +698,11 @@ module vclk_reset_ports_tb;
     wait (emits_seen > target);
     fall = emit_edge + real'(cycle + 1) * VCLK_PERIOD + (real'(phase) + 0.5) * VCLK_PERIOD / real'(CLEAR_PHASES);
     #(fall - $realtime);
-    reset_pulsed = 1'b1;
-    reset_watch  = 1'b1;
-    vrst_n       = 1'b0;
-    #(RST_LENGTH);
-    stream_on = 1'b0;
-    wait fork;
-    reset_watch = 1'b0;
-    vrst_n      = 1'b1;
-    drain_records();
+    pulse_vrst();
     hit    = launch_edge > fall && offer_edge == launch_edge;
     loaded = late_records != late_before;
     checks++;
-    if (late_records > late_before + 1) begin
-      fail($sformatf("%0d records loaded after vrst_n fell", late_records - late_before), 1'b1);
-    end
+    check_late_loads(late_before);
     if (loaded && late_load > fall + 5.0 * VCLK_PERIOD) begin
       fail($sformatf("record loaded %0.3f ns after vrst_n fell, after the fifth vclk edge", late_load - fall), 1'b1);
     end
