@@ -29,8 +29,9 @@ their edges and order. Revision A of that design, with the fixes of its
 ports and resets, is laid out as run clear_a, from which the clock and
 reset figures of section 4 come. Its views and its revision B are not yet rebuilt, so the
 other figures still describe release 1.1. Neither revision is signed off,
-because the outline misses 7 mm2 in both. The open items are
-listed in section 11.
+because the outline misses 7 mm2 in both, and revision A's present layout
+also misses setup by 0.006 ns on one input path (run signoff_clear). The
+open items are listed in section 11.
 
 2 Hand-off views
 ================
@@ -526,6 +527,8 @@ Neither revision is signed off. The misses below stand in
                                     utilization
    Outline, revision B              9.955 mm2 against 7 mm2, 54.5%         release_1_1_b
                                     utilization
+   Setup, revision A, one input     -0.006 ns, ``vin_data[112]`` to        signoff_clear
+   path                             ``u_input.entry_volume[0][7]``
    ===============================  =====================================  =================
 
 The following were not checked:

@@ -109,7 +109,72 @@ The fix_a column of the first row is the final check run on fix_a's kept
 database and parasitics. ``make check-reset-timing-fault`` still fails
 both orders on its broken copy of clear_a.
 
-5 Not checked, and weak points
+5 Whole sign-off, run signoff_clear
+===================================
+
+``signoff run signoff/void_engine.toml -j 4 --record`` at 06e7ef8 on
+clear_a's build took 93 minutes: SIGNOFF FAIL, 27 checks pass, slack fails
+and the outline goal is open. Every other figure is within a few percent of
+run signoff_reset on fix_a.
+
+::
+
+   FAIL  slack        35 of 36 items passed, 3090 s
+         fail setup/func/slow_1p08V_125C: -0.005574 ns (at least 0),
+         vin_data[112] to u_input.entry_volume[0][7]$_DFFE_PP_/D;
+         1 of 47379 endpoints miss, by 0.005574 ns in all
+   PASS  mutants      2 of 2 items passed, 5558 s
+   PASS  gatesim      24 of 24 items passed, 4895 s
+   PASS  lvs          11 of 11 items passed, 4090 s
+
+.. table:: Sign-off figures, fix_a and clear_a
+
+   ==========================  ==================  ==================
+   Figure                      signoff_reset       signoff_clear
+   ==========================  ==================  ==================
+   Setup, slow corner          +0.043 ns           -0.006 ns
+   Hold, worst corner          +0.035 ns           +0.022 ns
+   Cell area                   2.955 mm2           2.917 mm2
+   Power, workload             108.2 mW            109.9 mW
+   IR drop, VDD and VSS        0.061%, 0.119%      0.055%, 0.122%
+   Mutants, all and control    26/30, 16/20        26/30, 16/20
+   Coverage, lines, branches   98.8%, 97.3%        98.8%, 97.3%
+   ==========================  ==================  ==================
+
+The failing path is the threshold comparator of voxel lane 7, a ripple of
+thirteen and-or-invert gates from ``vin_data[112]``. Placement split it
+across the macro ``u_erode.u_slice_ram_0`` (x 20 to 805 um, y 98 to 290
+um): its first gates stand in the channel above the macro at y = 299 um,
+the rest below it at y = 72 um, and a chain of four inverters joins them
+round the macro's east end, 930 um of wire for 264 um between the cells.
+The flow's ECO rounds saw the path at +0.044 ns. With both corners loaded
+the port budget's reference register, the one nearest the mean clock
+arrival, is another than the one that sign-off picks at the slow corner
+alone, and arrives 51 ps earlier there, so every input path reads 51 ps
+better in the flow.
+
+Two ECO attempts on the routed database did not mend it, and both were
+taken back:
+
+.. table:: ECO attempts on the input path
+
+   ====================================  ================================  ==================
+   Attempt                               Result in the flow's view         At sign-off
+   ====================================  ================================  ==================
+   None (clear_a)                        +0.044 ns                         -0.006 ns
+   Setup margin of 0.08 ns in both ECO   +0.032 ns, next path +0.098 ns,   about -0.019 ns
+   rounds                                515 cells added                   (estimated)
+   Inverter chain moved onto the         -2.614 ns: the line crosses the   not run
+   straight line from driver to load     macro, and the router took a
+                                         1,099 um detour
+   ====================================  ================================  ==================
+
+Rebuilt from the unchanged flow, the layout is clear_a again (the same DEF,
+sha256 d02ea697), so run signoff_clear stands for it. The miss is listed in
+``tb/pending``, and the next attempt is in placement: keeping each lane's
+comparator on one side of the macro.
+
+6 Not checked, and weak points
 ==============================
 
 - The clear trials model the late clear and the load tree by forcing

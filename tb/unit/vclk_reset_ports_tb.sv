@@ -321,13 +321,7 @@ module vclk_reset_ports_tb;
     end
     after = (real'(phase) + 0.5) * VCLK_PERIOD / real'(PHASES);
     #(after);
-    reset_watch = 1'b1;
-    vrst_n      = 1'b0;
-    #(RST_LENGTH);
-    stream_on = 1'b0;
-    wait fork;
-    reset_watch = 1'b0;
-    vrst_n      = 1'b1;
+    pulse_vrst();
     repeat (4) @(posedge vclk);
   endtask
 
@@ -534,13 +528,9 @@ module vclk_reset_ports_tb;
     int missing;
     trial_errors = 0;
     trial_phase  = -1;
-    volume_start();
     record_watch = 1'b1;
     ready_random = 1'b1;
-    stream_on    = 1'b1;
-    fork
-      stream(1'b1);
-    join_none
+    stream_volume();
     wait fork;
     guard = 0;
     while (records_received < BOX_RECORDS && guard < 20000) begin
@@ -559,8 +549,18 @@ module vclk_reset_ports_tb;
     $display("box volume without a reset: %0d records of %0d boxes", records_received, BOX_RECORDS);
   endtask
 
-  // vrst_n alone for the reset length while the box volume streams, then
-  // the records left in the stage drain.
+  // The box volume starts streaming, with no reset pulsed yet.
+  task automatic stream_volume();
+    volume_start();
+    reset_pulsed = 1'b0;
+    late_record  = 1'b0;
+    stream_on    = 1'b1;
+    fork
+      stream(1'b1);
+    join_none
+  endtask
+
+  // vrst_n alone for the reset length while a volume streams
   task automatic pulse_vrst();
     reset_pulsed = 1'b1;
     reset_watch  = 1'b1;
@@ -570,7 +570,6 @@ module vclk_reset_ports_tb;
     wait fork;
     reset_watch = 1'b0;
     vrst_n      = 1'b1;
-    drain_records();
   endtask
 
   function automatic void check_late_loads(input int late_before);
@@ -589,14 +588,8 @@ module vclk_reset_ports_tb;
     trial_errors = 0;
     trial_phase  = phase;
     target       = phase % TARGETS;
-    volume_start();
-    reset_pulsed = 1'b0;
-    late_record  = 1'b0;
     late_before  = late_records;
-    stream_on    = 1'b1;
-    fork
-      stream(1'b1);
-    join_none
+    stream_volume();
     wait (offers > target);
     after = offer_edge + (real'(phase) + 0.5) * VCLK_PERIOD / real'(LOAD_PHASES) - $realtime;
     #(after);
@@ -606,6 +599,7 @@ module vclk_reset_ports_tb;
     end
     offered      = dut.u_accum.record_data;
     pulse_vrst();
+    drain_records();
     loaded = late_records != late_before;
     checks++;
     check_late_loads(late_before);
@@ -686,19 +680,14 @@ module vclk_reset_ports_tb;
     realtime fall;
 
     trial_errors = 0;
-    volume_start();
     emits_seen   = 0;
-    reset_pulsed = 1'b0;
-    late_record  = 1'b0;
     late_before  = late_records;
-    stream_on    = 1'b1;
-    fork
-      stream(1'b1);
-    join_none
+    stream_volume();
     wait (emits_seen > target);
     fall = emit_edge + real'(cycle + 1) * VCLK_PERIOD + (real'(phase) + 0.5) * VCLK_PERIOD / real'(CLEAR_PHASES);
     #(fall - $realtime);
     pulse_vrst();
+    drain_records();
     hit    = launch_edge > fall && offer_edge == launch_edge;
     loaded = late_records != late_before;
     checks++;
