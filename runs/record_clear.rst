@@ -170,9 +170,17 @@ taken back:
    ====================================  ================================  ==================
 
 Rebuilt from the unchanged flow, the layout is clear_a again (the same DEF,
-sha256 d02ea697), so run signoff_clear stands for it. The miss is listed in
-``tb/pending``, and the next attempt is in placement: keeping each lane's
-comparator on one side of the macro.
+sha256 d02ea697). The miss is listed in ``tb/pending``, and the next attempt
+is in placement: keeping each lane's comparator on one side of the macro.
+The whole sign-off ran again at c181cf2 with that row (run signoff_listed,
+99 minutes): SIGNOFF OPEN, 27 checks pass, slack and the outline goal open,
+every figure equal to run signoff_clear.
+
+::
+
+   OPEN  slack        35 of 36 items passed, 2733 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN void_engine (not signed off): 27 passed; open: slack, goals
 
 6 Not checked, and weak points
 ==============================

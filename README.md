@@ -19,7 +19,7 @@ logic, macros and pins are A's.
 ![Routed layout of revision A, LANES = 4, 8.06 mm2 die](doc/layout.png)
 
 The picture is revision A's routed design with its fill cells, drawn by
-`flow/picture.tcl` from the final database of run fix_a and resized to 900
+`flow/picture.tcl` from the final database of run clear_a and resized to 900
 pixels; the metal layers are left out so that the cells show.
 
 **Nothing is signed off, and release 2.0 has not been made. The last
@@ -37,18 +37,23 @@ at four lanes the labeler no longer stalls on one run end a cycle or on a
 crowded window that fits one item; at eight lanes a run met twice by one
 block takes one window slot; the two halves of the clock link and the
 feature accumulator are cleared at an edge of their readers' clock, so a
-reset of one domain alone raises no false event and loses no volume, and
-loads no half-formed record in simulation (on the layout the accumulator's
-clear is late in one case, below); and the clock check times the routed tree on
-sign-off's slow-corner parasitics. Each fault has a test that failed before
-and passes now. Revision A was laid out again from synthesis on the same
-outline at commit e7cc5b0 (run fix_a; its RTL, constraints and flow are
-unchanged since). The whole sign-off of commit dffb973 on that build (run
-signoff_reset) gives SIGNOFF OPEN: 28 checks pass and only the outline goal
-is open. Its mutants check catches 26 of 30 and 16 of 20, both bars met,
-with the case `slots` added since the first sign-off of the layout (run
-signoff_fix at 7ce9b4d, which caught 25 of 30; `runs/port_defects.rst`
-section 5).
+reset of one domain alone raises no false event and loses no volume; and
+the clock check times the routed tree on sign-off's slow-corner
+parasitics. Each fault has a test that failed before and passes now.
+
+The accumulator's `record_valid` takes the accumulator's clocked reset at
+its data input instead of a clear pin, so in a reset of the vclk domain
+alone it changes only at vclk edges and the record output stage never
+loads a record torn (`runs/record_clear.rst`). A record whose read was
+under way when `vrst_n` falls is sent whole at one of the first five vclk
+edges, or lost. Revision A was
+laid out again from synthesis on the same outline at commit 08507c8 (run
+clear_a). The whole sign-off of that build at c181cf2 (run signoff_listed)
+gives SIGNOFF OPEN: 27 checks pass, and the outline goal and the setup
+slack of one input path, -0.006 ns, are open, both listed in `tb/pending`.
+Its mutants check catches 26 of 30 and 16 of 20, both bars met, and its
+figures equal those of run signoff_clear on the same layout, which, before
+the slack row was listed, ended SIGNOFF FAIL on that path.
 
 The reset timing is derived from what the constraints bound
 (`runs/reset_timing.rst`). The constraints give a reset pin one period of
@@ -58,16 +63,14 @@ fourth edge of its clock at the latest, and every reset, alone or
 together, lasts at least 100 ns, five periods of the slower clock, so that
 the clock link is cleared and released in order. Three conditions of the
 reset scheme rest on paths that sign-off does not time, and
-`make check-reset-timing` times them on the layout. On fix_a it finds one
-open fault: in a reset of the vclk domain alone, the accumulator's clocked
-clear reaches the record output stage 3.368 ns too late, so a record that
-leaves the accumulator at the edge that launches the clear can be sent
-with wrong data (interface section 8.2, integration notes section 4.2).
-At the ports the layout does better than the bound: `vin_ready` and
-`mask_valid` are 0 from the third vclk edge after `vrst_n` falls, the APB
-outputs from the second pclk edge after `prst_n` falls (run reset_timing).
-The design, its layout and its constraints, apart from a comment, did not
-change for this.
+`make check-reset-timing` times them on the layout. All three are met on
+clear_a (run reset_timing_clear): the accumulator's clear settles at
+`record_valid` with +2.502 ns of slack, the link halves' clears at their
+readers with +10.622 and +5.175 ns, and the two link orders take 0.270 and
+2.155 ns against 6.897 and 7.258 ns. At the ports the layout does better
+than the bound: `vin_ready` and `mask_valid` are 0 from the third vclk
+edge after `vrst_n` falls, the APB outputs from the second pclk edge after
+`prst_n` falls.
 
 Revision B has not been rebuilt on the frozen outline: two attempts of its
 ECO did not route, because the strip's cells find no room under the new
@@ -81,9 +84,9 @@ Release 1.1 is rebuilt from its commit: a clean clone checked out at
 
 ## Targets and measured results
 
-Revision A's figures come from the whole sign-off of commit dffb973 on
-the build of run fix_a (run signoff_reset, `runs/signoff.csv`,
-`runs/port_defects.rst`), and the project's checks from the same build,
+Revision A's figures come from the whole sign-off of commit c181cf2 on
+the build of run clear_a (run signoff_listed, `runs/signoff.csv`,
+`runs/record_clear.rst`), and the project's checks from the same build,
 unless a row names another run. Revision B's come from the release 1.1 run
 (`runs/release_1_1.rst`, runs release_1_1 and release_1_1_b at d284f2d and
 560c1b0), on the former design and outline. Every run is in
@@ -93,33 +96,33 @@ The table gives each target of the specification against both revisions.
 
 | Target (specification) | Limit | Revision A | Revision B (release 1.1) | Run of A | State |
 |---|---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | 8241 cycles | signoff_reset (dffb973): bench check; `make slice-interval` | met |
-| Throughput at LANES = 8 | 4352 cycles a slice | 4142 cycles (throughput case) |  | `make slice-interval` at 26ded38 | met in simulation; LANES = 8 is not laid out |
-| Cells | about 105,000 (estimate) | 141,059 cells, 20,532 flops | 177,545 cells, 25,509 flops | signoff_reset (dffb973): size check; synthesis of fix_a | over the estimate, union-find about 72,000 cells alone |
-| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.955 mm2 routed | 3.686 mm2 routed | signoff_reset (dffb973): figures | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 60.7% in fix_a | 9.955 mm2 at 54.5% | signoff_reset (dffb973): goals check; `runs/rtl_freeze.rst` | missed (open) |
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | 8241 cycles | signoff_listed (c181cf2): bench check; `make slice-interval` at 08507c8 | met |
+| Throughput at LANES = 8 | 4352 cycles a slice | 4142 cycles (throughput case) |  | `make slice-interval` at 08507c8 | met in simulation; LANES = 8 is not laid out |
+| Cells | about 105,000 (estimate) | 141,203 cells, 20,532 flops | 177,545 cells, 25,509 flops | signoff_listed (c181cf2): size check; synthesis of clear_a | over the estimate, union-find about 72,000 cells alone |
+| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.917 mm2 routed | 3.686 mm2 routed | signoff_listed (c181cf2): figures | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 60.0% in clear_a | 9.955 mm2 at 54.5% | signoff_listed (c181cf2): goals check; `runs/rtl_freeze.rst` | missed (open) |
 | Moved or resized cells in B | at most 25% |  | 0 of 227,301; B not rebuilt on the frozen outline (`runs/revision_b_strip.rst`) | b_freeze_1, b_freeze_2 (`runs/revision_b_strip.rst`) | open |
 | Pins of B | W, E, S at A's coordinates; N at A's x and order |  | met in release 1.1 | b_freeze_1 | open on the frozen outline |
-| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 397 of 68,795 compare points, the rest on random cycles | proved equal to A's routed netlist | `make equivalence EQUIVALENCE_STAGE=6_final` on fix_a; signoff_reset (dffb973): equiv and rtl checks | met for A |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.043 ns | +0.041 ns | signoff_reset (dffb973): slack check | met |
-| Hold, every corner, both modes | no negative slack | +0.035 ns worst (fast corner) | +0.041 ns | signoff_reset (dffb973): slack check | met |
-| Slew, load, fanout | Liberty's limits | no pin over | no pin over | signoff_reset (dffb973): electrical check | met |
-| Clock edge at registers | 150 ps at the typical corner | worst 131.5 ps | worst 141.9 ps | signoff_reset (dffb973): clocks check | met |
-| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included, slow corner | 2.509 to 2.967 ns, skew 0.458 ns, on sign-off's slow parasitics | 2.426 to 2.914 ns, skew 0.488 ns, on the flow's nominal extraction | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` on fix_a | met, 33 ps inside the insertion limit |
-| Static IR drop | 3% per rail | 0.061% VDD, 0.119% VSS | 0.044% VDD, 0.046% VSS | signoff_reset (dffb973): ir check | met |
-| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_reset (dffb973): drc and lvs checks | met, extra rules unchecked |
-| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_reset (dffb973): routing and antenna checks | met |
-| Power, workload | reported | 108.2 mW | 128.4 mW | signoff_reset (dffb973): power check | reported |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 items (45 s together) | 13 of 13 | signoff_reset (dffb973): bench check | met |
-| Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_reset (dffb973): gatesim check | met |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors | passed, 7 survivors | signoff_reset (dffb973): mutants check | met |
-| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_reset (dffb973): coverage check | met |
-| Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 26ded38 | met |
-| Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on fix_a | met |
-| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip rows at 70.0% | all pass | `make check-floorplan` on fix_a | met |
-| Unit testbenches | every bench passes | 13 of 13, resets at 100 ns | | `make unit` at 92216c0 | met |
-| Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | link halves +9.825 and +4.657 ns at their readers; accumulator -3.368 ns at the record output stage; orders 0.676 and 2.553 ns against 6.893 and 7.252 ns | | `make check-reset-timing` on fix_a (run reset_timing) | missed for the accumulator (open, listed) |
-| Top-level bench at LANES = 8 | every run passes | 4 of 4 runs | | `make bench-lanes8` at 26ded38 | met |
+| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 392 of 68,795 compare points, the rest on random cycles | proved equal to A's routed netlist | `make equivalence EQUIVALENCE_STAGE=6_final` on clear_a; signoff_listed (c181cf2): equiv and rtl checks | met for A |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | -0.006 ns, one input path (vin_data[112] to u_input.entry_volume[0][7]) | +0.041 ns | signoff_listed (c181cf2): slack check | missed (open, listed) |
+| Hold, every corner, both modes | no negative slack | +0.022 ns worst | +0.041 ns | signoff_listed (c181cf2): slack check | met |
+| Slew, load, fanout | Liberty's limits | no pin over | no pin over | signoff_listed (c181cf2): electrical check | met |
+| Clock edge at registers | 150 ps at the typical corner | worst 130.5 ps | worst 141.9 ps | signoff_listed (c181cf2): clocks check | met |
+| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included, slow corner | 2.409 to 2.989 ns, skew 0.580 ns, on sign-off's slow parasitics | 2.426 to 2.914 ns, skew 0.488 ns, on the flow's nominal extraction | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` on clear_a | met, 11 ps inside the insertion limit and 20 ps inside the skew limit |
+| Static IR drop | 3% per rail | 0.055% VDD, 0.122% VSS | 0.044% VDD, 0.046% VSS | signoff_listed (c181cf2): ir check | met |
+| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_listed (c181cf2): drc and lvs checks | met, extra rules unchecked |
+| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_listed (c181cf2): routing and antenna checks | met |
+| Power, workload | reported | 109.9 mW | 128.4 mW | signoff_listed (c181cf2): power check | reported |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 items, every reset 100 ns (54 s together) | 13 of 13 | signoff_listed (c181cf2): bench check | met |
+| Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_listed (c181cf2): gatesim check | met |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors | passed, 7 survivors | signoff_listed (c181cf2): mutants check | met |
+| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_listed (c181cf2): coverage check | met |
+| Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 08507c8 | met |
+| Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on clear_a | met |
+| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip density 63.1% | all pass | `make check-floorplan` on clear_a | met |
+| Unit testbenches | every bench passes | 13 of 13, resets at 100 ns, with the accumulator's clear 6.8 ns late in the record port's reset trials | | `make unit` at c181cf2 | met |
+| Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | accumulator +2.502 ns at `record_valid`; link halves +10.622 and +5.175 ns at their readers; orders 0.270 and 2.155 ns against 6.897 and 7.258 ns | | `make check-reset-timing` on clear_a (run reset_timing_clear) | met |
+| Top-level bench at LANES = 8 | every run passes | 4 of 4 runs | | `make bench-lanes8` at 08507c8 | met |
 | Hand-off views | LEF pins equal the DEF, models agree with sign-off | not rebuilt | 332 pins equal, 27 port arcs agree | not run | open on the frozen outline |
 
 ## What is closed and what is open
@@ -136,42 +139,52 @@ modes, the flow from synthesis to a routed GDS with metal fill and an ECO
 stage on sign-off's own parasitics, the breakdown of the area that the flow
 adds (`runs/routed_area.rst`), the floorplan whose rows fill the strip
 (`runs/floorplan_60.rst`), revision A's layout on the frozen outline (run
-fix_a), and the project's floorplan, clock-tree, four-state, scan-shift and
+clear_a), and the project's floorplan, clock-tree, four-state, scan-shift and
 equivalence checks on it, and the reset timing derived from the
 constraints, with the project's check of what sign-off leaves out of it. The clock check times
 the routed tree on sign-off's slow-corner parasitics. CI runs the flow through detailed
 routing, the ECO stage and fill and judges the routed design with
 sign-off's constraint, macro, supply, routing, antenna and slack checks.
 
-Revision A was laid out anew from synthesis; no ECO of A's routed database
-was used for the fixes, so no ECO script or patch of A is left aside.
+Revision A was laid out anew from synthesis for each fix; no ECO of A's
+routed database is part of its layout, so no ECO script or patch of A is
+left aside. Two ECO attempts on clear_a's failing input path were taken
+back, and the flow at c181cf2 rebuilds clear_a exactly
+(`runs/record_clear.rst`).
 
 Open, in order of weight:
 
-- Sign-off's verdict is SIGNOFF OPEN (run signoff_reset at dffb973): only
-  the outline goal is open. The mutants check leaves 4 survivors of 30 and
+- Sign-off's verdict is SIGNOFF OPEN (run signoff_listed at c181cf2):
+  the outline goal and the setup slack of one input path are open, both
+  listed in `tb/pending`. The mutants check leaves 4 survivors of 30 and
   4 of 20; two of the 30 sit in the reset synchronizers' test-mode bypass,
   which the locked bench holds off.
-- In a reset of the vclk domain alone, the accumulator's clocked clear
-  reaches the record output stage 3.368 ns after the next edge's setup
-  time on fix_a, so a record that leaves the accumulator at the edge that
-  launches the clear can be loaded torn, or the stage can send its stale
-  contents as a record. Sign-off does not time this path, which runs
-  through flops' clear-to-output arcs; `make check-reset-timing` fails on
-  it. Gating the stage's load with the accumulator's reset would remove
-  it; that is a change of the RTL and the layout, not made here. The row
-  stands in `tb/pending`.
-- The top-level testbench, which is locked, still applies 48 ns to
-  `vrst_n` alone and to both pins and 40 ns to `prst_n` alone, below the
-  minimum length of 100 ns; only the unit testbenches apply 100 ns. The
-  row stands in `tb/pending`. The reset figures of the interface are hand
-  derivations from the constraints, and no simulation holds the reset
-  paths at their bounds.
+- Setup misses by 0.006 ns on one input path, `vin_data[112]` to
+  `u_input.entry_volume[0][7]`: placement split voxel lane 7's threshold
+  comparator across the macro `u_erode.u_slice_ram_0`, and a chain of four
+  inverters joins its halves round the macro's east end. The flow's ECO saw
+  the path at +0.044 ns, because with both corners loaded its port budget's
+  reference register arrives 51 ps before the one that sign-off picks. A
+  setup margin in the ECO and a move of the inverters onto the straight
+  line both failed and were taken back (`runs/record_clear.rst`); the next
+  attempt is in placement.
+- The reset figures of the interface are hand derivations from the
+  constraints, and no simulation holds the reset paths at their bounds.
+  The unit clear trials model the accumulator's late clear and the load
+  tree by forcing nets in a zero-delay simulation, and do not model a
+  torn load; in simulation the clear always launches at the second edge
+  after the fall, never the third.
 - Two orders of the clock link in a reset of one domain alone are not
   bounded by a constraint (specification 10.2); `make check-reset-timing`
-  holds them on the layout (0.676 ns against 6.893 ns and 2.553 ns against
-  7.252 ns on fix_a). CI runs the check on its own layout; revision B has
+  holds them on the layout (0.270 ns against 6.897 ns and 2.155 ns against
+  7.258 ns on clear_a). CI runs the check on its own layout; revision B has
   no run of it.
+- The reset timing check counts the accumulator's clear only at the
+  registers that keep working in a vclk reset (the record output stage,
+  `record_valid` and synchronizers of the other clock). It reaches data
+  registers of the union-find 0.350 ns late on clear_a; they are left out
+  because the valid bits behind them are in reset then, an argument about
+  the RTL rather than a measurement (`runs/record_clear.rst`).
 - Revision B is not rebuilt on the frozen outline. The new edge displaces
   14,084 cells (7.8%), and the north band under it is already at 76.9%
   density, so the incremental placement sends them into the centre and
@@ -181,7 +194,7 @@ Open, in order of weight:
   density (`runs/revision_b_strip.rst`). B's views, its sign-off and
   `make check-revision-b` wait on it.
 - The outline misses 7 mm2: A is 8.060 mm2 at 60%. The routed cells take
-  2.955 mm2 in fix_a where 7 mm2 at 60% allows 2.297 mm2. Three attempts
+  2.917 mm2 in clear_a where 7 mm2 at 60% allows 2.297 mm2. Three attempts
   on the area have been made, the third built as the merge queue; 20,532
   scan flops with their clock tree take about 1.3 mm2 routed. The row
   stands in `tb/pending`.
@@ -198,16 +211,15 @@ Open, in order of weight:
   counters, to 20,000 random cycles, and the count differs from run to
   run: 397 of 83,725 in run release_1_1, 447 of 83,780 in a clean-checkout
   `make signoff` of f0cfe14 that has no record in runs/, 390 of 68,648 in
-  run signoff_freeze and 397 of 68,795 in runs signoff_fix and
-  signoff_reset. The project's
+  run signoff_freeze, 397 of 68,795 in runs signoff_fix and
+  signoff_reset and 392 of 68,795 in run signoff_clear. The project's
   equivalence check proves the routed netlist equal to the RTL in full.
-- The testbench's runs take 45 s together (run signoff_reset), over the
+- The testbench's runs take 54 s together (run signoff_clear), over the
   40 s that keeps sign-off's gate-level and mutant runs short; the bars case
-  alone takes about 10 s. The whole sign-off took 88 minutes, against 73 at
+  alone takes about 10 s. The whole sign-off took 93 minutes, against 73 at
   the freeze.
-- Margins of fix_a are thin: setup +0.043 ns, where the worst path is the
-  recovery of the accumulator's clocked reset across its 817 flops, and the
-  latest clock sink 33 ps inside the 3.0 ns insertion limit.
+- Margins of clear_a are thin: hold +0.022 ns, the latest clock sink 11 ps
+  inside the 3.0 ns insertion limit and the skew 20 ps inside 0.6 ns.
 - The record output fault (`runs/port_defects.rst` row 4) was shown in
   simulation only with a modelled skew between the stage's endpoints; the
   reset review's first finding is settled by a rule of the interface (both
@@ -222,10 +234,9 @@ Open, in order of weight:
   eight lanes, which is not laid out, the labeler's window stage reads
   -1.06 ns at synthesis; the new reset unit benches repeat the register
   file bench's port wiring and clock set-up.
-- CI passed in 3,659 s (61 minutes) at the landing of d9699ff, against the
-  30 minutes it aims at. `make test` in a clean clone of 67a2643 with an
-  empty HOME passed on this machine in 48 minutes, the reset timing check
-  included (about 10 s).
+- CI passed in 2,827 s (47 minutes) at the landing of 9c053d1, against the
+  30 minutes it aims at. CI judges the routed design with sign-off's slack
+  check, whose one miss passes only while `tb/pending` lists it.
 
 ## Using the repository
 
