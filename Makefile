@@ -100,28 +100,75 @@ test-reset-timing:
 # ---------------------------------------------------------------------------
 # Release: both revisions rebuilt, signed off, and the project's own checks
 # ---------------------------------------------------------------------------
-# Every check runs, whatever the ones before it gave, and each leaves its log
-# in build/release. Sign-off prints its verdict; SIGNOFF OPEN is not signed
-# off, though the command ends without an error.
+# Every step runs, whatever the ones before it gave, unless a step that it
+# needs failed: it then fails without running, and its log says which. Each
+# leaves its log in build/release. Sign-off prints its verdict; SIGNOFF OPEN
+# is not signed off, though the command ends without an error.
 RELEASE_DIR    := $(BUILD)/release
 REVISION_B_VIEWS = FLOW_DIR=$(REVISION_B_DIR) VIEWS_ODB=$(REVISION_B_DIR)/$(REVISION_B_STAGE).odb
+RELEASE_BUILDS := layout-a views-build-a layout-b views-build-b
 RELEASE_CHECKS := signoff-a signoff-b floorplan four-state scan-flush-a scan-flush-b \
                   equivalence-a equivalence-b clock-tree-a clock-tree-b reset-timing-a revision-b \
                   views-a views-b
 
-.PHONY: $(addprefix release-,$(RELEASE_CHECKS))
+# Steps that each step needs
+RELEASE_NEEDS_views-build-a := layout-a
+RELEASE_NEEDS_layout-b      := layout-a
+RELEASE_NEEDS_views-build-b := layout-b
+RELEASE_NEEDS_signoff-a     := layout-a
+RELEASE_NEEDS_signoff-b     := layout-b
+RELEASE_NEEDS_floorplan     := layout-a
+RELEASE_NEEDS_scan-flush-a  := layout-a
+RELEASE_NEEDS_scan-flush-b  := layout-b
+RELEASE_NEEDS_equivalence-a := layout-a
+RELEASE_NEEDS_equivalence-b := layout-b
+RELEASE_NEEDS_clock-tree-a  := layout-a
+RELEASE_NEEDS_clock-tree-b  := layout-b
+RELEASE_NEEDS_reset-timing-a := layout-a
+RELEASE_NEEDS_revision-b    := layout-b
+RELEASE_NEEDS_views-a       := views-build-a
+RELEASE_NEEDS_views-b       := views-build-b
+
+.PHONY: $(addprefix release-,$(RELEASE_BUILDS) $(RELEASE_CHECKS))
+
+# $(call release_step,step): runs release-STEP into its log and prints one
+# line; $$failed holds the steps that failed so far.
+define release_step
+blocked=""; \
+for need in $(RELEASE_NEEDS_$(1)); do case "$$failed" in *" $$need "*) blocked="$$blocked $$need";; esac; done; \
+if [ -n "$$blocked" ]; then \
+  echo "not run: needs$$blocked, which failed" > $(RELEASE_DIR)/$(1).log; result="FAIL, not run: needs$$blocked"; \
+elif $(MAKE) --no-print-directory release-$(1) > $(RELEASE_DIR)/$(1).log 2>&1; then \
+  result=pass; \
+else \
+  result=FAIL; \
+fi; \
+verdict=$$(grep -E '^SIGNOFF ' $(RELEASE_DIR)/$(1).log | tail -1 || true); \
+echo "release $(1): $$result$${verdict:+, $$verdict}"; \
+if [ "$$result" != pass ]; then \
+  failed="$${failed}$(1) "; status=1; \
+  [ -n "$$blocked" ] || tail -5 $(RELEASE_DIR)/$(1).log | sed 's/^/    /'; \
+fi;
+endef
 
 signoff:
-	$(MAKE) final
-	$(MAKE) revision-b
-	$(MAKE) views
-	$(MAKE) views $(REVISION_B_VIEWS)
+	@rm -rf $(RELEASE_DIR)
 	@mkdir -p $(RELEASE_DIR)
-	@status=0; for check in $(RELEASE_CHECKS); do \
-	  if $(MAKE) --no-print-directory release-$$check > $(RELEASE_DIR)/$$check.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
-	  verdict=$$(grep -E '^SIGNOFF ' $(RELEASE_DIR)/$$check.log | tail -1 || true); \
-	  echo "release $$check: $$result$${verdict:+, $$verdict}"; \
-	done; exit $$status
+	@status=0; failed=" "; \
+	$(foreach step,$(RELEASE_BUILDS) $(RELEASE_CHECKS),$(call release_step,$(step))) \
+	exit $$status
+
+release-layout-a:
+	$(MAKE) final
+
+release-views-build-a:
+	$(MAKE) views
+
+release-layout-b:
+	$(MAKE) revision-b
+
+release-views-build-b:
+	$(MAKE) views $(REVISION_B_VIEWS)
 
 # The release's figures are written to runs/signoff.csv, which is committed
 # after the run. A whole sign-off on 15 tasks ran out of the machine's 47 GB

@@ -92,14 +92,17 @@ proc layout_trial_end {undo} {
 # =============================================================================
 
 # Counts the violations that the routed design holds now, into a report.
+# The router writes the report even when it is empty, so a missing report
+# is an error rather than a count of zero.
 proc layout_route_violations {report} {
+  file delete $report
   detailed_route -check_only -output_drc $report
-  set violations 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    set violations [regexp -all {violation type} [read $channel]]
-    close $channel
+  if {![file exists $report]} {
+    error "router violations: the router wrote no report $report"
   }
+  set channel [open $report]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
   return $violations
 }
 
