@@ -63,6 +63,13 @@ set violations [layout_route_violations $reports/5_route_drc.rpt]
 set opens [layout_wiring_faults]
 puts "route: $violations router violations, $opens wiring faults"
 
+# A route left with violations or opens is kept under another name for
+# inspection, and the stage fails, since extraction refuses such a layout.
+if {$violations || $opens} {
+  write_db $build/5_route_unrouted.odb
+  error "route: revision B is not routed, $violations router violations and $opens wiring faults left (database kept as 5_route_unrouted.odb)"
+}
+
 write_db $build/5_route.odb
 
 # =============================================================================
