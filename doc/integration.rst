@@ -27,11 +27,15 @@ release carries a changed union-find and labeler, frozen on an outline of
 3476.96 x 2318.24 um (8.060 mm2, run record rtl_freeze), whose pins keep
 their edges and order. Revision A of that design, with the fixes of its
 ports and resets, is laid out as run clear_a, from which the clock and
-reset figures of section 4 come. Its views and its revision B are not yet rebuilt, so the
-other figures still describe release 1.1. Neither revision is signed off,
-because the outline misses 7 mm2 in both, and revision A's present layout
-also misses setup by 0.006 ns on one input path (run signoff_clear). The
-open items are listed in section 11.
+reset figures of section 4 come. Its views are not yet rebuilt, so the
+other figures still describe release 1.1. Revision B of that design does
+not route, since the cells displaced by its edge reach the north band's
+logic only through the gaps between its macro columns (run record
+revision_b_strip), so it has no views or figures on the frozen outline.
+Neither revision is signed off: the outline misses 7 mm2, revision A's
+present layout also misses setup by 0.006 ns on one input path (run
+signoff_clear), and revision B has no layout. The open items are listed in
+section 11.
 
 2 Hand-off views
 ================
@@ -223,7 +227,7 @@ latency in the model of each corner.
 The figures are those of revision A's present layout (run clear_a), over
 all 20,396 vclk sinks with the 36 macro clock pins. The latest sink is
 11 ps inside the insertion limit, and the skew 20 ps inside its limit.
-Revision B is not rebuilt on this layout. The release 1.1 figures of both revisions were taken on the flow's own
+Revision B has no layout on this outline. The release 1.1 figures of both revisions were taken on the flow's own
 extraction at nominal wire capacitance, which reads about 0.08 ns less at
 the latest sink (``runs/port_defects.rst`` section 3). The tree's trunk and
 taps are balanced on the technology LEF's via resistance, each macro
@@ -527,6 +531,8 @@ Neither revision is signed off. The misses below stand in
                                     utilization
    Outline, revision B              9.955 mm2 against 7 mm2, 54.5%         release_1_1_b
                                     utilization
+   Revision B on the frozen         does not route: 72,264 router          b_clear_1
+   outline                          violations and 81 opens left
    Setup, revision A, one input     -0.006 ns, ``vin_data[112]`` to        signoff_clear
    path                             ``u_input.entry_volume[0][7]``
    ===============================  =====================================  =================

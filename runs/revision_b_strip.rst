@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. revision_b_strip.rst : revision B on the frozen outline, attempts 1 and 2
+.. revision_b_strip.rst : revision B on the frozen outline, three attempts
 .. ---------------------------------------------------------------------------
 
 =======================================
@@ -110,9 +110,116 @@ under B's edge can take the displaced cells near their nets, and judge it
 by the overflow of B's incremental global route before any detailed
 routing.
 
-5 Not checked
-==============
+5 Runs on clear_a
+=================
 
-Neither run reached repair, timing, fill or the project's checks of
-revision B. B has not been rebuilt on the frozen outline, so its figures in
-the README are those of release 1.1.
+Revision A's present layout is run clear_a (commit 08507c8), rebuilt
+exactly by the flow of 524057e. The ECO stages of 524057e ran on its final
+database in ``make revision-b`` (run b_clear_1, eight threads), and two
+trials ran by hand on four threads, b_clear_3 on a placement equal to
+b_clear_1's (same database checksum) and b_clear_d85 on its input.
+The edge moves as on freeze_a, and 12,077 of A's 178,753 placed standard
+cells (6.8%) lie above the new core:
+
+::
+
+   outline: north edge from 2318.24 to 2201.06 um (117.18 um, 5.1% of the height), core top 2188.62 um
+   place: 12077 cells displaced by the new edge, 166676 locked
+   [INFO GRT-0752] Incremental routing of 12883 nets left an overflow of 84739.
+   route: 72264 router violations, 81 wiring faults
+
+In A the strip holds 63.1% cells and the north band 65.2%, against 61.5%
+in the centre (placement density report of clear_a). The strip's cells are
+mostly the label row buffer (``u_label.g_one_row``), the resolver's
+entries and output stage and the accumulator's terms, whose other cells lie
+in the band. The incremental placement put 2,764 of the displaced cells in
+the band and 9,313 below it, as on freeze_a.
+
+Detailed routing of b_clear_1 went from 164,740 violations to 72,264 in
+its 30 minutes and stopped at its time limit with 81 opens. Before commit
+524057e the stage then went on to extraction, which refuses a layout with
+faults (RCX-0577), and ``make signoff`` ended there before either
+sign-off. The stage now fails on the router's counts.
+
+.. table:: Revision B on clear_a, judged at global route
+
+   ===========  ==========================  =========================================
+   Run          Change                      Result
+   ===========  ==========================  =========================================
+   b_clear_1    ECO stages of 524057e       incremental global route: overflow 84,739;
+                                            detailed route: 72,264 violations and 81
+                                            opens at its 30-minute limit
+   b_clear_3    every net routed again on   first detailed routing 230,901 violations,
+                b_clear_1's placement       30.7 a net where they lie; 11% of the die
+                                            over capacity, 279% at (2664.0, 1684.8) um;
+                                            stopped at the routability check
+   b_clear_d85  placement target density    17% of the die over capacity, 355% at
+                0.85 in place of 0.62,      (2390.4, 1684.8) um, at global route
+                every net routed again
+   clear_a      revision A, for comparison  first detailed routing 1,515 violations,
+                                            0.2 a net; 2% of the die over capacity,
+                                            134% at worst; routes clean
+   ===========  ==========================  =========================================
+
+6 Attempt 3: every net routed again
+===================================
+
+Attempt 3 tested whether the kept wires of A caused the overflow: in the
+incremental route the 12,883 nets of the displaced cells must find tracks
+among 168,000 nets whose wires stay. Run b_clear_3 removed the wires of
+all 181,281 signal and clock nets of b_clear_1's placement and routed them
+globally, clock nets first, as revision A's route stage does. The
+routability check then predicted a first detailed routing with 230,901
+violations, about 150 times A's, and the stage stopped before detailed routing:
+
+::
+
+   [WARNING GRT-9042] The design will not route. A first detailed routing leaves 230901 violations among 181281 nets, 30.7 a net where they lie
+     The tightest area, (2664.0, 1684.8) (2692.8, 1713.6) um, asks for 279% of what detailed routing fills with ease; 11% of the die asks for over 100%
+     (2649.5, 1036.7) (2736.7, 1094.6) um: 8512 violations, 27 nets
+     (698.0, 1439.9) (806.5, 1497.4) um: 3697 violations, 11 nets
+     (921.5, 1670.3) (989.9, 1728.1) um: 2859 violations, 39 nets
+
+So the kept wires are not the cause: the placement itself asks for more
+tracks than there are. The script of attempt 3 was taken back, and the
+route stage keeps the untouched nets' wires as specification section 16
+states.
+
+A trial with the placement's target density raised to 0.85 (b_clear_d85)
+kept 4,220 displaced cells in the band, against 2,764, and still sent
+7,857 below it. It made the global route worse: 17% of the die over
+capacity, at worst 355%.
+
+7 Cause
+=======
+
+Every hot spot lies on the south face of the north band (y 1671 to
+1735 um), at the mouths of the gaps between its macro columns, or at the
+inner edges of the west and east columns. The band's three macro rows
+leave only the gaps between columns, and channels to the sides, for
+vertical wires: signals route on Metal2 to Metal5, the SRAMs block Metal1
+to Metal4, and Metal5 runs east to west. The strip's 0.27 mm2 of cells
+belong to logic whose other half stays in the band, and the placements put
+only a quarter to a third of them in the band. The rest go below it, so each of their nets
+to the band crosses its south face through a gap. Packing more of them
+into the band (b_clear_d85) only moves the crowding to the band's own
+south face.
+
+The fault is therefore in A's floorplan rather than in B's ECO scripts:
+the requirements' 66% assumes that the strip's cells can spread over the
+core, and in this floorplan the logic of the strip can leave the band only
+through its gaps. An ECO within the 25% move limit, with macros frozen,
+does not change that. What would is a change of revision A: the strip's
+logic placed where it can leave the north region without crossing the
+band (for example the band's word logic in the channel rows and the strip
+left to logic of the centre), or vertical signal routing over the band on
+TopMetal1. Either is a new floorplan of A, with its own layout and sign-off,
+and neither was tried.
+
+8 Not checked
+=============
+
+No run of B reached repair, timing, fill or the project's checks of
+revision B, so B has no figures on the frozen outline. The release run
+(``make signoff``) reports B's layout as failed and each step that needs it
+as not run.

@@ -120,3 +120,6 @@ clear_a,2026-12-26,08507c8,final,0.044,0.000,0.020,routable,0,,"revision A from 
 reset_timing_clear,2026-12-26,8e09656,check,,,,,,,"make check-reset-timing on clear_a with sign-off's slow-corner parasitics: PASS clears_accumulator +2.502 ns at u_accum.record_valid (hold +0.964), clears_pclk_link +10.622 ns (crossings +6.186, hold +0.467), clears_vclk_link +5.175 ns (crossings +5.912, hold +0.392), link_order 0.270 ns under 6.897, commit_order 2.155 ns under 7.258; vin_ready 7.07 ns and mask_valid 8.00 ns, at 0 from the third vclk edge; APB outputs 2.05 to 2.50 ns, from the second pclk edge; the same check on fix_a's kept database fails clears_accumulator at -3.368 ns; check-reset-timing-fault fails both orders (runs/record_clear.rst)"
 signoff_clear,2026-12-26,06e7ef8,signoff,-0.006,-0.006,0.022,routable,0,2916773,"whole sign-off of revision A on clear_a's build (signoff run -j 4 --record, 93 min): SIGNOFF FAIL, 27 pass, slack fails on one input path (-0.006 ns, vin_data[112] to u_input.entry_volume[0][7]), outline goal open; the flow's ECO saw the path at +0.044 ns because its port budget's reference register, picked with both corners loaded, arrives 51 ps before sign-off's; mutants 26/30 and 16/20; bench 16 of 16 items with 100 ns resets, runs 54 s; coverage, gatesim 24/24, IR, LVS 11/11, DRC pass; power 109.9 mW (runs/record_clear.rst)"
 signoff_listed,2026-12-26,c181cf2,signoff,-0.006,-0.006,0.022,routable,0,2916773,"whole sign-off of clear_a's build rebuilt from the unchanged flow (same DEF as signoff_clear) with the input path's setup miss listed in tb/pending (signoff run -j 4 --record, 99 min): SIGNOFF OPEN, 27 pass, slack and outline goal open; mutants 26/30 and 16/20, same 8 survivors; bench 16 of 16 items, 57 s; coverage 98.8%/97.3%; gatesim 24/24; IR 0.055%/0.122%; power 109.9 mW; figures equal to signoff_clear (runs/record_clear.rst)"
+b_clear_1,2026-12-27,524057e,route,,,,"overflow 84,739 after the incremental global route of 12,883 nets",72264,,"make revision-b on clear_a's final database: edge 117.18 um lower, 12,077 of 178,753 standard cells (6.8%) displaced, 9,313 of them placed below the north band; detailed routing from 164,740 to 72,264 violations with 81 opens at its 30-minute limit; the route stage fails on these counts (runs/revision_b_strip.rst)"
+b_clear_3,2026-12-27,524057e,route,,,,"11% of the die over capacity, 279% at (2664.0, 1684.8) um",,,"revision B, attempt 3, by hand on four threads: wires of all 181,281 signal and clock nets removed from b_clear_1's placement and routed again globally, clock nets first; routability check predicts a first detailed routing with 230,901 violations (30.7 a net where they lie) against 1,515 for clear_a; stopped before detailed routing, script taken back (runs/revision_b_strip.rst)"
+b_clear_d85,2026-12-27,524057e,groute,,,,"17% of the die over capacity, 355% at (2390.4, 1684.8) um",,,"trial by hand on four threads: revision B's placement at target density 0.85 in place of 0.62 (4,220 displaced cells kept in the north band, 7,857 below it), every net routed again globally; not taken further (runs/revision_b_strip.rst)"

@@ -16,21 +16,3 @@ void_engine,slice_interval_excess_cycles,-228
 void_engine,synth_cells,141203
 void_engine,timed_endpoints,97442
 void_engine,wire_length_um,1.38286e+07
-void_engine_b,bench_cycles,100638
-void_engine_b,bench_lanes,4
-void_engine_b,bench_slice_cycles,8241
-void_engine_b,cell_area_um2,3.68617e+06
-void_engine_b,core_area_um2,9.71662e+06
-void_engine_b,die_area_um2,9.95529e+06
-void_engine_b,excepted_endpoints,210
-void_engine_b,exceptions,14
-void_engine_b,hold_slack_ns,0.041097
-void_engine_b,max_delays_ns,68
-void_engine_b,moved_share,0
-void_engine_b,period_ns,8
-void_engine_b,power_mw,128.406
-void_engine_b,setup_slack_ns,0.041292
-void_engine_b,slice_interval_excess_cycles,-207
-void_engine_b,synth_cells,177545
-void_engine_b,timed_endpoints,122235
-void_engine_b,wire_length_um,1.84737e+07

@@ -72,54 +72,54 @@ than the bound: `vin_ready` and `mask_valid` are 0 from the third vclk
 edge after `vrst_n` falls, the APB outputs from the second pclk edge after
 `prst_n` falls.
 
-Revision B has not been rebuilt on the frozen outline: two attempts of its
-ECO did not route, because the strip's cells find no room under the new
-edge (`runs/revision_b_strip.rst`). Its figures below are those of release
-1.1, on the former design, and its ECO scripts in `eco/` last ran to the
-end at 560c1b0 (release 1.1) and on the frozen outline at 7ceff33 and
-71c1e5e (runs b_freeze_1 and b_freeze_2).
-
-Release 1.1 is rebuilt from its commit: a clean clone checked out at
-560c1b0, then `make signoff`.
+Revision B does not route on the frozen outline, so at this commit it has
+no layout, sign-off or figures. The new edge displaces 12,077 of A's
+standard cells (6.8%), whose nets reach the north band's logic only through
+the gaps between its macro columns. The ECO's detailed routing stops at its
+30-minute limit with 72,264 violations and 81 opens (run b_clear_1), and
+routing every net again on the same placement is predicted at 230,901
+(run b_clear_3). Three attempts have failed, and the cause lies in A's
+floorplan (`runs/revision_b_strip.rst`). `make signoff` reports B's layout
+as failed and every step that needs it as not run, and goes on with
+revision A's sign-off and checks. The last release with a revision B is
+1.1 (commit 560c1b0, `runs/release_1_1.rst`).
 
 ## Targets and measured results
 
 Revision A's figures come from the whole sign-off of commit c181cf2 on
 the build of run clear_a (run signoff_listed, `runs/signoff.csv`,
 `runs/record_clear.rst`), and the project's checks from the same build,
-unless a row names another run. Revision B's come from the release 1.1 run
-(`runs/release_1_1.rst`, runs release_1_1 and release_1_1_b at d284f2d and
-560c1b0), on the former design and outline. Every run is in
-`runs/runs.csv`.
+unless a row names another run. Revision B's column gives the state of its
+ECO stages at 524057e (run b_clear_1). Every run is in `runs/runs.csv`.
 
 The table gives each target of the specification against both revisions.
 
-| Target (specification) | Limit | Revision A | Revision B (release 1.1) | Run of A | State |
+| Target (specification) | Limit | Revision A | Revision B | Run of A | State |
 |---|---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | 8241 cycles | signoff_listed (c181cf2): bench check; `make slice-interval` at 08507c8 | met |
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | not built | signoff_listed (c181cf2): bench check; `make slice-interval` at 08507c8 | met for A; B not built |
 | Throughput at LANES = 8 | 4352 cycles a slice | 4142 cycles (throughput case) |  | `make slice-interval` at 08507c8 | met in simulation; LANES = 8 is not laid out |
-| Cells | about 105,000 (estimate) | 141,203 cells, 20,532 flops | 177,545 cells, 25,509 flops | signoff_listed (c181cf2): size check; synthesis of clear_a | over the estimate, union-find about 72,000 cells alone |
-| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.917 mm2 routed | 3.686 mm2 routed | signoff_listed (c181cf2): figures | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 60.0% in clear_a | 9.955 mm2 at 54.5% | signoff_listed (c181cf2): goals check; `runs/rtl_freeze.rst` | missed (open) |
-| Moved or resized cells in B | at most 25% |  | 0 of 227,301; B not rebuilt on the frozen outline (`runs/revision_b_strip.rst`) | b_freeze_1, b_freeze_2 (`runs/revision_b_strip.rst`) | open |
-| Pins of B | W, E, S at A's coordinates; N at A's x and order |  | met in release 1.1 | b_freeze_1 | open on the frozen outline |
-| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 392 of 68,795 compare points, the rest on random cycles | proved equal to A's routed netlist | `make equivalence EQUIVALENCE_STAGE=6_final` on clear_a; signoff_listed (c181cf2): equiv and rtl checks | met for A |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | -0.006 ns, one input path (vin_data[112] to u_input.entry_volume[0][7]) | +0.041 ns | signoff_listed (c181cf2): slack check | missed (open, listed) |
-| Hold, every corner, both modes | no negative slack | +0.022 ns worst | +0.041 ns | signoff_listed (c181cf2): slack check | met |
-| Slew, load, fanout | Liberty's limits | no pin over | no pin over | signoff_listed (c181cf2): electrical check | met |
-| Clock edge at registers | 150 ps at the typical corner | worst 130.5 ps | worst 141.9 ps | signoff_listed (c181cf2): clocks check | met |
-| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included, slow corner | 2.409 to 2.989 ns, skew 0.580 ns, on sign-off's slow parasitics | 2.426 to 2.914 ns, skew 0.488 ns, on the flow's nominal extraction | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` on clear_a | met, 11 ps inside the insertion limit and 20 ps inside the skew limit |
-| Static IR drop | 3% per rail | 0.055% VDD, 0.122% VSS | 0.044% VDD, 0.046% VSS | signoff_listed (c181cf2): ir check | met |
-| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | clean in release 1.1 | signoff_listed (c181cf2): drc and lvs checks | met, extra rules unchecked |
-| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | 6 of 6 items | signoff_listed (c181cf2): routing and antenna checks | met |
-| Power, workload | reported | 109.9 mW | 128.4 mW | signoff_listed (c181cf2): power check | reported |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 items, every reset 100 ns (54 s together) | 13 of 13 | signoff_listed (c181cf2): bench check | met |
-| Gate-level simulation | every run on both netlists | 24 of 24 items | passed | signoff_listed (c181cf2): gatesim check | met |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors | passed, 7 survivors | signoff_listed (c181cf2): mutants check | met |
-| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | signoff_listed (c181cf2): coverage check | met |
-| Four-state simulation | no control output unknown after reset | 4 runs pass | 4 runs pass | `make four-state` at 08507c8 | met |
-| Scan chains | every chain shifts | 16 of 16 on the routed netlist | 16 of 16 | `make scan-flush SCAN_STAGE=6_final` on clear_a | met |
-| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip density 63.1% | all pass | `make check-floorplan` on clear_a | met |
+| Cells | about 105,000 (estimate) | 141,203 cells, 20,532 flops | not built | signoff_listed (c181cf2): size check; synthesis of clear_a | over the estimate, union-find about 72,000 cells alone |
+| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.917 mm2 routed | not built | signoff_listed (c181cf2): figures | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 60.0% in clear_a | not built | signoff_listed (c181cf2): goals check; `runs/rtl_freeze.rst` | missed (open) |
+| Moved or resized cells in B | at most 25% |  | 12,077 of 178,753 standard cells (6.8%) displaced by the new edge; B does not route (`runs/revision_b_strip.rst`) | b_clear_1 (524057e): `make revision-b` | open |
+| Pins of B | W, E, S at A's coordinates; N at A's x and order |  | north pins moved onto the new edge; not checked, since B has no final layout | b_clear_1 (524057e) | open |
+| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 392 of 68,795 compare points, the rest on random cycles | not built | `make equivalence EQUIVALENCE_STAGE=6_final` on clear_a; signoff_listed (c181cf2): equiv and rtl checks | met for A |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | -0.006 ns, one input path (vin_data[112] to u_input.entry_volume[0][7]) | not built | signoff_listed (c181cf2): slack check | missed (open, listed) |
+| Hold, every corner, both modes | no negative slack | +0.022 ns worst | not built | signoff_listed (c181cf2): slack check | met for A; B not built |
+| Slew, load, fanout | Liberty's limits | no pin over | not built | signoff_listed (c181cf2): electrical check | met for A; B not built |
+| Clock edge at registers | 150 ps at the typical corner | worst 130.5 ps | not built | signoff_listed (c181cf2): clocks check | met for A; B not built |
+| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included, slow corner | 2.409 to 2.989 ns, skew 0.580 ns, on sign-off's slow parasitics | not built | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` on clear_a | met for A, 11 ps inside the insertion limit and 20 ps inside the skew limit; B not built |
+| Static IR drop | 3% per rail | 0.055% VDD, 0.122% VSS | not built | signoff_listed (c181cf2): ir check | met for A; B not built |
+| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | not built | signoff_listed (c181cf2): drc and lvs checks | met for A, extra rules unchecked; B not built |
+| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | not built | signoff_listed (c181cf2): routing and antenna checks | met for A; B not built |
+| Power, workload | reported | 109.9 mW | not built | signoff_listed (c181cf2): power check | reported for A |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 items, every reset 100 ns (54 s together) | not built | signoff_listed (c181cf2): bench check | met for A; B not built |
+| Gate-level simulation | every run on both netlists | 24 of 24 items | not built | signoff_listed (c181cf2): gatesim check | met for A; B not built |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors | not built | signoff_listed (c181cf2): mutants check | met for A; B not built |
+| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | not built | signoff_listed (c181cf2): coverage check | met for A; B not built |
+| Four-state simulation | no control output unknown after reset | 4 runs pass |  | `make four-state` at 08507c8 | met |
+| Scan chains | every chain shifts | 16 of 16 on the routed netlist | not built | `make scan-flush SCAN_STAGE=6_final` on clear_a | met for A; B not built |
+| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip density 63.1% | not built | `make check-floorplan` on clear_a | met for A; B not built |
 | Unit testbenches | every bench passes | 13 of 13, resets at 100 ns, with the accumulator's clear 6.8 ns late in the record port's reset trials | | `make unit` at c181cf2 | met |
 | Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | accumulator +2.502 ns at `record_valid`; link halves +10.622 and +5.175 ns at their readers; orders 0.270 and 2.155 ns against 6.897 and 7.258 ns | | `make check-reset-timing` on clear_a (run reset_timing_clear) | met |
 | Top-level bench at LANES = 8 | every run passes | 4 of 4 runs | | `make bench-lanes8` at 08507c8 | met |
@@ -154,6 +154,17 @@ back, and the flow at c181cf2 rebuilds clear_a exactly
 
 Open, in order of weight:
 
+- Revision B does not route on the frozen outline, so it has no layout,
+  sign-off, views or project checks, and the release cannot be made. The
+  new edge displaces 12,077 standard cells (6.8%) of logic whose other
+  half lies in the north band, and the band's macro rows leave their nets
+  only the gaps between columns. The ECO's detailed routing stops at its
+  30-minute limit with 72,264 violations and 81 opens (run b_clear_1);
+  routing every net again (run b_clear_3, 230,901 violations predicted)
+  and a denser placement (run b_clear_d85) did worse, as did the two
+  attempts on freeze_a. The remedy is a new floorplan of A
+  (`runs/revision_b_strip.rst`, section 7). `make signoff` reports
+  B's layout as failed and each step that needs it as not run.
 - Sign-off's verdict is SIGNOFF OPEN (run signoff_listed at c181cf2):
   the outline goal and the setup slack of one input path are open, both
   listed in `tb/pending`. The mutants check leaves 4 survivors of 30 and
@@ -185,14 +196,6 @@ Open, in order of weight:
   registers of the union-find 0.350 ns late on clear_a; they are left out
   because the valid bits behind them are in reset then, an argument about
   the RTL rather than a measurement (`runs/record_clear.rst`).
-- Revision B is not rebuilt on the frozen outline. The new edge displaces
-  14,084 cells (7.8%), and the north band under it is already at 76.9%
-  density, so the incremental placement sends them into the centre and
-  their rerouted nets leave 121,653 router violations (run b_freeze_1);
-  freeing the band's cells as well made it worse (run b_freeze_2). The
-  next attempt is in A's placement: the band and strip held at the mean
-  density (`runs/revision_b_strip.rst`). B's views, its sign-off and
-  `make check-revision-b` wait on it.
 - The outline misses 7 mm2: A is 8.060 mm2 at 60%. The routed cells take
   2.917 mm2 in clear_a where 7 mm2 at 60% allows 2.297 mm2. Three attempts
   on the area have been made, the third built as the merge queue; 20,532
@@ -243,7 +246,7 @@ Open, in order of weight:
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: model checks, `signoff run` of lock, design, bench, mutants and coverage beside the four-state runs, the unit testbenches, the merge channel watch, the bench at eight lanes and the slice interval runs, and beside them the flow at full size through detailed routing and the merged and filled GDS, the floorplan and scan check, the early sign-off of the placed design, sign-off's constraint, placement, macro, supply, routing, antenna and slack checks on the routed design, then the scan flush, the equivalence proof of the routed netlist and the reset timing check side by side |
-| `make signoff` | The release run: rebuilds revision A and revision B to GDS with their views, runs the whole sign-off on each, and every project check below on both; prints one line a check and fails if any fails |
+| `make signoff` | The release run: builds revision A and revision B to GDS with their views, then runs the whole sign-off on each and every project check below on both, each step with its log in `build/release`; a step whose prerequisite failed is reported as not run, and the others still run; prints one line a step and fails if any fails |
 | `make revision-b` | Revision B by ECO on A's final database, stage by stage in `build/void_engine_b/` (`eco/`), ending with a repair round on sign-off's own parasitics as in A's flow |
 | `make check-revision-b` | Counts B's moved and resized standard cells against 25% of A's and holds B's west, east and south pins at A's coordinates and its north pins at A's x and order |
 | `make views` | Hand-off views of A (add `FLOW_DIR=build/void_engine_b VIEWS_ODB=build/void_engine_b/7_final.odb` for B): filled GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC of each mode |
