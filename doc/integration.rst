@@ -27,7 +27,8 @@ release carries a changed union-find and labeler, frozen on an outline of
 3476.96 x 2318.24 um (8.060 mm2, run record rtl_freeze), whose pins keep
 their edges and order. Revision A of that design, with the fixes of its
 ports and resets, is laid out as run clear_a, from which the clock and
-reset figures of section 4 come. Its views are not yet rebuilt, so the
+reset figures of section 4 come. Its views were built in run
+release_clean, whose read-back fails on two ports (section 11), and the
 other figures still describe release 1.1. Revision B of that design does
 not route, since the cells displaced by its edge reach the north band's
 logic only through the gaps between its macro columns (run record
@@ -519,8 +520,8 @@ functional reset of both domains must follow every scan session.
 11 Known misses and unchecked items
 ===================================
 
-Neither revision is signed off. The misses below stand in
-``tb/pending`` with their runs.
+Neither revision is signed off. The misses below that sign-off judges
+also stand in ``tb/pending`` with their runs.
 
 .. table:: Known misses
 
@@ -533,6 +534,9 @@ Neither revision is signed off. The misses below stand in
                                     utilization
    Revision B on the frozen         does not route: 72,264 router          b_clear_1
    outline                          violations and 81 opens left
+   Views of revision A, read back   no sign-off slack for ``vin_data[1]``  release_clean
+                                    and ``apb_paddr[8]``; 7 of 9 ports
+                                    agree
    Setup, revision A, one input     -0.006 ns, ``vin_data[112]`` to        signoff_clear
    path                             ``u_input.entry_volume[0][7]``
    ===============================  =====================================  =================

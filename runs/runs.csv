@@ -123,3 +123,4 @@ signoff_listed,2026-12-26,c181cf2,signoff,-0.006,-0.006,0.022,routable,0,2916773
 b_clear_1,2026-12-27,524057e,route,,,,"overflow 84,739 after the incremental global route of 12,883 nets",72264,,"make revision-b on clear_a's final database: edge 117.18 um lower, 12,077 of 178,753 standard cells (6.8%) displaced, 9,313 of them placed below the north band; detailed routing from 164,740 to 72,264 violations with 81 opens at its 30-minute limit; the route stage fails on these counts (runs/revision_b_strip.rst)"
 b_clear_3,2026-12-27,524057e,route,,,,"11% of the die over capacity, 279% at (2664.0, 1684.8) um",,,"revision B, attempt 3, by hand on four threads: wires of all 181,281 signal and clock nets removed from b_clear_1's placement and routed again globally, clock nets first; routability check predicts a first detailed routing with 230,901 violations (30.7 a net where they lie) against 1,515 for clear_a; stopped before detailed routing, script taken back (runs/revision_b_strip.rst)"
 b_clear_d85,2026-12-27,524057e,groute,,,,"17% of the die over capacity, 355% at (2390.4, 1684.8) um",,,"trial by hand on four threads: revision B's placement at target density 0.85 in place of 0.62 (4,220 displaced cells kept in the north band, 7,857 below it), every net routed again globally; not taken further (runs/revision_b_strip.rst)"
+release_clean,2026-12-27,524057e,release,-0.006,-0.006,0.022,routable,0,2916773,"make signoff in a clean clone with an empty build folder and HOME: revision A rebuilt from synthesis to clear_a's DEF; layout-b FAIL (72,264 router violations, 81 opens), so views-build-b, signoff-b, scan-flush-b, equivalence-b, clock-tree-b, revision-b and views-b not run; signoff-a SIGNOFF OPEN, 26 pass (lock not applicable outside the workplace folder), open: slack and goals, figures equal to signoff_listed, 111 min; floorplan, four-state, scan-flush-a, equivalence-a, clock-tree-a and reset-timing-a pass; views-a FAIL, sign-off gives no setup slack for vin_data[1] and apb_paddr[8]; exit status 2 (runs/release_clean.rst)"

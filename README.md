@@ -81,15 +81,19 @@ routing every net again on the same placement is predicted at 230,901
 (run b_clear_3). Three attempts have failed, and the cause lies in A's
 floorplan (`runs/revision_b_strip.rst`). `make signoff` reports B's layout
 as failed and every step that needs it as not run, and goes on with
-revision A's sign-off and checks. The last release with a revision B is
-1.1 (commit 560c1b0, `runs/release_1_1.rst`).
+revision A's sign-off and checks: run release_clean, `make signoff` of
+524057e from a clean clone, ended with A's SIGNOFF OPEN, B's seven steps
+not run and A's views check failed (`runs/release_clean.rst`). The last
+release with a revision B is 1.1 (commit 560c1b0, `runs/release_1_1.rst`).
 
 ## Targets and measured results
 
 Revision A's figures come from the whole sign-off of commit c181cf2 on
 the build of run clear_a (run signoff_listed, `runs/signoff.csv`,
 `runs/record_clear.rst`), and the project's checks from the same build,
-unless a row names another run. Revision B's column gives the state of its
+unless a row names another run. The release run of 524057e (run
+release_clean) rebuilt the same layout from a clean clone and gave the
+same figures. Revision B's column gives the state of its
 ECO stages at 524057e (run b_clear_1). Every run is in `runs/runs.csv`.
 
 The table gives each target of the specification against both revisions.
@@ -123,7 +127,7 @@ The table gives each target of the specification against both revisions.
 | Unit testbenches | every bench passes | 13 of 13, resets at 100 ns, with the accumulator's clear 6.8 ns late in the record port's reset trials | | `make unit` at c181cf2 | met |
 | Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | accumulator +2.502 ns at `record_valid`; link halves +10.622 and +5.175 ns at their readers; orders 0.270 and 2.155 ns against 6.897 and 7.258 ns | | `make check-reset-timing` on clear_a (run reset_timing_clear) | met |
 | Top-level bench at LANES = 8 | every run passes | 4 of 4 runs | | `make bench-lanes8` at 08507c8 | met |
-| Hand-off views | LEF pins equal the DEF, models agree with sign-off | not rebuilt | 332 pins equal, 27 port arcs agree | not run | open on the frozen outline |
+| Hand-off views | LEF pins equal the DEF, models agree with sign-off | built; 332 LEF pins equal the DEF; 7 of 9 ports agree with sign-off at every corner, within -0.191 to +0.022 ns; sign-off gives no setup slack for `vin_data[1]` and `apb_paddr[8]`, so the check fails on them | not built | release_clean (524057e): views-build-a and views-a | missed (open) |
 
 ## What is closed and what is open
 
@@ -201,9 +205,19 @@ Open, in order of weight:
   on the area have been made, the third built as the merge queue; 20,532
   scan flops with their clock tree take about 1.3 mm2 routed. The row
   stands in `tb/pending`.
-- Release 2.0 (`make signoff` from a clean checkout, both revisions and
-  their views) has not been run, and the hand-off views and most figures
+- Release 2.0 cannot be made while B does not route. `make signoff` of
+  524057e from a clean clone (run release_clean, `runs/release_clean.rst`)
+  rebuilt A exactly as clear_a and passed A's floorplan, four-state, scan
+  flush, equivalence, clock-tree and reset-timing checks; A's sign-off gave
+  SIGNOFF OPEN with figures equal to signoff_listed; B's layout failed and
+  its seven steps did not run; the run ended with status 2. Most figures
   of the integration notes still describe release 1.1.
+- The read-back of A's views (`make check-views`) fails on two of its nine
+  ports, `vin_data[1]` and `apb_paddr[8]`, at every corner, because
+  sign-off's timing facts give them no setup slack (they name the worst
+  path of each endpoint, and 32 of the 128 `vin_data` bits). The other
+  seven ports agree within -0.191 to +0.022 ns and the LEF's 332 pins
+  equal the DEF (run release_clean).
 - The locked limits give `cells = 210000`, twice the specification's
   estimate of 105,000. The project counts against the specification's
   figure.
