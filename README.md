@@ -77,8 +77,8 @@ no layout, sign-off or figures. The new edge displaces 12,077 of A's
 standard cells (6.8%), whose nets reach the north band's logic only through
 the gaps between its macro columns. The ECO's detailed routing stops at its
 30-minute limit with 72,264 violations and 81 opens (run b_clear_1), and
-routing every net again on the same placement is predicted at 230,901
-(run b_clear_3). Three attempts have failed, and the cause lies in A's
+routing every net again on the same placement is predicted to leave
+230,901 (run b_clear_3). Three attempts have failed, and the cause lies in A's
 floorplan (`runs/revision_b_strip.rst`). `make signoff` reports B's layout
 as failed and every step that needs it as not run, and goes on with
 revision A's sign-off and checks: run release_clean, `make signoff` of
