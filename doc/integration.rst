@@ -305,7 +305,7 @@ below.
    ===========================================  ==============================  ======
    Condition                                    Figure                          Result
    ===========================================  ==============================  ======
-   Accumulator's clear settled at the record    +2.502 ns slack at             Met
+   Accumulator's clear settled at the record    +2.502 ns slack at              Met
    output stage and ``record_valid``            ``record_valid``, hold
                                                 +0.964 ns
    pclk link half's clear settled at its        +10.622 ns slack, crossings     Met
