@@ -6,9 +6,6 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow density.tcl]
 
 read_db $build/6_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 load_parasitics
 use_cut_resistance
 
@@ -27,7 +24,6 @@ puts "final: $violations router violations, $opens wiring faults"
 write_db  $build/7_final.odb
 write_def $build/7_final.def
 write_verilog -remove_cells $fill_cells $build/7_final.v
-write_sdc $build/7_final.sdc
 
 # =============================================================================
 # Extraction and reports
@@ -36,6 +32,8 @@ write_sdc $build/7_final.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_final.spef
 read_spef $build/7_final.spef
+read_constraints
+write_sdc $build/7_final.sdc
 
 set antennas [check_antennas -report_file $reports/7_final_antenna.rpt]
 set timing [open $reports/7_final_timing.rpt w]

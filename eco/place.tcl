@@ -5,10 +5,9 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 read_db $build/3_grid.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 load_parasitics
+estimate_parasitics -placement
+read_constraints
 
 set block    [ord::get_db_block]
 set core_top [[$block getCoreArea] yMax]

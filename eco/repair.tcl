@@ -7,11 +7,10 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] nets.tcl]
 
 read_db $build/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 load_parasitics
 use_cut_resistance
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_constraints
 
 set_dont_use $eco_dont_use
 set block [ord::get_db_block]

@@ -7,11 +7,10 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] nets.tcl]
 
 read_db $build/4_place.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 load_parasitics
 use_cut_resistance
+estimate_parasitics -placement
+read_constraints
 
 set block   [ord::get_db_block]
 set die_top [[$block getDieArea] yMax]

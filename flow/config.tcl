@@ -129,6 +129,15 @@ set cut_resistance {
 # see where the router ends.
 set groute_stop         [expr {!([info exists ::env(FLOW_ALLOW_CONGESTION)] && $::env(FLOW_ALLOW_CONGESTION))}]
 set hold_margin         0.1
+# Ends left under this setup slack on global routes get a second repair, at
+# this price of area for 1% of the period (the tool's default is 1.2). The
+# nearest ends are the voxel inputs' threshold comparators, thirteen-gate
+# ripple chains stretched along the south rows, which the first repair would
+# not buffer or rebuild at the default price. Without the second repair this
+# stage's worst setup slack was +0.032 ns, and sign-off's after routing
+# -0.006 ns, on one of those chains.
+set grt_near_margin     0.1
+set grt_near_price      20
 set routed_hold_margin  0.05
 # Sign-off times the slow corner on 12% more wire capacitance than the
 # extraction gives, which cost the worst routed paths 0.34 ns; the routed

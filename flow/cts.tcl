@@ -1010,12 +1010,11 @@ close $macro_report
 # =============================================================================
 
 load_parasitics
+estimate_parasitics -placement
 
 # The constraints place port delays against the mean register arrival, which
 # exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 
 # Setup repair leaves the tree alone: its last steps would clock single
 # registers up to 0.9 ns early, which the skew limit does not allow.

@@ -8,9 +8,6 @@ set input  $::env(FLOW_ECO_INPUT)
 set output $::env(FLOW_ECO_OUTPUT)
 
 read_db $build/$input.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 load_parasitics
 use_cut_resistance
 
@@ -26,6 +23,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set parasitics $::env(FLOW_ECO_PARASITICS)
 read_spef -corner slow $parasitics/$corner.spef
 read_spef -corner fast $parasitics/$fast_corner.spef
+read_constraints
 
 # New and changed nets are estimated from their global routes. The
 # platform's layer values are nominal, so each corner's take the capacitance

@@ -6,9 +6,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] density.tcl]
 
 read_db $build/$::env(FLOW_ECO_LAST).odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 load_parasitics
 use_cut_resistance
 
@@ -18,7 +15,6 @@ check_placement -verbose
 write_db  $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
-write_sdc $build/6_final.sdc
 
 # =============================================================================
 # Extraction and reports
@@ -29,6 +25,8 @@ write_sdc $build/6_final.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
+read_constraints
+write_sdc $build/6_final.sdc
 
 set antennas [check_antennas -report_file $reports/6_final_antenna.rpt]
 set timing [open $reports/6_final_timing.rpt w]

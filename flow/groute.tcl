@@ -5,10 +5,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 load_parasitics
+estimate_parasitics -placement
+read_constraints
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
 
@@ -89,6 +88,9 @@ set before_hold  [sta::worst_slack -min]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
+set_opt_config -area_per_period $grt_near_price
+repair_timing -setup -skip_last_gasp -setup_margin $grt_near_margin
+set_opt_config -area_per_period 1.2
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion

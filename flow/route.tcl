@@ -5,11 +5,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/5_1_grt.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 load_parasitics
 use_cut_resistance
+estimate_parasitics -placement
+read_constraints
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
 

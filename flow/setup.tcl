@@ -50,6 +50,21 @@ foreach master [list $sp_master $tp_master] {
 }
 
 # =============================================================================
+# Constraints behind the tree
+# =============================================================================
+
+# The constraints place the port budgets against the clock arrivals of the
+# moment they are read, and OpenSTA can't place them again in the session.
+# Sign-off reads its parasitics first, so the stages behind the tree read
+# the constraints only once the stage's parasitics are in: its estimate, or
+# sign-off's own files.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
 # Queries
 # =============================================================================
 
