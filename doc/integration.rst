@@ -26,16 +26,16 @@ checkout, unless they name another run in ``runs/``. The design after that
 release carries a changed union-find and labeler, frozen on an outline of
 3476.96 x 2318.24 um (8.060 mm2, run record rtl_freeze), whose pins keep
 their edges and order. Revision A of that design, with the fixes of its
-ports and resets, is laid out as run clear_a, from which the clock and
-reset figures of section 4 come. Its views were built in run
-release_clean, whose read-back fails on two ports (section 11), and the
-other figures still describe release 1.1. Revision B of that design does
+ports and resets, is laid out as run budget_a, from which the clock and
+reset figures of section 4 come (run checks_budget). Its views were built
+on that layout in run checks_budget, whose read-back fails on three ports
+(section 11), and the other figures still describe release 1.1. Revision B of that design does
 not route, since the cells displaced by its edge reach the north band's
 logic only through the gaps between its macro columns (run record
 revision_b_strip), so it has no views or figures on the frozen outline.
-Neither revision is signed off: the outline misses 7 mm2, revision A's
-present layout also misses setup by 0.006 ns on one input path (run
-signoff_clear), and revision B has no layout. The open items are listed in
+Neither revision is signed off: the outline misses 7 mm2, and revision B
+has no layout. Revision A's present layout meets every other sign-off
+check (run signoff_budget). The open items are listed in
 section 11.
 
 2 Hand-off views
@@ -219,15 +219,16 @@ latency in the model of each corner.
    ===========================  ==================  ============
    Item                         Revision A          Limit
    ===========================  ==================  ============
-   vclk insertion, all sinks    2.409 to 2.989 ns   3.0 ns
-   vclk mean arrival            2.580 ns
-   vclk skew                    0.580 ns            0.6 ns
-   pclk insertion               0.445 to 0.460 ns
+   vclk insertion, all sinks    2.406 to 2.935 ns   3.0 ns
+   vclk mean arrival            2.587 ns
+   vclk skew                    0.529 ns            0.6 ns
+   pclk insertion               0.445 to 0.461 ns
    ===========================  ==================  ============
 
-The figures are those of revision A's present layout (run clear_a), over
-all 20,396 vclk sinks with the 36 macro clock pins. The latest sink is
-11 ps inside the insertion limit, and the skew 20 ps inside its limit.
+The figures are those of revision A's present layout (run budget_a,
+checked as run checks_budget), over all 20,396 vclk sinks with the 36
+macro clock pins. The latest sink is 65 ps inside the insertion limit, and
+the skew 71 ps inside its limit.
 Revision B has no layout on this outline. The release 1.1 figures of both revisions were taken on the flow's own
 extraction at nominal wire capacitance, which reads about 0.08 ns less at
 the latest sink (``runs/port_defects.rst`` section 3). The tree's trunk and
@@ -276,27 +277,28 @@ synchronizer flops, on a clock edge, and are timed from them.
 
 The table below gives the present layout's figures at the slow corner,
 with sign-off's parasitics (``make check-reset-timing`` on the layout of
-run clear_a, recorded as run reset_timing_clear).
+run budget_a, recorded as run checks_budget).
 
 .. table:: Reset assertion on the layout, slow corner
 
    ==========  ================================================  ================
    Pin         From the pin's fall to                            ns
    ==========  ================================================  ================
-   ``vrst_n``  Its reset synchronizer                            2.01
+   ``vrst_n``  Its reset synchronizer                            1.46
    ``vrst_n``  The last register cleared by ``vclk_rst_n``       8.64
-   ``vrst_n``  ``vin_ready`` at 0 on the port                    7.07
-   ``vrst_n``  ``mask_valid`` at 0 on the port                   8.00
-   ``vrst_n``  Both link synchronizers                           2.56 to 2.83
-   ``prst_n``  Its reset synchronizer                            0.38
-   ``prst_n``  The last register cleared by ``pclk_rst_n``       2.86
-   ``prst_n``  ``apb_pready``, ``apb_pslverr``, ``irq`` at 0     2.50, 2.05, 2.20
-   ``prst_n``  Both link synchronizers                           1.95 to 2.16
+   ``vrst_n``  ``vin_ready`` at 0 on the port                    5.96
+   ``vrst_n``  ``mask_valid`` at 0 on the port                   7.12
+   ``vrst_n``  Both link synchronizers                           4.48 to 4.96
+   ``prst_n``  Its reset synchronizer                            0.37
+   ``prst_n``  The last register cleared by ``pclk_rst_n``       2.75
+   ``prst_n``  ``apb_pready``, ``apb_pslverr``, ``irq`` at 0     2.45, 2.33, 2.12
+   ``prst_n``  Both link synchronizers                           1.83 to 2.02
    ==========  ================================================  ================
 
-Against their port budgets, ``vin_ready`` and ``mask_valid`` are therefore
-0 from the third vclk edge after ``vrst_n`` falls on this layout, and the
-APB outputs from the second pclk edge after ``prst_n`` falls. The same check times the three
+Against their port budgets, ``vin_ready`` is therefore 0 from the second
+vclk edge after ``vrst_n`` falls on this layout and ``mask_valid`` from
+the third, and the APB outputs from the second pclk edge after ``prst_n``
+falls. The same check times the three
 conditions of specification section 10.2 that sign-off leaves out, listed
 below.
 
@@ -305,15 +307,15 @@ below.
    ===========================================  ==============================  ======
    Condition                                    Figure                          Result
    ===========================================  ==============================  ======
-   Accumulator's clear settled at the record    +2.502 ns slack at              Met
+   Accumulator's clear settled at the record    +2.159 ns slack at              Met
    output stage and ``record_valid``            ``record_valid``, hold
-                                                +0.964 ns
-   pclk link half's clear settled at its        +10.622 ns slack, crossings     Met
-   readers                                      +6.186 ns, hold +0.467 ns
-   vclk link half's clear settled at its        +5.175 ns slack, crossings      Met
-   readers                                      +5.912 ns, hold +0.392 ns
-   Link order after ``vrst_n``, under 6.897 ns  0.270 ns                        Met
-   Commit order after ``prst_n``, under         2.155 ns                        Met
+                                                +1.188 ns
+   pclk link half's clear settled at its        +10.627 ns slack, crossings     Met
+   readers                                      +6.193 ns, hold +0.467 ns
+   vclk link half's clear settled at its        +5.019 ns slack, crossings      Met
+   readers                                      +5.857 ns, hold +0.394 ns
+   Link order after ``vrst_n``, under 6.898 ns  0.472 ns                        Met
+   Commit order after ``prst_n``, under         2.018 ns                        Met
    7.258 ns
    ===========================================  ==============================  ======
 
@@ -534,11 +536,11 @@ also stand in ``tb/pending`` with their runs.
                                     utilization
    Revision B on the frozen         does not route: 72,264 router          b_clear_1
    outline                          violations and 81 opens left
-   Views of revision A, read back   no sign-off slack for ``vin_data[1]``  release_clean
-                                    and ``apb_paddr[8]``; 7 of 9 ports
-                                    agree
-   Setup, revision A, one input     -0.006 ns, ``vin_data[112]`` to        signoff_clear
-   path                             ``u_input.entry_volume[0][7]``
+   Views of revision A, read back   ``vin_valid`` and ``vin_data[1]``      checks_budget
+                                    0.573 and 0.411 ns below sign-off's
+                                    endpoint slack at the slow corner;
+                                    no sign-off slack for
+                                    ``apb_paddr[8]``; 6 of 9 ports agree
    ===============================  =====================================  =================
 
 The following were not checked:

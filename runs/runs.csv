@@ -124,3 +124,8 @@ b_clear_1,2026-12-27,524057e,route,,,,"overflow 84,739 after the incremental glo
 b_clear_3,2026-12-27,524057e,route,,,,"11% of the die over capacity, 279% at (2664.0, 1684.8) um",,,"revision B, attempt 3, by hand on four threads: wires of all 181,281 signal and clock nets removed from b_clear_1's placement and routed again globally, clock nets first; routability check predicts a first detailed routing with 230,901 violations (30.7 a net where they lie) against 1,515 for clear_a; stopped before detailed routing, script taken back (runs/revision_b_strip.rst)"
 b_clear_d85,2026-12-27,524057e,groute,,,,"17% of the die over capacity, 355% at (2390.4, 1684.8) um",,,"trial by hand on four threads: revision B's placement at target density 0.85 in place of 0.62 (4,220 displaced cells kept in the north band, 7,857 below it), every net routed again globally; not taken further (runs/revision_b_strip.rst)"
 release_clean,2026-12-27,524057e,release,-0.006,-0.006,0.022,routable,0,2916773,"make signoff in a clean clone with an empty build folder and HOME: revision A rebuilt from synthesis to clear_a's DEF; layout-b FAIL (72,264 router violations, 81 opens), so views-build-b, signoff-b, scan-flush-b, equivalence-b, clock-tree-b, revision-b and views-b not run; signoff-a SIGNOFF OPEN, 26 pass (lock not applicable outside the workplace folder), open: slack and goals, figures equal to signoff_listed, 111 min; floorplan, four-state, scan-flush-a, equivalence-a, clock-tree-a and reset-timing-a pass; views-a FAIL, sign-off gives no setup slack for vin_data[1] and apb_paddr[8]; exit status 2 (runs/release_clean.rst)"
+slack_before,2026-12-27,15a554f,signoff,-0.006,-0.006,0.022,,,2916773,"signoff run --only slack -j 4 on clear_a's build with the setup row taken out of tb/pending, own output folder: FAIL, -0.005574 ns at vin_data[112] to u_input.entry_volume[0][7], 1 of 47,379 endpoints (736 s); the test that fails before the port-budget mend (runs/port_budget.rst)"
+budget_1,2026-12-27,uncommitted,final,-0.001,-0.001,0.014,routable,0,,"revision A laid out again from synthesis with the port budgets counted from sign-off's registers (16e4c0d without the second repair at global route); synthesis, floorplan and placement equal to clear_a's; global route +0.032 ns; sign-off parasitics of the route -0.006 ns, after ECO round 1 -0.001 ns at vin_data[0] to u_input.entry_start[0][0], fast hold +0.014 ns; three trial ECO rounds taken back (runs/port_budget.rst)"
+budget_a,2026-12-27,16e4c0d,final,0.151,0.000,0.026,routable,0,2972280,"revision A from synthesis with the port budgets and a second setup repair at global route (ends under 0.1 ns, area price 20): 8,532 cells sized, +1.0% area; global route +0.146 ns; sign-off parasitics of the route and both ECO rounds +0.151 ns setup, +0.026 ns fast hold; final DEF sha256 c51e5492 (runs/port_budget.rst)"
+signoff_budget,2026-12-27,16e4c0d,signoff,0.151,0.000,0.026,routable,0,2972280,"whole sign-off of budget_a's build (signoff run -j 4 --record, 107 min) with no slack row in tb/pending: SIGNOFF OPEN, 28 pass, open: goals (outline 8.060 mm2, listed); worst setup vin_data[33] to u_input.entry_start[0][2]; 110.0 mW; IR 0.054%/0.122%; mutants 26/30 and 16/20; coverage 98.8%/97.3%; bench 16/16 (54 s); gatesim 24/24; LVS 11/11; RTL check 393 of 68,795 points on random cycles"
+checks_budget,2026-12-27,16e4c0d,check,,,,,,,"clean clone of 16e4c0d, empty build folder and HOME: make final rebuilt budget_a's DEF exactly (sha256 c51e5492); clock tree 2.406 to 2.935 ns, skew 0.529 ns; reset timing pass (accumulator +2.159 ns, links +10.627/+5.019 ns, orders 0.472/2.018 ns) and its fault case fails as it must; scan flush 16/16; equivalence proved; floorplan pass; views built, read-back fails on vin_valid and vin_data[1] at slow and apb_paddr[8] (no sign-off slack), 6 of 9 ports agree"

@@ -19,7 +19,7 @@ logic, macros and pins are A's.
 ![Routed layout of revision A, LANES = 4, 8.06 mm2 die](doc/layout.png)
 
 The picture is revision A's routed design with its fill cells, drawn by
-`flow/picture.tcl` from the final database of run clear_a and resized to 900
+`flow/picture.tcl` from the final database of run budget_a and resized to 900
 pixels; the metal layers are left out so that the cells show.
 
 **Nothing is signed off, and release 2.0 has not been made. The last
@@ -46,14 +46,19 @@ its data input instead of a clear pin, so in a reset of the vclk domain
 alone it changes only at vclk edges and the record output stage never
 loads a record torn (`runs/record_clear.rst`). A record whose read was
 under way when `vrst_n` falls is sent whole at one of the first five vclk
-edges, or lost. Revision A was
-laid out again from synthesis on the same outline at commit 08507c8 (run
-clear_a). The whole sign-off of that build at c181cf2 (run signoff_listed)
-gives SIGNOFF OPEN: 27 checks pass, and the outline goal and the setup
-slack of one input path, -0.006 ns, are open, both listed in `tb/pending`.
-Its mutants check catches 26 of 30 and 16 of 20, both bars met, and its
-figures equal those of run signoff_clear on the same layout, which, before
-the slack row was listed, ended SIGNOFF FAIL on that path.
+edges, or lost.
+
+Every stage of the flow behind the clock tree counts the port budgets from
+the registers that sign-off counts them from, one at the slow corner for
+setup and one at the fast corner for hold, and reads the constraints only
+once its parasitics are in; global routing repairs a second time, at a
+higher price of area, the ends that its first repair leaves under 0.1 ns
+(`runs/port_budget.rst`). Revision A was laid out again from synthesis on
+the same outline at commit 16e4c0d (run budget_a). The whole sign-off of
+that build (run signoff_budget) gives SIGNOFF OPEN: 28 checks pass, and
+only the outline goal is open, listed in `tb/pending`. Setup slack at the
+slow corner is +0.151 ns, hold slack +0.026 ns, and the mutants check
+catches 26 of 30 and 16 of 20, both bars met.
 
 The reset timing is derived from what the constraints bound
 (`runs/reset_timing.rst`). The constraints give a reset pin one period of
@@ -64,16 +69,18 @@ together, lasts at least 100 ns, five periods of the slower clock, so that
 the clock link is cleared and released in order. Three conditions of the
 reset scheme rest on paths that sign-off does not time, and
 `make check-reset-timing` times them on the layout. All three are met on
-clear_a (run reset_timing_clear): the accumulator's clear settles at
-`record_valid` with +2.502 ns of slack, the link halves' clears at their
-readers with +10.622 and +5.175 ns, and the two link orders take 0.270 and
-2.155 ns against 6.897 and 7.258 ns. At the ports the layout does better
-than the bound: `vin_ready` and `mask_valid` are 0 from the third vclk
-edge after `vrst_n` falls, the APB outputs from the second pclk edge after
-`prst_n` falls.
+budget_a (run checks_budget): the accumulator's clear settles at
+`record_valid` with +2.159 ns of slack, the link halves' clears at their
+readers with +10.627 and +5.019 ns, and the two link orders take 0.472 and
+2.018 ns against 6.898 and 7.258 ns. At the ports the layout does better
+than the bound: `vin_ready` is 0 from the second vclk edge after `vrst_n`
+falls and `mask_valid` from the third, the APB outputs from the second
+pclk edge after `prst_n` falls.
 
 Revision B does not route on the frozen outline, so at this commit it has
-no layout, sign-off or figures. The new edge displaces 12,077 of A's
+no layout, sign-off or figures. Its figures below were measured on
+clear_a, A's layout before budget_a on the same floorplan; B's ECO has not
+been run on budget_a. The new edge displaces 12,077 of A's
 standard cells (6.8%), whose nets reach the north band's logic only through
 the gaps between its macro columns. The ECO's detailed routing stops at its
 30-minute limit with 72,264 violations and 81 opens (run b_clear_1), and
@@ -88,46 +95,46 @@ release with a revision B is 1.1 (commit 560c1b0, `runs/release_1_1.rst`).
 
 ## Targets and measured results
 
-Revision A's figures come from the whole sign-off of commit c181cf2 on
-the build of run clear_a (run signoff_listed, `runs/signoff.csv`,
-`runs/record_clear.rst`), and the project's checks from the same build,
-unless a row names another run. The release run of 524057e (run
-release_clean) rebuilt the same layout from a clean clone and gave the
-same figures. Revision B's column gives the state of its
-ECO stages at 524057e (run b_clear_1). Every run is in `runs/runs.csv`.
+Revision A's figures come from the whole sign-off of commit 16e4c0d on
+the build of run budget_a (run signoff_budget, `runs/signoff.csv`,
+`runs/port_budget.rst`), and the project's checks from a clean clone of
+16e4c0d with an empty build folder and HOME, which rebuilt the same final
+DEF (run checks_budget), unless a row names another run. Revision B's
+column gives the state of its ECO stages at 524057e on clear_a, A's
+former layout (run b_clear_1). Every run is in `runs/runs.csv`.
 
 The table gives each target of the specification against both revisions.
 
 | Target (specification) | Limit | Revision A | Revision B | Run of A | State |
 |---|---|---|---|---|---|
-| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | not built | signoff_listed (c181cf2): bench check; `make slice-interval` at 08507c8 | met for A; B not built |
+| Throughput at LANES = 4 | 32768/4 + 256 = 8448 cycles a slice | 8220 cycles (throughput case); 8226 (bars case, one run end a cycle) | not built | signoff_budget (16e4c0d): bench check; `make slice-interval` at 08507c8 | met for A; B not built |
 | Throughput at LANES = 8 | 4352 cycles a slice | 4142 cycles (throughput case) |  | `make slice-interval` at 08507c8 | met in simulation; LANES = 8 is not laid out |
-| Cells | about 105,000 (estimate) | 141,203 cells, 20,532 flops | not built | signoff_listed (c181cf2): size check; synthesis of clear_a | over the estimate, union-find about 72,000 cells alone |
-| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.917 mm2 routed | not built | signoff_listed (c181cf2): figures | missed (open) |
-| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 60.0% in clear_a | not built | signoff_listed (c181cf2): goals check; `runs/rtl_freeze.rst` | missed (open) |
+| Cells | about 105,000 (estimate) | 141,203 cells, 20,532 flops | not built | signoff_budget (16e4c0d): size check; synthesis of budget_a | over the estimate, union-find about 72,000 cells alone |
+| Standard-cell area | under 2.297 mm2 routed for a 7 mm2 outline | 2.19 mm2 synthesized, 2.972 mm2 routed | not built | signoff_budget (16e4c0d): figures | missed (open) |
+| Outline | under 7 mm2, width 1.5 x height, 60% utilization | 8.060 mm2 (3476.96 x 2318.24 um), frozen at 60.0%, 61.1% in budget_a | not built | signoff_budget (16e4c0d): goals check; `runs/rtl_freeze.rst` | missed (open) |
 | Moved or resized cells in B | at most 25% |  | 12,077 of 178,753 standard cells (6.8%) displaced by the new edge; B does not route (`runs/revision_b_strip.rst`) | b_clear_1 (524057e): `make revision-b` | open |
 | Pins of B | W, E, S at A's coordinates; N at A's x and order |  | north pins moved onto the new edge; not checked, since B has no final layout | b_clear_1 (524057e) | open |
-| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 392 of 68,795 compare points, the rest on random cycles | not built | `make equivalence EQUIVALENCE_STAGE=6_final` on clear_a; signoff_listed (c181cf2): equiv and rtl checks | met for A |
-| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | -0.006 ns, one input path (vin_data[112] to u_input.entry_volume[0][7]) | not built | signoff_listed (c181cf2): slack check | missed (open, listed) |
-| Hold, every corner, both modes | no negative slack | +0.022 ns worst | not built | signoff_listed (c181cf2): slack check | met for A; B not built |
-| Slew, load, fanout | Liberty's limits | no pin over | not built | signoff_listed (c181cf2): electrical check | met for A; B not built |
-| Clock edge at registers | 150 ps at the typical corner | worst 130.5 ps | not built | signoff_listed (c181cf2): clocks check | met for A; B not built |
-| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included, slow corner | 2.409 to 2.989 ns, skew 0.580 ns, on sign-off's slow parasitics | not built | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` on clear_a | met for A, 11 ps inside the insertion limit and 20 ps inside the skew limit; B not built |
-| Static IR drop | 3% per rail | 0.055% VDD, 0.122% VSS | not built | signoff_listed (c181cf2): ir check | met for A; B not built |
-| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | not built | signoff_listed (c181cf2): drc and lvs checks | met for A, extra rules unchecked; B not built |
-| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | not built | signoff_listed (c181cf2): routing and antenna checks | met for A; B not built |
-| Power, workload | reported | 109.9 mW | not built | signoff_listed (c181cf2): power check | reported for A |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 items, every reset 100 ns (54 s together) | not built | signoff_listed (c181cf2): bench check | met for A; B not built |
-| Gate-level simulation | every run on both netlists | 24 of 24 items | not built | signoff_listed (c181cf2): gatesim check | met for A; B not built |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors | not built | signoff_listed (c181cf2): mutants check | met for A; B not built |
-| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | not built | signoff_listed (c181cf2): coverage check | met for A; B not built |
+| Equivalence | netlist equal to the RTL; B equal to A | routed netlist proved equal to the synthesized one and that to the RTL; sign-off's RTL check proves all but 393 of 68,795 compare points, the rest on random cycles | not built | `make equivalence EQUIVALENCE_STAGE=6_final` on budget_a (run checks_budget); signoff_budget (16e4c0d): equiv and rtl checks | met for A |
+| vclk setup, slow corner, OCV 5%, 240 ps | no negative slack | +0.151 ns worst (vin_data[33] to u_input.entry_start[0][2]) | not built | signoff_budget (16e4c0d): slack check | met for A; B not built |
+| Hold, every corner, both modes | no negative slack | +0.026 ns worst | not built | signoff_budget (16e4c0d): slack check | met for A; B not built |
+| Slew, load, fanout | Liberty's limits | no pin over | not built | signoff_budget (16e4c0d): electrical check | met for A; B not built |
+| Clock edge at registers | 150 ps at the typical corner | worst 130.9 ps | not built | signoff_budget (16e4c0d): clocks check | met for A; B not built |
+| Insertion delay, skew | 3.0 ns, 0.6 ns, macro pins included, slow corner | 2.406 to 2.935 ns, skew 0.529 ns, on sign-off's slow parasitics | not built | `make check-clock-tree CLOCK_CHECK_STAGE=6_final` on budget_a (run checks_budget) | met for A, 65 ps inside the insertion limit and 71 ps inside the skew limit; B not built |
+| Static IR drop | 3% per rail | 0.054% VDD, 0.122% VSS | not built | signoff_budget (16e4c0d): ir check | met for A; B not built |
+| DRC, LVS | clean | clean, LVS 11 of 11; kit's extra rules and density not run | not built | signoff_budget (16e4c0d): drc and lvs checks | met for A, extra rules unchecked; B not built |
+| Routing | no overflow, no router DRC, no open | 0 router violations, routing and antenna checks pass | not built | signoff_budget (16e4c0d): routing and antenna checks | met for A; B not built |
+| Power, workload | reported | 110.0 mW | not built | signoff_budget (16e4c0d): power check | reported for A |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 items, every reset 100 ns (54 s together) | not built | signoff_budget (16e4c0d): bench check | met for A; B not built |
+| Gate-level simulation | every run on both netlists | 24 of 24 items | not built | signoff_budget (16e4c0d): gatesim check | met for A; B not built |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 80.0% (16 of 20), 8 survivors | not built | signoff_budget (16e4c0d): mutants check | met for A; B not built |
+| Coverage | 90% lines and branches | 98.8% lines, 97.3% branches | not built | signoff_budget (16e4c0d): coverage check | met for A; B not built |
 | Four-state simulation | no control output unknown after reset | 4 runs pass |  | `make four-state` at 08507c8 | met |
-| Scan chains | every chain shifts | 16 of 16 on the routed netlist | not built | `make scan-flush SCAN_STAGE=6_final` on clear_a | met for A; B not built |
-| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip density 63.1% | not built | `make check-floorplan` on clear_a | met for A; B not built |
+| Scan chains | every chain shifts | 16 of 16 on the routed netlist | not built | `make scan-flush SCAN_STAGE=6_final` on budget_a (run checks_budget) | met for A; B not built |
+| Floorplan and scan targets | utilization, halos, strip, pin sides, layers, chains | all pass, strip density 63.1% | not built | `make check-floorplan` on budget_a (run checks_budget) | met for A; B not built |
 | Unit testbenches | every bench passes | 13 of 13, resets at 100 ns, with the accumulator's clear 6.8 ns late in the record port's reset trials | | `make unit` at c181cf2 | met |
-| Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | accumulator +2.502 ns at `record_valid`; link halves +10.622 and +5.175 ns at their readers; orders 0.270 and 2.155 ns against 6.897 and 7.258 ns | | `make check-reset-timing` on clear_a (run reset_timing_clear) | met |
+| Reset timing outside sign-off | clocked clears settled at their readers; link and commit orders | accumulator +2.159 ns at `record_valid`; link halves +10.627 and +5.019 ns at their readers; orders 0.472 and 2.018 ns against 6.898 and 7.258 ns | | `make check-reset-timing` on budget_a (run checks_budget) | met |
 | Top-level bench at LANES = 8 | every run passes | 4 of 4 runs | | `make bench-lanes8` at 08507c8 | met |
-| Hand-off views | LEF pins equal the DEF, models agree with sign-off | built; 332 LEF pins equal the DEF; 7 of 9 ports agree with sign-off at every corner, within -0.191 to +0.022 ns; sign-off gives no setup slack for `vin_data[1]` and `apb_paddr[8]`, so the check fails on them | not built | release_clean (524057e): views-build-a and views-a | missed (open) |
+| Hand-off views | LEF pins equal the DEF, models agree with sign-off | built; 332 LEF pins equal the DEF; 6 of 9 ports agree with sign-off at every corner, within -0.184 to +0.021 ns; the check fails on `vin_valid` and `vin_data[1]` at the slow corner (-0.573 and -0.411 ns apart, -0.346 allowed) and on `apb_paddr[8]`, for which sign-off gives no setup slack | not built | checks_budget (16e4c0d): `make views`, `make check-views` against signoff_budget | missed (open) |
 
 ## What is closed and what is open
 
@@ -143,18 +150,21 @@ modes, the flow from synthesis to a routed GDS with metal fill and an ECO
 stage on sign-off's own parasitics, the breakdown of the area that the flow
 adds (`runs/routed_area.rst`), the floorplan whose rows fill the strip
 (`runs/floorplan_60.rst`), revision A's layout on the frozen outline (run
-clear_a), and the project's floorplan, clock-tree, four-state, scan-shift and
+budget_a), its setup and hold at every corner and mode, and the project's floorplan, clock-tree, four-state, scan-shift and
 equivalence checks on it, and the reset timing derived from the
 constraints, with the project's check of what sign-off leaves out of it. The clock check times
 the routed tree on sign-off's slow-corner parasitics. CI runs the flow through detailed
 routing, the ECO stage and fill and judges the routed design with
 sign-off's constraint, macro, supply, routing, antenna and slack checks.
 
-Revision A was laid out anew from synthesis for each fix; no ECO of A's
-routed database is part of its layout, so no ECO script or patch of A is
-left aside. Two ECO attempts on clear_a's failing input path were taken
-back, and the flow at c181cf2 rebuilds clear_a exactly
-(`runs/record_clear.rst`).
+Revision A was laid out anew from synthesis for each fix. Beyond the
+flow's own ECO rounds on sign-off's parasitics, no ECO of A's routed
+database is part of its layout, so no ECO script or patch of A is left
+aside. The three trial ECO rounds on budget_1's near miss
+(`runs/port_budget.rst`, section 4) and the two attempts on clear_a's
+failing input path (`runs/record_clear.rst`) were taken back and never
+committed. The flow at 16e4c0d rebuilds budget_a exactly from a clean
+clone (run checks_budget, final DEF sha256 c51e5492).
 
 Open, in order of weight:
 
@@ -169,20 +179,11 @@ Open, in order of weight:
   attempts on freeze_a. The remedy is a new floorplan of A
   (`runs/revision_b_strip.rst`, section 7). `make signoff` reports
   B's layout as failed and each step that needs it as not run.
-- Sign-off's verdict is SIGNOFF OPEN (run signoff_listed at c181cf2):
-  the outline goal and the setup slack of one input path are open, both
-  listed in `tb/pending`. The mutants check leaves 4 survivors of 30 and
-  4 of 20; two of the 30 sit in the reset synchronizers' test-mode bypass,
-  which the locked bench holds off.
-- Setup misses by 0.006 ns on one input path, `vin_data[112]` to
-  `u_input.entry_volume[0][7]`: placement split voxel lane 7's threshold
-  comparator across the macro `u_erode.u_slice_ram_0`, and a chain of four
-  inverters joins its halves round the macro's east end. The flow's ECO saw
-  the path at +0.044 ns, because with both corners loaded its port budget's
-  reference register arrives 51 ps before the one that sign-off picks. A
-  setup margin in the ECO and a move of the inverters onto the straight
-  line both failed and were taken back (`runs/record_clear.rst`); the next
-  attempt is in placement.
+- Sign-off's verdict is SIGNOFF OPEN (run signoff_budget at 16e4c0d):
+  28 checks pass and the outline goal is open, listed in `tb/pending`.
+  The mutants check leaves 4 survivors of 30 and 4 of 20; two of the 30
+  sit in the reset synchronizers' test-mode bypass, which the locked bench
+  holds off.
 - The reset figures of the interface are hand derivations from the
   constraints, and no simulation holds the reset paths at their bounds.
   The unit clear trials model the accumulator's late clear and the load
@@ -191,33 +192,44 @@ Open, in order of weight:
   after the fall, never the third.
 - Two orders of the clock link in a reset of one domain alone are not
   bounded by a constraint (specification 10.2); `make check-reset-timing`
-  holds them on the layout (0.270 ns against 6.897 ns and 2.155 ns against
-  7.258 ns on clear_a). CI runs the check on its own layout; revision B has
+  holds them on the layout (0.472 ns against 6.898 ns and 2.018 ns against
+  7.258 ns on budget_a). CI runs the check on its own layout; revision B has
   no run of it.
 - The reset timing check counts the accumulator's clear only at the
   registers that keep working in a vclk reset (the record output stage,
   `record_valid` and synchronizers of the other clock). It reaches data
-  registers of the union-find 0.350 ns late on clear_a; they are left out
-  because the valid bits behind them are in reset then, an argument about
-  the RTL rather than a measurement (`runs/record_clear.rst`).
+  registers of the union-find 0.350 ns late on clear_a (not measured on
+  budget_a); they are left out because the valid bits behind them are in
+  reset then, an argument about the RTL rather than a measurement
+  (`runs/record_clear.rst`).
 - The outline misses 7 mm2: A is 8.060 mm2 at 60%. The routed cells take
-  2.917 mm2 in clear_a where 7 mm2 at 60% allows 2.297 mm2. Three attempts
+  2.972 mm2 in budget_a (2.917 mm2 in clear_a; the second repair at global
+  route sized up 8,523 cells) where 7 mm2 at 60% allows 2.297 mm2. Three attempts
   on the area have been made, the third built as the merge queue; 20,532
   scan flops with their clock tree take about 1.3 mm2 routed. The row
   stands in `tb/pending`.
-- Release 2.0 cannot be made while B does not route. `make signoff` of
-  524057e from a clean clone (run release_clean, `runs/release_clean.rst`)
-  rebuilt A exactly as clear_a and passed A's floorplan, four-state, scan
-  flush, equivalence, clock-tree and reset-timing checks; A's sign-off gave
-  SIGNOFF OPEN with figures equal to signoff_listed; B's layout failed and
-  its seven steps did not run; the run ended with status 2. Most figures
-  of the integration notes still describe release 1.1.
-- The read-back of A's views (`make check-views`) fails on two of its nine
-  ports, `vin_data[1]` and `apb_paddr[8]`, at every corner, because
-  sign-off's timing facts give them no setup slack (they name the worst
-  path of each endpoint, and 32 of the 128 `vin_data` bits). The other
-  seven ports agree within -0.191 to +0.022 ns and the LEF's 332 pins
-  equal the DEF (run release_clean).
+- Release 2.0 cannot be made while B does not route. No `make signoff`
+  has been run at 16e4c0d; the last, of 524057e from a clean clone on
+  clear_a (run release_clean, `runs/release_clean.rst`), ended with status
+  2: B's layout failed and its seven steps did not run. At 16e4c0d the
+  whole sign-off (run signoff_budget) and A's floorplan, scan flush,
+  equivalence, clock-tree, reset-timing and views steps (run
+  checks_budget) were run one by one; four-state, an RTL check, was not
+  run again, the RTL being unchanged since 08507c8. Most figures of the
+  integration notes still describe release 1.1.
+- The read-back of A's views (`make check-views`, run checks_budget)
+  fails on three of its nine ports. Sign-off's timing facts name only the
+  worst path of each endpoint, so they give `apb_paddr[8]` no setup slack
+  at any corner, and give `vin_valid` and `vin_data[1]` only the slack of
+  endpoints whose worst path they start, +1.042 and +0.508 ns at the slow
+  corner; there the models read +0.469 and +0.097 ns, outside the
+  -0.346 ns allowed. A layout session with sign-off's parasitics times the
+  two ports' worst paths at +0.56 and +0.18 ns, to endpoints whose worst
+  paths start at other ports, within 0.09 ns of the models; the check and
+  its port list are unchanged. The other six ports agree within -0.184 to
+  +0.021 ns at every corner, and the LEF's 332 pins equal the DEF. On
+  clear_a the check failed on `vin_data[1]` and `apb_paddr[8]` (run
+  release_clean).
 - The locked limits give `cells = 210000`, twice the specification's
   estimate of 105,000. The project counts against the specification's
   figure.
@@ -229,14 +241,16 @@ Open, in order of weight:
   run: 397 of 83,725 in run release_1_1, 447 of 83,780 in a clean-checkout
   `make signoff` of f0cfe14 that has no record in runs/, 390 of 68,648 in
   run signoff_freeze, 397 of 68,795 in runs signoff_fix and
-  signoff_reset and 392 of 68,795 in run signoff_clear. The project's
+  signoff_reset, 392 of 68,795 in run signoff_clear and 393 of 68,795 in
+  run signoff_budget. The project's
   equivalence check proves the routed netlist equal to the RTL in full.
-- The testbench's runs take 54 s together (run signoff_clear), over the
+- The testbench's runs take 54 s together (run signoff_budget), over the
   40 s that keeps sign-off's gate-level and mutant runs short; the bars case
-  alone takes about 10 s. The whole sign-off took 93 minutes, against 73 at
-  the freeze.
-- Margins of clear_a are thin: hold +0.022 ns, the latest clock sink 11 ps
-  inside the 3.0 ns insertion limit and the skew 20 ps inside 0.6 ns.
+  alone takes about 10 s. The whole sign-off took 107 minutes (run
+  signoff_budget), against 73 at the freeze.
+- Hold is thin: +0.026 ns at the fast corner on budget_a. The latest clock
+  sink is 65 ps inside the 3.0 ns insertion limit and the skew 71 ps inside
+  0.6 ns.
 - The record output fault (`runs/port_defects.rst` row 4) was shown in
   simulation only with a modelled skew between the stage's endpoints; the
   reset review's first finding is settled by a rule of the interface (both
@@ -250,10 +264,18 @@ Open, in order of weight:
   -0.76 ns at synthesis with ideal clocks (it closes after layout); at
   eight lanes, which is not laid out, the labeler's window stage reads
   -1.06 ns at synthesis; the new reset unit benches repeat the register
-  file bench's port wiring and clock set-up.
-- CI passed in 2,827 s (47 minutes) at the landing of 9c053d1, against the
-  30 minutes it aims at. CI judges the routed design with sign-off's slack
-  check, whose one miss passes only while `tb/pending` lists it.
+  file bench's port wiring and clock set-up; the flow picks its port
+  budgets' registers on the parasitics of the stage, so they match
+  sign-off's only where the stage reads sign-off's own parasitics: in the
+  ECO rounds they arrive within 0.3 ps of sign-off's (measured on clear_a),
+  while the final stage's, on the flow's extraction, arrive 13 ps (slow,
+  late budgets) and 12 ps (fast, early budgets) before sign-off's on
+  budget_a; the second setup repair at global route sizes up cells across
+  the whole design, not only on port paths.
+- CI passed in 3,835 s (64 minutes) at the landing of 15a554f, against the
+  30 minutes it aims at, and has not yet run on 16e4c0d. CI judges the
+  routed design with sign-off's slack check, which no row of `tb/pending`
+  eases now.
 
 ## Using the repository
 
