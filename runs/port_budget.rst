@@ -93,8 +93,7 @@ sign-off's parasitics of the first ECO round. It is lane 0's threshold
 comparator, a chain of thirteen ``sg13g2_a221oi_1`` (the kit's only size)
 strung from x = 218 to 527 um along the south rows, then about 200 um to
 its last two gates and its flop at x = 721 to 727 um, with edges up to
-0.50 ns at the slow corner. The
-capture flop is clocked 0.28 ns before the reference register's late
+0.50 ns at the slow corner. The capture flop is clocked 0.28 ns before the reference register's late
 arrival, most of it the 5% derate on both sides of the tree, for which
 a port path gets no reconvergence credit.
 
@@ -117,17 +116,18 @@ parasitics, each taken back:
    ==========================================  ==================================
 
 The price is ``set_opt_config -area_per_period``. Resizing each cell of
-the path to each other size of its kind, timed
-alone, gained nothing either (the flop at ``sg13g2_sdfrbp_1``: -0.0014 ns).
-The near miss has to be closed before the wires are fixed.
+the path to each other size of its kind, timed alone, gained nothing
+either (the flop at ``sg13g2_sdfrbp_1``: -0.0014 ns). The next change
+was therefore made before routing.
 
 5 Second repair at global route, run budget_a
 =============================================
 
 At global route the repair had left the comparator chains at +0.04 to
 +0.06 ns on the estimates: the rows where it would buffer or rebuild logic
-were taken back, since at the tool's default price (1.2% of area for 1% of
-the period) they cost more than they gained (RSZ-9933). The stage now runs
+were taken back, since at the tool's price they cost more than they
+gained (RSZ-9933: at that slack 1% of the period was worth 2.7% of area).
+The stage now runs
 a second setup repair, on the ends under 0.1 ns only, at a price of 20
 (``grt_near_margin``, ``grt_near_price`` in ``flow/config.tcl``), and sets
 the price back to 1.2 for the stages after it. The margin covers the 38 ps
