@@ -271,7 +271,10 @@ Open, in order of weight:
   while the final stage's, on the flow's extraction, arrive 13 ps (slow,
   late budgets) and 12 ps (fast, early budgets) before sign-off's on
   budget_a; the second setup repair at global route sizes up cells across
-  the whole design, not only on port paths.
+  the whole design, not only on port paths; the count of gcell edges over
+  capacity that the flow prints after global routing reads 0 when the
+  router writes no congestion report (the stage's pass or stop rests on
+  the router's routability check, not on that count).
 - CI passed in 3,835 s (64 minutes) at the landing of 15a554f, against the
   30 minutes it aims at, and has not yet run on 16e4c0d. CI judges the
   routed design with sign-off's slack check, which no row of `tb/pending`
