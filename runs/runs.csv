@@ -129,4 +129,4 @@ budget_1,2026-12-27,uncommitted,final,-0.001,-0.001,0.014,routable,0,,"revision 
 budget_a,2026-12-27,16e4c0d,final,0.151,0.000,0.026,routable,0,2972280,"revision A from synthesis with the port budgets and a second setup repair at global route (ends under 0.1 ns, area price 20): 8,532 cells sized, +1.0% area; global route +0.146 ns; sign-off parasitics of the route and both ECO rounds +0.151 ns setup, +0.026 ns fast hold; final DEF sha256 c51e5492 (runs/port_budget.rst)"
 signoff_budget,2026-12-27,16e4c0d,signoff,0.151,0.000,0.026,routable,0,2972280,"whole sign-off of budget_a's build (signoff run -j 4 --record, 107 min) with no slack row in tb/pending: SIGNOFF OPEN, 28 pass, open: goals (outline 8.060 mm2, listed); worst setup vin_data[33] to u_input.entry_start[0][2]; 110.0 mW; IR 0.054%/0.122%; mutants 26/30 and 16/20; coverage 98.8%/97.3%; bench 16/16 (54 s); gatesim 24/24; LVS 11/11; RTL check 393 of 68,795 points on random cycles"
 checks_budget,2026-12-27,16e4c0d,check,,,,,,,"clean clone of 16e4c0d, empty build folder and HOME: make final rebuilt budget_a's DEF exactly (sha256 c51e5492); clock tree 2.406 to 2.935 ns, skew 0.529 ns; reset timing pass (accumulator +2.159 ns, links +10.627/+5.019 ns, orders 0.472/2.018 ns) and its fault case fails as it must; scan flush 16/16; equivalence proved; floorplan pass; views built, read-back fails on vin_valid and vin_data[1] at slow and apb_paddr[8] (no sign-off slack), 6 of 9 ports agree"
-ci_budget,2026-12-27,758734f,ci,0.151,0.000,0.026,routable,0,,"clean clone, empty HOME, .ci/run on this machine: passed in 59 min (10:54 to 11:53 UTC); flow rebuilt budget_a's figures (ECO rounds +0.151 ns setup, +0.026 ns fast hold on sign-off's parasitics); sign-off's flow checks pass with slack 36 of 36 and no slack row in tb/pending; reset timing, scan flush (16/16) and equivalence pass"
+ci_budget,2026-12-27,758734f,ci,0.151,0.000,0.026,routable,0,,"clean clone, empty HOME, .ci/run on this machine: passed in 59 min (10:54 to 11:53 UTC); flow rebuilt budget_a's final DEF exactly, sha256 c51e5492 (ECO rounds +0.151 ns setup, +0.026 ns fast hold on sign-off's parasitics); sign-off's flow checks pass with slack 36 of 36 and no slack row in tb/pending; reset timing, scan flush (16/16) and equivalence pass"

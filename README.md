@@ -278,7 +278,7 @@ Open, in order of weight:
 - CI passed in 3,835 s (64 minutes) at the landing of 15a554f, against the
   30 minutes it aims at, and has not yet run on 16e4c0d. `.ci/run` on a
   clean clone of 758734f with an empty HOME passed here in 59 minutes (run
-  ci_budget), its layout with the same figures as budget_a. CI judges the
+  ci_budget), rebuilding budget_a's final DEF exactly. CI judges the
   routed design with sign-off's slack check, which no row of `tb/pending`
   eases now.
 
